@@ -1,0 +1,718 @@
+Vuoksi-FBC specification
+========================
+
+Vuoksi-FBC is a display bridge between a host application processor and the
+source drivers of an OLED panel. It receives 24-bit RGB at 57.6 MHz, codes
+every 16-pixel segment of a line into exactly 192 bits, keeps 24 coded lines in
+twelve 512x64 single-port SRAMs, and decodes them to the panel on a forwarded
+clock of core_clk/2. The 24 buffered lines let the host and panel scans drift
+apart. The chip is built in IHP SG13G2 with a ring of 88 pads, as one flat
+level named ``fbc_chip``, with the core ``fbc_core`` below the pads.
+
+The core clock is 115.2 MHz, twice the pixel rate, so each direction moves one
+pixel every two core cycles and one luma or chroma sample every cycle. A line
+of 1,280 pixels takes 2,560 core cycles plus pipeline fill.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Main storage
+   * - ``fbc_host_rx``
+     - pad capture on host_pclk, host timing measurement, asynchronous FIFO to
+       core_clk, line former, configuration packet parser and shadow registers
+     - 16 x 27-bit FIFO with Gray pointers
+   * - ``fbc_encoder``
+     - YCoCg-R, 2:1 chroma subsampling, ``CANDIDATES`` quantize-reconstruct-
+       predict loops, length accumulation, select, replay and packer
+     - two 32-sample segment banks
+   * - ``fbc_line_buffer``
+     - 12 ``fbc_sram`` wrappers, read registers, write and read sequencing,
+       line slots, overflow and underflow status
+     - 12 x RM_IHPSG13_1P_512x64_c2_bm_bist
+   * - ``fbc_decoder``
+     - unpacker with one code per cycle, reconstruction, chroma
+       interpolation, inverse transform with clamp
+     - one segment window
+   * - ``fbc_panel_tx``
+     - panel timing generator, output registers, forwarded panel_pclk
+     - panel copy of timing and configuration
+   * - ``fbc_mbist``
+     - March C- sequencer on the macros' BIST ports, per-macro status
+     -
+   * - ``fbc_tap``
+     - IEEE 1149.1 TAP, boundary-scan register, MBIST and status registers
+     -
+   * - wrappers
+     - ``fbc_sram``, ``fbc_clock_gate`` (sg13g2_slgcp_1), ``fbc_sync`` (two
+       flip-flops), ``fbc_reset_sync``
+     -
+
+Host pixels are captured in registers next to their pads and written into the
+FIFO in every host cycle in which host_de is high, together with three marker
+bits. The core side reads the FIFO, separates configuration words from picture
+words, and the line former hands the encoder exactly one line width of pixels
+per line. The encoder writes three 64-bit words per segment into the line
+buffer. The panel timing generator requests lines from the line buffer, the
+decoder turns the words back into pixels, and the panel output registers send
+them out on panel_pclk.
+
+Colour transform and sample order
+---------------------------------
+
+Each pixel (R, G, B), 8 bits each, is converted by the reversible YCoCg-R
+transform with arithmetic right shifts (``>>>`` rounds toward minus
+infinity)::
+
+   Co = R - B                 (9-bit signed, -255 to 255)
+   t  = B + (Co >>> 1)
+   Cg = G - t                 (9-bit signed, -255 to 255)
+   Y  = t + (Cg >>> 1)        (0 to 255)
+
+Chroma is subsampled 2:1 horizontally. Pixels 2g and 2g+1 form pair g, whose
+chroma is the floor average of its two pixels::
+
+   Co(g) = (Co(2g) + Co(2g+1)) >>> 1
+   Cg(g) = (Cg(2g) + Cg(2g+1)) >>> 1
+
+A segment is 16 pixels, or 8 pairs, and is coded as 32 samples. In every four
+cycles the encoder takes the samples of one pair in the order Y(2g), Co(g),
+Y(2g+1), Cg(g). Luma is delayed by one pair like chroma, so that the pair's
+chroma is averaged before its first sample is coded and every 32-sample window
+holds exactly one segment: segment n codes pixels 16n to 16n+15 and pairs 8n
+to 8n+7. The line width is a multiple of 16, so no segment spans two lines.
+
+Quantizer candidates
+--------------------
+
+The encoder codes every segment in parallel at ``CANDIDATES`` steps (legal 4
+to 8, default 6). Candidate k uses the step 2^k, for k = 0 to CANDIDATES-1.
+Each candidate has its own predictors for Y, Co and Cg, which are reset at the
+start of every segment to Y = 128, Co = 0 and Cg = 0, so that each segment
+decodes alone. For each sample x with the predictor p of its component the
+loop computes, in one core cycle::
+
+   d = x - p                                   (residual)
+   q = (d + h) >>> k,  h = 2^(k-1) for k > 0, h = 0 for k = 0
+   q = clamp(q, -3, 3)                         (coarsest candidate only)
+   r = clamp(p + (q << k), lo, hi)             (reconstruction)
+   p = r                                       (next prediction)
+
+where lo and hi are 0 and 255 for Y, and -255 and 255 for Co and Cg. The
+quantizer rounds halves upward. The clamp of q applies only to the coarsest
+candidate, k = CANDIDATES-1. Its code is then at most 5 bits, so a segment at
+that step never exceeds 3 + 32 x 5 = 163 bits.
+
+Each quantized residual is written as a signed exponential-Golomb code of
+order 0. The value q is mapped to u = 2q - 1 for q > 0 and u = -2q otherwise
+(0, 1, -1, 2, -2 map to 0, 1, 2, 3, 4). With v = u + 1 and n = floor(log2 v),
+the code is n zeros followed by the n+1 bits of v, most significant bit first,
+so its length is 2n + 1. The longest code is 19 bits (|q| = 510 at k = 0).
+
+Each candidate adds the lengths of its 32 codes. At the end of the segment the
+encoder selects the finest step k, at or above the forced minimum step when
+the test control for it is set, for which 3 + (sum of lengths) is at most the
+segment budget. The coarsest candidate always fits, because the budget is at
+least 163. A replay loop, an exact copy of the candidate loop, then recodes
+the buffered 32 samples at the selected step for the packer.
+
+Segment bitstream
+-----------------
+
+Every segment occupies exactly 192 bits, or three 64-bit words, whatever the
+budget. The bits are sent most significant first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Content
+   * - step index
+     - 3
+     - k of the selected candidate
+   * - codes
+     - 2 to 189
+     - 32 codes in sample order Y0, Co, Y1, Cg of pairs 0 to 7
+   * - padding
+     - rest
+     - zeros up to bit 192
+
+Bit 0 of the stream (the most significant bit of the step index) is bit 63 of
+the segment's first word. Bit 64 is bit 63 of the second word, and so on. The
+words of segment s of a line are stored at word addresses 3s, 3s+1 and 3s+2 of
+its line slot.
+
+Decoder and inverse transform
+-----------------------------
+
+The decoder reads the step index, decodes the 32 codes with the same
+predictor resets and reconstruction as the encoder, and so recovers the
+reconstructed samples Y', Co' and Cg' exactly as the encoder's selected loop
+held them. It takes one code per core cycle, across segment boundaries.
+
+Chroma is interpolated back to every pixel. Pixel 2g takes the chroma of pair
+g. Pixel 2g+1 takes the rounded average of pairs g and g+1, which is
+(C(g) + C(g+1) + 1) >>> 1, except in the last pair of the line, where it takes
+the chroma of pair g itself. The inverse transform uses 10-bit signed
+intermediates and clamps each colour to 0 to 255::
+
+   t = Y - (Cg >>> 1)
+   G = Cg + t
+   B = t - (Co >>> 1)
+   R = B + Co
+   R, G, B = clamp(R, 0, 255), clamp(G, 0, 255), clamp(B, 0, 255)
+
+Subsampling and quantization can take the unclamped values out of range at
+sharp colour edges. White beside red gives Co = 127 and Cg = -64 for the
+pair, and the white pixel decodes to R = 351 before the clamp.
+
+Host interface
+--------------
+
+The host drives host_pclk (57.6 MHz), host_de, host_hsync, host_vsync and
+host_data[23:0], with R on bits 23:16, G on 15:8 and B on 7:0. All are
+sampled on the rising edge of host_pclk. HSYNC, VSYNC and DE are active high.
+
+A frame starts when host_vsync rises. While host_vsync is high, words with
+host_de high are configuration words, never picture data. The first host_de
+high after host_vsync falls starts the picture, and each run of consecutive
+host_de high cycles after that is one line, until host_vsync rises again. A
+packet sent in the back or front porch, with host_vsync low, is therefore
+taken as a picture line. Packets must be sent while host_vsync is high.
+
+Every word is written into the FIFO with three marker bits: ``cfg`` (VSYNC
+high), ``sol`` (first word of a DE run) and ``sof`` (first picture word of the
+frame). The host side also measures its own timing in host_pclk cycles, for
+the panel timing generator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Definition
+   * - h_total
+     - host_pclk cycles from one host_hsync rising edge to the next
+   * - h_sync
+     - host_pclk cycles with host_hsync high
+   * - h_start
+     - host_pclk cycles from host_hsync rising to host_de rising
+   * - v_sync
+     - host_hsync rising edges while host_vsync is high
+   * - v_start
+     - host_hsync rising edges from host_vsync rising to the first line
+   * - v_active
+     - lines in the previous frame
+
+The measures are latched in the host_pclk cycle that writes the frame's
+``sof`` word, so the FIFO word qualifies them when the core reads it. They are
+valid from the second frame after reset. The legal host timing is h_total of
+at most 4,095 cycles, h_start of at least 40 cycles, h_total at least the line
+width plus h_start plus 16, v_start of at least 1 line, and v_sync + v_start +
+v_active + 2 at most 4,095 lines.
+
+The FIFO holds 16 words. The core reads at up to one word every cycle while
+the line former or parser can take it, and the encoder takes one pixel every
+two cycles, so the FIFO fills only when the host runs faster than the core. A
+host word that finds the FIFO full is dropped and sets the sticky bit
+``fifo_overflow``.
+
+Line former
+^^^^^^^^^^^
+
+The line former hands the encoder exactly ``width`` pixels for each picture
+line. A line shorter than the width is completed with black pixels (0, 0, 0).
+Words beyond the width are dropped. Either case sets the sticky bit
+``line_length_error``. Lines beyond the 4,095th of a frame are dropped.
+
+Configuration packets
+---------------------
+
+A packet is exactly four configuration words within one VSYNC-high period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 23:16
+     - Bits 15:8
+     - Bits 7:0
+   * - 0 (header)
+     - 0xFB
+     - 0xC1
+     - 0x00
+   * - 1
+     - budget (163 to 192)
+     - offset (bits 15:11, 1 to 20) and width bits 10:8
+     - width bits 7:0 (16 to 1,280, a multiple of 16)
+   * - 2 (test controls)
+     - 0x00
+     - 0x00
+     - bit 4 bubble, bit 3 force_en, bits 2:0 force_step (below CANDIDATES)
+   * - 3 (checksum)
+     - sum of words 0 to 2, modulo 2^24
+     -
+     -
+
+The parser checks the collected words when the core reads the next word
+without the ``cfg`` marker, which is the frame's ``sof`` word. A packet with another word
+count, another header or a wrong checksum is dropped and sets
+``packet_error``. A well-formed packet with a field out of its range, or a
+reserved bit set, is dropped and sets ``range_error``. Otherwise its values
+take effect from that ``sof`` word on, so the frame whose VSYNC period
+carried the packet is the first to use them. Several packets within one
+VSYNC period are an error (``packet_error``). Words sent with host_vsync low
+are picture data and are never parsed.
+
+The panel side keeps its own copy of width and offset. Every frame record that
+the host side passes to the panel side carries the configuration that was
+active for that frame, and the panel side loads it at its own frame start, so
+a new configuration never applies to the tail of the previous panel frame.
+
+.. list-table:: Configuration registers
+   :header-rows: 1
+
+   * - Register
+     - Reset
+     - Legal range
+     - Function
+   * - width
+     - 1,280
+     - 16 to 1,280, multiple of 16
+     - pixels per line
+   * - budget
+     - 192
+     - 163 to 192
+     - segment budget in bits, step index included
+   * - offset
+     - 12
+     - 1 to 20
+     - lines between the host writing a line and the panel reading it
+   * - force_en, force_step
+     - 0, 0
+     - force_step below CANDIDATES
+     - finest step that the select may choose
+   * - bubble
+     - 0
+     - 0 or 1
+     - the encoder stalls one cycle at every segment boundary
+
+Line buffer
+-----------
+
+The line buffer holds 24 line slots of 240 words (80 segments of 3 words).
+Slot s lies in macro s/2, at base address 256 x (s mod 2). The write port uses
+even core cycles and the read port odd ones, so a write and a read can meet on
+one macro without conflict, and the order between them is free because they
+never address the same slot (see below).
+
+The write slot pointer advances by one for every picture line, written or
+dropped, and wraps from 23 to 0 across frames. A slot is marked full when its
+last word is written, and empty when the panel has read its last word. A line
+that starts while its slot is still full (the host laps the panel) is dropped:
+it is not written, the slot keeps the older line, and the sticky bit
+``overflow`` is set. The panel reads a line only from a full slot. A panel line
+whose slot is not full when the panel starts it (the panel reaches a line not
+yet written) is sent as black pixels and sets the sticky bit ``underflow``.
+Both outcomes repeat line by line for as long as the condition lasts.
+
+Every macro is accessed through ``fbc_sram``. Its inputs (address, data and
+enables of both ports) are launched by falling-edge registers, one shared set
+per port, with per-macro enables, because a same-edge launch misses the
+macro's hold time. Read data is registered on the rising edge after the read,
+next to the macro's A_DOUT pins. A_BM and A_BIST_BM are tied high, and A_DLY is
+tied high as the datasheet recommends. Both clock pins take core_clk.
+A_MEN and A_BIST_MEN are forced low after their registers while the core reset
+is asserted or test_mode is high. A_BIST_EN is held at 0 in test mode, has no
+asynchronous reset, and is cleared two cycles after the core reset is
+asserted, once both enables are already low. A_BIST_EN changes only with both
+enables low in the cycle before and the cycle after the change.
+
+Panel interface and timing
+--------------------------
+
+The panel port is panel_pclk, panel_de, panel_hsync, panel_vsync and
+panel_data[23:0], with the same bit order and polarities as the host port.
+panel_pclk is the output of a toggle register on core_clk. The panel output
+registers are clocked by core_clk and load only in the cycle at whose end
+panel_pclk rises, so data and clock leave on the same edge and the panel
+samples on the next rising edge of panel_pclk.
+
+The panel timing generator counts in panel clocks with the host's measured
+timing: each line lasts h_total clocks, panel_hsync is high for the first
+h_sync clocks, and panel_de is high for ``width`` clocks from clock h_start. A
+panel frame starts with panel_vsync high for v_sync lines, sends v_active
+lines from line v_start on, and ends one line after its last active line.
+Between frames the generator keeps sending blank lines with panel_hsync.
+
+A panel frame starts at the later of two events: the host has completed
+max(offset - v_start, 1) lines of the new frame, and the panel's previous
+frame has ended. Because the panel frame ends one line after its last active
+line, which is well before the host frame ends, the vertical blanking absorbs
+the drift between the host clock and core_clk/2, and the lag of the panel
+behind the host does not grow from frame to frame. At each panel frame start,
+lines of earlier frames that the panel has not read are dropped and their
+slots emptied. The host side keeps one frame record (first slot, timing and
+configuration) for the panel. A host frame that starts before the panel has
+taken the previous record replaces it, and the panel skips that frame.
+
+Throughput figure
+-----------------
+
+The figure ``line_cycles`` is the larger of the encoder's and the decoder's
+busy cycles per line. The encoder counts core cycles from a line's first
+sample to the next line's first sample, leaving out cycles in which it waits
+for input. The decoder counts in the same way, leaving out cycles in which
+its output is not demanded. Both counts are read through the STATUS register.
+It must be at most 2,560 for 1,280-pixel lines, and it measures the core's
+capacity rather than the host's line period. The bubble test control adds one
+stall cycle per segment and shows the figure rising.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source and reach
+   * - core_clk
+     - 8.680 ns (func, bist), 40 ns (shift), 20 ns (capture)
+     - north pad, every unit but the TAP, both clock pins of every macro
+   * - host_pclk
+     - 17.361 ns (func, bist), 40 ns (shift), 20 ns (capture)
+     - west pad, capture registers, timing measurement and FIFO write side
+   * - jtag_tck
+     - 50 ns in every mode
+     - north pad, TAP and boundary-scan register
+   * - panel_pclk
+     - 17.361 ns
+     - toggle register on core_clk, forwarded through a matched output path
+
+The core clock's duty cycle is specified at 45 to 55%. The macro inputs are
+launched on the falling edge, so the constraints use a 50% waveform and add
+0.434 ns of setup uncertainty to core_clk paths between edges of opposite
+sense. Uncertainty is otherwise 0.26 ns for setup and 0.05 ns for hold on every
+clock in every mode.
+
+Resets
+------
+
+``rst_n`` resets the host and core domains. Each domain has a
+``fbc_reset_sync`` with asynchronous assertion and a two-stage synchronized
+release. The host domain's release is held back until the core domain has
+left reset, so no host word enters the FIFO while the logic behind it is in
+reset. ``jtag_trst_n`` resets the TAP and the boundary-scan register alone,
+asynchronously, as does five TCK cycles of jtag_tms high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - rst_n
+     - 8 core_clk cycles (69.4 ns), with core_clk and host_pclk running
+     - clears the host and core domains: FIFO, parser, pending and active
+       configuration (back to reset values), measured timing, encoder,
+       line slots (all empty), decoder, panel timing (outputs low), sticky
+       status, MBIST state and status. A running MBIST stops. The TAP is
+       not affected.
+   * - jtag_trst_n
+     - 1 jtag_tck cycle (50 ns)
+     - TAP to Test-Logic-Reset, IR to IDCODE, boundary-scan register to
+       its reset state. The core is not affected, a running MBIST goes on,
+       and the panel keeps its functional outputs.
+
+Eight core cycles cover the two-stage release, the clearing of A_BIST_EN two
+cycles after reset assertion, and two host_pclk cycles for the host
+synchronizer. While either reset is asserted its ports accept nothing: host
+words are not written, TAP shifts are ignored. After rst_n is released the
+core leaves reset on the third core_clk rising edge, and the host side two
+host_pclk edges after that.
+
+Test modes
+----------
+
+``test_mode`` is a dedicated pin. In test mode host_data[15:0] carry
+scan_in[15:0], panel_data[15:0] carry scan_out[15:0] and host_de carries
+scan_en. The synchronized resets are bypassed to rst_n, every clock gate is
+transparent while scan_en is high, A_MEN and A_BIST_MEN are held low, and
+A_BIST_EN is held at 0.
+
+.. list-table:: Test-mode pin map
+   :header-rows: 1
+
+   * - Pad
+     - Functional
+     - Test mode
+   * - host_data[15:0]
+     - pixel G and B bits
+     - scan_in[15:0], chain i on bit i
+   * - host_de
+     - data enable
+     - scan_en
+   * - panel_data[15:0]
+     - pixel G and B bits
+     - scan_out[15:0], chain i on bit i
+   * - core_clk, host_pclk
+     - clocks
+     - shift and capture clocks
+   * - rst_n
+     - reset
+     - reset of both domains, unsynchronized
+
+All flip-flops but those of the TAP and the boundary-scan register are on 16
+chains, stitched in placement order and balanced within 2% in shift cycles.
+Falling-edge flip-flops stand at the head of each chain, in placement order
+among themselves, because a rising-edge flip-flop followed by a falling-edge
+one loses a bit in shift. A lockup latch (sg13g2_dllrq_1) stands wherever a
+chain passes between host_pclk and core_clk, and no chain ends on a
+synchronizer's first stage.
+
+Memory BIST
+-----------
+
+``fbc_mbist`` runs March C- over the twelve macros in two groups of six
+(macros 0 to 5, then 6 to 11), once with a solid background and once with a
+checkerboard background::
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+Each element operation takes one core cycle, so a group takes 10 x 512 cycles
+and a whole run 2 x 2 x 5,120 cycles plus the mode changes, about 20,700
+cycles (the requirement is under 50,000). The solid background writes all
+zeros as 0. The checkerboard writes 0x5555555555555555 as 0 at even addresses
+and its inverse at odd ones. Each wrapper makes the data word next to its
+macro from two control bits, compares its own registered read data with the
+expected word, and keeps its own fail bit and the first failing address.
+
+A run is started through MBIST_CTRL and may be read at any time through
+MBIST_STATUS. While a run is going, functional accesses to the macros are
+suppressed. At its end every line slot is empty, so the panel shows black
+lines until the host has written new ones. A start while a run is going is
+ignored.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1. TDI and TMS are sampled on the rising edge of
+jtag_tck, and jtag_tdo changes on the falling edge. jtag_tdo drives only in
+Shift-IR and Shift-DR and is high impedance otherwise, on an
+sg13g2_IOPadTriOut16mA pad. The instruction register is 4 bits and captures
+0b0001. IDCODE is selected after reset.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0000
+     - EXTEST
+     - boundary scan, 57 bits
+   * - 0001
+     - SAMPLE/PRELOAD
+     - boundary scan, 57 bits
+   * - 0010
+     - IDCODE
+     - 32 bits, 0x1FBC0001
+   * - 1000
+     - MBIST_CTRL
+     - 4 bits
+   * - 1001
+     - MBIST_STATUS
+     - 136 bits
+   * - 1010
+     - STATUS
+     - 64 bits
+   * - 1111 and all others
+     - BYPASS
+     - 1 bit
+
+Data registers shift least significant bit first. The IDCODE's manufacturer
+field is 0 (unassigned).
+
+.. list-table:: MBIST_CTRL
+   :header-rows: 1
+
+   * - Bit
+     - Function
+   * - 0
+     - start: Update-DR with this bit set starts a run
+   * - 3:1
+     - reserved, write 0
+
+.. list-table:: MBIST_STATUS, captured in Capture-DR
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 0
+     - busy
+   * - 1
+     - done: a run has ended since reset
+   * - 2
+     - fail: some macro failed in the last run
+   * - 3
+     - reserved, 0
+   * - 4 + 11m
+     - macro m done (m = 0 to 11)
+   * - 5 + 11m
+     - macro m failed
+   * - 14 + 11m to 6 + 11m
+     - macro m's first failing address
+
+While busy is 1 the per-macro fields read 0.
+
+.. list-table:: STATUS, captured in Capture-DR
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 0
+     - overflow (sticky)
+   * - 1
+     - underflow (sticky)
+   * - 2
+     - packet_error (sticky)
+   * - 3
+     - range_error (sticky)
+   * - 4
+     - line_length_error (sticky)
+   * - 5
+     - fifo_overflow (sticky)
+   * - 7:6
+     - reserved, 0
+   * - 19:8
+     - encoder line_cycles of the last complete line, saturating at 4,095
+   * - 31:20
+     - decoder line_cycles of the last complete line, saturating at 4,095
+   * - 42:32
+     - active width
+   * - 50:43
+     - active budget
+   * - 55:51
+     - active offset
+   * - 59:56
+     - force_en and force_step
+   * - 60
+     - bubble
+   * - 63:61
+     - reserved, 0
+
+The sticky bits are cleared only by rst_n. The TAP captures the sticky bits
+through two-stage synchronizers. The other fields change only at a line end or
+a frame start and are captured without synchronization, so a read that meets
+such a change can return a torn value and should be repeated.
+
+The boundary-scan register has one cell for each signal pad other than the
+clock and JTAG pads: 28 output cells for the panel pads and 29 observe-only
+input cells, 57 bits in all. Bits 0 to 27, nearest TDO, are panel_pclk,
+panel_de, panel_hsync, panel_vsync and panel_data[0] to [23]. Bits 28 to 56
+are rst_n, test_mode, host_de, host_hsync, host_vsync and host_data[0] to
+[23]. EXTEST drives the panel pads from the update stage of their cells.
+core_clk, host_pclk and the JTAG pads have no cell.
+
+Pads
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal pads
+     - Supply pads
+   * - west
+     - host_pclk at the centre, host_de, host_hsync, host_vsync,
+       host_data[23:12]
+     - 1 VDD, 1 VSS, 2 IOVDD, 2 IOVSS
+   * - south
+     - host_data[11:0] (west part), panel_data[11:8] (east part)
+     - 2 VDD, 2 VSS, 1 IOVDD, 1 IOVSS
+   * - east
+     - panel_pclk at the centre, panel_de, panel_hsync, panel_vsync,
+       panel_data[23:12]
+     - 1 VDD, 1 VSS, 2 IOVDD, 2 IOVSS
+   * - north
+     - core_clk, rst_n, test_mode, jtag_tck, jtag_tms, jtag_tdi,
+       jtag_tdo, jtag_trst_n (west part), panel_data[7:0] (east part)
+     - 2 VDD, 2 VSS, 1 IOVDD, 1 IOVSS
+
+Inputs use sg13g2_IOPadIn, outputs sg13g2_IOPadOut30mA for the 10 pF panel
+load, and jtag_tdo sg13g2_IOPadTriOut16mA.
+
+Unit interfaces
+---------------
+
+All units below the pads run on core_clk unless named otherwise, and take an
+active-low reset whose release is synchronous to their clock. A transfer
+happens in a cycle in which valid and ready are both high.
+
+.. list-table:: ``fbc_encoder`` (parameter CANDIDATES)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - pix_valid, pix_ready
+     - in, out
+     - pixel handshake; ready is high at most every other cycle
+   * - pix_data[23:0]
+     - in
+     - R, G, B
+   * - pix_sof, pix_sol, pix_eol
+     - in
+     - first pixel of frame, first and last pixel of line
+   * - cfg_budget[7:0], cfg_force_en, cfg_force_step[2:0], cfg_bubble
+     - in
+     - active configuration, constant within a line
+   * - word_valid
+     - out
+     - a coded word, at most one every other cycle, never refused
+   * - word_data[63:0]
+     - out
+     - the word
+   * - word_sof, word_sol, word_eol
+     - out
+     - first word of frame, first and last word of line
+   * - line_cycles[11:0]
+     - out
+     - busy cycles of the last complete line
+
+.. list-table:: ``fbc_decoder``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - line_start
+     - in
+     - one-cycle pulse that starts a line, only while busy is low
+   * - line_segments[6:0]
+     - in
+     - segments in the line, 1 to 80, sampled with line_start
+   * - fetch
+     - out
+     - asks for the line's next word, at most one every other cycle
+   * - word_valid, word_data[63:0]
+     - in
+     - the fetched words, in order, after any latency; never refused
+   * - pix_valid, pix_ready, pix_data[23:0]
+     - out, in, out
+     - decoded pixels
+   * - pix_last
+     - out
+     - last pixel of the line
+   * - busy
+     - out
+     - from line_start until the last pixel is taken
+   * - line_cycles[11:0]
+     - out
+     - busy cycles of the last complete line, leaving out cycles in which
+       pix_valid is high and pix_ready low
