@@ -215,11 +215,15 @@ at most 4,095 cycles, h_start of at least 40 cycles, h_total at least the line
 width plus h_start plus 16, v_start of at least 1 line, and v_sync + v_start +
 v_active + 2 at most 4,095 lines.
 
+After reset the receiver ignores the host until it has seen host_vsync high,
+so that a frame is never entered in its middle.
+
 The FIFO holds 16 words. The core reads at up to one word every cycle while
 the line former or parser can take it, and the encoder takes one pixel every
 two cycles, so the FIFO fills only when the host runs faster than the core. A
 host word that finds the FIFO full is dropped and sets the sticky bit
-``fifo_overflow``.
+``fifo_overflow``. Its ``sol`` and ``sof`` markers pass to the next word
+that is written, so the line and frame structure survives.
 
 Line former
 ^^^^^^^^^^^
@@ -299,7 +303,8 @@ a new configuration never applies to the tail of the previous panel frame.
    * - bubble
      - 0
      - 0 or 1
-     - the encoder stalls one cycle at every segment boundary
+     - the encoder stalls one cycle at the first segment boundary of every
+       line
 
 Line buffer
 -----------
@@ -319,6 +324,15 @@ it is not written, the slot keeps the older line, and the sticky bit
 whose slot is not full when the panel starts it (the panel reaches a line not
 yet written) is sent as black pixels and sets the sticky bit ``underflow``.
 Both outcomes repeat line by line for as long as the condition lasts.
+A slot that the panel passes without reading it is marked skipped. If its
+line is being written, the write completes and the slot is emptied instead of
+marked full. If its line has not started yet, that line is dropped without
+being written, and the skipped mark is cleared. The panel therefore never
+shows a line from an earlier pass of the write pointer.
+
+The lines of a frame whose measured timing is not yet valid (the first frame
+after reset) are dropped without being written and set no status bit, since
+the panel cannot show that frame.
 
 Every macro is accessed through ``fbc_sram``. Its inputs (address, data and
 enables of both ports) are launched by falling-edge registers, one shared set
@@ -370,7 +384,8 @@ for input. The decoder counts in the same way, leaving out cycles in which
 its output is not demanded. Both counts are read through the STATUS register.
 It must be at most 2,560 for 1,280-pixel lines, and it measures the core's
 capacity rather than the host's line period. The bubble test control adds one
-stall cycle per segment and shows the figure rising.
+stall cycle at the first segment boundary of each line, which the FIFO absorbs
+at full host rate, and shows the figure rising by one.
 
 Clocks
 ------
@@ -716,3 +731,55 @@ happens in a cycle in which valid and ready are both high.
      - out
      - busy cycles of the last complete line, leaving out cycles in which
        pix_valid is high and pix_ready low
+
+Floorplan
+---------
+
+The die is square, with 22 pad sites a side. The core is sized so that the
+standard cells fill 56% of the core area outside the macros. Sign-off's own
+utilisation figure counts the macros as well, so the project's floorplan
+check measures this one.
+
+The twelve macros are 784.48 x 191.34 um each, 1.80 mm2 in all. They stand in
+two columns of six with their long edges horizontal and a 60 um spine between
+the columns. Each column holds a north and a south stack of three rows. Rows
+N1 and N2 (S1 and S2) face each other across a 60 um channel, and N3 (S3)
+stands back to back with N2 (S2) and faces the centre band. The macros' pins
+are all on one long edge, which faces the channel or the band that serves the
+row.
+
+.. list-table:: Core regions (first estimate)
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - I/O band
+     - 25 to 40 um inside the core edge
+     - boundary-scan cells, host capture registers, panel output registers,
+       test muxes
+   * - macro stacks
+     - 3 x 191.34 um + 60 um channel each
+     - macros, read registers, compare logic along the channels
+   * - centre band
+     - about 370 x 1,660 um
+     - FIFO read side and parser (west), encoder and packer, decoder (east),
+       panel timing (east end)
+   * - spine
+     - 60 um between the columns
+     - clock trunk, write and read buses to the outer rows, MBIST sequencer
+       and line-buffer control, scan crossings
+
+Three limits set the core, and the design is close to all of them:
+
+- Utilization: 1.80 mm2 of macros and about 0.65 mm2 of cells after the tree
+  and repair give 1.80 + 0.65 / 0.56 = 2.96 mm2, or 1,720 um a side.
+- Macro row: 2 x 784.48 + 60 + 2 x 25 = 1,679 um across, and
+  2 x (3 x 191.34 + 60) + 370 + 2 x 25 = 1,688 um down.
+- Pad ring: 22 pads of 80 um with fillers, two 180 um corners and 140 um for
+  bond pads and seal ring give a die of about 2,445 um, which leaves a core
+  of about 1,735 um.
+
+The floorplan stage recomputes all three from the measured cell area and
+prints which one sets the core. When the macro row or the pad ring sets it,
+the measured utilization is reported against 56% with that cause.
