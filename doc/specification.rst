@@ -331,8 +331,9 @@ being written, and the skipped mark is cleared. The panel therefore never
 shows a line from an earlier pass of the write pointer.
 
 The lines of a frame whose measured timing is not yet valid (the first frame
-after reset) are dropped without being written and set no status bit, since
-the panel cannot show that frame.
+after reset) are dropped without being written. They leave the write slot
+pointer where it is and set no status bit, since the panel cannot show that
+frame.
 
 Every macro is accessed through ``fbc_sram``. Its inputs (address, data and
 enables of both ports) are launched by falling-edge registers, one shared set
