@@ -1,0 +1,471 @@
+// Line buffer of 24 coded line slots in twelve macros, with slot bookkeeping and the frame record.
+module fbc_line_buffer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         word_valid,
+  input  logic [63:0]  word_data,
+  input  logic         word_sof,
+  input  logic         word_sol,
+  input  logic         word_eol,
+  input  logic [10:0]  cfg_width,
+  input  logic [4:0]   cfg_offset,
+  input  logic [11:0]  tim_h_total,
+  input  logic [11:0]  tim_h_sync,
+  input  logic [11:0]  tim_h_start,
+  input  logic [11:0]  tim_v_sync,
+  input  logic [11:0]  tim_v_start,
+  input  logic [11:0]  tim_v_active,
+  input  logic         tim_valid,
+  output logic         frame_ready,
+  input  logic         frame_take,
+  output logic [10:0]  frame_width,
+  output logic [11:0]  frame_h_total,
+  output logic [11:0]  frame_h_sync,
+  output logic [11:0]  frame_h_start,
+  output logic [11:0]  frame_v_sync,
+  output logic [11:0]  frame_v_start,
+  output logic [11:0]  frame_v_active,
+  input  logic         line_request,
+  input  logic [6:0]   line_segments,
+  output logic         line_grant,
+  input  logic         decoder_busy,
+  input  logic         fetch,
+  output logic         fetch_valid,
+  output logic [63:0]  fetch_data,
+  input  logic         bist_busy,
+  input  logic         bist_active,
+  input  logic [11:0]  bist_men,
+  input  logic         bist_wen,
+  input  logic         bist_ren,
+  input  logic [8:0]   bist_addr,
+  input  logic         bist_invert,
+  input  logic         bist_checker,
+  input  logic         bist_clear,
+  output logic [11:0]  bist_fail,
+  output logic [107:0] bist_fail_addr,
+  output logic         overflow,
+  output logic         underflow
+);
+
+  localparam int SLOTS = 24;
+
+  // A suppressed read returns this segment (step 0, 32 zero residuals), which
+  // decodes to mid grey, so the decoder always finishes its line.
+  localparam logic [63:0] GREY_SEGMENT = 64'h1FFF_FFFF_E000_0000;
+
+  logic                write_cycle;      // even cycle, macros take a write
+  logic                access_blocked;
+  logic                active_delay;
+  logic                active_tail;      // bist_active in either of the last two cycles
+
+  logic [SLOTS-1:0]    slot_full;
+  logic [SLOTS-1:0]    slot_new;         // written in the newest host frame
+
+  logic [4:0]          write_slot;
+  logic [11:0]         write_macro;
+  logic [7:0]          write_index;
+  logic                write_live;
+  logic                frame_shown;      // the frame has a valid record
+  logic                word_shown;
+  logic                word_live;
+  logic                word_accept;
+  logic [7:0]          word_index;
+  logic [4:0]          lines_done;
+
+  logic                queue_valid;
+  logic [63:0]         queue_data;
+  logic [8:0]          queue_addr;
+  logic [11:0]         queue_macro;
+  logic                write_launch;
+
+  logic                record_pending;
+  logic [4:0]          record_first_slot;
+  logic [4:0]          record_offset;
+  logic [4:0]          start_lines;
+  logic                start_lines_reached;
+
+  logic [4:0]          read_slot;
+  logic                read_busy;
+  logic [4:0]          read_line_slot;
+  logic [11:0]         read_macro;
+  logic [7:0]          read_index;
+  logic [7:0]          read_last_index;
+  logic [1:0]          read_word;        // word within the segment
+  logic                read_pending;
+  logic                read_launch;
+  logic                read_done;
+  logic                request_slot_full;
+  logic                request_grant;
+
+  logic                stage1_valid;
+  logic                stage1_grey;
+  logic                stage1_first;
+  logic [11:0]         stage1_macro;
+  logic                stage2_valid;
+  logic                stage2_grey;
+  logic                stage2_first;
+  logic [11:0]         stage2_macro;
+  logic [63:0]         read_select;
+  logic [63:0]         read_data [12];
+
+  logic                launch_wen;
+  logic                launch_ren;
+  logic [11:0]         launch_men;
+  logic [8:0]          launch_addr;
+  logic [63:0]         launch_data;
+
+  logic                launch_bist_en;
+  logic [11:0]         launch_bist_men;
+  logic                launch_bist_wen;
+  logic                launch_bist_ren;
+  logic [8:0]          launch_bist_addr;
+  logic                launch_bist_invert;
+  logic                launch_bist_checker;
+
+  // PORT PHASE AND BIST SUPPRESSION
+  // fbc_mbist raises busy a cycle ahead of bist_active, which covers the
+  // cycle before the A_BIST_EN change. The functional port also stays idle
+  // for two cycles after bist_active falls, whatever busy does then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_cycle <= 1'b1;
+      active_delay <= 1'b0;
+      active_tail <= 1'b0;
+    end else begin
+      write_cycle <= !write_cycle;
+      active_delay <= bist_active;
+      active_tail <= bist_active || active_delay;
+    end
+  end
+
+  assign access_blocked = bist_busy || active_tail;
+
+  // WRITE SIDE
+  assign word_accept = word_valid && !access_blocked;
+  assign word_shown = word_sof ? tim_valid : frame_shown;
+  assign word_live = word_sol ? word_shown && !slot_full[write_slot] : write_live;
+  assign word_index = word_sol ? 8'd0 : write_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+      write_macro <= 12'd1;
+      write_index <= '0;
+      write_live <= 1'b0;
+      frame_shown <= 1'b0;
+      lines_done <= '0;
+      overflow <= 1'b0;
+    end else begin
+      if (word_valid) begin
+        write_index <= word_index + 8'd1;
+        write_live <= word_live && word_accept && !word_eol;
+        if (word_sof) begin
+          frame_shown <= tim_valid;
+        end
+        if (word_sol && word_shown && slot_full[write_slot]) begin
+          overflow <= 1'b1;
+        end
+      end else if (access_blocked) begin
+        write_live <= 1'b0;
+      end
+
+      // The panel has passed the slot that is being written, so that line
+      // must not become full and be read a whole buffer late.
+      if (line_request && !request_slot_full && read_slot == write_slot) begin
+        write_live <= 1'b0;
+      end
+
+      if (word_valid && word_sof) begin
+        lines_done <= '0;
+      end else if (word_valid && word_eol && lines_done != 5'd31) begin
+        lines_done <= lines_done + 5'd1;
+      end
+
+      if (word_valid && word_eol) begin
+        if (write_slot == 5'(SLOTS - 1)) begin
+          write_slot <= '0;
+          write_macro <= 12'd1;
+        end else begin
+          write_slot <= write_slot + 5'd1;
+          if (write_slot[0]) begin
+            write_macro <= {write_macro[10:0], 1'b0};
+          end
+        end
+      end
+    end
+  end
+
+  // WRITE QUEUE
+  // One entry is enough, because a word arrives at most every other cycle
+  // and the entry always drains in the next even cycle.
+  assign write_launch = write_cycle && queue_valid && !access_blocked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= 1'b0;
+    end else if (word_accept && word_live) begin
+      queue_valid <= 1'b1;
+    end else if (write_cycle || access_blocked) begin
+      queue_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_accept && word_live) begin
+      queue_data <= word_data;
+      queue_addr <= {write_slot[0], word_index};
+      queue_macro <= write_macro;
+    end
+  end
+
+  // FRAME RECORD
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_pending <= 1'b0;
+      record_first_slot <= '0;
+      record_offset <= '0;
+      frame_width <= '0;
+      frame_h_total <= '0;
+      frame_h_sync <= '0;
+      frame_h_start <= '0;
+      frame_v_sync <= '0;
+      frame_v_start <= '0;
+      frame_v_active <= '0;
+    end else if (word_valid && word_sof) begin
+      record_pending <= tim_valid;
+      record_first_slot <= write_slot;
+      record_offset <= cfg_offset;
+      frame_width <= cfg_width;
+      frame_h_total <= tim_h_total;
+      frame_h_sync <= tim_h_sync;
+      frame_h_start <= tim_h_start;
+      frame_v_sync <= tim_v_sync;
+      frame_v_start <= tim_v_start;
+      frame_v_active <= tim_v_active;
+    end else if (frame_take) begin
+      record_pending <= 1'b0;
+    end
+  end
+
+  // PANEL START THRESHOLD
+  // The record settles a cycle before start_lines, which is harmless because
+  // lines_done restarts from 0 with the record.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_lines <= 5'd1;
+      start_lines_reached <= 1'b0;
+    end else begin
+      if (frame_v_start < 12'(record_offset)) begin
+        start_lines <= record_offset - 5'(frame_v_start);
+      end else begin
+        start_lines <= 5'd1;
+      end
+      start_lines_reached <= !(word_valid && word_sof) && lines_done >= start_lines;
+    end
+  end
+
+  assign frame_ready = record_pending && start_lines_reached;
+
+  // LINE REQUESTS
+  assign request_slot_full = slot_full[read_slot];
+  assign request_grant = request_slot_full && !read_busy && !decoder_busy && !access_blocked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot <= '0;
+      line_grant <= 1'b0;
+      underflow <= 1'b0;
+    end else begin
+      line_grant <= line_request && request_grant;
+      if (line_request && !request_grant) begin
+        underflow <= 1'b1;
+      end
+
+      if (frame_take) begin
+        read_slot <= record_first_slot;
+      end else if (line_request) begin
+        read_slot <= read_slot == 5'(SLOTS - 1) ? 5'd0 : read_slot + 5'd1;
+      end
+    end
+  end
+
+  // READ SIDE
+  assign read_launch = !write_cycle && read_pending;
+  assign read_done = read_launch && read_busy && read_index == read_last_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_busy <= 1'b0;
+      read_line_slot <= '0;
+      read_macro <= '0;
+      read_index <= '0;
+      read_last_index <= '0;
+      read_word <= '0;
+      read_pending <= 1'b0;
+    end else begin
+      if (line_request && request_grant) begin
+        read_busy <= 1'b1;
+        read_line_slot <= read_slot;
+        read_macro <= 12'd1 << read_slot[4:1];
+        read_index <= '0;
+        read_last_index <= {line_segments, 1'b0} + {1'b0, line_segments} - 8'd1;
+        read_word <= '0;
+      end else if (read_launch) begin
+        read_index <= read_index + 8'd1;
+        read_word <= read_word == 2'd2 ? 2'd0 : read_word + 2'd1;
+        if (read_done) begin
+          read_busy <= 1'b0;
+        end
+      end
+
+      if (fetch) begin
+        read_pending <= 1'b1;
+      end else if (read_launch) begin
+        read_pending <= 1'b0;
+      end
+    end
+  end
+
+  // SLOT FLAGS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_full <= '0;
+      slot_new <= '0;
+    end else if (access_blocked) begin
+      slot_full <= '0;
+      slot_new <= '0;
+    end else begin
+      // A frame whose record is replaced before the panel takes it will not
+      // be shown, so its lines are dropped at once to keep their slots free
+      // for the new frame.
+      if (frame_take) begin
+        slot_full <= slot_full & slot_new;
+      end else if (word_valid && word_sof && record_pending) begin
+        slot_full <= slot_full & ~slot_new;
+      end
+      if (word_valid && word_sof) begin
+        slot_new <= '0;
+      end
+
+      // The slot is marked when its last word is queued, one or two cycles
+      // before the write, so that every line is marked before the first word
+      // of the next frame can arrive.
+      if (word_accept && word_live && word_eol) begin
+        slot_full[write_slot] <= 1'b1;
+        slot_new[write_slot] <= 1'b1;
+      end
+      if (read_done) begin
+        slot_full[read_line_slot] <= 1'b0;
+      end
+      // A full slot that could not be granted is dropped with its line.
+      if (line_request && !request_grant) begin
+        slot_full[read_slot] <= 1'b0;
+      end
+    end
+  end
+
+  // FUNCTIONAL LAUNCH REGISTERS
+  always_ff @(negedge clk) begin
+    launch_wen <= write_cycle;
+    launch_ren <= !write_cycle;
+    launch_data <= queue_data;
+    if (write_cycle) begin
+      launch_addr <= queue_addr;
+      launch_men <= write_launch ? queue_macro : 12'd0;
+    end else begin
+      launch_addr <= {read_line_slot[0], read_index};
+      launch_men <= read_launch && read_busy && !access_blocked ? read_macro : 12'd0;
+    end
+  end
+
+  // BIST LAUNCH REGISTERS
+  // A_BIST_EN has no reset. It follows bist_active only while the launched
+  // BIST enables are low, because fbc_mbist clears bist_active
+  // asynchronously and the macro that was accessed at the last edge must
+  // see no change before the next one.
+  always_ff @(negedge clk) begin
+    launch_bist_men <= bist_men;
+    launch_bist_wen <= bist_wen;
+    launch_bist_ren <= bist_ren;
+    launch_bist_addr <= bist_addr;
+    launch_bist_invert <= bist_invert;
+    launch_bist_checker <= bist_checker;
+    if (launch_bist_men == 12'd0) begin
+      launch_bist_en <= bist_active;
+    end
+  end
+
+  // READ PIPELINE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+    end else begin
+      stage1_valid <= read_launch;
+      stage2_valid <= stage1_valid;
+      fetch_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_grey <= !read_busy || access_blocked;
+    stage1_first <= read_word == 2'd0;
+    stage1_macro <= read_macro;
+    stage2_grey <= stage1_grey;
+    stage2_first <= stage1_first;
+    stage2_macro <= stage1_macro;
+  end
+
+  always_comb begin
+    read_select = '0;
+    for (int m = 0; m < 12; m++) begin
+      read_select = read_select | (read_data[m] & {64{stage2_macro[m]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage2_valid) begin
+      if (stage2_grey) begin
+        fetch_data <= stage2_first ? GREY_SEGMENT : 64'd0;
+      end else begin
+        fetch_data <= read_select;
+      end
+    end
+  end
+
+  // MACROS
+  for (genvar m = 0; m < 12; m++) begin : g_macro
+    fbc_sram u_sram (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .test_mode      (test_mode),
+      .men            (launch_men[m]),
+      .wen            (launch_wen),
+      .ren            (launch_ren),
+      .addr           (launch_addr),
+      .wdata          (launch_data),
+      .rdata          (read_data[m]),
+      .bist_en        (launch_bist_en),
+      .bist_men       (launch_bist_men[m]),
+      .bist_wen       (launch_bist_wen),
+      .bist_ren       (launch_bist_ren),
+      .bist_addr      (launch_bist_addr),
+      .bist_invert    (launch_bist_invert),
+      .bist_checker   (launch_bist_checker),
+      .bist_clear     (bist_clear),
+      .bist_fail      (bist_fail[m]),
+      .bist_fail_addr (bist_fail_addr[9*m +: 9])
+    );
+  end
+
+  // ASSERTIONS
+  assert property (@(posedge clk) disable iff (!rst_n) !(word_valid && queue_valid && !write_cycle))
+    else $error("encoder word while the write queue is held");
+  assert property (@(posedge clk) disable iff (!rst_n) !(fetch && read_pending && write_cycle))
+    else $error("decoder fetch while a read is held");
+  assert property (@(posedge clk) disable iff (!rst_n) !bist_active || ($past(bist_busy) && bist_busy))
+    else $error("bist_active without busy in this and the previous cycle");
+
+endmodule

@@ -1,0 +1,232 @@
+// Panel timing generator, pixel FIFO and output registers on the forwarded core_clk/2.
+module fbc_panel_tx (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        frame_ready,
+  output logic        frame_take,
+  input  logic [10:0] frame_width,
+  input  logic [11:0] frame_h_total,
+  input  logic [11:0] frame_h_sync,
+  input  logic [11:0] frame_h_start,
+  input  logic [11:0] frame_v_sync,
+  input  logic [11:0] frame_v_start,
+  input  logic [11:0] frame_v_active,
+  output logic        line_request,
+  output logic [6:0]  line_segments,
+  input  logic        line_grant,
+  output logic        decoder_start,
+  input  logic        pix_valid,
+  output logic        pix_ready,
+  input  logic [23:0] pix_data,
+  input  logic        pix_last,
+  output logic        panel_pclk,
+  output logic        panel_de,
+  output logic        panel_hsync,
+  output logic        panel_vsync,
+  output logic [23:0] panel_data
+);
+
+  localparam int FIFO_DEPTH = 8;
+
+  logic        tick;                 // panel_pclk rises at the end of this cycle
+  logic        running;
+  logic        in_frame;
+  logic [11:0] h_count;
+  logic [11:0] v_count;
+  logic [11:0] v_next;
+  logic        line_end;
+  logic        frame_over;
+  logic        line_vsync;
+  logic        line_active;
+  logic        line_shown;           // granted, pixels come from the decoder
+  logic        line_filled;          // the decoder has delivered its last pixel
+  logic        pixel_enable;
+  logic        pixel_pop;
+
+  logic [6:0]  segments;
+  logic [11:0] h_last;
+  logic [11:0] h_sync;
+  logic [11:0] h_start;
+  logic [11:0] h_de_end;
+  logic [11:0] v_sync;
+  logic [11:0] v_start;
+  logic [11:0] v_end;                // blank line that closes the frame
+
+  logic [23:0] fifo_data [FIFO_DEPTH];
+  logic [2:0]  fifo_write;
+  logic [2:0]  fifo_read;
+  logic [3:0]  fifo_count;
+  logic        fifo_push;
+
+  // PANEL CLOCK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      panel_pclk <= 1'b0;
+    end else begin
+      panel_pclk <= !panel_pclk;
+    end
+  end
+
+  assign tick = !panel_pclk;
+
+  // FRAME START
+  // The record is copied only at a frame start, so a new configuration never
+  // reaches the tail of the frame that is going out.
+  assign line_end = h_count == h_last;
+  assign frame_over = !in_frame || v_count == v_end;
+  assign frame_take = tick && frame_ready && (!running || (line_end && frame_over));
+  assign v_next = v_count + 12'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segments <= '0;
+      h_last <= '0;
+      h_sync <= '0;
+      h_start <= '0;
+      h_de_end <= '0;
+      v_sync <= '0;
+      v_start <= '0;
+      v_end <= '0;
+    end else if (frame_take) begin
+      segments <= frame_width[10:4];
+      h_last <= frame_h_total - 12'd1;
+      h_sync <= frame_h_sync;
+      h_start <= frame_h_start;
+      h_de_end <= frame_h_start + 12'(frame_width);
+      v_sync <= frame_v_sync;
+      v_start <= frame_v_start;
+      v_end <= frame_v_start + frame_v_active;
+    end
+  end
+
+  assign line_segments = segments;
+
+  // TIMING COUNTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      in_frame <= 1'b0;
+      h_count <= '0;
+      v_count <= '0;
+      line_vsync <= 1'b0;
+      line_active <= 1'b0;
+    end else if (frame_take) begin
+      running <= 1'b1;
+      in_frame <= 1'b1;
+      h_count <= '0;
+      v_count <= '0;
+      line_vsync <= frame_v_sync != 12'd0;
+      line_active <= 1'b0;
+    end else if (tick && running) begin
+      if (!line_end) begin
+        h_count <= h_count + 12'd1;
+      end else begin
+        h_count <= '0;
+        if (frame_over) begin
+          in_frame <= 1'b0;
+          line_vsync <= 1'b0;
+          line_active <= 1'b0;
+        end else begin
+          v_count <= v_next;
+          if (v_next == v_sync) begin
+            line_vsync <= 1'b0;
+          end
+          if (v_next == v_start) begin
+            line_active <= 1'b1;
+          end
+          if (v_next == v_end) begin
+            line_active <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // LINE REQUEST AND DECODER START
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_request <= 1'b0;
+      decoder_start <= 1'b0;
+      line_shown <= 1'b0;
+    end else begin
+      line_request <= tick && running && line_active && h_count == 12'd0;
+      decoder_start <= line_grant;
+      if (line_request) begin
+        line_shown <= 1'b0;
+      end else if (line_grant) begin
+        line_shown <= 1'b1;
+      end
+    end
+  end
+
+  // PIXEL FIFO
+  // Emptied at each line request, so a short delivery cannot shift the next line.
+  assign pix_ready = fifo_count != 4'(FIFO_DEPTH) && !line_filled;
+  assign fifo_push = pix_valid && pix_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+      line_filled <= 1'b0;
+    end else if (line_request) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+      line_filled <= 1'b0;
+    end else begin
+      if (fifo_push) begin
+        fifo_write <= fifo_write + 3'd1;
+      end
+      if (pixel_pop) begin
+        fifo_read <= fifo_read + 3'd1;
+      end
+      if (fifo_push && !pixel_pop) begin
+        fifo_count <= fifo_count + 4'd1;
+      end else if (pixel_pop && !fifo_push) begin
+        fifo_count <= fifo_count - 4'd1;
+      end
+      if (fifo_push && pix_last) begin
+        line_filled <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      fifo_data[fifo_write] <= pix_data;
+    end
+  end
+
+  // OUTPUT REGISTERS
+  // Loaded only in the cycle that ends with panel_pclk rising, so data and
+  // clock leave on the same edge.
+  assign pixel_enable = line_active && h_count >= h_start && h_count < h_de_end;
+  assign pixel_pop = tick && running && pixel_enable && line_shown && fifo_count != 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      panel_de <= 1'b0;
+      panel_hsync <= 1'b0;
+      panel_vsync <= 1'b0;
+      panel_data <= '0;
+    end else if (tick && running) begin
+      panel_de <= pixel_enable;
+      panel_hsync <= h_count < h_sync;
+      panel_vsync <= line_vsync;
+      panel_data <= pixel_pop ? fifo_data[fifo_read] : 24'd0;
+    end
+  end
+
+  // ASSERTIONS
+  assert property (@(posedge clk) disable iff (!rst_n)
+      $past(tick)
+      || (panel_de == $past(panel_de) && panel_hsync == $past(panel_hsync)
+          && panel_vsync == $past(panel_vsync) && panel_data == $past(panel_data)))
+    else $error("panel output changed away from the panel_pclk rising edge");
+  assert property (@(posedge clk) disable iff (!rst_n)
+      !(tick && running && pixel_enable && line_shown && fifo_count == 4'd0 && h_start >= 12'd40))
+    else $error("panel pixel FIFO empty during DE");
+
+endmodule

@@ -1,0 +1,166 @@
+ROOT := $(abspath ../../..)
+RTL := $(ROOT)/rtl
+BUILD := $(ROOT)/build/unit_core
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELLS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Units written elsewhere can be replaced by stand-ins until they are in rtl/.
+STANDINS ?=
+
+LINE_BUFFER := $(RTL)/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv
+PANEL := $(RTL)/fbc_panel_tx.sv
+
+VERILATOR := verilator
+SIM_FLAGS := --binary --timing --assert -j 4 --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
+
+.PHONY: all lint elaborate line_buffer broken panel panel_broken core icarus clean
+
+all: lint elaborate line_buffer broken panel panel_broken core icarus
+
+lint:
+	$(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL --top-module fbc_core \
+	  kit.vlt -y $(RTL) $(STANDINS) $(CELLS) $(SRAM) $(RTL)/fbc_core.sv
+
+# Elaboration of the core in Yosys, with the kit cells and macro as black boxes
+elaborate:
+	mkdir -p $(BUILD)
+	yosys -q -l $(BUILD)/elaborate.log -p "read_liberty -lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	  read_liberty -lib $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib; \
+	  read_slang $(filter-out $(RTL)/fbc_chip.sv,$(wildcard $(RTL)/*.sv)) $(STANDINS) --top fbc_core; \
+	  hierarchy -check -top fbc_core"
+
+line_buffer:
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/line_buffer --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(LINE_BUFFER) $(SRAM)
+	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=all | tee $(BUILD)/line_buffer_all.log
+	grep -q "^PASS" $(BUILD)/line_buffer_all.log
+	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=reset_during_bist | tee $(BUILD)/line_buffer_reset.log
+	grep -q "^PASS" $(BUILD)/line_buffer_reset.log
+	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=test_mode | tee $(BUILD)/line_buffer_test_mode.log
+	grep -q "^PASS" $(BUILD)/line_buffer_test_mode.log
+	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=bist_fault | tee $(BUILD)/line_buffer_bist_fault.log
+	grep -q "^PASS" $(BUILD)/line_buffer_bist_fault.log
+
+# Each of these runs must fail: a forbidden BIST sequence, busy late against
+# bist_active, a line buffer whose A_BIST_EN register follows bist_active
+# through a reset, one that reads every odd slot from the even slot's half of
+# the macro, a wrapper that lets A_MEN through in test mode, and a BIST
+# compare blind to the low byte.
+broken: line_buffer
+	! $(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=bad_sequence > $(BUILD)/bad_sequence.log 2>&1
+	grep -q "A_BIST_EN change" $(BUILD)/bad_sequence.log
+	! $(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=busy_late > $(BUILD)/busy_late.log 2>&1
+	grep -q "without busy" $(BUILD)/busy_late.log
+	mkdir -p $(BUILD)/broken_rtl
+	sed -e '/if (launch_bist_men == 12.d0) begin/,/end/c\    launch_bist_en <= bist_active;' \
+	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/broken --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/broken/Vtb_fbc_line_buffer +test=reset_during_bist > $(BUILD)/broken_reset.log 2>&1
+	grep -q "A_BIST_EN change" $(BUILD)/broken_reset.log
+	sed -e 's/{read_line_slot\[0\], read_index}/{1'"'"'b0, read_index}/' \
+	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/broken --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/broken/Vtb_fbc_line_buffer +test=all > $(BUILD)/broken_address.log 2>&1
+	grep -q "^FAIL" $(BUILD)/broken_address.log
+	sed -e 's/assign macro_men = men \&\& rst_n \&\& !test_mode;/assign macro_men = men \&\& rst_n;/' \
+	  $(RTL)/fbc_sram.sv > $(BUILD)/broken_rtl/fbc_sram.sv
+	! diff -q $(RTL)/fbc_sram.sv $(BUILD)/broken_rtl/fbc_sram.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/broken --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/broken/Vtb_fbc_line_buffer +test=test_mode > $(BUILD)/broken_test_mode.log 2>&1
+	grep -q "macro accesses in test mode" $(BUILD)/broken_test_mode.log
+	sed -e 's/compare_valid \&\& !bist_fail \&\& rdata != expected/compare_valid \&\& !bist_fail \&\& rdata[63:8] != expected[63:8]/' \
+	  $(RTL)/fbc_sram.sv > $(BUILD)/broken_rtl/fbc_sram.sv
+	! diff -q $(RTL)/fbc_sram.sv $(BUILD)/broken_rtl/fbc_sram.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/broken --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/broken/Vtb_fbc_line_buffer +test=bist_fault > $(BUILD)/broken_compare.log 2>&1
+	grep -q "fault not reported" $(BUILD)/broken_compare.log
+
+panel:
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel --top-module tb_fbc_panel_tx \
+	  tb_fbc_panel_tx.sv $(PANEL) $(LINE_BUFFER) $(SRAM)
+	$(BUILD)/panel/Vtb_fbc_panel_tx | tee $(BUILD)/panel.log
+	grep -q "^PASS" $(BUILD)/panel.log
+
+# Each of these runs must fail: a decoder too slow for the pixel FIFO, output
+# registers loaded in every cycle, DE held one clock too long, a decoder that
+# takes the width of the newest record instead of the panel's own copy (these
+# two run without assertions, so that the testbench's own line checks report
+# them), and a frame start that ignores the offset.
+panel_broken: panel
+	! $(BUILD)/panel/Vtb_fbc_panel_tx +slow_decoder=200 > $(BUILD)/panel_slow.log 2>&1
+	grep -q "FIFO empty during DE" $(BUILD)/panel_slow.log
+	mkdir -p $(BUILD)/broken_rtl
+	sed -e 's/end else if (tick \&\& running) begin/end else if (running) begin/' \
+	  $(RTL)/fbc_panel_tx.sv > $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	! diff -q $(RTL)/fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_broken --top-module tb_fbc_panel_tx \
+	  tb_fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
+	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx > $(BUILD)/panel_phase.log 2>&1
+	grep -q "away from the panel_pclk rising edge" $(BUILD)/panel_phase.log
+	sed -e 's/h_count < h_de_end/h_count <= h_de_end/' \
+	  $(RTL)/fbc_panel_tx.sv > $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	! diff -q $(RTL)/fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_broken --top-module tb_fbc_panel_tx \
+	  tb_fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
+	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx +verilator+noassert > $(BUILD)/panel_de.log 2>&1
+	grep -q "DE of" $(BUILD)/panel_de.log
+	sed -e 's/assign line_segments = segments;/assign line_segments = frame_width[10:4];/' \
+	  $(RTL)/fbc_panel_tx.sv > $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	! diff -q $(RTL)/fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_broken --top-module tb_fbc_panel_tx \
+	  tb_fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
+	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx +verilator+noassert > $(BUILD)/panel_width.log 2>&1
+	grep -q "^FAIL" $(BUILD)/panel_width.log
+	sed -e 's/start_lines <= record_offset - 5.(frame_v_start);/start_lines <= 5'"'"'d1;/' \
+	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_broken --top-module tb_fbc_panel_tx \
+	  tb_fbc_panel_tx.sv $(PANEL) $(BUILD)/broken_rtl/fbc_line_buffer.sv $(filter-out $(RTL)/fbc_line_buffer.sv,$(LINE_BUFFER)) $(SRAM)
+	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx > $(BUILD)/panel_start.log 2>&1
+	grep -q "frame taken after" $(BUILD)/panel_start.log
+
+# The second run must fail: a panel line one clock short of the host's.
+core:
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/core --top-module tb_fbc_core \
+	  tb_fbc_core.sv -y $(RTL) $(STANDINS) $(CELLS) $(SRAM)
+	$(BUILD)/core/Vtb_fbc_core | tee $(BUILD)/core.log
+	grep -q "^PASS" $(BUILD)/core.log
+	mkdir -p $(BUILD)/broken_rtl
+	sed -e 's/h_last <= frame_h_total - 12.d1;/h_last <= frame_h_total - 12'"'"'d2;/' \
+	  $(RTL)/fbc_panel_tx.sv > $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	! diff -q $(RTL)/fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/core_broken --top-module tb_fbc_core \
+	  tb_fbc_core.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv -y $(RTL) $(STANDINS) $(CELLS) $(SRAM)
+	! $(BUILD)/core_broken/Vtb_fbc_core > $(BUILD)/core_broken.log 2>&1
+	grep -q "panel line of 1399 clocks" $(BUILD)/core_broken.log
+
+# The same testbenches in a four-state simulator, without the assertions. The
+# last run must fail: a sticky bit without its reset stays unknown.
+icarus:
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -gno-assertions -DFUNCTIONAL -o $(BUILD)/icarus/line_buffer.vvp -s tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(LINE_BUFFER) $(SRAM)
+	vvp -n $(BUILD)/icarus/line_buffer.vvp +test=all | tee $(BUILD)/icarus_line_buffer.log
+	grep -q "^PASS" $(BUILD)/icarus_line_buffer.log
+	iverilog -g2012 -gno-assertions -DFUNCTIONAL -o $(BUILD)/icarus/panel.vvp -s tb_fbc_panel_tx \
+	  tb_fbc_panel_tx.sv $(PANEL) $(LINE_BUFFER) $(SRAM)
+	vvp -n $(BUILD)/icarus/panel.vvp | tee $(BUILD)/icarus_panel.log
+	grep -q "^PASS" $(BUILD)/icarus_panel.log
+	mkdir -p $(BUILD)/broken_rtl
+	sed -e '/if (!rst_n) begin/,/end else begin/{/overflow <= 1.b0;/d}' \
+	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	iverilog -g2012 -gno-assertions -DFUNCTIONAL -o $(BUILD)/icarus/broken.vvp -s tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv $(filter-out $(RTL)/fbc_line_buffer.sv,$(LINE_BUFFER)) $(SRAM)
+	! vvp -n $(BUILD)/icarus/broken.vvp +test=all > $(BUILD)/icarus_broken.log 2>&1
+	grep -q "unknown control output" $(BUILD)/icarus_broken.log
+
+clean:
+	rm -rf $(BUILD)/line_buffer $(BUILD)/broken $(BUILD)/broken_rtl $(BUILD)/panel $(BUILD)/panel_broken $(BUILD)/core $(BUILD)/core_broken $(BUILD)/icarus $(BUILD)/*.log

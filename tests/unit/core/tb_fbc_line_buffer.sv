@@ -1,0 +1,477 @@
+// Unit testbench of the line buffer with the kit SRAM model and fbc_mbist.
+`timescale 1ns/1ps
+module tb_fbc_line_buffer;
+
+  localparam int SEGMENTS = 2;
+  localparam int WORDS = 3 * SEGMENTS;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         test_mode = 1'b0;
+
+  logic         word_valid = 1'b0;
+  logic [63:0]  word_data = '0;
+  logic         word_sof = 1'b0;
+  logic         word_sol = 1'b0;
+  logic         word_eol = 1'b0;
+  logic [4:0]   cfg_offset = 5'd3;
+  logic [11:0]  tim_v_start = 12'd1;
+  logic         tim_valid = 1'b1;
+
+  logic         frame_ready;
+  logic         frame_take = 1'b0;
+  logic [10:0]  frame_width;
+  logic [11:0]  frame_h_total;
+  logic [11:0]  frame_h_sync;
+  logic [11:0]  frame_h_start;
+  logic [11:0]  frame_v_sync;
+  logic [11:0]  frame_v_start;
+  logic [11:0]  frame_v_active;
+  logic         line_request = 1'b0;
+  logic         line_grant;
+  logic         decoder_busy = 1'b0;
+  logic         fetch = 1'b0;
+  logic         fetch_valid;
+  logic [63:0]  fetch_data;
+  logic         overflow;
+  logic         underflow;
+
+  logic         start_toggle = 1'b0;
+  logic         manual_bist = 1'b0;
+  logic         manual_busy = 1'b0;
+  logic         manual_active = 1'b0;
+  logic [11:0]  manual_men = '0;
+  logic         mbist_active;
+  logic [11:0]  mbist_men;
+  logic         mbist_wen;
+  logic         mbist_ren;
+  logic [8:0]   mbist_addr;
+  logic         mbist_invert;
+  logic         mbist_checker;
+  logic         mbist_clear;
+  logic         mbist_busy;
+  logic [135:0] mbist_status;
+  logic [11:0]  bist_fail;
+  logic [107:0] bist_fail_addr;
+
+  int           errors = 0;
+  int           cycle = 0;
+  logic [63:0]  received [$];
+
+  always #4.34 clk = !clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // UNITS UNDER TEST
+  fbc_line_buffer u_line_buffer (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .word_valid     (word_valid),
+    .word_data      (word_data),
+    .word_sof       (word_sof),
+    .word_sol       (word_sol),
+    .word_eol       (word_eol),
+    .cfg_width      (11'(16 * SEGMENTS)),
+    .cfg_offset     (cfg_offset),
+    .tim_h_total    (12'd200),
+    .tim_h_sync     (12'd8),
+    .tim_h_start    (12'd40),
+    .tim_v_sync     (12'd2),
+    .tim_v_start    (tim_v_start),
+    .tim_v_active   (12'd30),
+    .tim_valid      (tim_valid),
+    .frame_ready    (frame_ready),
+    .frame_take     (frame_take),
+    .frame_width    (frame_width),
+    .frame_h_total  (frame_h_total),
+    .frame_h_sync   (frame_h_sync),
+    .frame_h_start  (frame_h_start),
+    .frame_v_sync   (frame_v_sync),
+    .frame_v_start  (frame_v_start),
+    .frame_v_active (frame_v_active),
+    .line_request   (line_request),
+    .line_segments  (7'(SEGMENTS)),
+    .line_grant     (line_grant),
+    .decoder_busy   (decoder_busy),
+    .fetch          (fetch),
+    .fetch_valid    (fetch_valid),
+    .fetch_data     (fetch_data),
+    .bist_busy      (manual_bist ? manual_busy : mbist_busy),
+    .bist_active    (manual_bist ? manual_active : mbist_active),
+    .bist_men       (manual_bist ? manual_men : mbist_men),
+    .bist_wen       (manual_bist ? 1'b0 : mbist_wen),
+    .bist_ren       (manual_bist ? 1'b1 : mbist_ren),
+    .bist_addr      (mbist_addr),
+    .bist_invert    (mbist_invert),
+    .bist_checker   (mbist_checker),
+    .bist_clear     (mbist_clear),
+    .bist_fail      (bist_fail),
+    .bist_fail_addr (bist_fail_addr),
+    .overflow       (overflow),
+    .underflow      (underflow)
+  );
+
+  fbc_mbist u_mbist (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .start_toggle   (start_toggle),
+    .bist_active    (mbist_active),
+    .bist_men       (mbist_men),
+    .bist_wen       (mbist_wen),
+    .bist_ren       (mbist_ren),
+    .bist_addr      (mbist_addr),
+    .bist_invert    (mbist_invert),
+    .bist_checker   (mbist_checker),
+    .bist_clear     (mbist_clear),
+    .bist_fail      (bist_fail),
+    .bist_fail_addr (bist_fail_addr),
+    .busy           (mbist_busy),
+    .status         (mbist_status)
+  );
+
+  // HELPERS
+  function automatic logic [63:0] word_of(int tag, int index);
+    return {16'(tag), 16'(index), 32'(tag * 7919 + index * 104729)};
+  endfunction
+
+  task automatic check(input bit condition, input string what);
+    if (!condition) begin
+      errors++;
+      $display("ERROR at cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  task automatic step(input int cycles = 1);
+    repeat (cycles) @(posedge clk);
+    #1;
+  endtask
+
+  // Words leave the encoder at most every other cycle, here with random
+  // gaps so that they meet both port phases.
+  task automatic write_line(input int tag, input bit sof);
+    for (int i = 0; i < WORDS; i++) begin
+      word_valid = 1'b1;
+      word_data = word_of(tag, i);
+      word_sof = sof && i == 0;
+      word_sol = i == 0;
+      word_eol = i == WORDS - 1;
+      step();
+      word_valid = 1'b0;
+      word_sof = 1'b0;
+      word_sol = 1'b0;
+      word_eol = 1'b0;
+      step(1 + $urandom_range(0, 2));
+    end
+  endtask
+
+  task automatic request_line(output bit granted);
+    line_request = 1'b1;
+    step();
+    line_request = 1'b0;
+    granted = line_grant;
+  endtask
+
+  // Stands in for the decoder: one fetch every other cycle, then waits for
+  // the words of the line.
+  task automatic read_line(input int tag);
+    bit granted;
+    received.delete();
+    decoder_busy = 1'b0;
+    request_line(granted);
+    check(granted, $sformatf("line %0d not granted", tag));
+    decoder_busy = 1'b1;
+    for (int i = 0; i < WORDS; i++) begin
+      fetch = 1'b1;
+      step();
+      fetch = 1'b0;
+      step(1 + $urandom_range(0, 1));
+    end
+    step(8);
+    decoder_busy = 1'b0;
+    check(received.size() == WORDS, $sformatf("line %0d: %0d words returned", tag, received.size()));
+    for (int i = 0; i < WORDS && i < received.size(); i++) begin
+      check(received[i] == word_of(tag, i),
+            $sformatf("line %0d word %0d: read %h, expected %h", tag, i, received[i], word_of(tag, i)));
+    end
+  endtask
+
+  task automatic take_frame();
+    frame_take = 1'b1;
+    step();
+    frame_take = 1'b0;
+  endtask
+
+  task automatic run_bist();
+    start_toggle = 1'b1;
+    step(20);
+    check(mbist_busy, "BIST did not start");
+    while (mbist_busy) begin
+      step();
+    end
+    check(mbist_status[1] && !mbist_status[2], $sformatf("BIST status %h", mbist_status[3:0]));
+  endtask
+
+  always @(posedge clk) begin
+    if (fetch_valid) begin
+      received.push_back(fetch_data);
+    end
+  end
+
+  // KNOWN CONTROLS
+  // Meaningful in a four-state simulator: from two cycles after the first
+  // reset on, no control output or macro enable may be unknown. The XOR
+  // reduction is used because $isunknown of a concatenation misbehaves in
+  // Icarus 13.
+  int known_from = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && known_from == 0) known_from <= cycle + 2;
+    if (known_from != 0 && cycle > known_from) begin
+      check((^{frame_ready, line_grant, fetch_valid, overflow, underflow, bist_fail,
+               u_line_buffer.launch_men, u_line_buffer.launch_wen, u_line_buffer.launch_ren,
+               u_line_buffer.launch_bist_men, u_line_buffer.launch_bist_en}) !== 1'bx,
+            "unknown control output");
+    end
+  end
+
+  // MACRO PIN ACCESSES
+  int          pin_accesses = 0;
+  logic [11:0] pin_enabled;
+
+  for (genvar m = 0; m < 12; m++) begin : g_pins
+    assign pin_enabled[m] = u_line_buffer.g_macro[m].u_sram.macro_men
+                         || u_line_buffer.g_macro[m].u_sram.macro_bist_men
+                         || u_line_buffer.g_macro[m].u_sram.macro_bist_en;
+  end
+
+  always @(posedge clk) begin
+    if (pin_enabled != '0) pin_accesses <= pin_accesses + 1;
+  end
+
+  // MACRO 0 TRAFFIC
+  // Records the last write and read cycles on macro 0, to show that both
+  // ports meet on one macro in alternate cycles.
+  int last_write0 = -100;
+  int last_read0 = -100;
+  int alternations = 0;
+
+  always @(posedge clk) begin
+    if (u_line_buffer.g_macro[0].u_sram.macro_men) begin
+      if (u_line_buffer.g_macro[0].u_sram.wen) begin
+        last_write0 <= cycle;
+        if (cycle - last_read0 == 1) alternations <= alternations + 1;
+      end
+      if (u_line_buffer.g_macro[0].u_sram.ren) begin
+        last_read0 <= cycle;
+        if (cycle - last_write0 == 1) alternations <= alternations + 1;
+      end
+    end
+  end
+
+  // TESTS
+  initial begin
+    bit granted;
+    int skipped_slot;
+    string test_name;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "all";
+
+    step(10);
+    rst_n = 1'b1;
+    step(5);
+
+    if (test_name == "bad_sequence") begin
+      // bist_active rises together with a BIST access, which the datasheet forbids
+      manual_bist = 1'b1;
+      manual_busy = 1'b1;
+      step(2);
+      manual_active = 1'b1;
+      manual_men = 12'h001;
+      step(4);
+      $display("FAIL bad sequence ran without an assertion");
+      $fatal(1);
+    end
+
+    if (test_name == "busy_late") begin
+      // busy rises together with bist_active instead of a cycle ahead
+      manual_bist = 1'b1;
+      manual_busy = 1'b1;
+      manual_active = 1'b1;
+      step(4);
+      $display("FAIL late busy ran without an assertion");
+      $fatal(1);
+    end
+
+    if (test_name == "reset_during_bist") begin
+      start_toggle = 1'b1;
+      step(3000);
+      check(mbist_active, "BIST not running before the reset");
+      #2.9 rst_n = 1'b0;
+      step(8);
+      rst_n = 1'b1;
+      step(5);
+      check(u_line_buffer.launch_bist_en == 1'b0, "A_BIST_EN not cleared by the reset");
+      step(20);
+      while (mbist_busy) step();
+      start_toggle = 1'b0;
+      step(5);
+      run_bist();
+    end
+
+    if (test_name == "bist_fault") begin
+      // One bit of macro 3 flips after the first w0 element, so the r0 at
+      // that address is the first failure and no other macro fails
+      start_toggle = 1'b1;
+      wait (u_mbist.element == 3'd1);
+      u_line_buffer.g_macro[3].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[77][5] = 1'b1;
+      while (!mbist_busy) step();
+      while (mbist_busy) step();
+      check(mbist_status[1] && mbist_status[2], "fault not reported");
+      for (int m = 0; m < 12; m++) begin
+        check(mbist_status[5 + 11 * m] == (m == 3), $sformatf("macro %0d fail bit wrong", m));
+      end
+      check(mbist_status[14 + 11 * 3 -: 9] == 9'd77,
+            $sformatf("first failing address %0d", mbist_status[14 + 11 * 3 -: 9]));
+    end
+
+    if (test_name == "test_mode") begin
+      // No macro access and no A_BIST_EN in test mode, and a clean return
+      // to functional mode through a reset
+      test_mode = 1'b1;
+      pin_accesses = 0;
+      write_line(1, 1'b1);
+      write_line(2, 1'b0);
+      start_toggle = 1'b1;
+      step(50);
+      check(pin_accesses == 0, $sformatf("%0d macro accesses in test mode", pin_accesses));
+      rst_n = 1'b0;
+      step(2);
+      test_mode = 1'b0;
+      start_toggle = 1'b0;
+      step(8);
+      rst_n = 1'b1;
+      step(5);
+      write_line(3, 1'b1);
+      write_line(4, 1'b0);
+      take_frame();
+      read_line(3);
+      read_line(4);
+    end
+
+    if (test_name == "all") begin
+      // Alternate cycles on macro 0: slot 1 is written while slot 0 is read
+      write_line(1, 1'b1);
+      take_frame();
+      fork
+        write_line(2, 1'b0);
+        read_line(1);
+      join
+      check(alternations > 0, "no write and read in adjacent cycles on macro 0");
+      $display("macro 0: %0d writes next to a read", alternations);
+      read_line(2);
+      check(!overflow && !underflow, "sticky status set by normal traffic");
+
+      // Overflow: 24 lines fill every slot, the 25th finds its slot full
+      for (int line = 0; line < 24; line++) write_line(100 + line, 1'b0);
+      check(!overflow, "overflow before the buffer was full");
+      write_line(124, 1'b0);
+      check(overflow, "overflow not set");
+      read_line(100);
+      for (int line = 1; line < 24; line++) read_line(100 + line);
+
+      // Underflow: the slot after the last one read is empty
+      request_line(granted);
+      check(!granted && underflow, "empty slot granted or underflow not set");
+
+      // Frame start drops the unread lines of the earlier frame
+      write_line(200, 1'b0);
+      write_line(201, 1'b1);
+      check(!frame_ready, "frame ready before max(offset - v_start, 1) lines");
+      write_line(202, 1'b0);
+      step(2);
+      check(frame_ready, "frame not ready after max(offset - v_start, 1) lines");
+      check(u_line_buffer.slot_full[3] && u_line_buffer.slot_full[4], "lines not written");
+      take_frame();
+      check(!frame_ready, "frame ready after the take");
+      check(!u_line_buffer.slot_full[3], "line of the earlier frame kept");
+      read_line(201);
+      read_line(202);
+
+      // BIST with traffic on the functional port, then every slot is empty
+      write_line(300, 1'b0);
+      start_toggle = 1'b1;
+      fork
+        for (int line = 0; line < 40; line++) write_line(400 + line, 1'b0);
+        begin
+          step(30);
+          request_line(granted);
+          check(!granted, "line granted during BIST");
+        end
+      join
+      while (mbist_busy) step();
+      check(mbist_status[1] && !mbist_status[2], $sformatf("BIST status %h", mbist_status[3:0]));
+      check(u_line_buffer.slot_full == '0, "slots full after BIST");
+
+      // Reset clears the sticky bits and every slot. The start toggle is
+      // brought back to 0 first, because fbc_mbist takes a toggle left at 1
+      // across its reset for a new start.
+      start_toggle = 1'b0;
+      step(5);
+      rst_n = 1'b0;
+      step(8);
+      rst_n = 1'b1;
+      step(3);
+      check(!overflow && !underflow && u_line_buffer.slot_full == '0, "reset left state behind");
+
+      // Normal traffic again after BIST and reset
+      write_line(500, 1'b1);
+      write_line(501, 1'b0);
+      write_line(502, 1'b0);
+      step(2);
+      take_frame();
+      read_line(500);
+      read_line(501);
+      check(!overflow && $countones(u_line_buffer.slot_full) == 1, "line 502 not kept");
+
+      // A frame without a valid record is never written and cannot overflow
+      tim_valid = 1'b0;
+      write_line(600, 1'b1);
+      for (int line = 1; line < 30; line++) write_line(600 + line, 1'b0);
+      check(!overflow, "overflow from a frame without a record");
+      check($countones(u_line_buffer.slot_full) == 1, "line of a frame without a record written");
+      tim_valid = 1'b1;
+
+      // A frame replaced before the panel takes it drops its lines at once
+      skipped_slot = u_line_buffer.write_slot;
+      write_line(700, 1'b1);
+      write_line(701, 1'b0);
+      check(u_line_buffer.slot_full[skipped_slot], "line 700 not written");
+      write_line(710, 1'b1);
+      check(!u_line_buffer.slot_full[skipped_slot], "line of a skipped frame kept");
+      check($countones(u_line_buffer.slot_full) == 2, "slots of the skipped frame still full");
+      take_frame();
+      check($countones(u_line_buffer.slot_full) == 1, "earlier frame kept after the take");
+      read_line(710);
+      check(!overflow && u_line_buffer.slot_full == '0, "slots left full");
+    end
+
+    step(20);
+    if (errors == 0) begin
+      $display("PASS %s", test_name);
+    end else begin
+      $display("FAIL %s with %0d errors", test_name, errors);
+      $fatal(1);
+    end
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("FAIL timeout");
+    $fatal(1);
+  end
+
+endmodule
