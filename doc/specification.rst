@@ -381,8 +381,10 @@ Throughput figure
 The figure ``line_cycles`` is the larger of the encoder's and the decoder's
 busy cycles per line. The encoder counts core cycles from a line's first
 sample to the next line's first sample, leaving out cycles in which it waits
-for input. The decoder counts in the same way, leaving out cycles in which
-its output is not demanded. Both counts are read through the STATUS register.
+for input. The decoder counts core cycles from the decode of a line's first
+code to the decode of its last code, both included, leaving out cycles in
+which decoding is held because its output queue is full. Both counts are
+read through the STATUS register.
 It must be at most 2,560 for 1,280-pixel lines, and it measures the core's
 capacity rather than the host's line period. The bubble test control adds one
 stall cycle at the first segment boundary of each line, which the FIFO absorbs
@@ -730,8 +732,8 @@ happens in a cycle in which valid and ready are both high.
      - from line_start until the last pixel is taken
    * - line_cycles[11:0]
      - out
-     - busy cycles of the last complete line, leaving out cycles in which
-       pix_valid is high and pix_ready low
+     - cycles of the last complete line from its first decoded code to its
+       last, leaving out cycles in which the output queue is full
 
 Floorplan
 ---------

@@ -140,26 +140,46 @@ module fbc_decoder (
     end
   end
 
-  // BUSY AND LINE CYCLES
-  logic [11:0] cycle_count;
-  logic        line_done;
+  // BUSY
+  logic line_done;
 
   assign line_done = pop && pix_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy        <= 1'b0;
+      busy <= 1'b0;
+    end else if (line_start) begin
+      busy <= 1'b1;
+    end else if (line_done) begin
+      busy <= 1'b0;
+    end
+  end
+
+  // LINE CYCLES
+  // Codes are counted where they leave the unpacker, two stages after the decode. Those
+  // stages move only on advance, so the count matches one taken at the decode itself.
+  logic        code_line_first;
+  logic        code_line_last;
+  logic        counting;
+  logic [11:0] cycle_count;
+
+  assign code_line_first = code_valid && code_first_pair && code_index == 5'd0;
+  assign code_line_last  = code_valid && code_last_pair && code_index == 5'd31;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counting    <= 1'b0;
       cycle_count <= '0;
       line_cycles <= '0;
-    end else if (line_start) begin
-      busy        <= 1'b1;
-      cycle_count <= '0;
-    end else if (busy) begin
-      if (!(pix_valid && !pix_ready) && cycle_count != CYCLES_MAX) begin
+    end else if (advance) begin
+      if (code_line_first) begin
+        counting    <= 1'b1;
+        cycle_count <= 12'd1;
+      end else if (counting && cycle_count != CYCLES_MAX) begin
         cycle_count <= cycle_count + 12'd1;
       end
-      if (line_done) begin
-        busy        <= 1'b0;
+      if (code_line_last) begin
+        counting    <= 1'b0;
         line_cycles <= cycle_count == CYCLES_MAX ? CYCLES_MAX : cycle_count + 12'd1;
       end
     end

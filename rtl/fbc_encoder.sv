@@ -151,9 +151,11 @@ module fbc_encoder #(
   // Four held pixels are the fewest that still allow one pixel every other cycle, and five
   // at most fit the two-pair queue with the pair being formed.
   logic       bubble_hold;
+  logic       segment_zero;     // issuing segment 0 of a line
   logic       issue;
   logic [1:0] phase;
   logic       pair_pop;
+  logic       line_begin;
   logic [4:0] sample_index;
   logic [4:0] issue_index;
   logic [2:0] outstanding;
@@ -161,6 +163,7 @@ module fbc_encoder #(
 
   assign issue       = pair_count != 2'd0 && !bubble_hold;
   assign pair_pop    = issue && phase == 2'd3;
+  assign line_begin  = issue && phase == 2'd0 && head_sol;
   assign issue_index = phase == 2'd0 && head_sol ? 5'd0 : sample_index;
 
   assign outstanding_next = outstanding + {2'b00, accept} - (pair_pop ? 3'd2 : 3'd0);
@@ -172,6 +175,7 @@ module fbc_encoder #(
       pair_count   <= '0;
       phase        <= '0;
       sample_index <= '0;
+      segment_zero <= 1'b0;
       bubble_hold  <= 1'b0;
       outstanding  <= '0;
       pix_ready    <= 1'b0;
@@ -187,7 +191,14 @@ module fbc_encoder #(
         phase        <= phase + 2'd1;
         sample_index <= issue_index + 5'd1;
       end
-      bubble_hold <= issue && issue_index == 5'd31 && cfg_bubble;
+      if (line_begin) begin
+        segment_zero <= 1'b1;
+      end else if (issue && issue_index == 5'd31) begin
+        segment_zero <= 1'b0;
+      end
+
+      // The bubble stalls once per line, after segment 0, and never at the end of a line.
+      bubble_hold <= issue && issue_index == 5'd31 && segment_zero && !head_eol && cfg_bubble;
       outstanding <= outstanding_next;
       pix_ready   <= !pix_ready && outstanding_next <= PIXEL_LIMIT;
     end
@@ -241,10 +252,7 @@ module fbc_encoder #(
 
   // LINE CYCLES
   logic        line_seen;
-  logic        line_begin;
   logic [11:0] cycle_count;
-
-  assign line_begin = issue && phase == 2'd0 && head_sol;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -101,6 +101,10 @@ module tb_fbc_codec_loop;
   int          pixels;
   longint      cycle;
   longint      return_due [$];
+  longint      due;
+  int          pixel_index;
+  int          encoder_cycles;  // expected line_cycles, 0 to leave unchecked
+  int          decoder_cycles;
 
   // CODED WORD STORE
   always @(posedge clk) begin
@@ -122,7 +126,7 @@ module tb_fbc_codec_loop;
     cycle++;
     fetch_valid = 1'b0;
     if (fetch) begin
-      automatic longint due = cycle + longint'($urandom_range(latency_max - 1, 1));
+      due = cycle + longint'($urandom_range(latency_max - 1, 1));
       if (return_due.size() != 0 && due <= return_due[$]) begin
         due = return_due[$] + 1;
       end
@@ -145,10 +149,10 @@ module tb_fbc_codec_loop;
   // PIXEL CHECKER
   always @(posedge clk) begin
     if (rst_n && dec_valid && dec_ready) begin
-      automatic int index = decode_line * width + pixels;
-      if (dec_data !== expected[index]) begin
+      pixel_index = decode_line * width + pixels;
+      if (dec_data !== expected[pixel_index]) begin
         if (errors < 10) begin
-          $display("ERROR: line %0d pixel %0d is %06x, expected %06x", decode_line, pixels, dec_data, expected[index]);
+          $display("ERROR: line %0d pixel %0d is %06x, expected %06x", decode_line, pixels, dec_data, expected[pixel_index]);
         end
         errors++;
       end
@@ -209,6 +213,12 @@ module tb_fbc_codec_loop;
       cfg_force_en = 1'b1;
     end
     cfg_bubble = $test$plusargs("bubble");
+    if (!$value$plusargs("encoder_cycles=%d", encoder_cycles)) begin
+      encoder_cycles = 0;
+    end
+    if (!$value$plusargs("decoder_cycles=%d", decoder_cycles)) begin
+      decoder_cycles = 0;
+    end
     $readmemh(input_file, source);
     $readmemh(output_file, expected);
     errors = 0;
@@ -251,6 +261,16 @@ module tb_fbc_codec_loop;
             errors++;
           end
           $display("line %0d: encoder line_cycles %0d, decoder line_cycles %0d", l, encoder_line_cycles, decoder_line_cycles);
+
+          // The encoder figure is of its last complete line, which is line 0 at the earliest
+          if (encoder_cycles != 0 && encoder_line_cycles != 12'(encoder_cycles)) begin
+            $display("ERROR: line %0d encoder line_cycles %0d, expected %0d", l, encoder_line_cycles, encoder_cycles);
+            errors++;
+          end
+          if (decoder_cycles != 0 && decoder_line_cycles != 12'(decoder_cycles)) begin
+            $display("ERROR: line %0d decoder line_cycles %0d, expected %0d", l, decoder_line_cycles, decoder_cycles);
+            errors++;
+          end
         end
       end
     join

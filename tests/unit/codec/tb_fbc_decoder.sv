@@ -36,6 +36,8 @@ module tb_fbc_decoder;
   int          pixels;
   longint      cycle;
   longint      return_due [$];
+  longint      due;
+  logic [23:0] expected;
   logic        fetch_last = 1'b0;
 
   // WORD SOURCE
@@ -44,7 +46,7 @@ module tb_fbc_decoder;
     cycle++;
     word_valid = 1'b0;
     if (fetch) begin
-      automatic longint due = cycle + longint'($urandom_range(latency_max - 1, 1));
+      due = cycle + longint'($urandom_range(latency_max - 1, 1));
       if (return_due.size() != 0 && due <= return_due[$]) begin
         due = return_due[$] + 1;
       end
@@ -68,7 +70,7 @@ module tb_fbc_decoder;
   // PIXEL CHECKER
   always @(posedge clk) begin
     if (rst_n && pix_valid && pix_ready) begin
-      automatic logic [23:0] expected = vectors[current * VECTOR_LINES + 21 + pixels][23:0];
+      expected = vectors[current * VECTOR_LINES + 21 + pixels][23:0];
       if (pix_data !== expected) begin
         $display("ERROR: segment %0d pixel %0d is %06x, expected %06x", current, pixels, pix_data, expected);
         errors++;
@@ -135,6 +137,13 @@ module tb_fbc_decoder;
       end
       if (pixels != 16 || fetched != 3 || returned != 3) begin
         $display("ERROR: segment %0d gave %0d pixels from %0d fetches", v, pixels, fetched);
+        errors++;
+      end
+
+      // A one-segment line has all its words before the first code, so latency and
+      // backpressure never show in the count
+      if (line_cycles != 12'd32) begin
+        $display("ERROR: segment %0d line_cycles %0d, expected 32", v, line_cycles);
         errors++;
       end
     end

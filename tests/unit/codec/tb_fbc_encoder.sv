@@ -33,6 +33,7 @@ module tb_fbc_encoder;
   logic [63:0] vectors [VECTOR_LINES * VECTORS_MAX];
   string       cases;
   int          vector_count;
+  int          line_segments;   // vectors per line, 1 for 16-pixel lines
   int          stall_percent;
   int          errors;
   int          words_seen;
@@ -42,6 +43,13 @@ module tb_fbc_encoder;
   longint      first_accept;
   longint      last_accept;
   longint      cycle;
+  int          check_segment;
+  int          check_index;
+  int          check_base;
+  logic [63:0] check_word;
+  int          send_base;
+  int          line_position;
+  int          expected_cycles;
 
   // PIXEL DRIVER
   task automatic send_pixel(input logic [23:0] data, input logic sof, input logic sol, input logic eol);
@@ -63,24 +71,26 @@ module tb_fbc_encoder;
   // WORD CHECKER
   always @(negedge clk) begin
     if (rst_n && word_valid) begin
-      automatic int segment = words_seen / 3;
-      automatic int index = words_seen % 3;
-      automatic int base = segment * VECTOR_LINES;
-      automatic logic [63:0] expected = vectors[base + 18 + index];
-      if (segment >= vector_count) begin
+      check_segment = words_seen / 3;
+      check_index   = words_seen % 3;
+      check_base    = check_segment * VECTOR_LINES;
+      check_word    = vectors[check_base + 18 + check_index];
+      line_position = (check_segment - first_segment) % line_segments;
+      if (check_segment >= vector_count) begin
         $display("ERROR: word beyond the last vector");
         errors++;
       end else begin
-        if (word_data !== expected) begin
-          $display("ERROR: segment %0d word %0d is %016x, expected %016x", segment, index, word_data, expected);
+        if (word_data !== check_word) begin
+          $display("ERROR: segment %0d word %0d is %016x, expected %016x", check_segment, check_index, word_data, check_word);
           errors++;
         end
-        if (index == 0 && word_data[63:61] !== vectors[base + 17][2:0]) begin
-          $display("ERROR: segment %0d step %0d, expected %0d", segment, word_data[63:61], vectors[base + 17][2:0]);
+        if (check_index == 0 && word_data[63:61] !== vectors[check_base + 17][2:0]) begin
+          $display("ERROR: segment %0d step %0d, expected %0d", check_segment, word_data[63:61], vectors[check_base + 17][2:0]);
           errors++;
         end
-        if (word_sol !== (index == 0) || word_eol !== (index == 2) || word_sof !== (index == 0 && segment == first_segment)) begin
-          $display("ERROR: segment %0d word %0d markers sof %b sol %b eol %b", segment, index, word_sof, word_sol, word_eol);
+        if (word_sol !== (check_index == 0 && line_position == 0) || word_eol !== (check_index == 2 && line_position == line_segments - 1)
+            || word_sof !== (check_index == 0 && check_segment == first_segment)) begin
+          $display("ERROR: segment %0d word %0d markers sof %b sol %b eol %b", check_segment, check_index, word_sof, word_sol, word_eol);
           errors++;
         end
       end
@@ -126,6 +136,9 @@ module tb_fbc_encoder;
     if (!$value$plusargs("vectors=%d", vector_count)) begin
       vector_count = 200;
     end
+    if (!$value$plusargs("line_segments=%d", line_segments)) begin
+      line_segments = 1;
+    end
     if ($test$plusargs("bubble")) begin
       cfg_bubble = 1'b1;
     end
@@ -144,13 +157,18 @@ module tb_fbc_encoder;
     repeat (3) @(posedge clk);
     @(negedge clk);
 
+    // Each vector brings its own configuration, so lines of several segments change it inside
+    // the line, which the encoder interface does not require. The encoder latches it per
+    // segment and the words stay exact.
     for (int v = 0; v < vector_count; v++) begin
-      automatic int base = v * VECTOR_LINES;
-      cfg_budget     = vectors[base][11:4];
-      cfg_force_en   = vectors[base][3];
-      cfg_force_step = vectors[base][2:0];
+      send_base      = v * VECTOR_LINES;
+      cfg_budget     = vectors[send_base][11:4];
+      cfg_force_en   = vectors[send_base][3];
+      cfg_force_step = vectors[send_base][2:0];
       for (int p = 0; p < 16; p++) begin
-        send_pixel(vectors[base + 1 + p][23:0], v == first_segment && p == 0, p == 0, p == 15);
+        send_pixel(vectors[send_base + 1 + p][23:0], v == first_segment && p == 0,
+                   p == 0 && (v - first_segment) % line_segments == 0,
+                   p == 15 && (v - first_segment) % line_segments == line_segments - 1);
 
         // Reset in mid-segment, then resume with the next vector as a new frame
         if (v == reset_at && p == 7) begin
@@ -170,8 +188,11 @@ module tb_fbc_encoder;
       $display("ERROR: %0d words, expected %0d", words_seen, 3 * vector_count);
       errors++;
     end
-    if (stall_percent == 0 && reset_at < 0 && line_cycles != (cfg_bubble ? 12'd33 : 12'd32)) begin
-      $display("ERROR: line_cycles %0d", line_cycles);
+
+    // Input stalls are not counted, and the bubble falls only between segments 0 and 1
+    expected_cycles = 32 * line_segments + (cfg_bubble && line_segments > 1 ? 1 : 0);
+    if (line_cycles != 12'(expected_cycles)) begin
+      $display("ERROR: line_cycles %0d, expected %0d", line_cycles, expected_cycles);
       errors++;
     end
     $display("line_cycles %0d, %0d pixels accepted in %0d cycles", line_cycles, accepts, last_accept - first_accept + 1);
@@ -180,7 +201,7 @@ module tb_fbc_encoder;
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS tb_fbc_encoder CANDIDATES %0d, %0d segments, stall %0d%%", CANDIDATES, vector_count, stall_percent);
+      $display("PASS tb_fbc_encoder CANDIDATES %0d, %0d segments, %0d per line, stall %0d%%", CANDIDATES, vector_count, line_segments, stall_percent);
     end else begin
       $display("FAIL tb_fbc_encoder, %0d errors", errors);
     end
