@@ -90,7 +90,7 @@ Quantizer candidates
 --------------------
 
 The encoder codes every segment in parallel at ``CANDIDATES`` steps (legal 4
-to 8, default 6). Candidate k uses the step 2^k, for k = 0 to CANDIDATES-1.
+to 8). The design uses 8, as the section Size derives. Candidate k uses the step 2^k, for k = 0 to CANDIDATES-1.
 Each candidate has its own predictors for Y, Co and Cg, which are reset at the
 start of every segment to Y = 128, Co = 0 and Cg = 0, so that each segment
 decodes alone. For each sample x with the predictor p of its component the
@@ -331,9 +331,12 @@ being written, and the skipped mark is cleared. The panel therefore never
 shows a line from an earlier pass of the write pointer.
 
 The lines of a frame whose measured timing is not yet valid (the first frame
-after reset) are dropped without being written. They leave the write slot
-pointer where it is and set no status bit, since the panel cannot show that
-frame.
+after reset) are dropped without being written and set no status bit, since
+the panel cannot show that frame. They advance the write slot pointer like
+any other picture line.
+
+The first line of a new host frame clears every skipped mark, so that marks
+left by a shorter previous frame never drop the new frame's lines.
 
 Every macro is accessed through ``fbc_sram``. Its inputs (address, data and
 enables of both ports) are launched by falling-edge registers, one shared set
@@ -734,6 +737,100 @@ happens in a cycle in which valid and ready are both high.
      - out
      - cycles of the last complete line from its first decoded code to its
        last, leaving out cycles in which the output queue is full
+
+Size
+----
+
+The plan put the units at 29,500 cells, with 2,500 more for the clock tree,
+repair and hold buffers, lockup latches and test muxes, 32,000 in all at
+CANDIDATES = 6. The first synthesis (Yosys with read_slang, mapped to the slow
+library with ABC, buffers left out) counted far fewer. We then swept
+CANDIDATES over its legal range.
+
+.. list-table:: Cells by unit at the first synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - CANDIDATES 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - fbc_host_rx
+     - 2,500
+     - 3,135
+     - 3,135
+     - 3,135
+     - 3,135
+     - 3,135
+   * - fbc_encoder
+     - 11,000
+     - 6,244
+     - 6,761
+     - 7,054
+     - 7,555
+     - 7,629
+   * - fbc_line_buffer
+     - 5,500
+     - 3,980
+     - 3,980
+     - 3,980
+     - 3,980
+     - 3,980
+   * - fbc_decoder
+     - 5,500
+     - 4,038
+     - 4,038
+     - 4,038
+     - 4,038
+     - 4,038
+   * - fbc_panel_tx
+     - 1,500
+     - 1,317
+     - 1,317
+     - 1,317
+     - 1,317
+     - 1,317
+   * - fbc_mbist
+     - 1,500
+     - 556
+     - 556
+     - 556
+     - 556
+     - 556
+   * - fbc_tap
+     - 2,000
+     - 1,131
+     - 1,131
+     - 1,131
+     - 1,131
+     - 1,131
+   * - glue in fbc_core
+     - 0
+     - 41
+     - 41
+     - 41
+     - 41
+     - 41
+   * - total
+     - 29,500
+     - 20,451
+     - 20,959
+     - 21,252
+     - 21,766
+     - 21,812
+
+CANDIDATES = 8 comes nearest the planned size, so it is the design's value.
+The design still falls about 10,000 cells short of 32,000, and we correct the
+planned size rather than pad the logic or cut its function. A candidate loop
+costs about 350 to 500 cells here against the plan's 900, because its step
+is a constant shift and its code length is a small priority encoder. The
+decoder and line buffer need about three quarters of their shares, and the
+MBIST controller and TAP about half, since the per-macro compare sits in the
+wrappers. The planned size is therefore 21,800 cells at synthesis and about
+26,000 after scan replacement, the clock tree, repair and hold buffers. Cell
+area, not count, sizes the floorplan.
 
 Floorplan
 ---------

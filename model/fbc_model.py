@@ -6,7 +6,7 @@ import sys
 from dataclasses import dataclass, replace
 from fractions import Fraction
 
-CANDIDATES = 6
+CANDIDATES = 8
 CANDIDATES_MIN = 4
 CANDIDATES_MAX = 8
 
@@ -472,8 +472,10 @@ class FrameModel:
     def host_line(self, frame, line, end):
         if frame == 0:
             self.measured_lines = self.frames[frame].lines
+            self.write_slot = (self.write_slot + 1) % LINE_SLOTS
             return
         if line == 0:
+            self.slot_skipped = [False] * LINE_SLOTS
             spec = self.frames[frame]
             self.record = PanelRecord(frame, self.write_slot, spec.width, spec.offset, self.measured_lines)
             self.measured_lines = spec.lines
@@ -750,7 +752,8 @@ def selftest_packets(test):
     test.expect(check_packet(build_packet(1296, 192, 2))[0] == "range_error", "width 1296")
     test.expect(check_packet(build_packet(256, 192, 0))[0] == "range_error", "offset 0")
     test.expect(check_packet(build_packet(256, 192, 21))[0] == "range_error", "offset 21")
-    test.expect(check_packet(build_packet(256, 192, 8, 1, 6))[0] == "range_error", "force_step 6")
+    test.expect(check_packet(build_packet(256, 192, 8, 1, 6), candidates=6)[0] == "range_error",
+                "force_step 6 with 6 candidates")
     test.expect(check_packet(build_packet(256, 192, 8, 1, 6), candidates=8)[0] == "accepted",
                 "force_step 6 with 8 candidates")
     reserved = [good[0], good[1], 0x20]

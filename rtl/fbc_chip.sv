@@ -1,5 +1,5 @@
 // Vuoksi-FBC chip top level with the pad ring around fbc_core.
-module fbc_chip #(parameter int CANDIDATES = 6) (
+module fbc_chip #(parameter int CANDIDATES = 8) (
   input  wire        core_clk,
   input  wire        rst_n,
   input  wire        test_mode,

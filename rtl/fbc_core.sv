@@ -1,6 +1,6 @@
 // Core of the display bridge below the pads, with its resets, test access and status.
 module fbc_core #(
-  parameter int CANDIDATES = 6
+  parameter int CANDIDATES = 8
 ) (
   input  logic        core_clk,
   input  logic        rst_n,

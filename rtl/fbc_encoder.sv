@@ -1,6 +1,6 @@
 // Segment encoder with parallel quantizer candidates, replay and packer.
 module fbc_encoder #(
-  parameter int CANDIDATES = 6
+  parameter int CANDIDATES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Host receiver from the capture registers to the pixel handshake with the encoder.
 module fbc_host_rx #(
-  parameter int CANDIDATES = 6
+  parameter int CANDIDATES = 8
 ) (
   input  logic        host_pclk,
   input  logic        host_rst_n,

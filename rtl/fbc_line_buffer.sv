@@ -61,8 +61,11 @@ module fbc_line_buffer (
 
   logic [SLOTS-1:0]    slot_full;
   logic [SLOTS-1:0]    slot_new;         // written in the newest host frame
+  logic [SLOTS-1:0]    slot_skipped;     // passed by the panel before its line started
 
   logic [4:0]          write_slot;
+  logic                write_lap;        // toggles as write_slot wraps
+  logic                write_open;       // between the first and last word of a line
   logic [11:0]         write_macro;
   logic [7:0]          write_index;
   logic                write_live;
@@ -81,11 +84,17 @@ module fbc_line_buffer (
 
   logic                record_pending;
   logic [4:0]          record_first_slot;
+  logic                record_first_lap;
   logic [4:0]          record_offset;
   logic [4:0]          start_lines;
   logic                start_lines_reached;
 
   logic [4:0]          read_slot;
+  logic                read_lap;
+  logic                read_at_write;    // panel and host on the same line
+  logic                read_ahead;       // panel ahead of the host
+  logic                line_passed;      // panel passes a slot that is not full
+  logic                line_started;
   logic                read_busy;
   logic [4:0]          read_line_slot;
   logic [11:0]         read_macro;
@@ -144,12 +153,14 @@ module fbc_line_buffer (
   // WRITE SIDE
   assign word_accept = word_valid && !access_blocked;
   assign word_shown = word_sof ? tim_valid : frame_shown;
-  assign word_live = word_sol ? word_shown && !slot_full[write_slot] : write_live;
+  assign word_live = word_sol ? word_shown && !slot_full[write_slot] && (word_sof || !slot_skipped[write_slot]) : write_live;
   assign word_index = word_sol ? 8'd0 : write_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= '0;
+      write_lap <= 1'b0;
+      write_open <= 1'b0;
       write_macro <= 12'd1;
       write_index <= '0;
       write_live <= 1'b0;
@@ -160,6 +171,7 @@ module fbc_line_buffer (
       if (word_valid) begin
         write_index <= word_index + 8'd1;
         write_live <= word_live && word_accept && !word_eol;
+        write_open <= !word_eol;
         if (word_sof) begin
           frame_shown <= tim_valid;
         end
@@ -172,7 +184,7 @@ module fbc_line_buffer (
 
       // The panel has passed the slot that is being written, so that line
       // must not become full and be read a whole buffer late.
-      if (line_request && !request_slot_full && read_slot == write_slot) begin
+      if (line_passed && line_started) begin
         write_live <= 1'b0;
       end
 
@@ -185,6 +197,7 @@ module fbc_line_buffer (
       if (word_valid && word_eol) begin
         if (write_slot == 5'(SLOTS - 1)) begin
           write_slot <= '0;
+          write_lap <= !write_lap;
           write_macro <= 12'd1;
         end else begin
           write_slot <= write_slot + 5'd1;
@@ -224,6 +237,7 @@ module fbc_line_buffer (
     if (!rst_n) begin
       record_pending <= 1'b0;
       record_first_slot <= '0;
+      record_first_lap <= 1'b0;
       record_offset <= '0;
       frame_width <= '0;
       frame_h_total <= '0;
@@ -235,6 +249,7 @@ module fbc_line_buffer (
     end else if (word_valid && word_sof) begin
       record_pending <= tim_valid;
       record_first_slot <= write_slot;
+      record_first_lap <= write_lap;
       record_offset <= cfg_offset;
       frame_width <= cfg_width;
       frame_h_total <= tim_h_total;
@@ -274,6 +289,7 @@ module fbc_line_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_slot <= '0;
+      read_lap <= 1'b0;
       line_grant <= 1'b0;
       underflow <= 1'b0;
     end else begin
@@ -284,8 +300,41 @@ module fbc_line_buffer (
 
       if (frame_take) begin
         read_slot <= record_first_slot;
+        read_lap <= record_first_lap;
       end else if (line_request) begin
-        read_slot <= read_slot == 5'(SLOTS - 1) ? 5'd0 : read_slot + 5'd1;
+        if (read_slot == 5'(SLOTS - 1)) begin
+          read_slot <= '0;
+          read_lap <= !read_lap;
+        end else begin
+          read_slot <= read_slot + 5'd1;
+        end
+      end
+    end
+  end
+
+  // PASSED SLOTS
+  // The lap bits order the two pointers, which the offset keeps well under
+  // 24 lines apart. A line starting in the cycle of the pass counts as
+  // started, because its first word is already accepted.
+  assign line_passed = line_request && !request_slot_full;
+  assign read_at_write = read_slot == write_slot && read_lap == write_lap;
+  assign read_ahead = read_lap == write_lap ? read_slot > write_slot : read_slot < write_slot;
+  assign line_started = read_at_write && (write_open || (word_valid && word_sol));
+
+  // A skipped mark is not cleared by BIST, since the line it drops would
+  // otherwise be read a buffer late after the run. A new host frame clears
+  // the marks as well, because the lines they wait for can no longer come.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_skipped <= '0;
+    end else if (frame_take || (word_valid && word_sof)) begin
+      slot_skipped <= '0;
+    end else begin
+      if (word_valid && word_sol) begin
+        slot_skipped[write_slot] <= 1'b0;
+      end
+      if (line_passed && (read_ahead || (read_at_write && !line_started))) begin
+        slot_skipped[read_slot] <= 1'b1;
       end
     end
   end

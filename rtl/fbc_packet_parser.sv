@@ -1,6 +1,6 @@
 // Configuration packet parser and active configuration registers.
 module fbc_packet_parser #(
-  parameter int CANDIDATES = 6
+  parameter int CANDIDATES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

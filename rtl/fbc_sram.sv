@@ -118,9 +118,32 @@ module fbc_sram (
 
   // A_BIST_EN RULE
   // Checked at the pins with no reset qualifier, so that a reset during BIST
-  // is covered as well.
+  // is covered as well. The check starts two edges after the core reset is
+  // first seen, because the registers hold arbitrary values before that. The
+  // flags feed only the assertion, so synthesis removes them.
+  logic       reset_seen;
+  logic [1:0] reset_settled;
+
+  initial begin
+    reset_seen = 1'b0;
+    reset_settled = 2'b00;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reset_settled <= {reset_settled[0], reset_seen};
+  end
+
   assert property (@(posedge clk)
-      $past(macro_bist_en) == $past(macro_bist_en, 2)
+      !reset_settled[1]
+      || $past(macro_bist_en) == $past(macro_bist_en, 2)
       || (!macro_men && !macro_bist_men
           && !$past(macro_men) && !$past(macro_bist_men)
           && !$past(macro_men, 2) && !$past(macro_bist_men, 2)))

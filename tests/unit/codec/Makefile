@@ -32,17 +32,17 @@ $(BUILD)/encoder_%/tb: tb_fbc_encoder.sv $(ENCODER_RTL)
 $(BUILD)/cases_%/segments.memh: $(ROOT)/model/fbc_model.py $(ROOT)/model/gen_cases.py
 	python3 $(ROOT)/model/gen_cases.py --candidates $* --out $(dir $@)
 
-encoder: $(BUILD)/encoder_6/tb
-	$(call run,$<,$(BUILD)/encoder_6.log)
-	$(call run,$< +stall=30,$(BUILD)/encoder_6_stall.log)
-	$(call run,$< +bubble,$(BUILD)/encoder_6_bubble_short.log)
-	$(call run,$< +bubble +line_segments=2,$(BUILD)/encoder_6_bubble.log)
-	$(call run,$< +bubble +line_segments=5 +stall=60,$(BUILD)/encoder_6_bubble_stall.log)
-	$(call run,$< +stall=20 +reset_at=100,$(BUILD)/encoder_6_reset.log)
+encoder: $(BUILD)/encoder_8/tb
+	$(call run,$<,$(BUILD)/encoder_8.log)
+	$(call run,$< +stall=30,$(BUILD)/encoder_8_stall.log)
+	$(call run,$< +bubble,$(BUILD)/encoder_8_bubble_short.log)
+	$(call run,$< +bubble +line_segments=2,$(BUILD)/encoder_8_bubble.log)
+	$(call run,$< +bubble +line_segments=5 +stall=60,$(BUILD)/encoder_8_bubble_stall.log)
+	$(call run,$< +stall=20 +reset_at=100,$(BUILD)/encoder_8_reset.log)
 
-encoder-sizes: $(BUILD)/encoder_4/tb $(BUILD)/encoder_8/tb $(BUILD)/cases_4/segments.memh $(BUILD)/cases_8/segments.memh
+encoder-sizes: $(BUILD)/encoder_4/tb $(BUILD)/encoder_6/tb $(BUILD)/cases_4/segments.memh $(BUILD)/cases_6/segments.memh
 	$(call run,$(BUILD)/encoder_4/tb +cases=$(BUILD)/cases_4/segments.memh +stall=20,$(BUILD)/encoder_4.log)
-	$(call run,$(BUILD)/encoder_8/tb +cases=$(BUILD)/cases_8/segments.memh +stall=20,$(BUILD)/encoder_8.log)
+	$(call run,$(BUILD)/encoder_6/tb +cases=$(BUILD)/cases_6/segments.memh +stall=20,$(BUILD)/encoder_6.log)
 
 # DECODER
 $(BUILD)/decoder/tb: tb_fbc_decoder.sv $(DECODER_RTL)

@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 module tb_fbc_codec_loop;
 
-  parameter int CANDIDATES = 6;
+  parameter int CANDIDATES = 8;
 
   localparam int PIXELS_MAX = 1280 * 8;
   localparam int WORDS_MAX = 240 * 8;

@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 module tb_fbc_encoder;
 
-  parameter int CANDIDATES = 6;
+  parameter int CANDIDATES = 8;
 
   localparam int VECTOR_LINES = 37;
   localparam int VECTORS_MAX = 400;

@@ -41,12 +41,14 @@ line_buffer:
 	grep -q "^PASS" $(BUILD)/line_buffer_test_mode.log
 	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=bist_fault | tee $(BUILD)/line_buffer_bist_fault.log
 	grep -q "^PASS" $(BUILD)/line_buffer_bist_fault.log
+	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=skipped_slot | tee $(BUILD)/line_buffer_skipped.log
+	grep -q "^PASS" $(BUILD)/line_buffer_skipped.log
 
 # Each of these runs must fail: a forbidden BIST sequence, busy late against
 # bist_active, a line buffer whose A_BIST_EN register follows bist_active
 # through a reset, one that reads every odd slot from the even slot's half of
-# the macro, a wrapper that lets A_MEN through in test mode, and a BIST
-# compare blind to the low byte.
+# the macro, one that writes the line of a skipped slot, a wrapper that lets
+# A_MEN through in test mode, and a BIST compare blind to the low byte.
 broken: line_buffer
 	! $(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=bad_sequence > $(BUILD)/bad_sequence.log 2>&1
 	grep -q "A_BIST_EN change" $(BUILD)/bad_sequence.log
@@ -67,6 +69,13 @@ broken: line_buffer
 	  tb_fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
 	! $(BUILD)/broken/Vtb_fbc_line_buffer +test=all > $(BUILD)/broken_address.log 2>&1
 	grep -q "^FAIL" $(BUILD)/broken_address.log
+	sed -e 's/ \&\& (word_sof || !slot_skipped\[write_slot\])//' \
+	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/broken --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/broken/Vtb_fbc_line_buffer +test=skipped_slot > $(BUILD)/broken_skipped.log 2>&1
+	grep -q "line of a skipped slot written" $(BUILD)/broken_skipped.log
 	sed -e 's/assign macro_men = men \&\& rst_n \&\& !test_mode;/assign macro_men = men \&\& rst_n;/' \
 	  $(RTL)/fbc_sram.sv > $(BUILD)/broken_rtl/fbc_sram.sv
 	! diff -q $(RTL)/fbc_sram.sv $(BUILD)/broken_rtl/fbc_sram.sv

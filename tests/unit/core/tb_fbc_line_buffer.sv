@@ -361,6 +361,60 @@ module tb_fbc_line_buffer;
       read_line(4);
     end
 
+    if (test_name == "skipped_slot") begin
+      // The panel passes slots 1 and 2 before their lines start, so both
+      // lines are dropped, and slot 3 while its line is being written
+      write_line(1, 1'b1);
+      take_frame();
+      read_line(1);
+      request_line(granted);
+      check(!granted && underflow, "slot 1 granted before its line");
+      request_line(granted);
+      check(!granted, "slot 2 granted before its line");
+      write_line(2, 1'b0);
+      write_line(3, 1'b0);
+      check(u_line_buffer.slot_full == '0, "line of a skipped slot written");
+      fork
+        write_line(4, 1'b0);
+        begin
+          step(3);
+          request_line(granted);
+          check(!granted, "slot 3 granted while its line is written");
+        end
+      join
+      check(!u_line_buffer.slot_full[3], "slot 3 full after the panel passed it");
+
+      // The rest of the lap, then the next lap's lines in slots 0 to 3
+      for (int line = 5; line < 25; line++) write_line(line, 1'b0);
+      for (int line = 5; line < 25; line++) read_line(line);
+      for (int line = 25; line < 29; line++) write_line(line, 1'b0);
+      for (int line = 25; line < 29; line++) read_line(line);
+      check(!overflow, "overflow from a dropped line");
+
+      // A new host frame clears the marks of lines that never came, here
+      // slots 4 and 5 passed after the last line of the frame
+      request_line(granted);
+      request_line(granted);
+      write_line(30, 1'b1);
+      write_line(31, 1'b0);
+      step(2);
+      take_frame();
+      read_line(30);
+      read_line(31);
+
+      // Passes across the wrap: slot 23, then slot 0 of the next lap
+      for (int line = 32; line < 49; line++) write_line(line, 1'b0);
+      for (int line = 32; line < 49; line++) read_line(line);
+      request_line(granted);
+      request_line(granted);
+      write_line(49, 1'b0);
+      write_line(50, 1'b0);
+      write_line(51, 1'b0);
+      check(u_line_buffer.slot_full == 24'h000002, "line of a slot skipped across the wrap written");
+      read_line(51);
+      check(!overflow && u_line_buffer.slot_full == '0, "slots left full");
+    end
+
     if (test_name == "all") begin
       // Alternate cycles on macro 0: slot 1 is written while slot 0 is read
       write_line(1, 1'b1);

@@ -13,6 +13,7 @@ module tb_fbc_panel_tx;
   localparam int LINE_CYCLES = 2 * H_TOTAL;
   localparam int FRAMES = 8;
   localparam int LATE_FRAME = 4;         // host stalls in the middle of this frame
+  localparam int BIST_FRAME = 2;         // functional accesses blocked for two lines of this frame
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -47,6 +48,8 @@ module tb_fbc_panel_tx;
   logic        pix_last;
   logic        overflow;
   logic        underflow;
+  logic        bist_busy = 1'b0;
+  logic        bist_active = 1'b0;
   logic [11:0] bist_fail;
   logic [107:0] bist_fail_addr;
 
@@ -104,8 +107,8 @@ module tb_fbc_panel_tx;
     .fetch          (fetch),
     .fetch_valid    (fetch_valid),
     .fetch_data     (fetch_data),
-    .bist_busy      (1'b0),
-    .bist_active    (1'b0),
+    .bist_busy      (bist_busy),
+    .bist_active    (bist_active),
     .bist_men       (12'd0),
     .bist_wen       (1'b0),
     .bist_ren       (1'b0),
@@ -270,6 +273,7 @@ module tb_fbc_panel_tx;
   int  panel_frame = -1;
   int  black_lines = 0;
   int  late_frame_black = 0;
+  int  bist_frame_black = 0;
   int  pixel_errors = 0;
   bit  line_black = 1'b0;
   bit  line_seen = 1'b0;
@@ -296,6 +300,7 @@ module tb_fbc_panel_tx;
       if (line_black) begin
         black_lines++;
         if (panel_frame == LATE_FRAME) late_frame_black++;
+        if (panel_frame == BIST_FRAME) bist_frame_black++;
       end
     end
   endtask
@@ -350,6 +355,34 @@ module tb_fbc_panel_tx;
     end
   end
 
+  // BIST WINDOW
+  // Busy and active are raised at the end of the first active line of the
+  // frame, once its pixels are out, and held for two panel lines. The lines
+  // refused then and those whose slots the run emptied must go out black.
+  int bist_refused = 0;
+
+  initial begin
+    wait (panel_frame == BIST_FRAME && u_panel_tx.v_count == 12'(V_START)
+          && u_panel_tx.h_count == 12'(H_TOTAL - 4));
+    @(posedge clk);
+    #1 bist_busy = 1'b1;
+    @(posedge clk);
+    #1 bist_active = 1'b1;
+    repeat (2 * LINE_CYCLES) @(posedge clk);
+    #1 bist_active = 1'b0;
+    @(posedge clk);
+    #1 bist_busy = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && line_request && bist_busy) begin
+      bist_refused <= bist_refused + 1;
+    end
+    if (rst_n && line_grant && (bist_busy || bist_active)) begin
+      check(1'b0, "line granted during BIST");
+    end
+  end
+
   // FRAME START RULE
   int takes = 0;
 
@@ -378,9 +411,12 @@ module tb_fbc_panel_tx;
     repeat ((FRAMES * HOST_LINES + 8) * LINE_CYCLES) @(posedge clk);
     check(panel_frame >= FRAMES - 2, $sformatf("only %0d panel frames", panel_frame + 1));
     check(late_frame_black > 0 && underflow, "late host lines did not go out black with underflow");
-    check(black_lines == late_frame_black, $sformatf("%0d black lines outside the late frame", black_lines - late_frame_black));
+    check(bist_refused == 2 && bist_frame_black == V_ACTIVE - 1,
+          $sformatf("%0d lines refused during BIST, %0d black lines in that frame", bist_refused, bist_frame_black));
+    check(black_lines == late_frame_black + bist_frame_black,
+          $sformatf("%0d black lines outside the late and BIST frames", black_lines - late_frame_black - bist_frame_black));
     check(!overflow, "overflow");
-    $display("panel frames %0d, black lines %0d", panel_frame + 1, black_lines);
+    $display("panel frames %0d, black lines %0d, %0d of them after a BIST refusal", panel_frame + 1, black_lines, bist_frame_black);
     if (errors == 0) begin
       $display("PASS panel");
     end else begin
