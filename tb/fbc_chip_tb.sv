@@ -1,0 +1,1775 @@
+module fbc_chip_tb;
+  import fbc_tb_pkg::*;
+
+  typedef logic [23:0] words_t[$];
+
+  localparam int          FILE_WORDS    = 1280 * 8;
+  localparam int          BLACK_FROM    = 16;
+  localparam logic [31:0] IDCODE        = 32'h1FBC_0001;
+  localparam int          MBIST_MIN     = 2 * 2 * 10 * 512;
+  localparam int          MBIST_LIMIT   = 50000;
+  localparam int          LINE_LIMIT    = 2560;
+  localparam real         TCK_PERIOD    = 50.0;
+
+  // PINS
+  // Logic that reads a variable written only from a class method is not
+  // woken by Verilator, so every pin that the sequences drive is public.
+  logic        core_clk    = 1'b0;
+  logic        rst_n       /* verilator public_flat_rw */ = 1'b1;
+  logic        test_mode   /* verilator public_flat_rw */ = 1'b0;
+  logic        host_pclk   = 1'b0;
+  logic        host_de     /* verilator public_flat_rw */ = 1'b0;
+  logic        host_hsync  /* verilator public_flat_rw */ = 1'b0;
+  logic        host_vsync  /* verilator public_flat_rw */ = 1'b0;
+  logic [23:0] host_data   /* verilator public_flat_rw */ = 24'h000000;
+  logic        jtag_tck    /* verilator public_flat_rw */ = 1'b0;
+  logic        jtag_tms    /* verilator public_flat_rw */ = 1'b1;
+  logic        jtag_tdi    /* verilator public_flat_rw */ = 1'b0;
+  logic        jtag_trst_n /* verilator public_flat_rw */ = 1'b1;
+  wire         panel_pclk;
+  wire         panel_de;
+  wire         panel_hsync;
+  wire         panel_vsync;
+  wire  [23:0] panel_data;
+  wire         jtag_tdo;
+
+  fbc_chip dut (
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .host_pclk   (host_pclk),
+    .host_de     (host_de),
+    .host_hsync  (host_hsync),
+    .host_vsync  (host_vsync),
+    .host_data   (host_data),
+    .panel_pclk  (panel_pclk),
+    .panel_de    (panel_de),
+    .panel_hsync (panel_hsync),
+    .panel_vsync (panel_vsync),
+    .panel_data  (panel_data),
+    .jtag_tck    (jtag_tck),
+    .jtag_tms    (jtag_tms),
+    .jtag_tdi    (jtag_tdi),
+    .jtag_trst_n (jtag_trst_n),
+    .jtag_tdo    (jtag_tdo)
+  );
+
+  // RESULTS
+  int    errors    = 0;
+  string test_name = "workload";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR at %0.1f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void expect_equal(string what, longint seen, longint wanted);
+    if (seen != wanted) begin
+      fail($sformatf("%s is %0d (0x%0h), expected %0d (0x%0h)", what, seen, seen, wanted, wanted));
+    end
+  endfunction
+
+  // CLOCKS
+  real    core_period = 8.6806;
+  real    host_period = 17.3612;
+  bit     clocks_on   /* verilator public_flat_rw */ = 1'b0;
+  longint core_cycles = 0;
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // The host clock starts at an odd fraction of the core period so that its
+  // edges never meet core edges in the same time step.
+  initial begin
+    wait (clocks_on);
+    #(core_period * 0.37);
+    forever begin
+      #(host_period / 2.0);
+      host_pclk = ~host_pclk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycles <= core_cycles + 1;
+  end
+
+  // IMAGES
+  class image_t;
+    string       name   = "";
+    int          width  = 0;
+    int          height = 0;
+    logic [23:0] pixels[];
+
+    function logic [23:0] pixel(int x, int y);
+      return pixels[y * width + x];
+    endfunction
+  endclass
+
+  logic [24:0] file_words [0:FILE_WORDS-1];
+
+  // Lines are coded independently, so a taller image made of repeated rows
+  // decodes to the same repeated rows.
+  function automatic image_t tall_image(image_t source, int height);
+    image_t image = new();
+    image.name = $sformatf("%s x%0d", source.name, height);
+    image.width = source.width;
+    image.height = height;
+    image.pixels = new[source.width * height];
+    for (int y = 0; y < height; y++) begin
+      for (int x = 0; x < source.width; x++) begin
+        image.pixels[y * source.width + x] = source.pixel(x, y % source.height);
+      end
+    end
+    return image;
+  endfunction
+
+  function automatic words_t image_row(image_t image, int y);
+    words_t row;
+    for (int x = 0; x < image.width; x++) begin
+      row.push_back(image.pixel(x, y));
+    end
+    return row;
+  endfunction
+
+  // CONFIGURATION PACKETS
+  words_t packet_words;
+  words_t no_words;
+
+  function automatic words_t make_packet(int width, int offset, int budget, bit bubble = 1'b0,
+                                         bit force_en = 1'b0, int force_step = 0);
+    words_t packet;
+    packet.push_back(24'hFBC100);
+    packet.push_back(packet_word1(budget, offset, width));
+    packet.push_back(packet_word2(bubble, force_en, force_step));
+    packet.push_back(packet_checksum(packet[0], packet[1], packet[2]));
+    return packet;
+  endfunction
+
+  function automatic words_t with_checksum(logic [23:0] word0, logic [23:0] word1, logic [23:0] word2);
+    words_t packet;
+    packet.push_back(word0);
+    packet.push_back(word1);
+    packet.push_back(word2);
+    packet.push_back(packet_checksum(word0, word1, word2));
+    return packet;
+  endfunction
+
+  function automatic words_t packet_group(int first, int count);
+    words_t packet;
+    for (int i = first; i < first + count; i++) begin
+      packet.push_back(packet_words[i]);
+    end
+    return packet;
+  endfunction
+
+  // PANEL MONITOR
+  class frame_check;
+    image_t  image;
+    bit      black_allowed = 1'b0;
+    bit      any_pixels    = 1'b0;   // lines are counted but not compared
+    int      replaced_line = -1;     // sent short, so black from BLACK_FROM on
+    int      lines         = 0;
+    int      exact_lines   = 0;
+    int      black_lines   = 0;
+    realtime host_start    = 0.0;
+    realtime panel_start   = 0.0;
+  endclass
+
+  frame_check  expected_frames[$];
+  frame_check  finished_frames[$];
+  frame_check  current_frame;
+  image_t      free_image;                // compare every panel frame with it, black allowed
+  bit          monitor_on         = 1'b0;
+  bit          timing_check       = 1'b0;
+  bit          rise_seen          = 1'b0;
+  int          panel_frames       = 0;
+  int          stray_lines        = 0;
+  words_t      panel_line;
+  logic [26:0] outputs_after_rise = '0;
+  logic [26:0] sample_last        = '0;
+  int          line_clock         = 0;
+  int          vsync_clocks       = 0;
+  bit          line_had_de        = 1'b0;
+
+  // Host timing, in host_pclk cycles and lines
+  int h_total       = 1344;
+  int h_sync        = 8;
+  int h_start       = 40;
+  int v_sync_lines  = 2;
+  int v_back_lines  = 1;
+  int v_front_lines = 3;
+
+  function automatic frame_check expect_frame(image_t image, bit black_allowed = 1'b0);
+    frame_check frame = new();
+    frame.image = image;
+    frame.black_allowed = black_allowed;
+    expected_frames.push_back(frame);
+    return frame;
+  endfunction
+
+  function automatic void monitor_flush();
+    expected_frames.delete();
+    current_frame = null;
+    panel_line.delete();
+    sample_last = '0;
+    line_clock = 0;
+    vsync_clocks = 0;
+    line_had_de = 1'b0;
+    rise_seen = 1'b0;
+  endfunction
+
+  function automatic bit line_is_black(words_t line, int first);
+    for (int x = first; x < line.size(); x++) begin
+      if (line[x] != 24'h000000) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void frame_finish(frame_check frame);
+    if (frame.lines != frame.image.height) begin
+      fail($sformatf("panel frame of %s ended after %0d of %0d lines", frame.image.name, frame.lines, frame.image.height));
+    end
+    finished_frames.push_back(frame);
+  endfunction
+
+  function automatic void panel_frame_start();
+    if (current_frame != null) begin
+      frame_finish(current_frame);
+    end
+    panel_frames++;
+    if (free_image != null) begin
+      current_frame = new();
+      current_frame.image = free_image;
+      current_frame.black_allowed = 1'b1;
+    end else if (expected_frames.size() != 0) begin
+      current_frame = expected_frames.pop_front();
+    end else begin
+      current_frame = null;
+    end
+    if (current_frame != null) begin
+      current_frame.panel_start = $realtime;
+    end
+  endfunction
+
+  function automatic void panel_line_end();
+    frame_check frame = current_frame;
+    int         y;
+    bit         black;
+    bit         exact;
+    if (frame == null) begin
+      stray_lines++;
+      if (stray_lines <= 3) begin
+        fail($sformatf("panel line of %0d pixels outside any frame that the bench expects", panel_line.size()));
+      end
+      return;
+    end
+    y = frame.lines;
+    frame.lines++;
+    if (y >= frame.image.height) begin
+      fail($sformatf("panel frame of %s has an extra line %0d", frame.image.name, y));
+      return;
+    end
+    if (panel_line.size() != frame.image.width) begin
+      fail($sformatf("panel line %0d of %s has %0d pixels, expected %0d", y, frame.image.name, panel_line.size(), frame.image.width));
+    end else if (frame.any_pixels) begin
+    end else if (y == frame.replaced_line) begin
+      if (!line_is_black(panel_line, BLACK_FROM)) begin
+        fail($sformatf("panel line %0d of %s is not black from pixel %0d on", y, frame.image.name, BLACK_FROM));
+      end
+    end else begin
+      exact = 1'b1;
+      for (int x = 0; x < frame.image.width && exact; x++) begin
+        if (panel_line[x] != frame.image.pixel(x, y)) begin
+          exact = 1'b0;
+        end
+      end
+      black = line_is_black(panel_line, 0);
+      if (exact) begin
+        frame.exact_lines++;
+      end else if (black && frame.black_allowed) begin
+        frame.black_lines++;
+      end else begin
+        for (int x = 0; x < frame.image.width; x++) begin
+          if (panel_line[x] != frame.image.pixel(x, y)) begin
+            fail($sformatf("panel line %0d of %s, pixel %0d is %06h, expected %06h", y, frame.image.name, x, panel_line[x], frame.image.pixel(x, y)));
+            break;
+          end
+        end
+      end
+    end
+    if (frame.lines == frame.image.height) begin
+      frame_finish(frame);
+      current_frame = null;
+    end
+  endfunction
+
+  // One call per panel clock, with the values that the panel takes at the next rising edge
+  function automatic void panel_sample(logic [26:0] sample);
+    bit          de     = sample[26];
+    bit          hsync  = sample[25];
+    bit          vsync  = sample[24];
+    logic [23:0] data   = sample[23:0];
+    bit          de_last    = sample_last[26];
+    bit          hsync_last = sample_last[25];
+    bit          vsync_last = sample_last[24];
+
+    if (hsync && !hsync_last) begin
+      if (timing_check && line_had_de && line_clock != h_total) begin
+        fail($sformatf("panel line lasted %0d clocks, expected h_total %0d", line_clock, h_total));
+      end
+      line_clock = 0;
+      line_had_de = 1'b0;
+    end
+    if (!hsync && hsync_last && timing_check && current_frame != null && line_clock != h_sync) begin
+      fail($sformatf("panel_hsync was high for %0d clocks, expected %0d", line_clock, h_sync));
+    end
+
+    if (vsync && !vsync_last) begin
+      panel_frame_start();
+      vsync_clocks = 0;
+    end
+    if (!vsync && vsync_last && timing_check && vsync_clocks != v_sync_lines * h_total) begin
+      fail($sformatf("panel_vsync was high for %0d clocks, expected %0d lines of %0d", vsync_clocks, v_sync_lines, h_total));
+    end
+    if (vsync) begin
+      vsync_clocks++;
+    end
+
+    if (de && !de_last) begin
+      if (timing_check && line_clock != h_start) begin
+        fail($sformatf("panel_de rose %0d clocks after panel_hsync, expected h_start %0d", line_clock, h_start));
+      end
+      panel_line.delete();
+      line_had_de = 1'b1;
+    end
+    if (de) begin
+      panel_line.push_back(data);
+    end else if (data != 24'h000000) begin
+      fail($sformatf("panel_data is %06h while panel_de is low", data));
+    end
+    if (!de && de_last) begin
+      panel_line_end();
+    end
+
+    line_clock++;
+    sample_last = sample;
+  endfunction
+
+  wire [26:0] panel_outputs = {panel_de, panel_hsync, panel_vsync, panel_data};
+
+  // Both samples are taken a quarter core cycle after the edge, clear of the
+  // core_clk edge that moves panel_pclk and the output registers.
+  always @(posedge panel_pclk) begin
+    #(core_period / 4.0);
+    outputs_after_rise = panel_outputs;
+    rise_seen = 1'b1;
+  end
+
+  always @(negedge panel_pclk) begin
+    #(core_period / 4.0);
+    if (monitor_on) begin
+      if (rise_seen && panel_outputs != outputs_after_rise) begin
+        fail($sformatf("panel outputs changed from %07h to %07h on the falling half of panel_pclk", outputs_after_rise, panel_outputs));
+      end
+      panel_sample(panel_outputs);
+    end
+  end
+
+  // HOST DRIVER
+  bit      host_abort       = 1'b0;
+  event    host_line_start;
+  int      host_line_number /* verilator public_flat_rw */ = -1;
+  realtime host_vsync_time  = 0.0;
+
+  function automatic void set_host_timing(int width);
+    h_total = width + 64;
+  endfunction
+
+  // TAP DRIVER
+  typedef enum int {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR,
+    UPDATE_DR, SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state         = TEST_LOGIC_RESET;
+  bit         tap_state_known   = 1'b0;
+  int         tdo_release_count = 0;
+  longint     tap_update_cycle  = 0;
+
+  // A class method cannot see a released net, so TDO is read here
+  bit tdo_z_at_rise   = 1'b0;
+  bit tdo_one_at_rise = 1'b0;
+
+  always @(posedge jtag_tck) begin
+    tdo_z_at_rise = jtag_tdo === 1'bz;
+    tdo_one_at_rise = jtag_tdo === 1'b1;
+  end
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit tms);
+    case (state)
+      TEST_LOGIC_RESET: return tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        return tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         return tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         return tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        return tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         return tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         return tms ? UPDATE_IR : SHIFT_IR;
+      default:          return tms ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  // STATUS AND MBIST REGISTERS
+  typedef struct {
+    logic [63:0] raw;
+    bit          overflow;
+    bit          underflow;
+    bit          packet_error;
+    bit          range_error;
+    bit          line_length_error;
+    bit          fifo_overflow;
+    int          encoder_cycles;
+    int          decoder_cycles;
+    int          width;
+    int          budget;
+    int          offset;
+    bit          force_en;
+    int          force_step;
+    bit          bubble;
+  } status_t;
+
+  function automatic status_t decode_status(logic [63:0] bits);
+    status_t status;
+    status.raw               = bits;
+    status.overflow          = bits[0];
+    status.underflow         = bits[1];
+    status.packet_error      = bits[2];
+    status.range_error       = bits[3];
+    status.line_length_error = bits[4];
+    status.fifo_overflow     = bits[5];
+    status.encoder_cycles    = int'(bits[19:8]);
+    status.decoder_cycles    = int'(bits[31:20]);
+    status.width             = int'(bits[42:32]);
+    status.budget            = int'(bits[50:43]);
+    status.offset            = int'(bits[55:51]);
+    status.force_en          = bits[59];
+    status.force_step        = int'(bits[58:56]);
+    status.bubble            = bits[60];
+    return status;
+  endfunction
+
+  typedef struct {
+    bit busy;
+    bit done;
+    bit failed;
+    bit macro_done   [12];
+    bit macro_failed [12];
+    int macro_address[12];
+  } mbist_status_t;
+
+  // IMAGES OF THE CASES
+  image_t noise_in;
+  image_t noise_out;
+  image_t edges_in;
+  image_t edges_out;
+  image_t budget_out;
+  image_t force_out;
+  image_t config_a_in;
+  image_t config_a_out;
+  image_t config_b_in;
+  image_t config_b_out;
+  image_t stall_in;
+  image_t stall_out;
+
+  // SEQUENCES AND TESTS
+  class bench_runner;
+
+    task core_wait(int cycles);
+      repeat (cycles) @(posedge core_clk);
+    endtask
+
+    task read_words(string name, output int count);
+      foreach (file_words[i]) begin
+        file_words[i] = 25'h1000000;
+      end
+      $readmemh({"tests/cases/", name, ".memh"}, file_words);
+      count = 0;
+      while (count < FILE_WORDS && !file_words[count][24]) begin
+        count++;
+      end
+    endtask
+
+    task load_image(string name, int width, output image_t image);
+      int count;
+      read_words(name, count);
+      image = new();
+      image.name = name;
+      image.width = width;
+      image.height = count / width;
+      if (count == 0 || count == FILE_WORDS || count % width != 0) begin
+        fail($sformatf("tests/cases/%s.memh holds %0d pixels, not whole lines of %0d within %0d", name, count, width, FILE_WORDS));
+        image.height = 1;
+        count = width;
+      end
+      image.pixels = new[count];
+      for (int i = 0; i < count; i++) begin
+        image.pixels[i] = file_words[i][23:0];
+      end
+    endtask
+
+    task host_line(bit vsync, words_t words, int first = -1);
+      int start = first < 0 ? h_start : first;
+      if (host_abort) begin
+        return;
+      end
+      for (int c = 0; c < h_total; c++) begin
+        @(negedge host_pclk);
+        if (host_abort) begin
+          host_de = 1'b0;
+          host_hsync = 1'b0;
+          host_vsync = 1'b0;
+          host_data = 24'h000000;
+          return;
+        end
+        if (c == 0) begin
+          if (vsync && !host_vsync) begin
+            host_vsync_time = $realtime;
+          end
+          ->host_line_start;
+        end
+        host_hsync = c < h_sync;
+        host_vsync = vsync;
+        if (c >= start && c - start < words.size()) begin
+          host_de = 1'b1;
+          host_data = words[c - start];
+        end else begin
+          host_de = 1'b0;
+          host_data = 24'h000000;
+        end
+      end
+    endtask
+
+    task host_blank(int lines);
+      repeat (lines) begin
+        host_line(1'b0, no_words);
+      end
+    endtask
+
+    task host_frame(image_t image, words_t packet, frame_check check = null);
+      host_frame_replacing(image, packet, check, -1, no_words);
+    endtask
+
+    // A frame with an optional packet in its first VSYNC line. The words of
+    // replacement take the place of picture line replaced_line, if any.
+    task host_frame_replacing(image_t image, words_t packet, frame_check check,
+                              int replaced_line, words_t replacement);
+      for (int line = 0; line < v_sync_lines; line++) begin
+        host_line(1'b1, line == 0 ? packet : no_words);
+        if (line == 0 && check != null) begin
+          check.host_start = host_vsync_time;
+        end
+      end
+      host_blank(v_back_lines);
+      for (int y = 0; y < image.height; y++) begin
+        host_line_number = y;
+        if (y == replaced_line) begin
+          host_line(1'b0, replacement);
+        end else begin
+          host_line(1'b0, image_row(image, y));
+        end
+      end
+      host_line_number = -1;
+      host_blank(v_front_lines);
+    endtask
+
+    // A frame whose panel frame is checked against expected
+    task play(image_t image, image_t expected, words_t packet, bit black_allowed = 1'b0);
+      frame_check check = expect_frame(expected, black_allowed);
+      host_frame(image, packet, check);
+    endtask
+
+    task host_until_panel_done(int limit = 200);
+      int lines = 0;
+      while ((expected_frames.size() != 0 || current_frame != null) && lines < limit && !host_abort) begin
+        host_line(1'b0, no_words);
+        lines++;
+      end
+      if (expected_frames.size() != 0 || current_frame != null) begin
+        fail($sformatf("the panel did not show %0d expected frames within %0d host lines", expected_frames.size() + (current_frame != null), limit));
+      end
+    endtask
+
+    // TMS and TDI change with the falling edge of jtag_tck. TDO is taken at
+    // the rising edge, where it must be released unless the TAP shifts.
+    task tck_cycle(bit tms, bit tdi, output bit tdo);
+      tap_state_t state = tap_state;
+      jtag_tms = tms;
+      jtag_tdi = tdi;
+      #(TCK_PERIOD / 2.0);
+      jtag_tck = 1'b1;
+      tap_state = jtag_trst_n ? tap_next(tap_state, tms) : TEST_LOGIC_RESET;
+      #(TCK_PERIOD / 2.0);
+      if (tap_state_known) begin
+        if (state == SHIFT_DR || state == SHIFT_IR) begin
+          if (tdo_z_at_rise) begin
+            fail($sformatf("jtag_tdo is released in %s", state.name()));
+          end
+        end else if (!tdo_z_at_rise) begin
+          fail($sformatf("jtag_tdo drives %b in %s, outside Shift-IR and Shift-DR", tdo_one_at_rise, state.name()));
+        end else begin
+          tdo_release_count++;
+        end
+      end
+      tdo = tdo_one_at_rise;
+      jtag_tck = 1'b0;
+      if (tap_state == UPDATE_DR) begin
+        tap_update_cycle = core_cycles;
+      end
+    endtask
+
+    task tck_idle(int cycles);
+      bit tdo;
+      repeat (cycles) begin
+        tck_cycle(1'b0, 1'b0, tdo);
+      end
+    endtask
+
+    task tap_reset_by_tms();
+      bit tdo;
+      repeat (5) begin
+        tck_cycle(1'b1, 1'b0, tdo);
+      end
+      tap_state = TEST_LOGIC_RESET;
+      tap_state_known = 1'b1;
+      tck_cycle(1'b0, 1'b0, tdo);
+    endtask
+
+    task trst_pulse();
+      jtag_trst_n = 1'b0;
+      tap_state = TEST_LOGIC_RESET;
+      tap_state_known = 1'b1;
+      #(TCK_PERIOD);
+      jtag_trst_n = 1'b1;
+    endtask
+
+    task tap_ir(logic [3:0] code, output logic [3:0] captured);
+      bit tdo;
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+      for (int i = 0; i < 4; i++) begin
+        tck_cycle(i == 3, code[i], tdo);
+        captured[i] = tdo;
+      end
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+    endtask
+
+    // Shifts two bits of the instruction, waits in Pause-IR, then shifts the rest
+    task tap_ir_paused(logic [3:0] code, output logic [3:0] captured);
+      bit tdo;
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+      for (int i = 0; i < 4; i++) begin
+        tck_cycle(i == 1 || i == 3, code[i], tdo);
+        captured[i] = tdo;
+        if (i == 1) begin
+          tck_cycle(1'b0, 1'b0, tdo);
+          tck_cycle(1'b0, 1'b0, tdo);
+          tck_cycle(1'b1, 1'b0, tdo);
+          tck_cycle(1'b0, 1'b0, tdo);
+        end
+      end
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+    endtask
+
+    // Capture-IR straight to Update-IR, which loads the captured 0001
+    task tap_ir_unshifted();
+      bit tdo;
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+    endtask
+
+    // Capture-DR straight to Update-DR, with no shift
+    task tap_dr_unshifted();
+      bit tdo;
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+    endtask
+
+    task tap_instruction(logic [3:0] code);
+      logic [3:0] captured;
+      tap_ir(code, captured);
+      expect_equal($sformatf("IR capture with instruction %04b", code), captured, 4'b0001);
+    endtask
+
+    // From Run-Test/Idle to Run-Test/Idle. A pause after pause_after bits
+    // passes through Pause-DR for three cycles.
+    task tap_dr(int length, logic [255:0] data_in, output logic [255:0] data_out, input int pause_after = -1);
+      bit tdo;
+      data_out = '0;
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+      for (int i = 0; i < length; i++) begin
+        tck_cycle(i == length - 1 || i == pause_after, data_in[i], tdo);
+        data_out[i] = tdo;
+        if (i == pause_after && i != length - 1) begin
+          tck_cycle(1'b0, 1'b0, tdo);
+          tck_cycle(1'b0, 1'b0, tdo);
+          tck_cycle(1'b0, 1'b0, tdo);
+          tck_cycle(1'b1, 1'b0, tdo);
+          tck_cycle(1'b0, 1'b0, tdo);
+        end
+      end
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+    endtask
+
+    // Shifts a data register and parks in Pause-DR, so that Update-DR can be
+    // placed at a chosen time with tap_dr_update.
+    task tap_dr_to_pause(int length, logic [255:0] data_in);
+      bit tdo;
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+      for (int i = 0; i < length; i++) begin
+        tck_cycle(i == length - 1, data_in[i], tdo);
+      end
+      tck_cycle(1'b0, 1'b0, tdo);
+    endtask
+
+    task tap_dr_update();
+      bit tdo;
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b1, 1'b0, tdo);
+      tck_cycle(1'b0, 1'b0, tdo);
+    endtask
+
+    // Fields other than the sticky bits are captured without synchronization,
+    // so a read is repeated until two agree.
+    task read_status(output status_t status);
+      logic [255:0] first;
+      logic [255:0] second;
+      tap_instruction(4'b1010);
+      tap_dr(64, '0, first);
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        tap_dr(64, '0, second);
+        if (first[63:8] == second[63:8]) begin
+          break;
+        end
+        first = second;
+      end
+      status = decode_status(second[63:0]);
+      if (second[7:6] != 2'b00 || second[63:61] != 3'b000) begin
+        fail($sformatf("STATUS reserved bits are set: %016h", second[63:0]));
+      end
+    endtask
+
+    task expect_sticky(status_t status, bit overflow, bit underflow, bit packet_error, bit range_error,
+                       bit line_length_error, bit fifo_overflow);
+      expect_equal("STATUS overflow", status.overflow, overflow);
+      expect_equal("STATUS underflow", status.underflow, underflow);
+      expect_equal("STATUS packet_error", status.packet_error, packet_error);
+      expect_equal("STATUS range_error", status.range_error, range_error);
+      expect_equal("STATUS line_length_error", status.line_length_error, line_length_error);
+      expect_equal("STATUS fifo_overflow", status.fifo_overflow, fifo_overflow);
+    endtask
+
+    task expect_config(status_t status, int width, int offset, int budget, bit bubble = 1'b0,
+                       bit force_en = 1'b0, int force_step = 0);
+      expect_equal("STATUS active width", status.width, width);
+      expect_equal("STATUS active offset", status.offset, offset);
+      expect_equal("STATUS active budget", status.budget, budget);
+      expect_equal("STATUS bubble", status.bubble, bubble);
+      expect_equal("STATUS force_en", status.force_en, force_en);
+      expect_equal("STATUS force_step", status.force_step, force_step);
+    endtask
+
+    task read_mbist(output mbist_status_t status, input bit instruction = 1'b1);
+      logic [255:0] bits;
+      if (instruction) begin
+        tap_instruction(4'b1001);
+      end
+      tap_dr(136, '0, bits);
+      status.busy = bits[0];
+      status.done = bits[1];
+      status.failed = bits[2];
+      if (bits[3]) begin
+        fail("MBIST_STATUS reserved bit 3 is set");
+      end
+      for (int m = 0; m < 12; m++) begin
+        status.macro_done[m] = bits[4 + 11 * m];
+        status.macro_failed[m] = bits[5 + 11 * m];
+        status.macro_address[m] = int'(bits[6 + 11 * m +: 9]);
+        if (status.busy && (bits[4 + 11 * m +: 11] != '0)) begin
+          fail($sformatf("MBIST_STATUS field of macro %0d reads %03h while busy", m, bits[4 + 11 * m +: 11]));
+        end
+      end
+    endtask
+
+    task mbist_start();
+      logic [255:0] unused;
+      tap_instruction(4'b1000);
+      tap_dr(4, 256'h1, unused);
+    endtask
+
+    // Polls until done and returns the core cycles from the start to the
+    // capture that saw it.
+    task mbist_wait(output mbist_status_t status, output longint cycles, input longint start_cycle);
+      longint limit = start_cycle + 3 * MBIST_LIMIT;
+      tap_instruction(4'b1001);
+      do begin
+        read_mbist(status, 1'b0);
+      end while ((status.busy || !status.done) && core_cycles < limit);
+      cycles = core_cycles - start_cycle;
+      read_mbist(status, 1'b0);
+      if (status.busy || !status.done) begin
+        fail($sformatf("MBIST not done after %0d core cycles (busy %0d, done %0d)", cycles, status.busy, status.done));
+      end
+    endtask
+
+    // RESETS
+    task core_reset_pulse(int cycles = 8);
+      monitor_on = 1'b0;
+      monitor_flush();
+      rst_n = 1'b0;
+      #(2.5 * core_period);
+      if ({panel_pclk, panel_outputs} != '0) begin
+        fail($sformatf("panel outputs are %b_%07h two core cycles into rst_n, expected low", panel_pclk, panel_outputs));
+      end
+      #((cycles - 2.5) * core_period);
+      rst_n = 1'b1;
+    endtask
+
+    task monitor_restart();
+      monitor_flush();
+      monitor_on = 1'b1;
+    endtask
+
+    // Aborts the host frame in flight, resets the core, and leaves the host
+    // idle for eight host cycles. The host side leaves reset about four host
+    // cycles after the release and must then see host_vsync low, or it
+    // ignores the next frame whole.
+    task reset_in_traffic(int cycles = 8);
+      host_abort = 1'b1;
+      core_reset_pulse(cycles);
+      @(negedge host_pclk);
+      host_abort = 1'b0;
+      monitor_restart();
+      repeat (8) begin
+        @(negedge host_pclk);
+      end
+    endtask
+
+    // Both resets start high and fall after a moment, because flip-flops with
+    // an asynchronous reset act on its edge and a random start has none.
+    task power_up();
+      #1;
+      rst_n = 1'b0;
+      jtag_trst_n = 1'b0;
+      clocks_on = 1'b1;
+      #(TCK_PERIOD);
+      jtag_trst_n = 1'b1;
+      tap_state = TEST_LOGIC_RESET;
+      tap_state_known = 1'b1;
+      tck_idle(1);
+
+      // The TAP is also reset by TMS, so that a fault of jtag_trst_n shows in
+      // the runs that test it rather than in every run.
+      tap_reset_by_tms();
+      core_wait(8);
+      #(core_period * 0.3);
+      rst_n = 1'b1;
+      core_wait(10);
+      monitor_restart();
+    endtask
+
+    task load_cases();
+      int count;
+      case (test_name)
+        "workload": begin
+          load_image("noise_1280.in", 1280, noise_in);
+          load_image("noise_1280.out", 1280, noise_out);
+        end
+        "stall": begin
+          load_image("stall_1280.in", 1280, stall_in);
+          load_image("stall_1280.out", 1280, stall_out);
+        end
+        default: begin
+        end
+      endcase
+      load_image("edges_256.in", 256, edges_in);
+      load_image("edges_256.out", 256, edges_out);
+      load_image("budget_256.out", 256, budget_out);
+      load_image("force_256.out", 256, force_out);
+      load_image("config_a_256.in", 256, config_a_in);
+      load_image("config_a_256.out", 256, config_a_out);
+      load_image("config_b_128.in", 128, config_b_in);
+      load_image("config_b_128.out", 128, config_b_out);
+      read_words("packets", count);
+      if (count != 23) begin
+        fail($sformatf("tests/cases/packets.memh holds %0d words, expected 23", count));
+      end
+      for (int i = 0; i < count; i++) begin
+        packet_words.push_back(file_words[i][23:0]);
+      end
+    endtask
+
+    // WORKLOAD
+    // A panel frame starts once the host has written offset - v_start lines
+    // of the frame, which a six-line image reaches only with a small offset.
+    task test_workload();
+      words_t  packet = make_packet(1280, 4, 192);
+      status_t status;
+      int      figure;
+
+      host_period = 2.0 * core_period;
+      set_host_timing(1280);
+      host_frame(noise_in, packet);
+      timing_check = 1'b1;
+      play(noise_in, noise_out, packet);
+      play(noise_in, noise_out, packet);
+
+      fork
+        play(noise_in, noise_out, packet);
+        begin
+          wait (host_line_number == 4);
+          read_status(status);
+        end
+      join
+      play(noise_in, noise_out, packet);
+      host_until_panel_done();
+
+      figure = status.encoder_cycles > status.decoder_cycles ? status.encoder_cycles : status.decoder_cycles;
+      $display("line_cycles encoder %0d decoder %0d", status.encoder_cycles, status.decoder_cycles);
+      $display("FIGURE line_cycles %0d", figure);
+      if (figure > LINE_LIMIT) begin
+        fail($sformatf("line_cycles %0d is above %0d", figure, LINE_LIMIT));
+      end
+      if (figure < 2 * 1280 - 64) begin
+        fail($sformatf("line_cycles %0d is too low for the 2,560 samples of a line", figure));
+      end
+
+      read_status(status);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+      expect_config(status, 1280, 4, 192);
+    endtask
+
+    // IMAGES
+    task test_images();
+      words_t  plain  = make_packet(256, 4, 192);
+      words_t  budget = make_packet(256, 4, 163);
+      words_t  forced = make_packet(256, 4, 192, 1'b0, 1'b1, 3);
+      status_t status;
+
+      set_host_timing(256);
+      host_frame(edges_in, plain);
+      timing_check = 1'b1;
+      play(edges_in, edges_out, plain);
+      play(edges_in, budget_out, budget);
+      play(edges_in, force_out, forced);
+      play(edges_in, edges_out, plain);
+      host_until_panel_done();
+
+      read_status(status);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+      expect_config(status, 256, 4, 192);
+    endtask
+
+    // CONFIGURATION
+    task packet_case(string name, words_t packet, bit accepted, bit packet_error, bit range_error,
+                     int width, int offset, int budget, words_t second,
+                     bit force_en = 1'b0, int force_step = 0);
+      status_t status;
+      words_t  line;
+      for (int i = 0; i < 16; i++) begin
+        line.push_back(24'h404040);
+      end
+      reset_in_traffic();
+      core_wait(16);
+      set_host_timing(1280);
+      host_line(1'b1, packet);
+      host_line(1'b1, second);
+      host_blank(v_back_lines);
+      host_line(1'b0, line);
+      host_blank(1);
+      read_status(status);
+      $display("packet %s: packet_error %0d range_error %0d width %0d offset %0d budget %0d",
+               name, status.packet_error, status.range_error, status.width, status.offset, status.budget);
+      expect_equal({"packet_error after ", name}, status.packet_error, packet_error);
+      expect_equal({"range_error after ", name}, status.range_error, range_error);
+      if (accepted) begin
+        expect_config(status, width, offset, budget, 1'b0, force_en, force_step);
+      end else begin
+        expect_config(status, 1280, 12, 192);
+      end
+    endtask
+
+    task test_config();
+      words_t  good_a = packet_group(19, 4);
+      words_t  good_b = packet_group(0, 4);
+      status_t status;
+      frame_check check;
+
+      // Reset values
+      read_status(status);
+      expect_equal("STATUS after reset", status.raw, 64'h0066_0500_0000_0000);
+
+      // Packets of the cases file
+      packet_case("good_b", good_b, 1, 0, 0, 128, 2, 180, no_words);
+      packet_case("bad_checksum", packet_group(4, 4), 0, 1, 0, 0, 0, 0, no_words);
+      packet_case("bad_header", packet_group(8, 4), 0, 1, 0, 0, 0, 0, no_words);
+      packet_case("short", packet_group(12, 3), 0, 1, 0, 0, 0, 0, no_words);
+      packet_case("out_of_range", packet_group(15, 4), 0, 0, 1, 0, 0, 0, no_words);
+      packet_case("good_a", good_a, 1, 0, 0, 256, 8, 192, no_words);
+
+      // Further packets. Every force_step is legal at CANDIDATES = 8, for
+      // which the cases are made.
+      packet_case("two packets", good_b, 0, 1, 0, 0, 0, 0, good_a);
+      packet_case("budget 162", make_packet(256, 8, 162), 0, 0, 1, 0, 0, 0, no_words);
+      packet_case("offset 0", make_packet(256, 0, 192), 0, 0, 1, 0, 0, 0, no_words);
+      packet_case("offset 21", make_packet(256, 21, 192), 0, 0, 1, 0, 0, 0, no_words);
+      packet_case("width 136", make_packet(136, 8, 192), 0, 0, 1, 0, 0, 0, no_words);
+      packet_case("width 1296", make_packet(1296, 8, 192), 0, 0, 1, 0, 0, 0, no_words);
+      packet_case("force_step 7", make_packet(256, 8, 192, 1'b0, 1'b1, 7), 1, 0, 0, 256, 8, 192, no_words, 1'b1, 7);
+      packet_case("reserved bit", with_checksum(24'hFBC100, packet_word1(192, 8, 256), 24'h000040), 0, 0, 1, 0, 0, 0, no_words);
+      packet_case("forced step 5", make_packet(256, 8, 192, 1'b0, 1'b1, 5), 1, 0, 0, 256, 8, 192, no_words, 1'b1, 5);
+
+      // A packet with VSYNC low is a short picture line
+      reset_in_traffic();
+      core_wait(16);
+      set_host_timing(256);
+      host_frame(config_a_in, good_a);
+      timing_check = 1'b1;
+      play(config_a_in, config_a_out, good_a);
+      check = expect_frame(config_a_out);
+      check.replaced_line = config_a_in.height - 1;
+      host_frame_replacing(config_a_in, good_a, check, config_a_in.height - 1, good_b);
+      play(config_a_in, config_a_out, no_words);
+      read_status(status);
+      expect_sticky(status, 0, 0, 0, 0, 1, 0);
+      expect_config(status, 256, 8, 192);
+
+      // New configuration at a frame boundary, with its own width and offset on
+      // the panel side
+      play(config_b_in, config_b_out, good_b);
+      play(config_b_in, config_b_out, no_words);
+      host_until_panel_done();
+      read_status(status);
+      expect_sticky(status, 0, 0, 0, 0, 1, 0);
+      expect_config(status, 128, 2, 180);
+    endtask
+
+    // DRIFT
+    // The panel starts a frame at a line boundary of its own, so the lag
+    // behind the host may move by up to one line while the two line grids
+    // slide past each other. The faster phase runs long enough for 1.5 lines
+    // of drift, which a lag that grows with each frame would exceed.
+    task drift_phase(string name, real ratio, int frames, image_t tall_in, image_t tall_out, words_t packet);
+      realtime lags[$];
+      realtime lowest;
+      realtime highest;
+      int      first;
+
+      host_period = 2.0 * core_period * ratio;
+      first = finished_frames.size();
+      repeat (frames) begin
+        play(tall_in, tall_out, packet);
+      end
+      host_until_panel_done();
+      for (int i = first + 1; i < finished_frames.size(); i++) begin
+        lags.push_back(finished_frames[i].panel_start - finished_frames[i].host_start);
+      end
+      lowest = lags[0];
+      highest = lags[0];
+      foreach (lags[i]) begin
+        lowest = lags[i] < lowest ? lags[i] : lowest;
+        highest = lags[i] > highest ? lags[i] : highest;
+      end
+      $display("drift %s: panel frame lag %0.1f to %0.1f ns over %0d frames", name, lowest, highest, lags.size());
+      if (highest - lowest > (h_total + 8) * 2.0 * core_period) begin
+        fail($sformatf("panel frame lag moved by %0.1f ns, more than one line, with the host %s", highest - lowest, name));
+      end
+    endtask
+
+    task test_drift();
+      words_t  packet = make_packet(256, 8, 192);
+      image_t  tall_in = tall_image(config_a_in, 48);
+      image_t  tall_out = tall_image(config_a_out, 48);
+      status_t status;
+
+      set_host_timing(256);
+      host_period = 2.0 * core_period * 1.003;
+      host_frame(tall_in, packet);
+      timing_check = 1'b1;
+      drift_phase("0.3% slower", 1.003, 4, tall_in, tall_out, packet);
+      drift_phase("0.3% faster", 0.997, 10, tall_in, tall_out, packet);
+
+      read_status(status);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+    endtask
+
+    // OVERFLOW
+    task test_overflow();
+      words_t  packet = make_packet(256, 20, 192);
+      words_t  low_offset = make_packet(256, 4, 192);
+      frame_check check;
+      image_t  tall_in = tall_image(config_a_in, 48);
+      image_t  tall_out = tall_image(config_a_out, 48);
+      status_t status;
+      int      exact = 0;
+      int      black = 0;
+
+      // A host 3% faster than the panel with no front porch gains two to four
+      // lines a frame on it, and the 20 lines of offset leave four to spare.
+      // The FIFO takes the 8 extra words of each line.
+      set_host_timing(256);
+      host_period = 2.0 * core_period * 0.97;
+      v_front_lines = 0;
+      free_image = tall_out;
+      repeat (6) begin
+        host_frame(tall_in, packet);
+      end
+      host_blank(80);
+      foreach (finished_frames[i]) begin
+        exact += finished_frames[i].exact_lines;
+        black += finished_frames[i].black_lines;
+      end
+      $display("overflow: %0d panel frames, %0d lines as written, %0d black", finished_frames.size(), exact, black);
+      if (finished_frames.size() < 2) begin
+        fail("the panel showed fewer than two frames while the host lapped it");
+      end
+
+      read_status(status);
+      expect_equal("STATUS overflow", status.overflow, 1);
+      expect_equal("STATUS fifo_overflow", status.fifo_overflow, 0);
+      expect_equal("STATUS line_length_error", status.line_length_error, 0);
+      free_image = null;
+
+      // A host at twice the pixel rate overflows the FIFO, and the dropped
+      // words leave short lines. The frame after it may still lose lines to
+      // the encoder's backlog, and the one after that is shown as written.
+      $display("overflow: FIFO");
+      v_front_lines = 3;
+      host_period = 2.0 * core_period;
+      reset_in_traffic();
+      host_frame(config_a_in, low_offset);
+      play(config_a_in, config_a_out, low_offset);
+      check = expect_frame(config_a_out);
+      check.any_pixels = 1'b1;
+      host_period = core_period;
+      host_frame(config_a_in, low_offset, check);
+      host_period = 2.0 * core_period;
+      play(config_a_in, config_a_out, low_offset, 1'b1);
+      play(config_a_in, config_a_out, low_offset);
+      host_until_panel_done();
+      read_status(status);
+      expect_equal("STATUS fifo_overflow after a host at twice the pixel rate", status.fifo_overflow, 1);
+      expect_equal("STATUS line_length_error after a host at twice the pixel rate", status.line_length_error, 1);
+      expect_equal("STATUS overflow after a host at twice the pixel rate", status.overflow, 0);
+    endtask
+
+    // UNDERFLOW
+    task test_underflow();
+      words_t  short_lag = make_packet(256, 1, 192);
+      words_t  long_lag  = make_packet(256, 8, 192);
+      status_t status;
+      int      exact = 0;
+      int      black = 0;
+
+      // At half the pixel rate the host falls behind a panel that reads one
+      // line after it
+      set_host_timing(256);
+      host_period = 4.0 * core_period;
+      host_frame(config_a_in, short_lag);
+      repeat (3) begin
+        play(config_a_in, config_a_out, short_lag, 1'b1);
+      end
+      host_until_panel_done();
+      foreach (finished_frames[i]) begin
+        exact += finished_frames[i].exact_lines;
+        black += finished_frames[i].black_lines;
+      end
+      $display("underflow: %0d lines as written, %0d black", exact, black);
+      if (black == 0 || exact == 0) begin
+        fail("underflow should give both black lines and lines as written");
+      end
+      read_status(status);
+      expect_equal("STATUS underflow", status.underflow, 1);
+      expect_equal("STATUS overflow", status.overflow, 0);
+
+      // Recovery at the normal rate
+      host_period = 2.0 * core_period;
+      play(config_a_in, config_a_out, long_lag);
+      play(config_a_in, config_a_out, long_lag);
+      host_until_panel_done();
+    endtask
+
+    // RESETS
+    task reset_and_check(image_t image, image_t expected, words_t packet);
+      status_t status;
+      host_frame(image, packet);
+      play(image, expected, packet);
+      host_until_panel_done();
+      read_status(status);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+    endtask
+
+    task test_resets();
+      words_t        packet = make_packet(128, 2, 180);
+      status_t       status;
+      mbist_status_t mbist;
+      logic [255:0]  bits;
+      longint        cycles;
+      longint        start;
+
+      set_host_timing(256);
+      host_frame(config_b_in, packet);
+      play(config_b_in, config_b_out, packet);
+      host_until_panel_done();
+
+      // rst_n alone in mid-frame. host_vsync rises during the reset and a
+      // packet starts in the first host cycle after the release, so the whole
+      // frame must be ignored without status bits.
+      $display("resets: rst_n alone in mid-frame");
+      fork
+        play(config_b_in, config_b_out, packet);
+        begin
+          wait (host_line_number == 3);
+          #(100.0 * core_period);
+          @(posedge host_pclk);
+          #(0.1 * core_period);
+          host_abort = 1'b1;
+          fork
+            core_reset_pulse();
+            begin
+              #(4.0 * core_period);
+              host_vsync = 1'b1;
+            end
+          join
+        end
+      join
+      host_abort = 1'b0;
+      monitor_restart();
+      host_line(1'b1, packet, 0);
+      host_line(1'b1, no_words);
+      host_blank(v_back_lines);
+      for (int y = 0; y < config_b_in.height; y++) begin
+        host_line(1'b0, image_row(config_b_in, y));
+      end
+      host_blank(v_front_lines);
+      read_status(status);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+      expect_config(status, 1280, 12, 192);
+      reset_and_check(config_b_in, config_b_out, packet);
+
+      // jtag_trst_n alone during a shift, with frames flowing
+      $display("resets: jtag_trst_n alone during a shift, with frames flowing");
+      fork
+        play(config_b_in, config_b_out, packet);
+        begin
+          bit tdo;
+          tap_instruction(4'b1010);
+          tck_cycle(1'b1, 1'b0, tdo);
+          tck_cycle(1'b0, 1'b0, tdo);
+          tck_cycle(1'b0, 1'b0, tdo);
+          repeat (20) begin
+            tck_cycle(1'b0, 1'b1, tdo);
+          end
+          jtag_trst_n = 1'b0;
+          tap_state = TEST_LOGIC_RESET;
+          tck_cycle(1'b0, 1'b1, tdo);
+          jtag_trst_n = 1'b1;
+          tck_cycle(1'b0, 1'b0, tdo);
+          tap_dr(32, '0, bits);
+          expect_equal("IDCODE right after jtag_trst_n", bits[31:0], IDCODE);
+        end
+      join
+      host_until_panel_done();
+
+      // jtag_trst_n while EXTEST holds the panel pads
+      $display("resets: jtag_trst_n while EXTEST holds the panel pads");
+      tap_instruction(4'b0001);
+      tap_dr(57, 256'h5A5_A5A7, bits);
+      monitor_on = 1'b0;
+      tap_instruction(4'b0000);
+      core_wait(8);
+      expect_equal("panel pads under EXTEST", {panel_data, panel_vsync, panel_hsync, panel_de, panel_pclk}, 28'h5A5_A5A7);
+      trst_pulse();
+      tck_idle(1);
+      core_wait(8);
+      monitor_restart();
+      play(config_b_in, config_b_out, packet);
+      host_until_panel_done();
+
+      // jtag_trst_n during an MBIST run, which goes on
+      $display("resets: jtag_trst_n during an MBIST run, which goes on");
+      mbist_start();
+      start = tap_update_cycle;
+      core_wait(3000);
+      trst_pulse();
+      tck_idle(1);
+      mbist_wait(mbist, cycles, start);
+      expect_equal("MBIST fail after jtag_trst_n during the run", mbist.failed, 0);
+      if (cycles < MBIST_MIN) begin
+        fail($sformatf("MBIST interrupted by jtag_trst_n ended after %0d cycles", cycles));
+      end
+
+      // rst_n during an MBIST run, which stops it
+      $display("resets: rst_n during an MBIST run, which stops it");
+      mbist_start();
+      core_wait(3000);
+      reset_in_traffic();
+      core_wait(4);
+      read_mbist(mbist);
+      expect_equal("MBIST busy after rst_n", mbist.busy, 0);
+      expect_equal("MBIST done after rst_n", mbist.done, 0);
+      expect_equal("MBIST fail after rst_n", mbist.failed, 0);
+      reset_and_check(config_b_in, config_b_out, packet);
+
+      // Both at their minimum lengths, together, in traffic and during a shift
+      $display("resets: both at their minimum lengths, together, in traffic and during a shift");
+      fork
+        play(config_b_in, config_b_out, packet);
+        begin
+          bit tdo;
+          wait (host_line_number == 2);
+          tap_instruction(4'b1010);
+          tck_cycle(1'b1, 1'b0, tdo);
+          tck_cycle(1'b0, 1'b0, tdo);
+          tck_cycle(1'b0, 1'b0, tdo);
+          repeat (10) begin
+            tck_cycle(1'b0, 1'b1, tdo);
+          end
+          host_abort = 1'b1;
+          jtag_trst_n = 1'b0;
+          tap_state = TEST_LOGIC_RESET;
+          fork
+            core_reset_pulse();
+            begin
+              tck_cycle(1'b0, 1'b1, tdo);
+              jtag_trst_n = 1'b1;
+              tck_cycle(1'b0, 1'b0, tdo);
+            end
+          join
+        end
+      join
+      host_abort = 1'b0;
+      monitor_restart();
+      tap_dr(32, '0, bits);
+      expect_equal("IDCODE after both resets", bits[31:0], IDCODE);
+      read_status(status);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+      expect_config(status, 1280, 12, 192);
+      reset_and_check(config_b_in, config_b_out, packet);
+    endtask
+
+    // RESET ACROSS CLOCK DOMAIN TRANSFERS
+    task test_reset_cdc();
+      words_t        packet = make_packet(128, 2, 180);
+      mbist_status_t mbist;
+      status_t       status;
+      realtime       capture;
+
+      set_host_timing(128);
+      host_frame(config_b_in, packet);
+      play(config_b_in, config_b_out, packet);
+      host_until_panel_done();
+
+      // The first word of picture line 2 is captured on the host_pclk edge at
+      // capture, and Update-DR of an MBIST start falls on the same instant.
+      // rst_n is then asserted in each core cycle that follows.
+      for (int step = 0; step < 14; step++) begin
+        tap_instruction(4'b1000);
+        tap_dr_to_pause(4, 256'h1);
+        fork
+          host_frame(config_b_in, packet);
+          begin
+            wait (host_line_number == 2);
+            @(host_line_start);
+            capture = $realtime + (h_start + 0.5) * host_period;
+            fork
+              begin
+                #(capture - $realtime - 2.0 * TCK_PERIOD);
+                tap_dr_update();
+              end
+              begin
+                #(capture + (step + 0.3) * core_period - $realtime);
+                host_abort = 1'b1;
+                core_reset_pulse();
+              end
+            join
+          end
+        join
+        host_abort = 1'b0;
+        monitor_restart();
+        core_wait(4);
+        read_mbist(mbist);
+        expect_equal($sformatf("MBIST busy after rst_n at step %0d", step), mbist.busy, 0);
+        expect_equal($sformatf("MBIST done after rst_n at step %0d", step), mbist.done, 0);
+        core_wait(200);
+        read_mbist(mbist, 1'b0);
+        expect_equal($sformatf("MBIST busy 200 cycles after rst_n at step %0d", step), mbist.busy, 0);
+
+        // A later start is taken, and rst_n stops it again
+        mbist_start();
+        core_wait(8);
+        read_mbist(mbist);
+        expect_equal($sformatf("MBIST busy after a start that follows rst_n at step %0d", step), mbist.busy, 1);
+        reset_in_traffic();
+        reset_and_check(config_b_in, config_b_out, packet);
+      end
+      read_status(status);
+      expect_config(status, 128, 2, 180);
+    endtask
+
+    // TAP
+    task test_tap();
+      logic [255:0]  bits;
+      logic [255:0]  pattern;
+      logic [3:0]    captured;
+      logic [56:0]   sample;
+      logic [27:0]   preload;
+      logic [27:0]   drive;
+      mbist_status_t status;
+
+      // IDCODE after jtag_trst_n, with a pause in the middle of the shift
+      pattern = 256'h9E37_79B9_7F4A_7C15;
+      tap_instruction(4'b1111);
+      trst_pulse();
+      tck_idle(1);
+      tap_dr(32, '0, bits, 15);
+      expect_equal("IDCODE after jtag_trst_n", bits[31:0], IDCODE);
+      tap_reset_by_tms();
+      tap_dr(32, '0, bits);
+      expect_equal("IDCODE after five TMS high", bits[31:0], IDCODE);
+      tap_ir(4'b1111, captured);
+      tap_ir_paused(4'b0010, captured);
+      expect_equal("IR capture through Pause-IR", captured, 4'b0001);
+      tap_dr(32, '0, bits);
+      expect_equal("IDCODE selected by its code", bits[31:0], IDCODE);
+
+      // An instruction scan with no shift selects SAMPLE/PRELOAD, whose
+      // 57 bits delay a pattern by 57 cycles
+      tap_ir_unshifted();
+      tap_dr(64, pattern, bits);
+      expect_equal("57-bit register after an unshifted instruction scan", bits[63:57], pattern[6:0]);
+
+      // MBIST_CTRL updates without the start bit start nothing
+      tap_instruction(4'b1000);
+      tap_dr_unshifted();
+      tap_dr(4, 256'hE, bits);
+      expect_equal("MBIST_CTRL capture", bits[3:0], 0);
+      core_wait(16);
+      read_mbist(status);
+      expect_equal("MBIST busy after updates without the start bit", status.busy, 0);
+      expect_equal("MBIST done after updates without the start bit", status.done, 0);
+
+      // BYPASS, for its own code and an unused one
+      tap_instruction(4'b1111);
+      tap_dr(64, pattern, bits);
+      expect_equal("BYPASS capture bit", bits[0], 0);
+      expect_equal("BYPASS output, one cycle late", bits[63:1], pattern[62:0]);
+      tap_instruction(4'b0101);
+      tap_dr(64, pattern, bits);
+      expect_equal("unused instruction 0101 output, one cycle late", bits[63:1], pattern[62:0]);
+
+      // SAMPLE/PRELOAD in reset, where the panel pads are low
+      monitor_on = 1'b0;
+      @(negedge host_pclk);
+      rst_n = 1'b0;
+      host_de = 1'b1;
+      host_hsync = 1'b0;
+      host_vsync = 1'b1;
+      host_data = 24'hA5C3_96;
+      core_wait(4);
+      preload = 28'h5A3_C96F;
+      tap_instruction(4'b0001);
+      tap_dr(57, {228'b0, preload}, bits);
+      sample = bits[56:0];
+      expect_equal("SAMPLE of the panel cells in reset", sample[27:0], 0);
+      expect_equal("SAMPLE of rst_n", sample[28], 0);
+      expect_equal("SAMPLE of test_mode", sample[29], 0);
+      expect_equal("SAMPLE of host_de, host_hsync, host_vsync", sample[32:30], 3'b101);
+      expect_equal("SAMPLE of host_data", sample[56:33], 24'hA5C396);
+
+      // SAMPLE out of reset with other host values. No panel frame has
+      // started, so the output cells other than panel_pclk capture zeros.
+      rst_n = 1'b1;
+      host_de = 1'b0;
+      host_hsync = 1'b1;
+      host_vsync = 1'b0;
+      host_data = 24'h3C_695A;
+      core_wait(20);
+      tap_dr(57, {228'b0, preload}, bits);
+      sample = bits[56:0];
+      expect_equal("SAMPLE of the panel cells but panel_pclk", sample[27:1], 0);
+      expect_equal("SAMPLE of rst_n", sample[28], 1);
+      expect_equal("SAMPLE of host_de, host_hsync, host_vsync", sample[32:30], 3'b010);
+      expect_equal("SAMPLE of host_data", sample[56:33], 24'h3C695A);
+
+      // EXTEST drives the preloaded values, then shifted ones at Update-DR
+      tap_instruction(4'b0000);
+      core_wait(4);
+      expect_equal("panel pads under EXTEST after PRELOAD", {panel_data, panel_vsync, panel_hsync, panel_de, panel_pclk}, preload);
+      drive = 28'hA6C_3935;
+      tap_dr(57, {228'b0, drive}, bits);
+      expect_equal("EXTEST capture of host_data", bits[56:33], 24'h3C695A);
+      expect_equal("EXTEST capture of the functional panel values", bits[27:1], 0);
+      core_wait(4);
+      expect_equal("panel pads under EXTEST after Update-DR", {panel_data, panel_vsync, panel_hsync, panel_de, panel_pclk}, drive);
+      drive = ~drive;
+      tap_dr(57, {228'b0, drive}, bits);
+      core_wait(4);
+      expect_equal("panel pads under EXTEST, inverted", {panel_data, panel_vsync, panel_hsync, panel_de, panel_pclk}, drive);
+
+      // Back to functional outputs
+      tap_instruction(4'b1111);
+      core_wait(8);
+      #(core_period / 4.0);
+      begin
+        bit first = panel_pclk;
+        #(core_period);
+        if (panel_pclk == first) begin
+          fail("panel_pclk does not toggle after EXTEST ends");
+        end
+      end
+      host_de = 1'b0;
+      host_hsync = 1'b0;
+      host_data = 24'h000000;
+
+      // TDO released in every state but Shift-IR and Shift-DR
+      tap_reset_by_tms();
+      tck_idle(4);
+      tap_instruction(4'b0010);
+      $display("tap: jtag_tdo seen released on %0d TCK cycles", tdo_release_count);
+    endtask
+
+    // MBIST
+    task test_mbist();
+      words_t        packet = make_packet(256, 4, 192);
+      mbist_status_t status;
+      longint        cycles;
+      longint        clean_cycles;
+      longint        start;
+
+      set_host_timing(256);
+      host_frame(edges_in, packet);
+      play(edges_in, edges_out, packet);
+      host_until_panel_done();
+
+      // Fault-free run
+      mbist_start();
+      start = tap_update_cycle;
+      core_wait(64);
+      read_mbist(status);
+      expect_equal("MBIST busy after start", status.busy, 1);
+      expect_equal("MBIST done during the run", status.done, 0);
+      mbist_wait(status, cycles, start);
+      clean_cycles = cycles;
+      $display("mbist: fault-free run done within %0d core cycles", cycles);
+      if (cycles >= MBIST_LIMIT || cycles < MBIST_MIN) begin
+        fail($sformatf("MBIST took %0d core cycles, expected %0d to %0d", cycles, MBIST_MIN, MBIST_LIMIT));
+      end
+      expect_equal("MBIST fail", status.failed, 0);
+      for (int m = 0; m < 12; m++) begin
+        expect_equal($sformatf("MBIST macro %0d done", m), status.macro_done[m], 1);
+        expect_equal($sformatf("MBIST macro %0d failed", m), status.macro_failed[m], 0);
+      end
+
+      expect_equal("macro indices found in the instance paths", macros_found, 12'hFFF);
+
+      // Stuck-at-1 in macro 7, with a second start in mid-run that must be ignored
+      fault_enable[7] = 1'b1;
+      fault_address[7] = 9'h0A5;
+      fault_bit[7] = 42;
+      fault_value[7] = 1'b1;
+      mbist_start();
+      start = tap_update_cycle;
+      core_wait(8000);
+      mbist_start();
+      mbist_wait(status, cycles, start);
+      $display("mbist: run with a stuck-at fault done within %0d core cycles", cycles);
+      if (cycles > clean_cycles + 2000) begin
+        fail($sformatf("a start during the run restarted it (%0d cycles against %0d)", cycles, clean_cycles));
+      end
+      expect_equal("MBIST fail with a fault", status.failed, 1);
+      for (int m = 0; m < 12; m++) begin
+        expect_equal($sformatf("MBIST macro %0d done", m), status.macro_done[m], 1);
+        expect_equal($sformatf("MBIST macro %0d failed", m), status.macro_failed[m], m == 7);
+      end
+      expect_equal("MBIST first failing address of macro 7", status.macro_address[7], 9'h0A5);
+      fault_enable[7] = 1'b0;
+
+      // A fault in every macro, stuck-at-0 and stuck-at-1 in turn, each found
+      // at its own address
+      for (int m = 0; m < 12; m++) begin
+        fault_enable[m] = 1'b1;
+        fault_address[m] = 37 * m + 11;
+        fault_bit[m] = 5 * m + 2;
+        fault_value[m] = m % 2;
+      end
+      mbist_start();
+      start = tap_update_cycle;
+      mbist_wait(status, cycles, start);
+      expect_equal("MBIST fail with a fault in every macro", status.failed, 1);
+      for (int m = 0; m < 12; m++) begin
+        expect_equal($sformatf("MBIST macro %0d failed", m), status.macro_failed[m], 1);
+        expect_equal($sformatf("MBIST first failing address of macro %0d", m), status.macro_address[m], 37 * m + 11);
+        fault_enable[m] = 1'b0;
+      end
+
+      // A clean run after faults clears the fail bits
+      mbist_start();
+      start = tap_update_cycle;
+      mbist_wait(status, cycles, start);
+      expect_equal("MBIST fail after a clean run", status.failed, 0);
+      for (int m = 0; m < 12; m++) begin
+        expect_equal($sformatf("MBIST macro %0d failed after a clean run", m), status.macro_failed[m], 0);
+        expect_equal($sformatf("MBIST address of macro %0d after a clean run", m), status.macro_address[m], 0);
+      end
+
+      // The line slots are empty after a run, and the next frames are shown
+      play(edges_in, edges_out, packet);
+      play(edges_in, edges_out, packet);
+      host_until_panel_done();
+    endtask
+
+    // STALL
+    task test_stall();
+      words_t  plain  = make_packet(1280, 2, 192);
+      words_t  bubble = make_packet(1280, 2, 192, 1'b1);
+      status_t status;
+      int      steady;
+      int      stalled;
+
+      set_host_timing(1280);
+      host_frame(stall_in, plain);
+      timing_check = 1'b1;
+      play(stall_in, stall_out, plain);
+      fork
+        play(stall_in, stall_out, plain);
+        begin
+          wait (host_line_number == 1);
+          read_status(status);
+        end
+      join
+      steady = status.encoder_cycles > status.decoder_cycles ? status.encoder_cycles : status.decoder_cycles;
+
+      play(stall_in, stall_out, bubble);
+      fork
+        play(stall_in, stall_out, bubble);
+        begin
+          wait (host_line_number == 1);
+          read_status(status);
+        end
+      join
+      stalled = status.encoder_cycles > status.decoder_cycles ? status.encoder_cycles : status.decoder_cycles;
+      host_until_panel_done();
+
+      $display("stall: line_cycles %0d without bubble, %0d with bubble", steady, stalled);
+      if (steady > LINE_LIMIT) begin
+        fail($sformatf("line_cycles without bubble is %0d, above %0d", steady, LINE_LIMIT));
+      end
+      if (stalled != steady + 1) begin
+        fail($sformatf("line_cycles with bubble is %0d, expected one more than %0d", stalled, steady));
+      end
+      read_status(status);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+      expect_config(status, 1280, 2, 192, 1'b1);
+    endtask
+
+    task main();
+      real     limit_us;
+      realtime begin_time;
+
+      void'($value$plusargs("test=%s", test_name));
+      case (test_name)
+        "tap":                limit_us = 1000.0;
+        "drift":              limit_us = 12000.0;
+        "config", "overflow": limit_us = 6000.0;
+        default:              limit_us = 4000.0;
+      endcase
+      if (!$value$plusargs("period_ns=%f", core_period)) begin
+        core_period = 8.6806;
+      end
+      host_period = 2.0 * core_period;
+
+      fork
+        begin
+          #(limit_us * 1000.0);
+          $display("BENCH FAIL watchdog: test %s did not finish in %0.0f us", test_name, limit_us);
+          $finish;
+        end
+      join_none
+
+      load_cases();
+      power_up();
+      begin_time = $realtime;
+      case (test_name)
+        "workload":  test_workload();
+        "images":    test_images();
+        "config":    test_config();
+        "drift":     test_drift();
+        "overflow":  test_overflow();
+        "underflow": test_underflow();
+        "resets":    test_resets();
+        "reset_cdc": test_reset_cdc();
+        "tap":       test_tap();
+        "mbist":     test_mbist();
+        "stall":     test_stall();
+        default:     fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      if (stray_lines != 0) begin
+        fail($sformatf("%0d panel lines fell outside the expected frames", stray_lines));
+      end
+      $display("test %s: %0d panel frames, %0d core cycles, %0.1f us simulated", test_name, panel_frames, core_cycles,
+               ($realtime - begin_time) / 1000.0);
+      if (errors == 0 && model_errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL test %s: %0d errors in the bench, %0d in the macro models", test_name, errors, model_errors);
+      end
+      $finish;
+    endtask
+
+  endclass
+
+  // RUN
+  bench_runner runner;
+
+  initial begin
+    runner = new();
+    runner.main();
+  end
+
+endmodule
