@@ -444,7 +444,7 @@ The active configuration is read through STATUS.
    * - force_step
      - word 2, 2:0
      - 0
-     - below CANDIDATES (0 to 5 at the default of 6)
+     - below CANDIDATES (0 to 7 with the design value of 8)
      - finest step the select may choose
      - 58:56
    * - bubble

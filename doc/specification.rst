@@ -215,8 +215,10 @@ at most 4,095 cycles, h_start of at least 40 cycles, h_total at least the line
 width plus h_start plus 16, v_start of at least 1 line, and v_sync + v_start +
 v_active + 2 at most 4,095 lines.
 
-After reset the receiver ignores the host until it has seen host_vsync high,
-so that a frame is never entered in its middle.
+After the host side leaves reset, the receiver ignores every host word until
+it has sampled host_vsync low and then high. The frame that begins with that
+rising edge is the first one taken, and nothing of a frame in progress at the
+release reaches the FIFO or sets a status bit.
 
 The FIFO holds 16 words. The core reads at up to one word every cycle while
 the line former or parser can take it, and the encoder takes one pixel every

@@ -28,8 +28,8 @@ module fbc_host_capture (
   logic        hsync_delayed;
   logic        vsync_delayed;
 
-  // Captures and their delayed copies reset high, so that reset release shows no rising
-  // edge and a DE run already under way is ignored until it ends.
+  // Captures and their delayed copies reset high, so that a rising edge needs a low sample
+  // taken after reset release.
   always_ff @(posedge host_pclk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       de_capture    <= 1'b1;
@@ -65,6 +65,10 @@ module fbc_host_capture (
   assign frame_start = line_start && awaiting_sof;
 
   // MARKERS
+  logic receiving;  // set by the first VSYNC rise sampled after reset
+
+  // Nothing is written before the first VSYNC rise after reset, so a frame in progress at
+  // the release is ignored whole.
   always_ff @(posedge host_pclk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       word_write   <= 1'b0;
@@ -72,8 +76,9 @@ module fbc_host_capture (
       word_sof     <= 1'b0;
       word_sol     <= 1'b0;
       awaiting_sof <= 1'b0;
+      receiving    <= 1'b0;
     end else begin
-      word_write <= de_capture && (de_rise || word_write);
+      word_write <= de_capture && (receiving || vsync_rise);
       word_cfg   <= vsync_capture;
       word_sof   <= frame_start;
       word_sol   <= de_rise;
@@ -81,6 +86,9 @@ module fbc_host_capture (
         awaiting_sof <= 1'b1;
       end else if (line_start) begin
         awaiting_sof <= 1'b0;
+      end
+      if (vsync_rise) begin
+        receiving <= 1'b1;
       end
     end
   end

@@ -48,3 +48,13 @@ reason = "The 10 pF board load lies above the output pads' Liberty capacitance l
 hold = { test_mode = 0 }
 stage = "layout"
 reason = "Scan replacement, chain stitching and lockup latches are added after synthesis; with test_mode low the chains are inert."
+
+# The host, panel and JTAG pads are driven from the board through the pad cells; a 4x buffer stands for the board driver.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes between host_pclk and core_clk"

@@ -361,10 +361,14 @@ module tb_fbc_host_rx;
     rst_pin = 1'b1;
   endtask
 
-  task automatic send_frame();
+  // The first skip cycles of the frame are not driven. An ignored frame, and the rest of a
+  // frame cut by a reset, are expected to reach neither the output nor a status bit.
+  task automatic send_frame(input int skip = 0, input logic ignored = 1'b0);
     int lines = v_start + line_length.size() + front_lines;
     logic reset_seen = 1'b0;
-    model_packet(packet);
+    if (!ignored) begin
+      model_packet(packet);
+    end
     frame_template = '0;
     frame_template.h_total   = 12'(h_total);
     frame_template.h_sync    = 12'(h_sync);
@@ -386,14 +390,17 @@ module tb_fbc_host_rx;
         for (int i = 0; i < length; i++) begin
           pixels.push_back(24'($urandom));
         end
-        if (active < 4095) begin
-          expect_line(pixels, active == 0 && !reset_seen, !reset_seen);
+        if (active < 4095 && !ignored && !reset_seen) begin
+          expect_line(pixels, active == 0, 1'b1);
         end
       end
       for (int c = 0; c < h_total; c++) begin
         logic de = 1'b0;
         logic [23:0] data = '0;
         int word = c - h_start;
+        if (line * h_total + c < skip) begin
+          continue;
+        end
         if (line == 1 && packet.size() != 0) begin
           if (packet_gap > 0 && word >= 2) begin
             word = word - packet_gap;
@@ -417,13 +424,13 @@ module tb_fbc_host_rx;
           reset_seen = 1'b1;
         end
         host_cycle(de, c < h_sync, line < v_sync, data);
-        if (length != 0 && c == h_start && active < 4095 && !cut_line) begin
+        if (length != 0 && c == h_start && active < 4095 && !cut_line && !ignored && !reset_seen) begin
           line_times.push_back($realtime + 8681);
         end
       end
     end
     previous_lines = line_length.size() < 4095 ? line_length.size() : 4095;
-    frames_since_reset = reset_seen ? 0 : frames_since_reset + 1;
+    frames_since_reset = (reset_seen || ignored) ? 0 : frames_since_reset + 1;
   endtask
 
   task automatic drain_and_check(input string name);
@@ -477,8 +484,9 @@ module tb_fbc_host_rx;
     drain_and_check({name, " after"});
   endtask
 
-  // Host words right after the host side leaves reset. A run already high at the first
-  // sampling edge is ignored, a run that rises at the second edge is taken.
+  // A picture run with host_vsync low right after the host side leaves reset, already high at
+  // the first sampling edge or rising at the second. Neither is taken, since no VSYNC rise
+  // has been seen.
   task automatic reset_edge_case(input logic first_edge);
     logic [23:0] pixels[$];
     @(negedge host_pclk);
@@ -490,9 +498,6 @@ module tb_fbc_host_rx;
     for (int i = 0; i < DEFAULT_WIDTH; i++) begin
       pixels.push_back(24'($urandom));
     end
-    if (!first_edge) begin
-      expect_line(pixels, 1'b0, 1'b0);
-    end
     for (int i = 0; i < DEFAULT_WIDTH; i++) begin
       host_cycle(1'b1, 1'b0, 1'b0, pixels[i]);
     end
@@ -500,9 +505,54 @@ module tb_fbc_host_rx;
     drain_and_check(first_edge ? "run high at the first edge" : "run rising at the second edge");
   endtask
 
+  // Reset released with host_vsync high (a packet, then the frame's lines) or low in mid-picture
+  // (the rest of the frame). Delay is the number of host cycles from the host side's release to
+  // the first word, and -1 starts the words with the first cycle after rst_pin rises. That frame
+  // is ignored whole, and the next one is the first taken.
+  task automatic release_case(input string name, input logic vsync_high, input int delay);
+    h_total = 128;
+    h_sync = 8;
+    h_start = 48;
+    v_sync = 3;
+    v_start = 5;
+    fresh_reset();
+    make_packet(packet, 170, 5, 64, 'h1a);
+    full_lines(3, 64);
+    send_frame();
+    drain_and_check({name, " setup"});
+
+    make_packet(packet, 180, 7, 64, 'h05);
+    full_lines(6, 64);
+    host_cycle(1'b0, 1'b0, 1'b0, '0);
+    fork
+      pulse_reset(8);
+    join_none
+    host_cycle(1'b0, 1'b0, 1'b0, '0);
+    host_cycle(1'b0, 1'b0, vsync_high, '0);
+    if (delay < 0) begin
+      @(posedge rst_pin);
+    end else begin
+      @(posedge host_rst_n);
+      repeat (delay) host_cycle(1'b0, 1'b0, vsync_high, '0);
+    end
+    if (vsync_high) begin
+      send_frame(h_total + h_start, 1'b1);
+    end else begin
+      send_frame((v_start + 2) * h_total + h_start, 1'b1);
+    end
+    drain_and_check({name, " ignored"});
+
+    send_frame();
+    drain_and_check({name, " first frame taken"});
+    packet.delete();
+    send_frame();
+    drain_and_check({name, " second frame taken"});
+  endtask
+
   // SEQUENCE
   int words[$];
-  int cut_offsets[$] = '{0, 1, 2, 3, 4, 7, 640, 1279};
+  int cut_offsets[$] = '{0, 1, 2, 3, 4, 7, 640, 1279, 1290, 1340};
+  int release_delays[$] = '{-1, 0, 1, 2, 7};
 
   initial begin
     model_reset();
@@ -614,8 +664,8 @@ module tb_fbc_host_rx;
     make_packet(words, 170, 5, 32, 'h1f);
     packet_case("good packet after reset", words);
 
-    // Reset inside a DE run at several word positions. The rest of the frame comes with
-    // the reset width, and the run that was cut is not taken up again.
+    // Reset inside a DE run at several word positions, and in the blanking after it. The rest
+    // of the frame is ignored, and the next frame is the first taken.
     foreach (cut_offsets[i]) begin
       fresh_reset();
       make_packet(packet, 170, 5, 64, 'h1a);
@@ -655,6 +705,14 @@ module tb_fbc_host_rx;
 
     reset_edge_case(1'b1);
     reset_edge_case(1'b0);
+
+    // Reset release with host_vsync high and with host_vsync low in mid-picture.
+    foreach (release_delays[i]) begin
+      release_case($sformatf("release with host_vsync high, delay %0d", release_delays[i]), 1'b1, release_delays[i]);
+    end
+    foreach (release_delays[i]) begin
+      release_case($sformatf("release with host_vsync low, delay %0d", release_delays[i]), 1'b0, release_delays[i]);
+    end
 
     // FIFO overflow while the encoder holds ready low.
     fresh_reset();

@@ -1,0 +1,90 @@
+FBC_BUILD ?= build/fbc_chip
+DESIGN_JSON ?= design.json
+NUM_CORES ?= 8
+SIGNOFF_EARLY ?= build/signoff_early
+
+export FBC_BUILD NUM_CORES DESIGN_JSON
+export QT_QPA_PLATFORM = offscreen
+
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+RTL_FILES = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON))
+SDC_FILES = $(wildcard constraints/*.sdc)
+SETUP = flow/setup.tcl $(SDC_FILES)
+SYNTH = $(FBC_BUILD)/synth
+FLOORPLAN = $(FBC_BUILD)/floorplan
+PLACE = $(FBC_BUILD)/place
+
+# A stage reruns only when the content of its inputs changes. Its recipe compares a hash of the inputs
+# with the one stored beside its outputs, and stores the new hash only after the stage succeeds.
+# $(call stage,NAME,INPUTS,COMMANDS)
+define stage
+	@mkdir -p $(FBC_BUILD)/hashes
+	@hash=$$(cat $(2) | sha256sum | cut -c1-32); \
+	if [ -f $(FBC_BUILD)/hashes/$(1) ] && [ "$$(cat $(FBC_BUILD)/hashes/$(1))" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(FBC_BUILD)/hashes/$(1); \
+	  echo "$(1): running"; start=$$(date +%s); \
+	  ( $(3) ) || exit 1; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(FBC_BUILD)/hashes/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan place early check-floorplan check-modes ci-flow clean
+
+# SYNTHESIS
+# The per-unit area report runs in Yosys beside the flat ORFS synthesis.
+synth:
+	$(call stage,synth,$(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/module_area.tcl,\
+	  rm -rf $(SYNTH) && mkdir -p $(SYNTH) && \
+	  { yosys -c flow/module_area.tcl > $(SYNTH)/module_area.log 2>&1 & units=$$!; } && \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    DESIGN_JSON=$(CURDIR)/$(DESIGN_JSON) RESULTS_DIR=$(CURDIR)/$(SYNTH) LOG_DIR=$(CURDIR)/$(SYNTH)/logs \
+	    REPORTS_DIR=$(CURDIR)/$(SYNTH)/reports OBJECTS_DIR=$(CURDIR)/$(SYNTH)/objects NUM_CORES=$(NUM_CORES) \
+	    synth > $(SYNTH)/orfs.log 2>&1 && \
+	  cp $(SYNTH)/1_2_yosys.v $(SYNTH)/1_synth.v && \
+	  wait $$units && cat $(SYNTH)/module_area.txt)
+
+# OPENROAD STAGES
+# $(call openroad_stage,SCRIPT,FOLDER,INPUTS) runs flow/SCRIPT.tcl into FOLDER/SCRIPT.log.
+define openroad_stage
+	$(call stage,$(1),$(3) $(SETUP) flow/$(1).tcl,\
+	  mkdir -p $(2) && $(OPENROAD) flow/$(1).tcl > $(2)/$(1).log 2>&1 || \
+	  { grep "FBC-ERROR\|ERROR" $(2)/$(1).log; exit 1; })
+endef
+
+# FLOORPLAN
+floorplan: synth
+	$(call openroad_stage,floorplan,$(FLOORPLAN),$(SYNTH)/1_synth.odb flow/io_ring.tcl flow/pad_order.tcl flow/macros.tcl)
+	$(call openroad_stage,scan_replace,$(FLOORPLAN),$(FLOORPLAN)/2_floorplan.odb)
+	$(call openroad_stage,pdn,$(FLOORPLAN),$(FLOORPLAN)/2_scan.odb)
+
+# PLACEMENT
+place: floorplan
+	$(call openroad_stage,global_place,$(PLACE),$(FLOORPLAN)/2_pdn.odb)
+	$(call openroad_stage,scan_stitch,$(PLACE),$(PLACE)/3_gpl.odb)
+	$(call openroad_stage,detail_place,$(PLACE),$(PLACE)/3_scan.odb)
+	$(call openroad_stage,report_timing,$(PLACE),$(PLACE)/3_place.odb)
+	@grep -h "^FBC" $(FLOORPLAN)/floorplan.log $(PLACE)/scan_stitch.log $(PLACE)/report_timing.log
+
+# CHECKS
+check-modes: place
+	@for mode in func bist shift capture; do \
+	  FBC_MODE=$$mode $(OPENROAD) flow/check_mode.tcl > $(PLACE)/check_$$mode.log 2>&1 || \
+	  { grep "FBC-ERROR\|ERROR" $(PLACE)/check_$$mode.log; exit 1; }; \
+	  echo "check_setup and SDC objects clean in $$mode"; \
+	done
+
+check-floorplan: place
+	@$(OPENROAD) scripts/check_floorplan.tcl > $(PLACE)/check_floorplan.txt 2>&1; status=$$?; \
+	grep "^FAIL\|^utilization\|checks failed\|rror" $(PLACE)/check_floorplan.txt; exit $$status
+
+early: place
+	signoff run signoff/fbc_chip.toml --early $(PLACE)/3_place.odb --out $(SIGNOFF_EARLY)
+
+ci-flow: check-modes check-floorplan
+	@echo "ci-flow passed"
+
+clean:
+	rm -rf $(FBC_BUILD)

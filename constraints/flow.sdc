@@ -1,0 +1,20 @@
+source constraints/mission_clocks.sdc
+source constraints/mission_io.sdc
+
+# TEST PINS
+# The flow leaves test_mode and scan_en free, so that placement and repair also see the shift paths
+# and fix their hold. test_mode is static in every mode and only needs a bound, from a zero input
+# delay that gives the pin a start.
+set_input_delay 0.0 -clock core_clk [get_ports test_mode]
+set_max_delay 17.3611 -ignore_clock_latency -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]
+
+# scan_en switches at the 50 MHz capture clock, so its tree is held to that period and not to the
+# functional host budget of host_de.
+set scan_enable [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_and2_*" u_core.u_scan_port.*] -filter "direction == output"]
+set_max_delay 20.0 -through $scan_enable
+
+# Scan-out runs at the shift clock against a quarter-period budget, so its paths through the
+# test-mode muxes take no functional setup check.
+set scan_out_muxes [get_cells -filter "ref_name =~ sg13g2_mux2_*" u_core.u_scan_port.*]
+set_false_path -setup -through [get_pins -of_objects $scan_out_muxes -filter "lib_pin_name == A1"]

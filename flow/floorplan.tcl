@@ -1,0 +1,108 @@
+source flow/setup.tcl
+load_stage $build_dir/synth/1_synth.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ABC BUFFERS
+remove_buffers
+
+# CELL AREA
+# The core is sized for the cells after scan replacement and with a tie cell for each tied pin, plus
+# 20% for the fanout and slew repair, the clock tree and the hold buffers, which the placement-stage
+# utilization does not fully hold yet.
+proc master_area {master} {
+  global dbu
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set cell_area 0.0
+set flops 0
+set tied_pins 0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { set macro_area [expr {$macro_area + [master_area $master]}] }
+  if {![$master isCore]} continue
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  if {[string match sg13g2_dfrbp* [$master getName]] && ![string match u_core.u_tap.* [$inst getName]]} { incr flops }
+  if {[string match sg13g2_tie* [$master getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr tied_pins [expr {[llength [[$iterm getNet] getITerms]] - 2}]
+      }
+    }
+  }
+}
+set db [ord::get_db]
+set scan_growth [expr {$flops * ([master_area [$db findMaster sg13g2_sdfrbpq_1]] - [master_area [$db findMaster sg13g2_dfrbpq_1]])}]
+set tie_growth [expr {$tied_pins * [master_area [$db findMaster sg13g2_tiehi]]}]
+set projected_area [expr {($cell_area + $scan_growth + $tie_growth) * 1.20}]
+puts [format "FBC cells %.0f um2, %d flops to scan, %d more tie cells, %.0f um2 after scan, ties, repair and tree" \
+  $cell_area $flops $tied_pins $projected_area]
+
+# CORE SIZE
+set sram_master [[ord::get_db] findMaster $sram]
+set macro_width [expr {double([$sram_master getWidth]) / $dbu}]
+set macro_height [expr {double([$sram_master getHeight]) / $dbu}]
+set utilization 0.56
+set spine 60.0
+set io_band_min 25.0
+set channel 60.0
+set core_by_utilization [expr {sqrt($macro_area + $projected_area / $utilization)}]
+set core_by_macro_row [expr {2 * $macro_width + $spine + 2 * $io_band_min}]
+
+# The pad ring holds 22 pads of 80 um a side with at least a 2 um filler between neighbours, between
+# two 180 um corners, with 140 um outside them for the bond pads and the seal ring.
+set pad_offset 140
+set pad_depth 180
+set pad_width 80
+set pad_gap 2
+set pads_per_side 22
+set die_by_pads [expr {2 * ($pad_offset + $pad_depth) + $pads_per_side * ($pad_width + $pad_gap)}]
+
+# The core ring (two 10 um TopMetal rings 6 um apart, 6 um from the core) needs 40 um inside the pads.
+set ring_clearance 40.0
+set core_margin [expr {$pad_offset + $pad_depth + $ring_clearance}]
+set core_by_pads [expr {$die_by_pads - 2 * $core_margin}]
+
+set core_limits [list utilization $core_by_utilization macro_row $core_by_macro_row pad_ring $core_by_pads]
+set core_side 0.0
+foreach {limit side} $core_limits {
+  puts [format "FBC core by %-11s %8.2f um" $limit $side]
+  if {$side > $core_side} {
+    set core_side $side
+    set core_setter $limit
+  }
+}
+puts "FBC core set by $core_setter"
+
+# DIE AND CORE
+set site_width 0.48
+set row_height 3.78
+set die_side [expr {max($die_by_pads, int(ceil($core_side + 2 * $core_margin)))}]
+set core_width [expr {floor($core_side / $site_width) * $site_width}]
+set core_height [expr {floor($core_side / $row_height) * $row_height}]
+set core_x [expr {round(($die_side - $core_width) / 2 / $site_width) * $site_width}]
+set core_y [expr {round(($die_side - $core_height) / 2 / $row_height) * $row_height}]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_side $die_side] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+puts [format "FBC die %d x %d um, core %.2f x %.2f um at (%.2f, %.2f)" $die_side $die_side $core_width $core_height $core_x $core_y]
+
+# TRACKS
+# Metal1 to Metal5 follow the cells' 0.48 x 0.42 um grid. The platform's own tracks miss it.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+source flow/io_ring.tcl
+source flow/macros.tcl
+
+# RECORD
+set record [open $build_dir/floorplan/floorplan.json w]
+puts $record [format {{"cell_area_um2": %.1f, "projected_area_um2": %.1f, "flops": %d, "core_by_utilization_um": %.2f, "core_by_macro_row_um": %.2f, "core_by_pad_ring_um": %.2f, "core_set_by": "%s", "die_um": %d, "core": [%.3f, %.3f, %.3f, %.3f], "io_band_um": [%.2f, %.2f], "spine_um": %.2f, "channel_um": %.2f, "centre_band_um": %.2f, "halo_um": %.2f, "utilization_target": %.2f}} \
+  $cell_area $projected_area $flops $core_by_utilization $core_by_macro_row $core_by_pads $core_setter $die_side \
+  $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}] $io_band_x $io_band_y $spine $channel $centre_band $halo $utilization]
+close $record
+
+write_db $build_dir/floorplan/2_floorplan.odb
