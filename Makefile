@@ -31,7 +31,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place early check-floorplan check-modes ci-flow clean
+.PHONY: synth floorplan place early check-floorplan check-modes ci-flow ci model-check clean
 
 # SYNTHESIS
 # The per-unit area report runs in Yosys beside the flat ORFS synthesis.
@@ -85,6 +85,16 @@ early: place
 
 ci-flow: check-modes check-floorplan
 	@echo "ci-flow passed"
+
+# CONTINUOUS INTEGRATION
+model-check:
+	python3 model/fbc_model.py --selftest
+	python3 model/gen_cases.py --check
+
+ci: model-check
+	signoff run signoff/fbc_chip.toml --only lock,design,bench,mutants --out build/signoff_ci
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory early
 
 clean:
 	rm -rf $(FBC_BUILD)
