@@ -32,7 +32,8 @@ later added the cases R-13 and R-14.
      - 50% waveform with 0.434 ns of extra setup uncertainty on core_clk
        rise-to-fall and fall-to-rise paths, in func and bist.
      - func and bist setup at the slow corner, with the uncertainty shown
-       in the SDC as read by sign-off
+       in the SDC as read by sign-off (placement-1 with the uncertainty in;
+       routed sign-off not yet run)
    * - DR-3
      - White beside red decodes to R = 351, which wraps to 95 in 8 bits.
        Black beside green wraps to magenta.
@@ -47,16 +48,18 @@ later added the cases R-13 and R-14.
      - 60 um channels and spine, 25 to 40 um I/O bands, a centre band of
        about 370 um, MBIST and line-buffer control in the spine, and a
        per-region area budget from the first synthesis.
-     - first placement with the project's utilization and region density
-       check, and the congestion map at global route
+     - run placement-1 (53.2% outside the macros, region densities in the
+       specification's Floorplan section); congestion at global route not
+       yet run
    * - DR-5
      - A rising-to-falling step in a scan chain loses a bit, so the chain
        shifts N-1 bits for N cells.
      - serious
      - Falling-edge flip-flops at the head of each chain, in placement order,
        and balance counted in shift cycles.
-     - scan stitching stage and the project's shift simulation on the final
-       netlist
+     - scan stitching stage (falling-edge heads checked by the floorplan
+       check in CI) and the project's shift simulation on the final netlist
+       (not yet run)
    * - DR-6
      - Scan shift and reset changed A_BIST_EN next to an access, against the
        SRAM datasheet.
@@ -99,7 +102,8 @@ later added the cases R-13 and R-14.
      - minor
      - The remaining 2,500 cells are named (tree, repair, lockups, test
        muxes).
-     - first synthesis, cells by module against the shares
+     - run synthesis-1, cells by unit against the shares and the
+       CANDIDATES sweep
    * - DR-12
      - The host input budget limited the clock insertion, not the hold at
        the pin and the spread of the capture registers.

@@ -585,6 +585,11 @@ No port takes a transfer while the logic behind it is in reset:
 test_mode changes only while rst_n is low, and rst_n is held low for its
 minimum length after test_mode falls.
 
+At power-up jtag_trst_n must be asserted (or five jtag_tck cycles given with
+jtag_tms high) before or together with rst_n. The MBIST start crosses from the
+TAP as a one-TCK pulse, and a pulse register that powers up high would
+otherwise start a run once the core leaves reset.
+
 Test access port
 ----------------
 

@@ -885,3 +885,75 @@ Three limits set the core, and the design is close to all of them:
 The floorplan stage recomputes all three from the measured cell area and
 prints which one sets the core. When the macro row or the pad ring sets it,
 the measured utilization is reported against 56% with that cause.
+
+The first placement (run ``placement-1`` in runs/) measured 461,652 um2 of
+cells after synthesis with 5,437 flip-flops to scan. The floorplan projects
+687,467 um2 once scan replacement (about 14.5 um2 a flip-flop), one tie cell
+for each of the 4,453 tied reset and macro pins, and 20% for repair, the clock
+tree and hold buffers are added. That gives the three limits as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Core side
+   * - utilization (56% outside the macros)
+     - 1,740.4 um
+   * - macro row
+     - 1,679.0 um
+   * - pad ring
+     - 1,724.0 um
+
+Utilization sets the core at 1,740.0 x 1,738.8 um, and the die is 2,461 um
+square. The I/O band is 55.5 um on the east and west and 40 um on the north
+and south, the spine and the outer channels are 60 um, and the centre band is
+390.8 um. After detailed placement the cells fill 53.2% of the core outside
+the macros, which leaves about three points for the clock tree and hold
+buffers.
+
+.. list-table:: Region density at placement
+   :header-rows: 1
+
+   * - Region
+     - Area (um2)
+     - Cells (um2)
+     - Density
+   * - centre band
+     - 592,673
+     - 349,814
+     - 59.0%
+   * - channels
+     - 144,093
+     - 102,088
+     - 70.8%
+   * - spine
+     - 56,889
+     - 37,784
+     - 66.4%
+   * - I/O band
+     - 285,887
+     - 161,462
+     - 56.5%
+
+The channels run densest because the ties of the macros' A_BM, A_BIST_BM and
+A_DLY pins and the 768 read-register flip-flops sit along them.
+
+Power grid
+----------
+
+The core has a ring of 10 um TopMetal1 and TopMetal2 lines, 6 um apart and
+6 um inside the core edge, fed by the six VDD and six VSS pads. TopMetal1
+straps of 4 um and TopMetal2 straps of 4.8 um run across the core at a 60 um
+pitch, Metal1 rails follow the rows, and vias join Metal1 to TopMetal1 and
+TopMetal1 to TopMetal2. The TopMetal2 straps stay narrower than 5 um and the
+ring lines keep 6 um apart, so that no TopMetal2 shape wider than 5 um runs
+within 5 um of a parallel neighbour for over 50 um (rule TM2.bR).
+
+The macros' supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4.
+Metal5 straps of 2 um at a 16 um pitch cross them and are joined up to the
+TopMetal1 straps that pass over the macros.
+
+The static drop limit is 2% of each core rail at 1.25 times the workload's
+power, so the sign-off limit at the workload is 1.6%. The grid is also
+analysed at the MBIST activity, where twelve macros in two groups of six are
+accessed every cycle.

@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is a run that decided something. Placement figures are at the slow
+corner in func mode, with placement parasitics, ideal clocks, 5% derates and
+0.26 ns setup uncertainty (0.694 ns on half-cycle core_clk paths). Hold is
+before any hold repair. Area is the standard-cell area after the stage, and
+utilization is the cells' share of the core outside the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - synth-1
+     - 8580443 with the codec files then uncommitted
+     - synthesis, CANDIDATES 6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21,252 cells, 442,725 um2
+   * - sweep-1
+     - edfecfc
+     - synthesis, CANDIDATES 4 to 8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,451 to 21,812 cells
+   * - placement-0
+     - uncommitted flow and RTL
+     - detailed placement
+     - -0.952
+     - -1.987
+     - not read
+     - not run
+     - not run
+     - 48.6%, core set by the pad ring
+   * - placement-1
+     - 11644d7, repeated by CI at 29f3152
+     - detailed placement
+     - +0.026
+     - 0.000
+     - +0.230
+     - not run
+     - not run
+     - 461,652 um2 at synthesis, 53.2%
+
+Records:
+
+- ``synthesis-1.rst``: first synthesis, cells by unit, and the CANDIDATES sweep.
+- ``placement-1.rst``: the first placements on the designed floorplan, from
+  -0.952 ns to +0.026 ns, and the core sizing.
+- ``placed.png``: the placed design of placement-1 (power nets hidden).
