@@ -92,7 +92,7 @@ model-check:
 	python3 model/gen_cases.py --check
 
 ci: model-check
-	signoff run signoff/fbc_chip.toml --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run signoff/fbc_chip.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
 

@@ -139,6 +139,66 @@ def check_clamp(line, candidates):
             raise SystemExit(f"edges_256 line 1: {name} never leaves 0 to 255 before the clamp")
 
 
+# BRIGHT IMAGE
+
+def reconstruction_clamps(pixels, step, candidates):
+    samples = model.segment_samples(pixels)
+    result = model.run_candidate(samples, step, step == candidates - 1)
+    predictors = dict(model.PREDICTOR_RESET)
+    clamps = 0
+    for (component, _), q, value in zip(samples, result.codes, result.reconstruction):
+        if predictors[component] + (q << step) != value:
+            clamps += 1
+        predictors[component] = value
+    return clamps
+
+
+def noisy_segment(rng, bright):
+    spread = rng.choice((96, 128, 160, 192))
+    chroma = rng.choice((32, 48, 64))
+    pixels = []
+    for _ in range(model.SEGMENT_PIXELS):
+        level = 255 - rng.randint(0, spread) if bright else rng.randint(0, spread)
+        pixels.append(model.pack_rgb(*[model.clamp(level + rng.randint(-chroma, chroma), 0, 255)
+                                       for _ in range(3)]))
+    return pixels
+
+
+# A bright segment is kept only when step 4 is selected with at most
+# BRIGHT_SPARE bits left and its loop clamps, so that one changed residual of
+# candidate 4 changes the selected step. Step 4 must not be the coarsest.
+BRIGHT_STEP = 4
+BRIGHT_SPARE = 2
+
+
+def bright_image(candidates, budget, selected):
+    rng = random.Random(255)
+    width = 256
+    lines = []
+    for y in range(4):
+        line = []
+        while len(line) < width:
+            pixels = noisy_segment(rng, y % 2 == 0)
+            if selected and y % 2 == 0:
+                code = model.code_segment(pixels, budget, candidates)
+                if code.step != BRIGHT_STEP or code.candidate_bits[BRIGHT_STEP] < budget - BRIGHT_SPARE:
+                    continue
+                if reconstruction_clamps(pixels, BRIGHT_STEP, candidates) == 0:
+                    continue
+            line += pixels
+        lines.append(line)
+    return lines
+
+
+def check_bright(steps, image, candidates):
+    if steps.count(BRIGHT_STEP) < len(steps) // 2:
+        raise SystemExit(f"bright_256: step {BRIGHT_STEP} selected in {steps.count(BRIGHT_STEP)} of {len(steps)} segments")
+    clamps = [reconstruction_clamps(line[start:start + model.SEGMENT_PIXELS], BRIGHT_STEP, candidates)
+              for line in image for start in range(0, len(line), model.SEGMENT_PIXELS)]
+    if sum(1 for count in clamps if count) < len(clamps) // 2:
+        raise SystemExit(f"bright_256: candidate {BRIGHT_STEP} clamps in fewer than half the segments")
+
+
 # CONFIGURATION PACKETS
 
 def packet_groups():
@@ -235,6 +295,13 @@ def generate(folder, candidates):
                           write_steps=True)
     if min(steps) < 3:
         raise SystemExit("force_256 selected a step below 3")
+
+    selected = candidates > BRIGHT_STEP + 1
+    bright = bright_image(candidates, 163, selected)
+    _, steps = write_case(folder, "bright_256", bright, model.Config(width=256, budget=163), candidates,
+                          write_steps=True)
+    if selected:
+        check_bright(steps, bright, candidates)
 
     rng = random.Random(8)
     frame_a = random_image(rng, 256, 8)

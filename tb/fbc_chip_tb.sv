@@ -10,6 +10,8 @@ module fbc_chip_tb;
   localparam int          MBIST_LIMIT   = 50000;
   localparam int          LINE_LIMIT    = 2560;
   localparam real         TCK_PERIOD    = 50.0;
+  localparam int          FRAME_LATENCY = 200;      // core cycles from a host line end to its slot being full
+  localparam int          LAPPED_LIMIT  = 6;        // latest first black line of the lapped frame
 
   // PINS
   // Logic that reads a variable written only from a class method is not
@@ -130,6 +132,22 @@ module fbc_chip_tb;
     return image;
   endfunction
 
+  // Row y takes source row (y + y / 24) mod height, so that the rows one
+  // buffer of 24 lines apart always differ.
+  function automatic image_t skewed_image(image_t source, int height);
+    image_t image = new();
+    image.name = $sformatf("%s skewed x%0d", source.name, height);
+    image.width = source.width;
+    image.height = height;
+    image.pixels = new[source.width * height];
+    for (int y = 0; y < height; y++) begin
+      for (int x = 0; x < source.width; x++) begin
+        image.pixels[y * source.width + x] = source.pixel(x, (y + y / 24) % source.height);
+      end
+    end
+    return image;
+  endfunction
+
   function automatic words_t image_row(image_t image, int y);
     words_t row;
     for (int x = 0; x < image.width; x++) begin
@@ -178,6 +196,8 @@ module fbc_chip_tb;
     int      lines         = 0;
     int      exact_lines   = 0;
     int      black_lines   = 0;
+    int      first_black   = -1;     // first black line, where black is allowed
+    int      late_exact    = 0;      // exact lines after first_black
     realtime host_start    = 0.0;
     realtime panel_start   = 0.0;
   endclass
@@ -295,8 +315,14 @@ module fbc_chip_tb;
       black = line_is_black(panel_line, 0);
       if (exact) begin
         frame.exact_lines++;
+        if (frame.first_black >= 0) begin
+          frame.late_exact++;
+        end
       end else if (black && frame.black_allowed) begin
         frame.black_lines++;
+        if (frame.first_black < 0) begin
+          frame.first_black = y;
+        end
       end else begin
         for (int x = 0; x < frame.image.width; x++) begin
           if (panel_line[x] != frame.image.pixel(x, y)) begin
@@ -381,6 +407,25 @@ module fbc_chip_tb;
         fail($sformatf("panel outputs changed from %07h to %07h on the falling half of panel_pclk", outputs_after_rise, panel_outputs));
       end
       panel_sample(panel_outputs);
+    end
+  end
+
+  // SCAN OUTPUTS
+  // The chains are stitched only in the layout, so every scan output of the
+  // RTL is low. The R bits stay functional and show that the panel ran.
+  int scan_samples    = 0;
+  int scan_red_pixels = 0;
+
+  always @(posedge core_clk) begin
+    #(core_period / 4.0);
+    if (test_mode) begin
+      scan_samples++;
+      if (panel_data[15:0] != 16'h0000) begin
+        fail($sformatf("panel_data[15:0] is %04h in test mode, where it carries the scan outputs", panel_data[15:0]));
+      end
+      if (panel_de && panel_data[23:16] != 8'h00) begin
+        scan_red_pixels++;
+      end
     end
   end
 
@@ -496,6 +541,8 @@ module fbc_chip_tb;
   image_t config_b_out;
   image_t stall_in;
   image_t stall_out;
+  image_t bright_in;
+  image_t bright_out;
 
   // SEQUENCES AND TESTS
   class bench_runner;
@@ -869,6 +916,26 @@ module fbc_chip_tb;
       rst_n = 1'b1;
     endtask
 
+    // Releases rst_n between core edges and counts the core_clk rising edges
+    // up to the first high panel_pclk.
+    task reset_release(output int edges);
+      @(posedge core_clk);
+      #(0.3 * core_period);
+      rst_n = 1'b1;
+      edges = 0;
+      do begin
+        @(posedge core_clk);
+        #(core_period / 4.0);
+        edges++;
+      end while (!panel_pclk && edges < 8);
+    endtask
+
+    task expect_panel_low(string when);
+      if ({panel_pclk, panel_outputs} != '0) begin
+        fail($sformatf("panel outputs are %b_%07h %s, expected low", panel_pclk, panel_outputs, when));
+      end
+    endtask
+
     task monitor_restart();
       monitor_flush();
       monitor_on = 1'b1;
@@ -922,6 +989,10 @@ module fbc_chip_tb;
         "stall": begin
           load_image("stall_1280.in", 1280, stall_in);
           load_image("stall_1280.out", 1280, stall_out);
+        end
+        "images": begin
+          load_image("bright_256.in", 256, bright_in);
+          load_image("bright_256.out", 256, bright_out);
         end
         default: begin
         end
@@ -984,10 +1055,31 @@ module fbc_chip_tb;
     endtask
 
     // IMAGES
+    // A panel frame starts at the first panel line end after the host has
+    // completed offset - v_start lines of the frame, which is at most one
+    // line and the pipeline latency later.
+    task check_frame_starts(int offset);
+      int      v_start = v_sync_lines + v_back_lines;
+      int      lines = offset - v_start > 1 ? offset - v_start : 1;
+      realtime line_time = h_total * host_period;
+      realtime complete = (v_start + lines - 1) * line_time + (h_start + edges_in.width) * host_period;
+      realtime lag;
+      foreach (finished_frames[i]) begin
+        lag = finished_frames[i].panel_start - finished_frames[i].host_start;
+        $display("images: panel frame %0d starts %0.1f ns after host_vsync, %0.2f lines after the host completed line %0d",
+                 i, lag, (lag - complete) / line_time, lines - 1);
+        if (lag < complete || lag > complete + line_time + FRAME_LATENCY * core_period) begin
+          fail($sformatf("panel frame %0d starts %0.1f ns after host_vsync, expected %0.1f to %0.1f ns", i, lag,
+                         complete, complete + line_time + FRAME_LATENCY * core_period));
+        end
+      end
+    endtask
+
     task test_images();
-      words_t  plain  = make_packet(256, 4, 192);
-      words_t  budget = make_packet(256, 4, 163);
-      words_t  forced = make_packet(256, 4, 192, 1'b0, 1'b1, 3);
+      words_t  plain  = make_packet(256, 6, 192);
+      words_t  budget = make_packet(256, 6, 163);
+      words_t  forced = make_packet(256, 6, 192, 1'b0, 1'b1, 3);
+      words_t  bright = make_packet(256, 6, 163);
       status_t status;
 
       set_host_timing(256);
@@ -996,12 +1088,14 @@ module fbc_chip_tb;
       play(edges_in, edges_out, plain);
       play(edges_in, budget_out, budget);
       play(edges_in, force_out, forced);
+      play(bright_in, bright_out, bright);
       play(edges_in, edges_out, plain);
       host_until_panel_done();
+      check_frame_starts(6);
 
       read_status(status);
       expect_sticky(status, 0, 0, 0, 0, 0, 0);
-      expect_config(status, 256, 4, 192);
+      expect_config(status, 256, 6, 192);
     endtask
 
     // CONFIGURATION
@@ -1201,6 +1295,9 @@ module fbc_chip_tb;
     task test_underflow();
       words_t  short_lag = make_packet(256, 1, 192);
       words_t  long_lag  = make_packet(256, 8, 192);
+      image_t  lapped_in = skewed_image(config_a_in, 48);
+      image_t  lapped_out = skewed_image(config_a_out, 48);
+      frame_check check;
       status_t status;
       int      exact = 0;
       int      black = 0;
@@ -1231,6 +1328,29 @@ module fbc_chip_tb;
       play(config_a_in, config_a_out, long_lag);
       play(config_a_in, config_a_out, long_lag);
       host_until_panel_done();
+
+      // Panel ahead across the slot wrap. After rst_n the 48-line frames start
+      // at slot 0 in the first lap of the write pointer. A slot that the panel
+      // passes before its line is written must stay empty, so the panel shows
+      // black when it comes back 24 lines later and never the earlier line.
+      $display("underflow: panel ahead of the host across the slot wrap");
+      reset_in_traffic();
+      host_period = 4.0 * core_period;
+      host_frame(lapped_in, short_lag);
+      check = expect_frame(lapped_out, 1'b1);
+      host_frame(lapped_in, short_lag, check);
+      host_until_panel_done();
+      $display("underflow: lapped frame with lines 0 to %0d as written, %0d black, %0d exact after the first black line",
+               check.first_black - 1, check.black_lines, check.late_exact);
+      if (check.first_black < 1 || check.first_black > LAPPED_LIMIT) begin
+        fail($sformatf("the lapped frame turned black at line %0d, expected 1 to %0d", check.first_black, LAPPED_LIMIT));
+      end
+      if (check.late_exact != 0 || check.exact_lines + check.black_lines != lapped_out.height) begin
+        fail($sformatf("the lapped frame has %0d exact lines after the first black one", check.late_exact));
+      end
+      read_status(status);
+      expect_equal("STATUS underflow after the lapped frame", status.underflow, 1);
+      expect_equal("STATUS overflow after the lapped frame", status.overflow, 0);
     endtask
 
     // RESETS
@@ -1663,6 +1783,112 @@ module fbc_chip_tb;
       host_until_panel_done();
     endtask
 
+    // TEST MODE
+    task test_test_mode();
+      words_t        packet = make_packet(256, 4, 192);
+      image_t        full_in = tall_image(config_a_in, 24);
+      image_t        full_out = tall_image(config_a_out, 24);
+      frame_check    check;
+      mbist_status_t mbist;
+      status_t       status;
+      logic [255:0]  bits;
+      int            edges;
+
+      // Normal frames of 24 lines first, so that every slot is written and
+      // read, and every macro output holds a word read here.
+      reset_in_traffic();
+      set_host_timing(256);
+      host_frame(full_in, packet);
+      timing_check = 1'b1;
+      play(full_in, full_out, packet);
+      host_until_panel_done();
+
+      // test_mode rises while rst_n is low. The resets are not synchronized
+      // in test mode, so the core leaves reset on the first core_clk edge.
+      $display("test_mode: entry during rst_n");
+      monitor_on = 1'b0;
+      monitor_flush();
+      rst_n = 1'b0;
+      core_wait(2);
+      test_mode = 1'b1;
+      fbc_tb_pkg::test_mode_on = 1'b1;
+      core_wait(8);
+      expect_panel_low("in rst_n with test_mode high");
+      reset_release(edges);
+      expect_equal("core_clk edges from the release of rst_n to panel_pclk high in test mode", edges, 1);
+      repeat (8) begin
+        @(negedge host_pclk);
+      end
+      monitor_restart();
+
+      // The functional logic runs on, with the macros disabled. The panel
+      // keeps the host timing, and its pixels come from whatever the macro
+      // outputs hold, so only the lines are counted.
+      host_frame(full_in, packet);
+      check = expect_frame(full_in);
+      check.any_pixels = 1'b1;
+      host_frame(full_in, packet, check);
+      host_until_panel_done();
+
+      // A shift burst: host_de is scan_en and host_data[15:0] are scan_in
+      $display("test_mode: shift burst");
+      monitor_on = 1'b0;
+      repeat (64) begin
+        @(negedge host_pclk);
+        host_de = 1'b1;
+        host_data = 24'(core_cycles * 24'h9E3779);
+      end
+      @(negedge host_pclk);
+      host_de = 1'b0;
+      host_data = 24'h000000;
+
+      // The TAP works as in function mode
+      tap_dr(32, '0, bits);
+      expect_equal("IDCODE in test mode", bits[31:0], IDCODE);
+      tap_instruction(4'b0001);
+      tap_dr(57, '0, bits);
+      expect_equal("SAMPLE of rst_n and test_mode in test mode", bits[29:28], 2'b11);
+      expect_equal("SAMPLE of the scan outputs on panel_data[15:0]", bits[19:4], 0);
+      mbist_start();
+      core_wait(64);
+      read_mbist(mbist);
+      expect_equal("MBIST busy after a start in test mode", mbist.busy, 0);
+      expect_equal("MBIST done after a start in test mode", mbist.done, 0);
+      $display("test_mode: %0d core cycles sampled, %0d panel pixels with R bits set", scan_samples, scan_red_pixels);
+      if (scan_red_pixels == 0) begin
+        fail("the panel sent no pixel with R bits set in test mode");
+      end
+
+      // test_mode falls while rst_n is low, which is then held for its
+      // minimum length. The synchronized release comes back.
+      $display("test_mode: exit during rst_n");
+      rst_n = 1'b0;
+      core_wait(2);
+      test_mode = 1'b0;
+      fbc_tb_pkg::test_mode_on = 1'b0;
+      core_wait(8);
+      expect_panel_low("in rst_n after test_mode fell");
+      monitor_flush();
+      reset_release(edges);
+      expect_equal("core_clk edges from the release of rst_n to panel_pclk high in function mode", edges, 3);
+      repeat (8) begin
+        @(negedge host_pclk);
+      end
+      monitor_restart();
+
+      // Function mode again, with the macros and MBIST back in service
+      host_frame(config_a_in, packet);
+      play(config_a_in, config_a_out, packet);
+      host_until_panel_done();
+      read_status(status);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+      expect_config(status, 256, 4, 192);
+      mbist_start();
+      core_wait(64);
+      read_mbist(mbist);
+      expect_equal("MBIST busy after a start in function mode", mbist.busy, 1);
+    endtask
+
     // STALL
     task test_stall();
       words_t  plain  = make_packet(1280, 2, 192);
@@ -1713,7 +1939,7 @@ module fbc_chip_tb;
 
       void'($value$plusargs("test=%s", test_name));
       case (test_name)
-        "tap":                limit_us = 1000.0;
+        "tap":                limit_us = 2500.0;
         "drift":              limit_us = 12000.0;
         "config", "overflow": limit_us = 6000.0;
         default:              limit_us = 4000.0;
@@ -1743,7 +1969,10 @@ module fbc_chip_tb;
         "underflow": test_underflow();
         "resets":    test_resets();
         "reset_cdc": test_reset_cdc();
-        "tap":       test_tap();
+        "tap": begin
+          test_tap();
+          test_test_mode();
+        end
         "mbist":     test_mbist();
         "stall":     test_stall();
         default:     fail($sformatf("unknown test %s", test_name));

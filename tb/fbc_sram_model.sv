@@ -108,6 +108,11 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
       $display("ERROR %m: BIST access with A_BIST_BM %h, which must be tied high, at %0t", A_BIST_BM, $time);
       fbc_tb_pkg::model_errors++;
     end
+    if (fbc_tb_pkg::test_mode_on && (A_MEN || A_BIST_MEN || A_BIST_EN)) begin
+      $display("ERROR %m: A_MEN %b, A_BIST_MEN %b, A_BIST_EN %b in test mode, where all must be low, at %0t",
+               A_MEN, A_BIST_MEN, A_BIST_EN, $time);
+      fbc_tb_pkg::model_errors++;
+    end
     bist_en_last = A_BIST_EN;
     enables_last = A_MEN || A_BIST_MEN;
     sampled = 1'b1;

@@ -9,6 +9,7 @@ package fbc_tb_pkg;
   // CHECKS INSIDE THE MACRO MODELS
   int        model_errors  = 0;
   bit [11:0] macros_found  = '0;          // one bit for each macro index seen
+  bit        test_mode_on  = 1'b0;        // no macro access is allowed
 
   // CONFIGURATION PACKETS
   function automatic logic [23:0] packet_word1(int budget, int offset, int width);
