@@ -13,6 +13,12 @@ SETUP = flow/setup.tcl $(SDC_FILES)
 SYNTH = $(FBC_BUILD)/synth
 FLOORPLAN = $(FBC_BUILD)/floorplan
 PLACE = $(FBC_BUILD)/place
+CTS = $(FBC_BUILD)/cts
+ROUTE = $(FBC_BUILD)/route
+FINAL = $(FBC_BUILD)/final
+SIGNOFF_FULL ?= build/signoff_full
+
+include scripts/checks.mk
 
 # A stage reruns only when the content of its inputs changes. Its recipe compares a hash of the inputs
 # with the one stored beside its outputs, and stores the new hash only after the stage succeeds.
@@ -31,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place early check-floorplan check-modes ci-flow ci model-check clean
+.PHONY: synth floorplan place cts route gds signoff early check-floorplan check-modes ci-flow ci model-check clean
 
 # SYNTHESIS
 # The per-unit area report runs in Yosys beside the flat ORFS synthesis.
@@ -67,6 +73,55 @@ place: floorplan
 	$(call openroad_stage,detail_place,$(PLACE),$(PLACE)/3_scan.odb)
 	$(call openroad_stage,report_timing,$(PLACE),$(PLACE)/3_place.odb)
 	@grep -h "^FBC" $(FLOORPLAN)/floorplan.log $(PLACE)/scan_stitch.log $(PLACE)/report_timing.log
+
+# CLOCK TREE
+# The clock report reads one corner per session, because a generated clock's latency mixes the
+# corners of a multi-corner one.
+# $(call clock_report,STAGE,FOLDER,INPUT)
+define clock_report
+	$(call stage,$(1)_clocks,$(3) $(SETUP) flow/report_clocks.tcl,\
+	  for corner in slow fast; do \
+	    FBC_STAGE=$(1) FBC_CORNER=$$corner $(OPENROAD) flow/report_clocks.tcl > $(2)/clocks_$$corner.log 2>&1 || \
+	    { grep "FBC-ERROR\|ERROR" $(2)/clocks_$$corner.log; exit 1; }; \
+	  done)
+	@grep -h "^FBC" $(2)/clocks_slow.log $(2)/clocks_fast.log
+endef
+
+cts: place
+	$(call openroad_stage,cts,$(CTS),$(PLACE)/3_place.odb)
+	$(call openroad_stage,cts_repair,$(CTS),$(CTS)/4_tree.odb)
+	$(call clock_report,cts,$(CTS),$(CTS)/4_cts.odb)
+
+# ROUTING
+route: cts
+	$(call openroad_stage,global_route,$(ROUTE),$(CTS)/4_cts.odb)
+	$(call openroad_stage,detail_route,$(ROUTE),$(ROUTE)/5_grt.odb)
+	$(call clock_report,route,$(FINAL),$(FINAL)/final.odb)
+	@grep -h "^FBC" $(ROUTE)/global_route.log $(ROUTE)/detail_route.log
+
+# GDS
+# The kit's seal ring and metal fill, with the flow's own Activ and GatPoly fill, and its density deck.
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+gds: route
+	$(call stage,gds,$(FINAL)/final.def flow/gds.py,\
+	  $(KLAYOUT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=2461 -rd height=2461 \
+	    -rd output=$(FINAL)/sealring.gds > $(FINAL)/gds.log 2>&1 && \
+	  $(KLAYOUT) -r flow/gds.py -rd def_file=$(FINAL)/final.def -rd seal_file=$(FINAL)/sealring.gds \
+	    -rd out_file=$(FINAL)/merged.gds >> $(FINAL)/gds.log 2>&1 && \
+	  $(KLAYOUT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(FINAL)/final.gds -rd no_activ \
+	    $(FINAL)/merged.gds >> $(FINAL)/gds.log 2>&1 && \
+	  klayout -b -r $(KIT_KLAYOUT)/tech/drc/rule_decks/density.drc -rd input=$(FINAL)/final.gds -rd topcell=fbc_chip \
+	    -rd report=$(FINAL)/density.lyrdb -rd log=$(FINAL)/density_deck.log \
+	    -rd threads=$(NUM_CORES) > $(FINAL)/density.log 2>&1 && \
+	  echo "FBC density markers $$(grep -c "<item>" $(FINAL)/density.lyrdb)" >> $(FINAL)/gds.log && \
+	  grep "^FBC" $(FINAL)/gds.log)
+
+# SIGN-OFF
+# A full rebuild to GDS, then every check of the sign-off configuration.
+signoff: gds
+	signoff run signoff/fbc_chip.toml --out $(SIGNOFF_FULL)
+	$(MAKE) --no-print-directory -k own-checks FBC_ODB=$(FINAL)/final.odb FBC_NETLIST=$(FINAL)/final.v
 
 # CHECKS
 check-modes: place

@@ -293,9 +293,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $tie_net
     }
   }
-  set length [llength $chain_cells($chain)]
+  # A falling-edge cell passes its bit to the next rising-edge cell within the same cycle, so each
+  # step from a falling to a rising cell takes one shift cycle off the cell count.
+  set cell_count [llength $chain_cells($chain)]
+  set length $cell_count
+  set previous_edge ""
+  foreach entry $order {
+    set edge [lindex [split $entry " "] end-1]
+    if {$edge eq "lockup"} continue
+    if {$previous_edge eq "fall" && $edge eq "rise"} { incr length -1 }
+    set previous_edge $edge
+  }
   set chain_length($chain) $length
-  puts $report "chain $chain scan_in host_data\[$chain\] scan_out panel_data\[$chain\] length $length cycles lockups $lockups"
+  puts $report "chain $chain scan_in host_data\[$chain\] scan_out panel_data\[$chain\] length $length cycles cells $cell_count lockups $lockups"
   foreach entry $order { puts $report "  $entry" }
 }
 close $report

@@ -11,14 +11,14 @@ proc require {condition message} {
   }
 }
 
-# The SRAM view gives A_DOUT a capacitance limit of 6.4e-14 pF, evidently meant in farads, which
-# stops the resizer. The flow reads a run-time copy with 0.064 pF.
-proc sram_view {} {
+# The SRAM views give A_DOUT a capacitance limit of 6.4e-14 pF, evidently meant in farads, which
+# stops the resizer. The flow reads run-time copies with 0.064 pF.
+proc sram_view {{corner slow_1p08V_125C}} {
   global platform_dir sram build_dir
-  set copy $build_dir/lib/${sram}_slow_1p08V_125C.lib
+  set copy $build_dir/lib/${sram}_${corner}.lib
   if {![file exists $copy]} {
     file mkdir $build_dir/lib
-    set source [open $platform_dir/lib/${sram}_slow_1p08V_125C.lib]
+    set source [open $platform_dir/lib/${sram}_${corner}.lib]
     set text [read $source]
     close $source
     set count [regsub -all {max_capacitance\s*:\s*"6.4e-14"} $text {max_capacitance : "0.064"} text]
@@ -28,6 +28,21 @@ proc sram_view {} {
     close $target
   }
   return $copy
+}
+
+# Liberty views of each corner: cells, SRAM and pads.
+proc corner_views {corner} {
+  global platform_dir
+  switch $corner {
+    slow {
+      return [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib [sram_view slow_1p08V_125C] \
+        $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+    }
+    fast {
+      return [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib [sram_view fast_1p32V_m55C] \
+        $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+    }
+  }
 }
 
 # Read an SDC and refuse one that names an object that does not exist.
@@ -47,16 +62,33 @@ proc require_constrained {label} {
   require {![regexp {Warning} $messages]} "check_setup in $label: $messages"
 }
 
-# Read a stage's database at the slow corner with an SDC, by default the flow's own.
-proc load_stage {odb {sdc constraints/flow.sdc}} {
+# Read a stage's database with an SDC, by default the flow's own, at the slow corner or at each of
+# the corners given.
+proc load_stage {odb {sdc constraints/flow.sdc} {corners slow}} {
   global platform_dir
-  read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty [sram_view]
-  read_liberty $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach view [corner_views $corner] { read_liberty -corner $corner $view }
+    }
+  } else {
+    foreach view [corner_views $corners] { read_liberty $view }
+  }
   read_db $odb
   read_constraints $sdc
   source $platform_dir/setRC.tcl
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal1
+  }
+}
+
+# Print setup WNS, TNS and hold WNS of each corner on one FBC line.
+proc report_corner_slacks {stage corners} {
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts [format "FBC %s %s WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
   }
 }

@@ -326,6 +326,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set net [[[$block findInst u_pad_host_data_$chain] findITerm p2c] getNet]
   set length 0
   set seen_rising 0
+  set seen_falling 0
   set heads_ok 1
   set lockups_ok 1
   set previous_root ""
@@ -349,6 +350,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     lassign [clock_root [$inst findITerm CLK]] root inverted
     if {$inverted && $seen_rising} { set heads_ok 0 }
+    if {!$inverted && $seen_falling && !$seen_rising} { incr length -1 }
+    if {$inverted} { set seen_falling 1 }
     if {!$inverted} { set seen_rising 1 }
     if {$previous_root ne "" && ($root ne $previous_root) != $pending_lockup} { set lockups_ok 0 }
     set previous_root $root

@@ -20,8 +20,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [files]
 synth = "build/fbc_chip/synth/1_2_yosys.v"
-odb = "build/fbc_chip/final.odb"
-gds = "build/fbc_chip/final.gds"
+odb = "build/fbc_chip/final/final.odb"
+gds = "build/fbc_chip/final/final.gds"
 
 # One SDC per mode; flow.sdc is the flow's own and is not signed off.
 [[mode]]

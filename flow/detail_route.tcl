@@ -1,0 +1,42 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/route/5_grt.odb
+set block [ord::get_db_block]
+
+# FILL CELLS
+# Plain fill only, since decap cells break Metal1 spacing. Placed before routing, they route clean.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set failed [catch {check_placement -verbose} message]
+require {!$failed} "check_placement: $message"
+global_connect
+
+# DETAILED ROUTE
+# FBC_ROUTE_ITERATIONS caps the router's passes for a trial run, which then keeps its violations.
+set_thread_count $::env(NUM_CORES)
+set iterations [expr {[info exists ::env(FBC_ROUTE_ITERATIONS)] ? [list -droute_end_iter $::env(FBC_ROUTE_ITERATIONS)] : {}}]
+detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1 {*}$iterations
+
+# ANTENNAS
+check_antennas -report_file $build_dir/route/antenna.rpt
+
+# COUNTS
+proc count_lines {file pattern} {
+  if {![file exists $file]} { return 0 }
+  set handle [open $file]
+  set count [llength [regexp -all -line -inline $pattern [read $handle]]]
+  close $handle
+  return $count
+}
+puts "FBC router violations [count_lines $build_dir/route/drc.rpt {^violation type}]"
+puts "FBC antenna nets [count_lines $build_dir/route/antenna.rpt {^Net:}]"
+
+# OUTPUTS
+# The database and the DEF are written before any extraction, which would drop the router's patches.
+file mkdir $build_dir/final
+write_db $build_dir/final/final.odb
+write_def $build_dir/final/final.def
+write_verilog -remove_cells {sg13g2_fill_* sg13g2_Filler* sg13g2_Corner bondpad_70x70} $build_dir/final/final.v
+
+# PICTURE
+save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build_dir/final/routed.png

@@ -1,0 +1,79 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/cts/4_cts.odb constraints/flow.sdc {slow fast}
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_antennanp}
+
+# PANEL PORTS
+# The panel pads are judged one corner at a time, as in the repair after the tree.
+set_false_path -to [get_ports {panel_de panel_hsync panel_vsync panel_data[*]}]
+set_dont_touch [get_cells panel_delay_*]
+
+# LAYER ADJUSTMENT
+# Crowding Metal2 slows detailed routing most, so Metal2 and Metal3 give up more of their capacity.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+foreach layer {Metal4 Metal5 TopMetal1 TopMetal2} {
+  set_global_routing_layer_adjustment $layer 0.15
+}
+
+# PAD RING
+# Without a blockage the router detours long nets along the pad ring, where the pads leave no
+# capacity. Signal routing is kept out of the ring except for its inner 20 um, where the pad pins lie.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set ring [expr {int((140 + 180 - 20) * $dbu)}]
+set die_side [$die xMax]
+set ring_obstructions {}
+foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  foreach box [list [list 0 0 $ring $die_side] [list [expr {$die_side - $ring}] 0 $die_side $die_side] \
+                    [list 0 0 $die_side $ring] [list 0 [expr {$die_side - $ring}] $die_side $die_side]] {
+    lappend ring_obstructions [odb::dbObstruction_create $block $tech_layer {*}$box]
+  }
+}
+
+# MACROS
+# The SRAM abstract leaves gaps in its Metal2 to Metal4 obstructions, which the global router counts as
+# capacity that the detailed router then can't use. Signals cross the macros on Metal5 and above, so
+# those layers are blocked over each macro except for the 2 um along its pin edge.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set pin_edge [expr {2 * $dbu}]
+  if {[$inst getOrient] eq "MX"} {
+    set area [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $pin_edge}]]
+  } else {
+    set area [list [$box xMin] [expr {[$box yMin] + $pin_edge}] [$box xMax] [$box yMax]]
+  }
+  foreach layer {Metal2 Metal3 Metal4} {
+    lappend ring_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$area]
+  }
+}
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $build_dir/route/congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_corner_slacks global_route {slow fast}
+
+# ANTENNAS
+# Diode repair here legalizes every cell again and reroutes a quarter of the nets, which took longer
+# than the detailed route, so antennas are only checked here and judged again after routing.
+check_antennas -report_file $build_dir/route/antenna_global.rpt
+
+# CHECKS
+set failed [catch {check_placement -verbose} message]
+require {!$failed} "check_placement: $message"
+estimate_parasitics -global_routing
+report_corner_slacks global_route {slow fast}
+
+# The pad ring and macro blockages only steer the global router, and the detailed router follows its guides.
+foreach obstruction $ring_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
+write_db $build_dir/route/5_grt.odb
+
+# PICTURE
+save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Heat Maps/Routing Congestion} true} $build_dir/route/congestion.png

@@ -1,0 +1,90 @@
+source flow/setup.tcl
+set stage $::env(FBC_STAGE)
+set corner $::env(FBC_CORNER)
+array set stage_db [list tree $build_dir/cts/4_tree.odb cts $build_dir/cts/4_cts.odb route $build_dir/final/final.odb]
+array set stage_folder [list tree $build_dir/cts cts $build_dir/cts route $build_dir/final]
+
+# A generated clock's latency mixes the corners of one session, so each corner is read alone.
+set ::clock_tree_built 1
+load_stage $stage_db($stage) constraints/func.sdc $corner
+if {$stage in {tree cts}} {
+  estimate_parasitics -placement
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+}
+set report_file $stage_folder($stage)/clocks_${corner}.rpt
+utl::redirectFileBegin $report_file
+puts "func mode, $corner corner, after $stage"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_clock_skew -setup -digits 3
+report_clock_skew -hold -digits 3
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+puts [format "FBC %s %s WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $corner \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# CLOCK ARRIVALS
+# Latency of each register's active edge, as sign-off measures it, with macros left out.
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+proc arrival_of {clock pin} {
+  global latencies
+  set corners [dict get $latencies $clock $pin]
+  return [sta::time_sta_ui [lindex [dict values $corners] 0]]
+}
+foreach clock {core_clk host_pclk jtag_tck} {
+  set times [lmap pin [dict keys [dict get $latencies $clock]] {arrival_of $clock $pin}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set clock_mean($clock) $mean
+  puts [format "FBC %s %s %s registers %d, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" $stage $corner $clock \
+    [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+
+# HOST CAPTURE REGISTERS
+# The registers that the host input pads reach through buffers, against the mean arrival of host_pclk.
+proc pad_registers {pattern} {
+  set found {}
+  foreach pad [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$pad getName]]} continue
+    set nets [list [[$pad findITerm p2c] getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*df* $master]} {
+          lappend found [$inst getName]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+          lappend nets [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+set capture_times {}
+foreach name [pad_registers u_pad_host_\[dhv\]*] {
+  set pin [get_pins -of_objects [get_cells $name] -filter "is_clock"]
+  if {![dict exists $latencies host_pclk $pin]} continue
+  lappend capture_times [arrival_of host_pclk $pin]
+}
+set spread [tcl::mathfunc::max {*}[lmap time $capture_times {expr {abs($time - $clock_mean(host_pclk))}}]]
+puts [format "FBC %s %s host capture registers %d, insertion %.3f to %.3f ns, largest distance from the mean %.3f ns" \
+  $stage $corner [llength $capture_times] [tcl::mathfunc::min {*}$capture_times] [tcl::mathfunc::max {*}$capture_times] $spread]
+
+# PANEL PADS
+# Data and the forwarded clock leave on the same core_clk edge. The hold slack at each data pad, less
+# its 0.05 ns uncertainty, is how far the data trail the clock, and the setup slack gives the latest.
+set panel_ports [get_ports {panel_de panel_hsync panel_vsync panel_data[*]}]
+set hold_slack [tcl::mathfunc::min {*}[lmap port $panel_ports {get_property $port slack_min}]]
+set setup_slack [tcl::mathfunc::min {*}[lmap port $panel_ports {get_property $port slack_max}]]
+set window [expr {17.3611 - 8.0 - 0.26}]
+puts [format "FBC %s %s panel data trail panel_pclk at the pads by %.3f to %.3f ns (hold slack %.3f ns, setup slack %.3f ns)" \
+  $stage $corner [expr {$hold_slack + 0.05}] [expr {$window - $setup_slack}] $hold_slack $setup_slack]
