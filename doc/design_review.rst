@@ -109,8 +109,8 @@ later added the cases R-13 and R-14.
        the pin and the spread of the capture registers.
      - minor
      - Budget of 0.9 ns insertion at the fast corner and 0.5 ns spread.
-     - host port hold and clock spread at the fast corner after the tree
-       (not yet run)
+     - run route-1: spread 0.40 ns, but insertion 1.27 ns at the fast
+       corner at the tree's estimate, over budget and still open
    * - R-13
      - With core_clk 100 ppm slow, each panel frame measured from the host
        was 118 panel clocks longer than the host's. A restart at the later

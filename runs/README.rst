@@ -56,9 +56,22 @@ utilization is the cells' share of the core outside the macros.
      - not run
      - 461,652 um2 at synthesis, 53.2%
 
+   * - route-1
+     - 624b55d
+     - detailed route, capped at 9 passes, not clean
+     - +0.007 after the tree; -1.382 at global route
+     - 0.000 after the tree; -54.9 at global route
+     - +0.096 fast after the tree
+     - 452 at global route
+     - 9,338 router markers
+     - 58.9% after tree and repair
+
 Records:
 
 - ``synthesis-1.rst``: first synthesis, cells by unit, and the CANDIDATES sweep.
 - ``placement-1.rst``: the first placements on the designed floorplan, from
   -0.952 ns to +0.026 ns, and the core sizing.
+- ``route-1.rst``: the clock tree and a first routing that did not converge.
+- ``own-checks.rst``: the bad input on which each own check failed.
 - ``placed.png``: the placed design of placement-1 (power nets hidden).
+- ``routed_violating.png``: route-1's routing, with its router violations.

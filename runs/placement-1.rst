@@ -97,3 +97,9 @@ Not run or not checked: timing-driven global placement (it crashed OpenSTA in
 ``RequiredCmp::requiredsSave`` and runs without timing), the other modes'
 slack (their constraints were checked with check_setup only), the fast
 corner, clock tree, routing and congestion at global route.
+
+The flow first reported chain lengths as cell counts. The netlist shift
+simulation showed that a chain whose falling-edge head passes into a
+rising-edge cell shifts in one cycle fewer than it has cells, so the 14
+chains with falling-edge heads are 338 to 339 shift cycles long. The
+stitching stage and the floorplan check count shift cycles from 624b55d on.

@@ -11,8 +11,9 @@ in [doc/specification.rst](doc/specification.rst), its ports and registers in
 
 <img src="runs/placed.png" width="320" alt="fbc_chip after detailed placement">
 
-The design is not signed off. It is placed on its designed floorplan; the
-clock tree, routing and GDS are not yet part of a committed run.
+The design is not signed off. It is placed on its designed floorplan with a
+clock tree; its first detailed route did not converge (route-1), so no
+signed GDS exists and no full sign-off run has been made.
 
 ## Targets and results
 
@@ -24,12 +25,18 @@ clock tree, routing and GDS are not yet part of a committed run.
 | cells at synthesis (CANDIDATES 8) | 32,000 planned, corrected to about 21,800 | 22,135 by unit, 26,622 flat | synthesis-1, 29f3152 |
 | utilization outside the macros | 56% | 53.2%, core set by utilization | placement-1, 11644d7 |
 | die | square, 88 pads | 2,461 um | placement-1, 11644d7 |
-| scan | 16 chains within 2% | 16 chains of 339 to 340 cycles, 1 lockup latch | placement-1, 11644d7 |
+| scan | 16 chains within 2% in shift cycles | 16 chains of 338 to 339 shift cycles (339 to 340 cells), 1 lockup latch | placement-1 counted in cells, recounted by the shift simulation and CI at 624b55d |
 | MBIST | under 50,000 cycles | 20,492 cycles (unit bench), about 21,300 through the TAP | bench mbist run, 29f3152 |
-| testbench | all runs pass, under 40 s | 11 runs pass, 17 s | CI, 29f3152 |
-| mutants | 26 of 30 and 14 of 20 | passed, 3 survivors listed below | CI, 29f3152 |
+| testbench | all runs pass, under 40 s | 11 runs pass | CI, defd831 |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | CI, defd831 |
+| coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | signoff --only coverage, defd831 |
+| func setup after the tree, slow corner | met | +0.007 ns (placement estimate) | route-1, 624b55d |
+| hold after the tree, fast corner | met | +0.096 ns (placement estimate) | route-1, 624b55d |
+| host clock insertion, fast corner | at most 0.9 ns | 1.27 ns at the tree's estimate | route-1, 624b55d |
+| host capture spread, fast corner | 0.5 ns | 0.40 ns | route-1, 624b55d |
+| routing | no violation | 9,338 router markers, overflow 452 | route-1, 624b55d |
 | static IR at the workload | 1.6% per rail | not run | |
-| DRC, LVS, routed timing in four modes | clean, met | not run | |
+| DRC with density, LVS, routed timing in four modes | clean, met | not run | |
 
 ## Tools
 
@@ -49,10 +56,15 @@ flow through detailed placement with its checks (every endpoint constrained,
 no SDC name that matches nothing, legal macros, a connected grid, and the
 project's floorplan and scan check `scripts/check_floorplan.tcl`), and
 finally `signoff run --early` on the placed database. It takes about
-7 minutes on 15 cores. `.ci/run` installs what it needs and calls it.
+8 minutes on 15 cores. `.ci/run` installs what it needs and calls it.
 
-Other targets: `make synth`, `make place`, `make early`, and the unit
-benches under `tests/unit/*/Makefile`.
+`make signoff` rebuilds everything to GDS (`make cts`, `make route`,
+`make gds`), runs `signoff run signoff/fbc_chip.toml` and then the project's
+own checks (`make own-checks`: scan chain definition and test-mode pin map,
+shift and MBIST simulations on the netlist, the four-state reset check,
+TopMetal2 spacing and utilization). Routing does not converge yet, so
+`make signoff` has not completed. Other targets: `make synth`, `make place`,
+`make early`, and the unit benches under `tests/unit/*/Makefile`.
 
 ## Layout of the repository
 
@@ -78,16 +90,26 @@ Closed at this commit:
   runs that passes under `signoff run --only lock,design,bench,mutants`.
 - Constraints for the four modes, and a placed design on the designed
   floorplan with 16 stitched scan chains, func WNS +0.026 ns at the slow corner.
+- Coverage in CI, and a better test for each survivor of the default mutant
+  draw. The project's own checks, each seen to fail once
+  (runs/own-checks.rst), passed on the placed netlist.
 
 Open:
 
-- Mutant survivors without a better test yet: the test-mode scan-out mux in
-  `fbc_scan_port` (no run drives test_mode), one bit of candidate 4's clamp
-  in `fbc_candidate_loop`, and `record_first_lap` in `fbc_line_buffer`.
-- Clock tree, routing, GDS with seal ring and fill, and the full sign-off
-  run in every mode, with the project's own shift, MBIST and four-state
-  simulations, TopMetal2 spacing and IR checks. None has run on a committed
-  database yet.
+- Routing: route-1 ended with 9,338 router markers, a global-route overflow
+  of 452 and 626 antenna nets; runs/route-1.rst has the diagnosis. The GDS
+  with seal ring and fill, the density rules (Activ and GatPoly fill falls
+  short), the full sign-off run in every mode, IR at the workload and at the
+  MBIST activity (DR-9), and the own checks on a final netlist all wait for
+  a clean route.
+- Utilization after the tree and repair is 58.9% of the core outside the
+  macros, above the 56% the core was sized for.
+- The host clock insertion at the fast corner was 1.27 ns at the tree's
+  estimate, over the 0.9 ns budget of DR-12.
+- Two survivors of a second mutant draw (`--seed 2`) in `fbc_mbist` have no
+  better test yet: bit 6 of macro 5's first failing address on `bist_clear`,
+  and the `!busy` term of the start request.
+- RTL freeze is not declared.
 - Timing-driven global placement crashes OpenSTA and is off.
 - A board must assert jtag_trst_n at power-up, or a start pulse left in the
   TAP could start an MBIST run after the core reset (see the interface
