@@ -903,6 +903,37 @@ module fbc_chip_tb;
       end
     endtask
 
+    // Returns lead ns before the instant 2 ns after core_clk edge number target
+    task wait_before_edge(longint target, real lead);
+      longint spare = longint'(lead / core_period) + 2;
+      if (core_cycles >= target - spare) begin
+        fail($sformatf("core_clk edge %0d is too close to be aimed at from edge %0d", target, core_cycles));
+      end
+      while (core_cycles < target - spare) begin
+        @(posedge core_clk);
+        #1;
+      end
+      #(real'(spare) * core_period - lead + 1.0);
+    endtask
+
+    // A start whose Update-DR falls just after core_clk edge number target
+    task mbist_start_at(longint target);
+      tap_instruction(4'b1000);
+      tap_dr_to_pause(4, 256'h1);
+      wait_before_edge(target, 2.0 * TCK_PERIOD);
+      tap_dr_update();
+      expect_equal("core_clk edge of an aimed MBIST start", tap_update_cycle, target);
+    endtask
+
+    // Busy as captured just after core_clk edge number target, with MBIST_STATUS
+    // already selected
+    task mbist_busy_at(longint target, output bit busy);
+      logic [255:0] bits;
+      wait_before_edge(target, 2.5 * TCK_PERIOD);
+      tap_dr(1, '0, bits);
+      busy = bits[0];
+    endtask
+
     // RESETS
     task core_reset_pulse(int cycles = 8);
       monitor_on = 1'b0;
@@ -1698,8 +1729,12 @@ module fbc_chip_tb;
       words_t        packet = make_packet(256, 4, 192);
       mbist_status_t status;
       longint        cycles;
-      longint        clean_cycles;
       longint        start;
+      bit            busy;
+      longint        run_low;
+      longint        run_high;
+      longint        run_middle;
+      longint        run_edges;
 
       set_host_timing(256);
       host_frame(edges_in, packet);
@@ -1714,7 +1749,6 @@ module fbc_chip_tb;
       expect_equal("MBIST busy after start", status.busy, 1);
       expect_equal("MBIST done during the run", status.done, 0);
       mbist_wait(status, cycles, start);
-      clean_cycles = cycles;
       $display("mbist: fault-free run done within %0d core cycles", cycles);
       if (cycles >= MBIST_LIMIT || cycles < MBIST_MIN) begin
         fail($sformatf("MBIST took %0d core cycles, expected %0d to %0d", cycles, MBIST_MIN, MBIST_LIMIT));
@@ -1727,27 +1761,111 @@ module fbc_chip_tb;
 
       expect_equal("macro indices found in the instance paths", macros_found, 12'hFFF);
 
-      // Stuck-at-1 in macro 7, with a second start in mid-run that must be ignored
+      // RUN LENGTH
+      // With the Update-DR of the start just after a core_clk edge, busy reads
+      // 0 from a fixed edge on. Polling brackets that edge, and further runs
+      // find it by bisection with one capture each.
+      mbist_start_at(core_cycles + 200);
+      start = tap_update_cycle;
+      tap_instruction(4'b1001);
+      run_low = MBIST_MIN;
+      mbist_busy_at(start + run_low, busy);
+      expect_equal("MBIST busy after the shortest possible run", busy, 1);
+      run_high = run_low;
+      while (busy && run_high < MBIST_LIMIT) begin
+        run_high += 48;
+        mbist_busy_at(start + run_high, busy);
+      end
+      run_low = run_high - 48;
+      mbist_wait(status, cycles, start);
+      while (run_high - run_low > 1) begin
+        run_middle = (run_low + run_high) / 2;
+        mbist_start_at(core_cycles + 200);
+        start = tap_update_cycle;
+        tap_instruction(4'b1001);
+        mbist_busy_at(start + run_middle, busy);
+        if (busy) begin
+          run_low = run_middle;
+        end else begin
+          run_high = run_middle;
+        end
+        mbist_wait(status, cycles, start);
+      end
+      run_edges = run_high;
+      $display("mbist: busy reads 0 from core_clk edge %0d after the start", run_edges);
+
+      // Stuck-at-1 in macro 7, with a second start in mid-run that must be
+      // ignored, so the run ends on its own edge
       fault_enable[7] = 1'b1;
       fault_address[7] = 9'h0A5;
       fault_bit[7] = 42;
       fault_value[7] = 1'b1;
-      mbist_start();
+      mbist_start_at(core_cycles + 200);
       start = tap_update_cycle;
       core_wait(8000);
       mbist_start();
+      tap_instruction(4'b1001);
+      mbist_busy_at(start + run_edges - 48, busy);
+      expect_equal("MBIST busy near the end of a run with a start in mid-run", busy, 1);
+      mbist_busy_at(start + run_edges, busy);
+      expect_equal("MBIST busy after one run's length with a start in mid-run", busy, 0);
       mbist_wait(status, cycles, start);
       $display("mbist: run with a stuck-at fault done within %0d core cycles", cycles);
-      if (cycles > clean_cycles + 2000) begin
-        fail($sformatf("a start during the run restarted it (%0d cycles against %0d)", cycles, clean_cycles));
-      end
       expect_equal("MBIST fail with a fault", status.failed, 1);
       for (int m = 0; m < 12; m++) begin
         expect_equal($sformatf("MBIST macro %0d done", m), status.macro_done[m], 1);
         expect_equal($sformatf("MBIST macro %0d failed", m), status.macro_failed[m], m == 7);
+        expect_equal($sformatf("MBIST first failing address of macro %0d", m), status.macro_address[m], m == 7 ? 9'h0A5 : 0);
       end
-      expect_equal("MBIST first failing address of macro 7", status.macro_address[7], 9'h0A5);
       fault_enable[7] = 1'b0;
+
+      // Stuck-at-1 in macro 5 that appears only once the first pass has reached
+      // its final up(r0). Its reads come every cycle there and every second
+      // cycle in the other elements, so an odd address fails on the other
+      // phase of the cycle count.
+      mbist_start_at(core_cycles + 200);
+      start = tap_update_cycle;
+      core_wait(int'(start + 9 * 512 + 64 - core_cycles));
+      fault_enable[5] = 1'b1;
+      fault_address[5] = 9'h0B5;
+      fault_bit[5] = 13;
+      fault_value[5] = 1'b1;
+      mbist_wait(status, cycles, start);
+      expect_equal("MBIST fail with a late fault in macro 5", status.failed, 1);
+      for (int m = 0; m < 12; m++) begin
+        expect_equal($sformatf("MBIST macro %0d failed with a late fault in macro 5", m), status.macro_failed[m], m == 5);
+        expect_equal($sformatf("MBIST first failing address of macro %0d with a late fault in macro 5", m),
+                     status.macro_address[m], m == 5 ? 9'h0B5 : 0);
+      end
+      fault_enable[5] = 1'b0;
+
+      // START AT THE END OF A RUN
+      // A start reaches the sequencer through its synchronizer two core_clk
+      // edges after Update-DR. Written three edges before busy reads 0, it
+      // arrives in the last busy cycle and must be ignored. One edge later it
+      // arrives after the run and must be taken, which shows that the first
+      // one met the last busy cycle.
+      mbist_start_at(core_cycles + 200);
+      start = tap_update_cycle;
+      mbist_start_at(start + run_edges - 3);
+      read_mbist(status);
+      expect_equal("MBIST busy after a start in the last cycle of a run", status.busy, 0);
+      expect_equal("MBIST done after a start in the last cycle of a run", status.done, 1);
+      if (status.busy) begin
+        mbist_wait(status, cycles, tap_update_cycle);
+      end
+
+      mbist_start_at(core_cycles + 200);
+      start = tap_update_cycle;
+      mbist_start_at(start + run_edges - 2);
+      start = tap_update_cycle;
+      read_mbist(status);
+      expect_equal("MBIST busy after a start in the first cycle after a run", status.busy, 1);
+      mbist_busy_at(start + run_edges - 48, busy);
+      expect_equal("MBIST busy near the end of a run started just after another", busy, 1);
+      mbist_busy_at(start + run_edges, busy);
+      expect_equal("MBIST busy after one run's length from a start just after another", busy, 0);
+      mbist_wait(status, cycles, start);
 
       // A fault in every macro, stuck-at-0 and stuck-at-1 in turn, each found
       // at its own address
@@ -1942,6 +2060,7 @@ module fbc_chip_tb;
         "tap":                limit_us = 2500.0;
         "drift":              limit_us = 12000.0;
         "config", "overflow": limit_us = 6000.0;
+        "mbist":              limit_us = 5000.0;
         default:              limit_us = 4000.0;
       endcase
       if (!$value$plusargs("period_ns=%f", core_period)) begin

@@ -106,9 +106,6 @@ Open:
   macros, above the 56% the core was sized for.
 - The host clock insertion at the fast corner was 1.27 ns at the tree's
   estimate, over the 0.9 ns budget of DR-12.
-- Two survivors of a second mutant draw (`--seed 2`) in `fbc_mbist` have no
-  better test yet: bit 6 of macro 5's first failing address on `bist_clear`,
-  and the `!busy` term of the start request.
 - RTL freeze is not declared.
 - Timing-driven global placement crashes OpenSTA and is off.
 - A board must assert jtag_trst_n at power-up, or a start pulse left in the
