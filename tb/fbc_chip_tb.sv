@@ -416,35 +416,66 @@ module fbc_chip_tb;
   end
 
   // SCAN OUTPUTS
-  // In test mode panel_data[15:0] carry the scan outputs. The RTL and the
-  // synthesized netlist have no chains, so the outputs are always low there.
-  // A stitched netlist shows its chains' last flip-flops, which this check
-  // does not know (see signoff/pending). The R bits stay functional and show that
-  // the panel ran.
+  // In test mode panel_data[15:0] carry the last flip-flops of the chains,
+  // which the RTL and the synthesized netlist do not have. On a stitched
+  // netlist they are known only once zeros have shifted through every chain,
+  // and only while zeros keep shifting. Some chains are all on host_pclk,
+  // which runs at half the core rate here, so the flush is counted on both
+  // clocks.
   localparam int FLUSH_CYCLES = 512;  // above the 339 shift cycles of a chain
 
-  int scan_samples    = 0;
-  int scan_red_pixels = 0;
-  int zero_shifts     = 0;
+  int core_zero_shifts = 0;
+  int host_zero_shifts = 0;
+  int scan_checks      = 0;
 
   always @(posedge core_clk) begin
-    #(core_period / 4.0);
-    if (test_mode) begin
-      scan_samples++;
-      if (panel_data[15:0] != 16'h0000) begin
-        fail($sformatf("panel_data[15:0] is %04h in test mode, where it carries the scan outputs", panel_data[15:0]));
-      end
-      if (panel_de && panel_data[23:16] != 8'h00) begin
-        scan_red_pixels++;
-      end
+    if (test_mode && host_de && host_data[15:0] == 16'h0000) begin
+      core_zero_shifts <= core_zero_shifts + 1;
+    end else begin
+      core_zero_shifts <= 0;
+    end
+  end
+
+  always @(posedge host_pclk) begin
+    if (test_mode && host_de && host_data[15:0] == 16'h0000) begin
+      host_zero_shifts <= host_zero_shifts + 1;
+    end else begin
+      host_zero_shifts <= 0;
     end
   end
 
   always @(posedge core_clk) begin
-    if (test_mode && host_de && host_data[15:0] == 16'h0000) begin
-      zero_shifts <= zero_shifts + 1;
-    end else begin
-      zero_shifts <= 0;
+    #(core_period / 4.0);
+    if (test_mode && core_zero_shifts >= FLUSH_CYCLES && host_zero_shifts >= FLUSH_CYCLES) begin
+      scan_checks++;
+      if (panel_data[15:0] != 16'h0000) begin
+        fail($sformatf("panel_data[15:0] is %04h after a flush of zeros through the scan chains", panel_data[15:0]));
+      end
+    end
+  end
+
+  // PANEL IN TEST MODE
+  bit idle_check  = 1'b0;   // no panel frame may start
+  bit red_count   = 1'b0;
+  int idle_cycles = 0;
+  int red_samples = 0;
+  bit pclk_last   = 1'b0;
+
+  always @(posedge core_clk) begin
+    #(core_period / 4.0);
+    if (idle_check) begin
+      idle_cycles++;
+      if ({panel_de, panel_hsync, panel_vsync, panel_data[23:16]} != '0) begin
+        fail($sformatf("panel_de, panel_hsync, panel_vsync and panel_data[23:16] are %b_%b_%b_%02h in test mode, expected low",
+                       panel_de, panel_hsync, panel_vsync, panel_data[23:16]));
+      end
+      if (idle_cycles > 1 && panel_pclk == pclk_last) begin
+        fail("panel_pclk missed a toggle in test mode");
+      end
+      pclk_last = panel_pclk;
+    end
+    if (red_count && panel_de && panel_data[23:16] != 8'h00) begin
+      red_samples++;
     end
   end
 
@@ -1925,8 +1956,30 @@ module fbc_chip_tb;
     endtask
 
     // TEST MODE
+    // test_mode falls while rst_n is low, which is then held for its minimum
+    // length. The synchronized release comes back.
+    task test_mode_exit();
+      int edges;
+      $display("test_mode: exit during rst_n");
+      monitor_on = 1'b0;
+      rst_n = 1'b0;
+      core_wait(2);
+      test_mode = 1'b0;
+      fbc_tb_pkg::test_mode_on = 1'b0;
+      core_wait(8);
+      expect_panel_low("in rst_n after test_mode fell");
+      monitor_flush();
+      reset_release(edges);
+      expect_equal("core_clk edges from the release of rst_n to panel_pclk high in function mode", edges, 3);
+      repeat (8) begin
+        @(negedge host_pclk);
+      end
+      monitor_restart();
+    endtask
+
     task test_test_mode();
       words_t        packet = make_packet(256, 4, 192);
+      words_t        late_packet = make_packet(256, 20, 192);
       image_t        full_in = tall_image(config_a_in, 24);
       image_t        full_out = tall_image(config_a_out, 24);
       frame_check    check;
@@ -1962,18 +2015,58 @@ module fbc_chip_tb;
       end
       monitor_restart();
 
-      // The functional logic runs on, with the macros disabled. The panel
-      // keeps the host timing, and its pixels come from whatever the macro
-      // outputs hold, so only the lines are counted.
-      host_frame(full_in, packet);
-      check = expect_frame(full_in);
-      check.any_pixels = 1'b1;
-      host_frame(full_in, packet, check);
-      host_until_panel_done();
+      // The host sends its syncs alone, since host_de is scan_en. Every cycle
+      // is then a capture cycle and the logic runs as in function mode, but
+      // no host word is taken, so no timing is latched and the panel stays
+      // idle with panel_pclk running.
+      idle_check = 1'b1;
+      repeat (2) begin
+        for (int line = 0; line < v_sync_lines; line++) begin
+          host_line(1'b1, no_words);
+        end
+        host_blank(v_back_lines + 8 + v_front_lines);
+      end
+      idle_check = 1'b0;
+      $display("test_mode: panel idle for %0d core cycles", idle_cycles);
+      test_mode_exit();
 
-      // A shift burst: host_de is scan_en and host_data[15:0] are scan_in
-      $display("test_mode: shift burst");
+      // Function mode again, with the macros back in service. The frames
+      // are 24 lines high, since the panel takes v_active from the frame
+      // before the one that it shows.
+      host_frame(full_in, packet);
+      play(full_in, full_out, packet);
+      host_until_panel_done();
+      read_status(status);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+      expect_config(status, 256, 4, 192);
+
+      // test_mode rises outside reset, with host_de low, while the panel is
+      // still sending a frame that offset 20 holds back behind the host
+      $display("test_mode: entry with the panel running");
+      check = expect_frame(full_out);
+      host_frame(full_in, late_packet, check);
+      if (check.lines == 0 || check.lines >= full_out.height) begin
+        fail($sformatf("the panel had sent %0d of %0d lines at the entry, expected a frame in progress", check.lines, full_out.height));
+      end
       monitor_on = 1'b0;
+      monitor_flush();
+      test_mode = 1'b1;
+      fbc_tb_pkg::test_mode_on = 1'b1;
+
+      // Two panel lines of capture cycles, in which the R bits carry panel
+      // pixels made from whatever the macro outputs hold
+      red_count = 1'b1;
+      repeat (2 * h_total) begin
+        @(negedge host_pclk);
+      end
+      red_count = 1'b0;
+      $display("test_mode: %0d core cycles of panel pixels with R bits set", red_samples);
+      if (red_samples == 0) begin
+        fail("the panel sent no pixel with R bits set in test mode");
+      end
+
+      // A shift burst, then zeros through every chain. The RTL panel goes on
+      // with its frame, and the scan outputs must stay low all the same.
       repeat (64) begin
         @(negedge host_pclk);
         host_de = 1'b1;
@@ -1981,56 +2074,35 @@ module fbc_chip_tb;
       end
       @(negedge host_pclk);
       host_data = 24'h000000;
-
-      // Zeros through every chain, so that the scan outputs are low on any
-      // netlist too while the TAP samples them.
-      core_wait(FLUSH_CYCLES + 64);
-      if (zero_shifts < FLUSH_CYCLES) begin
+      repeat (FLUSH_CYCLES + 8) begin
+        @(negedge host_pclk);
+      end
+      if (scan_checks == 0) begin
         fail("the chains were not flushed with zeros");
       end
 
       // The TAP works as in function mode
+      tap_instruction(4'b0010);
       tap_dr(32, '0, bits);
       expect_equal("IDCODE in test mode", bits[31:0], IDCODE);
       tap_instruction(4'b0001);
       tap_dr(57, '0, bits);
       expect_equal("SAMPLE of rst_n and test_mode in test mode", bits[29:28], 2'b11);
       expect_equal("SAMPLE of the scan outputs on panel_data[15:0]", bits[19:4], 0);
+      repeat (4 * h_total) begin
+        @(negedge host_pclk);
+      end
       host_de = 1'b0;
+      $display("test_mode: scan outputs checked in %0d core cycles", scan_checks);
+
       mbist_start();
       core_wait(64);
       read_mbist(mbist);
       expect_equal("MBIST busy after a start in test mode", mbist.busy, 0);
       expect_equal("MBIST done after a start in test mode", mbist.done, 0);
-      $display("test_mode: %0d core cycles sampled, %0d panel pixels with R bits set", scan_samples, scan_red_pixels);
-      if (scan_red_pixels == 0) begin
-        fail("the panel sent no pixel with R bits set in test mode");
-      end
+      test_mode_exit();
 
-      // test_mode falls while rst_n is low, which is then held for its
-      // minimum length. The synchronized release comes back.
-      $display("test_mode: exit during rst_n");
-      rst_n = 1'b0;
-      core_wait(2);
-      test_mode = 1'b0;
-      fbc_tb_pkg::test_mode_on = 1'b0;
-      core_wait(8);
-      expect_panel_low("in rst_n after test_mode fell");
-      monitor_flush();
-      reset_release(edges);
-      expect_equal("core_clk edges from the release of rst_n to panel_pclk high in function mode", edges, 3);
-      repeat (8) begin
-        @(negedge host_pclk);
-      end
-      monitor_restart();
-
-      // Function mode again, with the macros and MBIST back in service
-      host_frame(config_a_in, packet);
-      play(config_a_in, config_a_out, packet);
-      host_until_panel_done();
-      read_status(status);
-      expect_sticky(status, 0, 0, 0, 0, 0, 0);
-      expect_config(status, 256, 4, 192);
+      // MBIST back in service
       mbist_start();
       core_wait(64);
       read_mbist(mbist);
