@@ -136,9 +136,11 @@ views: gds
 
 # SIGN-OFF
 # A full rebuild to GDS, then every check of the sign-off configuration.
+# The own checks run whatever the command finds, and either failure fails the target.
 signoff: views
-	signoff run signoff/fbc_chip.toml --out $(SIGNOFF_FULL)
-	$(MAKE) --no-print-directory -k own-checks FBC_ODB=$(FINAL)/final.odb FBC_NETLIST=$(FINAL)/final.v
+	signoff run signoff/fbc_chip.toml --record --out $(SIGNOFF_FULL); status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks FBC_ODB=$(FINAL)/final.odb FBC_NETLIST=$(FINAL)/final.v; checks=$$?; \
+	exit $$(( status || checks ))
 
 # CHECKS
 check-modes: place

@@ -6,6 +6,12 @@ source constraints/mission_io.sdc
 # from a zero minimum delay, below the host's own 1.0 ns.
 set_input_delay -clock host_pclk -min 0.0 [get_ports {host_de host_hsync host_vsync host_data[*]}]
 
+# HOST CROSSINGS
+# In the test modes the tester drives both clocks in phase and times these crossings together, so the
+# flow keeps their hold checks and repairs them.
+unset_path_exceptions -hold -from [get_clocks host_pclk] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks host_pclk]
+
 # TEST PINS
 # The flow leaves test_mode and scan_en free, so that placement and repair also see the shift paths
 # and fix their hold. test_mode is static in every mode and only needs a bound, from a zero input

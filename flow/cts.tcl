@@ -25,6 +25,61 @@ foreach inst [$block getInsts] {
 }
 require {[llength $off_tree] == 0} "SRAM clock pins off the tree: $off_tree"
 
+# ISOLATED SINKS
+# Registers that stand beside their pads (host capture, boundary scan) are far from every other sink,
+# and the tree reached them over 200 um or more of wire, with 580 ps of clock slew at the typical
+# corner against 150 ps. Each leaf load more than 80 um from its driver gets a buffer beside it,
+# shared with the far loads within 40 um of it.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+set dbu [$block getDbUnitsPerMicron]
+set sink_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [net_driver $net]] eq "NULL"} continue
+  if {![string match clkbuf_* [$driver getName]]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match clkbuf_* [[$iterm getInst] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 80 * $dbu} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y pins
+      if {abs($x - $group_x) + abs($y - $group_y) <= 40 * $dbu} {
+        lset groups $index [list $group_x $group_y [concat $pins [list $pin]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list $x $y [list $pin]] }
+  }
+  foreach group $groups {
+    lassign $group x y pins
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_sink_$sink_buffers -net_name clknet_sink_$sink_buffers
+    incr sink_buffers
+  }
+}
+puts "FBC isolated clock sinks $sink_buffers buffers"
+
+# CLOCK PAD
+# The input pad drove the 0.26 pF of the core_clk root wire itself, and passed a falling edge 0.74 ns
+# later than a rising one at the slow corner, which put the falling-edge launch registers 1.27 ns from
+# the mean arrival (run release-1). A strong buffer beside the pad takes that load.
+set clock_pad [$block findInst u_pad_core_clk]
+lassign [[$clock_pad findITerm p2c] getAvgXY] found pad_x pad_y
+set clock_loads [lmap iterm [[[$clock_pad findITerm p2c] getNet] getITerms] {expr {[$iterm isInputSignal] ? [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]}}]
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $clock_loads -location [list [expr {$pad_x / 1000.0}] [expr {$pad_y / 1000.0}]] \
+  -buffer_name clkbuf_pad_core_clk -net_name clknet_pad_core_clk
+set pad_buffer [lindex [lmap iterm [[[$clock_pad findITerm p2c] getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+[[$pad_buffer findITerm X] getNet] setSigType CLOCK
+
 # MACRO CLOCK DELAY
 # The tree builder gives the macros a shallow tree of their own, so they are clocked up to 2 ns ahead of
 # the registers. Their inputs are launched on the falling edge, which the clock pad passes later than the
@@ -47,15 +102,9 @@ set launch_clocks [get_pins u_core.u_line_buffer.launch_*/CLK]
 set read_clocks [get_pins u_core.u_line_buffer.g_macro*.u_sram.rdata*/CLK]
 set target [expr {([mean_arrival $launch_clocks rise] + [mean_arrival $read_clocks rise]) / 2}]
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return NULL
-}
 set first_macro [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}] 0]
 set root [net_driver [[$first_macro findITerm A_CLK] getNet]]
-while {[[[net_driver [[$root findITerm A] getNet]] getMaster] getName] ne "sg13g2_IOPadIn"} {
+while {[[net_driver [[$root findITerm A] getNet]] getName] ne [$pad_buffer getName]} {
   set root [net_driver [[$root findITerm A] getNet]]
 }
 set location [$root getLocation]
@@ -107,6 +156,23 @@ for {set round 0} {$round < 12} {incr round} {
 }
 set worst [tcl::mathfunc::min {*}[lmap entry $panel_ports {get_property [get_ports [lindex $entry 0]] slack_min}]]
 puts [format "FBC panel data delay %d cells, worst panel hold slack %.3f ns (slow corner)" $panel_delays $worst]
+
+# RESET DELAY
+# In the test modes rst_n is a tester input timed from the core_clk pin, and it reached the reset pins
+# 2.35 ns ahead of removal at the slow corner and 1.21 ns at the fast one (run release-1). Six delay
+# cells behind the pad add about 4.0 ns at the slow corner and 1.7 ns at the fast one. The functional
+# reset is released through the synchronizers, so it loses nothing.
+set reset_pad [$block findInst u_pad_rst_n]
+require {$reset_pad ne "NULL"} "no rst_n pad"
+lassign [$reset_pad getLocation] pad_x pad_y
+set reset_net [[$reset_pad findITerm p2c] getNet]
+set reset_location [list [expr {$pad_x / double($dbu)}] [expr {$pad_y / double($dbu)}]]
+for {set index 0} {$index < 6} {incr index} {
+  set loads [lmap iterm [$reset_net getITerms] {expr {[$iterm isInputSignal] ? [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]}}]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads -location $reset_location \
+    -buffer_name reset_delay_$index -net_name reset_delay_net_$index
+}
+puts "FBC reset delay 6 cells behind the rst_n pad"
 
 # LEGALIZATION
 detailed_placement

@@ -1,6 +1,11 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/cts/4_tree.odb constraints/flow.sdc {slow fast}
+
+# WIRE ESTIMATE
+# Nets that cross a macro row are routed well beyond their Steiner length, on detours to the spine or
+# over the macros, so the repairs before routing take every signal wire as 1.6 times longer.
+set_wire_rc -signal -resistance [expr {2.07259e-03 * 1.6}] -capacitance [expr {1.73072e-04 * 1.6}]
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_antennanp}
 
 # CHECKS
@@ -11,14 +16,14 @@ require_constrained flow.sdc
 # one corner's clock against the other's data. The tree stage has balanced them at one corner, and the
 # repair here leaves those paths and their delay cells alone.
 set_false_path -to [get_ports {panel_de panel_hsync panel_vsync panel_data[*]}]
-set_dont_touch [get_cells panel_delay_*]
+set_dont_touch [get_cells {panel_delay_* reset_delay_*}]
 
 # REPAIR
 # Hold at both corners with 0.1 ns of margin, because 0.03 ns was seen to vanish at sign-off.
 estimate_parasitics -placement
 report_corner_slacks tree {slow fast}
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,clone,split"
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 
 # LEGALIZATION

@@ -8,7 +8,7 @@ file delete -force $build_dir/route/eco_drc.rpt
 # PANEL PORTS
 # Balanced at one corner by the tree stage, and left alone here as in the repair after the tree.
 set_false_path -to [get_ports {panel_de panel_hsync panel_vsync panel_data[*]}]
-set_dont_touch [get_cells panel_delay_*]
+set_dont_touch [get_cells {panel_delay_* reset_delay_*}]
 
 # SLACK AND ANTENNAS
 # The decision rests on the report stage's single-corner figures, in func mode at both corners.
@@ -33,6 +33,11 @@ puts [format "FBC eco from setup %.3f ns, hold %.3f ns, %d antenna nets" $setup_
 # sign-off extracts the slow corner with about 11% more RC than the flow's nominal rules.
 set repaired 0
 if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+  # The repair estimates the nets that it changes, with wires as long as before routing, and keeps the
+  # extracted parasitics for the rest. Without an estimate of its own it took wire loads for its new
+  # nets, and left 1X buffers driving 0.3 to 0.5 pF (run release-1).
+  set_wire_rc -signal -resistance [expr {2.07259e-03 * 1.6}] -capacitance [expr {1.73072e-04 * 1.6}]
+  estimate_parasitics -placement
   read_spef $build_dir/route/6_route_slow.spef
   foreach inst [$block getInsts] {
     set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -93,10 +98,10 @@ puts "FBC eco router violations $router_violations"
 puts "FBC eco antenna nets [check_antennas]"
 
 # SUPPLY PINS
-# The panel delay cells are dont_touch for the repairs, and global_connect skips dont_touch cells, so
+# The panel and reset delay cells are dont_touch for the repairs, and global_connect skips dont_touch cells, so
 # their supply pins were left on no net. They are released here, since no later stage resizes them.
 foreach inst [$block getInsts] {
-  if {[string match panel_delay_* [$inst getName]]} { $inst setDoNotTouch 0 }
+  if {[string match panel_delay_* [$inst getName]] || [string match reset_delay_* [$inst getName]]} { $inst setDoNotTouch 0 }
 }
 global_connect
 

@@ -8,8 +8,9 @@ remove_buffers
 
 # CELL AREA
 # The core is sized for the cells after scan replacement and with a tie cell for each tied pin, plus
-# 28% for the fanout and slew repair, the clock tree, the hold buffers and the antenna diodes. The
-# cells grew by 26.7% up to the tree in the last two runs.
+# 40% for the fanout and slew repair, the clock tree, the hold buffers and the antenna diodes. The
+# repairs before routing take wires 1.6 times longer than their Steiner length, and with them the
+# cells grew by 34.5% up to global routing (run route-3).
 proc master_area {master} {
   global dbu
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -35,7 +36,7 @@ foreach inst [$block getInsts] {
 set db [ord::get_db]
 set scan_growth [expr {$flops * ([master_area [$db findMaster sg13g2_sdfrbpq_1]] - [master_area [$db findMaster sg13g2_dfrbpq_1]])}]
 set tie_growth [expr {$tied_pins * [master_area [$db findMaster sg13g2_tiehi]]}]
-set projected_area [expr {($cell_area + $scan_growth + $tie_growth) * 1.28}]
+set projected_area [expr {($cell_area + $scan_growth + $tie_growth) * 1.40}]
 puts [format "FBC cells %.0f um2, %d flops to scan, %d more tie cells, %.0f um2 after scan, ties, repair and tree" \
   $cell_area $flops $tied_pins $projected_area]
 

@@ -6,7 +6,7 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_a
 # PANEL PORTS
 # The panel pads are judged one corner at a time, as in the repair after the tree.
 set_false_path -to [get_ports {panel_de panel_hsync panel_vsync panel_data[*]}]
-set_dont_touch [get_cells panel_delay_*]
+set_dont_touch [get_cells {panel_delay_* reset_delay_*}]
 
 # LAYER ADJUSTMENT
 # Crowding Metal2 slows detailed routing most, so Metal2 and Metal3 give up more of their capacity.
@@ -58,6 +58,11 @@ foreach inst [$block getInsts] {
 global_route -congestion_report_file $build_dir/route/congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corner_slacks global_route {slow fast}
+utl::redirectFileBegin $build_dir/route/global_route_paths.rpt
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
+report_check_types -max_slew -max_capacitance -violators
+utl::redirectFileEnd
 
 # ANTENNAS
 # Diode repair here reroutes a quarter of the nets, which took longer than the detailed route, so

@@ -1,9 +1,10 @@
 source flow/setup.tcl
 set corner $::env(FBC_CORNER)
 
-# One corner per session, as sign-off reads it.
+# One corner per session, as sign-off reads it, with the flow's own constraints, so that the ECO also
+# sees the test-mode holds on the host crossings.
 set ::clock_tree_built 1
-load_stage $build_dir/route/6_route.odb constraints/func.sdc $corner
+load_stage $build_dir/route/6_route.odb constraints/flow.sdc $corner
 
 # EXTRACTION
 # Extraction drops the router's patches from the database in memory, so this stage writes no database.
