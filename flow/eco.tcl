@@ -28,26 +28,25 @@ puts [format "FBC eco from setup %.3f ns, hold %.3f ns, %d antenna nets" $setup_
 
 # TIMING REPAIR
 # Only where the routed design misses. Cells that the repair adds, resizes or moves lose their wires,
-# and the incremental global route and the detailed router connect them again. The repair reads the
-# slow corner's extraction in a session with both corners, and keeps 0.3 ns of setup margin because
-# sign-off extracts the slow corner with about 11% more RC than the flow's nominal rules.
+# and the incremental global route and the detailed router connect them again. The repair runs with
+# both corners loaded, and keeps 0.3 ns of setup margin because sign-off extracts the slow corner with
+# about 11% more RC than the flow's nominal rules.
 set repaired 0
 if {$setup_slack < 0.0 || $hold_slack < 0.0} {
-  # The repair estimates the nets that it changes, with wires as long as before routing, and keeps the
-  # extracted parasitics for the rest. Without an estimate of its own it took wire loads for its new
-  # nets, and left 1X buffers driving 0.3 to 0.5 pF (run release-1).
-  set_wire_rc -signal -resistance [expr {2.07259e-03 * 1.6}] -capacitance [expr {1.73072e-04 * 1.6}]
-  estimate_parasitics -placement
-  read_spef $build_dir/route/6_route_slow.spef
   foreach inst [$block getInsts] {
     set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
+  # The repair estimates every net from its routing, which gave the report stage's slow slack to the
+  # picosecond, and the incremental router estimates the nets that it changes. With the extracted SPEF
+  # instead, it took wire loads for its new nets and left 1X buffers driving 0.3 to 0.5 pF (run
+  # release-1).
   remove_fillers
   global_route -start_incremental
+  estimate_parasitics -global_routing
   set_max_transition 1.0 [current_design]
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.3
+  repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,swap,clone,split"
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
   detailed_placement
 
