@@ -88,9 +88,9 @@ later added the cases R-13 and R-14.
      - moderate
      - BIST in two groups of six, and the grid analysed at the BIST
        activity as well.
-     - own check ``make ir-bist`` (scripts/check_ir_bist.tcl): 0.68% on
-       VDD and 0.52% on VSS at 100 mW with either group running, run
-       release-1
+     - own check ``make ir-bist`` (scripts/check_ir_bist.tcl): 0.74% on
+       VDD and 0.56% on VSS at 102 mW with either group running, run
+       release-2
    * - DR-10
      - The throughput figure measured the host's line period, not the
        core's capacity.
@@ -111,10 +111,12 @@ later added the cases R-13 and R-14.
        the pin and the spread of the capture registers.
      - minor
      - Budget of 0.9 ns insertion at the fast corner and 0.5 ns spread.
-     - run release-1, extracted at the fast corner: insertion 0.725 to
-       1.097 ns, spread 0.309 ns from the mean; the insertion is over its
+     - run release-2, extracted at the fast corner: insertion 0.733 to
+       1.233 ns, spread 0.440 ns from the mean; the insertion is over its
        budget and still open, and sign-off's fast hold at the host pins is
-       met
+       met. The buffers beside isolated clock sinks, which cured the
+       typical-corner clock slew, made the spread at the slow corner
+       0.587 ns, over sign-off's port-skew limit of 0.521 ns
    * - R-13
      - With core_clk 100 ppm slow, each panel frame measured from the host
        was 118 panel clocks longer than the host's. A restart at the later

@@ -863,7 +863,7 @@ SRAM's n-well reaches its edge and n-wells of different nets need 1.8 um
      - Size
      - Contents
    * - I/O band
-     - 62 um east and west, 40 um north and south
+     - 80 um east and west, 40 um north and south
      - boundary-scan cells, host capture registers, panel output registers,
        test muxes
    * - macro stacks
@@ -871,7 +871,7 @@ SRAM's n-well reaches its edge and n-wells of different nets need 1.8 um
      - macros, read registers, compare logic and the read-data OR of the
        channel's four macros
    * - centre band
-     - 368 x 1,766 um
+     - 402 x 1,801 um
      - FIFO read side and parser (west), encoder and packer, decoder (east),
        panel timing (east end)
    * - spine
@@ -898,13 +898,16 @@ Three limits set the core:
 The floorplan stage recomputes all three from the cell area after synthesis
 and prints which one sets the core. It projects the area after the tree by
 adding scan replacement (about 14.5 um2 a flip-flop), one tie cell for each
-of the 4,453 tied reset and macro pins, and 28% for repair, the clock tree,
-hold buffers and antenna diodes, which is what the first routing run grew by.
+of the 4,453 tied reset and macro pins, and 40% for repair, the clock tree,
+hold buffers and antenna diodes. The repairs before routing take signal
+wires as 1.6 times their Steiner length, because nets that cross a macro row
+detour far beyond it, and with that the cells grew by 34.5% up to global
+routing in the trials of runs/route-3.rst.
 
 Die outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from run ``release-1`` (see runs/) on the frozen RTL,
+These figures come from run ``release-2`` (see runs/) on the frozen RTL,
 after the clock tree and its repair.
 
 .. list-table::
@@ -915,24 +918,25 @@ after the clock tree and its repair.
    * - cells after synthesis
      - 466,531 um2
    * - cells after the tree and repair
-     - 726,371 um2
+     - 780,517 um2
    * - macros
      - 1,801,229 um2
    * - core outside the macros at 56%
-     - 726,371 / 0.56 = 1,297,091 um2
+     - 780,517 / 0.56 = 1,393,780 um2
    * - core at 56%
-     - 3,098,320 um2, 1,760.2 um a side
+     - 3,195,009 um2, 1,787.5 um a side
    * - die at 56%
-     - 1,760.2 + 2 x 360 = 2,480 um a side
+     - 1,787.5 + 2 x 360 = 2,508 um a side
    * - core and die as built
-     - 1,766.4 x 1,765.3 um in a die of 2,487 um
+     - 1,801.4 x 1,799.3 um in a die of 2,522 um
    * - utilization as built
-     - 49.4% placed, 55.2% after the tree, 56.02% after routing and the ECO
+     - 48.3% placed, 54.2% after the tree, 54.4% after routing, 54.9% after the ECO
 
 Utilization sets the core, ahead of the pad ring (1,724 um) and the macro
-row (1,691 um). The built core is a few um wider than the 56% outline because
+row (1,691 um). The built core is 14 um wider than the 56% outline because
 the projection also allows for the antenna diodes and the ECO, which come
-after the tree. They brought the routed figure to 56.02%, just over the
+after the tree, and for the spread between placements. In release-1, with
+28% allowed, they brought the routed figure to 56.02%, just over the
 target.
 
 .. list-table:: Region density at placement (run release-1)

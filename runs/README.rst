@@ -110,6 +110,42 @@ utilization is the cells' share of the core outside the macros.
      - 159 at global route
      - 0 router markers; DRC and LVS clean
      - 737,690 um2, 56.02%
+   * - grt-3a
+     - release-1's placement (5563b55) with trial repairs
+     - global route, wires 1.6 times longer in the repairs
+     - -1.628 at global route
+     - -21.3 at global route
+     - -0.479 fast at global route
+     - 395
+     - not run
+     - 780,401 um2, 59.3%
+   * - grt-3b
+     - as grt-3a
+     - global route, 400 um repeaters, no rebuffering, clock pad buffer
+     - -1.617 at global route
+     - -123.0 at global route
+     - -0.927 fast at global route
+     - 2,134
+     - not run
+     - 807,729 um2, 61.3%
+   * - grt-3c
+     - as grt-3a, the repairs of b22e472
+     - global route, no rebuffering, no 400 um repeaters
+     - -0.337 at global route
+     - -8.6 at global route
+     - -0.596 fast at global route
+     - 319
+     - not run
+     - 776,349 um2, 59.0%
+   * - release-2
+     - b22e472 and 37dad4a, rebuilt from an empty folder by make signoff
+     - full sign-off run and own checks
+     - -1.124 slow, sign-off
+     - -73.3, sign-off
+     - -0.045 fast in every mode; removal and crossings holds met
+     - 219 at global route
+     - 0 router markers; DRC and LVS clean; 1 antenna net
+     - 790,841 um2, 54.9%
 
 Records:
 
@@ -122,7 +158,11 @@ Records:
 - ``signoff-1.rst``: the first full sign-off run, its failures and fixes.
 - ``release-1.rst``: the clean rebuild with those fixes and its full
   sign-off run.
+- ``route-3.rst``: repairs that see the routed wire lengths, judged at
+  global route (grt-3a to grt-3c), and the placer's refusal of a region.
+- ``release-2.rst``: the rebuild with those repairs and its full sign-off
+  run.
 - ``own-checks.rst``: the bad input on which each own check failed.
 - ``placed.png``: the placed design of placement-1 (power nets hidden).
 - ``routed_violating.png``: route-1's routing, with its router violations.
-- ``routed.png``: release-1's routed layout (supply nets hidden).
+- ``routed.png``: release-2's routed layout (supply nets hidden).

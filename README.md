@@ -11,43 +11,45 @@ in [doc/specification.rst](doc/specification.rst), its ports and registers in
 
 <img src="runs/routed.png" width="320" alt="fbc_chip after routing (supply nets hidden)">
 
-**The design is not signed off.** `make views` rebuilds from the checkout a
-routed database with no router marker or antenna violation, a GDS with the
-kit's seal ring and the flow's fill, and the hand-off views. The full
-sign-off run on that build (run release-1) ends in SIGNOFF FAIL, with
-setup at the slow corner missed by 2.92 ns as the largest miss, and DRC and
-LVS clean. Every miss
-is listed in [signoff/pending](signoff/pending) with its figure and cause.
+**The design is not signed off.** `make signoff` rebuilds from the checkout
+a routed database with no router marker, a GDS with the kit's seal ring and
+the flow's fill, and the hand-off views, then runs sign-off and the own
+checks. The full sign-off run on that build (run release-2) ends in SIGNOFF
+FAIL, with setup at the slow corner missed by 1.12 ns as the largest miss,
+and DRC and LVS clean. Every miss is listed in
+[signoff/pending](signoff/pending) with its figure and cause.
 
 ## Targets and results
 
-Sign-off figures come from run release-1, the full `signoff run` on the
-build of commit 5563b55 (RTL of 664748d), recorded in
+Sign-off figures come from run release-2, the full `signoff run` on the
+build of commits b22e472 and 37dad4a (RTL of 664748d), recorded in
 [runs/signoff.csv](runs/signoff.csv). The own checks ran on the same
 database, netlist and layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| func and bist setup, slow corner | met | -2.920 ns, 310 endpoints | release-1 |
-| func and bist setup, typical corner | met | -0.337 ns, 24 endpoints | release-1 |
-| func and bist hold, fast corner | met | met | release-1 |
-| shift and capture hold and removal | met | hold -0.869 ns, removal of rst_n -2.347 ns | release-1 |
-| throughput (bench_line_cycles) | at most 2,560 | 2,560 | release-1 and CI |
-| cells | 32,000 planned, 64,000 ceiling | 41,908 placed, 737,690 um2 | release-1 |
-| utilization outside the macros | 56% | 56.02% routed, core set by utilization | release-1, own check |
-| die | square, 88 pads | 2,487 um | release-1 |
-| scan | 16 chains within 2% in shift cycles | 338 to 339 shift cycles, 1 lockup latch; shift simulation passes on the final netlist | release-1, own checks |
-| MBIST | under 50,000 cycles, passes on the final netlist | 21,987 core cycles through the TAP; passes, and fails on an injected fault in macro 7 | release-1, own check |
-| routing | no router marker, no antenna violation | 0 and 0 | release-1 |
-| DRC with density, LVS | clean | clean: LVS 22 of 22, DRC with density no counted marker (the kit's 1,175 Pad.fR markers of bond pad against I/O cell are not counted) | release-1 |
-| static IR at the workload | 1.6% per rail | 0.38% VDD, 0.31% VSS | release-1 |
-| static IR at the MBIST activity (DR-9) | 1.6% per rail | 0.68% VDD, 0.52% VSS at 100 mW | release-1, own check |
-| TopMetal2 spacing (TM2.bR) | 5 um beside shapes over 5 um | met | release-1, own check |
-| slew, capacitance, clock-pin slew | Liberty, SDC, 150 ps at typical | 203 pins over slew at slow, 580 ps clock-pin slew at typical | release-1 |
-| testbench on RTL, gates and final netlist | all runs pass | RTL and synthesized netlist pass; the tap run fails on the final netlist | release-1 |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 20 of 20; 99.1% lines, 98.6% branches | release-1 and CI |
-| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | release-1, own check |
-| clock-domain crossings | listed, verified where possible | all listed; 18 entries, 8 of them verified by the tool | release-1 and a crossings-only rerun |
+| func and bist setup, slow corner | met | -1.124 ns, 155 endpoints | release-2 |
+| func and bist setup, typical corner | met | met | release-2 |
+| hold, fast corner | met | -0.045 ns on 5 scan paths in func and bist, 6 in shift and capture | release-2 |
+| shift and capture removal, host crossings | met | met | release-2 |
+| throughput (bench_line_cycles) | at most 2,560 | 2,560 | release-2 and CI |
+| cells | 32,000 planned, 64,000 ceiling | 43,994 placed, 790,841 um2 | release-2 |
+| utilization outside the macros | 56% | 54.9% routed, core set by utilization | release-2, own check |
+| die | square, 88 pads | 2,522 um | release-2 |
+| scan | 16 chains within 2% in shift cycles | 338 to 339 shift cycles, 1 lockup latch; shift simulation passes on the final netlist | release-2, own checks |
+| MBIST | under 50,000 cycles, passes on the final netlist | 21,987 core cycles through the TAP; passes, and fails on an injected fault in macro 7 | release-2, own check |
+| routing | no router marker, no antenna violation | 0 router markers; 1 antenna net (ratio 318.6 against 200) | release-2 |
+| DRC with density, LVS | clean | clean: LVS 22 of 22, DRC with density no counted marker (the kit's 1,175 Pad.fR markers of bond pad against I/O cell are not counted) | release-2 |
+| static IR at the workload | 1.6% per rail | 0.42% VDD, 0.34% VSS | release-2 |
+| static IR at the MBIST activity (DR-9) | 1.6% per rail | 0.74% VDD, 0.56% VSS at 102 mW | release-2, own check |
+| TopMetal2 spacing (TM2.bR) | 5 um beside shapes over 5 um | met | release-2, own check |
+| slew, capacitance | Liberty and SDC | 13 pins over slew at slow (A_BIST_ADDR[0] 0.723 ns against 0.595); jtag_tdo pad 10.25 pF against 10 | release-2 |
+| clock-pin slew at typical | 150 ps | met | release-2 |
+| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | core_clk launch registers 1.278 ns in capture; host capture registers 0.587 ns | release-2 |
+| testbench on RTL, gates and final netlist | all runs pass | 22 of 22 gate runs, 11 RTL runs | release-2 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 20 of 20; 99.1% lines, 98.6% branches | release-2 and CI |
+| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | release-2, own check |
+| clock-domain crossings | listed, verified where possible | one capture-mode crossing unlisted in the full run; after the entry was widened, a crossings-only run on the same database passes | release-2 and a crossings-only rerun |
 
 ## RTL freeze
 
@@ -75,8 +77,8 @@ its generator's output, runs
 runs the flow through detailed placement with its checks (every endpoint
 constrained, no SDC name that matches nothing, legal macros, a connected
 grid, and the project's floorplan and scan check `scripts/check_floorplan.tcl`),
-and finally `signoff run --early` on the placed database. It takes about
-8 minutes on 15 cores. `.ci/run` installs what it needs and calls it.
+and finally `signoff run --early` on the placed database. It took about
+9 minutes on 7 of the 15 cores. `.ci/run` installs what it needs and calls it.
 
 ## Sign-off
 
@@ -84,10 +86,14 @@ and finally `signoff run --early` on the placed database. It takes about
 and scan, placement, clock tree, global and detailed routing, the ECO stage,
 GDS and the hand-off views in `build/fbc_chip/views`), runs
 `signoff run signoff/fbc_chip.toml` and then the project's own checks
-(`make own-checks`). In run release-1 the rebuild from an empty build folder
-(`make views`, 8 threads) took 104 minutes, of which detailed routing 48 and
-the ECO stage 44, the sign-off run 24.4 minutes and the own
-checks 3.3; the three were started by hand, not as one `make signoff`.
+(`make own-checks`), which run whatever sign-off finds. It records the
+figures in runs/signoff.csv. In run release-2, `make signoff` started from an
+empty build folder at 8 threads and stopped in the ECO stage after 36
+minutes (EST-0104). Once the stage was mended, a second `make signoff`
+reran the ECO and everything after it in 126 minutes, 162 minutes in all.
+Of that, detailed routing took 27 minutes, the ECO stage 87, the sign-off run
+about 30 and the own checks about 4. No single invocation has yet gone
+through from an empty folder.
 
 The own checks cover what the command does not measure: the scan chain
 definition and test-mode pin map written from the final database, the shift
@@ -124,34 +130,38 @@ Closed:
 
 - Specification, interface and design review (DR-1 to DR-12, R-13, R-14),
   the reference model, the RTL at CANDIDATES = 8 and an eleven-run
-  testbench; coverage and mutants in CI.
+  testbench. Coverage and mutants run in CI.
 - RTL freeze, with the die outline for 56% in the specification
   (Floorplan, Die outline at RTL freeze).
 - Scan: 16 chains stitched in placement order, with lockup latches and
-  falling-edge heads, their definition and the test-mode pin map written
-  from the final database, and the shift simulation on the final netlist.
+  falling-edge heads. Their definition and the test-mode pin map are
+  written from the final database, and the shift simulation passes on the
+  final netlist. The testbench's test-mode part runs on every netlist.
 - Clock trees for core_clk, host_pclk and jtag_tck, a routed database with
-  no router marker and no antenna violation, fill cells, and a GDS with the
-  kit's seal ring and the flow's Activ, GatPoly and metal fill.
-- The full sign-off run in every mode and level on that GDS (release-1),
-  recorded in runs/signoff.csv, with grid, IR at the workload, routing,
-  antenna, equivalence, power and the crossings list passing, and the own
+  no router marker, fill cells, and a GDS with the kit's seal ring and the
+  flow's Activ, GatPoly and metal fill.
+- Typical-corner setup, removal and hold in the test modes, clock-pin slew
+  at the typical corner and utilization, all missed in release-1 and met in
+  release-2.
+- The full sign-off run in every mode and level on that GDS (release-2),
+  recorded in runs/signoff.csv. Grid, IR at the workload, routing, power,
+  equivalence, gatesim on every netlist, DRC and LVS pass, and so do the own
   checks on the final netlist and layout.
 
 Open (each with its figure in signoff/pending):
 
-- Setup at the slow corner, -2.920 ns on 310 endpoints: the write-data
-  launch to the macros across the die, and encoder and decoder cones that
-  placement spreads across macro rows. The ECO stage's repair resizes but
-  inserts no buffer on those paths. The next steps are a buffered write bus
-  and the encoder and decoder held in the centre band by region.
-- Slew and capacitance at the macro inputs, hold and rst_n removal in the
-  shift and capture modes, clock-pin slew at the typical corner, and the
-  skew of the macros' launch registers.
-- Utilization 56.02% against 56% after the ECO.
-- The tap run fails on the routed netlist, because its test-mode frames
-  drive host_de, which is scan_en in test mode.
-- The host clock's insertion to its capture registers is 0.73 to 1.10 ns at
+- Setup at the slow corner, -1.124 ns on 155 endpoints, in the decoder's
+  unpacker and the encoder's candidate loops, whose cells the placer spreads
+  across macro rows. Its regions could not hold them in the centre band
+  (runs/route-3.rst).
+- Hold at the fast corner, -0.045 ns on five or six scan paths, and one
+  antenna net. A second ECO round was not run.
+- The skew of the falling-edge launch registers (1.278 ns in capture) and
+  of the host capture registers (0.587 ns).
+- Slew at 13 SRAM BIST inputs and the jtag_tdo pad's 10.25 pF. The locked
+  load of the jtag ports is 10 pF, which the requirements give for the
+  panel bus only, and no tri-state pad of the kit has tables beyond 10 pF.
+- The host clock's insertion to its capture registers is 0.73 to 1.23 ns at
   the fast corner in the flow's extracted report, over the 0.9 ns of DR-12.
 - A board must assert jtag_trst_n at power-up, or a start pulse left in the
   TAP could start an MBIST run after the core reset (see the interface
