@@ -77,8 +77,8 @@ its generator's output, runs
 runs the flow through detailed placement with its checks (every endpoint
 constrained, no SDC name that matches nothing, legal macros, a connected
 grid, and the project's floorplan and scan check `scripts/check_floorplan.tcl`),
-and finally `signoff run --early` on the placed database. It took about
-9 minutes on 7 of the 15 cores. `.ci/run` installs what it needs and calls it.
+and finally `signoff run --early` on the placed database. It took 9.7
+minutes on 15 cores in a clean clone with an empty HOME. `.ci/run` installs what it needs and calls it.
 
 ## Sign-off
 
