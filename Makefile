@@ -9,7 +9,7 @@ export QT_QPA_PLATFORM = offscreen
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 RTL_FILES = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON))
 SDC_FILES = $(wildcard constraints/*.sdc)
-SETUP = flow/setup.tcl $(SDC_FILES)
+SETUP = flow/setup.tcl flow/layer_rc.tcl $(SDC_FILES)
 SYNTH = $(FBC_BUILD)/synth
 FLOORPLAN = $(FBC_BUILD)/floorplan
 PLACE = $(FBC_BUILD)/place
@@ -99,18 +99,27 @@ cts: place
 	$(call clock_report,cts,$(CTS),$(CTS)/4_cts.odb,func,slow fast)
 
 # ROUTING
-# The ECO stage repairs whatever the extracted route still misses, and writes the final database.
+# Two ECO rounds repair what the extracted route still misses: the first on routing estimates, the
+# second on the extraction of the first one's routes. The second writes the final database.
+# $(call route_report,DATABASE) extracts route/DATABASE.odb at each corner and writes its slack.
+define route_report
+	$(call stage,route_report_$(1),$(ROUTE)/$(1).odb $(SETUP) flow/route_report.tcl,\
+	  for corner in slow fast; do \
+	    FBC_REPORT_DB=$(1) FBC_CORNER=$$corner $(OPENROAD) flow/route_report.tcl > $(ROUTE)/route_report_$(1)_$$corner.log 2>&1 || \
+	    { grep "FBC-ERROR\|ERROR" $(ROUTE)/route_report_$(1)_$$corner.log; exit 1; }; \
+	  done)
+endef
+
 route: cts
 	$(call openroad_stage,global_route,$(ROUTE),$(CTS)/4_cts.odb)
 	$(call openroad_stage,detail_route,$(ROUTE),$(ROUTE)/5_grt.odb)
-	$(call stage,route_report,$(ROUTE)/6_route.odb $(SETUP) flow/route_report.tcl,\
-	  for corner in slow fast; do \
-	    FBC_CORNER=$$corner $(OPENROAD) flow/route_report.tcl > $(ROUTE)/route_report_$$corner.log 2>&1 || \
-	    { grep "FBC-ERROR\|ERROR" $(ROUTE)/route_report_$$corner.log; exit 1; }; \
-	  done)
-	$(call openroad_stage,eco,$(ROUTE),$(ROUTE)/6_route.odb $(ROUTE)/slack_slow.txt $(ROUTE)/slack_fast.txt)
+	$(call route_report,6_route)
+	$(call openroad_stage,eco,$(ROUTE),$(ROUTE)/6_route.odb $(ROUTE)/slack_6_route_slow.txt $(ROUTE)/slack_6_route_fast.txt)
+	$(call route_report,7_eco)
+	$(call openroad_stage,eco_final,$(ROUTE),$(ROUTE)/7_eco.odb $(ROUTE)/7_eco_slow.spef $(ROUTE)/7_eco_fast.spef)
 	$(call clock_report,route,$(FINAL),$(FINAL)/final.odb,func bist shift capture,slow typ fast)
-	@grep -h "^FBC" $(ROUTE)/global_route.log $(ROUTE)/detail_route.log $(ROUTE)/route_report_*.log $(ROUTE)/eco.log
+	@grep -h "^FBC" $(ROUTE)/global_route.log $(ROUTE)/detail_route.log $(ROUTE)/route_report_*.log $(ROUTE)/eco.log \
+	  $(ROUTE)/eco_final.log
 
 # GDS
 # The kit's seal ring and the flow's own Activ, GatPoly and metal fill. Sign-off's DRC applies the

@@ -71,13 +71,16 @@ proc require_constrained {label} {
 
 # RC CORNERS
 # Sign-off extracts with the kit's rules and scales capacitance by 1.12 at the slow corner and 0.88 at
-# the fast one, with resistance as extracted. The estimates take the platform's layer values with the
-# same factors, so that the repairs see sign-off's loads.
+# the fast one, with resistance as extracted. The estimates take layer values fitted to that extraction
+# on a routed build of this design (flow/layer_rc.tcl, written by scripts/fit_layer_rc.py) with the same
+# factors, so that the repairs see sign-off's loads. The platform's values read Metal5 at half the
+# extracted capacitance and Metal2 at five times its resistance, and the repairs left macro input nets
+# on Metal5 over their slew limit (run release-1.0).
 set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 
 proc set_rc_corners {corners} {
-  global platform_dir rc_scale
-  set handle [open $platform_dir/setRC.tcl]
+  global rc_scale
+  set handle [open flow/layer_rc.tcl]
   set lines [split [read $handle] "\n"]
   close $handle
   foreach corner $corners {
@@ -208,4 +211,50 @@ proc centroid {iterms} {
     set y [expr {$y + $inst_y}]
   }
   return [list [expr {$x / [llength $iterms] / $dbu}] [expr {$y / [llength $iterms] / $dbu}]]
+}
+
+# ECO ROUNDS
+# Each cell's location and master by name, taken before a round's repairs.
+proc cell_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $snapshot
+}
+
+# After a round's repairs, with the incremental global route started before them. Cells that the
+# repairs left as they were are locked while the new and resized ones are legalized, so that their nets
+# keep their wires (unlocked, the legalizer moved 888 cells in close-1's ECO, and 175 locked). The nets
+# of each cell that was added, resized or moved lose their wires, and the incremental global route and
+# the detailed router connect them again. Returns the number of cells touched.
+proc reroute_changes {snapshot drc_file} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name] || [lindex [dict get $snapshot $name] 1] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    incr touched
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_file -verbose 1
+  return $touched
 }
