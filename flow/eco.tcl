@@ -4,7 +4,7 @@ load_stage $build_dir/route/6_route.odb constraints/flow.sdc {slow fast}
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_antennanp}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-file delete -force $build_dir/route/eco_drc.rpt
+file delete -force $build_dir/route/eco_drc.rpt $build_dir/route/7_eco.odb
 
 # PANEL PORTS
 # Balanced at one corner by the tree stage, and left alone here as in the repair after the tree.
@@ -15,7 +15,7 @@ set_dont_touch [get_cells {panel_delay_* reset_delay_*}]
 # The decision rests on the report stage's single-corner figures, in func mode at both corners.
 proc read_slacks {corner} {
   global build_dir
-  set handle [open $build_dir/route/slack_$corner.txt]
+  set handle [open $build_dir/route/slack_6_route_$corner.txt]
   set slacks [read $handle]
   close $handle
   return $slacks
@@ -32,11 +32,8 @@ puts [format "FBC eco from setup %.3f ns, hold %.3f ns, %d antenna nets" $setup_
 # and the incremental global route and the detailed router connect them again. The repair runs with
 # both corners loaded at sign-off's RC. Hold keeps 0.08 ns, because the routing estimate read 0.095 ns
 # more hold slack than sign-off's minimum RC on the same paths (run release-2).
-set repaired 0
 if {$setup_slack < 0.0 || $hold_slack < 0.0} {
-  foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
+  set snapshot [cell_snapshot]
 
   # The repair estimates every net from its routing, which gave the report stage's slow slack to the
   # picosecond, and the incremental router estimates the nets that it changes. With the extracted SPEF
@@ -74,90 +71,9 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
   }
   puts "FBC eco hold delay cells $hold_cells"
 
-  # Cells that the repair left as they were are locked while the new and resized ones are legalized,
-  # so that their nets keep their wires.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists before($name)] || [lindex $before($name) 1] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  set touched 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    incr touched
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-  }
+  set touched [reroute_changes $snapshot $build_dir/route/eco_drc.rpt]
   puts "FBC eco cells added, resized or moved $touched"
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/route/eco_drc.rpt -verbose 1
-  set repaired 1
 }
 
-# ANTENNA REPAIR
-# Rerouted nets can break the ratio again, so diodes and the router take up to three rounds. The
-# address nets fan out along the macros' pin edges on Metal2, and a diode outside the halo left one
-# of them at 318.6 after two rounds (run release-2), so later rounds ask for a wider margin.
-for {set round 1} {$round <= 3} {incr round} {
-  set antenna_nets [check_antennas]
-  if {$antenna_nets == 0} break
-  if {!$repaired} { remove_fillers }
-  repair_antennas sg13g2_antennanp -ratio_margin [expr {10 * $round}]
-  global_connect
-  detailed_route -output_drc $build_dir/route/eco_drc.rpt -verbose 1
-  set repaired 1
-}
-
-if {$repaired} {
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  set failed [catch {check_placement -verbose} message]
-  require {!$failed} "check_placement: $message"
-  global_connect
-}
-check_antennas -report_file $build_dir/route/eco_antenna.rpt
-set router_violations 0
-if {[file exists $build_dir/route/eco_drc.rpt]} {
-  set handle [open $build_dir/route/eco_drc.rpt]
-  set router_violations [llength [regexp -all -line -inline {^violation type} [read $handle]]]
-  close $handle
-}
-puts "FBC eco router violations $router_violations"
-puts "FBC eco antenna nets [check_antennas]"
-
-# SUPPLY PINS
-# The panel and reset delay cells are dont_touch for the repairs, and global_connect skips dont_touch cells, so
-# their supply pins were left on no net. They are released here, since no later stage resizes them.
-foreach inst [$block getInsts] {
-  if {[string match panel_delay_* [$inst getName]] || [string match reset_delay_* [$inst getName]]} { $inst setDoNotTouch 0 }
-}
-global_connect
-
-# MACRO BLOCKAGES
-# The routing blockages over the macros guide the routers only and stay out of the layout.
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-
-# OUTPUTS
-# The database and the DEF are written before any extraction, which would drop the router's patches.
-file mkdir $build_dir/final
-write_db $build_dir/final/final.odb
-write_def $build_dir/final/final.def
-write_verilog -remove_cells {sg13g2_fill_* sg13g2_Filler* sg13g2_Corner bondpad_70x70} $build_dir/final/final.v
-
-# PICTURE
-save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build_dir/final/routed.png
+# The extraction of this round's routes decides the next one (flow/eco_final.tcl).
+write_db $build_dir/route/7_eco.odb
