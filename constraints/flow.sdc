@@ -29,3 +29,12 @@ set_max_delay 20.0 -through $scan_enable
 # test-mode muxes take no functional setup check.
 set scan_out_muxes [get_cells -filter "ref_name =~ sg13g2_mux2_*" u_core.u_scan_port.*]
 set_false_path -setup -through [get_pins -of_objects $scan_out_muxes -filter "lib_pin_name == A1"]
+
+# RESET BYPASS
+# With test_mode free, the flow also times rst_n through each synchronizer's test-mode bypass straight
+# to every reset pin, a path that only the test modes use. There the tester's input delay of a quarter
+# of the 20 ns capture period leaves 15 ns, so those paths take that bound, and the functional bound of
+# the mission constraints stays on the synchronizers' own reset pins. At the functional bound the
+# bypass paths read -0.72 ns at global route in a trial (run c2) and drew the repairs' effort.
+set_max_delay 15.0 -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_pins -filter "full_name !~ u_core.u_*_reset.*" u_core.*/RESET_B]

@@ -897,9 +897,9 @@ and above (Metal2 to Metal4 are blocked over it, apart from Metal2 along the
 pin edge), and TopMetal1, the only upright layer there, has 1.64 um lines at
 1.64 um spacing, so its tracks are 3.28 um apart.
 
-The die is the outline fixed at RTL freeze below, 2,508 um a side, and the
-core is what the pad ring and the core rings leave of it, 1,788 um a side.
-Two limits must fit inside it:
+The die is the outline below, 2,484 um a side, and the core is what the pad
+ring and the core rings leave of it, 1,764 um a side. Two limits must fit
+inside it:
 
 - Macro row: 2 x 784.48 + 72 + 2 x 25 = 1,691 um across.
 - Pad ring: 22 pads of 80 um with fillers, two 180 um corners and 140 um for
@@ -918,44 +918,65 @@ the global-route stage repairs again on the routes themselves. Every estimate
 and extraction in the flow scales capacitance as sign-off does, by 1.12 at
 the slow corner and 0.88 at the fast one.
 
+The estimates take per-layer resistance and capacitance fitted to the kit's
+extraction on a routed build of this design (scripts/fit_layer_rc.py writes
+flow/layer_rc.tcl from the final DEF of release-1.0 and its nominal
+extraction). The platform's values read Metal5 at about half of the
+extracted capacitance (0.086 against 0.175 fF/um) and Metal2 at about five
+times its resistance (2.5 against 0.44 ohm/um), and the repairs left macro
+input nets on Metal5 and TopMetal1 over their slew limit.
+
+The ECO runs in two rounds. The first repairs on routing estimates and
+reroutes what it changed; the second reads the extraction of the first
+one's routes at each corner, repairs slew and capacitance on it, resizes
+for setup and buffers hold, and reroutes again. Unchanged cells stay where
+they are in both.
+
 The routed design must stay within 2 points of 56% outside the macros (54% to
-58%). The outline counts the cells after the tree, and the repairs after RTL
-freeze (global-route repair, hold buffers, the ECO and antenna diodes) add
-cells that it did not count. In release-2 they added 1.3% of cell area after
-the tree. The own check ``make core-utilization`` holds the final database to
-this range.
+58%). The outline counts the routed cells of the last closing build, and the
+repairs of the next build (global-route repair, hold buffers, the ECO and
+antenna diodes) may add or save cells against it. In release-2 they added
+1.3% of cell area after the tree; in release-1.0 they needed about 49,000 um2
+less than release-2's cells after the tree. The own check
+``make core-utilization`` holds the final database to this range.
 
-Die outline at RTL freeze
-^^^^^^^^^^^^^^^^^^^^^^^^^
+Die outline
+^^^^^^^^^^^
 
-These figures come from run ``release-2`` (see runs/) on the frozen RTL,
-after the clock tree and its repair.
+The outline at RTL freeze came from run ``release-2`` (see runs/) on the
+frozen RTL, after the clock tree and its repair. Release-1.0 was built to it
+and its routed cells filled 52.4% of the core outside the macros, so the die
+now follows from release-1.0's routed cells. Both stay within the die-area
+goal of 6,290,064 um2 (2,508 um a side).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - cells after synthesis
-     - 466,531 um2
-   * - cells after the tree and repair
-     - 780,517 um2
+     - At RTL freeze (release-2)
+     - From release-1.0
+   * - cells
+     - 780,517 um2 after the tree and repair
+     - 731,662 um2 routed (fill excluded)
    * - macros
      - 1,801,229 um2
+     - 1,801,229 um2
    * - core outside the macros at 56%
-     - 780,517 / 0.56 = 1,393,780 um2
+     - 1,393,780 um2
+     - 1,306,539 um2
    * - core at 56%
      - 3,195,009 um2, 1,787.5 um a side
+     - 3,107,768 um2, 1,762.9 um a side
    * - die at 56%
      - 1,787.5 + 2 x 360 = 2,508 um a side
-   * - core and die as built
-     - 1,788.0 x 1,787.9 um in a die of 2,508 um (release-1.0)
-   * - utilization as built
-     - see the README's table of release-1.0
+     - 1,762.9 + 2 x 360 = 2,483 um, built as 2,484 um
+   * - core as built
+     - 1,788.0 x 1,787.9 um (release-1.0)
+     - 1,764.0 x 1,761.5 um
 
 Release-2 was built to a 40% growth allowance instead, in a die of 2,522 um
-with a core of 1,801.4 x 1,799.3 um, and reached 54.9% after its ECO. From
-release-1.0 on the die is this outline.
+with a core of 1,801.4 x 1,799.3 um, and reached 54.9% after its ECO. The
+utilization of each build is in the README's table.
 
 .. list-table:: Region density at placement (run release-1)
    :header-rows: 1

@@ -184,25 +184,13 @@ foreach pin $fall_clocks {
   require {[string match sg13g2_inv_* [[$inverter getMaster] getName]]} "[get_full_name $pin] has no clock inverter of its own"
   lappend fall_sinks [$inverter findITerm A]
 }
-# The branch starts at the node of the register tree nearest the sinks' centroid, among the upper half
-# of the path from a register's leaf to the clock pad, so that no wire crosses the die unbuffered.
+# The branch starts at the buffer beside the clock pad. Tapped at the register tree's root instead, its
+# clock ran from the pad to the die's centre and back to the sinks, and the heads stood 2.78 to 3.13 ns
+# against a mean of 2.32 ns once routed (run release-1.0), with no room left for delay buffers.
 lassign [centroid $fall_sinks] centre_x centre_y
-set chain {}
-set node [net_driver [[sta::sta_to_db_pin [lindex $rise_clocks 0]] getNet]]
-while {[$node getName] ne [$pad_buffer getName]} {
-  lappend chain $node
-  set node [net_driver [[$node findITerm A] getNet]]
-}
-set source [lindex $chain end]
-set nearest Inf
-foreach node [lrange $chain [expr {[llength $chain] / 2}] end] {
-  lassign [$node getLocation] x y
-  set distance [expr {abs($x / double($dbu) - $centre_x) + abs($y / double($dbu) - $centre_y)}]
-  if {$distance < $nearest} {
-    set nearest $distance
-    set source $node
-  }
-}
+set source $pad_buffer
+lassign [$source getLocation] x y
+set nearest [expr {abs($x / double($dbu) - $centre_x) + abs($y / double($dbu) - $centre_y)}]
 set source_net [lindex [lmap iterm [$source getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
 set fall_root [port_branch fall $source_net $fall_sinks [list $centre_x $centre_y]]
 puts [format "FBC falling-edge branch taps %s (%s), %.0f um from the sinks' centroid" [$source getName] \
