@@ -29,8 +29,22 @@ require {[llength $off_tree] == 0} "SRAM clock pins off the tree: $off_tree"
 # Registers that stand beside their pads (host capture, boundary scan) are far from every other sink,
 # and the tree reached them over 200 um or more of wire, with 580 ps of clock slew at the typical
 # corner against 150 ps. Each leaf load more than 80 um from its driver gets a buffer beside it,
-# shared with the far loads within 40 um of it.
+# shared with the far loads within 40 um of it. A macro's clock pins lie on its pin edge, a few hundred
+# um from its origin: their buffer stands 10 um outside that edge, beside the pins. Placed at the origin,
+# it drove 0.33 pF round a macro to A_CLK at 0.854 ns of slew, which stretched that macro's read to
+# 7.1 ns (run rel11, global route).
 set dbu [$block getDbUnitsPerMicron]
+proc sink_location {iterm} {
+  global dbu
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} { return [$inst getLocation] }
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  if {$y < ([$box yMin] + [$box yMax]) / 2} {
+    return [list $x [expr {[$box yMin] - 10 * $dbu}]]
+  }
+  return [list $x [expr {[$box yMax] + 10 * $dbu}]]
+}
 set sink_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [set driver [net_driver $net]] eq "NULL"} continue
@@ -39,7 +53,7 @@ foreach net [$block getNets] {
   set groups {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [string match clkbuf_* [[$iterm getInst] getName]]} continue
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [sink_location $iterm] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) <= 80 * $dbu} continue
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set placed 0
