@@ -34,7 +34,7 @@ proc limit_violations {} {
   foreach line [split $report "\n"] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
   }
-  return [lsort -unique $pins]
+  return [lsort -unique [concat $pins [macro_slew_misses]]]
 }
 
 # The next drive strength of a cell's family, or an empty string.
@@ -48,10 +48,30 @@ proc next_size {master_name} {
   return ""
 }
 
+# The sizing aims 10% inside the macro inputs' slew limit (0.5952 ns in the slow view) and the macro
+# outputs' capacitance limit, since the reroute of the resized cells moves their loads a little: without
+# a margin one macro input landed at its limit, and setup at -0.03 ns from a repair to +0.05 ns (trial
+# eco-6). The timer takes the tighter of the capacitance bound and each corner's Liberty limit; the
+# slew target is checked here, since an SDC bound takes no pins.
+set macro_cells [get_cells -filter "ref_name == $sram" *]
+set macro_inputs [get_pins -of_objects $macro_cells -filter "direction == input"]
+set macro_slew_target [expr {0.9 * 0.5952}]
+set_max_capacitance [expr {0.9 * 0.064}] [get_pins -of_objects $macro_cells -filter "name =~ A_DOUT*"]
+set_max_transition 1.0 [current_design]
+proc macro_slew_misses {} {
+  global macro_inputs macro_slew_target
+  set pins {}
+  foreach pin $macro_inputs {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $macro_slew_target} { lappend pins [get_full_name $pin] }
+  }
+  return $pins
+}
+
 set violations [limit_violations]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "FBC eco_final from setup %.3f ns, hold %.3f ns, %d pins over slew or capacitance" \
+puts [format "FBC eco_final from setup %.3f ns, hold %.3f ns, %d pins over slew or capacitance with margin" \
   $setup_slack $hold_slack [llength $violations]]
 
 # The first round leaves the fill out when it repairs, and this stage places it again in any case.
@@ -96,7 +116,7 @@ if {[llength $violations] > 0 || $setup_slack < 0.0 || $hold_slack < 0.0} {
   }
   puts [format "FBC eco_final drivers sized up %d, macro output buffers %d, pins still over slew or capacitance %d" \
     $resized $buffered [llength $violations]]
-  repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
+  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
   if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0} {
     repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
   }
