@@ -99,8 +99,8 @@ cts: place
 	$(call clock_report,cts,$(CTS),$(CTS)/4_cts.odb,func,slow fast)
 
 # ROUTING
-# Two ECO rounds repair what the extracted route still misses: the first on routing estimates, the
-# second on the extraction of the first one's routes. The second writes the final database.
+# Two ECO rounds repair what the extracted route still misses, each on the extraction of the routes
+# before it (flow/eco_round.tcl). The second writes the final database.
 # $(call route_report,DATABASE) extracts route/DATABASE.odb at each corner and writes its slack.
 define route_report
 	$(call stage,route_report_$(1),$(ROUTE)/$(1).odb $(SETUP) flow/route_report.tcl,\
@@ -114,9 +114,9 @@ route: cts
 	$(call openroad_stage,global_route,$(ROUTE),$(CTS)/4_cts.odb)
 	$(call openroad_stage,detail_route,$(ROUTE),$(ROUTE)/5_grt.odb)
 	$(call route_report,6_route)
-	$(call openroad_stage,eco,$(ROUTE),$(ROUTE)/6_route.odb $(ROUTE)/slack_6_route_slow.txt $(ROUTE)/slack_6_route_fast.txt)
+	$(call openroad_stage,eco,$(ROUTE),$(ROUTE)/6_route.odb $(ROUTE)/6_route_slow.spef $(ROUTE)/6_route_fast.spef flow/eco_round.tcl)
 	$(call route_report,7_eco)
-	$(call openroad_stage,eco_final,$(ROUTE),$(ROUTE)/7_eco.odb $(ROUTE)/7_eco_slow.spef $(ROUTE)/7_eco_fast.spef)
+	$(call openroad_stage,eco_final,$(ROUTE),$(ROUTE)/7_eco.odb $(ROUTE)/7_eco_slow.spef $(ROUTE)/7_eco_fast.spef flow/eco_round.tcl)
 	$(call clock_report,route,$(FINAL),$(FINAL)/final.odb,func bist shift capture,slow typ fast)
 	@grep -h "^FBC" $(ROUTE)/global_route.log $(ROUTE)/detail_route.log $(ROUTE)/route_report_*.log $(ROUTE)/eco.log \
 	  $(ROUTE)/eco_final.log

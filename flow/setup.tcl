@@ -201,6 +201,25 @@ proc leaf_groups {iterms size} {
   return $groups
 }
 
+# Groups of at most SIZE iterms by recursive bisection: the set is split at the median of its wider
+# side until each part holds SIZE or fewer, so that every group is compact. Used for clock branches,
+# where the greedy nearest-first groups of leaf_groups left a last group 600 um across and the branch's
+# registers 1.2 ns apart once routed (trial c2).
+proc bisect_groups {iterms size} {
+  if {[llength $iterms] <= $size} { return [list $iterms] }
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+  # The split keeps the number of groups as small as the size allows.
+  set groups [expr {int(ceil([llength $iterms] / double($size)))}]
+  set half [expr {int(ceil($groups / 2.0)) * $size}]
+  set half [expr {min($half, [llength $iterms] - 1)}]
+  set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
+  set second [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
+  return [concat [bisect_groups $first $size] [bisect_groups $second $size]]
+}
+
 proc centroid {iterms} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x 0.0

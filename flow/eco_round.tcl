@@ -1,0 +1,151 @@
+# ECO ROUND
+# Sourced by flow/eco.tcl and flow/eco_final.tcl after their database is loaded with both corners and the
+# flow's constraints. eco_round repairs on the extraction of the loaded database's routes, written by the
+# report stage as route/NAME_slow.spef and route/NAME_fast.spef, reroutes what it changed and returns the
+# number of cells touched.
+#
+# Both rounds repair on sign-off's extraction, which this session reads to the picosecond (-0.449 ns
+# on release-1.0's routes), and add no buffer on a routed net, so that every net keeps the parasitics
+# that it was extracted with:
+# - Repair on routing estimates read the macro input nets on Metal5 short of their extracted load, and
+#   49 macro input pins stayed over their slew limit at sign-off (release-1.0). Its incremental router
+#   also stopped on a pin that the routing stage's antenna diodes had moved off its guides (GRT-0703,
+#   trial c2).
+# - repair_design on the extraction buffered 127 nets by wire loads (EST-0027), and after the reroute one
+#   macro input path stood at -1.96 ns (trial eco-5).
+# The driver of each pin over its slew or capacitance limit is sized up instead, a macro output over
+# its limit gets a buffer beside the pin, the setup repair only resizes and swaps pins, and hold buffers
+# go beside the register inputs that need them. On release-1.0's routes one such round took setup from
+# -0.449 ns to -0.03 ns and the macro slews from 49 pins to one (trial eco-6).
+#
+# The sizing aims 10% inside the macro inputs' slew limit (0.5952 ns in the slow view) and the macro
+# outputs' capacitance limit, since the reroute of the resized cells moves their loads a little: without
+# a margin one macro input landed at its limit (trial eco-6). The timer takes the tighter of the
+# capacitance bound and each corner's Liberty limit; the slew target is checked here, since an SDC
+# bound takes no pins.
+set macro_cells [get_cells -filter "ref_name == $sram" *]
+set macro_inputs [get_pins -of_objects $macro_cells -filter "direction == input"]
+set macro_slew_target [expr {0.9 * 0.5952}]
+set_max_capacitance [expr {0.9 * 0.064}] [get_pins -of_objects $macro_cells -filter "name =~ A_DOUT*"]
+set_max_transition 1.0 [current_design]
+
+proc macro_slew_misses {} {
+  global macro_inputs macro_slew_target
+  set pins {}
+  foreach pin $macro_inputs {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $macro_slew_target} { lappend pins [get_full_name $pin] }
+  }
+  return $pins
+}
+
+# Pins over their slew or capacitance limit at any corner, by name.
+proc limit_violations {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return [lsort -unique [concat $pins [macro_slew_misses]]]
+}
+
+# The next drive strength of a cell's family, or an empty string.
+proc next_size {master_name} {
+  if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master_name -> family size]} { return "" }
+  foreach bigger {2 4 8 16} {
+    if {$bigger <= $size} continue
+    set master [[ord::get_db] findMaster ${family}_$bigger]
+    if {$master ne "NULL"} { return ${family}_$bigger }
+  }
+  return ""
+}
+
+proc eco_round {label name drc_file hold_margin} {
+  global build_dir dbu
+  set block [ord::get_db_block]
+  read_spef -corner slow $build_dir/route/${name}_slow.spef
+  read_spef -corner fast $build_dir/route/${name}_fast.spef
+  report_corner_slacks ${label}_extracted {slow fast}
+  set violations [limit_violations]
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "FBC %s from setup %.3f ns, hold %.3f ns, %d pins over slew or capacitance with margin" \
+    $label $setup_slack $hold_slack [llength $violations]]
+  # The fill is placed again by the last stage in any case.
+  remove_fillers
+  if {[llength $violations] == 0 && $setup_slack >= 0.0 && $hold_slack >= $hold_margin} { return 0 }
+
+  set snapshot [cell_snapshot]
+  global_route -start_incremental
+
+  # SLEW AND CAPACITANCE
+  set resized 0
+  set buffered 0
+  for {set pass 1} {$pass <= 4 && [llength $violations] > 0} {incr pass} {
+    set changed 0
+    set done_nets {}
+    foreach name $violations {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
+      if {[$net getSigType] eq "CLOCK" || [$net getName] in $done_nets} continue
+      lappend done_nets [$net getName]
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [$driver isDoNotTouch]} continue
+      if {[[$driver getMaster] isBlock]} {
+        # A macro output: a buffer beside the pin drives the net's loads.
+        set output [lindex [lmap term [$driver getITerms] {expr {[$term getNet] eq $net && [$term isOutputSignal] ? $term : [continue]}}] 0]
+        lassign [$output getAvgXY] found x y
+        set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [pin_of $term] : [continue]}}]
+        set box [$driver getBBox]
+        set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 10 * $dbu : [$box yMax] + 10 * $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name eco_macro_out -net_name eco_macro_out_net
+        incr buffered
+        incr changed
+      } elseif {[set bigger [next_size [[$driver getMaster] getName]]] ne ""} {
+        replace_cell [get_cells [$driver getName]] $bigger
+        incr resized
+        incr changed
+      }
+    }
+    if {$changed == 0} break
+    set violations [limit_violations]
+  }
+  puts [format "FBC %s drivers sized up %d, macro output buffers %d, pins still over slew or capacitance %d" \
+    $label $resized $buffered [llength $violations]]
+
+  # SETUP AND HOLD
+  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  }
+  # The hold repair leaves single endpoints that it cannot buffer (RSZ-0064). One scan input stayed
+  # 0.035 ns short at sign-off (run release-1.0). A delay cell goes beside each register input still
+  # under the margin, where its setup slack has 1 ns of room for it. Register inputs are read by their
+  # own slack, since the path ends of a search made after the repair aborted OpenROAD (trial eco-4).
+  set short {}
+  foreach pin [all_registers -data_pins] {
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $hold] || ![string is double -strict $setup]} continue
+    if {$hold < $hold_margin && $setup >= 1.0} { lappend short [get_full_name $pin] }
+  }
+  foreach name $short {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name hold_delay -net_name hold_delay_net
+  }
+  puts "FBC $label hold delay cells [llength $short]"
+  report_corner_slacks ${label}_repaired {slow fast}
+
+  set touched [reroute_changes $snapshot $drc_file]
+  puts "FBC $label cells added, resized or moved $touched"
+  return $touched
+}
