@@ -18,4 +18,5 @@ set_layer_rc -via Via4 -resistance 2.0076e-02
 set_layer_rc -via TopVia1 -resistance 0.4E-3
 set_layer_rc -via TopVia2 -resistance 0.22E-3
 set_wire_rc -signal -resistance 1.6738e-03 -capacitance 1.7466e-04
-set_wire_rc -clock -resistance 3.9192e-03 -capacitance 1.6629e-04
+# Clock nets fitted, not used: resistance 3.9192e-03, capacitance 1.6629e-04.
+set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04

@@ -11,7 +11,8 @@ the resistance of all segments from the SPEF, and fits by least squares:
 - capacitance per um of each routing layer, Metal2 to TopMetal2;
 - resistance per um of Metal2 to Metal5 and per via, on the nets that use no TopMetal layer;
 - the layer-free wire values that placement-stage estimates use: the length-weighted averages of
-  capacitance and of resistance (vias included), for signal nets and for clock nets apart.
+  capacitance and of resistance (vias included) of the signal nets. Clock nets keep the platform's
+  values, since their average put the tree's insertion 0.7 ns above its routed value (trial c2).
 
 TopMetal1 and TopMetal2 resistance are too small to fit beside the vias, so they come from the
 technology LEF's sheet resistance over the layer's width. Metal1 carries no routing and keeps the
@@ -200,7 +201,12 @@ def main():
         out.write('set_layer_rc -via TopVia1 -resistance 0.4E-3\n')
         out.write('set_layer_rc -via TopVia2 -resistance 0.22E-3\n')
         out.write('set_wire_rc -signal -resistance %.4e -capacitance %.4e\n' % (signal_res / 1000.0, signal_cap))
-        out.write('set_wire_rc -clock -resistance %.4e -capacitance %.4e\n' % (clock_res / 1000.0, clock_cap))
+        # The clock tree stage's estimates keep the platform's clock wire values. The length-weighted
+        # average of the routed clock nets, vias included, put the register tree's mean insertion at
+        # 3.08 ns at placement against 2.36 ns routed (trial c2); the platform's gave 2.44 ns against
+        # 2.32 ns (release-1.0). The average is printed for reference only.
+        out.write('# Clock nets fitted, not used: resistance %.4e, capacitance %.4e.\n' % (clock_res / 1000.0, clock_cap))
+        out.write('set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04\n')
     print(f'fit_layer_rc: wrote {out_path} from {len(signal)} signal and {len(clock)} clock nets')
 
 
