@@ -5,8 +5,9 @@ The plan was checked against the statement of work before design work began,
 by working concrete cases through it by hand, and only faults that a case
 showed were kept. Each finding below was fixed in the plan, and the last
 column names the test or run that covers it. A second reading of the plan
-later added the cases R-13 and R-14, and the sign-off misses of release-2
-added R-15 to R-21, which were fixed in the flow.
+later added the cases R-13 and R-14, the sign-off misses of release-2
+added R-15 to R-21, and those of release-1.0 added R-22 to R-27, all of
+which were fixed in the flow.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +173,7 @@ added R-15 to R-21, which were fixed in the flow.
        capture mode, against 0.6 ns. DR-5 keeps them at the heads.
      - moderate
      - A clock branch of their own from the top of the register tree.
-     - run release-1.0: 0.806 ns in capture at the slow corner (from 1.278 ns), still open; shift, typical and fast met
+     - run release-1.0: 0.806 ns in capture at the slow corner (from 1.278 ns); run rel13: within 0.378 ns of the mean after R-24
    * - R-19
      - The buffers beside isolated clock sinks drove four host capture
        registers, 0.587 ns after the host_pclk mean against 0.521 ns.
@@ -197,3 +198,60 @@ added R-15 to R-21, which were fixed in the flow.
        touched), and a delay cell goes beside each register input left under
        the hold margin.
      - trials eco-3 and eco-4; run release-1.0: setup -0.449 ns, hold met
+   * - R-22
+     - The flow's estimates took the platform's layer values, which read
+       Metal5 at half of the kit's extracted capacitance and Metal2 at five
+       times its resistance. Macro input nets that cross the macro stacks on
+       Metal4 and Metal5 were estimated at 0.45 ns of slew where the
+       extraction read 0.75 ns, and 49 macro inputs stayed over their limit
+       at sign-off.
+     - serious
+     - Layer values fitted to the kit's extraction of this design's routes
+       (scripts/fit_layer_rc.py, flow/layer_rc.tcl); the tree stage keeps
+       the platform's clock wire value.
+     - trial rc-fit (runs/close-2.rst); run rel13: 6 macro input slews at
+       sign-off at the slow corner, from 49 in release-1.0
+   * - R-23
+     - The ECO repaired on routing estimates, and its reroute left setup at
+       -0.449 ns and 49 macro input slews at sign-off. Its incremental
+       router stopped (GRT-0703) where the routing stage's antenna diodes had
+       moved cells off their guides.
+     - serious
+     - Two ECO rounds, each on the extraction of the routes before it. They
+       size up drivers, buffer macro outputs beside the pin, resize for
+       setup and buffer hold, and add no buffer on a routed net.
+     - trials eco-5 to eco-7 and c2 (runs/close-2.rst); run rel13: setup
+       -0.482 ns on 7 endpoints (38 in release-1.0), TNS -1.126 ns
+   * - R-24
+     - The falling-edge branch, tapped at the register tree's root with its
+       leaves grouped nearest-first, put the chain heads 0.806 ns after the
+       core_clk mean (release-1.0) and spread them over 1.2 ns (trial c2).
+     - moderate
+     - The branch starts at the clock pad's buffer, its leaves are grouped
+       by recursive bisection, and its delay is set against the platform's
+       clock wire estimate. DR-5 is kept.
+     - trials c2 and c3; run rel13: the falling-edge registers within
+       0.378 ns of the core_clk mean in capture mode
+   * - R-25
+     - The isolated-sink buffer of each macro stood at the macro's origin,
+       a few hundred um from its clock pins: 0.854 ns of clock slew at one
+       macro, whose read then took 7.1 ns (-1.03 ns at global route).
+     - serious
+     - The buffer stands 10 um outside the pin edge beside the clock pins.
+     - run rel11 (stopped at global route), trial c3; run rel13: the
+       macros' clock slews met, g_macro[5]'s worst read -0.176 ns
+   * - R-26
+     - With test_mode free the flow timed rst_n through the synchronizers'
+       test-mode bypass to every reset pin at the functional 8.68 ns bound,
+       which no mode requires (-0.72 ns at global route).
+     - minor
+     - The flow's constraints bound those paths by the capture period less
+       the tester's input delay (15 ns); sign-off's modes are unchanged.
+     - trial c2; run rel13: no reset path among the failing endpoints
+   * - R-27
+     - The die outline counted release-2's cells after the tree, and the
+       routed cells of release-1.0 filled 52.4% of it against 56% within
+       2 points.
+     - minor
+     - The die follows from release-1.0's routed cells: 2,484 um.
+     - run rel13: 57.3%, own check core-utilization passes

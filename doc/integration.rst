@@ -10,27 +10,31 @@ memory BIST and the status registers, and the test_mode pin turns 16 host and
 16 panel data pads into scan inputs and outputs.
 
 We keep these notes for the engineers who take the die into a package, onto a
-board and onto a tester. Measured figures come from run close-1, the first
-closing build (``make signoff`` of commit 966c68b in a fresh clone), unless
-another run is named. That run ended in SIGNOFF FAIL. The design is not
-signed off, and the misses that an integrator should know about are listed
-under Open items. The ports, registers and their behaviour are defined in the
+board and onto a tester. The die, core and pad positions are those of the
+current flow, run rel13 (``make signoff`` of commit 99ac403 in a fresh clone),
+which builds a 2,484 um die. The other measured figures come from run
+close-1, the first closing build of release 1.0 at the 2,508 um die (``make
+signoff`` of commit 966c68b in a fresh clone), unless another run is named;
+they describe release 1.0 and were not measured again on rel13. Both runs
+ended in SIGNOFF FAIL. The design is not signed off, and the misses that an
+integrator should know about are listed under Open items, with rel13's
+figures. The ports, registers and their behaviour are defined in the
 Vuoksi-FBC interface, and these notes point to its sections instead of
 repeating them.
 
 Die and pad ring
 ----------------
 
-The die is 2,508 x 2,508 um, seal ring included, and the core inside the pad
-ring is 1,788.00 x 1,787.94 um with its lower-left corner at (360.00, 359.10)
-(run close-1). Each side has 22 pads at a pitch of 84 um between corner cells
+The die is 2,484 x 2,484 um, seal ring included, and the core inside the pad
+ring is 1,764.00 x 1,761.48 um with its lower-left corner at (360.00, 362.88)
+(run rel13). Each side has 22 pads at a pitch of 83 um between corner cells
 of 180 um, with I/O fillers between them. Each pad carries a 70 x 70 um bond
 pad outside its cell. The bond-pad centres lie 105 um in from the die edge, at
-372 + 84n um along the side for position n. Positions count from the south
+371 + 83n um along the side for position n. Positions count from the south
 end of the west and east sides and from the west end of the south and north
 sides, in die coordinates with the origin at the south-west corner.
 
-.. list-table:: Pads by position (run close-1)
+.. list-table:: Pads by position (run rel13)
    :header-rows: 1
 
    * - n
@@ -40,133 +44,133 @@ sides, in die coordinates with the origin at the south-west corner.
      - East
      - North
    * - 0
-     - 372
+     - 371
      - host_data[12]
      - host_data[11]
      - panel_data[12]
      - jtag_trst_n
    * - 1
-     - 456
+     - 454
      - host_data[13]
      - host_data[10]
      - panel_data[13]
      - jtag_tdo
    * - 2
-     - 540
+     - 537
      - IOVDD
      - VDD
      - IOVSS
      - IOVSS
    * - 3
-     - 624
+     - 620
      - host_data[14]
      - host_data[9]
      - panel_data[14]
      - jtag_tdi
    * - 4
-     - 708
+     - 703
      - host_data[15]
      - host_data[8]
      - panel_data[15]
      - jtag_tms
    * - 5
-     - 792
+     - 786
      - IOVSS
      - IOVSS
      - IOVDD
      - VSS
    * - 6
-     - 876
+     - 869
      - host_data[16]
      - host_data[7]
      - panel_data[16]
      - jtag_tck
    * - 7
-     - 960
+     - 952
      - host_data[17]
      - host_data[6]
      - panel_data[17]
      - test_mode
    * - 8
-     - 1,044
+     - 1,035
      - VDD
      - VSS
      - VSS
      - VDD
    * - 9
-     - 1,128
+     - 1,118
      - host_de
      - host_data[5]
      - panel_de
      - rst_n
    * - 10
-     - 1,212
+     - 1,201
      - host_pclk
      - host_data[4]
      - panel_pclk
      - core_clk
    * - 11
-     - 1,296
+     - 1,284
      - host_hsync
      - host_data[3]
      - panel_hsync
      - VSS
    * - 12
-     - 1,380
+     - 1,367
      - VSS
      - VDD
      - VDD
      - panel_data[7]
    * - 13
-     - 1,464
+     - 1,450
      - host_vsync
      - host_data[2]
      - panel_vsync
      - panel_data[6]
    * - 14
-     - 1,548
+     - 1,533
      - host_data[18]
      - host_data[1]
      - panel_data[18]
      - IOVDD
    * - 15
-     - 1,632
+     - 1,616
      - host_data[19]
      - host_data[0]
      - panel_data[19]
      - panel_data[5]
    * - 16
-     - 1,716
+     - 1,699
      - IOVDD
      - VSS
      - IOVSS
      - panel_data[4]
    * - 17
-     - 1,800
+     - 1,782
      - host_data[20]
      - panel_data[8]
      - panel_data[20]
      - VDD
    * - 18
-     - 1,884
+     - 1,865
      - host_data[21]
      - panel_data[9]
      - panel_data[21]
      - panel_data[3]
    * - 19
-     - 1,968
+     - 1,948
      - IOVSS
      - IOVDD
      - IOVDD
      - panel_data[2]
    * - 20
-     - 2,052
+     - 2,031
      - host_data[22]
      - panel_data[10]
      - panel_data[22]
      - panel_data[1]
    * - 21
-     - 2,136
+     - 2,114
      - host_data[23]
      - panel_data[11]
      - panel_data[23]
@@ -676,7 +680,7 @@ check.
      - the whole die with the kit's seal ring on the die outline and the
        flow's Activ, GatPoly and metal fill
      - none
-     - top cell fbc_chip, 2,508 x 2,508 um as the LEF, seal ring present
+     - top cell fbc_chip, 2,508 x 2,508 um as the LEF, seal ring present (2,484 um in rel13)
    * - Verilog netlist (``fbc_chip.v``, ``fbc_chip_pg.v``)
      - the final netlist, once without and once with supply pins
      - none
@@ -686,7 +690,7 @@ check.
      - abstract of the die with its outline, signal and supply pins and
        obstructions
      - none
-     - 2,508 x 2,508 um, 68 pins, obstructions on 7 layers
+     - 2,508 x 2,508 um, 68 pins, obstructions on 7 layers (2,484 um in rel13)
    * - Liberty
      - timing model of the chip at its pins
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
@@ -828,10 +832,9 @@ pads, 12 macros, 4 corner cells and 184 I/O fillers.
 Open items
 ----------
 
-Each item stands in signoff/pending with its figure, from the closing build
-release-1.0, which differs from close-1 only in its ECO. Fast-corner hold,
-which close-1 missed by 0.035 ns, is met there (+0.025 ns). The other
-figures of these notes are close-1's.
+Each item stands in signoff/pending with its figure from run rel13, the
+closing build of the current flow. Release 1.0's figures for the same items
+are in runs/release-1.0.rst.
 
 .. list-table:: Open items (signoff/pending)
    :header-rows: 1
@@ -839,37 +842,43 @@ figures of these notes are close-1's.
    * - Item
      - Figure and cause
    * - ``fbc_chip:slack:setup/*/slow_1p08V_125C``
-     - -0.449 ns in func and bist, 38 of 12,966 endpoints, TNS -6.16 ns, worst
-       launch_bist_addr[0] to A_BIST_DIN[48] of g_macro[3] (run release-1.0).
-       Most are SRAM input pins behind slews over their limit, and the rest
-       line-buffer queue and read registers. Global route ended at -0.703 ns,
-       and the detailed route read -0.400 ns and TNS -39.7 ns at sign-off's RC
-       with 93 macro input pins over slew that the global route had not shown
-       (close-1). The ECO, with unchanged cells now locked, repairs on routing
-       estimates to this figure. A second repair on the extraction made it
-       worse (-2.657 ns, trial eco-2), and a buffer beside each group of macro
-       pins overflowed the global route (trial grt-4g), both in
-       runs/release-1.0.rst.
+     - -0.482 ns in func and bist, 7 of 12,964 endpoints, TNS -1.126 ns, worst
+       u_mbist.busy to launch_men[4] of the line buffer (run rel13).
+       Release-1.0 missed by -0.449 ns on 38 endpoints, TNS -6.16 ns, mostly
+       macro inputs behind slews, which the extraction ECO now sizes away. The
+       worst two paths (-0.482 and -0.311 ns) end on the falling-edge enable
+       registers of macros 4 and 8, half-cycle paths from the BIST busy flag:
+       the enable logic sits in the centre band, about 0.9 mm (Manhattan) from
+       the flag and from the registers, which stand near each other in the
+       spine, so the path crosses that distance twice. The falling-edge
+       registers now take their clock 0.2 to 0.3 ns earlier than in
+       release-1.0, which these half-cycle paths lose. The extraction ECO
+       resizes only, and took them from -0.530 to -0.482 ns. The next endpoints
+       in the report are read registers of g_macro[5] and g_macro[9], at most
+       -0.176 ns.
    * - ``fbc_chip:clocks:port_skew/*``
-     - 0.806 ns in capture mode at the slow corner against 0.6 ns, 9 of 2,337
-       port registers, worst launch_data[19] at 3.13 ns against a mean of 2.324
-       ns (run release-1.0). These are falling-edge chain heads on their own
-       clock branch, which the tree stage set 0.35 ns after the mean on
-       placement estimates and which spread to 2.78 to 3.13 ns once routed.
-       Shift, typical and fast, and host_pclk, are met.
+     - 0.646 ns in capture mode at the slow corner against 0.6 ns, 22 of 2,337
+       port registers, worst u_encoder.u_packer.coded_bits[6] at 3.115 ns
+       against a mean of 2.469 ns (run rel13). The falling-edge chain heads,
+       0.806 ns from the mean in release-1.0, are now within 0.378 ns of it on
+       a branch from the clock pad's buffer; the registers over the limit are
+       leaves of the tool's register tree, whose insertion spreads from 2.257
+       to 3.180 ns once routed. Shift, typical and fast, and host_pclk, are
+       met.
+   * - ``fbc_chip:clocks:slew/*/typ_1p20V_25C``
+     - 191.89 ps against 150 ps at the clock pin of one host capture register,
+       u_host_rx.u_capture.data_capture[2] (run rel13). The host capture branch
+       now groups its leaves by recursive bisection, which does not bound a
+       group's extent, and that register stands 245 um from the other seven of
+       its leaf group. Release-1.0 met this at 101.94 ps. Every other clock pin
+       is within the limit.
    * - ``fbc_chip:electrical:*``
-     - 49 pins over slew at the slow corner, 26 at typical and 20 at fast,
-       worst A_ADDR[6] of g_macro[2] at 0.991 ns against 0.595 ns, and 20 pins
-       over capacitance at slow, 10 at typical and 1 at fast, worst A_DOUT[0]
-       of g_macro[6] at 83.9 fF against 64 fF (run release-1.0). The slews are
-       macro input nets, routed in Metal2 along the pin edges longer than the
-       global router foresaw. The A_DOUT loads are the macros' read-data wires
-       to their registers, which the repairs left over their limit. Their cause
-       is not traced yet.
-   * - ``core-utilization``
-     - 52.4% outside the macros in the final database (731,662 um2) against 56%
-       within 2 points (run release-1.0). The 2,508 um outline was sized for
-       the 780,517 um2 of cells after the tree in release-2. The denser
-       placement and sign-off's RC in the repairs needed fewer buffers, so the
-       closing builds have about 49,000 um2 less. No attempt to close it was
-       made.
+     - 6 macro input pins over slew at the slow corner, 8 at typical and 8 at
+       fast, worst A_DIN[13] of g_macro[7] and g_macro[11] at 0.887 ns against
+       0.595 ns, and one pin over capacitance, A_DOUT[59] of g_macro[5] at 65.2
+       fF against 64 fF (run rel13), from 49 slews and 20 capacitance misses in
+       release-1.0. The extraction ECO sizes up the driver of each pin over its
+       limit where a larger size exists and buffers each macro output over its
+       limit; these nets were rerouted afterwards by the antenna repair at the
+       end of the ECO, which put 57 diodes on 18 nets, four of them on the
+       A_DIN[13] net, whose driver is already the largest buffer.

@@ -254,6 +254,60 @@ utilization is the cells' share of the core outside the macros.
      - 172 at global route
      - 0 router markers; DRC and LVS clean; no antenna net
      - 731,662 um2, 52.4%
+   * - eco-5
+     - release-1.0's final database, repair_design and sizing on its extraction (trial, not committed)
+     - ECO reroute, extracted
+     - -1.96 slow, flow constraints
+     - -8.35
+     - not read
+     - n/a
+     - not read
+     - not read
+   * - eco-6
+     - release-1.0's final database, drivers sized and macro outputs buffered on its extraction
+     - ECO reroute, extracted
+     - -0.03 slow, flow constraints
+     - -0.04
+     - not read
+     - n/a
+     - not read
+     - not read
+   * - c2
+     - 0c9cb90 without the reset-bypass bound, at 8 threads; ECO rounds of e6b39de at 4
+     - both ECO rounds
+     - -0.722 at global route, -0.216 routed, -0.157 after ECO round 1 (apart from panel outputs)
+     - -93.8 at global route
+     - -0.046 fast routed, +0.042 after ECO round 1
+     - 193 at global route
+     - 0 router markers
+     - not read
+   * - rel11
+     - 0c9cb90, clean clone, stopped after global route
+     - global route
+     - -1.025 slow
+     - -63.1
+     - -0.376 fast
+     - 198
+     - not run
+     - not read
+   * - c3
+     - rel11's placement, tree stage of cce9d03
+     - clock tree
+     - +0.020 slow
+     - 0.000
+     - +0.081 fast
+     - n/a
+     - n/a
+     - not read
+   * - rel13
+     - 99ac403 (clone of cce9d03, fast-forwarded during placement), rebuilt from an empty folder by make signoff
+     - full sign-off run and own checks
+     - -0.482 slow, sign-off
+     - -1.126, sign-off
+     - +0.064 fast, met in every mode
+     - 169 at global route
+     - 0 router markers; DRC and LVS clean; no antenna net
+     - 748,500 um2, 57.3%
 
 Records:
 
@@ -274,10 +328,13 @@ Records:
   the global route, macro data trees and clock branches (grt-4a to grt-4f).
 - ``release-1.0.rst``: the closing builds close-1 and release-1.0, and the
   ECO trials eco-2 to eco-4 and grt-4g between them.
+- ``close-2.rst``: layer values fitted to the extraction (rc-fit), the ECO
+  trials eco-5 to eco-7, the partial builds c2, rel11 and c3, and the
+  closing build rel13.
 - ``gpl-timing-driven.rst``: the OpenSTA abort of timing-driven placement
   and its reproducer.
 - ``own-checks.rst``: the bad input on which each own check failed.
 - ``placed.png``: the placed design of placement-1 (power nets hidden).
-- ``placed_units.png``: the placement of release-1.0 coloured by unit.
+- ``placed_units.png``: the placement of rel13 coloured by unit.
 - ``routed_violating.png``: route-1's routing, with its router violations.
 - ``routed.png``: the routed layout of the latest closing build (supply nets hidden).
