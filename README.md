@@ -101,8 +101,8 @@ regenerates the BSDL and runs the boundary-scan testbench on the RTL, runs
 the flow through detailed placement with its checks (every endpoint
 constrained, no SDC name that matches nothing, legal macros, a connected
 grid, and the project's floorplan and scan check `scripts/check_floorplan.tcl`),
-and finally `signoff run --early` on the placed database. It took 9.0
-minutes on 15 cores in a clean clone with an empty HOME, at commit 205987f.
+and finally `signoff run --early` on the placed database. It took 6.4
+minutes on 15 cores in a clean clone with an empty HOME, at commit a8c192e.
 `.ci/run` installs what it needs and calls it.
 
 ## Sign-off
