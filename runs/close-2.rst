@@ -335,8 +335,13 @@ What limits each open class, and what was tried:
   tried: a placement that keeps the enable logic beside its registers, or a
   clone of it there.
 - Port skew: the late registers are leaves of the tool's register tree
-  (insertion 2.257 to 3.180 ns routed). The falling-edge branch, the
-  previous cause, is within 0.378 ns.
+  (insertion 2.257 to 3.180 ns routed). Read after the run on rel13's final
+  database in capture mode, the registers over 3.0 ns are encoder packer and
+  line-buffer queue registers in the north channel (around (1,550, 1,840))
+  and the north I/O band (around (1,360, 2,100)), and one lockup latch at
+  (2,009, 650); their leaf buffers stand beside them, so the delay is in the
+  tree above the leaves. The falling-edge branch, the previous cause, is
+  within 0.378 ns.
 - Clock-pin slew: one host capture register 245 um from the rest of its
   leaf group; recursive bisection does not bound a group's extent.
 - Electrical: nets that the ECO's closing antenna repair (57 diodes on 18
