@@ -130,7 +130,9 @@ proc port_branch {name source_net sinks root_location} {
   while {[llength $loads] > 8} {
     set next {}
     set index 0
-    foreach group [bisect_groups $loads 8] {
+    # The leaves' groups are at most 80 um across, as for the isolated sinks; the levels above group
+    # their buffers by count alone.
+    foreach group [bisect_groups $loads 8 [expr {$level == 0 ? 80.0 : Inf}]] {
       set buffer clkbuf_${name}_${level}_$index
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $group {pin_of $iterm}] -location [centroid $group] \
         -buffer_name $buffer -net_name clknet_${name}_${level}_$index

@@ -17,5 +17,17 @@ puts "FBC eco antenna nets before repair [check_antennas]"
 # On the extraction of the routing stage's routes (flow/eco_round.tcl). Hold keeps 0.05 ns.
 eco_round eco 6_route $build_dir/route/eco_drc.rpt 0.05
 
+# ANTENNAS
+# Diodes and their reroute come before the second round's extraction, so that its sizing sees them: the
+# antenna repair at the end of the ECO put 57 diodes on 18 nets after the sizing, and 6 macro inputs and
+# one macro output ended over their limits (run rel13). The second round repeats this for its own reroute.
+for {set round 1} {$round <= 3} {incr round} {
+  if {[check_antennas] == 0} break
+  repair_antennas sg13g2_antennanp -ratio_margin [expr {10 * $round}]
+  global_connect
+  detailed_route -output_drc $build_dir/route/eco_drc.rpt -verbose 1
+}
+puts "FBC eco antenna nets after repair [check_antennas]"
+
 # The extraction of this round's routes decides the next one (flow/eco_final.tcl).
 write_db $build_dir/route/7_eco.odb

@@ -205,19 +205,38 @@ proc leaf_groups {iterms size} {
 # side until each part holds SIZE or fewer, so that every group is compact. Used for clock branches,
 # where the greedy nearest-first groups of leaf_groups left a last group 600 um across and the branch's
 # registers 1.2 ns apart once routed (trial c2).
-proc bisect_groups {iterms size} {
-  if {[llength $iterms] <= $size} { return [list $iterms] }
+# With MAX_EXTENT (um), a group whose box is wider or taller than that is split further: one host
+# capture register 245 um from the rest of its leaf group took 191.89 ps of clock slew at the typical
+# corner against 150 ps (run rel13).
+proc bisect_groups {iterms size {max_extent Inf}} {
+  if {[llength $iterms] <= 1} { return [list $iterms] }
   set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
   set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {[llength $iterms] <= $size && $extent <= $max_extent} { return [list $iterms] }
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set sorted [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
   # The split keeps the number of groups as small as the size allows.
   set groups [expr {int(ceil([llength $iterms] / double($size)))}]
-  set half [expr {int(ceil($groups / 2.0)) * $size}]
-  set half [expr {min($half, [llength $iterms] - 1)}]
+  if {$groups > 1} {
+    set half [expr {int(ceil($groups / 2.0)) * $size}]
+    set half [expr {min($half, [llength $iterms] - 1)}]
+  } else {
+    # A group small enough but too wide is cut at its widest gap along the wider side.
+    set half 1
+    set widest -1
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index 0] - [lindex $sorted [expr {$index - 1}] 0]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set half $index
+      }
+    }
+  }
   set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
   set second [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
-  return [concat [bisect_groups $first $size] [bisect_groups $second $size]]
+  return [concat [bisect_groups $first $size $max_extent] [bisect_groups $second $size $max_extent]]
 }
 
 proc centroid {iterms} {
