@@ -11,13 +11,13 @@ memory BIST and the status registers, and the test_mode pin turns 16 host and
 
 We keep these notes for the engineers who take the die into a package, onto a
 board and onto a tester. The die, core and pad positions are those of the
-current flow, run rel13 (``make signoff`` of commit 99ac403 in a fresh clone),
-which builds a 2,484 um die. The other measured figures come from run
+current flow, runs rel13 and rel14 (``make signoff`` of commits 99ac403 and
+5d5770c in fresh clones), which build a 2,484 um die. The other measured figures come from run
 close-1, the first closing build of release 1.0 at the 2,508 um die (``make
 signoff`` of commit 966c68b in a fresh clone), unless another run is named;
-they describe release 1.0 and were not measured again on rel13. Both runs
+they describe release 1.0 and were not measured again on rel13 or rel14. All
 ended in SIGNOFF FAIL. The design is not signed off, and the misses that an
-integrator should know about are listed under Open items, with rel13's
+integrator should know about are listed under Open items, with rel14's
 figures. The ports, registers and their behaviour are defined in the
 Vuoksi-FBC interface, and these notes point to its sections instead of
 repeating them.
@@ -832,7 +832,7 @@ pads, 12 macros, 4 corner cells and 184 I/O fillers.
 Open items
 ----------
 
-Each item stands in signoff/pending with its figure from run rel13, the
+Each item stands in signoff/pending with its figure from run rel14, the
 closing build of the current flow. Release 1.0's figures for the same items
 are in runs/release-1.0.rst.
 
@@ -842,43 +842,21 @@ are in runs/release-1.0.rst.
    * - Item
      - Figure and cause
    * - ``fbc_chip:slack:setup/*/slow_1p08V_125C``
-     - -0.482 ns in func and bist, 7 of 12,964 endpoints, TNS -1.126 ns, worst
-       u_mbist.busy to launch_men[4] of the line buffer (run rel13).
-       Release-1.0 missed by -0.449 ns on 38 endpoints, TNS -6.16 ns, mostly
-       macro inputs behind slews, which the extraction ECO now sizes away. The
-       worst two paths (-0.482 and -0.311 ns) end on the falling-edge enable
-       registers of macros 4 and 8, half-cycle paths from the BIST busy flag:
-       the enable logic sits in the centre band, about 0.9 mm (Manhattan) from
-       the flag and from the registers, which stand near each other in the
-       spine, so the path crosses that distance twice. The falling-edge
-       registers now take their clock 0.2 to 0.3 ns earlier than in
-       release-1.0, which these half-cycle paths lose. The extraction ECO
-       resizes only, and took them from -0.530 to -0.482 ns. The next endpoints
-       in the report are read registers of g_macro[5] and g_macro[9], at most
-       -0.176 ns.
-   * - ``fbc_chip:clocks:port_skew/*``
-     - 0.646 ns in capture mode at the slow corner against 0.6 ns, 22 of 2,337
-       port registers, worst u_encoder.u_packer.coded_bits[6] at 3.115 ns
-       against a mean of 2.469 ns (run rel13). The falling-edge chain heads,
-       0.806 ns from the mean in release-1.0, are now within 0.378 ns of it on
-       a branch from the clock pad's buffer; the registers over the limit are
-       leaves of the tool's register tree, whose insertion spreads from 2.257
-       to 3.180 ns once routed. Shift, typical and fast, and host_pclk, are
-       met.
-   * - ``fbc_chip:clocks:slew/*/typ_1p20V_25C``
-     - 191.89 ps against 150 ps at the clock pin of one host capture register,
-       u_host_rx.u_capture.data_capture[2] (run rel13). The host capture branch
-       now groups its leaves by recursive bisection, which does not bound a
-       group's extent, and that register stands 245 um from the other seven of
-       its leaf group. Release-1.0 met this at 101.94 ps. Every other clock pin
-       is within the limit.
+     - -0.318 ns in func and bist, 2 of 12,967 endpoints, TNS -0.322 ns, worst
+       launch_bist_men[5] to A_BIST_MEN of g_macro[1] (run rel14), from -0.449
+       ns on 38 endpoints in release-1.0 and -0.482 ns on 7 in rel13. The worst
+       endpoint sits behind the one macro input still over its slew limit (see
+       the electrical row): its net is driven by a buf_16 that also drives
+       another buf_16, so the extraction ECO, which resizes and adds no buffer
+       on a routed net, cannot improve it. In rel13 the worst paths were half-
+       cycle paths from the BIST busy flag to the falling-edge enable registers
+       of macros 4 and 8; in rel14 they meet.
    * - ``fbc_chip:electrical:*``
-     - 6 macro input pins over slew at the slow corner, 8 at typical and 8 at
-       fast, worst A_DIN[13] of g_macro[7] and g_macro[11] at 0.887 ns against
-       0.595 ns, and one pin over capacitance, A_DOUT[59] of g_macro[5] at 65.2
-       fF against 64 fF (run rel13), from 49 slews and 20 capacitance misses in
-       release-1.0. The extraction ECO sizes up the driver of each pin over its
-       limit where a larger size exists and buffers each macro output over its
-       limit; these nets were rerouted afterwards by the antenna repair at the
-       end of the ECO, which put 57 diodes on 18 nets, four of them on the
-       A_DIN[13] net, whose driver is already the largest buffer.
+     - one macro input over slew at the slow and typical corners and three at
+       the fast corner, worst A_BIST_MEN of g_macro[1] at 0.833 ns against
+       0.595 ns at slow, and A_ADDR[5] of g_macro[5] at 0.392 ns against 0.38
+       ns at fast (run rel14), from 49 slews and 20 capacitance misses at slow
+       in release-1.0; no pin is over capacitance. The A_BIST_MEN net is driven
+       by a buf_16 that also drives another buf_16, and the extraction ECO
+       sizes drivers only up to the largest buffer and adds no buffer on a
+       routed net.

@@ -308,6 +308,24 @@ utilization is the cells' share of the core outside the macros.
      - 169 at global route
      - 0 router markers; DRC and LVS clean; no antenna net
      - 748,500 um2, 57.3%
+   * - c3b
+     - rel11's placement, tree stage of 5d5770c
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not read
+   * - rel14
+     - 5d5770c (its flow is 52c8f41 on main), rebuilt from an empty folder by make signoff
+     - full sign-off run and own checks
+     - -0.318 slow, sign-off
+     - -0.322, sign-off
+     - met in every mode
+     - 166 at global route
+     - 0 router markers; DRC and LVS clean; no antenna net
+     - 749,198 um2, 57.4%
 
 Records:
 
@@ -329,12 +347,12 @@ Records:
 - ``release-1.0.rst``: the closing builds close-1 and release-1.0, and the
   ECO trials eco-2 to eco-4 and grt-4g between them.
 - ``close-2.rst``: layer values fitted to the extraction (rc-fit), the ECO
-  trials eco-5 to eco-7, the partial builds c2, rel11 and c3, and the
-  closing build rel13.
+  trials eco-5 to eco-7, the partial builds c2, rel11, c3 and c3b, and the
+  clean builds rel13 and rel14, the closing build.
 - ``gpl-timing-driven.rst``: the OpenSTA abort of timing-driven placement
   and its reproducer.
 - ``own-checks.rst``: the bad input on which each own check failed.
 - ``placed.png``: the placed design of placement-1 (power nets hidden).
-- ``placed_units.png``: the placement of rel13 coloured by unit.
+- ``placed_units.png``: the placement of rel13 and rel14 (the same placement) coloured by unit.
 - ``routed_violating.png``: route-1's routing, with its router violations.
 - ``routed.png``: the routed layout of the latest closing build (supply nets hidden).

@@ -191,8 +191,8 @@ were also 0.38 ns short of hold at the fast corner. The buffer of each macro
 now stands 10 um outside its pin edge beside the clock pins (c3: 0.06 to
 0.08 ns of clock slew at every macro at placement).
 
-Rel13: the closing build
-------------------------
+Rel13: the first closing build
+------------------------------
 
 One ``make signoff NUM_CORES=8`` in a fresh clone with an empty build folder,
 cloned at cce9d03 and fast-forwarded to 99ac403 while it placed (after scan
@@ -347,3 +347,117 @@ What limits each open class, and what was tried:
 - Electrical: nets that the ECO's closing antenna repair (57 diodes on 18
   nets) rerouted after its sizing round; A_DIN[13] of g_macro[7] and
   g_macro[11] is driven by a buf_16 already.
+
+Rel14: the closing build
+------------------------
+
+Two changes from rel13's misses, on commit 5d5770c (cherry-picked to main
+as 52c8f41, which differs from it only in records): a clock branch's leaf
+groups are at most 80 um across (trial c3b: the host capture register at
+191.89 ps got a leaf buffer of its own), and the first ECO round repairs
+antennas before the second round's extraction, so that the second round's
+sizing sees the diodes. One ``make signoff NUM_CORES=8`` in a fresh clone of
+5d5770c with an empty build folder, started after rel13's records were
+written, took 6,766 s (112.8 minutes, beside a CI run at its end) and ended with
+exit status 2, because sign-off failed; every own check passed::
+
+   SIGNOFF FAIL fbc_chip (not signed off): 25 passed; failed: clocks; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table:: Flow figures of rel14
+   :header-rows: 1
+
+   * - Step
+     - Slow setup, flow constraints (ns)
+     - Fast hold (ns)
+     - Notes
+   * - global route
+     - -0.802 (TNS -6.2)
+     - -0.060
+     - overflow 166
+   * - detailed route, extracted
+     - -0.269 apart from the panel outputs
+     - +0.002
+     -
+   * - ECO round 1
+     - -0.269 before its reroute
+     - +0.058
+     - 31 drivers sized, 5 macro output buffers, 66 cells touched; then
+       8 antenna nets, 17 diodes
+   * - ECO round 2
+     - -0.318 extracted, -0.318 after its repair
+     - +0.059
+     - 1 driver sized, 1 macro output buffer, 5 cells touched; no antenna net
+   * - final, extracted (func)
+     - -0.318, TNS -0.322
+     - met
+     - falling-edge registers 2.403 to 3.043 ns, core_clk mean 2.409 ns
+
+The flow's own report counts every register of each group against the mean
+of all registers; sign-off counts port registers only, and port skew passes
+there in every mode and corner.
+
+The tool's lines for the classes that did not pass::
+
+   fail setup/func/slow_1p08V_125C: -0.31846 ns (at least 0), u_core.u_line_buffer.launch_bist_men[5]$_DFF_N_/Q to u_core.u_line_buffer.g_macro[1].u_sram.u_macro/A_BIST_MEN; 2 of 12967 endpoints miss, by 0.3216 ns in all
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_line_buffer.g_macro[1].u_sram.u_macro/A_BIST_MEN 0.8329 ns (at most 0.5952)
+   fail slew/func/fast_1p32V_m40C: 3 pins over; worst u_core.u_line_buffer.g_macro[1].u_sram.u_macro/A_BIST_MEN 0.6249 ns (at most 0.38), u_core.u_line_buffer.g_macro[5].u_sram.u_macro/A_ADDR[5] 0.3918 ns (at most 0.38)
+   fail pending/port_skew/*: nothing fails under the pending row fbc_chip:clocks:port_skew/*: remove the row
+   fail pending/slew/*/typ_1p20V_25C: nothing fails under the pending row fbc_chip:clocks:slew/*/typ_1p20V_25C: remove the row
+
+The clocks class failed only on the two pending rows that rel13 needed,
+which are now removed.
+
+.. list-table:: Sign-off by class: release-1.0, rel13, rel14
+   :header-rows: 1
+
+   * - Class
+     - Release-1.0
+     - Rel13
+     - Rel14
+   * - setup, slow
+     - -0.449 ns, 38 endpoints, TNS -6.16 ns
+     - -0.482 ns, 7, TNS -1.126 ns
+     - -0.318 ns, 2, TNS -0.322 ns
+   * - macro input slew, slow / typical / fast
+     - 49 / 26 / 20
+     - 6 / 8 / 8
+     - 1 / 1 / 3
+   * - capacitance, slow
+     - 20
+     - 1
+     - met
+   * - port skew, capture, slow
+     - 0.806 ns
+     - 0.646 ns
+     - met
+   * - clock-pin slew, typical
+     - met
+     - 191.89 ps at one pin
+     - met
+   * - utilization (own check)
+     - 52.4%
+     - 57.3%
+     - 57.4%
+   * - cell area, placed cells
+     - 731,662 um2, 41,425
+     - 748,500 um2, 42,261
+     - 749,198 um2, 42,243
+   * - hold, fast
+     - +0.025 ns
+     - +0.064 ns
+     - +0.048 ns
+   * - power, IR at the workload
+     - 83.9 mW, 0.40% / 0.31%
+     - 86.3 mW, 0.477% / 0.340%
+     - 86.7 mW, 0.480% / 0.340%
+   * - DRC, LVS, own checks
+     - clean; all but utilization
+     - clean; all
+     - clean; all
+
+The remaining miss is one net: A_BIST_MEN of g_macro[1], driven by a buf_16
+that also drives another buf_16, 0.833 ns of slew at the slow corner, and
+the two setup endpoints behind it. The ECO sizes drivers only up to the
+largest buffer and adds no buffer on a routed net. Not tried yet: a buffer
+beside that macro's pin edge for a macro input over its limit, as the ECO
+already does for macro outputs.

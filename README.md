@@ -11,57 +11,60 @@ in [doc/specification.rst](doc/specification.rst), its ports and registers in
 
 <img src="runs/routed.png" width="320" alt="fbc_chip after routing (supply nets hidden)">
 
-**The design is not signed off.** The closing build of this round, rel13,
+**The design is not signed off.** The closing build of this round, rel14,
 is one `make signoff` from a clean clone at 8 threads. It rebuilds a routed
 database with no router marker and no antenna violation, a GDS of 2,484 um
 with the kit's seal ring and the flow's fill, and the hand-off views, then
 runs sign-off and the own checks. Sign-off ends in SIGNOFF FAIL: setup at the
-slow corner is missed by 0.482 ns on 7 endpoints (TNS 1.126 ns), the port
-skew of 22 register-tree leaves in capture mode is 0.646 ns against 0.6 ns,
-one host capture register's clock pin is at 191.89 ps against 150 ps at the
-typical corner, and 6 macro inputs are over their slew limit and one macro
-output over its capacitance limit at the slow corner. Hold, DRC and LVS are
-clean, and the own checks pass, utilization at 57.3%. Every miss is listed in
+slow corner is missed by 0.318 ns on 2 endpoints (TNS 0.322 ns), behind one
+macro input over its slew limit (A_BIST_MEN of g_macro[1], 0.833 ns against
+0.595 ns); the clocks class fails only because two pending rows that rel13
+needed have nothing left under them and are now removed. Port skew, clock
+slews, hold, capacitance, DRC and LVS are clean, and every own check
+passes, utilization at 57.4%. Every miss is listed in
 [signoff/pending](signoff/pending) with its figure and cause, and
-[runs/close-2.rst](runs/close-2.rst) records the run and the trials before
-it. Release 1.0 (commit d22da8f, [runs/release-1.0.rst](runs/release-1.0.rst))
-is still the last release; rel13 is the flow and RTL of commit 99ac403.
+[runs/close-2.rst](runs/close-2.rst) records the run, the build rel13 before
+it and the trials. Release 1.0 (commit d22da8f,
+[runs/release-1.0.rst](runs/release-1.0.rst)) is still the last release;
+rel14 is the build of commit 5d5770c, whose flow, constraints and RTL are
+those of 52c8f41 on main (the two differ only in records).
 
 ## Targets and results
 
-Sign-off figures come from run rel13, the full `signoff run` on the clean
-build of commit 99ac403 (RTL of 664748d), recorded in
+Sign-off figures come from run rel14, the full `signoff run` on the clean
+build of commit 5d5770c (flow of 52c8f41, RTL of 664748d), recorded in
 [runs/signoff.csv](runs/signoff.csv). The own checks ran on the same
-database, netlist and layout. Release 1.0's figures are in
+database, netlist and layout. Rel13's figures are in
+[runs/close-2.rst](runs/close-2.rst) and release 1.0's in
 [runs/release-1.0.rst](runs/release-1.0.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| func and bist setup, slow corner | met | -0.482 ns, 7 endpoints, TNS -1.126 ns (release-1.0: -0.449 ns, 38 endpoints, TNS -6.16 ns) | rel13 |
-| setup, typical corner | met | met | rel13 |
-| hold, fast corner | met | met | rel13 |
-| shift and capture removal, host crossings | met | met | rel13 |
-| throughput (bench_line_cycles) | at most 2,560 | 2,560 | rel13 and CI |
-| cells | 32,000 planned, 64,000 ceiling | 27,472 logic cells at synthesis; 42,261 placed, 748,500 um2 | rel13 |
-| die | at most 2,508 um (6,290,064 um2), 88 pads | 2,484 um | rel13 |
-| utilization outside the macros | 56% within 2 points | 57.3% routed | rel13, own check |
-| scan | 16 chains within 2% in shift cycles | 338 to 339 shift cycles, 1 lockup latch; shift simulation passes on the final netlist | rel13, own checks |
-| MBIST | under 50,000 cycles, passes on the final netlist | 21,987 core cycles through the TAP; passes, and names an injected fault in macro 7 | rel13, own check |
-| routing | no router marker, no antenna violation | none | rel13 |
-| DRC with density, LVS | clean | clean | rel13 |
-| static IR at the workload | 1.6% per rail | 0.477% VDD, 0.340% VSS | rel13 |
-| static IR at the MBIST activity (DR-9) | 1.6% per rail | 0.756% VDD, 0.557% VSS of 1.08 V at 100.0 mW | rel13, own check |
-| power at the workload | reported | 86.3 mW | rel13 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside shapes over 5 um | met | rel13, own check |
-| slew, capacitance | Liberty and SDC | slew 6 macro inputs at slow (A_DIN[13] of g_macro[7] at 0.887 ns against 0.595), 8 typical, 8 fast; capacitance 1 pin at slow (A_DOUT[59] of g_macro[5] at 65.2 fF against 64); release-1.0: 49 and 20 at slow | rel13 |
-| clock-pin slew at typical | 150 ps | 191.89 ps at one host capture register, the rest met (release-1.0 met) | rel13 |
-| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | core_clk 0.646 ns in capture at slow (22 register-tree leaves; falling-edge heads within 0.378 ns); everything else met | rel13 |
-| testbench on RTL, gates and final netlist | all runs pass | 22 of 22 gate runs, 16 of 16 bench items | rel13 |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | 100% of the mutants and of the control mutants; 99.1% lines, 98.6% branches | rel13 and CI |
-| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | rel13, own check |
-| clock-domain crossings | listed, verified where possible | pass | rel13 |
-| boundary scan against the BSDL | EXTEST and SAMPLE/PRELOAD in BSDL order | passes on the RTL (CI) and the final netlist | rel13, own check |
-| hand-off views | built and readable | GDS, netlists, LEF, Liberty at 3 corners, SPEF at 3 RC corners, SDC per mode; read back | rel13, own check |
+| func and bist setup, slow corner | met | -0.318 ns, 2 endpoints, TNS -0.322 ns (release-1.0: -0.449 ns, 38 endpoints, TNS -6.16 ns) | rel14 |
+| setup, typical corner | met | met | rel14 |
+| hold, fast corner | met | met, +0.048 ns | rel14 |
+| shift and capture removal, host crossings | met | met | rel14 |
+| throughput (bench_line_cycles) | at most 2,560 | 2,560 | rel14 and CI |
+| cells | 32,000 planned, 64,000 ceiling | 27,472 logic cells at synthesis; 42,243 placed, 749,198 um2 | rel14 |
+| die | at most 2,508 um (6,290,064 um2), 88 pads | 2,484 um | rel14 |
+| utilization outside the macros | 56% within 2 points | 57.4% routed | rel14, own check |
+| scan | 16 chains within 2% in shift cycles | 338 to 339 shift cycles, 1 lockup latch; shift simulation passes on the final netlist | rel14, own checks |
+| MBIST | under 50,000 cycles, passes on the final netlist | 21,987 core cycles through the TAP; passes, and names an injected fault in macro 7 | rel14, own check |
+| routing | no router marker, no antenna violation | none | rel14 |
+| DRC with density, LVS | clean | clean | rel14 |
+| static IR at the workload | 1.6% per rail | 0.480% VDD, 0.340% VSS | rel14 |
+| static IR at the MBIST activity (DR-9) | 1.6% per rail | 0.758% VDD, 0.558% VSS of 1.08 V at 100.0 mW | rel14, own check |
+| power at the workload | reported | 86.7 mW | rel14 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside shapes over 5 um | met | rel14, own check |
+| slew, capacitance | Liberty and SDC | slew 1 macro input at slow (A_BIST_MEN of g_macro[1] at 0.833 ns against 0.595), 1 typical, 3 fast; capacitance met; release-1.0: 49 and 20 at slow | rel14 |
+| clock-pin slew at typical | 150 ps | met | rel14 |
+| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | met in every mode and corner (release-1.0: 0.806 ns in capture) | rel14 |
+| testbench on RTL, gates and final netlist | all runs pass | 22 of 22 gate runs, 16 of 16 bench items | rel14 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | 100% of the mutants and of the control mutants; 99.1% lines, 98.6% branches | rel14 and CI |
+| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | rel14, own check |
+| clock-domain crossings | listed, verified where possible | pass | rel14 |
+| boundary scan against the BSDL | EXTEST and SAMPLE/PRELOAD in BSDL order | passes on the RTL (CI) and the final netlist | rel14, own check |
+| hand-off views | built and readable | GDS, netlists, LEF, Liberty at 3 corners, SPEF at 3 RC corners, SDC per mode; read back | rel14, own check |
 
 The cell counts differ in what they count. The per-unit synthesis report
 gives 22,399 cells (21,812 in the CANDIDATES sweep of synthesis-1, before the
@@ -69,7 +72,7 @@ TAP controller was counted in), with wide multiplexers mapped as mux2 and
 mux4. The flow's flat synthesis maps the same RTL into 29,917 standard cells,
 and sign-off's synth_cells of 29,981 adds the 64 signal pads. Its logic_cells
 of 27,472 leaves out the 2,429 buffers that the flow removes, the ties and
-the pads. The final database of rel13 holds 42,261 placed cells (41,425 in release-1.0), which add tie cells,
+the pads. The final database of rel14 holds 42,243 placed cells (41,425 in release-1.0), which add tie cells,
 repair buffers, the clock trees, hold and delay cells, antenna diodes and one
 lockup latch (doc/integration.rst, Cell counts).
 
@@ -101,8 +104,9 @@ regenerates the BSDL and runs the boundary-scan testbench on the RTL, runs
 the flow through detailed placement with its checks (every endpoint
 constrained, no SDC name that matches nothing, legal macros, a connected
 grid, and the project's floorplan and scan check `scripts/check_floorplan.tcl`),
-and finally `signoff run --early` on the placed database. It took 6.4
-minutes on 15 cores in a clean clone with an empty HOME, at commit a8c192e.
+and finally `signoff run --early` on the placed database. It took 9.9
+minutes on 15 cores beside a sign-off run, in a clean clone with an empty
+HOME, at commit 52c8f41 (6.4 minutes alone at a8c192e).
 `.ci/run` installs what it needs and calls it.
 
 ## Sign-off
@@ -112,10 +116,10 @@ and scan, placement, clock tree, global route with its repair, detailed
 route, the ECO stage, GDS and the hand-off views in `build/fbc_chip/views`),
 runs `signoff run signoff/fbc_chip.toml` and then the project's own checks
 (`make own-checks`), which run whatever sign-off finds. It records the
-figures in runs/signoff.csv. Rel13 took 112.8 minutes at 8 threads from an
-empty build folder in one invocation, beside trials at 4 threads: 32 minutes
-of detailed routing, 27 of the two ECO rounds and their extractions, and
-about 28 of sign-off and own checks. Release 1.0 took 97.8 minutes alone.
+figures in runs/signoff.csv. Rel14 took 112.8 minutes at 8 threads from an
+empty build folder in one invocation: 35 minutes of detailed routing, 20 of
+the two ECO rounds and their extractions, and about 38 of sign-off and
+own checks, beside a CI run. Release 1.0 took 97.8 minutes.
 
 The own checks cover what the command does not measure: the scan chain
 definition and test-mode pin map written from the final database and
@@ -173,11 +177,11 @@ and the unit benches under `tests/unit/*/Makefile`.
 Closed:
 
 - Specification, interface and design review (DR-1 to DR-12, R-13 to
-  R-27), the reference model, the RTL at CANDIDATES = 8 and an eleven-run
+  R-28), the reference model, the RTL at CANDIDATES = 8 and an eleven-run
   testbench. Coverage and mutants run in CI.
 - RTL freeze, with the die for 56% in the specification (Floorplan, Die
   outline), now derived from release-1.0's routed cells, and the die built
-  to it (2,484 um, 57.3% routed in rel13).
+  to it (2,484 um, 57.4% routed in rel14).
 - The flow estimates and extracts at sign-off's RC, and its extraction gives
   sign-off's slack exactly (runs/route-4.rst). Its layer values are fitted
   to the kit's extraction of this design's routes, and both ECO rounds
@@ -187,33 +191,27 @@ Closed:
   committed in doc/handoff and compared with the final database, and the
   shift simulation passes on the final netlist.
 - Clock trees for core_clk, host_pclk and jtag_tck, with branches of their
-  own for the falling-edge chain heads and the host capture registers; a
+  own for the falling-edge chain heads and the host capture registers; port
+  skew and clock-pin slew met in every mode and corner (rel14); a
   routed database with no router marker and no antenna violation; a GDS with
   the kit's seal ring and the flow's fill.
 - Fast-corner hold, host capture skew, the jtag_tdo load, antennas and the
   die outline, missed in release-2 and met since release-1.0; utilization,
-  missed in release-1.0 and met in rel13.
+  port skew and capacitance, missed in release-1.0 and met in rel14.
 - The hand-off views, the BSDL with its testbench, and the integration
   notes.
-- The full sign-off run in every mode and level (rel13), recorded in
+- The full sign-off run in every mode and level (rel14), recorded in
   runs/signoff.csv. Grid, IR, routing, power, equivalence, crossings,
   gatesim on every netlist, DRC and LVS pass, and so do all own checks.
 
 Open (each with its figure in signoff/pending):
 
-- Setup at the slow corner, -0.482 ns on 7 endpoints (TNS 1.126 ns). The two
-  worst are half-cycle paths from the BIST busy flag to the falling-edge
-  enable registers of macros 4 and 8, whose logic sits about 0.9 mm away
-  in the centre band; the rest are macro read registers within 0.18 ns.
-- Port skew in capture mode at the slow corner, 0.646 ns against 0.6 ns, on
-  22 leaves of the register tree; the falling-edge chain heads are now
-  within 0.378 ns of the mean.
-- The clock pin of one host capture register at 191.89 ps of slew against
-  150 ps at the typical corner, where its leaf group of the capture branch
-  spans 245 um.
-- Six macro inputs over slew and one macro output over capacitance at the
-  slow corner, on nets that the ECO's closing antenna repair rerouted after
-  its sizing.
+- Setup at the slow corner, -0.318 ns on 2 endpoints (TNS 0.322 ns), behind
+  the macro input below.
+- One macro input over slew at the slow and typical corners and three at
+  the fast corner, worst A_BIST_MEN of g_macro[1] at 0.833 ns against
+  0.595 ns, on a net whose driver is already the largest buffer; the ECO
+  adds no buffer on a routed net.
 - A board must assert jtag_trst_n at power-up, or a start pulse left in the
   TAP could start an MBIST run after the core reset (see the interface
   document, Resets).
