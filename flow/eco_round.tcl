@@ -5,8 +5,8 @@
 # number of cells touched.
 #
 # Both rounds repair on sign-off's extraction, which this session reads to the picosecond (-0.449 ns
-# on release-1.0's routes), and add no buffer on a routed net, so that every net keeps the parasitics
-# that it was extracted with:
+# on release-1.0's routes), and buffer no routed net by a wire-load estimate, so that every net keeps
+# the parasitics that it was extracted with or gets a short new wire beside a macro pin:
 # - Repair on routing estimates read the macro input nets on Metal5 short of their extracted load, and
 #   49 macro input pins stayed over their slew limit at sign-off (release-1.0). Its incremental router
 #   also stopped on a pin that the routing stage's antenna diodes had moved off its guides (GRT-0703,
@@ -14,8 +14,9 @@
 # - repair_design on the extraction buffered 127 nets by wire loads (EST-0027), and after the reroute one
 #   macro input path stood at -1.96 ns (trial eco-5).
 # The driver of each pin over its slew or capacitance limit is sized up instead, a macro output over
-# its limit gets a buffer beside the pin, the setup repair only resizes and swaps pins, and hold buffers
-# go beside the register inputs that need them. On release-1.0's routes one such round took setup from
+# its limit gets a buffer beside the pin, so does a macro input whose driver is the largest buffer
+# already, the setup repair only resizes and swaps pins, and hold buffers go beside the register
+# inputs that need them. On release-1.0's routes one such round took setup from
 # -0.449 ns to -0.03 ns and the macro slews from 49 pins to one (trial eco-6).
 #
 # The sizing aims 10% inside the macro inputs' slew limit (0.5952 ns in the slow view) and the macro
@@ -83,6 +84,7 @@ proc eco_round {label name drc_file hold_margin} {
   # SLEW AND CAPACITANCE
   set resized 0
   set buffered 0
+  set buffered_in 0
   for {set pass 1} {$pass <= 4 && [llength $violations] > 0} {incr pass} {
     set changed 0
     set done_nets {}
@@ -110,13 +112,32 @@ proc eco_round {label name drc_file hold_margin} {
         replace_cell [get_cells [$driver getName]] $bigger
         incr resized
         incr changed
+      } elseif {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+        # A macro input whose driver is the largest buffer already: a buffer beside the macro's pin
+        # edge drives it and the net's other macro inputs in the same channel, and the long wire ends
+        # at that buffer's input instead of the macro pin (A_BIST_MEN of g_macro[1] at 0.833 ns
+        # against 0.595 ns behind a buf_16, run rel14).
+        set macro [$iterm getInst]
+        lassign [$iterm getAvgXY] found x y
+        set box [$macro getBBox]
+        set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 10 * $dbu : [$box yMax] + 10 * $dbu}]
+        set loads {}
+        foreach term [$net getITerms] {
+          if {![$term isInputSignal] || ![[[$term getInst] getMaster] isBlock]} continue
+          lassign [$term getAvgXY] found tx ty
+          if {abs($tx - $x) + abs($ty - $y) <= 150 * $dbu} { lappend loads [pin_of $term] }
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name eco_macro_in -net_name eco_macro_in_net
+        incr buffered_in
+        incr changed
       }
     }
     if {$changed == 0} break
     set violations [limit_violations]
   }
-  puts [format "FBC %s drivers sized up %d, macro output buffers %d, pins still over slew or capacitance %d" \
-    $label $resized $buffered [llength $violations]]
+  puts [format "FBC %s drivers sized up %d, macro output buffers %d, macro input buffers %d, pins still over slew or capacitance %d" \
+    $label $resized $buffered $buffered_in [llength $violations]]
 
   # SETUP AND HOLD
   repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
