@@ -99,8 +99,8 @@ cts: place
 	$(call clock_report,cts,$(CTS),$(CTS)/4_cts.odb,func,slow fast)
 
 # ROUTING
-# Two ECO rounds repair what the extracted route still misses, each on the extraction of the routes
-# before it (flow/eco_round.tcl). The second writes the final database.
+# Three ECO rounds repair what the extracted route still misses, each on the extraction of the routes
+# before it (flow/eco_round.tcl). The last writes the final database.
 # $(call route_report,DATABASE) extracts route/DATABASE.odb at each corner and writes its slack.
 define route_report
 	$(call stage,route_report_$(1),$(ROUTE)/$(1).odb $(SETUP) flow/route_report.tcl,\
@@ -110,16 +110,25 @@ define route_report
 	  done)
 endef
 
+# $(call eco_stage,STAGE,INPUT,OUTPUT) runs an ECO round from route/INPUT.odb to route/OUTPUT.odb.
+define eco_stage
+	$(call stage,$(1),$(ROUTE)/$(2).odb $(ROUTE)/$(2)_slow.spef $(ROUTE)/$(2)_fast.spef $(SETUP) flow/eco.tcl flow/eco_round.tcl,\
+	  FBC_ECO_STAGE=$(1) FBC_ECO_INPUT=$(2) FBC_ECO_OUTPUT=$(3) $(OPENROAD) flow/eco.tcl > $(ROUTE)/$(1).log 2>&1 || \
+	  { grep "FBC-ERROR\|ERROR" $(ROUTE)/$(1).log; exit 1; })
+endef
+
 route: cts
 	$(call openroad_stage,global_route,$(ROUTE),$(CTS)/4_cts.odb)
 	$(call openroad_stage,detail_route,$(ROUTE),$(ROUTE)/5_grt.odb)
 	$(call route_report,6_route)
-	$(call openroad_stage,eco,$(ROUTE),$(ROUTE)/6_route.odb $(ROUTE)/6_route_slow.spef $(ROUTE)/6_route_fast.spef flow/eco_round.tcl)
+	$(call eco_stage,eco,6_route,7_eco)
 	$(call route_report,7_eco)
-	$(call openroad_stage,eco_final,$(ROUTE),$(ROUTE)/7_eco.odb $(ROUTE)/7_eco_slow.spef $(ROUTE)/7_eco_fast.spef flow/eco_round.tcl)
+	$(call eco_stage,eco_second,7_eco,8_eco)
+	$(call route_report,8_eco)
+	$(call openroad_stage,eco_final,$(ROUTE),$(ROUTE)/8_eco.odb $(ROUTE)/8_eco_slow.spef $(ROUTE)/8_eco_fast.spef flow/eco_round.tcl)
 	$(call clock_report,route,$(FINAL),$(FINAL)/final.odb,func bist shift capture,slow typ fast)
 	@grep -h "^FBC" $(ROUTE)/global_route.log $(ROUTE)/detail_route.log $(ROUTE)/route_report_*.log $(ROUTE)/eco.log \
-	  $(ROUTE)/eco_final.log
+	  $(ROUTE)/eco_second.log $(ROUTE)/eco_final.log
 
 # GDS
 # The kit's seal ring and the flow's own Activ, GatPoly and metal fill. Sign-off's DRC applies the

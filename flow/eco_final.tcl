@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/route/7_eco.odb constraints/flow.sdc {slow fast}
+load_stage $build_dir/route/8_eco.odb constraints/flow.sdc {slow fast}
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_antennanp}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,9 +12,12 @@ set_false_path -to [get_ports {panel_de panel_hsync panel_vsync panel_data[*]}]
 set_dont_touch [get_cells {panel_delay_* reset_delay_*}]
 source flow/eco_round.tcl
 
-# SECOND ROUND
-# On the extraction of the first round's routes (flow/eco_round.tcl), which moves some nets again.
-eco_round eco_final 7_eco $build_dir/route/eco_final_drc.rpt 0.05
+# LAST ROUND
+# On the extraction of the second round's routes (flow/eco_round.tcl). A round's reroute also moves
+# nets that it did not change: after two rounds the detailed router's repairs had lengthened A_DIN[27]
+# of g_macro[6] and g_macro[10] by 14% beside a new macro input buffer, to 0.380 ns at the fast corner
+# against 0.38 ns (trial c4), and the extraction after the last round is sign-off's.
+eco_round eco_final 8_eco $build_dir/route/eco_final_drc.rpt 0.05
 
 # ANTENNA REPAIR
 # Rerouted nets can break the ratio again, so diodes and the router take up to three rounds. The
@@ -35,10 +38,10 @@ require {!$failed} "check_placement: $message"
 global_connect
 
 # COUNTS
-# The router's violations are those of its last run: this stage's, the first round's or the routing stage's.
+# The router's violations are those of its last run: this stage's, an earlier round's or the routing stage's.
 check_antennas -report_file $build_dir/route/eco_antenna.rpt
 set router_violations 0
-foreach report {eco_final_drc.rpt eco_drc.rpt drc.rpt} {
+foreach report {eco_final_drc.rpt eco_second_drc.rpt eco_drc.rpt drc.rpt} {
   if {![file exists $build_dir/route/$report]} continue
   set handle [open $build_dir/route/$report]
   set router_violations [llength [regexp -all -line -inline {^violation type} [read $handle]]]

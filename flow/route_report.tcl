@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set corner $::env(FBC_CORNER)
-# The routing stage's database, or with FBC_REPORT_DB=7_eco the first ECO round's.
+# The routing stage's database, or with FBC_REPORT_DB an ECO round's (7_eco, 8_eco).
 set name [expr {[info exists ::env(FBC_REPORT_DB)] ? $::env(FBC_REPORT_DB) : "6_route"}]
 
 # One corner per session, as sign-off reads it, with the flow's own constraints, so that the ECO also
