@@ -12,29 +12,28 @@ memory BIST and the status registers, and the test_mode pin turns 16 host and
 We keep these notes for the engineers who take the die into a package, onto a
 board and onto a tester. The die, core and pad positions are those of the
 current flow, runs rel13 and rel14 (``make signoff`` of commits 99ac403 and
-5d5770c in fresh clones), which build a 2,484 um die. The other measured figures come from run
-close-1, the first closing build of release 1.0 at the 2,508 um die (``make
-signoff`` of commit 966c68b in a fresh clone), unless another run is named;
-they describe release 1.0 and were not measured again on rel13 or rel14. All
-ended in SIGNOFF FAIL. The design is not signed off, and the misses that an
-integrator should know about are listed under Open items, with rel14's
-figures. The ports, registers and their behaviour are defined in the
-Vuoksi-FBC interface, and these notes point to its sections instead of
-repeating them.
+5d5770c in fresh clones), which build the same 2,484 um die. Every other
+measured figure comes from run rel14, the closing build of the current flow,
+unless another run is named. Both runs ended in SIGNOFF FAIL. The design is not
+signed off, and the misses that an integrator should know about are listed
+under Open items, with rel14's figures. The ports, registers and their
+behaviour are defined in the Vuoksi-FBC interface, and these notes point to its
+sections instead of repeating them.
 
 Die and pad ring
 ----------------
 
 The die is 2,484 x 2,484 um, seal ring included, and the core inside the pad
 ring is 1,764.00 x 1,761.48 um with its lower-left corner at (360.00, 362.88)
-(run rel13). Each side has 22 pads at a pitch of 83 um between corner cells
-of 180 um, with I/O fillers between them. Each pad carries a 70 x 70 um bond
-pad outside its cell. The bond-pad centres lie 105 um in from the die edge, at
-371 + 83n um along the side for position n. Positions count from the south
-end of the west and east sides and from the west end of the south and north
-sides, in die coordinates with the origin at the south-west corner.
+(runs rel13 and rel14). Each side has 22 pads at a pitch of 83 um between
+corner cells of 180 um, with I/O fillers between them. Each pad carries a
+70 x 70 um bond pad outside its cell. The bond-pad centres lie 105 um in from
+the die edge, at 371 + 83n um along the side for position n. Positions count
+from the south end of the west and east sides and from the west end of the
+south and north sides, in die coordinates with the origin at the south-west
+corner.
 
-.. list-table:: Pads by position (run rel13)
+.. list-table:: Pads by position (runs rel13 and rel14)
    :header-rows: 1
 
    * - n
@@ -269,11 +268,11 @@ inherits the jitter of core_clk.
 The registers that take the host pins and the falling-edge registers that
 launch the macro inputs each have a clock branch of their own, delayed towards
 the mean arrival of their clock. In func mode the host capture registers lie
-within 0.160 ns of the host_pclk mean at the slow corner, 0.090 ns at the
-typical and 0.059 ns at the fast one (run close-1). The falling-edge registers
-lie within 0.823, 0.524 and 0.345 ns of the core_clk mean.
+within 0.215 ns of the host_pclk mean at the slow corner, 0.117 ns at the
+typical and 0.104 ns at the fast one (run rel14). The falling-edge registers
+lie within 0.634, 0.432 and 0.282 ns of the core_clk mean.
 
-.. list-table:: Mean clock arrival at the registers from the clock pin, ns (run close-1)
+.. list-table:: Mean clock arrival at the registers from the clock pin, ns (run rel14)
    :header-rows: 1
 
    * - Clock
@@ -281,17 +280,17 @@ lie within 0.823, 0.524 and 0.345 ns of the core_clk mean.
      - typical
      - fast
    * - core_clk
-     - 2.322
-     - 1.523
-     - 1.065
+     - 2.409
+     - 1.587
+     - 1.115
    * - host_pclk
-     - 1.593
-     - 1.015
-     - 0.684
+     - 1.747
+     - 1.121
+     - 0.762
    * - jtag_tck
-     - 2.241
-     - 1.436
-     - 0.980
+     - 2.513
+     - 1.637
+     - 1.131
 
 Resets and power-up
 -------------------
@@ -334,7 +333,7 @@ A board brings the chip up as follows:
 
 test_mode changes only while rst_n is low, and rst_n stays low for its minimum
 length after test_mode falls. The full rules, including what a reset of one
-domain alone does, are in the Vuoksi-FBC interface (Resets). In run close-1
+domain alone does, are in the Vuoksi-FBC interface (Resets). In run rel14
 the recovery and removal checks pass in all modes and corners, and the
 testbench's reset runs (``test=resets`` and ``test=reset_cdc``) pass on the
 final netlist.
@@ -348,7 +347,7 @@ in current. Sign-off measures it at the workload, and the project's own check
 measures it at the MBIST activity, where six macros are accessed in each
 cycle.
 
-.. list-table:: Power and static drop (run close-1)
+.. list-table:: Power and static drop (run rel14)
    :header-rows: 1
 
    * - Condition
@@ -356,24 +355,24 @@ cycle.
      - VDD drop
      - VSS drop
    * - workload, func mode, typical corner (sign-off)
-     - 84.0 mW
-     - 4.82 mV, 0.40% of 1.2 V
-     - 3.72 mV, 0.31% of 1.2 V
+     - 86.7 mW
+     - 5.76 mV, 0.48% of 1.2 V
+     - 4.08 mV, 0.34% of 1.2 V
    * - MBIST, macros 0 to 5, slow-corner libraries (own check)
-     - 98.5 mW
-     - 7.53 mV, 0.697% of 1.08 V
-     - 5.96 mV, 0.552% of 1.08 V
+     - 100.0 mW
+     - 8.19 mV, 0.758% of 1.08 V
+     - 6.03 mV, 0.558% of 1.08 V
    * - MBIST, macros 6 to 11, slow-corner libraries (own check)
-     - 98.5 mW
-     - 7.63 mV, 0.706% of 1.08 V
-     - 5.63 mV, 0.521% of 1.08 V
+     - 100.0 mW
+     - 7.41 mV, 0.686% of 1.08 V
+     - 5.58 mV, 0.517% of 1.08 V
 
 The workload figure is the testbench's sustained run (``test=workload``),
 whose activity comes from a simulation without cell delays, which leaves
-glitch power out. Of the 84.0 mW, 30.8 mW is in the clock trees, 23.9 mW in
-the flip-flops, 23.6 mW in the pad cells, 3.9 mW in combinational logic and
-1.8 mW in the macros, with 0.015 mW of leakage. The kit's Liberty splits the
-pads' power between IOVDD and VDD. The other 60.4 mW, about 50 mA at 1.2 V, is
+glitch power out. Of the 86.7 mW, 33.3 mW is in the clock trees, 23.9 mW in
+the flip-flops, 23.6 mW in the pad cells, 4.1 mW in combinational logic and
+1.8 mW in the macros, with 0.016 mW of leakage. The kit's Liberty splits the
+pads' power between IOVDD and VDD. The other 63.1 mW, about 53 mA at 1.2 V, is
 drawn from VDD in addition to the pads' share. The MBIST figure assumes 0.1
 toggles per core cycle on each net outside the clock tree and holds the
 running group's macros in their write state, which costs more than a read. It
@@ -414,13 +413,15 @@ pad. In all modes the panel outputs drive 10 pF and jtag_tdo drives 5 pF.
 
 The measured slacks below are sign-off's, from the worst path at each port
 group in func mode, with the 0.26 ns and 0.05 ns uncertainties and the derates
-included. bist gives the same figures. The pin figures follow from the slack
-and the budget. For example, the host setup at the slow corner is 17.361 - 7.0
-- 6.598 = 3.763 ns before the host_pclk edge, and a hold of 1.0 - 1.097 =
--0.097 ns at the fast corner means that the data may change 0.097 ns before
-that edge.
+included. For the host inputs these are the paths into the host capture
+registers, because the pins' other loads (scan inputs and boundary-scan cells)
+are bounded as crossings and not by the host budget. bist gives the same
+figures. The pin figures follow from the slack and the budget. For example,
+the host setup at the slow corner is 17.361 - 7.0 - 6.806 = 3.555 ns before
+the host_pclk edge, and a hold of 1.0 - 1.174 = -0.174 ns at the fast corner
+means that the data may change 0.174 ns before that edge.
 
-.. list-table:: Port timing in func mode, ns (run close-1)
+.. list-table:: Port timing in func mode, ns (run rel14)
    :header-rows: 1
 
    * - Figure
@@ -428,53 +429,53 @@ that edge.
      - typical
      - fast
    * - host inputs, setup slack against 7.0 ns
-     - 6.598
-     - 8.032
-     - 8.799
+     - 6.806
+     - 8.131
+     - 8.835
    * - host inputs, hold slack against 1.0 ns
-     - 1.309
-     - 1.167
-     - 1.097
+     - 1.318
+     - 1.221
+     - 1.174
    * - host inputs, setup needed before host_pclk at the pin
-     - 3.763
-     - 2.329
-     - 1.562
+     - 3.555
+     - 2.230
+     - 1.526
    * - host inputs, hold needed after host_pclk at the pin
-     - -0.309
-     - -0.167
-     - -0.097
+     - -0.318
+     - -0.221
+     - -0.174
    * - panel outputs, setup slack against 8.0 ns
-     - 4.633
-     - 6.280
-     - 7.209
+     - 4.732
+     - 6.368
+     - 7.288
    * - panel outputs, valid after panel_pclk rising at the pin
-     - 4.728
-     - 3.081
-     - 2.152
+     - 4.629
+     - 2.994
+     - 2.073
    * - panel outputs, hold slack against 0 ns
-     - 0.910
-     - 0.386
-     - 0.130
+     - 0.892
+     - 0.383
+     - 0.125
    * - panel pads, worst transition into 10 pF
      - 2.54
      - 1.67
      - 1.22
    * - jtag_tms, setup slack against 22.5 ns
-     - 23.952
-     - 25.236
-     - 25.953
+     - 24.021
+     - 25.257
+     - 25.946
    * - jtag_tdi, setup slack against 22.5 ns
-     - 24.206
-     - 25.419
-     - 26.077
+     - 24.547
+     - 25.613
+     - 26.204
    * - jtag_tdo, setup slack against 22.5 ns
-     - 19.429
-     - 22.390
-     - 23.903
+     - 19.181
+     - 22.208
+     - 23.770
    * - jtag_tdo, hold slack against 0 ns
-     - 5.416
-     - 3.303
-     - 2.251
+     - 5.702
+     - 3.507
+     - 2.393
    * - jtag_tdo pad, worst transition into 5 pF
      - 2.65
      - 1.42
@@ -486,15 +487,15 @@ final database, the fast-corner SPEF of the sign-off run and the func SDC of
 the hand-off views. The same session gives sign-off's 1.22 ns for the panel
 pads.
 
-The host pins therefore need their data from 3.76 ns before the host_pclk edge
-at the pin until 0.10 ns before it, over all three corners. That is inside the
+The host pins therefore need their data from 3.56 ns before the host_pclk edge
+at the pin until 0.17 ns before it, over all three corners. That is inside the
 window that the host budget leaves, from 10.36 ns before the edge to 1.0 ns
-after it. The panel outputs settle within 4.73 ns of the panel_pclk edge at
-the pin, which leaves 12.6 ns of the 17.361 ns period to the panel. The worst
+after it. The panel outputs settle within 4.63 ns of the panel_pclk edge at
+the pin, which leaves 12.7 ns of the 17.361 ns period to the panel. The worst
 setup path of the panel port is panel_data[7] and the worst hold path
-panel_data[19] at the fast corner.
+panel_data[13] at the fast corner.
 
-The host data paths carry delay cells (at most three, on host_data[10] among
+The host data paths carry delay cells (at most four, on host_data[10] among
 others), because the flow repairs hold at the host pins from a zero minimum
 input delay so that a tester may change them at the clock edge. The board
 loads lie above the output pads' Liberty capacitance limits (2.63 pF for the
@@ -554,7 +555,7 @@ TAP works as in function mode.
      - functional outputs, which follow chain data during shift
 
 Every flip-flop except the 262 of the TAP and the boundary-scan register is on
-one of 16 chains, 5,437 scan flip-flops in all (run close-1). The chains are
+one of 16 chains, 5,437 scan flip-flops in all (run rel14). The chains are
 stitched in placement order. The 103 falling-edge flip-flops, which launch the
 macro inputs, stand at the heads of chains 0 to 13, because a rising-edge cell
 followed by a falling-edge one would lose a bit in shift. The half-cycle steps
@@ -563,7 +564,7 @@ shifts in one cycle less than it has cells. One lockup latch (sg13g2_dllrq_1,
 open while core_clk is low) stands in chain 13 where it passes from core_clk
 to host_pclk.
 
-.. list-table:: Scan chains (run close-1)
+.. list-table:: Scan chains (run rel14)
    :header-rows: 1
 
    * - Chains
@@ -600,13 +601,14 @@ rising edge, and 5 ns each in capture. The scan chain definition lists the
 cells of each chain in shift order.
 
 The project's shift simulation flushes all 16 chains on the final netlist
-(``SHIFT PASS 16 chains, 595 shift cycles at 40 ns``, run close-1). In
-sign-off the shift mode has 7.268 ns of setup slack at the slow corner. In
-capture the worst setup slack is 1.188 ns at the slow corner, from the last
-cell of chain 7 to panel_data[7], and 3.176 ns from host_data[9] into a chain
-head. Hold at the fast corner misses by 0.035 ns on one scan path in every
-mode (see Open items). The macros' arrays are not covered by scan, since the
-macros are disabled in test mode, and the memory BIST tests them.
+(``SHIFT PASS 16 chains, 595 shift cycles at 40 ns``, run rel14). In
+sign-off the shift mode has 7.239 ns of setup slack at the slow corner. In
+capture the worst setup slack is 0.679 ns at the slow corner, from the last
+cell of chain 7 to panel_data[7], and 3.949 ns from host_data[0] into a chain
+head. Hold at the fast corner is met in every mode, by 0.048 ns in shift and
+capture and by 0.059 ns in func and bist. The macros' arrays are not covered
+by scan, since the macros are disabled in test mode, and the memory BIST tests
+them.
 
 Memory BIST through the TAP
 ---------------------------
@@ -656,7 +658,7 @@ On the final netlist the project's MBIST simulation reads
 the tested bits of all twelve macros set. It saw done 21,987 core cycles
 (190.9 us) after the Update-DR of the start, polling through the TAP at 20
 MHz. With a stuck bit planted at word 300 of macro 7 it reads that macro
-failed at address 300 (run close-1). The simulation uses the kit's
+failed at address 300 (run rel14). The simulation uses the kit's
 behavioural model of the SRAM.
 
 Hand-off views
@@ -666,10 +668,10 @@ Hand-off views
 into ``build/fbc_chip/views``, and ``make signoff`` builds them on its way to
 the sign-off run. Each Liberty corner is written in an OpenROAD session of its
 own. ``make check-views`` reads every view back and compares it with the
-final database. In run close-1 all views were built and all passed that
+final database. In run rel14 all views were built and all passed that
 check.
 
-.. list-table:: Hand-off views (run close-1)
+.. list-table:: Hand-off views (run rel14)
    :header-rows: 1
 
    * - View
@@ -680,26 +682,26 @@ check.
      - the whole die with the kit's seal ring on the die outline and the
        flow's Activ, GatPoly and metal fill
      - none
-     - top cell fbc_chip, 2,508 x 2,508 um as the LEF, seal ring present (2,484 um in rel13)
+     - top cell fbc_chip, 2,484 x 2,484 um as the LEF, seal ring present
    * - Verilog netlist (``fbc_chip.v``, ``fbc_chip_pg.v``)
      - the final netlist, once without and once with supply pins
      - none
-     - ``fbc_chip.v`` equal to the flow's final netlist, 41,519 cells in
+     - ``fbc_chip.v`` equal to the flow's final netlist, 42,343 cells in
        both files and in the final database
    * - LEF
      - abstract of the die with its outline, signal and supply pins and
        obstructions
      - none
-     - 2,508 x 2,508 um, 68 pins, obstructions on 7 layers (2,484 um in rel13)
+     - 2,484 x 2,484 um, 68 pins, obstructions on 7 layers
    * - Liberty
      - timing model of the chip at its pins
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
-     - 68 pins each, largest clock-to-output 14.99, 9.32 and 6.30 ns
+     - 68 pins each, largest clock-to-output 15.03, 9.43 and 6.41 ns
    * - SPEF
      - parasitics of the final layout
      - maximum, nominal and minimum RC (capacitance scaled by 1.12, 1.0 and
        0.88), the three that sign-off uses
-     - each annotates all 41,092 routed nets
+     - each annotates all 41,671 routed nets
    * - SDC
      - constraints at the pins
      - func, bist, shift, capture
@@ -708,7 +710,7 @@ check.
 
 The kit's extraction rules are nominal only, and sign-off takes the maximum
 and minimum RC as the nominal capacitance times 1.12 and 0.88. Sign-off judges
-the GDS (DRC with density and LVS, both clean in run close-1) but compares
+the GDS (DRC with density and LVS, both clean in run rel14) but compares
 none of the other views with its own analysis.
 
 The test hand-off lies in ``doc/handoff/``: the scan chain definition and the
@@ -742,29 +744,30 @@ counts that flat netlist and the final database.
        macros
    * - the same report on the frozen RTL
      - 22,399
-     - close-1
+     - rel14
      - as above, with the TAP controller now counted in fbc_tap
    * - sign-off ``synth_cells``
      - 29,981
-     - close-1
+     - rel14
      - all cells with signal pins in the flow's flat synthesis netlist
        except the macros, which is 29,917 standard cells and 64 signal pads
    * - sign-off ``logic_cells``
      - 27,472
-     - close-1
+     - rel14
      - ``synth_cells`` without the 2,429 buffers, the 17 tie cells and the
        63 input and output pads, which sign-off counts as buffers
    * - sign-off ``placed_cells``
-     - 41,419
-     - close-1
+     - 42,243
+     - rel14
      - all instances in the core rows that have signal pins in the final
        database. Fillers, pads, corners, bond pads and macros are left out.
 
-Between the sweep and close-1 the per-unit total grew by 587 cells, over half
+Between the sweep and rel14 the per-unit total grew by 587 cells, over half
 of them in the line buffer (3,973 to 4,297 cells). Since close-1 the report
 also counts the TAP controller, which it used to miss, and the units' figures
 moved by a few tens of cells with that change of hierarchy (the encoder from
-7,786 in release-2 to 7,762). The RTL did not change between those runs.
+7,786 in release-2 to 7,762). The RTL did not change between release-2 and
+close-1, and rel14 builds the same RTL as close-1.
 
 The flat netlist has 27,488 standard cells besides the buffers (21,772 gates,
 5,699 flip-flops and 17 tie cells), which is 5,089 more than the per-unit
@@ -774,7 +777,7 @@ uses 2,381 mux2 and 120 mux4 cells, and the flat run 464 mux2 and no mux4, with
 run also has 30 fewer registers. The flow removes the 2,429 synthesis buffers
 at the floorplan.
 
-.. list-table:: From the synthesis netlist to the final database (run close-1)
+.. list-table:: From the synthesis netlist to the final database (run rel14)
    :header-rows: 1
 
    * - Part of the final database
@@ -795,39 +798,40 @@ at the floorplan.
        of flip-flops without a reset and of the lockup latch, and 2 constant
        data inputs.
    * - repair buffers
-     - 6,486
-     - design-rule repair, 4,431 for fanout, 1,737 on long wires, 204 for
+     - 6,809
+     - design-rule repair, 4,409 for fanout, 2,012 on long wires, 264 for
        slew and 2 for capacitance, with 108 in the location trees of the two
-       BIST data nets and 4 from hold repair
+       BIST data nets, 8 from hold repair and 6 that the ECO put beside
+       macro outputs
    * - cloned inverters
      - 139
      - timing repair
    * - clock tree
-     - 1,695
-     - 1,232 clock buffers (35 beside isolated sinks, 16 in the falling-edge
-       branch, 10 in the host capture branch, 5 macro clock delay buffers
-       and 1 at the clock pad among them) and 463 dummy loads (200 buffers,
-       263 inverters)
+     - 1,944
+     - 1,394 clock buffers (35 beside isolated sinks, 45 in the falling-edge
+       branch, 21 in the host capture branch, 8 macro clock delay buffers
+       and 1 at the clock pad among them) and 550 dummy loads (184 buffers,
+       366 inverters)
    * - hold and delay cells
-     - 636
-     - 526 hold buffers, 104 panel output delay cells, 6 reset delay cells
+     - 730
+     - 623 hold buffers, 101 panel output delay cells, 6 reset delay cells
    * - antenna diodes
-     - 538
+     - 696
      - antenna repair
    * - lockup latch
      - 1
      - scan stitching
    * - total placed cells
-     - 41,419
+     - 42,243
      - sum of the rows above
 
 So 29,981 less the 64 signal pads, the 2,429 buffers, the 17 tie cells and the
 two inverters leaves the 27,469 gates and flip-flops of synthesis, and the
-flow adds 13,950 cells to them. The specification planned about 26,000 cells
+flow adds 14,774 cells to them. The specification planned about 26,000 cells
 after the tree and repair. The flat mapping, the tie cells and the repair
-buffers make most of the difference. The final database holds 95,202
-instances, the placed cells together with 53,407 fillers, 88 pads, 88 bond
-pads, 12 macros, 4 corner cells and 184 I/O fillers.
+buffers make most of the difference. The final database holds 88,216
+instances, the placed cells together with 45,601 fillers, 88 pads, 88 bond
+pads, 12 macros, 4 corner cells and 180 I/O fillers.
 
 Open items
 ----------
