@@ -6,8 +6,8 @@ by working concrete cases through it by hand, and only faults that a case
 showed were kept. Each finding below was fixed in the plan, and the last
 column names the test or run that covers it. A second reading of the plan
 later added the cases R-13 and R-14, the sign-off misses of release-2
-added R-15 to R-21, and those of release-1.0 and rel13 added R-22 to R-28,
-all of which were fixed in the flow.
+added R-15 to R-21, those of release-1.0 and rel13 added R-22 to R-28, and
+those of rel14 added R-29 and R-30, all of which were fixed in the flow.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +266,24 @@ all of which were fixed in the flow.
        ECO round repairs antennas before the second round's extraction.
      - trial c3b; run rel14: clock slews, port skew and capacitance met,
        one macro input over slew
+   * - R-29
+     - A macro input whose driver was already the largest buffer kept the
+       slew of its wire, which the ECO could not size away (A_BIST_MEN of
+       g_macro[1] at 0.833 ns against 0.595 ns), and the macro's setup time
+       grew with that slew to 1.02 ns, so the path behind it missed by
+       0.318 ns (run rel14).
+     - serious
+     - A buf_4 beside the macro's pin edge drives that pin and the net's
+       other macro inputs within 150 um, as for macro outputs.
+     - trial c4 (runs/close-3.rst); run rel16: setup +0.027 ns at the slow
+       corner, no macro input over slew
+   * - R-30
+     - The last ECO round's reroute lengthened a net that no round had
+       changed (A_DIN[27] of g_macro[6] and g_macro[10], 14% more
+       capacitance, 0.380 ns against 0.38 ns at the fast corner), and no
+       extraction followed it.
+     - moderate
+     - Three ECO rounds, each on the extraction of the routes before it;
+       the third touched one cell.
+     - trial c5 (runs/close-3.rst); run rel16: slew and capacitance met in
+       every mode and corner

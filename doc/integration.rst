@@ -10,30 +10,31 @@ memory BIST and the status registers, and the test_mode pin turns 16 host and
 16 panel data pads into scan inputs and outputs.
 
 We keep these notes for the engineers who take the die into a package, onto a
-board and onto a tester. The die, core and pad positions are those of the
-current flow, runs rel13 and rel14 (``make signoff`` of commits 99ac403 and
-5d5770c in fresh clones), which build the same 2,484 um die. Every other
-measured figure comes from run rel14, the closing build of the current flow,
-unless another run is named. Both runs ended in SIGNOFF FAIL. The design is not
-signed off, and the misses that an integrator should know about are listed
-under Open items, with rel14's figures. The ports, registers and their
-behaviour are defined in the Vuoksi-FBC interface, and these notes point to its
-sections instead of repeating them.
+board and onto a tester. The measured figures come from run rel17, the build
+of commit df2776e by ``make signoff`` in a fresh clone from an empty build
+folder, unless another run is named. Sign-off on rel17 ends in SIGNOFF PASS,
+and every own check passes. Rel16, the build of commit 9eb3cef, has the same
+flow and gave the same figures. The die, core and pad positions are also those
+of runs rel13 and rel14 (commits 99ac403 and 5d5770c), which build the same
+2,484 um die.
+The thinnest margins of rel17 are listed under Open items. The ports,
+registers and their behaviour are defined in the Vuoksi-FBC interface, and
+these notes point to its sections instead of repeating them.
 
 Die and pad ring
 ----------------
 
 The die is 2,484 x 2,484 um, seal ring included, and the core inside the pad
 ring is 1,764.00 x 1,761.48 um with its lower-left corner at (360.00, 362.88)
-(runs rel13 and rel14). Each side has 22 pads at a pitch of 83 um between
-corner cells of 180 um, with I/O fillers between them. Each pad carries a
-70 x 70 um bond pad outside its cell. The bond-pad centres lie 105 um in from
+(runs rel13, rel14, rel16 and rel17). Each side has 22 pads at a pitch of 83 um
+between corner cells of 180 um, with I/O fillers between them. Each pad carries
+a 70 x 70 um bond pad outside its cell. The bond-pad centres lie 105 um in from
 the die edge, at 371 + 83n um along the side for position n. Positions count
 from the south end of the west and east sides and from the west end of the
 south and north sides, in die coordinates with the origin at the south-west
 corner.
 
-.. list-table:: Pads by position (runs rel13 and rel14)
+.. list-table:: Pads by position (runs rel13, rel14, rel16 and rel17)
    :header-rows: 1
 
    * - n
@@ -269,10 +270,10 @@ The registers that take the host pins and the falling-edge registers that
 launch the macro inputs each have a clock branch of their own, delayed towards
 the mean arrival of their clock. In func mode the host capture registers lie
 within 0.215 ns of the host_pclk mean at the slow corner, 0.117 ns at the
-typical and 0.104 ns at the fast one (run rel14). The falling-edge registers
-lie within 0.634, 0.432 and 0.282 ns of the core_clk mean.
+typical and 0.104 ns at the fast one (run rel17). The falling-edge registers
+lie within 0.633, 0.432 and 0.281 ns of the core_clk mean.
 
-.. list-table:: Mean clock arrival at the registers from the clock pin, ns (run rel14)
+.. list-table:: Mean clock arrival at the registers from the clock pin, ns (run rel17)
    :header-rows: 1
 
    * - Clock
@@ -280,11 +281,11 @@ lie within 0.634, 0.432 and 0.282 ns of the core_clk mean.
      - typical
      - fast
    * - core_clk
-     - 2.409
+     - 2.410
      - 1.587
      - 1.115
    * - host_pclk
-     - 1.747
+     - 1.748
      - 1.121
      - 0.762
    * - jtag_tck
@@ -333,7 +334,7 @@ A board brings the chip up as follows:
 
 test_mode changes only while rst_n is low, and rst_n stays low for its minimum
 length after test_mode falls. The full rules, including what a reset of one
-domain alone does, are in the Vuoksi-FBC interface (Resets). In run rel14
+domain alone does, are in the Vuoksi-FBC interface (Resets). In run rel17
 the recovery and removal checks pass in all modes and corners, and the
 testbench's reset runs (``test=resets`` and ``test=reset_cdc``) pass on the
 final netlist.
@@ -347,7 +348,7 @@ in current. Sign-off measures it at the workload, and the project's own check
 measures it at the MBIST activity, where six macros are accessed in each
 cycle.
 
-.. list-table:: Power and static drop (run rel14)
+.. list-table:: Power and static drop (run rel17)
    :header-rows: 1
 
    * - Condition
@@ -417,11 +418,11 @@ included. For the host inputs these are the paths into the host capture
 registers, because the pins' other loads (scan inputs and boundary-scan cells)
 are bounded as crossings and not by the host budget. bist gives the same
 figures. The pin figures follow from the slack and the budget. For example,
-the host setup at the slow corner is 17.361 - 7.0 - 6.806 = 3.555 ns before
+the host setup at the slow corner is 17.361 - 7.0 - 6.813 = 3.548 ns before
 the host_pclk edge, and a hold of 1.0 - 1.174 = -0.174 ns at the fast corner
 means that the data may change 0.174 ns before that edge.
 
-.. list-table:: Port timing in func mode, ns (run rel14)
+.. list-table:: Port timing in func mode, ns (run rel17)
    :header-rows: 1
 
    * - Figure
@@ -429,33 +430,33 @@ means that the data may change 0.174 ns before that edge.
      - typical
      - fast
    * - host inputs, setup slack against 7.0 ns
-     - 6.806
-     - 8.131
-     - 8.835
+     - 6.813
+     - 8.135
+     - 8.837
    * - host inputs, hold slack against 1.0 ns
-     - 1.318
-     - 1.221
+     - 1.317
+     - 1.220
      - 1.174
    * - host inputs, setup needed before host_pclk at the pin
-     - 3.555
-     - 2.230
-     - 1.526
+     - 3.548
+     - 2.226
+     - 1.524
    * - host inputs, hold needed after host_pclk at the pin
-     - -0.318
-     - -0.221
+     - -0.317
+     - -0.220
      - -0.174
    * - panel outputs, setup slack against 8.0 ns
-     - 4.732
-     - 6.368
-     - 7.288
+     - 4.748
+     - 6.376
+     - 7.292
    * - panel outputs, valid after panel_pclk rising at the pin
-     - 4.629
-     - 2.994
-     - 2.073
+     - 4.613
+     - 2.985
+     - 2.069
    * - panel outputs, hold slack against 0 ns
-     - 0.892
-     - 0.383
-     - 0.125
+     - 0.900
+     - 0.388
+     - 0.127
    * - panel pads, worst transition into 10 pF
      - 2.54
      - 1.67
@@ -487,10 +488,10 @@ final database, the fast-corner SPEF of the sign-off run and the func SDC of
 the hand-off views. The same session gives sign-off's 1.22 ns for the panel
 pads.
 
-The host pins therefore need their data from 3.56 ns before the host_pclk edge
+The host pins therefore need their data from 3.55 ns before the host_pclk edge
 at the pin until 0.17 ns before it, over all three corners. That is inside the
 window that the host budget leaves, from 10.36 ns before the edge to 1.0 ns
-after it. The panel outputs settle within 4.63 ns of the panel_pclk edge at
+after it. The panel outputs settle within 4.61 ns of the panel_pclk edge at
 the pin, which leaves 12.7 ns of the 17.361 ns period to the panel. The worst
 setup path of the panel port is panel_data[7] and the worst hold path
 panel_data[13] at the fast corner.
@@ -555,7 +556,7 @@ TAP works as in function mode.
      - functional outputs, which follow chain data during shift
 
 Every flip-flop except the 262 of the TAP and the boundary-scan register is on
-one of 16 chains, 5,437 scan flip-flops in all (run rel14). The chains are
+one of 16 chains, 5,437 scan flip-flops in all (run rel17). The chains are
 stitched in placement order. The 103 falling-edge flip-flops, which launch the
 macro inputs, stand at the heads of chains 0 to 13, because a rising-edge cell
 followed by a falling-edge one would lose a bit in shift. The half-cycle steps
@@ -564,7 +565,7 @@ shifts in one cycle less than it has cells. One lockup latch (sg13g2_dllrq_1,
 open while core_clk is low) stands in chain 13 where it passes from core_clk
 to host_pclk.
 
-.. list-table:: Scan chains (run rel14)
+.. list-table:: Scan chains (run rel17)
    :header-rows: 1
 
    * - Chains
@@ -601,11 +602,11 @@ rising edge, and 5 ns each in capture. The scan chain definition lists the
 cells of each chain in shift order.
 
 The project's shift simulation flushes all 16 chains on the final netlist
-(``SHIFT PASS 16 chains, 595 shift cycles at 40 ns``, run rel14). In
-sign-off the shift mode has 7.239 ns of setup slack at the slow corner. In
-capture the worst setup slack is 0.679 ns at the slow corner, from the last
-cell of chain 7 to panel_data[7], and 3.949 ns from host_data[0] into a chain
-head. Hold at the fast corner is met in every mode, by 0.048 ns in shift and
+(``SHIFT PASS 16 chains, 595 shift cycles at 40 ns``, run rel17). In
+sign-off the shift mode has 7.233 ns of setup slack at the slow corner. In
+capture the worst setup slack is 0.695 ns at the slow corner, from the last
+cell of chain 7 to panel_data[7], and 3.954 ns from host_data[0] into a chain
+head. Hold at the fast corner is met in every mode, by 0.0485 ns in shift and
 capture and by 0.059 ns in func and bist. The macros' arrays are not covered
 by scan, since the macros are disabled in test mode, and the memory BIST tests
 them.
@@ -658,7 +659,7 @@ On the final netlist the project's MBIST simulation reads
 the tested bits of all twelve macros set. It saw done 21,987 core cycles
 (190.9 us) after the Update-DR of the start, polling through the TAP at 20
 MHz. With a stuck bit planted at word 300 of macro 7 it reads that macro
-failed at address 300 (run rel14). The simulation uses the kit's
+failed at address 300 (run rel17). The simulation uses the kit's
 behavioural model of the SRAM.
 
 Hand-off views
@@ -668,10 +669,10 @@ Hand-off views
 into ``build/fbc_chip/views``, and ``make signoff`` builds them on its way to
 the sign-off run. Each Liberty corner is written in an OpenROAD session of its
 own. ``make check-views`` reads every view back and compares it with the
-final database. In run rel14 all views were built and all passed that
+final database. In run rel17 all views were built and all passed that
 check.
 
-.. list-table:: Hand-off views (run rel14)
+.. list-table:: Hand-off views (run rel17)
    :header-rows: 1
 
    * - View
@@ -686,7 +687,7 @@ check.
    * - Verilog netlist (``fbc_chip.v``, ``fbc_chip_pg.v``)
      - the final netlist, once without and once with supply pins
      - none
-     - ``fbc_chip.v`` equal to the flow's final netlist, 42,343 cells in
+     - ``fbc_chip.v`` equal to the flow's final netlist, 42,350 cells in
        both files and in the final database
    * - LEF
      - abstract of the die with its outline, signal and supply pins and
@@ -696,12 +697,12 @@ check.
    * - Liberty
      - timing model of the chip at its pins
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
-     - 68 pins each, largest clock-to-output 15.03, 9.43 and 6.41 ns
+     - 68 pins each, largest clock-to-output 15.02, 9.42 and 6.41 ns
    * - SPEF
      - parasitics of the final layout
      - maximum, nominal and minimum RC (capacitance scaled by 1.12, 1.0 and
        0.88), the three that sign-off uses
-     - each annotates all 41,671 routed nets
+     - each annotates all 41,680 routed nets
    * - SDC
      - constraints at the pins
      - func, bist, shift, capture
@@ -710,7 +711,7 @@ check.
 
 The kit's extraction rules are nominal only, and sign-off takes the maximum
 and minimum RC as the nominal capacitance times 1.12 and 0.88. Sign-off judges
-the GDS (DRC with density and LVS, both clean in run rel14) but compares
+the GDS (DRC with density and LVS, both clean in run rel17) but compares
 none of the other views with its own analysis.
 
 The test hand-off lies in ``doc/handoff/``: the scan chain definition and the
@@ -744,30 +745,30 @@ counts that flat netlist and the final database.
        macros
    * - the same report on the frozen RTL
      - 22,399
-     - rel14
+     - rel17
      - as above, with the TAP controller now counted in fbc_tap
    * - sign-off ``synth_cells``
      - 29,981
-     - rel14
+     - rel17
      - all cells with signal pins in the flow's flat synthesis netlist
        except the macros, which is 29,917 standard cells and 64 signal pads
    * - sign-off ``logic_cells``
      - 27,472
-     - rel14
+     - rel17
      - ``synth_cells`` without the 2,429 buffers, the 17 tie cells and the
        63 input and output pads, which sign-off counts as buffers
    * - sign-off ``placed_cells``
-     - 42,243
-     - rel14
+     - 42,250
+     - rel17
      - all instances in the core rows that have signal pins in the final
        database. Fillers, pads, corners, bond pads and macros are left out.
 
-Between the sweep and rel14 the per-unit total grew by 587 cells, over half
+Between the sweep and rel17 the per-unit total grew by 587 cells, over half
 of them in the line buffer (3,973 to 4,297 cells). Since close-1 the report
 also counts the TAP controller, which it used to miss, and the units' figures
 moved by a few tens of cells with that change of hierarchy (the encoder from
 7,786 in release-2 to 7,762). The RTL did not change between release-2 and
-close-1, and rel14 builds the same RTL as close-1.
+close-1, and rel17 builds the same RTL as close-1.
 
 The flat netlist has 27,488 standard cells besides the buffers (21,772 gates,
 5,699 flip-flops and 17 tie cells), which is 5,089 more than the per-unit
@@ -777,7 +778,7 @@ uses 2,381 mux2 and 120 mux4 cells, and the flat run 464 mux2 and no mux4, with
 run also has 30 fewer registers. The flow removes the 2,429 synthesis buffers
 at the floorplan.
 
-.. list-table:: From the synthesis netlist to the final database (run rel14)
+.. list-table:: From the synthesis netlist to the final database (run rel17)
    :header-rows: 1
 
    * - Part of the final database
@@ -798,11 +799,12 @@ at the floorplan.
        of flip-flops without a reset and of the lockup latch, and 2 constant
        data inputs.
    * - repair buffers
-     - 6,809
+     - 6,818
      - design-rule repair, 4,409 for fanout, 2,012 on long wires, 264 for
        slew and 2 for capacitance, with 108 in the location trees of the two
-       BIST data nets, 8 from hold repair and 6 that the ECO put beside
-       macro outputs
+       BIST data nets, 8 from hold repair, 6 that the ECO put beside macro
+       outputs and 9 that it put beside macro inputs whose driver was
+       already the largest buffer
    * - cloned inverters
      - 139
      - timing repair
@@ -816,51 +818,67 @@ at the floorplan.
      - 730
      - 623 hold buffers, 101 panel output delay cells, 6 reset delay cells
    * - antenna diodes
-     - 696
+     - 694
      - antenna repair
    * - lockup latch
      - 1
      - scan stitching
    * - total placed cells
-     - 42,243
+     - 42,250
      - sum of the rows above
 
 So 29,981 less the 64 signal pads, the 2,429 buffers, the 17 tie cells and the
 two inverters leaves the 27,469 gates and flip-flops of synthesis, and the
-flow adds 14,774 cells to them. The specification planned about 26,000 cells
+flow adds 14,781 cells to them. The specification planned about 26,000 cells
 after the tree and repair. The flat mapping, the tie cells and the repair
-buffers make most of the difference. The final database holds 88,216
-instances, the placed cells together with 45,601 fillers, 88 pads, 88 bond
+buffers make most of the difference. The final database holds 88,204
+instances, the placed cells together with 45,582 fillers, 88 pads, 88 bond
 pads, 12 macros, 4 corner cells and 180 I/O fillers.
 
 Open items
 ----------
 
-Each item stands in signoff/pending with its figure from run rel14, the
-closing build of the current flow. Release 1.0's figures for the same items
-are in runs/release-1.0.rst.
+No sign-off item is open in run rel17. The margins below are the thinnest in
+its sign-off report. The slacks include the uncertainties and derates given
+under Clocks, and they leave little room beyond the clocks and corners that
+sign-off assumes.
 
-.. list-table:: Open items (signoff/pending)
+.. list-table:: Thinnest margins (run rel17)
    :header-rows: 1
 
-   * - Item
-     - Figure and cause
-   * - ``fbc_chip:slack:setup/*/slow_1p08V_125C``
-     - -0.318 ns in func and bist, 2 of 12,967 endpoints, TNS -0.322 ns, worst
-       launch_bist_men[5] to A_BIST_MEN of g_macro[1] (run rel14), from -0.449
-       ns on 38 endpoints in release-1.0 and -0.482 ns on 7 in rel13. The worst
-       endpoint sits behind the one macro input still over its slew limit (see
-       the electrical row): its net is driven by a buf_16 that also drives
-       another buf_16, so the extraction ECO, which resizes and adds no buffer
-       on a routed net, cannot improve it. In rel13 the worst paths were half-
-       cycle paths from the BIST busy flag to the falling-edge enable registers
-       of macros 4 and 8; in rel14 they meet.
-   * - ``fbc_chip:electrical:*``
-     - one macro input over slew at the slow and typical corners and three at
-       the fast corner, worst A_BIST_MEN of g_macro[1] at 0.833 ns against
-       0.595 ns at slow, and A_ADDR[5] of g_macro[5] at 0.392 ns against 0.38
-       ns at fast (run rel14), from 49 slews and 20 capacitance misses at slow
-       in release-1.0; no pin is over capacitance. The A_BIST_MEN net is driven
-       by a buf_16 that also drives another buf_16, and the extraction ECO
-       sizes drivers only up to the largest buffer and adds no buffer on a
-       routed net.
+   * - Figure
+     - Measured
+     - Limit
+     - Where
+   * - setup slack, func and bist, slow corner
+     - +0.027 ns
+     - 0 ns
+     - current_word[28] to current_word[38] in the decoder's unpacker
+   * - hold slack, func and bist, fast corner
+     - +0.059 ns
+     - 0 ns
+     - data_shift[71] to data_shift[70] in the TAP
+   * - core cycles per 1,280-pixel line (``line_cycles``, ``test=workload``)
+     - 2,560
+     - at most 2,560
+     - encoder and decoder
+   * - hold slack, shift and capture, fast corner
+     - +0.0485 ns
+     - 0 ns
+     - h_sync[5] in the host receiver's timing unit to cell 19 of the
+       boundary-scan register
+   * - core_clk skew at the port registers, capture mode, slow corner
+     - 0.578 ns (3.7% under the limit)
+     - at most 0.6 ns
+     - current_word[33] in the decoder's unpacker, 2.987 ns against the mean
+       of 2.410 ns
+   * - die area
+     - 6,170,256 um2 (2,484 um a side, 1.9% under the limit)
+     - at most 6,290,064 um2, the 2,508 um die at RTL freeze
+     - die outline
+
+The line figure has no margin by construction, because the encoder and the
+decoder take one sample in each core cycle and a 1,280-pixel line has 2,560
+samples. Every other slack in the report is larger than those in the table.
+Every other figure with a limit lies more than 5% inside it, except the clock
+periods, which equal the design's targets.

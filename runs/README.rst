@@ -326,6 +326,42 @@ utilization is the cells' share of the core outside the macros.
      - 166 at global route
      - 0 router markers; DRC and LVS clean; no antenna net
      - 749,198 um2, 57.4%
+   * - c4
+     - rel14's routed database, ECO of 0b234bf (trial)
+     - ECO, two rounds, final database extracted by the flow
+     - +0.01 slow, flow's extraction (core_clk)
+     - 0.000 (core_clk)
+     - +0.059 fast
+     - n/a
+     - 0 router markers; one macro input at its fast limit
+     - not read
+   * - c5
+     - c4's first-round database, ECO of 9eb3cef (trial)
+     - ECO, second and third rounds, final database extracted by the flow
+     - +0.03 slow, flow's extraction (core_clk)
+     - 0.000 (core_clk)
+     - +0.059 fast
+     - n/a
+     - 0 router markers; no macro pin over its limit
+     - not read
+   * - rel16
+     - 9eb3cef, rebuilt from an empty folder by make signoff
+     - full sign-off run and own checks
+     - +0.027 slow, sign-off
+     - 0.000, sign-off
+     - +0.048 fast, met in every mode
+     - 166 at global route
+     - 0 router markers; DRC and LVS clean; no antenna net
+     - 749,413 um2, 57.4%
+   * - rel17
+     - df2776e (flow of 9eb3cef, without the pending list), rebuilt from an empty folder by make signoff
+     - full sign-off run and own checks, SIGNOFF PASS
+     - +0.027 slow, sign-off
+     - 0.000, sign-off
+     - +0.048 fast, met in every mode
+     - 166 at global route
+     - 0 router markers; DRC and LVS clean; no antenna net
+     - 749,413 um2, 57.4%
 
 Records:
 
@@ -348,11 +384,13 @@ Records:
   ECO trials eco-2 to eco-4 and grt-4g between them.
 - ``close-2.rst``: layer values fitted to the extraction (rc-fit), the ECO
   trials eco-5 to eco-7, the partial builds c2, rel11, c3 and c3b, and the
-  clean builds rel13 and rel14, the closing build.
+  clean builds rel13 and rel14.
+- ``close-3.rst``: macro input buffers (trial c4), a third ECO round (trial
+  c5), and the clean builds rel16 and rel17, the closing build.
 - ``gpl-timing-driven.rst``: the OpenSTA abort of timing-driven placement
   and its reproducer.
 - ``own-checks.rst``: the bad input on which each own check failed.
 - ``placed.png``: the placed design of placement-1 (power nets hidden).
-- ``placed_units.png``: the placement of rel13 and rel14 (the same placement) coloured by unit.
+- ``placed_units.png``: the placement of rel13, rel14, rel16 and rel17 (the same placement) coloured by unit.
 - ``routed_violating.png``: route-1's routing, with its router violations.
 - ``routed.png``: the routed layout of the latest closing build (supply nets hidden).

@@ -11,60 +11,54 @@ in [doc/specification.rst](doc/specification.rst), its ports and registers in
 
 <img src="runs/routed.png" width="320" alt="fbc_chip after routing (supply nets hidden)">
 
-**The design is not signed off.** The closing build of this round, rel14,
-is one `make signoff` from a clean clone at 8 threads. It rebuilds a routed
-database with no router marker and no antenna violation, a GDS of 2,484 um
-with the kit's seal ring and the flow's fill, and the hand-off views, then
-runs sign-off and the own checks. Sign-off ends in SIGNOFF FAIL: setup at the
-slow corner is missed by 0.318 ns on 2 endpoints (TNS 0.322 ns), behind one
-macro input over its slew limit (A_BIST_MEN of g_macro[1], 0.833 ns against
-0.595 ns); the clocks class fails only because two pending rows that rel13
-needed have nothing left under them and are now removed. Port skew, clock
-slews, hold, capacitance, DRC and LVS are clean, and every own check
-passes, utilization at 57.4%. Every miss is listed in
-[signoff/pending](signoff/pending) with its figure and cause, and
-[runs/close-2.rst](runs/close-2.rst) records the run, the build rel13 before
-it and the trials. Release 1.0 (commit d22da8f,
-[runs/release-1.0.rst](runs/release-1.0.rst)) is still the last release;
-rel14 is the build of commit 5d5770c, whose flow, constraints and RTL are
-those of 52c8f41 on main (the two differ only in records).
+**Sign-off: SIGNOFF PASS.** The closing build, rel17, is one `make signoff`
+of commit df2776e from a clean clone with an empty build folder at 8 threads.
+It rebuilds a routed database with no router marker and no antenna
+violation, a GDS of 2,484 um with the kit's seal ring and the flow's fill,
+and the hand-off views, then runs sign-off and the own checks. Sign-off
+passes every check, with nothing pending, and every own check passes,
+utilization at 57.4%. Setup at the slow corner is met by 0.027 ns, hold at
+the fast corner by 0.048 ns, and capture-mode port skew is 0.578 ns against
+0.6 ns. [runs/close-3.rst](runs/close-3.rst) records the run, the build rel16
+before it and the trials. Release 1.0 (commit d22da8f,
+[runs/release-1.0.rst](runs/release-1.0.rst)) is the last release.
 
 ## Targets and results
 
-Sign-off figures come from run rel14, the full `signoff run` on the clean
-build of commit 5d5770c (flow of 52c8f41, RTL of 664748d), recorded in
+Sign-off figures come from run rel17, the full `signoff run` on the clean
+build of commit df2776e (flow of 9eb3cef, RTL of 664748d), recorded in
 [runs/signoff.csv](runs/signoff.csv). The own checks ran on the same
-database, netlist and layout. Rel13's figures are in
+database, netlist and layout. Rel14's figures are in
 [runs/close-2.rst](runs/close-2.rst) and release 1.0's in
 [runs/release-1.0.rst](runs/release-1.0.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| func and bist setup, slow corner | met | -0.318 ns, 2 endpoints, TNS -0.322 ns (release-1.0: -0.449 ns, 38 endpoints, TNS -6.16 ns) | rel14 |
-| setup, typical corner | met | met | rel14 |
-| hold, fast corner | met | met, +0.048 ns | rel14 |
-| shift and capture removal, host crossings | met | met | rel14 |
-| throughput (bench_line_cycles) | at most 2,560 | 2,560 | rel14 and CI |
-| cells | 32,000 planned, 64,000 ceiling | 27,472 logic cells at synthesis; 42,243 placed, 749,198 um2 | rel14 |
-| die | at most 2,508 um (6,290,064 um2), 88 pads | 2,484 um | rel14 |
-| utilization outside the macros | 56% within 2 points | 57.4% routed | rel14, own check |
-| scan | 16 chains within 2% in shift cycles | 338 to 339 shift cycles, 1 lockup latch; shift simulation passes on the final netlist | rel14, own checks |
-| MBIST | under 50,000 cycles, passes on the final netlist | 21,987 core cycles through the TAP; passes, and names an injected fault in macro 7 | rel14, own check |
-| routing | no router marker, no antenna violation | none | rel14 |
-| DRC with density, LVS | clean | clean | rel14 |
-| static IR at the workload | 1.6% per rail | 0.480% VDD, 0.340% VSS | rel14 |
-| static IR at the MBIST activity (DR-9) | 1.6% per rail | 0.758% VDD, 0.558% VSS of 1.08 V at 100.0 mW | rel14, own check |
-| power at the workload | reported | 86.7 mW | rel14 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside shapes over 5 um | met | rel14, own check |
-| slew, capacitance | Liberty and SDC | slew 1 macro input at slow (A_BIST_MEN of g_macro[1] at 0.833 ns against 0.595), 1 typical, 3 fast; capacitance met; release-1.0: 49 and 20 at slow | rel14 |
-| clock-pin slew at typical | 150 ps | met | rel14 |
-| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | met in every mode and corner (release-1.0: 0.806 ns in capture) | rel14 |
-| testbench on RTL, gates and final netlist | all runs pass | 22 of 22 gate runs, 16 of 16 bench items | rel14 |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | 100% of the mutants and of the control mutants; 99.1% lines, 98.6% branches | rel14 and CI |
-| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | rel14, own check |
-| clock-domain crossings | listed, verified where possible | pass | rel14 |
-| boundary scan against the BSDL | EXTEST and SAMPLE/PRELOAD in BSDL order | passes on the RTL (CI) and the final netlist | rel14, own check |
-| hand-off views | built and readable | GDS, netlists, LEF, Liberty at 3 corners, SPEF at 3 RC corners, SDC per mode; read back | rel14, own check |
+| func and bist setup, slow corner | met | met, +0.027 ns (rel14: -0.318 ns, 2 endpoints; release-1.0: -0.449 ns, 38 endpoints) | rel17 |
+| setup, typical corner | met | met | rel17 |
+| hold, fast corner | met | met, +0.048 ns | rel17 |
+| shift and capture removal, host crossings | met | met | rel17 |
+| throughput (bench_line_cycles) | at most 2,560 | 2,560 | rel17 and CI |
+| cells | 32,000 planned, 64,000 ceiling | 27,472 logic cells at synthesis; 42,250 placed, 749,413 um2 | rel17 |
+| die | at most 2,508 um (6,290,064 um2), 88 pads | 2,484 um | rel17 |
+| utilization outside the macros | 56% within 2 points | 57.4% routed | rel17, own check |
+| scan | 16 chains within 2% in shift cycles | 338 to 339 shift cycles, 1 lockup latch; shift simulation passes on the final netlist | rel17, own checks |
+| MBIST | under 50,000 cycles, passes on the final netlist | 21,987 core cycles through the TAP; passes, and names an injected fault in macro 7 | rel17, own check |
+| routing | no router marker, no antenna violation | none | rel17 |
+| DRC with density, LVS | clean | clean | rel17 |
+| static IR at the workload | 1.6% per rail | 0.480% VDD, 0.340% VSS | rel17 |
+| static IR at the MBIST activity (DR-9) | 1.6% per rail | 0.758% VDD, 0.558% VSS of 1.08 V at 100.0 mW | rel17, own check |
+| power at the workload | reported | 86.7 mW | rel17 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside shapes over 5 um | met | rel17, own check |
+| slew, capacitance | Liberty and SDC | met in every mode and corner (rel14: 1 macro input at slow, 3 at fast; release-1.0: 49 slews and 20 capacitance misses at slow) | rel17 |
+| clock-pin slew at typical | 150 ps | met | rel17 |
+| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | met in every mode and corner, worst 0.578 ns in capture at slow (release-1.0: 0.806 ns) | rel17 |
+| testbench on RTL, gates and final netlist | all runs pass | 22 of 22 gate runs, 16 of 16 bench items | rel17 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | 100% of the mutants and of the control mutants; 99.1% lines, 98.6% branches | rel17 and CI |
+| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | rel17, own check |
+| clock-domain crossings | listed, verified where possible | pass | rel17 |
+| boundary scan against the BSDL | EXTEST and SAMPLE/PRELOAD in BSDL order | passes on the RTL (CI) and the final netlist | rel17, own check |
+| hand-off views | built and readable | GDS, netlists, LEF, Liberty at 3 corners, SPEF at 3 RC corners, SDC per mode; read back | rel17, own check |
 
 The cell counts differ in what they count. The per-unit synthesis report
 gives 22,399 cells (21,812 in the CANDIDATES sweep of synthesis-1, before the
@@ -72,7 +66,7 @@ TAP controller was counted in), with wide multiplexers mapped as mux2 and
 mux4. The flow's flat synthesis maps the same RTL into 29,917 standard cells,
 and sign-off's synth_cells of 29,981 adds the 64 signal pads. Its logic_cells
 of 27,472 leaves out the 2,429 buffers that the flow removes, the ties and
-the pads. The final database of rel14 holds 42,243 placed cells (41,425 in release-1.0), which add tie cells,
+the pads. The final database of rel17 holds 42,250 placed cells (41,425 in release-1.0), which add tie cells,
 repair buffers, the clock trees, hold and delay cells, antenna diodes and one
 lockup latch (doc/integration.rst, Cell counts).
 
@@ -104,9 +98,10 @@ regenerates the BSDL and runs the boundary-scan testbench on the RTL, runs
 the flow through detailed placement with its checks (every endpoint
 constrained, no SDC name that matches nothing, legal macros, a connected
 grid, and the project's floorplan and scan check `scripts/check_floorplan.tcl`),
-and finally `signoff run --early` on the placed database. It took 9.9
-minutes on 15 cores beside a sign-off run, in a clean clone with an empty
-HOME, at commit 52c8f41 (6.4 minutes alone at a8c192e).
+and finally `signoff run --early` on the placed database. It took 10.6
+minutes with NUM_CORES=6 beside a sign-off build, in a clean clone with an
+empty HOME, at commit df2776e (6.4 minutes alone at a8c192e with the default
+of 8 threads).
 `.ci/run` installs what it needs and calls it.
 
 ## Sign-off
@@ -116,10 +111,11 @@ and scan, placement, clock tree, global route with its repair, detailed
 route, the ECO stage, GDS and the hand-off views in `build/fbc_chip/views`),
 runs `signoff run signoff/fbc_chip.toml` and then the project's own checks
 (`make own-checks`), which run whatever sign-off finds. It records the
-figures in runs/signoff.csv. Rel14 took 112.8 minutes at 8 threads from an
-empty build folder in one invocation: 35 minutes of detailed routing, 20 of
-the two ECO rounds and their extractions, and about 38 of sign-off and
-own checks, beside a CI run. Release 1.0 took 97.8 minutes.
+figures in runs/signoff.csv. Rel17 took 168.8 minutes at 8 threads from an
+empty build folder in one invocation: 58 minutes of detailed routing, 34 of
+the three ECO rounds and their extractions, and about 40 of sign-off and
+own checks, on a machine that ran slower than for rel16. Rel16, the same
+flow, took 110.9 minutes, 35 of them in detailed routing and 22 in the ECO.
 
 The own checks cover what the command does not measure: the scan chain
 definition and test-mode pin map written from the final database and
@@ -169,7 +165,7 @@ and the unit benches under `tests/unit/*/Makefile`.
 | constraints/ | one SDC per mode (func, bist, shift, capture) and the flow's own |
 | flow/ | ORFS synthesis settings and the project's own OpenROAD and KLayout stages |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, the locked limits and the pending list |
+| signoff/ | sign-off configuration and the locked limits |
 | runs/ | table of runs, run records, pictures and the recorded sign-off figures |
 
 ## Closed and open
@@ -177,41 +173,43 @@ and the unit benches under `tests/unit/*/Makefile`.
 Closed:
 
 - Specification, interface and design review (DR-1 to DR-12, R-13 to
-  R-28), the reference model, the RTL at CANDIDATES = 8 and an eleven-run
+  R-30), the reference model, the RTL at CANDIDATES = 8 and an eleven-run
   testbench. Coverage and mutants run in CI.
 - RTL freeze, with the die for 56% in the specification (Floorplan, Die
   outline), now derived from release-1.0's routed cells, and the die built
-  to it (2,484 um, 57.4% routed in rel14).
+  to it (2,484 um, 57.4% routed in rel17).
 - The flow estimates and extracts at sign-off's RC, and its extraction gives
   sign-off's slack exactly (runs/route-4.rst). Its layer values are fitted
-  to the kit's extraction of this design's routes, and both ECO rounds
-  repair on the extraction (runs/close-2.rst).
+  to the kit's extraction of this design's routes (runs/close-2.rst), and
+  three ECO rounds repair on the extraction, buffering a macro pin whose
+  driver is already the largest buffer (runs/close-3.rst).
 - Scan: 16 chains stitched in placement order, with lockup latches and
   falling-edge heads. Their definition and the test-mode pin map are
   committed in doc/handoff and compared with the final database, and the
   shift simulation passes on the final netlist.
 - Clock trees for core_clk, host_pclk and jtag_tck, with branches of their
   own for the falling-edge chain heads and the host capture registers; port
-  skew and clock-pin slew met in every mode and corner (rel14); a
+  skew and clock-pin slew met in every mode and corner (rel17); a
   routed database with no router marker and no antenna violation; a GDS with
   the kit's seal ring and the flow's fill.
 - Fast-corner hold, host capture skew, the jtag_tdo load, antennas and the
   die outline, missed in release-2 and met since release-1.0; utilization,
-  port skew and capacitance, missed in release-1.0 and met in rel14.
+  port skew and capacitance, missed in release-1.0 and met since rel14;
+  slow-corner setup and the macro input slews, missed in rel14 and met in
+  rel16 and rel17.
 - The hand-off views, the BSDL with its testbench, and the integration
   notes.
-- The full sign-off run in every mode and level (rel14), recorded in
-  runs/signoff.csv. Grid, IR, routing, power, equivalence, crossings,
-  gatesim on every netlist, DRC and LVS pass, and so do all own checks.
+- The full sign-off run in every mode and level (rel17), SIGNOFF PASS,
+  recorded in runs/signoff.csv. Every check passes, and so do all own
+  checks.
 
-Open (each with its figure in signoff/pending):
+Open:
 
-- Setup at the slow corner, -0.318 ns on 2 endpoints (TNS 0.322 ns), behind
-  the macro input below.
-- One macro input over slew at the slow and typical corners and three at
-  the fast corner, worst A_BIST_MEN of g_macro[1] at 0.833 ns against
-  0.595 ns, on a net whose driver is already the largest buffer; the ECO
-  adds no buffer on a routed net.
+- Nothing is pending at sign-off. The thinnest margins are setup at the slow
+  corner (+0.027 ns, in the decoder's unpacker), hold at the fast corner
+  (+0.048 ns, from the host receiver to the boundary-scan register in shift
+  and capture) and capture-mode port skew
+  (0.578 ns against 0.6 ns), all in rel17.
 - A board must assert jtag_trst_n at power-up, or a start pulse left in the
   TAP could start an MBIST run after the core reset (see the interface
   document, Resets).
