@@ -98,10 +98,9 @@ regenerates the BSDL and runs the boundary-scan testbench on the RTL, runs
 the flow through detailed placement with its checks (every endpoint
 constrained, no SDC name that matches nothing, legal macros, a connected
 grid, and the project's floorplan and scan check `scripts/check_floorplan.tcl`),
-and finally `signoff run --early` on the placed database. It took 10.6
-minutes with NUM_CORES=6 beside a sign-off build, in a clean clone with an
-empty HOME, at commit df2776e (6.4 minutes alone at a8c192e with the default
-of 8 threads).
+and finally `signoff run --early` on the placed database. It took 9.4
+minutes alone at its default of 8 threads, in a clean clone with an empty
+HOME, at commit 3af7fbe.
 `.ci/run` installs what it needs and calls it.
 
 ## Sign-off
