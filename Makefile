@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route gds signoff early placement-picture check-floorplan check-modes ci-flow ci model-check clean
+.PHONY: synth floorplan place cts route gds signoff release early placement-picture check-floorplan check-modes ci-flow ci model-check clean
 
 # SYNTHESIS
 # The per-unit area report runs in Yosys beside the flat ORFS synthesis.
@@ -148,12 +148,21 @@ gds: route
 include scripts/views.mk
 
 # SIGN-OFF
-# A full rebuild to GDS, then every check of the sign-off configuration.
-# The own checks run whatever the command finds, and either failure fails the target.
+# A full rebuild to GDS, the hand-off files that sign-off compares with doc/handoff, then every check of
+# the sign-off configuration, judged against runs/signoff.csv, and the own checks. Any failure fails
+# the target, and each part runs whatever the others found. SIGNOFF_FLAGS=--record renews the record.
+SIGNOFF_FLAGS ?=
 signoff: views
-	signoff run signoff/fbc_chip.toml --record --out $(SIGNOFF_FULL); status=$$?; \
+	$(MAKE) --no-print-directory -k scan-deliverables bsdl FBC_ODB=$(FINAL)/final.odb; handoff=$$?; \
+	signoff run signoff/fbc_chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL); status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks FBC_ODB=$(FINAL)/final.odb FBC_NETLIST=$(FINAL)/final.v; checks=$$?; \
-	exit $$(( status || checks ))
+	exit $$(( handoff || status || checks ))
+
+# The release bars on the build that make signoff left, with the faults of the configuration planted
+# in copies of the project.
+SIGNOFF_RELEASE ?= build/signoff_release
+release:
+	signoff run signoff/fbc_chip.toml --release --out $(SIGNOFF_RELEASE)
 
 # CHECKS
 check-modes: place

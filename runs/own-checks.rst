@@ -76,9 +76,6 @@ input and what the check printed or how it ended.
        15.39814 ns fast"; "annotates 43255 of the 43256 routed nets";
        sha256 mismatch; "yosys is not installed"; "no EdgeSeal shape";
        STA-0366; "has no pin jtag_tdo"
-   * - ``make scan-deliverables-compare``, ``make bsdl``
-     - an edited committed scan chain file; an edited committed BSDL
-     - the diff fails the target
    * - ``scripts/write_bsdl.py``
      - a table with a duplicated cell, a panel_data range one short, a
        supply pad listed twice; BSDL texts with a missing cell, a missing

@@ -11,7 +11,7 @@ OWN_OPENROAD = openroad -no_init -threads 4 -exit
 
 .PHONY: own-checks scan-deliverables scan-shift mbist-sim reset-x reset-x-netlist tm2-spacing core-utilization ir-bist
 
-own-checks: scan-deliverables scan-deliverables-compare scan-shift mbist-sim reset-x reset-x-netlist tm2-spacing \
+own-checks: scan-deliverables scan-shift mbist-sim reset-x reset-x-netlist tm2-spacing \
   core-utilization ir-bist bsdl bsdl-sim-netlist check-views
 	@echo "own checks passed"
 
@@ -40,22 +40,18 @@ ir-bist:
 	FBC_ODB=$(FBC_ODB) FBC_IR_DIR=$(OWN_CHECKS)/ir_bist $(OWN_OPENROAD) scripts/check_ir_bist.tcl
 
 # HAND-OFF
-# doc/handoff holds the committed scan chain definition, test-mode pin map and BSDL. The compare
-# targets regenerate them into the build folder and fail on any difference, and handoff-update
-# copies fresh ones over the committed files.
+# doc/handoff holds the committed scan chain definition, test-mode pin map and BSDL. scan-deliverables
+# and bsdl write them anew into DELIVERABLES, where the sign-off run's rebuilt check compares them with
+# the committed copies. handoff-update copies fresh ones over the committed files.
 HANDOFF = doc/handoff
 BSDL_WORK = $(OWN_CHECKS)/bsdl
 
-.PHONY: scan-deliverables-compare bsdl bsdl-sim bsdl-sim-netlist handoff-update
-
-scan-deliverables-compare: scan-deliverables
-	diff -u $(HANDOFF)/scan_chains.txt $(DELIVERABLES)/scan_chains.txt
-	diff -u $(HANDOFF)/test_pin_map.txt $(DELIVERABLES)/test_pin_map.txt
+.PHONY: bsdl bsdl-sim bsdl-sim-netlist handoff-update
 
 bsdl:
-	python3 scripts/write_bsdl.py --out $(BSDL_WORK)/fbc_chip.bsd
-	python3 scripts/write_bsdl.py --read $(BSDL_WORK)/fbc_chip.bsd --work $(BSDL_WORK)
-	diff -u $(HANDOFF)/fbc_chip.bsd $(BSDL_WORK)/fbc_chip.bsd
+	mkdir -p $(DELIVERABLES)
+	python3 scripts/write_bsdl.py --out $(DELIVERABLES)/fbc_chip.bsd
+	python3 scripts/write_bsdl.py --read $(DELIVERABLES)/fbc_chip.bsd --work $(BSDL_WORK)
 
 bsdl-sim:
 	scripts/check_bsdl.sh rtl $(HANDOFF)/fbc_chip.bsd $(OWN_CHECKS)/bsdl_rtl
@@ -63,8 +59,6 @@ bsdl-sim:
 bsdl-sim-netlist:
 	scripts/check_bsdl.sh $(FBC_NETLIST) $(HANDOFF)/fbc_chip.bsd $(OWN_CHECKS)/bsdl_netlist
 
-handoff-update: scan-deliverables
-	python3 scripts/write_bsdl.py --out $(BSDL_WORK)/fbc_chip.bsd
-	python3 scripts/write_bsdl.py --read $(BSDL_WORK)/fbc_chip.bsd --work $(BSDL_WORK)
+handoff-update: scan-deliverables bsdl
 	mkdir -p $(HANDOFF)
-	cp $(DELIVERABLES)/scan_chains.txt $(DELIVERABLES)/test_pin_map.txt $(BSDL_WORK)/fbc_chip.bsd $(HANDOFF)/
+	cp $(DELIVERABLES)/scan_chains.txt $(DELIVERABLES)/test_pin_map.txt $(DELIVERABLES)/fbc_chip.bsd $(HANDOFF)/

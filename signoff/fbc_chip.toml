@@ -27,6 +27,20 @@ synth = "build/fbc_chip/synth/1_2_yosys.v"
 odb = "build/fbc_chip/final/final.odb"
 gds = "build/fbc_chip/final/final.gds"
 
+# HAND-OFF FILES
+# make signoff writes them again from the final database and the BSDL generator's table.
+[[rebuilt]]
+committed = "doc/handoff/scan_chains.txt"
+built = "build/fbc_chip/deliverables/scan_chains.txt"
+
+[[rebuilt]]
+committed = "doc/handoff/test_pin_map.txt"
+built = "build/fbc_chip/deliverables/test_pin_map.txt"
+
+[[rebuilt]]
+committed = "doc/handoff/fbc_chip.bsd"
+built = "build/fbc_chip/deliverables/fbc_chip.bsd"
+
 # One SDC per mode; flow.sdc is the flow's own and is not signed off.
 [[mode]]
 name = "func"
@@ -176,3 +190,93 @@ scheme = "other"
 from = ["host_data"]
 to = ["u_core.u_host_rx.u_capture.data_capture"]
 reason = "host_data is sampled on host_pclk against its 7.0 ns and 1.0 ns input delays. It counts as asynchronous only because of the max-delay bound from these pins to the chain heads' scan inputs."
+
+# RELEASE FAULTS
+# Each own check of make signoff, planted in a copy of the project and its build.
+[[fault]]
+name = "shift_skipped_cell"
+build = "python3 tests/faults/damage_netlist.py shift_skipped_cell build/fbc_chip/final/final.v"
+command = "make scan-shift"
+says = "SHIFT FAIL"
+needs = ["build/fbc_chip/final/final.v", "build/fbc_chip/final/final.odb"]
+release = true
+
+[[fault]]
+name = "mbist_stuck_data_bit"
+build = "python3 tests/faults/damage_netlist.py mbist_stuck_data_bit build/fbc_chip/final/final.v"
+command = "make mbist-sim"
+says = "MBIST FAIL macro 2 failed is 1, expected 0"
+needs = ["build/fbc_chip/final/final.v"]
+release = true
+
+[[fault]]
+name = "reset_x_open_bist_enable"
+build = "python3 tests/faults/damage_netlist.py reset_x_open_bist_enable build/fbc_chip/final/final.v"
+command = "make reset-x-netlist"
+says = "macro 5 A_BIST_EN is z"
+needs = ["build/fbc_chip/final/final.v"]
+release = true
+
+[[fault]]
+name = "reset_x_tdo_enable"
+patch = "tests/faults/reset_x_tdo_enable.patch"
+command = "make reset-x"
+says = "jtag_tdo is x outside a shift"
+release = true
+
+[[fault]]
+name = "views_spef_net_missing"
+build = "python3 tests/faults/drop_spef_net.py build/fbc_chip/views/fbc_chip_slow_1p08V_125C.spef"
+command = "make check-views"
+says = "VIEWS FAIL fbc_chip_slow_1p08V_125C.spef annotates"
+needs = ["build/fbc_chip/final/final.odb", "build/fbc_chip/final/final.v", "build/fbc_chip/views/fbc_chip.gds",
+  "build/fbc_chip/views/fbc_chip.v", "build/fbc_chip/views/fbc_chip_pg.v", "build/fbc_chip/views/fbc_chip_slow_1p08V_125C.spef",
+  "build/fbc_chip/views/fbc_chip_typ_1p20V_25C.spef", "build/fbc_chip/views/fbc_chip_fast_1p32V_m40C.spef"]
+release = true
+
+[[fault]]
+name = "bsdl_duplicated_cell"
+patch = "tests/faults/bsdl_duplicated_cell.patch"
+command = "make bsdl"
+says = "port host_hsync has a second OBSERVE_ONLY cell"
+release = true
+
+[[fault]]
+name = "bsdl_panel_cells_swapped"
+patch = "tests/faults/bsdl_panel_cells_swapped.patch"
+command = "make bsdl-sim-netlist"
+says = "BSR FAIL 6 mismatches"
+needs = ["build/fbc_chip/final/final.v"]
+release = true
+
+[[fault]]
+name = "scan_chains_unbalanced"
+build = "openroad -no_init -threads 4 -exit tests/faults/scan_chains_unbalanced.tcl"
+command = "make scan-deliverables"
+says = "differ by more than 2%"
+needs = ["build/fbc_chip/final/final.odb"]
+release = true
+
+[[fault]]
+name = "tm2_straps_too_close"
+build = "openroad -no_init -threads 4 -exit tests/faults/tm2_straps_too_close.tcl"
+command = "make tm2-spacing"
+says = "um apart over"
+needs = ["build/fbc_chip/final/final.odb"]
+release = true
+
+[[fault]]
+name = "utilization_over_range"
+build = "openroad -no_init -threads 4 -exit tests/faults/utilization_over_range.tcl"
+command = "make core-utilization"
+says = "is more than 2 points from 56%"
+needs = ["build/fbc_chip/final/final.odb"]
+release = true
+
+[[fault]]
+name = "ir_bist_no_tm2_vdd"
+build = "openroad -no_init -threads 4 -exit tests/faults/ir_bist_no_tm2_vdd.tcl"
+command = "make ir-bist"
+says = "FBC-ERROR VDD drop"
+needs = ["build/fbc_chip/final/final.odb"]
+release = true

@@ -2,8 +2,9 @@ Test hand-off
 =============
 
 fbc_chip goes to chip integration with three test files beside the netlist and
-the layout. All three are generated, and each has a make target that writes it
-anew and fails when the committed copy differs.
+the layout. All three are generated. ``make signoff`` writes each anew into
+``build/fbc_chip/deliverables``, and the sign-off run's rebuilt check fails
+when a committed copy differs from the one just built.
 
 .. list-table::
    :header-rows: 1
@@ -18,22 +19,22 @@ anew and fails when the committed copy differs.
        shift order with their clock and edge, lockup latches, length in
        shift cycles
      - scripts/write_scan_deliverables.tcl from the final database
-     - make scan-deliverables-compare
+     - sign-off, rebuilt
    * - test_pin_map.txt
      - the use of each pad with test_mode high
      - scripts/write_scan_deliverables.tcl from the final database
-     - make scan-deliverables-compare
+     - sign-off, rebuilt
    * - fbc_chip.bsd
      - BSDL (IEEE 1149.1-2001) of the TAP and the boundary-scan register
      - scripts/write_bsdl.py from its own table
-     - make bsdl
+     - sign-off, rebuilt
 
 The committed scan files were written from the placed database of the build
 of release-1.0 (5,437 scan cells on 16 chains of 338 to 339 shift cycles, one
 lockup latch). The chains are fixed when they are stitched after global
 placement, and the files leave out cell sizes, so the placed and the final
-database give the same files, and ``make signoff`` compares them with the
-final one. ``make handoff-update`` writes all three files from the database
+database give the same files, and sign-off compares them with the ones
+written from the final database. ``make handoff-update`` writes all three files from the database
 named by FBC_ODB and copies them here.
 
 Boundary scan

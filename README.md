@@ -108,17 +108,24 @@ HOME, at commit 3af7fbe.
 `make signoff` rebuilds every result from the checkout (synthesis, floorplan
 and scan, placement, clock tree, global route with its repair, detailed
 route, the ECO stage, GDS and the hand-off views in `build/fbc_chip/views`),
-runs `signoff run signoff/fbc_chip.toml` and then the project's own checks
-(`make own-checks`), which run whatever sign-off finds. It records the
-figures in runs/signoff.csv. Rel17 took 168.8 minutes at 8 threads from an
+writes the scan chain definition, the test-mode pin map and the BSDL anew
+into `build/fbc_chip/deliverables`, runs `signoff run signoff/fbc_chip.toml`
+and then the project's own checks (`make own-checks`), which run whatever
+sign-off finds. Sign-off judges the run's figures against runs/signoff.csv
+(the record check) and the three hand-off files against their committed
+copies in doc/handoff (the rebuilt check). `make signoff SIGNOFF_FLAGS=--record`
+renews the record instead. `make release` then runs
+`signoff run signoff/fbc_chip.toml --release` on that build: every check
+again, the lock beside the checkout, and the faults of the configuration,
+each planted in a copy of the project to show that an own check fails on
+it. Rel17 took 168.8 minutes at 8 threads from an
 empty build folder in one invocation: 58 minutes of detailed routing, 34 of
 the three ECO rounds and their extractions, and about 40 of sign-off and
 own checks, on a machine that ran slower than for rel16. Rel16, the same
 flow, took 110.9 minutes, 35 of them in detailed routing and 22 in the ECO.
 
 The own checks cover what the command does not measure: the scan chain
-definition and test-mode pin map written from the final database and
-compared with the committed copies, the shift simulation through every chain
+definition and test-mode pin map written from the final database, the shift simulation through every chain
 and the MBIST simulation through the TAP on the final netlist (passing, and
 failing on an injected fault), a four-state Icarus simulation of the RTL and
 the netlist in which no control output is unknown after reset, the
@@ -184,7 +191,8 @@ Closed:
   driver is already the largest buffer (runs/close-3.rst).
 - Scan: 16 chains stitched in placement order, with lockup latches and
   falling-edge heads. Their definition and the test-mode pin map are
-  committed in doc/handoff and compared with the final database, and the
+  committed in doc/handoff, and sign-off compares them with the ones written
+  from the final database. The
   shift simulation passes on the final netlist.
 - Clock trees for core_clk, host_pclk and jtag_tck, with branches of their
   own for the falling-edge chain heads and the host capture registers; port
