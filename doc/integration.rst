@@ -10,14 +10,17 @@ memory BIST and the status registers, and the test_mode pin turns 16 host and
 16 panel data pads into scan inputs and outputs.
 
 We keep these notes for the engineers who take the die into a package, onto a
-board and onto a tester. The measured figures come from run rel17, the build
-of commit df2776e by ``make signoff`` in a fresh clone from an empty build
-folder, unless another run is named. Sign-off on rel17 ends in SIGNOFF PASS,
-and every own check passes. Rel16, the build of commit 9eb3cef, has the same
-flow and gave the same figures. The die, core and pad positions are also those
-of runs rel13 and rel14 (commits 99ac403 and 5d5770c), which build the same
-2,484 um die.
-The thinnest margins of rel17 are listed under Open items. The ports,
+board and onto a tester. The measured figures come from run rel18, the
+release build of release 1.1: commit 09e2a79 built by ``make signoff`` in a
+fresh clone from an empty build folder, unless another run is named. Sign-off
+on rel18 ends in SIGNOFF PASS, every own check passes, and the release run
+``signoff run --release`` on the same build passes too. Rel18's final DEF and
+netlist are identical to those of rel17 (commit df2776e), and so is every
+figure below. Rel16, the build of commit 9eb3cef, has the same flow and gave
+the same figures. The die, core and pad positions are also those of runs
+rel13 and rel14 (commits 99ac403 and 5d5770c), which build the same 2,484 um
+die.
+The thinnest margins of rel18 are listed under Open items. The ports,
 registers and their behaviour are defined in the Vuoksi-FBC interface, and
 these notes point to its sections instead of repeating them.
 
@@ -26,7 +29,7 @@ Die and pad ring
 
 The die is 2,484 x 2,484 um, seal ring included, and the core inside the pad
 ring is 1,764.00 x 1,761.48 um with its lower-left corner at (360.00, 362.88)
-(runs rel13, rel14, rel16 and rel17). Each side has 22 pads at a pitch of 83 um
+(runs rel13, rel14, rel16, rel17 and rel18). Each side has 22 pads at a pitch of 83 um
 between corner cells of 180 um, with I/O fillers between them. Each pad carries
 a 70 x 70 um bond pad outside its cell. The bond-pad centres lie 105 um in from
 the die edge, at 371 + 83n um along the side for position n. Positions count
@@ -34,7 +37,7 @@ from the south end of the west and east sides and from the west end of the
 south and north sides, in die coordinates with the origin at the south-west
 corner.
 
-.. list-table:: Pads by position (runs rel13, rel14, rel16 and rel17)
+.. list-table:: Pads by position (runs rel13, rel14, rel16, rel17 and rel18)
    :header-rows: 1
 
    * - n
@@ -270,10 +273,10 @@ The registers that take the host pins and the falling-edge registers that
 launch the macro inputs each have a clock branch of their own, delayed towards
 the mean arrival of their clock. In func mode the host capture registers lie
 within 0.215 ns of the host_pclk mean at the slow corner, 0.117 ns at the
-typical and 0.104 ns at the fast one (run rel17). The falling-edge registers
+typical and 0.104 ns at the fast one (run rel18). The falling-edge registers
 lie within 0.633, 0.432 and 0.281 ns of the core_clk mean.
 
-.. list-table:: Mean clock arrival at the registers from the clock pin, ns (run rel17)
+.. list-table:: Mean clock arrival at the registers from the clock pin, ns (run rel18)
    :header-rows: 1
 
    * - Clock
@@ -334,7 +337,7 @@ A board brings the chip up as follows:
 
 test_mode changes only while rst_n is low, and rst_n stays low for its minimum
 length after test_mode falls. The full rules, including what a reset of one
-domain alone does, are in the Vuoksi-FBC interface (Resets). In run rel17
+domain alone does, are in the Vuoksi-FBC interface (Resets). In run rel18
 the recovery and removal checks pass in all modes and corners, and the
 testbench's reset runs (``test=resets`` and ``test=reset_cdc``) pass on the
 final netlist.
@@ -348,7 +351,7 @@ in current. Sign-off measures it at the workload, and the project's own check
 measures it at the MBIST activity, where six macros are accessed in each
 cycle.
 
-.. list-table:: Power and static drop (run rel17)
+.. list-table:: Power and static drop (run rel18)
    :header-rows: 1
 
    * - Condition
@@ -422,7 +425,7 @@ the host setup at the slow corner is 17.361 - 7.0 - 6.813 = 3.548 ns before
 the host_pclk edge, and a hold of 1.0 - 1.174 = -0.174 ns at the fast corner
 means that the data may change 0.174 ns before that edge.
 
-.. list-table:: Port timing in func mode, ns (run rel17)
+.. list-table:: Port timing in func mode, ns (run rel18)
    :header-rows: 1
 
    * - Figure
@@ -556,7 +559,7 @@ TAP works as in function mode.
      - functional outputs, which follow chain data during shift
 
 Every flip-flop except the 262 of the TAP and the boundary-scan register is on
-one of 16 chains, 5,437 scan flip-flops in all (run rel17). The chains are
+one of 16 chains, 5,437 scan flip-flops in all (run rel18). The chains are
 stitched in placement order. The 103 falling-edge flip-flops, which launch the
 macro inputs, stand at the heads of chains 0 to 13, because a rising-edge cell
 followed by a falling-edge one would lose a bit in shift. The half-cycle steps
@@ -565,7 +568,7 @@ shifts in one cycle less than it has cells. One lockup latch (sg13g2_dllrq_1,
 open while core_clk is low) stands in chain 13 where it passes from core_clk
 to host_pclk.
 
-.. list-table:: Scan chains (run rel17)
+.. list-table:: Scan chains (run rel18)
    :header-rows: 1
 
    * - Chains
@@ -602,7 +605,7 @@ rising edge, and 5 ns each in capture. The scan chain definition lists the
 cells of each chain in shift order.
 
 The project's shift simulation flushes all 16 chains on the final netlist
-(``SHIFT PASS 16 chains, 595 shift cycles at 40 ns``, run rel17). In
+(``SHIFT PASS 16 chains, 595 shift cycles at 40 ns``, run rel18). In
 sign-off the shift mode has 7.233 ns of setup slack at the slow corner. In
 capture the worst setup slack is 0.695 ns at the slow corner, from the last
 cell of chain 7 to panel_data[7], and 3.954 ns from host_data[0] into a chain
@@ -659,7 +662,7 @@ On the final netlist the project's MBIST simulation reads
 the tested bits of all twelve macros set. It saw done 21,987 core cycles
 (190.9 us) after the Update-DR of the start, polling through the TAP at 20
 MHz. With a stuck bit planted at word 300 of macro 7 it reads that macro
-failed at address 300 (run rel17). The simulation uses the kit's
+failed at address 300 (run rel18). The simulation uses the kit's
 behavioural model of the SRAM.
 
 Hand-off views
@@ -669,10 +672,10 @@ Hand-off views
 into ``build/fbc_chip/views``, and ``make signoff`` builds them on its way to
 the sign-off run. Each Liberty corner is written in an OpenROAD session of its
 own. ``make check-views`` reads every view back and compares it with the
-final database. In run rel17 all views were built and all passed that
+final database. In run rel18 all views were built and all passed that
 check.
 
-.. list-table:: Hand-off views (run rel17)
+.. list-table:: Hand-off views (run rel18)
    :header-rows: 1
 
    * - View
@@ -711,7 +714,7 @@ check.
 
 The kit's extraction rules are nominal only, and sign-off takes the maximum
 and minimum RC as the nominal capacitance times 1.12 and 0.88. Sign-off judges
-the GDS (DRC with density and LVS, both clean in run rel17) but compares
+the GDS (DRC with density and LVS, both clean in run rel18) but compares
 none of the other views with its own analysis.
 
 The test hand-off lies in ``doc/handoff/``: the scan chain definition and the
@@ -745,30 +748,30 @@ counts that flat netlist and the final database.
        macros
    * - the same report on the frozen RTL
      - 22,399
-     - rel17
+     - rel18
      - as above, with the TAP controller now counted in fbc_tap
    * - sign-off ``synth_cells``
      - 29,981
-     - rel17
+     - rel18
      - all cells with signal pins in the flow's flat synthesis netlist
        except the macros, which is 29,917 standard cells and 64 signal pads
    * - sign-off ``logic_cells``
      - 27,472
-     - rel17
+     - rel18
      - ``synth_cells`` without the 2,429 buffers, the 17 tie cells and the
        63 input and output pads, which sign-off counts as buffers
    * - sign-off ``placed_cells``
      - 42,250
-     - rel17
+     - rel18
      - all instances in the core rows that have signal pins in the final
        database. Fillers, pads, corners, bond pads and macros are left out.
 
-Between the sweep and rel17 the per-unit total grew by 587 cells, over half
+Between the sweep and rel18 the per-unit total grew by 587 cells, over half
 of them in the line buffer (3,973 to 4,297 cells). Since close-1 the report
 also counts the TAP controller, which it used to miss, and the units' figures
 moved by a few tens of cells with that change of hierarchy (the encoder from
 7,786 in release-2 to 7,762). The RTL did not change between release-2 and
-close-1, and rel17 builds the same RTL as close-1.
+close-1, and rel18 builds the same RTL as close-1.
 
 The flat netlist has 27,488 standard cells besides the buffers (21,772 gates,
 5,699 flip-flops and 17 tie cells), which is 5,089 more than the per-unit
@@ -778,7 +781,7 @@ uses 2,381 mux2 and 120 mux4 cells, and the flat run 464 mux2 and no mux4, with
 run also has 30 fewer registers. The flow removes the 2,429 synthesis buffers
 at the floorplan.
 
-.. list-table:: From the synthesis netlist to the final database (run rel17)
+.. list-table:: From the synthesis netlist to the final database (run rel18)
    :header-rows: 1
 
    * - Part of the final database
@@ -838,12 +841,12 @@ pads, 12 macros, 4 corner cells and 180 I/O fillers.
 Open items
 ----------
 
-No sign-off item is open in run rel17. The margins below are the thinnest in
+No sign-off item is open in run rel18. The margins below are the thinnest in
 its sign-off report. The slacks include the uncertainties and derates given
 under Clocks, and they leave little room beyond the clocks and corners that
 sign-off assumes.
 
-.. list-table:: Thinnest margins (run rel17)
+.. list-table:: Thinnest margins (run rel18)
    :header-rows: 1
 
    * - Figure

@@ -362,6 +362,15 @@ utilization is the cells' share of the core outside the macros.
      - 166 at global route
      - 0 router markers; DRC and LVS clean; no antenna net
      - 749,413 um2, 57.4%
+   * - rel18
+     - 09e2a79 (release 1.1, flow of 9eb3cef), rebuilt from an empty folder by make signoff, then make release
+     - full sign-off run and own checks, SIGNOFF PASS; release run, SIGNOFF PASS
+     - +0.027 slow, sign-off
+     - 0.000, sign-off
+     - +0.048 fast, met in every mode
+     - 166 at global route
+     - 0 router markers; DRC and LVS clean; no antenna net
+     - 749,413 um2, 57.4% (final DEF identical to rel17's)
 
 Records:
 
@@ -387,10 +396,12 @@ Records:
   clean builds rel13 and rel14.
 - ``close-3.rst``: macro input buffers (trial c4), a third ECO round (trial
   c5), and the clean builds rel16 and rel17, the closing build.
+- ``release-1.1.rst``: the release build rel18 of release 1.1 and its
+  release run, with the faults planted.
 - ``gpl-timing-driven.rst``: the OpenSTA abort of timing-driven placement
   and its reproducer.
 - ``own-checks.rst``: the bad input on which each own check failed.
 - ``placed.png``: the placed design of placement-1 (power nets hidden).
-- ``placed_units.png``: the placement of rel13, rel14, rel16 and rel17 (the same placement) coloured by unit.
+- ``placed_units.png``: the placement of rel13, rel14, rel16, rel17 and rel18 (the same placement) coloured by unit.
 - ``routed_violating.png``: route-1's routing, with its router violations.
 - ``routed.png``: the routed layout of the latest closing build (supply nets hidden).

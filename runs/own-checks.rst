@@ -104,3 +104,73 @@ input and what the check printed or how it ended.
    * - unit benches under ``tests/unit``
      - broken copies listed in each Makefile's ``broken`` or fault targets
      - each fails as listed there
+
+Release faults
+--------------
+
+Each own check that ``make signoff`` runs on the final build also has a
+``[[fault]]`` entry with ``release = true`` in the sign-off configuration,
+so that ``signoff run --release`` (``make release``) plants its bad input in
+a copy of the project and its build and requires the check to fail with the
+line given. The build scripts and patches are in ``tests/faults``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Own check
+     - Bad input planted in the copy
+     - Line required
+   * - scan_chains_unbalanced
+     - ``make scan-deliverables``
+     - the last ten cells of chain 1 moved to the end of chain 2 in the
+       final database (both core_clk only)
+     - differ by more than 2%
+   * - shift_skipped_cell
+     - ``make scan-shift``
+     - in the final netlist, a cell in the middle of chain 5 takes SCD from
+       the net that feeds the cell before it
+     - SHIFT FAIL
+   * - mbist_stuck_data_bit
+     - ``make mbist-sim``
+     - A_BIST_DIN[17] of macro 2 tied low in the final netlist
+     - MBIST FAIL macro 2 failed is 1, expected 0
+   * - reset_x_tdo_enable
+     - ``make reset-x``
+     - the RTL without the reset of the TDO output enable (a patch)
+     - jtag_tdo is x outside a shift
+   * - reset_x_open_bist_enable
+     - ``make reset-x-netlist``
+     - A_BIST_EN of macro 5 left open in the final netlist
+     - macro 5 A_BIST_EN is z
+   * - tm2_straps_too_close
+     - ``make tm2-spacing``
+     - two 8 um TopMetal2 straps, VDD and VSS, 3 um apart over 200 um added
+       to the final database
+     - um apart over
+   * - utilization_over_range
+     - ``make core-utilization``
+     - 881 sg13g2_buf_16 cells added to the final database (60.4%)
+     - is more than 2 points from 56%
+   * - ir_bist_no_tm2_vdd
+     - ``make ir-bist``
+     - the 29 VDD TopMetal2 core straps deleted from the final database
+     - FBC-ERROR VDD drop
+   * - bsdl_duplicated_cell
+     - ``make bsdl``
+     - the generator's table with the host_hsync cell listed twice (a patch)
+     - port host_hsync has a second OBSERVE_ONLY cell
+   * - bsdl_panel_cells_swapped
+     - ``make bsdl-sim-netlist``
+     - the committed BSDL with the ports of cells 5 and 6 exchanged (a patch)
+     - BSR FAIL 6 mismatches
+   * - views_spef_net_missing
+     - ``make check-views``
+     - the first net's section removed from the slow SPEF of the views
+     - VIEWS FAIL fbc_chip_slow_1p08V_125C.spef annotates
+
+On a copy of rel17's build, with ``release = true`` taken out so that
+``signoff run --only faults`` would plant them, all eleven were caught in
+194 s. The committed scan chain definition, pin map and BSDL are compared
+with the built ones by sign-off's rebuilt check, which replaced the project's
+own diff of these files.

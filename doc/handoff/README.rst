@@ -83,24 +83,25 @@ The bench checks the following, all from the BSDL under test:
 The patterns give cell k the bits of k + 1 and their complements, so any two
 cells differ in at least one pattern and a swap of two cells fails.
 
-.. list-table:: Results on the files of run release-2
+.. list-table:: Results on the files of run rel18 (release 1.1) and of CI at the same commit
    :header-rows: 1
 
    * - Run
      - Result
      - Time
    * - make bsdl
-     - the generated BSDL equals the committed copy, GHDL accepts it
+     - the generator reads its BSDL back equal to its table, GHDL accepts it
      - under 1 s
-   * - make bsdl-sim (RTL)
+   * - sign-off, rebuilt
+     - the scan chain definition, the pin map and the BSDL built in rel18
+       equal the committed copies
+     - under 1 s
+   * - make bsdl-sim (RTL, in CI)
      - BSR PASS, 57 cells, IDCODE 1fbc0001, 16 codes
-     - 1 s
+     - under 1 s
    * - make bsdl-sim-netlist (final netlist)
      - BSR PASS, 57 cells, IDCODE 1fbc0001, 16 codes
-     - 6 s
-   * - make scan-deliverables-compare
-     - no difference
-     - 2 s
+     - 5 s
 
 The bench fails, on the RTL and on the netlist, with a BSDL in which two panel
 cells or two host_data cells are swapped. On the RTL it also fails with a wrong

@@ -11,54 +11,61 @@ in [doc/specification.rst](doc/specification.rst), its ports and registers in
 
 <img src="runs/routed.png" width="320" alt="fbc_chip after routing (supply nets hidden)">
 
-**Sign-off: SIGNOFF PASS.** The closing build, rel17, is one `make signoff`
-of commit df2776e from a clean clone with an empty build folder at 8 threads.
-It rebuilds a routed database with no router marker and no antenna
-violation, a GDS of 2,484 um with the kit's seal ring and the flow's fill,
-and the hand-off views, then runs sign-off and the own checks. Sign-off
-passes every check, with nothing pending, and every own check passes,
-utilization at 57.4%. Setup at the slow corner is met by 0.027 ns, hold at
-the fast corner by 0.048 ns, and capture-mode port skew is 0.578 ns against
-0.6 ns. [runs/close-3.rst](runs/close-3.rst) records the run, the build rel16
-before it and the trials. Release 1.0 (commit d22da8f,
-[runs/release-1.0.rst](runs/release-1.0.rst)) is the last release.
+**Release 1.1: SIGNOFF PASS.** Release 1.1 is commit 09e2a79. Its release
+build, rel18, is one `make signoff` of that commit in a fresh clone beside
+the lock, with an empty build folder, at 8 threads. It rebuilds a routed
+database with no router marker and no antenna violation, a GDS of 2,484 um
+with the kit's seal ring and the flow's fill, and the hand-off views, then
+runs sign-off and the own checks. Sign-off passes every check with nothing
+pending, the lock, the rebuilt hand-off files and the record included, and
+every own check passes. `signoff run signoff/fbc_chip.toml --release` on the
+same build also ends in SIGNOFF PASS, with eleven faults planted in copies of
+the project and each caught by its own check. Setup at the slow corner is
+met by 0.027 ns, hold at the fast corner by 0.048 ns, and capture-mode port
+skew is 0.578 ns against 0.6 ns. Rel18's final DEF and netlist are identical
+to those of rel17, the closing build of df2776e, and its GDS differs only in
+the time stamps. [runs/release-1.1.rst](runs/release-1.1.rst) records the
+release, and [runs/close-3.rst](runs/close-3.rst) the closure before it.
+Release 1.0 (commit d22da8f, [runs/release-1.0.rst](runs/release-1.0.rst))
+was not signed off: its build ended in SIGNOFF FAIL, with setup at the slow
+corner, port skew, slew and capacitance missed and utilization at 52.4%.
 
 ## Targets and results
 
-Sign-off figures come from run rel17, the full `signoff run` on the clean
-build of commit df2776e (flow of 9eb3cef, RTL of 664748d), recorded in
-[runs/signoff.csv](runs/signoff.csv). The own checks ran on the same
-database, netlist and layout. Rel14's figures are in
-[runs/close-2.rst](runs/close-2.rst) and release 1.0's in
-[runs/release-1.0.rst](runs/release-1.0.rst).
+Sign-off figures come from run rel18, the full `signoff run` on the release
+build of commit 09e2a79 (flow of 9eb3cef, RTL of 664748d), within 2% of
+[runs/signoff.csv](runs/signoff.csv), which rel17 recorded and rel18 equals
+in every figure. The own checks ran on the same database, netlist and
+layout. Rel14's figures are in [runs/close-2.rst](runs/close-2.rst) and
+release 1.0's in [runs/release-1.0.rst](runs/release-1.0.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| func and bist setup, slow corner | met | met, +0.027 ns (rel14: -0.318 ns, 2 endpoints; release-1.0: -0.449 ns, 38 endpoints) | rel17 |
-| setup, typical corner | met | met | rel17 |
-| hold, fast corner | met | met, +0.048 ns | rel17 |
-| shift and capture removal, host crossings | met | met | rel17 |
-| throughput (bench_line_cycles) | at most 2,560 | 2,560 | rel17 and CI |
-| cells | 32,000 planned, 64,000 ceiling | 27,472 logic cells at synthesis; 42,250 placed, 749,413 um2 | rel17 |
-| die | at most 2,508 um (6,290,064 um2), 88 pads | 2,484 um | rel17 |
-| utilization outside the macros | 56% within 2 points | 57.4% routed | rel17, own check |
-| scan | 16 chains within 2% in shift cycles | 338 to 339 shift cycles, 1 lockup latch; shift simulation passes on the final netlist | rel17, own checks |
-| MBIST | under 50,000 cycles, passes on the final netlist | 21,987 core cycles through the TAP; passes, and names an injected fault in macro 7 | rel17, own check |
-| routing | no router marker, no antenna violation | none | rel17 |
-| DRC with density, LVS | clean | clean | rel17 |
-| static IR at the workload | 1.6% per rail | 0.480% VDD, 0.340% VSS | rel17 |
-| static IR at the MBIST activity (DR-9) | 1.6% per rail | 0.758% VDD, 0.558% VSS of 1.08 V at 100.0 mW | rel17, own check |
-| power at the workload | reported | 86.7 mW | rel17 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside shapes over 5 um | met | rel17, own check |
-| slew, capacitance | Liberty and SDC | met in every mode and corner (rel14: 1 macro input at slow, 3 at fast; release-1.0: 49 slews and 20 capacitance misses at slow) | rel17 |
-| clock-pin slew at typical | 150 ps | met | rel17 |
-| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | met in every mode and corner, worst 0.578 ns in capture at slow (release-1.0: 0.806 ns) | rel17 |
-| testbench on RTL, gates and final netlist | all runs pass | 22 of 22 gate runs, 16 of 16 bench items | rel17 |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | 100% of the mutants and of the control mutants; 99.1% lines, 98.6% branches | rel17 and CI |
-| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | rel17, own check |
-| clock-domain crossings | listed, verified where possible | pass | rel17 |
-| boundary scan against the BSDL | EXTEST and SAMPLE/PRELOAD in BSDL order | passes on the RTL (CI) and the final netlist | rel17, own check |
-| hand-off views | built and readable | GDS, netlists, LEF, Liberty at 3 corners, SPEF at 3 RC corners, SDC per mode; read back | rel17, own check |
+| func and bist setup, slow corner | met | met, +0.027 ns (rel14: -0.318 ns, 2 endpoints; release-1.0: -0.449 ns, 38 endpoints) | rel18 (09e2a79) |
+| setup, typical corner | met | met | rel18 (09e2a79) |
+| hold, fast corner | met | met, +0.048 ns | rel18 (09e2a79) |
+| shift and capture removal, host crossings | met | met | rel18 (09e2a79) |
+| throughput (bench_line_cycles) | at most 2,560 | 2,560 | rel18 (09e2a79) and CI |
+| cells | 32,000 planned, 64,000 ceiling | 27,472 logic cells at synthesis; 42,250 placed, 749,413 um2 | rel18 (09e2a79) |
+| die | at most 2,508 um (6,290,064 um2), 88 pads | 2,484 um | rel18 (09e2a79) |
+| utilization outside the macros | 56% within 2 points | 57.4% routed | rel18 (09e2a79), own check |
+| scan | 16 chains within 2% in shift cycles | 338 to 339 shift cycles, 1 lockup latch; shift simulation passes on the final netlist | rel18 (09e2a79), own checks |
+| MBIST | under 50,000 cycles, passes on the final netlist | 21,987 core cycles through the TAP; passes, and names an injected fault in macro 7 | rel18 (09e2a79), own check |
+| routing | no router marker, no antenna violation | none | rel18 (09e2a79) |
+| DRC with density, LVS | clean | clean | rel18 (09e2a79) |
+| static IR at the workload | 1.6% per rail | 0.480% VDD, 0.340% VSS | rel18 (09e2a79) |
+| static IR at the MBIST activity (DR-9) | 1.6% per rail | 0.758% VDD, 0.558% VSS of 1.08 V at 100.0 mW | rel18 (09e2a79), own check |
+| power at the workload | reported | 86.7 mW | rel18 (09e2a79) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside shapes over 5 um | met | rel18 (09e2a79), own check |
+| slew, capacitance | Liberty and SDC | met in every mode and corner (rel14: 1 macro input at slow, 3 at fast; release-1.0: 49 slews and 20 capacitance misses at slow) | rel18 (09e2a79) |
+| clock-pin slew at typical | 150 ps | met | rel18 (09e2a79) |
+| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | met in every mode and corner, worst 0.578 ns in capture at slow (release-1.0: 0.806 ns) | rel18 (09e2a79) |
+| testbench on RTL, gates and final netlist | all runs pass | 22 of 22 gate runs, 16 of 16 bench items | rel18 (09e2a79) |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | 100% of the mutants and of the control mutants; 99.1% lines, 98.6% branches | rel18 (09e2a79) and CI |
+| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | rel18 (09e2a79), own check |
+| clock-domain crossings | listed, verified where possible | pass | rel18 (09e2a79) |
+| boundary scan against the BSDL | EXTEST and SAMPLE/PRELOAD in BSDL order | passes on the RTL (CI) and the final netlist | rel18 (09e2a79), own check |
+| hand-off views | built and readable | GDS, netlists, LEF, Liberty at 3 corners, SPEF at 3 RC corners, SDC per mode; read back | rel18 (09e2a79), own check |
 
 The cell counts differ in what they count. The per-unit synthesis report
 gives 22,399 cells (21,812 in the CANDIDATES sweep of synthesis-1, before the
@@ -66,7 +73,7 @@ TAP controller was counted in), with wide multiplexers mapped as mux2 and
 mux4. The flow's flat synthesis maps the same RTL into 29,917 standard cells,
 and sign-off's synth_cells of 29,981 adds the 64 signal pads. Its logic_cells
 of 27,472 leaves out the 2,429 buffers that the flow removes, the ties and
-the pads. The final database of rel17 holds 42,250 placed cells (41,425 in release-1.0), which add tie cells,
+the pads. The final database of rel18 holds 42,250 placed cells (41,425 in release-1.0), which add tie cells,
 repair buffers, the clock trees, hold and delay cells, antenna diodes and one
 lockup latch (doc/integration.rst, Cell counts).
 
@@ -98,9 +105,10 @@ regenerates the BSDL and runs the boundary-scan testbench on the RTL, runs
 the flow through detailed placement with its checks (every endpoint
 constrained, no SDC name that matches nothing, legal macros, a connected
 grid, and the project's floorplan and scan check `scripts/check_floorplan.tcl`),
-and finally `signoff run --early` on the placed database. It took 9.4
-minutes alone at its default of 8 threads, in a clean clone with an empty
-HOME, at commit 3af7fbe.
+and finally `signoff run --early` on the placed database. At the release
+commit 09e2a79 it passed in 5.7 minutes at NUM_CORES=6, in a clean clone with
+an empty HOME, beside the release build. At commit 3af7fbe it took 9.4
+minutes alone at its default of 8 threads, on a machine that ran slower.
 `.ci/run` installs what it needs and calls it.
 
 ## Sign-off
@@ -118,11 +126,11 @@ renews the record instead. `make release` then runs
 `signoff run signoff/fbc_chip.toml --release` on that build: every check
 again, the lock beside the checkout, and the faults of the configuration,
 each planted in a copy of the project to show that an own check fails on
-it. Rel17 took 168.8 minutes at 8 threads from an
-empty build folder in one invocation: 58 minutes of detailed routing, 34 of
-the three ECO rounds and their extractions, and about 40 of sign-off and
-own checks, on a machine that ran slower than for rel16. Rel16, the same
-flow, took 110.9 minutes, 35 of them in detailed routing and 22 in the ECO.
+it. Rel18, the release build, took 107.5 minutes at 8 threads from an
+empty build folder in one invocation: 36 minutes of detailed routing, 22 of
+the three ECO rounds and their extractions, and 31 of the hand-off files,
+sign-off and own checks. `make release` then took 31.7 minutes.
+Rel17, the same flow, took 168.8 minutes on a machine that ran slower.
 
 The own checks cover what the command does not measure: the scan chain
 definition and test-mode pin map written from the final database, the shift simulation through every chain
@@ -183,7 +191,7 @@ Closed:
   testbench. Coverage and mutants run in CI.
 - RTL freeze, with the die for 56% in the specification (Floorplan, Die
   outline), now derived from release-1.0's routed cells, and the die built
-  to it (2,484 um, 57.4% routed in rel17).
+  to it (2,484 um, 57.4% routed in rel18).
 - The flow estimates and extracts at sign-off's RC, and its extraction gives
   sign-off's slack exactly (runs/route-4.rst). Its layer values are fitted
   to the kit's extraction of this design's routes (runs/close-2.rst), and
@@ -192,23 +200,27 @@ Closed:
 - Scan: 16 chains stitched in placement order, with lockup latches and
   falling-edge heads. Their definition and the test-mode pin map are
   committed in doc/handoff, and sign-off compares them with the ones written
-  from the final database. The
-  shift simulation passes on the final netlist.
+  from the final database. The shift simulation passes on the final
+  netlist.
 - Clock trees for core_clk, host_pclk and jtag_tck, with branches of their
   own for the falling-edge chain heads and the host capture registers; port
-  skew and clock-pin slew met in every mode and corner (rel17); a
+  skew and clock-pin slew met in every mode and corner (rel18); a
   routed database with no router marker and no antenna violation; a GDS with
   the kit's seal ring and the flow's fill.
 - Fast-corner hold, host capture skew, the jtag_tdo load, antennas and the
   die outline, missed in release-2 and met since release-1.0; utilization,
   port skew and capacitance, missed in release-1.0 and met since rel14;
   slow-corner setup and the macro input slews, missed in rel14 and met in
-  rel16 and rel17.
+  rel16, rel17 and rel18.
 - The hand-off views, the BSDL with its testbench, and the integration
   notes.
-- The full sign-off run in every mode and level (rel17), SIGNOFF PASS,
-  recorded in runs/signoff.csv. Every check passes, and so do all own
-  checks.
+- The full sign-off run in every mode and level, SIGNOFF PASS in rel17
+  (recorded in runs/signoff.csv) and again in rel18, the release build of
+  release 1.1, judged against that record. Every check passes, and so do
+  all own checks.
+- The release bars of release 1.1: `signoff run --release` on rel18 passes,
+  with the lock, the three hand-off files rebuilt, the record, and a fault
+  for each own check planted and caught (runs/release-1.1.rst).
 
 Open:
 
@@ -216,7 +228,7 @@ Open:
   corner (+0.027 ns, in the decoder's unpacker), hold at the fast corner
   (+0.048 ns, from the host receiver to the boundary-scan register in shift
   and capture) and capture-mode port skew
-  (0.578 ns against 0.6 ns), all in rel17.
+  (0.578 ns against 0.6 ns), all in rel18 as in rel17.
 - A board must assert jtag_trst_n at power-up, or a start pulse left in the
   TAP could start an MBIST run after the core reset (see the interface
   document, Resets).
