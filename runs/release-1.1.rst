@@ -53,7 +53,7 @@ own check passed (``own checks passed``).
    * - detailed route
      - 2,140
    * - route reports and the three ECO rounds
-     - 1,347
+     - 1,350
    * - clock reports (4 modes, 3 corners), GDS, views
      - 396
    * - hand-off files, sign-off and own checks
@@ -69,9 +69,12 @@ The final DEF and the final netlist of rel18 are byte for byte those of
 rel17 (sha256 e83ebce4... for both DEFs). Every stage database is equal
 too, except the placed one, in which 3 bytes of 21 MB differ. The clock tree
 stage reads it and writes a database equal to rel17's, so the difference
-carries no design content that reaches the tree; its cause was not traced. The GDS files differ in 1,620 bytes, all in the
-time stamps of the library and structure headers, and a KLayout LayoutDiff
-of the two finds the same 269 cells and 57 layers with identical geometry.
+carries no design content that reaches the tree; its cause was not traced.
+The GDS files differ in 1,620 bytes, all inside the BGNLIB and BGNSTR
+records, which hold the time stamps of the library and of each structure. A
+KLayout LayoutDiff of the two finds the same 269 cells and 57 layers with
+identical geometry, and the same comparison reports a difference between
+the final GDS and the GDS before fill.
 Of the 125 figures in sign-off's report, only the RTL simulation time
 differs (14.1 s and 13.0 s), so rel18 lies within the record on every
 figure, and so does each figure in the integration notes. The routed picture
@@ -135,8 +138,9 @@ The release checks, as sign-off reported them:
      - PASS, 2 of 2: 0 of 1 locked files missing or changed, the locked
        limits included
    * - frozen
-     - not applicable, "the configuration freezes nothing" (no ECO is made
-       on a frozen database in this design)
+     - not applicable, "the configuration freezes nothing" (the ECO rounds
+       are stages of the flow, and no change is made as an ECO on a frozen
+       design)
    * - rebuilt
      - PASS, 3 of 3: each of scan_chains.txt, test_pin_map.txt and
        fbc_chip.bsd in doc/handoff equals the one in
@@ -195,9 +199,9 @@ took 1,697 s and LVS 1,220 s of the run.
      - exit 2, "VIEWS FAIL fbc_chip_slow_1p08V_125C.spef annotates"
 
 Every own check that ``make signoff`` runs has a fault, so none is left
-without one. The own checks' scratch runs before the release (on a copy of
-rel17's build, with ``release = true`` taken out) gave the same eleven
-outcomes.
+without one. A scratch run of ``signoff run --only faults`` before the
+release, on a copy of rel17's build with ``release = true`` taken out, gave
+the same eleven outcomes.
 
 What was not checked
 --------------------
@@ -205,10 +209,10 @@ What was not checked
 - The faults plant one bad input for each own check. Each check's other
   failing inputs in runs/own-checks.rst were seen once by hand and are not
   repeated at a release.
-- The flow's own checks (the SDC and macro checks of the stages,
-  ``scripts/check_floorplan.tcl``, the views' writers) and the unit benches
-  have no release fault. They run before sign-off, and a failure stops the
-  build.
+- The flow's own checks (the SDC, macro and grid checks of the stages and
+  the views' writers, which stop the build on a failure), the checks that
+  only CI runs (``scripts/check_floorplan.tcl``, the model's self-test and
+  the case check) and the unit benches have no release fault.
 - The release run was made on the build it judges, so it does not show
   that a second machine rebuilds the same DEF. Rel16, rel17 and rel18 on
   this machine did, at 8 threads.
