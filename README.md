@@ -107,8 +107,8 @@ constrained, no SDC name that matches nothing, legal macros, a connected
 grid, and the project's floorplan and scan check `scripts/check_floorplan.tcl`),
 and finally `signoff run --early` on the placed database. At the release
 commit 09e2a79 it passed in 5.7 minutes at NUM_CORES=6, in a clean clone with
-an empty HOME, beside the release build. At commit 3af7fbe it took 9.4
-minutes alone at its default of 8 threads, on a machine that ran slower.
+an empty HOME, beside the release build, and at 0ecf2e6 (the release
+records) in 6.6 minutes alone at its default of 8 threads.
 `.ci/run` installs what it needs and calls it.
 
 ## Sign-off
