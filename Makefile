@@ -71,8 +71,12 @@ place: floorplan
 	$(call openroad_stage,global_place,$(PLACE),$(FLOORPLAN)/2_pdn.odb)
 	$(call openroad_stage,scan_stitch,$(PLACE),$(PLACE)/3_gpl.odb)
 	$(call openroad_stage,detail_place,$(PLACE),$(PLACE)/3_scan.odb)
+	$(call openroad_stage,spares,$(PLACE),$(PLACE)/3_dpl.odb)
+	$(call stage,spare_list,$(PLACE)/3_place.odb scripts/write_spare_list.tcl,\
+	  FBC_ODB=$(PLACE)/3_place.odb FBC_SPARE_LIST=$(PLACE)/spare_cells.txt $(OPENROAD) scripts/write_spare_list.tcl > $(PLACE)/spare_list.log 2>&1 || \
+	  { grep "FBC-ERROR\|ERROR" $(PLACE)/spare_list.log; exit 1; })
 	$(call openroad_stage,report_timing,$(PLACE),$(PLACE)/3_place.odb)
-	@grep -h "^FBC" $(FLOORPLAN)/floorplan.log $(PLACE)/scan_stitch.log $(PLACE)/report_timing.log
+	@grep -h "^FBC" $(FLOORPLAN)/floorplan.log $(PLACE)/scan_stitch.log $(PLACE)/spares.log $(PLACE)/report_timing.log
 
 # The placement coloured by unit, for runs/.
 placement-picture: place
@@ -99,36 +103,17 @@ cts: place
 	$(call clock_report,cts,$(CTS),$(CTS)/4_cts.odb,func,slow fast)
 
 # ROUTING
-# Three ECO rounds repair what the extracted route still misses, each on the extraction of the routes
-# before it (flow/eco_round.tcl). The last writes the final database.
-# $(call route_report,DATABASE) extracts route/DATABASE.odb at each corner and writes its slack.
-define route_report
-	$(call stage,route_report_$(1),$(ROUTE)/$(1).odb $(SETUP) flow/route_report.tcl,\
-	  for corner in slow fast; do \
-	    FBC_REPORT_DB=$(1) FBC_CORNER=$$corner $(OPENROAD) flow/route_report.tcl > $(ROUTE)/route_report_$(1)_$$corner.log 2>&1 || \
-	    { grep "FBC-ERROR\|ERROR" $(ROUTE)/route_report_$(1)_$$corner.log; exit 1; }; \
-	  done)
-endef
-
-# $(call eco_stage,STAGE,INPUT,OUTPUT) runs an ECO round from route/INPUT.odb to route/OUTPUT.odb.
-define eco_stage
-	$(call stage,$(1),$(ROUTE)/$(2).odb $(ROUTE)/$(2)_slow.spef $(ROUTE)/$(2)_fast.spef $(SETUP) flow/eco.tcl flow/eco_round.tcl,\
-	  FBC_ECO_STAGE=$(1) FBC_ECO_INPUT=$(2) FBC_ECO_OUTPUT=$(3) $(OPENROAD) flow/eco.tcl > $(ROUTE)/$(1).log 2>&1 || \
-	  { grep "FBC-ERROR\|ERROR" $(ROUTE)/$(1).log; exit 1; })
-endef
-
+# The ECO rounds repair on the extraction of the routes before them until an extraction needs no
+# repair (flow/eco_rounds.sh). The last stage fills the database that they end on and writes the
+# final views.
 route: cts
 	$(call openroad_stage,global_route,$(ROUTE),$(CTS)/4_cts.odb)
 	$(call openroad_stage,detail_route,$(ROUTE),$(ROUTE)/5_grt.odb)
-	$(call route_report,6_route)
-	$(call eco_stage,eco,6_route,7_eco)
-	$(call route_report,7_eco)
-	$(call eco_stage,eco_second,7_eco,8_eco)
-	$(call route_report,8_eco)
-	$(call openroad_stage,eco_final,$(ROUTE),$(ROUTE)/8_eco.odb $(ROUTE)/8_eco_slow.spef $(ROUTE)/8_eco_fast.spef flow/eco_round.tcl)
+	$(call stage,eco,$(ROUTE)/6_route.odb $(SETUP) flow/route_report.tcl flow/eco_rounds.sh flow/eco.tcl flow/eco_round.tcl,\
+	  flow/eco_rounds.sh > $(ROUTE)/eco_rounds.log 2>&1 || { tail -5 $(ROUTE)/eco_rounds.log; exit 1; })
+	$(call openroad_stage,eco_final,$(ROUTE),$(ROUTE)/7_eco.odb)
 	$(call clock_report,route,$(FINAL),$(FINAL)/final.odb,func bist shift capture,slow typ fast)
-	@grep -h "^FBC" $(ROUTE)/global_route.log $(ROUTE)/detail_route.log $(ROUTE)/route_report_*.log $(ROUTE)/eco.log \
-	  $(ROUTE)/eco_second.log $(ROUTE)/eco_final.log
+	@grep -h "^FBC" $(ROUTE)/global_route.log $(ROUTE)/detail_route.log $(ROUTE)/eco_rounds.log $(ROUTE)/eco_final.log
 
 # GDS
 # The kit's seal ring and the flow's own Activ, GatPoly and metal fill. Sign-off's DRC applies the
@@ -153,7 +138,7 @@ include scripts/views.mk
 # the target, and each part runs whatever the others found. SIGNOFF_FLAGS=--record renews the record.
 SIGNOFF_FLAGS ?=
 signoff: views
-	$(MAKE) --no-print-directory -k scan-deliverables bsdl FBC_ODB=$(FINAL)/final.odb; handoff=$$?; \
+	$(MAKE) --no-print-directory -k scan-deliverables bsdl spare-list FBC_ODB=$(FINAL)/final.odb; handoff=$$?; \
 	signoff run signoff/fbc_chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL); status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks FBC_ODB=$(FINAL)/final.odb FBC_NETLIST=$(FINAL)/final.v; checks=$$?; \
 	exit $$(( handoff || status || checks ))

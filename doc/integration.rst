@@ -724,6 +724,47 @@ three are generated and say so, and ``make handoff-update`` writes them
 afresh. The BSDL's pin map names the pad instances of the bare die. A package
 adds its own pin map string.
 
+Spare cells
+-----------
+
+The layout holds 47 spare groups for changes made in the metal layers
+alone. Each holds two inverters, a NAND, a NOR, an AND-OR-invert gate, a
+multiplexer, an XOR gate and a flip-flop with reset, all at their smallest
+drive, and a tie-low cell. Their mix, places and reach are derived in the
+specification (Floorplan, Spare cells). Every standard cell lies within
+270 um of a spare of each kind, and a spare can drive a wire of that reach
+within 10% of the core_clk period at the slow corner.
+
+``doc/handoff/spare_cells.txt`` lists every spare and tie cell with its
+cell, kind, lower-left corner in um, orientation and tie net. The build
+writes it from the final database (``make spare-list``), and sign-off
+compares it with the committed copy. The nearest spares of one kind to a
+point are found with, for example::
+
+   awk -v x=1000 -v y=1200 '$3 == "mux2" {print ($4 > x ? $4 - x : x - $4) + ($5 > y ? $5 - y : y - $5), $1}' \
+     doc/handoff/spare_cells.txt | sort -n | head -3
+
+The instances are named ``spare_NN_KIND_I`` for group NN, and the group's
+tie cell is ``spare_NN_tie``. Every input of a spare is on the group's tie
+net ``spare_NN_tie_lo``, the flip-flop's D, CLK and RESET_B included, and no
+output is connected. A spare flip-flop is therefore held in reset, outside
+the clock tree and the scan chains. One that is put to use must take its
+clock from a leaf net of its domain and its reset from the domain's reset
+net, and it is not scan-tested.
+
+In the database the spare gates, the tie cells and the tie nets are
+dont_touch, so that the flow's repairs keep them, and a change must clear
+that before it reconnects a pin. The flip-flops are not dont_touch, since a
+dont_touch flip-flop stops OpenROAD's clock tree builder (ODB-0370), which
+was not tried here. All spares have the placement status FIRM.
+``make spare-check`` finds every spare at the place that detailed placement
+gave it, with its inputs tied and its outputs open, and measures the reach.
+
+A metal-only change may rewire Metal1 to TopMetal2 and the vias between
+them. Activ, GatPoly, Cont and the implants stay as they are. The block's
+signal routes use Metal2 to TopMetal2, and over the macros only Metal5 and
+above are open.
+
 Cell counts
 -----------
 

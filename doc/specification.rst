@@ -926,11 +926,17 @@ extracted capacitance (0.086 against 0.175 fF/um) and Metal2 at about five
 times its resistance (2.5 against 0.44 ohm/um), and the repairs left macro
 input nets on Metal5 and TopMetal1 over their slew limit.
 
-The ECO runs in two rounds. The first repairs on routing estimates and
-reroutes what it changed; the second reads the extraction of the first
-one's routes at each corner, repairs slew and capacitance on it, resizes
-for setup and buffers hold, and reroutes again. Unchanged cells stay where
-they are in both.
+The ECO runs in rounds until an extraction needs no repair. A round
+extracts the last routes at each corner, sizes the drivers of pins over
+their slew or capacitance target on that extraction, resizes for setup and
+buffers hold, reroutes what it changed and repairs antennas. The stage
+accepts an extraction with setup slack of at least 0 ns, hold slack of at
+least 0.02 ns and no pin over its target that a repair can act on, and
+repairs toward 0.1 ns of setup and 0.05 ns of hold, so that a round's
+reroute has some room. It fails after five rounds of repair without such an
+extraction. Unchanged cells stay where they are, and the spare cells are
+neither repaired nor used. The last extraction is therefore that of the
+final routes, which sign-off reads as well.
 
 The routed design must stay within 2 points of 56% outside the macros (54% to
 58%). The outline counts the routed cells of the last closing build, and the
@@ -1004,6 +1010,129 @@ utilization of each build is in the README's table.
 
 The channels run densest because the ties of the macros' A_BM, A_BIST_BM and
 A_DLY pins and the 768 read-register flip-flops sit along them.
+
+Spare cells
+^^^^^^^^^^^
+
+Spare groups let a later change of function be made in the metal layers
+alone. We sized a group for the changes that this design is likely to need:
+
+- a configuration bit with its decode, which takes a flip-flop with reset, a
+  NAND or NOR gate and an inverter;
+- a multiplexer or an inversion on a datapath bit, which takes a two-input
+  multiplexer, an XOR gate or an inverter;
+- a gated enable, which takes an AND-OR-invert gate or a NAND gate with an
+  inverter;
+- a register added in a path, which takes a flip-flop with reset.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Area (um2)
+   * - inverter
+     - sg13g2_inv_1
+     - 2
+     - 10.89
+   * - two-input NAND
+     - sg13g2_nand2_1
+     - 1
+     - 7.26
+   * - two-input NOR
+     - sg13g2_nor2_1
+     - 1
+     - 7.26
+   * - AND-OR-invert
+     - sg13g2_a21oi_1
+     - 1
+     - 9.07
+   * - two-input multiplexer
+     - sg13g2_mux2_1
+     - 1
+     - 18.14
+   * - XOR
+     - sg13g2_xor2_1
+     - 1
+     - 14.52
+   * - flip-flop with reset
+     - sg13g2_dfrbp_1 (Q and Q_N)
+     - 1
+     - 52.62
+   * - tie-low
+     - sg13g2_tielo
+     - 1
+     - 7.26
+
+A group takes 127.0 um2. Every input of the group, the flip-flop's D, CLK
+and RESET_B included, is tied to the group's tie-low cell, and every output
+is left open. The flip-flop is therefore held in reset with its clock low,
+and stays out of the clock tree and the scan chains.
+
+The reach of a spare is the Manhattan distance over which it can drive a
+wire and one load within 10% of the core_clk period (0.868 ns) at the slow
+corner, with an output slew of at most 1.0 ns. Each cell is taken at its
+worst arc and edge, with an input slew of 0.2 ns, the flow's signal wire
+estimate at the slow corner (1.674 ohm/um and 0.196 fF/um, capacitance
+scaled by 1.12) and the largest input pin of the group as the load. A route
+is taken as 1.25 times the Manhattan distance. scripts/spare_reach.py prints
+these figures.
+
+.. list-table:: Reach at 10% of the period, slow corner
+   :header-rows: 1
+
+   * - Cell
+     - Wire (um)
+     - Reach (um)
+     - Bound
+   * - sg13g2_inv_1
+     - 729
+     - 583
+     - delay
+   * - sg13g2_nand2_1
+     - 489
+     - 391
+     - delay
+   * - sg13g2_nor2_1
+     - 370
+     - 296
+     - slew
+   * - sg13g2_a21oi_1
+     - 359
+     - 287
+     - delay
+   * - sg13g2_mux2_1
+     - 606
+     - 485
+     - delay
+   * - sg13g2_xor2_1
+     - 340
+     - 272
+     - delay
+   * - sg13g2_dfrbp_1
+     - 505
+     - 404
+     - delay
+
+The XOR gate, which the library has in one drive only, sets the reach at
+270 um. Every other cell of the group reaches further at its smallest
+drive, so a change can use the spares unsized, and every standard cell of
+the design must lie within 270 um of a spare of each kind.
+
+The groups are placed after the repairs of the placement stage. Eleven go
+to the densest spot of the encoder, the decoder, the TAP, the host capture
+registers, the panel output registers, and the line-buffer and MBIST cells
+of each of the four channels and each half of the spine. Further groups
+are added by a greedy cover until every placed cell is within 230 um of a
+group, which leaves 40 um for the spread of a group and its legalization.
+The placement of release 1.2 holds 47 groups: 376 spare cells and 47 tie
+cells, 5,969 um2, or 0.46% of the core outside the macros. They are fixed
+where detailed placement leaves them.
+
+The spares count as standard-cell area in the utilization. Release 1.1's
+routed cells (749,413 um2) and the spares fill 57.8% of the core outside the
+macros, inside the 58% bound, so the die outline stays as derived above.
 
 Power grid
 ----------

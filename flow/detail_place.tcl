@@ -78,4 +78,4 @@ optimize_mirroring
 set failed [catch {check_placement -verbose} message]
 require {!$failed} "check_placement: $message"
 
-write_db $build_dir/place/3_place.odb
+write_db $build_dir/place/3_dpl.odb

@@ -1,11 +1,13 @@
 # ECO ROUND
-# Sourced by flow/eco.tcl and flow/eco_final.tcl after their database is loaded with both corners and the
-# flow's constraints. eco_round repairs on the extraction of the loaded database's routes, written by the
-# report stage as route/NAME_slow.spef and route/NAME_fast.spef, reroutes what it changed and returns the
-# number of cells touched.
+# Sourced by flow/eco.tcl after its database is loaded with both corners and the flow's constraints.
+# eco_round reads the extraction of the loaded database's routes, written by the report stage as
+# route/NAME_slow.spef and route/NAME_fast.spef. It accepts the extraction when setup slack is not
+# negative, hold slack is at least 0.02 ns and no pin is over its slew or capacitance target in a way
+# that a repair below can act on. Otherwise it repairs toward 0.1 ns of setup and 0.05 ns of hold,
+# reroutes what it changed and returns the number of cells touched.
 #
-# Both rounds repair on sign-off's extraction, which this session reads to the picosecond (-0.449 ns
-# on release-1.0's routes), and buffer no routed net by a wire-load estimate, so that every net keeps
+# Every round repairs on sign-off's extraction, which this session reads to the picosecond (-0.449 ns
+# on release-1.0's routes), and buffers no routed net by a wire-load estimate, so that every net keeps
 # the parasitics that it was extracted with or gets a short new wire beside a macro pin:
 # - Repair on routing estimates read the macro input nets on Metal5 short of their extracted load, and
 #   49 macro input pins stayed over their slew limit at sign-off (release-1.0). Its incremental router
@@ -23,7 +25,9 @@
 # outputs' capacitance limit, since the reroute of the resized cells moves their loads a little: without
 # a margin one macro input landed at its limit (trial eco-6). The timer takes the tighter of the
 # capacitance bound and each corner's Liberty limit; the slew target is checked here, since an SDC
-# bound takes no pins.
+# bound takes no pins. Pins that no repair can act on, such as the pads that drive the board's load,
+# do not hold the stage open.
+set accept_hold 0.02
 set macro_cells [get_cells -filter "ref_name == $sram" *]
 set macro_inputs [get_pins -of_objects $macro_cells -filter "direction == input"]
 set macro_slew_target [expr {0.9 * 0.5952}]
@@ -63,20 +67,56 @@ proc next_size {master_name} {
   return ""
 }
 
-proc eco_round {label name drc_file hold_margin} {
+# What the repair would do for a pin over its target: size, macro_output, macro_input or nothing.
+proc repair_action {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} { return "" }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] eq "CLOCK"} { return "" }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [$driver isDoNotTouch]} { return "" }
+  if {[[$driver getMaster] isBlock]} { return macro_output }
+  if {[next_size [[$driver getMaster] getName]] ne ""} { return size }
+  if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} { return macro_input }
+  return ""
+}
+
+# Spare cells keep their cell, place and tie net through a round.
+proc spare_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    lappend state [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+      [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}}]]
+  }
+  return $state
+}
+set spares_before [spare_state]
+proc spares_unchanged {label} {
+  global spares_before
+  require {[llength $spares_before] > 0} "$label: no spare cells in the database"
+  require {[spare_state] eq $spares_before} "$label: a spare cell changed"
+  puts "FBC $label spare cells unchanged [llength $spares_before]"
+}
+
+proc eco_round {label name drc_file may_repair} {
   global build_dir dbu
   set block [ord::get_db_block]
   read_spef -corner slow $build_dir/route/${name}_slow.spef
   read_spef -corner fast $build_dir/route/${name}_fast.spef
   report_corner_slacks ${label}_extracted {slow fast}
   set violations [limit_violations]
+  set repairable [lmap pin $violations {expr {[repair_action $pin] ne "" ? $pin : [continue]}}]
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "FBC %s from setup %.3f ns, hold %.3f ns, %d pins over slew or capacitance with margin" \
-    $label $setup_slack $hold_slack [llength $violations]]
+  global accept_hold
+  puts [format "FBC %s from setup %.3f ns, hold %.3f ns, %d pins over slew or capacitance with margin, %d repairable" \
+    $label $setup_slack $hold_slack [llength $violations] [llength $repairable]]
   # The fill is placed again by the last stage in any case.
   remove_fillers
-  if {[llength $violations] == 0 && $setup_slack >= 0.0 && $hold_slack >= $hold_margin} { return 0 }
+  if {[llength $repairable] == 0 && $setup_slack >= 0.0 && $hold_slack >= $accept_hold} { return -1 }
+  if {!$may_repair} { return 0 }
+  set hold_margin 0.05
 
   set snapshot [cell_snapshot]
   global_route -start_incremental
@@ -89,15 +129,14 @@ proc eco_round {label name drc_file hold_margin} {
     set changed 0
     set done_nets {}
     foreach name $violations {
-      set pin [get_pins -quiet $name]
-      if {[llength $pin] == 0} continue
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
-      if {[$net getSigType] eq "CLOCK" || [$net getName] in $done_nets} continue
+      set action [repair_action $name]
+      if {$action eq ""} continue
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      set net [$iterm getNet]
+      if {[$net getName] in $done_nets} continue
       lappend done_nets [$net getName]
       set driver [net_driver $net]
-      if {$driver eq "NULL" || [$driver isDoNotTouch]} continue
-      if {[[$driver getMaster] isBlock]} {
+      if {$action eq "macro_output"} {
         # A macro output: a buffer beside the pin drives the net's loads.
         set output [lindex [lmap term [$driver getITerms] {expr {[$term getNet] eq $net && [$term isOutputSignal] ? $term : [continue]}}] 0]
         lassign [$output getAvgXY] found x y
@@ -108,11 +147,11 @@ proc eco_round {label name drc_file hold_margin} {
           -buffer_name eco_macro_out -net_name eco_macro_out_net
         incr buffered
         incr changed
-      } elseif {[set bigger [next_size [[$driver getMaster] getName]]] ne ""} {
-        replace_cell [get_cells [$driver getName]] $bigger
+      } elseif {$action eq "size"} {
+        replace_cell [get_cells [$driver getName]] [next_size [[$driver getMaster] getName]]
         incr resized
         incr changed
-      } elseif {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+      } else {
         # A macro input whose driver is the largest buffer already: a buffer beside the macro's pin
         # edge drives it and the net's other macro inputs in the same channel, and the long wire ends
         # at that buffer's input instead of the macro pin (A_BIST_MEN of g_macro[1] at 0.833 ns
@@ -150,6 +189,7 @@ proc eco_round {label name drc_file hold_margin} {
   # own slack, since the path ends of a search made after the repair aborted OpenROAD (trial eco-4).
   set short {}
   foreach pin [all_registers -data_pins] {
+    if {[string match spare_* [get_full_name $pin]]} continue
     set hold [get_property $pin slack_min]
     set setup [get_property $pin slack_max]
     if {![string is double -strict $hold] || ![string is double -strict $setup]} continue

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set corner $::env(FBC_CORNER)
-# The routing stage's database, or with FBC_REPORT_DB an ECO round's (7_eco, 8_eco).
+# The routing stage's database, or with FBC_REPORT_DB an ECO round's (eco_1, eco_2 and so on).
 set name [expr {[info exists ::env(FBC_REPORT_DB)] ? $::env(FBC_REPORT_DB) : "6_route"}]
 
 # One corner per session, as sign-off reads it, with the flow's own constraints, so that the ECO also

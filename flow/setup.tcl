@@ -61,12 +61,23 @@ proc read_constraints {sdc} {
   require {[llength $unmatched] == 0} "$sdc names objects that do not exist: $unmatched"
 }
 
-# Refuse unconstrained endpoints and the other problems that check_setup reports.
+# Refuse unconstrained endpoints and the other problems that check_setup reports. The spare
+# flip-flops have their clock pins tied low, so a list of unclocked pins that holds those and nothing
+# else is taken.
 proc require_constrained {label} {
   utl::teeStringBegin
   check_setup -verbose
   set messages [utl::teeStringEnd]
-  require {![regexp {Warning} $messages]} "check_setup in $label: $messages"
+  set blocks [regexp -all -inline {Warning:[^\n]*(?:\n[ \t]+[^\n]*)*} $messages]
+  require {[regexp -all {Warning} $messages] == [llength $blocks]} "check_setup in $label, unread: $messages"
+  set kept {}
+  foreach block $blocks {
+    set pins [lrange [split $block "\n"] 1 end]
+    if {[regexp {unclocked register/latch pins} $block] && [llength $pins] > 0 &&
+        [llength [lsearch -all -inline -not -regexp $pins {^\s+spare_\d+_flop_\d+/CLK$}]] == 0} continue
+    lappend kept $block
+  }
+  require {[llength $kept] == 0} "check_setup in $label: [join $kept \n]"
 }
 
 # RC CORNERS

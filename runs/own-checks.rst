@@ -58,6 +58,22 @@ input and what the check printed or how it ended.
        disconnected
      - "VDD drop 2.287% over 1.6%"; analyze_power_grid refuses (PSM-0069)
        and the check stops; "VDD has 0 bond pads"
+   * - ``scripts/check_spares.tcl`` (``make spare-check``)
+     - copies of a placed database of the release 1.2 flow: one NAND spare
+       moved by 0.48 um; the same spare removed; its output connecting the
+       input of an inverter spare; a multiplexer's select taken off its tie
+       net onto an encoder register's output; the reach lowered to 200 um
+     - "placed as ... at 1238.880 703.080"; "spare_10_nand2_0 is missing"
+       and 218 cells beyond 270 um of a NAND spare; "drives 1 loads" and
+       "is not on a tie net"; "spare_03_mux2_0/S is not on a tie net";
+       15,817 cells and kinds beyond the reach
+   * - flow constraint check with spare flip-flops (``require_constrained``)
+     - the placed database with one encoder scan flip-flop's clock pin cut,
+       beside the 47 spare flip-flops whose clocks are tied
+     - "There are 48 unclocked register/latch pins", stage fails
+   * - ECO rounds (``flow/eco_rounds.sh``, ``flow/eco.tcl``)
+     - see runs/release-1.2.rst
+     - see runs/release-1.2.rst
    * - GDS stage (``flow/gds.py``, ``flow/fill.py``)
      - a 2,478 um seal ring on a 2,461 um DEF; a layout without a seal ring
      - "seal ring ... does not match the die area"; "no seal ring"
@@ -168,6 +184,11 @@ line given. The build scripts and patches are in ``tests/faults``.
      - ``make check-views``
      - the first net's section removed from the slow SPEF of the views
      - VIEWS FAIL fbc_chip_slow_1p08V_125C.spef annotates
+   * - spare_taken
+     - ``make spare-check``
+     - the select of spare_03_mux2_0 moved from its tie net to an encoder
+       register's output in the final database
+     - SPARE FAIL spare_03_mux2_0/S is not on a tie net
 
 On a copy of rel17's build, with ``release = true`` taken out so that
 ``signoff run --only faults`` would plant them, all eleven were caught in

@@ -9,10 +9,11 @@ OWN_CHECKS ?= build/owncheck
 DELIVERABLES ?= $(FBC_BUILD)/deliverables
 OWN_OPENROAD = openroad -no_init -threads 4 -exit
 
-.PHONY: own-checks scan-deliverables scan-shift mbist-sim reset-x reset-x-netlist tm2-spacing core-utilization ir-bist
+.PHONY: own-checks scan-deliverables scan-shift mbist-sim reset-x reset-x-netlist tm2-spacing core-utilization ir-bist \
+  spare-list spare-check
 
 own-checks: scan-deliverables scan-shift mbist-sim reset-x reset-x-netlist tm2-spacing \
-  core-utilization ir-bist bsdl bsdl-sim-netlist check-views
+  core-utilization ir-bist bsdl bsdl-sim-netlist check-views spare-check
 	@echo "own checks passed"
 
 scan-deliverables:
@@ -39,10 +40,23 @@ core-utilization:
 ir-bist:
 	FBC_ODB=$(FBC_ODB) FBC_IR_DIR=$(OWN_CHECKS)/ir_bist $(OWN_OPENROAD) scripts/check_ir_bist.tcl
 
+# SPARE CELLS
+# The spares of the final database against the list that detailed placement wrote, and the reach of
+# Specification, Floorplan, Spare cells.
+SPARE_REACH_UM = 270
+SPARE_PLACED ?= $(FBC_BUILD)/place/spare_cells.txt
+
+spare-list:
+	FBC_ODB=$(FBC_ODB) FBC_SPARE_LIST=$(DELIVERABLES)/spare_cells.txt $(OWN_OPENROAD) scripts/write_spare_list.tcl
+
+spare-check:
+	FBC_ODB=$(FBC_ODB) FBC_SPARE_PLACED=$(SPARE_PLACED) FBC_SPARE_REACH=$(SPARE_REACH_UM) $(OWN_OPENROAD) scripts/check_spares.tcl
+
 # HAND-OFF
-# doc/handoff holds the committed scan chain definition, test-mode pin map and BSDL. scan-deliverables
-# and bsdl write them anew into DELIVERABLES, where the sign-off run's rebuilt check compares them with
-# the committed copies. handoff-update copies fresh ones over the committed files.
+# doc/handoff holds the committed scan chain definition, test-mode pin map, BSDL and spare list.
+# scan-deliverables, bsdl and spare-list write them anew into DELIVERABLES, where the sign-off run's
+# rebuilt check compares them with the committed copies. handoff-update copies fresh ones over the
+# committed files.
 HANDOFF = doc/handoff
 BSDL_WORK = $(OWN_CHECKS)/bsdl
 
@@ -59,6 +73,7 @@ bsdl-sim:
 bsdl-sim-netlist:
 	scripts/check_bsdl.sh $(FBC_NETLIST) $(HANDOFF)/fbc_chip.bsd $(OWN_CHECKS)/bsdl_netlist
 
-handoff-update: scan-deliverables bsdl
+handoff-update: scan-deliverables bsdl spare-list
 	mkdir -p $(HANDOFF)
-	cp $(DELIVERABLES)/scan_chains.txt $(DELIVERABLES)/test_pin_map.txt $(DELIVERABLES)/fbc_chip.bsd $(HANDOFF)/
+	cp $(DELIVERABLES)/scan_chains.txt $(DELIVERABLES)/test_pin_map.txt $(DELIVERABLES)/fbc_chip.bsd \
+	  $(DELIVERABLES)/spare_cells.txt $(HANDOFF)/

@@ -41,6 +41,10 @@ built = "build/fbc_chip/deliverables/test_pin_map.txt"
 committed = "doc/handoff/fbc_chip.bsd"
 built = "build/fbc_chip/deliverables/fbc_chip.bsd"
 
+[[rebuilt]]
+committed = "doc/handoff/spare_cells.txt"
+built = "build/fbc_chip/deliverables/spare_cells.txt"
+
 # One SDC per mode; flow.sdc is the flow's own and is not signed off.
 [[mode]]
 name = "func"
@@ -263,6 +267,14 @@ build = "openroad -no_init -threads 4 -exit tests/faults/tm2_straps_too_close.tc
 command = "make tm2-spacing"
 says = "um apart over"
 needs = ["build/fbc_chip/final/final.odb"]
+release = true
+
+[[fault]]
+name = "spare_taken"
+build = "openroad -no_init -threads 4 -exit tests/faults/spare_taken.tcl"
+command = "make spare-check"
+says = "SPARE FAIL spare_03_mux2_0/S is not on a tie net"
+needs = ["build/fbc_chip/final/final.odb", "build/fbc_chip/place/spare_cells.txt"]
 release = true
 
 [[fault]]
