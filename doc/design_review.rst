@@ -284,6 +284,7 @@ those of rel14 added R-29 and R-30, all of which were fixed in the flow.
        extraction followed it.
      - moderate
      - Three ECO rounds, each on the extraction of the routes before it;
-       the third touched one cell.
+       the third touched one cell. From release 1.2 the rounds repeat
+       until an extraction of the last reroute needs no repair.
      - trial c5 (runs/close-3.rst); run rel16: slew and capacitance met in
        every mode and corner

@@ -730,7 +730,7 @@ Spare cells
 The layout holds 47 spare groups for changes made in the metal layers
 alone. Each holds two inverters, a NAND, a NOR, an AND-OR-invert gate, a
 multiplexer, an XOR gate and a flip-flop with reset, all at their smallest
-drive, and a tie-low cell. Their mix, places and reach are derived in the
+drive, and three tie-low cells. Their mix, places and reach are derived in the
 specification (Floorplan, Spare cells). Every standard cell lies within
 270 um of a spare of each kind, and a spare can drive a wire of that reach
 within 10% of the core_clk period at the slow corner.
@@ -745,9 +745,10 @@ point are found with, for example::
      doc/handoff/spare_cells.txt | sort -n | head -3
 
 The instances are named ``spare_NN_KIND_I`` for group NN, and the group's
-tie cell is ``spare_NN_tie``. Every input of a spare is on the group's tie
-net ``spare_NN_tie_lo``, the flip-flop's D, CLK and RESET_B included, and no
-output is connected. A spare flip-flop is therefore held in reset, outside
+tie cells are ``spare_NN_tie_0`` to ``spare_NN_tie_2``. Every input of a
+spare is on one of the tie nets ``spare_NN_tie_lo_0`` to
+``spare_NN_tie_lo_2``, the flip-flop's D, CLK and RESET_B included, and no
+output is connected. The list gives each spare's tie net. A spare flip-flop is therefore held in reset, outside
 the clock tree and the scan chains. One that is put to use must take its
 clock from a leaf net of its domain and its reset from the domain's reset
 net, and it is not scan-tested.

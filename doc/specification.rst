@@ -1062,12 +1062,13 @@ alone. We sized a group for the changes that this design is likely to need:
      - 52.62
    * - tie-low
      - sg13g2_tielo
-     - 1
-     - 7.26
+     - 3
+     - 21.77
 
-A group takes 127.0 um2. Every input of the group, the flip-flop's D, CLK
-and RESET_B included, is tied to the group's tie-low cell, and every output
-is left open. The flip-flop is therefore held in reset with its clock low,
+A group takes 141.5 um2. Every input of the group, the flip-flop's D, CLK
+and RESET_B included, is tied to one of the group's three tie-low cells,
+which drive at most six inputs each and so stay inside the Liberty fanout
+limit of 8. Every output is left open. The flip-flop is therefore held in reset with its clock low,
 and stays out of the clock tree and the scan chains.
 
 The reach of a spare is the Manhattan distance over which it can drive a
@@ -1126,12 +1127,12 @@ registers, the panel output registers, and the line-buffer and MBIST cells
 of each of the four channels and each half of the spine. Further groups
 are added by a greedy cover until every placed cell is within 230 um of a
 group, which leaves 40 um for the spread of a group and its legalization.
-The placement of release 1.2 holds 47 groups: 376 spare cells and 47 tie
-cells, 5,969 um2, or 0.46% of the core outside the macros. They are fixed
+The placement of release 1.2 holds 47 groups: 376 spare cells and 141 tie
+cells, 6,652 um2, or 0.51% of the core outside the macros. They are fixed
 where detailed placement leaves them.
 
 The spares count as standard-cell area in the utilization. Release 1.1's
-routed cells (749,413 um2) and the spares fill 57.8% of the core outside the
+routed cells (749,413 um2) and the spares fill 57.9% of the core outside the
 macros, inside the 58% bound, so the die outline stays as derived above.
 
 Power grid

@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 require {[check_antennas] == 0} "antenna violations on the ECO's last database"
 
 # FILL
+remove_fillers
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set failed [catch {check_placement -verbose} message]
 require {!$failed} "check_placement: $message"

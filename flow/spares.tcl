@@ -5,7 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # GROUP MIX
 # Kind, cell and count of one spare group (Specification, Floorplan, Spare cells). Every input of a
-# group is tied to its own tie-low cell, and every output is left open.
+# group is tied to one of the group's tie-low cells, and every output is left open.
 set group_mix {
   inv sg13g2_inv_1 2
   nand2 sg13g2_nand2_1 1
@@ -221,7 +221,7 @@ puts "FBC spare groups [llength $places]: $unit_groups at units, [expr {[llength
 
 # INSERTION
 # A group is packed in rows of about 30 um around its place, and detailed placement legalises it with
-# the rest of the cells. Inputs go to the group's tie-low net.
+# the rest of the cells.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set tie_master [[ord::get_db] findMaster sg13g2_tielo]
 set spares {}
@@ -237,8 +237,9 @@ foreach place $places {
       lappend members ${prefix}_${kind}_$index $cell
     }
   }
-  lappend members ${prefix}_tie sg13g2_tielo
-  set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
+  for {set index 0} {$index < 3} {incr index} {
+    lappend members ${prefix}_tie_$index sg13g2_tielo
+  }
 
   set x 0
   set y 0
@@ -257,18 +258,28 @@ foreach place $places {
   set width [tcl::mathfunc::max {*}[lmap entry $placed {expr {[lindex $entry 1] + [[[lindex $entry 0] getMaster] getWidth]}}]]
   set origin_x [expr {round($center_x * $dbu - $width / 2.0)}]
   set origin_y [expr {round($center_y * $dbu - ($y + $row_height) / 2.0)}]
+  # Three tie cells share the 17 inputs, at most 6 each, inside the Liberty fanout limit of 8.
+  set tie 0
+  set tied 0
+  set tie_net [odb::dbNet_create $block ${prefix}_tie_lo_0]
   foreach entry $placed {
     lassign $entry inst x y
     $inst setLocation [expr {$origin_x + $x}] [expr {$origin_y + $y}]
     $inst setPlacementStatus PLACED
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { $iterm connect $tie_net }
+    if {[[$inst getMaster] getName] eq "sg13g2_tielo"} continue
+    lappend spares $inst
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {$tied + [llength $inputs] > 6} {
+      incr tie
+      set tied 0
+      set tie_net [odb::dbNet_create $block ${prefix}_tie_lo_$tie]
     }
-    if {[[$inst getMaster] getName] eq "sg13g2_tielo"} {
-      [$inst findITerm L_LO] connect $tie_net
-    } else {
-      lappend spares $inst
-    }
+    foreach iterm $inputs { $iterm connect $tie_net }
+    incr tied [llength $inputs]
+  }
+  require {$tie == 2} "$prefix: the spare inputs need [expr {$tie + 1}] tie cells, not 3"
+  for {set index 0} {$index < 3} {incr index} {
+    [[$block findInst ${prefix}_tie_$index] findITerm L_LO] connect [$block findNet ${prefix}_tie_lo_$index]
   }
   puts [format "FBC spare group %s at %.1f %.1f um (%s)" $prefix $center_x $center_y $label]
 }
@@ -283,7 +294,7 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_dfrbp_* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
-  if {[string match spare_*_tie_lo [$net getName]]} { $net setDoNotTouch 1 }
+  if {[string match spare_*_tie_lo_* [$net getName]]} { $net setDoNotTouch 1 }
 }
 set area 0.0
 foreach inst [$block getInsts] {
@@ -291,7 +302,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
 }
-puts [format "FBC spare cells %d and tie cells %d, %.0f um2" [llength $spares] $group $area]
+puts [format "FBC spare cells %d and tie cells %d, %.0f um2" [llength $spares] [expr {3 * $group}] $area]
 
 # LEGALIZATION
 # The spares are legalised with the rest of the cells and then fixed where they stand, so that the
@@ -303,7 +314,7 @@ foreach inst $spares {
   $inst setPlacementStatus FIRM
 }
 foreach inst [$block getInsts] {
-  if {[string match spare_*_tie [$inst getName]]} { $inst setPlacementStatus FIRM }
+  if {[string match spare_*_tie_* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
 
 write_db $build_dir/place/3_place.odb

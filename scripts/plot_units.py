@@ -4,7 +4,7 @@ import pya
 
 COLOURS = {
     "macro": 0x9acd32, "encoder": 0xe41a1c, "decoder": 0x377eb8, "line_buffer": 0xff7f00,
-    "host_rx": 0x4daf4a, "panel_tx": 0x984ea3, "mbist": 0xa65628, "tap": 0xf781bf, "other": 0x999999,
+    "host_rx": 0x4daf4a, "panel_tx": 0x984ea3, "mbist": 0xa65628, "tap": 0xf781bf, "other": 0x999999, "spare": 0x00ffff,
 }
 
 layout = pya.Layout()
@@ -19,7 +19,9 @@ with open(map_file) as handle:
         if unit == "die":
             die = pya.DBox(x1, y1, x2, y2)
             continue
-        top.shapes(layers[unit]).insert(pya.DBox(x1, y1, x2, y2))
+        shape = pya.DBox(x1, y1, x2, y2)
+        # Spare cells are a few um wide and are drawn 5 um larger each way to show at this scale.
+        top.shapes(layers[unit]).insert(shape.enlarged(5, 5) if unit == "spare" else shape)
 
 # LEGEND
 legend = layout.layer(100, 0)

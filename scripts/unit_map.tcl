@@ -12,6 +12,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set unit macro
+  } elseif {[string match spare_* [$inst getName]]} {
+    set unit spare
   } elseif {[$master isCore]} {
     set unit other
     foreach {module name} $units {

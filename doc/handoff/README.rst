@@ -1,8 +1,8 @@
-Test hand-off
-=============
+Test and ECO hand-off
+=====================
 
-fbc_chip goes to chip integration with three test files beside the netlist and
-the layout. All three are generated. ``make signoff`` writes each anew into
+fbc_chip goes to chip integration with three test files and a list of its
+spare cells beside the netlist and the layout. All four are generated. ``make signoff`` writes each anew into
 ``build/fbc_chip/deliverables``, and the sign-off run's rebuilt check fails
 when a committed copy differs from the one just built.
 
@@ -28,14 +28,22 @@ when a committed copy differs from the one just built.
      - BSDL (IEEE 1149.1-2001) of the TAP and the boundary-scan register
      - scripts/write_bsdl.py from its own table
      - sign-off, rebuilt
+   * - spare_cells.txt
+     - every spare and tie cell with its cell, kind, lower-left corner,
+       orientation and tie net (doc/integration.rst, Spare cells)
+     - scripts/write_spare_list.tcl from the final database
+     - sign-off, rebuilt
 
 The committed scan files were written from the placed database of the build
 of release-1.0 (5,437 scan cells on 16 chains of 338 to 339 shift cycles, one
 lockup latch). The chains are fixed when they are stitched after global
 placement, and the files leave out cell sizes, so the placed and the final
 database give the same files, and sign-off compares them with the ones
-written from the final database. ``make handoff-update`` writes all three files from the database
-named by FBC_ODB and copies them here.
+written from the final database. ``make handoff-update`` writes all four files from the database
+named by FBC_ODB and copies them here, the spare list with them. The spares
+are fixed once detailed placement has legalised them, so the list of the
+placed database, which ``make spare-check`` compares with the final one,
+holds the same rows.
 
 Boundary scan
 -------------
