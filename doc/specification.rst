@@ -1129,7 +1129,12 @@ are added by a greedy cover until every placed cell is within 230 um of a
 group, which leaves 40 um for the spread of a group and its legalization.
 The placement of release 1.2 holds 47 groups: 376 spare cells and 141 tie
 cells, 6,652 um2, or 0.51% of the core outside the macros. They are fixed
-where detailed placement leaves them.
+where detailed placement leaves them. The spare gates, the tie cells and
+the tie nets are dont_touch, so that no repair sizes, buffers or removes
+them. The flip-flops are left without dont_touch, since a dont_touch
+flip-flop stops OpenROAD's clock tree builder (ODB-0370), and no repair
+acts on a flip-flop whose output is open. The ECO rounds check that no spare
+changes.
 
 The spares count as standard-cell area in the utilization. Release 1.1's
 routed cells (749,413 um2) and the spares fill 57.9% of the core outside the

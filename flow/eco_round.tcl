@@ -122,9 +122,13 @@ proc eco_round {label name drc_file may_repair} {
   global_route -start_incremental
 
   # SLEW AND CAPACITANCE
+  # A net that gets a buffer keeps its driver and its extracted parasitics until the next extraction,
+  # so it takes one buffer in a round: read again in the next pass, A_DOUT[1] of g_macro[6] took four
+  # in a row, 0.36 ns on its read path (trial w2).
   set resized 0
   set buffered 0
   set buffered_in 0
+  set buffered_nets {}
   for {set pass 1} {$pass <= 4 && [llength $violations] > 0} {incr pass} {
     set changed 0
     set done_nets {}
@@ -133,8 +137,9 @@ proc eco_round {label name drc_file may_repair} {
       if {$action eq ""} continue
       set iterm [sta::sta_to_db_pin [get_pins $name]]
       set net [$iterm getNet]
-      if {[$net getName] in $done_nets} continue
+      if {[$net getName] in $done_nets || [$net getName] in $buffered_nets} continue
       lappend done_nets [$net getName]
+      if {$action ne "size"} { lappend buffered_nets [$net getName] }
       set driver [net_driver $net]
       if {$action eq "macro_output"} {
         # A macro output: a buffer beside the pin drives the net's loads.

@@ -263,20 +263,27 @@ proc centroid {iterms} {
 }
 
 # ECO ROUNDS
-# Each cell's location and master by name, taken before a round's repairs.
+# Each cell's location, master and the nets on its pins by name, taken before a round's repairs. The
+# nets are kept because a pin swap changes them and nothing else.
 proc cell_snapshot {} {
   set snapshot [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set snapshot [$inst getName] [cell_state $inst]
   }
   return $snapshot
+}
+
+proc cell_state {inst} {
+  return [list [$inst getLocation] [[$inst getMaster] getName] \
+    [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]]
 }
 
 # After a round's repairs, with the incremental global route started before them. Cells that the
 # repairs left as they were are locked while the new and resized ones are legalized, so that their nets
 # keep their wires (unlocked, the legalizer moved 888 cells in close-1's ECO, and 175 locked). The nets
-# of each cell that was added, resized or moved lose their wires, and the incremental global route and
-# the detailed router connect them again. Returns the number of cells touched.
+# of each cell that was added, resized, moved or had its pins swapped lose their wires, and the
+# incremental global route and the detailed router connect them again. Returns the number of cells
+# touched.
 proc reroute_changes {snapshot drc_file} {
   set block [ord::get_db_block]
   set locked {}
@@ -294,7 +301,7 @@ proc reroute_changes {snapshot drc_file} {
   set touched 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [cell_state $inst]} continue
     incr touched
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -72,8 +72,12 @@ input and what the check printed or how it ended.
        beside the 47 spare flip-flops whose clocks are tied
      - "There are 48 unclocked register/latch pins", stage fails
    * - ECO rounds (``flow/eco_rounds.sh``, ``flow/eco.tcl``)
-     - see runs/release-1.2.rst
-     - see runs/release-1.2.rst
+     - rel17's routed database with the bound set to no round of repair
+       (``MAX_ROUNDS=0``); the routes of trial w2, whose fourth round found
+       setup at -0.071 ns that its repairs did not change (runs/release-1.2.rst)
+     - "eco_1: repairs still needed on the extraction of 6_route after the
+       last round"; "eco_4: misses on the extraction of eco_3 that no repair
+       changed", stage fails
    * - GDS stage (``flow/gds.py``, ``flow/fill.py``)
      - a 2,478 um seal ring on a 2,461 um DEF; a layout without a seal ring
      - "seal ring ... does not match the die area"; "no seal ring"
