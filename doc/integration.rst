@@ -727,8 +727,10 @@ adds its own pin map string.
 Spare cells
 -----------
 
-The layout holds 47 spare groups for changes made in the metal layers
-alone. Each holds two inverters, a NAND, a NOR, an AND-OR-invert gate, a
+The flow of release 1.2 places 47 spare groups for changes made in the
+metal layers alone. Release 1.1's signed-off layout has none, and the layout
+with the spares has not been closed yet (runs/release-1.2.rst), so the
+figures below are those of its placement (run rel20). Each holds two inverters, a NAND, a NOR, an AND-OR-invert gate, a
 multiplexer, an XOR gate and a flip-flop with reset, all at their smallest
 drive, and three tie-low cells. Their mix, places and reach are derived in the
 specification (Floorplan, Spare cells). Every standard cell lies within

@@ -1125,16 +1125,17 @@ The groups are placed after the repairs of the placement stage. Eleven go
 to the densest spot of the encoder, the decoder, the TAP, the host capture
 registers, the panel output registers, and the line-buffer and MBIST cells
 of each of the four channels and each half of the spine. Further groups
-are added by a greedy cover until every placed cell is within 230 um of a
-group, which leaves 40 um for the spread of a group and its legalization.
+are added by a greedy cover until the mean place of every 10 um bin of
+placed cells lies within 230 um of a group, which leaves 40 um for the bins,
+the spread of a group and its legalization.
 The placement of release 1.2 holds 47 groups: 376 spare cells and 141 tie
 cells, 6,652 um2, or 0.51% of the core outside the macros. They are fixed
 where detailed placement leaves them. The spare gates, the tie cells and
 the tie nets are dont_touch, so that no repair sizes, buffers or removes
-them. The flip-flops are left without dont_touch, since a dont_touch
-flip-flop stops OpenROAD's clock tree builder (ODB-0370), and no repair
-acts on a flip-flop whose output is open. The ECO rounds check that no spare
-changes.
+them. The flip-flops are left without dont_touch, since OpenROAD's clock tree
+builder is known to stop on a dont_touch flip-flop (ODB-0370, not tried
+here), and no repair acts on a flip-flop whose output is open. Every ECO
+round checks that no spare has changed.
 
 The spares count as standard-cell area in the utilization. Release 1.1's
 routed cells (749,413 um2) and the spares fill 57.9% of the core outside the

@@ -371,6 +371,42 @@ utilization is the cells' share of the core outside the macros.
      - 166 at global route
      - 0 router markers; DRC and LVS clean; no antenna net
      - 749,413 um2, 57.4% (final DEF identical to rel17's)
+   * - w2
+     - 8895a84 (one tie cell per group), placement at 4 threads, later stages at 8
+     - ECO stage, stopped in its fourth round
+     - -0.071 slow, flow extraction of eco_3
+     - -0.122
+     - +0.057 fast
+     - 235 at global route
+     - 0 router markers
+     - spares 5,969 um2 added at placement
+   * - w2b
+     - 9db3efc, the ECO stage alone on w2's routed database, 4 threads
+     - ECO stage, stopped at its bound after five rounds
+     - -0.054 slow, flow extraction of eco_5
+     - -0.079
+     - +0.057 fast
+     - n/a
+     - 0 router markers
+     - n/a
+   * - rel19
+     - 994163d, make signoff from an empty folder
+     - stopped in global routing once w2 had shown the ECO miss
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - rel20
+     - 9db3efc (release 1.2 candidate), make signoff from an empty folder
+     - ECO stage, ended at its bound after five rounds (make itself was ended earlier by a stray signal, runs/release-1.2.rst)
+     - -1.761 slow, flow extraction of eco_5
+     - -6.800
+     - +0.051 fast
+     - 306 at global route
+     - 0 router markers in every round
+     - spares 6,652 um2 added at placement (0.51%)
 
 Records:
 
@@ -398,10 +434,15 @@ Records:
   c5), and the clean builds rel16 and rel17, the closing build.
 - ``release-1.1.rst``: the release build rel18 of release 1.1 and its
   release run, with the faults planted.
+- ``release-1.2.rst``: the spares, the converging ECO stage, trials w2 and
+  w2b, the release build rel20 that did not close, and the cause of the
+  3-byte difference between the placed databases of rel17 and rel18.
 - ``gpl-timing-driven.rst``: the OpenSTA abort of timing-driven placement
   and its reproducer.
 - ``own-checks.rst``: the bad input on which each own check failed.
 - ``placed.png``: the placed design of placement-1 (power nets hidden).
 - ``placed_units.png``: the placement of rel13, rel14, rel16, rel17 and rel18 (the same placement) coloured by unit.
+- ``placed_spares.png``: rel20's placement coloured by unit, with the spare
+  groups in cyan (drawn 5 um larger each way).
 - ``routed_violating.png``: route-1's routing, with its router violations.
 - ``routed.png``: the routed layout of the latest closing build (supply nets hidden).

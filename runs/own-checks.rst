@@ -59,14 +59,15 @@ input and what the check printed or how it ended.
      - "VDD drop 2.287% over 1.6%"; analyze_power_grid refuses (PSM-0069)
        and the check stops; "VDD has 0 bond pads"
    * - ``scripts/check_spares.tcl`` (``make spare-check``)
-     - copies of a placed database of the release 1.2 flow: one NAND spare
+     - copies of trial w2's placed database (8895a84): one NAND spare
        moved by 0.48 um; the same spare removed; its output connecting the
        input of an inverter spare; a multiplexer's select taken off its tie
        net onto an encoder register's output; the reach lowered to 200 um
      - "placed as ... at 1238.880 703.080"; "spare_10_nand2_0 is missing"
        and 218 cells beyond 270 um of a NAND spare; "drives 1 loads" and
        "is not on a tie net"; "spare_03_mux2_0/S is not on a tie net";
-       15,817 cells and kinds beyond the reach
+       15,817 cells and kinds beyond the reach; the multiplexer fault again
+       on rel20's placed database, with the same line
    * - flow constraint check with spare flip-flops (``require_constrained``)
      - the placed database with one encoder scan flip-flop's clock pin cut,
        beside the 47 spare flip-flops whose clocks are tied
@@ -196,6 +197,9 @@ line given. The build scripts and patches are in ``tests/faults``.
 
 On a copy of rel17's build, with ``release = true`` taken out so that
 ``signoff run --only faults`` would plant them, all eleven were caught in
-194 s. The committed scan chain definition, pin map and BSDL are compared
+194 s. The twelfth, spare_taken, came with release 1.2. It was planted by
+hand in a copy of a placed database, where ``make spare-check`` printed its
+line, and no release run has planted it yet, since no build with spares has
+reached a final database. The committed scan chain definition, pin map and BSDL are compared
 with the built ones by sign-off's rebuilt check, which replaced the project's
 own diff of these files.

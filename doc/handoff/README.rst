@@ -40,7 +40,9 @@ lockup latch). The chains are fixed when they are stitched after global
 placement, and the files leave out cell sizes, so the placed and the final
 database give the same files, and sign-off compares them with the ones
 written from the final database. ``make handoff-update`` writes all four files from the database
-named by FBC_ODB and copies them here, the spare list with them. The spares
+named by FBC_ODB and copies them here, the spare list with them. The
+committed spare list is that of release 1.2's placement (run rel20), whose
+layout did not close, so it belongs to no signed-off layout yet. The spares
 are fixed once detailed placement has legalised them, so the list of the
 placed database, which ``make spare-check`` compares with the final one,
 holds the same rows.

@@ -11,6 +11,19 @@ in [doc/specification.rst](doc/specification.rst), its ports and registers in
 
 <img src="runs/routed.png" width="320" alt="fbc_chip after routing (supply nets hidden)">
 
+**Release 1.2: not signed off.** The head adds 47 spare groups for
+metal-only changes (doc/specification.rst, Floorplan, Spare cells, and
+doc/integration.rst, Spare cells), their list in doc/handoff, an own check
+of them, and an ECO stage that repeats its round until its own extraction
+needs no repair. In its release build, rel20 (commit 9db3efc), that stage
+ended at its bound with setup at the slow corner at -1.761 ns, so the
+build reached neither the GDS nor sign-off. (A stray signal from this work
+ended rel20's make in the first ECO round; the rounds ran on to the bound,
+and the release run that followed failed for want of a final database.) The misses stand in
+signoff/pending, and [runs/release-1.2.rst](runs/release-1.2.rst) traces
+them to a later macro clock after routing. Release 1.1 stays the signed-off
+release, and `git checkout 09e2a79` followed by `make signoff` rebuilds it.
+
 **Release 1.1: SIGNOFF PASS.** Release 1.1 is commit 09e2a79. Its release
 build, rel18, is one `make signoff` of that commit in a fresh clone beside
 the lock, with an empty build folder, at 8 threads. It rebuilds a routed
@@ -32,12 +45,14 @@ corner, port skew, slew and capacitance missed and utilization at 52.4%.
 
 ## Targets and results
 
-Sign-off figures come from run rel18, the full `signoff run` on the release
-build of commit 09e2a79 (flow of 9eb3cef, RTL of 664748d), within 2% of
+The table is release 1.1's. Sign-off figures come from run rel18, the full
+`signoff run` on the release build of commit 09e2a79 (flow of 9eb3cef, RTL of
+664748d), within 2% of
 [runs/signoff.csv](runs/signoff.csv), which rel17 recorded and rel18 equals
 in every figure. The own checks ran on the same database, netlist and
 layout. Rel14's figures are in [runs/close-2.rst](runs/close-2.rst) and
-release 1.0's in [runs/release-1.0.rst](runs/release-1.0.rst).
+release 1.0's in [runs/release-1.0.rst](runs/release-1.0.rst). The last two
+rows are the head's, from rel20, which did not reach sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,6 +81,8 @@ release 1.0's in [runs/release-1.0.rst](runs/release-1.0.rst).
 | clock-domain crossings | listed, verified where possible | pass | rel18 (09e2a79) |
 | boundary scan against the BSDL | EXTEST and SAMPLE/PRELOAD in BSDL order | passes on the RTL (CI) and the final netlist | rel18 (09e2a79), own check |
 | hand-off views | built and readable | GDS, netlists, LEF, Liberty at 3 corners, SPEF at 3 RC corners, SDC per mode; read back | rel18 (09e2a79), own check |
+| spare cells | every standard cell within 270 um of a spare of each kind | 47 groups, 6,652 um2; farthest cell 244.6 um from a NAND spare | rel20 (9db3efc), placed database, own check |
+| ECO stage | converges within 5 rounds | not met: setup -1.761 ns at the slow corner when the bound stopped it | rel20 (9db3efc), flow extraction |
 
 The cell counts differ in what they count. The per-unit synthesis report
 gives 22,399 cells (21,812 in the CANDIDATES sweep of synthesis-1, before the
@@ -105,31 +122,33 @@ regenerates the BSDL and runs the boundary-scan testbench on the RTL, runs
 the flow through detailed placement with its checks (every endpoint
 constrained, no SDC name that matches nothing, legal macros, a connected
 grid, and the project's floorplan and scan check `scripts/check_floorplan.tcl`),
-and finally `signoff run --early` on the placed database. At the release
-commit 09e2a79 it passed in 5.7 minutes at NUM_CORES=6, in a clean clone with
-an empty HOME, beside the release build, and at 0ecf2e6 (the release
-records) in 6.6 minutes alone at its default of 8 threads.
+and finally `signoff run --early` on the placed database. At 9db3efc it
+passed in 6.7 minutes at NUM_CORES=4, in a clean clone with an empty HOME,
+beside the rel20 build. CI_HEAD_SENTENCE
 `.ci/run` installs what it needs and calls it.
 
 ## Sign-off
 
 `make signoff` rebuilds every result from the checkout (synthesis, floorplan
 and scan, placement, clock tree, global route with its repair, detailed
-route, the ECO stage, GDS and the hand-off views in `build/fbc_chip/views`),
-writes the scan chain definition, the test-mode pin map and the BSDL anew
-into `build/fbc_chip/deliverables`, runs `signoff run signoff/fbc_chip.toml`
-and then the project's own checks (`make own-checks`), which run whatever
-sign-off finds. Sign-off judges the run's figures against runs/signoff.csv
-(the record check) and the three hand-off files against their committed
-copies in doc/handoff (the rebuilt check). `make signoff SIGNOFF_FLAGS=--record`
+route, the ECO rounds, GDS and the hand-off views in `build/fbc_chip/views`),
+writes the scan chain definition, the test-mode pin map, the BSDL and the
+spare list anew into `build/fbc_chip/deliverables`, runs
+`signoff run signoff/fbc_chip.toml` and then the project's own checks
+(`make own-checks`), which run whatever sign-off finds. Sign-off judges the
+run's figures against runs/signoff.csv (the record check) and the four
+hand-off files against their committed copies in doc/handoff (the rebuilt
+check). At the head the ECO stage stops at its bound, and with it the
+target. `make signoff SIGNOFF_FLAGS=--record`
 renews the record instead. `make release` then runs
 `signoff run signoff/fbc_chip.toml --release` on that build: every check
 again, the lock beside the checkout, and the faults of the configuration,
 each planted in a copy of the project to show that an own check fails on
-it. Rel18, the release build, took 107.5 minutes at 8 threads from an
-empty build folder in one invocation: 36 minutes of detailed routing, 22 of
-the three ECO rounds and their extractions, and 31 of the hand-off files,
-sign-off and own checks. `make release` then took 31.7 minutes.
+it. Rel18, the release build of release 1.1, took 107.5 minutes at 8
+threads from an empty build folder in one invocation: 36 minutes of detailed
+routing, 22 of its three fixed ECO rounds and their extractions, and 31 of
+the hand-off files, sign-off and own checks. `make release` then took 31.7
+minutes.
 Rel17, the same flow, took 168.8 minutes on a machine that ran slower.
 
 The own checks cover what the command does not measure: the scan chain
@@ -140,7 +159,9 @@ the netlist in which no control output is unknown after reset, the
 utilization outside the macros against 56% within 2 points, chain balance,
 the TopMetal2 spacing rule TM2.bR, the static IR drop at the MBIST activity
 (DR-9), the BSDL against the RTL table and the boundary-scan testbench on
-the final netlist, and the read-back of every hand-off view.
+the final netlist, the read-back of every hand-off view, and the spares
+(`make spare-check`: each at its placed place, tied and unloaded, and every
+standard cell within the reach).
 runs/own-checks.rst gives the bad input on which each was seen to fail. The
 design is one flat level, so there is no hierarchy for flat timing to join,
 and sign-off's timing is already flat.
@@ -159,13 +180,14 @@ and sign-off's timing is already flat.
 | SDC of each mode as timed | fbc_chip_func.sdc, fbc_chip_bist.sdc, fbc_chip_shift.sdc, fbc_chip_capture.sdc |
 
 `make check-views` reads each back. doc/handoff holds the generated scan
-chain definition, test-mode pin map and BSDL, and
+chain definition, test-mode pin map, BSDL and spare list, and
 [doc/integration.rst](doc/integration.rst) gives the pad ring, clocks,
 resets, power, pin timing, test protocol and MBIST for package, board and
 tester.
 
 Other targets: `make synth`, `make place`, `make placement-picture`,
 `make cts`, `make route`, `make gds`, `make early`, `make handoff-update`,
+`make spare-list`, `make spare-check`,
 and the unit benches under `tests/unit/*/Makefile`.
 
 ## Layout of the repository
@@ -195,8 +217,14 @@ Closed:
 - The flow estimates and extracts at sign-off's RC, and its extraction gives
   sign-off's slack exactly (runs/route-4.rst). Its layer values are fitted
   to the kit's extraction of this design's routes (runs/close-2.rst), and
-  three ECO rounds repair on the extraction, buffering a macro pin whose
-  driver is already the largest buffer (runs/close-3.rst).
+  the ECO rounds repair on the extraction, buffering a macro pin whose
+  driver is already the largest buffer (runs/close-3.rst). Release 1.1 ran
+  three fixed rounds; the head repeats them until an extraction needs no
+  repair, at most five (runs/release-1.2.rst).
+- Spare cells: the plan in the specification (Floorplan, Spare cells), the
+  placement stage that inserts them, their list in doc/handoff with its
+  rebuilt check, the integration notes, and `make spare-check` with its
+  release fault, seen to fail on five bad inputs (runs/own-checks.rst).
 - Scan: 16 chains stitched in placement order, with lockup latches and
   falling-edge heads. Their definition and the test-mode pin map are
   committed in doc/handoff, and sign-off compares them with the ones written
@@ -224,11 +252,19 @@ Closed:
 
 Open:
 
-- Nothing is pending at sign-off. The thinnest margins are setup at the slow
-  corner (+0.027 ns, in the decoder's unpacker), hold at the fast corner
-  (+0.048 ns, from the host receiver to the boundary-scan register in shift
-  and capture) and capture-mode port skew
-  (0.578 ns against 0.6 ns), all in rel18 as in rel17.
+- Release 1.2 is not signed off (signoff/pending). The layout with the
+  spares did not close: rel20's ECO stage stopped at its bound with setup
+  at -1.761 ns at the slow corner, on the SRAM read paths and the
+  decoder's unpacker, because the macro clock arrives up to 0.8 ns later
+  after routing than in rel17 and the ECO sizes data cells only. The next
+  steps are to rebalance the macro clock chain on the extraction and to
+  buffer or raise the clock pad net and trunks (runs/release-1.2.rst).
+  Sign-off has not judged a layout with spares.
+- In release 1.1 nothing is pending at sign-off. Its thinnest margins are
+  setup at the slow corner (+0.027 ns, in the decoder's unpacker), hold at
+  the fast corner (+0.048 ns, from the host receiver to the boundary-scan
+  register in shift and capture) and capture-mode port skew (0.578 ns
+  against 0.6 ns), all in rel18 as in rel17.
 - A board must assert jtag_trst_n at power-up, or a start pulse left in the
   TAP could start an MBIST run after the core reset (see the interface
   document, Resets).
