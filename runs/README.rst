@@ -391,7 +391,7 @@ utilization is the cells' share of the core outside the macros.
      - n/a
    * - rel19
      - 994163d, make signoff from an empty folder
-     - stopped in global routing once w2 had shown the ECO miss
+     - stopped in detailed routing once w2 had shown the ECO miss
      - n/a
      - n/a
      - n/a

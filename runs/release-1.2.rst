@@ -4,9 +4,10 @@ Release-1.2: spare cells and a converging ECO stage, not closed
 Release 1.2 adds spare groups for metal-only changes and an ECO stage that
 repeats its round until the extraction of its own reroute needs no repair.
 The RTL stays frozen at 664748d. The layout with the spares did not close in
-this work: the release build rel20 stopped in its ECO stage with setup at the
-slow corner still negative, so it reached neither sign-off nor
-``make release``. Release 1.1 (09e2a79) stays the signed-off release.
+this work: in the release build rel20 the ECO stage ended at its bound with
+setup at the slow corner at -1.761 ns, so the build reached neither the GDS
+nor sign-off, and no release run judged it. Release 1.1 (09e2a79) stays the
+signed-off release.
 
 What changed
 ------------
@@ -52,8 +53,9 @@ Spare figures
    * - placement slack, func, slow
      - +0.002 ns (rel18: +0.024 ns)
 
-Detailed placement gives the same placed database at 4 and at 8 threads,
-and rel20's placed spare list equals the committed one row for row. The
+The placed database that the spares stage writes was the same at 4 and at
+8 threads, and rel20's placed spare list equals the committed one row for
+row. The
 unit picture with the spares is runs/placed_spares.png.
 
 Three changes to the spare plan came from trial runs before rel20:
@@ -63,9 +65,11 @@ Three changes to the spare plan came from trial runs before rel20:
   ``make spare-check`` failed 55 cell and kind pairs. The stage now runs
   after the repairs.
 - One tie cell drove all 17 inputs of a group, over the Liberty fanout limit
-  of 8 that sign-off applies. Three tie cells now drive at most six each.
+  of 8 that sign-off's electrical check applies in this kit. OpenSTA did not
+  flag tie outputs, and whether sign-off counts them was not tried. Three
+  tie cells now drive at most six each.
 - An OR-AND-invert gate (sg13g2_o21ai_1) reached 239 um, and two flip-flops
-  and _2 drives per group would have put the cells at 58.1%. The group uses
+  and _2 drives per group would have put the cells at an estimated 58.1%. The group uses
   the AND-OR-invert gate and the smallest drives, which all reach the XOR's
   270 um.
 
@@ -76,8 +80,8 @@ A round extracts the last routes at each corner, repairs on that extraction
 and reroutes, then repairs antennas. The stage accepts an extraction with
 setup of at least 0 ns, hold of at least 0.02 ns and no pin over its target
 that a repair can act on, and fails after five rounds of repair. Every round
-checks that no spare changed, and the rounds of every run below found all
-517 spare and tie cells unchanged.
+checks that no spare changed, and every round below found all spare and
+tie cells unchanged (423 in w2 and w2b, 517 in rel20).
 
 Trial w2 ran the flow of 8895a84 (one tie cell per group) from placement to
 its ECO stage, with placement at 4 threads and the later stages at 8. Its
@@ -186,7 +190,8 @@ clock:
 
 The spares themselves take 0.5% of the core and sit in rows that the placer
 had filled to about 0.72. Their legalization moves neighbouring cells, and
-that moves the clock routes. The ECO can size and swap data cells only, so a
+with them the routes. How much of the clock's change comes from the spares
+and how much from the congestion of the rerouted channels was not separated. The ECO can size and swap data cells only, so a
 miss that comes from the clock stays. The rounds of w2b settled at
 -0.04 to -0.05 ns: each round's repair reached -0.025 ns on the read path of
 g_macro[7] (rdata[22]), and each reroute took 0.02 to 0.03 ns back. In w2b's
@@ -199,7 +204,7 @@ The release build
 -----------------
 
 Rel19, a ``make signoff NUM_CORES=8`` of 994163d in a fresh clone beside the
-lock, was stopped in global routing once trial w2 had shown the ECO miss,
+lock, was stopped in detailed routing once trial w2 had shown the ECO miss,
 and gave no figures.
 
 Rel20 is one ``make signoff NUM_CORES=8`` of 9db3efc in a fresh clone beside

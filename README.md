@@ -124,7 +124,8 @@ constrained, no SDC name that matches nothing, legal macros, a connected
 grid, and the project's floorplan and scan check `scripts/check_floorplan.tcl`),
 and finally `signoff run --early` on the placed database. At 9db3efc it
 passed in 6.7 minutes at NUM_CORES=4, in a clean clone with an empty HOME,
-beside the rel20 build. CI_HEAD_SENTENCE
+beside the rel20 build, and at c84d934 (the release 1.2 records) in 6.8
+minutes alone at its default of 8 threads.
 `.ci/run` installs what it needs and calls it.
 
 ## Sign-off
