@@ -389,6 +389,15 @@ utilization is the cells' share of the core outside the macros.
      - n/a
      - 0 router markers
      - n/a
+   * - w2c
+     - 9db3efc, w2b's last database with one macro clock chain buffer taken out (runs/trials)
+     - ECO trial, one cell, rerouted and extracted
+     - -0.054 slow (unpacker; SRAM read paths from -0.025 to +0.11)
+     - -0.054
+     - +0.057 fast
+     - n/a
+     - 0 router markers
+     - n/a
    * - rel19
      - 994163d, make signoff from an empty folder
      - stopped in detailed routing once w2 had shown the ECO miss
@@ -435,7 +444,8 @@ Records:
 - ``release-1.1.rst``: the release build rel18 of release 1.1 and its
   release run, with the faults planted.
 - ``release-1.2.rst``: the spares, the converging ECO stage, trials w2 and
-  w2b, the release build rel20 that did not close, and the cause of the
+  w2b, the macro clock trial w2c, the release build rel20 that did not
+  close, and the cause of the
   3-byte difference between the placed databases of rel17 and rel18.
 - ``gpl-timing-driven.rst``: the OpenSTA abort of timing-driven placement
   and its reproducer.

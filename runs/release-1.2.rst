@@ -193,12 +193,44 @@ had filled to about 0.72. Their legalization moves neighbouring cells, and
 with them the routes. How much of the clock's change comes from the spares
 and how much from the congestion of the rerouted channels was not separated. The ECO can size and swap data cells only, so a
 miss that comes from the clock stays. The rounds of w2b settled at
--0.04 to -0.05 ns: each round's repair reached -0.025 ns on the read path of
-g_macro[7] (rdata[22]), and each reroute took 0.02 to 0.03 ns back. In w2b's
-fourth round the worst macro input had +0.274 ns of setup (A_BIST_MEN of
+-0.04 to -0.05 ns. On its last database (eco_5) the two misses were
+current_word[38] of the unpacker at -0.054 ns and rdata[22] of g_macro[7] at
+-0.025 ns. Each round's repair reached -0.025 ns, and each reroute gave 0.02
+to 0.03 ns back. On eco_5 the worst macro input had +0.274 ns of setup (A_BIST_MEN of
 g_macro[2]) and +0.161 ns of hold (A_BIST_MEN of g_macro[5]), so one buffer
-less in the macro clock chain (about 0.13 ns) would leave room on both sides.
-That estimate was not tried.
+less in the macro clock chain (about 0.13 ns) should leave room on both
+sides.
+
+Trial w2c tried it on w2b's last database (eco_5): runs/trials/macro_chain_bypass.tcl
+takes the last chain buffer out and reroutes its nets, and
+runs/trials/macro_chain_report.tcl reads the new extraction. One cell was
+touched and the router left no marker:
+
+.. list-table:: Trial w2c, flow extraction
+   :header-rows: 1
+
+   * - Figure
+     - eco_5 (w2b)
+     - One chain buffer less (w2c)
+   * - worst SRAM read path, slow
+     - -0.025 ns (rdata[22] of g_macro[7])
+     - +0.11 ns (the same path)
+   * - worst macro input setup, slow
+     - +0.274 ns (A_BIST_MEN of g_macro[2])
+     - +0.145 ns (the same pin)
+   * - worst macro input hold
+     - +0.161 ns
+     - +0.221 ns
+   * - setup, slow
+     - -0.054 ns (current_word[38] of the unpacker)
+     - -0.054 ns (the same path, now the only miss)
+   * - hold, fast
+     - +0.057 ns
+     - +0.057 ns
+
+So the read paths follow the macro clock, and the chain can be set on the
+extraction. The unpacker path is a register-to-register path of the decoder
+and needs a fix of its own.
 
 The release build
 -----------------
@@ -340,6 +372,8 @@ What was not checked
   holds rel17's figures.
 - The ECO stage has not converged on any build, so the claim that its last
   extraction equals sign-off's timing is untested.
-- The macro clock chain was not rebalanced on the extraction, and the clock
-  pad net and trunks were not buffered or held to the upper layers. These are
-  the fixes that the causes above point to.
+- The macro clock chain was rebalanced only in trial w2c, by hand, and not
+  in a build. The clock pad net and trunks were not buffered or held to the
+  upper layers, the unpacker path was not fixed, and no round yet reroutes
+  only the nets that it changed. These are the fixes that the causes above
+  point to.

@@ -257,9 +257,11 @@ Open:
   spares did not close: rel20's ECO stage stopped at its bound with setup
   at -1.761 ns at the slow corner, on the SRAM read paths and the
   decoder's unpacker, because the macro clock arrives up to 0.8 ns later
-  after routing than in rel17 and the ECO sizes data cells only. The next
-  steps are to rebalance the macro clock chain on the extraction and to
-  buffer or raise the clock pad net and trunks (runs/release-1.2.rst).
+  after routing than in rel17 and the ECO sizes data cells only. In trial
+  w2c one macro clock chain buffer less took the read paths from -0.025 ns
+  to +0.11 ns. The next steps are to rebalance that chain on the extraction,
+  to fix the unpacker path, to buffer or raise the clock pad net and trunks,
+  and to reroute only what a round changed (runs/release-1.2.rst).
   Sign-off has not judged a layout with spares.
 - In release 1.1 nothing is pending at sign-off. Its thinnest margins are
   setup at the slow corner (+0.027 ns, in the decoder's unpacker), hold at
