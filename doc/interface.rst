@@ -123,7 +123,7 @@ CMOS levels. The input pads have no pull resistors.
      - sg13g2_IOPadTriOut16mA
      - north (west part)
      - jtag_tck falling
-     - output delay 0 to 22.5 ns (45%), 10 pF
+     - output delay 0 to 22.5 ns (45%), 5 pF
 
 The budgets are read at the pins as follows:
 
@@ -140,7 +140,8 @@ The budgets are read at the pins as follows:
 - In shift and capture the ports other than JTAG have 25% of the test clock
   period (10 ns in shift, 5 ns in capture), as input delay after the rising
   edge of the test clock and as output delay before the next one. The JTAG
-  budgets stay at 45% in all modes, and the outputs drive 10 pF in all modes.
+  budgets stay at 45% in all modes. In all modes the panel outputs drive
+  10 pF and jtag_tdo drives 5 pF.
 
 .. list-table:: Port functions
    :header-rows: 1
@@ -320,7 +321,8 @@ from the second frame after reset.
    * - v_sync
      - rising edges of host_hsync while host_vsync is high
    * - v_start
-     - rising edges of host_hsync from host_vsync rising to the first line
+     - rising edges of host_hsync from host_vsync rising (an edge in that
+       cycle included) to the first line, whose own edge is not counted
    * - v_active
      - lines in the previous frame
 
@@ -452,11 +454,12 @@ The active configuration is read through STATUS.
      - 0
      - 0 or 1
      - the encoder stalls one cycle at the first segment boundary of every
-       line
+       line. A line of one segment has no such boundary and does not stall.
      - 60
 
-With bubble set a line takes one core cycle more than the host sends it in.
-The FIFO absorbs that cycle and the horizontal blanking recovers it.
+With bubble set a line that stalls takes one core cycle more than the host
+sends it in. The FIFO absorbs that cycle and the horizontal blanking recovers
+it.
 
 Panel interface
 ---------------
@@ -489,33 +492,44 @@ v_start + v_active + 1 lines. Between frames the panel sends blank lines of
 h_total clocks, with panel_hsync only.
 
 Each panel frame shows one host frame, and its active line j is that frame's
-host line j, decoded. The panel loads the frame's timing and configuration at
-its own frame start, from a record that the host side makes with the frame's
-first pixel:
+host line j, decoded. The host side makes a record of each frame with the
+frame's first pixel:
 
 - h_total, h_sync, h_start, v_sync and v_start as measured in that host frame,
 - v_active of the host frame before it,
 - width and offset active for that host frame.
 
-A panel frame starts at the later of two events: the host has completed
-max(offset - v_start, 1) lines of the new frame, and the panel's previous
-frame has ended. A host line is complete when its last word is in the line
-buffer. The panel thus shows each line about offset lines after the host sent
-it, and its vertical blanking absorbs the drift between host_pclk and
+The host's lines are counted from line 0, which begins with the first rising
+edge of host_hsync at or after host_vsync rises (the edge from which v_start
+is counted). A panel frame is due when the host begins line offset + 1 of the
+new frame, or when the next frame begins if the frame has fewer lines. The
+offset is the one in force at that edge, which is the new frame's own once
+its first pixel has come. The panel frame starts, and loads the record, at
+the end of the first panel line that ends once the frame is due and the
+panel's previous frame has ended. The panel thus shows each line offset + 1
+to offset + 2 lines after the host sent it, whatever the vertical blanking,
+so even at offset 20 a line leaves its slot before the host needs the slot
+again. The panel's vertical blanking absorbs the drift between host_pclk and
 core_clk/2.
+
+When v_start is more than offset, the panel frame starts before the host
+frame's first pixel. It then keeps h_total, h_sync and v_sync of the frame
+before, and loads the rest of the record with the first pixel, which always
+comes before the panel reaches line v_start.
 
 After rst_n, panel_pclk starts to toggle when the core leaves reset. The
 other panel outputs stay low until the first panel frame starts. The first
 frame that the host side takes after rst_n is not shown, because its v_active
-is not known. Its lines are not written and no status bit is set, so the
-first panel frame shows the second host frame.
+is not known. Its lines are not written, so they set neither ``overflow`` nor
+``underflow``, and the first panel frame shows the second host frame. Its
+packet and the length of its lines are checked as in any other frame.
 
 A host frame with a different number of lines reaches the panel one frame
 late. The panel frame shows as many lines as the previous host frame had, so
-extra lines are not shown and missing lines are sent black with
-``underflow`` set. The extra lines keep their slots until the next panel
-frame starts, so with a large offset the first lines of the next frame can be
-lost as after a skipped frame.
+extra lines are neither written nor shown, and missing lines are sent black
+with ``underflow`` set. Neither takes a slot from the next frame, whose lines
+are shown in their own frame. A panel frame with many missing lines ends
+late, and the next panel frame then starts up to that many lines late.
 
 Line buffer
 -----------
@@ -533,7 +547,9 @@ when it has read the last word, and at each panel frame start it empties the
 slots of earlier frames. When the panel starts a line that is not complete in
 its slot, that line is abandoned. A write in progress completes and the slot
 is then emptied rather than marked full, and a line not yet started is not
-written at all, so its slot is left empty. A change of slot state takes effect in the cycle after the
+written at all, so its slot is left empty. A slot that holds another line
+(the line a buffer later, after an overflow) or a panel line that its host
+frame does not have leaves every slot as it is. A change of slot state takes effect in the cycle after the
 write or read that causes it, so a line start in the same cycle sees the old
 state. Overflow and underflow are the two cases in which a line is lost, and
 their outcomes are given under Requests that meet.
@@ -917,21 +933,23 @@ resource, or states that their order is free.
        panel)
      - The line is dropped and the slot keeps the older line, which the panel
        shows normally. ``overflow`` is set. The panel later sends the dropped
-       line black with ``underflow`` set. This repeats line by line while the
+       line black with ``underflow`` set, even if the slot then holds the line
+       a buffer later, which is kept for its own turn. This repeats line by line while the
        host is a full buffer ahead.
    * - Underflow, a panel line whose slot does not hold that line complete
      - The line is sent as black pixels with its normal timing, and
        ``underflow`` is set. The line is abandoned: a write in progress
        completes into a slot that is then emptied, and a line not yet
        started is not written, so its slot is left empty. This
-       repeats line by line while the panel is ahead.
+       repeats line by line while the panel is ahead. A panel line that its
+       host frame does not have is sent black in the same way but abandons
+       nothing.
    * - A host frame that starts before the panel has taken the previous
        frame record
      - The new frame's record replaces the previous one, and the panel skips
-       the previous frame. The skipped frame's lines keep their slots until
-       the panel starts the new frame, so the first lines of the new frame can
-       be dropped as overflows and sent black as underflows. Later frames are
-       shown normally.
+       the previous frame. The skipped frame's slots are emptied at the new
+       frame's first pixel, when the new record replaces the old one. Later
+       frames are shown normally.
    * - A host word while the FIFO is full
      - The word is dropped and ``fifo_overflow`` is set. Its line and frame
        markers pass to the next word written, so line starts are kept, and

@@ -204,7 +204,8 @@ the panel timing generator:
    * - v_sync
      - host_hsync rising edges while host_vsync is high
    * - v_start
-     - host_hsync rising edges from host_vsync rising to the first line
+     - host_hsync rising edges from host_vsync rising (an edge in that
+       cycle included) to the first line, whose own edge is not counted
    * - v_active
      - lines in the previous frame
 
@@ -306,7 +307,7 @@ a new configuration never applies to the tail of the previous panel frame.
      - 0
      - 0 or 1
      - the encoder stalls one cycle at the first segment boundary of every
-       line
+       line. A line of one segment has no such boundary and does not stall.
 
 Line buffer
 -----------
@@ -318,13 +319,16 @@ one macro without conflict, and the order between them is free because they
 never address the same slot (see below).
 
 The write slot pointer advances by one for every picture line, written or
-dropped, and wraps from 23 to 0 across frames. A slot is marked full when its
-last word is written, and empty when the panel has read its last word. A line
-that starts while its slot is still full (the host laps the panel) is dropped:
-it is not written, the slot keeps the older line, and the sticky bit
-``overflow`` is set. The panel reads a line only from a full slot. A panel line
-whose slot is not full when the panel starts it (the panel reaches a line not
-yet written) is sent as black pixels and sets the sticky bit ``underflow``.
+dropped, and wraps from 23 to 0 across frames. The pointer's lap bit, which
+toggles at each wrap, is stored with the line, so a slot names the line it
+holds. A slot is marked full when its last word is written, and empty when
+the panel has read its last word. A line that starts while its slot is still
+full (the host laps the panel) is dropped: it is not written, the slot keeps
+the older line, and the sticky bit ``overflow`` is set. The panel reads a line
+only from a full slot whose lap bit matches its read pointer's. A panel line
+whose slot does not hold it when the panel starts it (the panel reaches a line
+not yet written, or one dropped as an overflow whose slot now holds the line a
+buffer later) is sent as black pixels and sets the sticky bit ``underflow``.
 Both outcomes repeat line by line for as long as the condition lasts.
 A slot that the panel passes without reading it is marked skipped. If its
 line is being written, the write completes and the slot is emptied instead of
@@ -332,13 +336,23 @@ marked full. If its line has not started yet, that line is dropped without
 being written, and the skipped mark is cleared. The panel therefore never
 shows a line from an earlier pass of the write pointer.
 
+A line of a host frame beyond the v_active of the frame's record (the
+previous frame's line count) is not written and sets no status bit, because
+the panel frame shows only v_active lines. It still advances the write slot
+pointer.
+
 The lines of a frame whose measured timing is not yet valid (the first frame
-after reset) are dropped without being written and set no status bit, since
-the panel cannot show that frame. They advance the write slot pointer like
-any other picture line.
+after reset) are dropped without being written, because the panel cannot
+show that frame, and so set neither ``overflow`` nor ``underflow``. The frame's
+packet and the length of its lines are checked as in any other frame. Its
+lines advance the write slot pointer like any other picture line.
 
 The first line of a new host frame clears every skipped mark, so that marks
-left by a shorter previous frame never drop the new frame's lines.
+left by a shorter previous frame never drop the new frame's lines. That line
+also tells the panel how many lines the frame that it is showing had. Any
+later line of the panel frame is missing: it is sent black with ``underflow``
+set, and no slot is read, emptied or marked, so the new frame's lines in
+those slots wait for their own frame.
 
 Every macro is accessed through ``fbc_sram``. Its inputs (address, data and
 enables of both ports) are launched by falling-edge registers, one shared set
@@ -372,16 +386,32 @@ panel frame starts with panel_vsync high for v_sync lines, sends v_active
 lines from line v_start on, and ends one line after its last active line.
 Between frames the generator keeps sending blank lines with panel_hsync.
 
-A panel frame starts at the later of two events: the host has completed
-max(offset - v_start, 1) lines of the new frame, and the panel's previous
-frame has ended. Because the panel frame ends one line after its last active
-line, which is well before the host frame ends, the vertical blanking absorbs
-the drift between the host clock and core_clk/2, and the lag of the panel
-behind the host does not grow from frame to frame. At each panel frame start,
-lines of earlier frames that the panel has not read are dropped and their
-slots emptied. The host side keeps one frame record (first slot, timing and
-configuration) for the panel. A host frame that starts before the panel has
-taken the previous record replaces it, and the panel skips that frame.
+The host's line starts cross into the core through two toggle
+synchronizers, one for line 0 of a frame (the line of the first host_hsync
+rise at or after host_vsync rises) and one for every later line. A panel
+frame is due when the host starts line offset + 1 of a frame, or at the next
+line 0 if the frame has fewer lines. It starts at the end of the first panel
+line that ends once the frame is due and the panel's previous frame has
+ended, so the panel shows every line offset + 1 to offset + 2 host lines
+after the host sent it, whatever v_start is. At offset 20 the panel
+therefore reads a line within 23 host lines of its start, with the drift of
+a 4,095-line frame (0.82 lines at 200 ppm) included, before the host starts
+the line a buffer later. Because the panel frame ends one line
+after its last active line, which is well before the host frame ends, the
+vertical blanking absorbs the drift between the host clock and core_clk/2,
+and the lag of the panel behind the host does not grow from frame to frame.
+
+The host side keeps one frame record (first slot, timing and configuration)
+for the panel, made with the frame's first pixel. If that pixel has not come
+when the frame is due (v_start more than offset), the panel starts early with
+the line timing of the newest record (h_total, h_sync, v_sync) and empties
+every slot. It loads the rest of the record when the first pixel comes, at
+least one host line before it reaches line v_start. Otherwise the panel loads
+the whole record at its start, and lines of earlier frames that it has not
+read are dropped and their slots emptied. A host frame that starts before the
+panel has taken the previous record replaces it, and the panel skips that
+frame. The skipped frame's due is dropped with its record, unless the new
+frame has already made its own.
 
 Throughput figure
 -----------------
@@ -395,8 +425,9 @@ which decoding is held because its output queue is full. Both counts are
 read through the STATUS register.
 It must be at most 2,560 for 1,280-pixel lines, and it measures the core's
 capacity rather than the host's line period. The bubble test control adds one
-stall cycle at the first segment boundary of each line, which the FIFO absorbs
-at full host rate, and shows the figure rising by one.
+stall cycle at the first segment boundary of each line of two or more
+segments, which the FIFO absorbs at full host rate, and shows the figure
+rising by one.
 
 Clocks
 ------
@@ -501,6 +532,14 @@ one loses a bit in shift. A lockup latch (sg13g2_dllrq_1) stands wherever a
 chain passes between host_pclk and core_clk, and no chain ends on a
 synchronizer's first stage.
 
+In shift and capture the tester drives core_clk and host_pclk in phase from
+one source, and jtag_tck is asynchronous to both. The tester holds
+jtag_trst_n low, so the TAP and the boundary-scan register stay in reset.
+scan_en changes only in cycles at the capture period, within 5 ns of the
+rising edge of core_clk at its pin. It must therefore settle at the
+falling-edge heads within half that period and at every other scan flip-flop
+within a whole one.
+
 Memory BIST
 -----------
 
@@ -511,7 +550,7 @@ checkerboard background::
    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
 Each element operation takes one core cycle, so a group takes 10 x 512 cycles
-and a whole run 2 x 2 x 5,120 cycles plus the mode changes, about 20,700
+and a whole run 2 x 2 x 5,120 cycles plus the mode changes, about 20,500
 cycles (the requirement is under 50,000). The solid background writes all
 zeros as 0. The checkerboard writes 0x5555555555555555 as 0 at even addresses
 and its inverse at odd ones. Each wrapper makes the data word next to its

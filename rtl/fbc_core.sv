@@ -46,6 +46,8 @@ module fbc_core #(
   logic [11:0]  tim_v_start;
   logic [11:0]  tim_v_active;
   logic         tim_valid;
+  logic         host_frame;
+  logic         host_line;
   logic         packet_error;
   logic         range_error;
   logic         line_length_error;
@@ -60,6 +62,8 @@ module fbc_core #(
 
   logic         frame_ready;
   logic         frame_take;
+  logic         frame_early;
+  logic         record_load;
   logic [10:0]  frame_width;
   logic [11:0]  frame_h_total;
   logic [11:0]  frame_h_sync;
@@ -167,6 +171,8 @@ module fbc_core #(
     .tim_v_start       (tim_v_start),
     .tim_v_active      (tim_v_active),
     .tim_valid         (tim_valid),
+    .host_frame        (host_frame),
+    .host_line         (host_line),
     .packet_error      (packet_error),
     .range_error       (range_error),
     .line_length_error (line_length_error),
@@ -216,8 +222,12 @@ module fbc_core #(
     .tim_v_start    (tim_v_start),
     .tim_v_active   (tim_v_active),
     .tim_valid      (tim_valid),
+    .host_frame     (host_frame),
+    .host_line      (host_line),
     .frame_ready    (frame_ready),
+    .frame_early    (frame_early),
     .frame_take     (frame_take),
+    .record_load    (record_load),
     .frame_width    (frame_width),
     .frame_h_total  (frame_h_total),
     .frame_h_sync   (frame_h_sync),
@@ -269,7 +279,9 @@ module fbc_core #(
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .frame_ready    (frame_ready),
+    .frame_early    (frame_early),
     .frame_take     (frame_take),
+    .record_load    (record_load),
     .frame_width    (frame_width),
     .frame_h_total  (frame_h_total),
     .frame_h_sync   (frame_h_sync),

@@ -29,6 +29,8 @@ module fbc_host_rx #(
   output logic [11:0] tim_v_start,
   output logic [11:0] tim_v_active,
   output logic        tim_valid,
+  output logic        host_frame,   // the host started line 0 of a frame
+  output logic        host_line,    // the host started a later line
   output logic        packet_error,
   output logic        range_error,
   output logic        line_length_error,
@@ -55,6 +57,8 @@ module fbc_host_rx #(
   logic [11:0] held_v_start;
   logic [11:0] held_v_active;
   logic        held_valid;
+  logic        frame_toggle;
+  logic        line_toggle;
 
   fbc_host_capture u_capture (
     .host_pclk   (host_pclk),
@@ -92,7 +96,9 @@ module fbc_host_rx #(
     .v_sync      (held_v_sync),
     .v_start     (held_v_start),
     .v_active    (held_v_active),
-    .valid       (held_valid)
+    .valid       (held_valid),
+    .frame_toggle(frame_toggle),
+    .line_toggle (line_toggle)
   );
 
   // CLOCK CROSSING
@@ -121,7 +127,30 @@ module fbc_host_rx #(
   );
 
   // CORE DOMAIN
-  logic picture_take;
+  logic       picture_take;
+  logic [1:0] mark_sync;
+  logic [1:0] mark_last;
+
+  // LINE MARKS
+  fbc_sync #(
+    .WIDTH (2)
+  ) u_mark_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({frame_toggle, line_toggle}),
+    .q     (mark_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_last <= '0;
+    end else begin
+      mark_last <= mark_sync;
+    end
+  end
+
+  assign host_frame = mark_sync[1] != mark_last[1];
+  assign host_line  = mark_sync[0] != mark_last[0];
 
   assign head_ready = head_valid && (head_cfg || picture_take);
 

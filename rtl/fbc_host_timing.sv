@@ -15,7 +15,9 @@ module fbc_host_timing (
   output logic [11:0] v_sync,
   output logic [11:0] v_start,
   output logic [11:0] v_active,
-  output logic        valid
+  output logic        valid,
+  output logic        frame_toggle, // flips at the HSYNC rise that opens line 0 of a frame
+  output logic        line_toggle   // flips at every later HSYNC rise
 );
 
   localparam logic [11:0] SATURATED = 12'hfff;
@@ -47,6 +49,22 @@ module fbc_host_timing (
         active_count <= 12'd1;
       end else if (line_start && active_count != SATURATED) begin
         active_count <= active_count + 12'd1;
+      end
+    end
+  end
+
+  // LINE MARKS
+  // The core counts host lines through a synchronizer on each toggle. Line 0 is the line of the first
+  // HSYNC rise at or after the VSYNC rise, the edge that v_start counts first.
+  always_ff @(posedge host_pclk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      frame_toggle <= 1'b0;
+      line_toggle  <= 1'b0;
+    end else if (hsync_rise) begin
+      if (vsync_rise || line_count == '0) begin
+        frame_toggle <= !frame_toggle;
+      end else begin
+        line_toggle <= !line_toggle;
       end
     end
   end

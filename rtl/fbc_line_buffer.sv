@@ -17,8 +17,12 @@ module fbc_line_buffer (
   input  logic [11:0]  tim_v_start,
   input  logic [11:0]  tim_v_active,
   input  logic         tim_valid,
+  input  logic         host_frame,
+  input  logic         host_line,
   output logic         frame_ready,
+  output logic         frame_early,      // the record of the due frame follows on record_load
   input  logic         frame_take,
+  output logic         record_load,
   output logic [10:0]  frame_width,
   output logic [11:0]  frame_h_total,
   output logic [11:0]  frame_h_sync,
@@ -65,6 +69,7 @@ module fbc_line_buffer (
   logic [SLOTS-1:0]    slot_full;
   logic [SLOTS-1:0]    slot_new;         // written in the newest host frame
   logic [SLOTS-1:0]    slot_skipped;     // passed by the panel before its line started
+  logic [SLOTS-1:0]    slot_lap;         // write_lap of the line in the slot
 
   logic [4:0]          write_slot;
   logic                write_lap;        // toggles as write_slot wraps
@@ -76,8 +81,9 @@ module fbc_line_buffer (
   logic                word_shown;
   logic                word_live;
   logic                word_accept;
+  logic                word_extra;       // beyond the lines that the frame's panel frame shows
   logic [7:0]          word_index;
-  logic [4:0]          lines_done;
+  logic [11:0]         lines_done;
 
   logic                queue_valid;
   logic [63:0]         queue_data;
@@ -88,9 +94,19 @@ module fbc_line_buffer (
   logic                record_pending;
   logic [4:0]          record_first_slot;
   logic                record_first_lap;
-  logic [4:0]          record_offset;
-  logic [4:0]          start_lines;
-  logic                start_lines_reached;
+
+  logic [4:0]          host_line_index;  // host lines since line 0 of the frame, saturating
+  logic                due_fired;        // this host frame has made a panel frame due
+  logic                due_line;
+  logic                start_due;
+  logic                sof_in_frame;     // the host frame's first pixel has come
+  logic                record_seen;
+  logic                early_allowed;
+  logic                await_record;     // the panel runs a frame started early
+  logic                end_known;        // the next host frame has started
+  logic [11:0]         frame_lines;      // picture lines of the frame in the panel
+  logic [11:0]         read_count;       // line requests in the panel frame
+  logic                line_beyond;      // the frame in the panel has no such line
 
   logic [4:0]          read_slot;
   logic                read_lap;
@@ -108,6 +124,7 @@ module fbc_line_buffer (
   logic                read_launch;
   logic                read_done;
   logic                request_slot_full;
+  logic                request_line_held;
   logic                request_grant;
 
   logic                stage1_valid;
@@ -157,7 +174,9 @@ module fbc_line_buffer (
   // WRITE SIDE
   assign word_accept = word_valid && !access_blocked;
   assign word_shown = word_sof ? tim_valid : frame_shown;
-  assign word_live = word_sol ? word_shown && !slot_full[write_slot] && (word_sof || !slot_skipped[write_slot]) : write_live;
+  assign word_extra = word_sof ? tim_v_active == '0 : lines_done >= frame_v_active;
+  assign word_live = word_sol ? word_shown && !word_extra && !slot_full[write_slot] && (word_sof || !slot_skipped[write_slot])
+                              : write_live;
   assign word_index = word_sol ? 8'd0 : write_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -179,7 +198,7 @@ module fbc_line_buffer (
         if (word_sof) begin
           frame_shown <= tim_valid;
         end
-        if (word_sol && word_shown && slot_full[write_slot]) begin
+        if (word_sol && word_shown && !word_extra && slot_full[write_slot]) begin
           overflow <= 1'b1;
         end
       end else if (access_blocked) begin
@@ -194,8 +213,8 @@ module fbc_line_buffer (
 
       if (word_valid && word_sof) begin
         lines_done <= '0;
-      end else if (word_valid && word_eol && lines_done != 5'd31) begin
-        lines_done <= lines_done + 5'd1;
+      end else if (word_valid && word_eol && lines_done != 12'hfff) begin
+        lines_done <= lines_done + 12'd1;
       end
 
       if (word_valid && word_eol) begin
@@ -242,7 +261,6 @@ module fbc_line_buffer (
       record_pending <= 1'b0;
       record_first_slot <= '0;
       record_first_lap <= 1'b0;
-      record_offset <= '0;
       frame_width <= '0;
       frame_h_total <= '0;
       frame_h_sync <= '0;
@@ -251,10 +269,9 @@ module fbc_line_buffer (
       frame_v_start <= '0;
       frame_v_active <= '0;
     end else if (word_valid && word_sof) begin
-      record_pending <= tim_valid;
+      record_pending <= tim_valid && !await_record;
       record_first_slot <= write_slot;
       record_first_lap <= write_lap;
-      record_offset <= cfg_offset;
       frame_width <= cfg_width;
       frame_h_total <= tim_h_total;
       frame_h_sync <= tim_h_sync;
@@ -267,28 +284,98 @@ module fbc_line_buffer (
     end
   end
 
-  // PANEL START THRESHOLD
-  // The record settles a cycle before start_lines, which is harmless because
-  // lines_done restarts from 0 with the record.
+  // PANEL START
+  // A panel frame is due when the host starts line offset + 1 of its frame, counting the line of the
+  // VSYNC rise as line 0, or at the next line 0 if the frame has fewer lines. A due frame whose first
+  // pixel has not come yet starts early with the line timing of the newest record, and takes the rest
+  // of its record with that pixel, so a long back porch does not add to the lag.
+  assign due_line = host_line && host_line_index == cfg_offset && !due_fired;
+  assign early_allowed = record_seen && !sof_in_frame && !(word_valid && word_sof);
+  assign frame_ready = start_due && (record_pending || early_allowed);
+  assign frame_early = !record_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_lines <= 5'd1;
-      start_lines_reached <= 1'b0;
+      host_line_index <= '0;
+      due_fired <= 1'b0;
+      start_due <= 1'b0;
+      sof_in_frame <= 1'b0;
+      record_seen <= 1'b0;
     end else begin
-      if (frame_v_start < 12'(record_offset)) begin
-        start_lines <= record_offset - 5'(frame_v_start);
+      if (host_frame) begin
+        host_line_index <= '0;
+        due_fired <= 1'b0;
+        sof_in_frame <= 1'b0;
       end else begin
-        start_lines <= 5'd1;
+        if (host_line && host_line_index != 5'd31) begin
+          host_line_index <= host_line_index + 5'd1;
+        end
+        if (due_line) begin
+          due_fired <= 1'b1;
+        end
       end
-      start_lines_reached <= !(word_valid && word_sof) && lines_done >= start_lines;
+
+      if (word_valid && word_sof) begin
+        sof_in_frame <= 1'b1;
+        record_seen <= 1'b1;
+      end
+
+      // A due survives line 0 only with a record to show. The take of an earlier frame's record
+      // leaves the due of a host frame that has made its own, and a record replaced before the
+      // panel took it takes its due along unless the new frame has made its own.
+      if (due_line) begin
+        start_due <= 1'b1;
+      end else if (host_frame) begin
+        start_due <= !frame_take && record_pending && (start_due || !due_fired);
+      end else if (frame_take) begin
+        start_due <= record_pending && !sof_in_frame && due_fired;
+      end else if (word_valid && word_sof && record_pending) begin
+        start_due <= start_due && due_fired;
+      end
     end
   end
 
-  assign frame_ready = record_pending && start_lines_reached;
+  // FRAME IN THE PANEL
+  // The first record after the take of a frame started early is that frame's own. Any later
+  // record closes the frame in the panel, whose lines beyond the host frame's count are missing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      await_record <= 1'b0;
+      record_load <= 1'b0;
+      end_known <= 1'b0;
+      frame_lines <= '0;
+      read_count <= '0;
+    end else begin
+      record_load <= word_valid && word_sof && await_record && !frame_take;
+      if (frame_take) begin
+        await_record <= frame_early;
+        end_known <= word_valid && word_sof;
+        frame_lines <= lines_done;
+        read_count <= '0;
+      end else begin
+        if (word_valid && word_sof) begin
+          if (await_record) begin
+            await_record <= 1'b0;
+          end else if (!end_known) begin
+            end_known <= 1'b1;
+            frame_lines <= lines_done;
+          end
+        end
+        if (line_request && read_count != 12'hfff) begin
+          read_count <= read_count + 12'd1;
+        end
+      end
+    end
+  end
+
+  assign line_beyond = end_known && read_count >= frame_lines;
 
   // LINE REQUESTS
-  assign request_slot_full = slot_full[read_slot];
-  assign request_grant = request_slot_full && !read_busy && !decoder_busy && !access_blocked;
+  // A slot holds the panel's line only with the lap of the read pointer, because a line dropped as
+  // an overflow leaves its slot to the line before it and then to the line a buffer later.
+  assign request_slot_full = slot_full[read_slot] && slot_lap[read_slot] == read_lap;
+  assign request_line_held = request_slot_full && !line_beyond;
+  assign request_grant = request_line_held && !read_busy && !decoder_busy && !access_blocked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -302,7 +389,10 @@ module fbc_line_buffer (
         underflow <= 1'b1;
       end
 
-      if (frame_take) begin
+      if (frame_take && frame_early) begin
+        read_slot <= write_slot;
+        read_lap <= write_lap;
+      end else if (frame_take || record_load) begin
         read_slot <= record_first_slot;
         read_lap <= record_first_lap;
       end else if (line_request) begin
@@ -320,7 +410,7 @@ module fbc_line_buffer (
   // The lap bits order the two pointers, which the offset keeps well under
   // 24 lines apart. A line starting in the cycle of the pass counts as
   // started, because its first word is already accepted.
-  assign line_passed = line_request && !request_slot_full;
+  assign line_passed = line_request && !request_slot_full && !line_beyond;
   assign read_at_write = read_slot == write_slot && read_lap == write_lap;
   assign read_ahead = read_lap == write_lap ? read_slot > write_slot : read_slot < write_slot;
   assign line_started = read_at_write && (write_open || (word_valid && word_sol));
@@ -385,15 +475,17 @@ module fbc_line_buffer (
     if (!rst_n) begin
       slot_full <= '0;
       slot_new <= '0;
+      slot_lap <= '0;
     end else if (access_blocked) begin
       slot_full <= '0;
       slot_new <= '0;
     end else begin
-      // A frame whose record is replaced before the panel takes it will not
-      // be shown, so its lines are dropped at once to keep their slots free
-      // for the new frame.
+      // A take empties the slots of earlier host frames, and an early take
+      // empties them all. A frame whose record is replaced before the panel
+      // takes it will not be shown, so its lines are dropped at once to keep
+      // their slots free for the new frame.
       if (frame_take) begin
-        slot_full <= slot_full & slot_new;
+        slot_full <= frame_early ? '0 : slot_full & slot_new;
       end else if (word_valid && word_sof && record_pending) begin
         slot_full <= slot_full & ~slot_new;
       end
@@ -407,12 +499,13 @@ module fbc_line_buffer (
       if (word_accept && word_live && word_eol) begin
         slot_full[write_slot] <= 1'b1;
         slot_new[write_slot] <= 1'b1;
+        slot_lap[write_slot] <= write_lap;
       end
       if (read_done) begin
         slot_full[read_line_slot] <= 1'b0;
       end
-      // A full slot that could not be granted is dropped with its line.
-      if (line_request && !request_grant) begin
+      // A line held in its slot that could not be granted is dropped.
+      if (line_request && request_line_held && !request_grant) begin
         slot_full[read_slot] <= 1'b0;
       end
     end

@@ -3,7 +3,9 @@ module fbc_panel_tx (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        frame_ready,
+  input  logic        frame_early,
   output logic        frame_take,
+  input  logic        record_load,
   input  logic [10:0] frame_width,
   input  logic [11:0] frame_h_total,
   input  logic [11:0] frame_h_sync,
@@ -36,6 +38,7 @@ module fbc_panel_tx (
   logic [11:0] v_next;
   logic        line_end;
   logic        frame_over;
+  logic        record_waiting;       // started early, the record has not come
   logic        line_vsync;
   logic        line_active;
   logic        line_shown;           // granted, pixels come from the decoder
@@ -73,10 +76,12 @@ module fbc_panel_tx (
   // The record is copied only at a frame start, so a new configuration never
   // reaches the tail of the frame that is going out.
   assign line_end = h_count == h_last;
-  assign frame_over = !in_frame || v_count == v_end;
+  assign frame_over = !in_frame || (v_count == v_end && !record_waiting) || v_count == 12'hfff;
   assign frame_take = tick && frame_ready && (!running || (line_end && frame_over));
   assign v_next = v_count + 12'd1;
 
+  // A frame started early keeps the previous line timing and takes its picture geometry with the
+  // record, which comes before the frame reaches line v_start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       segments <= '0;
@@ -87,15 +92,23 @@ module fbc_panel_tx (
       v_sync <= '0;
       v_start <= '0;
       v_end <= '0;
-    end else if (frame_take) begin
-      segments <= frame_width[10:4];
-      h_last <= frame_h_total - 12'd1;
-      h_sync <= frame_h_sync;
-      h_start <= frame_h_start;
-      h_de_end <= frame_h_start + 12'(frame_width);
-      v_sync <= frame_v_sync;
-      v_start <= frame_v_start;
-      v_end <= frame_v_start + frame_v_active;
+      record_waiting <= 1'b0;
+    end else begin
+      if (frame_take) begin
+        h_last <= frame_h_total - 12'd1;
+        h_sync <= frame_h_sync;
+        v_sync <= frame_v_sync;
+        record_waiting <= frame_early;
+      end else if (record_load) begin
+        record_waiting <= 1'b0;
+      end
+      if (frame_take || record_load) begin
+        segments <= frame_width[10:4];
+        h_start <= frame_h_start;
+        h_de_end <= frame_h_start + 12'(frame_width);
+        v_start <= frame_v_start;
+        v_end <= frame_v_start + frame_v_active;
+      end
     end
   end
 
@@ -131,7 +144,7 @@ module fbc_panel_tx (
           if (v_next == v_sync) begin
             line_vsync <= 1'b0;
           end
-          if (v_next == v_start) begin
+          if (v_next == v_start && !record_waiting) begin
             line_active <= 1'b1;
           end
           if (v_next == v_end) begin
