@@ -88,7 +88,8 @@
       },
       "+test=tap",
       "+test=mbist",
-      "+test=stall"
+      "+test=stall",
+      "+test=vertical_porch,short_frames,frame_lines"
     ]
   },
   "spec": "doc/specification.rst",

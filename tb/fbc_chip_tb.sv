@@ -2,6 +2,7 @@ module fbc_chip_tb;
   import fbc_tb_pkg::*;
 
   typedef logic [23:0] words_t[$];
+  typedef string       names_t[$];
 
   localparam int          FILE_WORDS    = 1280 * 8;
   localparam int          BLACK_FROM    = 16;
@@ -10,8 +11,8 @@ module fbc_chip_tb;
   localparam int          MBIST_LIMIT   = 50000;
   localparam int          LINE_LIMIT    = 2560;
   localparam real         TCK_PERIOD    = 50.0;
-  localparam int          FRAME_LATENCY = 200;      // core cycles from a host line end to its slot being full
-  localparam int          LAPPED_LIMIT  = 6;        // latest first black line of the lapped frame
+  localparam int          START_LATENCY = 16;       // core cycles from a due host_hsync rise to panel_vsync, beyond the line wait
+  localparam int          LAPPED_LIMIT  = 1;        // latest first black line of the lapped frame
 
   // PINS
   // Logic that reads a variable written only from a class method is not
@@ -57,12 +58,13 @@ module fbc_chip_tb;
   );
 
   // RESULTS
-  int    errors    = 0;
-  string test_name = "workload";
+  int    errors     = 0;
+  int    error_base = 0;          // errors before the test in progress
+  string test_name  = "workload";
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40) begin
+    if (errors - error_base <= 40) begin
       $display("ERROR at %0.1f ns: %s", $realtime, message);
     end
   endfunction
@@ -200,6 +202,12 @@ module fbc_chip_tb;
     int      late_exact    = 0;      // exact lines after first_black
     realtime host_start    = 0.0;
     realtime panel_start   = 0.0;
+    int      first_line    = -1;     // host line shown as line 0, for frames of tagged lines
+    int      host_lines    = 0;      // lines that the host frame has, black after them
+    int      other_lines   = 0;
+    int      wrong_lines   = 0;
+    real     lag_lowest    = 0.0;    // host lines from sending to showing
+    real     lag_highest   = 0.0;
   endclass
 
   frame_check  expected_frames[$];
@@ -217,6 +225,8 @@ module fbc_chip_tb;
   int          line_clock         = 0;
   int          vsync_clocks       = 0;
   bit          line_had_de        = 1'b0;
+  realtime     panel_de_time      = 0.0;
+  realtime     host_line_times[int];      // first pixel of each tagged host line
 
   // Host timing, in host_pclk cycles and lines
   int h_total       = 1344;
@@ -254,9 +264,103 @@ module fbc_chip_tb;
     return 1'b1;
   endfunction
 
+  // TAGGED LINES
+  // Grey pixels carry no chroma and the luma steps are small, so step 0 fits
+  // every budget and a line decodes exactly as sent. The first two pixels of
+  // every segment hold the host line number.
+  function automatic logic [7:0] tag_level(int line, int x);
+    int segment = x / 16;
+    int i = x % 16;
+    if (i == 0) begin
+      return 8'(line);
+    end
+    if (i == 1) begin
+      return {4'(segment), 4'(line >> 8)};
+    end
+    return 8'(line + 16 * segment + i);
+  endfunction
+
+  function automatic words_t tagged_row(int line, int width);
+    words_t row;
+    for (int x = 0; x < width; x++) begin
+      row.push_back({3{tag_level(line, x)}});
+    end
+    return row;
+  endfunction
+
+  // Host line number of a panel line, -1 for black and -2 for neither
+  function automatic int line_tag(words_t line);
+    int tag;
+    if (line_is_black(line, 0)) begin
+      return -1;
+    end
+    tag = {line[1][3:0], line[0][7:0]};
+    for (int x = 0; x < line.size(); x++) begin
+      if (line[x] != {3{tag_level(tag, x)}}) begin
+        return -2;
+      end
+    end
+    return tag;
+  endfunction
+
+  function automatic string tag_name(int tag);
+    if (tag == -1) begin
+      return "black";
+    end
+    if (tag == -2) begin
+      return "no host line";
+    end
+    return $sformatf("host line %0d", tag);
+  endfunction
+
+  function automatic frame_check expect_tagged(string name, int width, int first_line, int host_lines, int panel_lines);
+    image_t     image = new();
+    frame_check frame;
+    image.name = name;
+    image.width = width;
+    image.height = panel_lines;
+    frame = expect_frame(image);
+    frame.first_line = first_line;
+    frame.host_lines = host_lines;
+    return frame;
+  endfunction
+
+  // Line j of the frame must be host line first_line + j, or black beyond the
+  // host frame's own lines. Only the first three wrong lines of a frame are
+  // listed.
+  function automatic void tagged_line_end(frame_check frame, int y);
+    int  shown = line_tag(panel_line);
+    int  wanted = y < frame.host_lines ? frame.first_line + y : -1;
+    real lag;
+    if (shown == -1) begin
+      frame.black_lines++;
+    end
+    if (shown == wanted && shown >= 0) begin
+      lag = (panel_de_time - host_line_times[shown]) / (h_total * host_period);
+      if (frame.exact_lines == 0 || lag < frame.lag_lowest) begin
+        frame.lag_lowest = lag;
+      end
+      if (frame.exact_lines == 0 || lag > frame.lag_highest) begin
+        frame.lag_highest = lag;
+      end
+      frame.exact_lines++;
+    end else if (shown != wanted) begin
+      if (shown != -1) begin
+        frame.other_lines++;
+      end
+      frame.wrong_lines++;
+      if (frame.wrong_lines <= 3) begin
+        fail($sformatf("panel line %0d of %s shows %s, expected %s", y, frame.image.name, tag_name(shown), tag_name(wanted)));
+      end
+    end
+  endfunction
+
   function automatic void frame_finish(frame_check frame);
     if (frame.lines != frame.image.height) begin
       fail($sformatf("panel frame of %s ended after %0d of %0d lines", frame.image.name, frame.lines, frame.image.height));
+    end
+    if (frame.wrong_lines > 3) begin
+      fail($sformatf("panel frame of %s has %0d more wrong lines", frame.image.name, frame.wrong_lines - 3));
     end
     finished_frames.push_back(frame);
   endfunction
@@ -300,6 +404,8 @@ module fbc_chip_tb;
     end
     if (panel_line.size() != frame.image.width) begin
       fail($sformatf("panel line %0d of %s has %0d pixels, expected %0d", y, frame.image.name, panel_line.size(), frame.image.width));
+    end else if (frame.first_line >= 0) begin
+      tagged_line_end(frame, y);
     end else if (frame.any_pixels) begin
     end else if (y == frame.replaced_line) begin
       if (!line_is_black(panel_line, BLACK_FROM)) begin
@@ -376,6 +482,7 @@ module fbc_chip_tb;
       end
       panel_line.delete();
       line_had_de = 1'b1;
+      panel_de_time = $realtime;
     end
     if (de) begin
       panel_line.push_back(data);
@@ -484,6 +591,8 @@ module fbc_chip_tb;
   event    host_line_start;
   int      host_line_number /* verilator public_flat_rw */ = -1;
   realtime host_vsync_time  = 0.0;
+  realtime host_de_time     = 0.0;
+  int      tagged_lines     = 0;      // host line number of the next tagged line
 
   function automatic void set_host_timing(int width);
     h_total = width + 64;
@@ -653,6 +762,9 @@ module fbc_chip_tb;
         host_hsync = c < h_sync;
         host_vsync = vsync;
         if (c >= start && c - start < words.size()) begin
+          if (c == start) begin
+            host_de_time = $realtime;
+          end
           host_de = 1'b1;
           host_data = words[c - start];
         end else begin
@@ -710,6 +822,22 @@ module fbc_chip_tb;
       if (expected_frames.size() != 0 || current_frame != null) begin
         fail($sformatf("the panel did not show %0d expected frames within %0d host lines", expected_frames.size() + (current_frame != null), limit));
       end
+    endtask
+
+    // A frame of tagged lines, numbered on from tagged_lines
+    task host_tagged_frame(int lines, int width, words_t packet);
+      for (int line = 0; line < v_sync_lines; line++) begin
+        host_line(1'b1, line == 0 ? packet : no_words);
+      end
+      host_blank(v_back_lines);
+      for (int y = 0; y < lines; y++) begin
+        host_line_number = y;
+        host_line(1'b0, tagged_row(tagged_lines, width));
+        host_line_times[tagged_lines] = host_de_time;
+        tagged_lines++;
+      end
+      host_line_number = -1;
+      host_blank(v_front_lines);
     endtask
 
     // TMS and TDI change with the falling edge of jtag_tck. TDO is taken at
@@ -1100,8 +1228,8 @@ module fbc_chip_tb;
     endtask
 
     // WORKLOAD
-    // A panel frame starts once the host has written offset - v_start lines
-    // of the frame, which a six-line image reaches only with a small offset.
+    // At offset 4 each panel frame is due at host line 5, well inside the
+    // twelve lines of a host frame with a six-line image.
     task test_workload();
       words_t  packet = make_packet(1280, 4, 192);
       status_t status;
@@ -1140,22 +1268,29 @@ module fbc_chip_tb;
     endtask
 
     // IMAGES
-    // A panel frame starts at the first panel line end after the host has
-    // completed offset - v_start lines of the frame, which is at most one
-    // line and the pipeline latency later.
+    // A panel frame is due at the host_hsync rise that begins host line
+    // offset + 1, counted from line 0 at the host_vsync rise, or at the next
+    // frame's line 0 in a shorter frame. The panel then waits for the end of
+    // its current line, so the frame starts within one panel line and the
+    // synchronizer and output latency of that rise, and never before it.
     task check_frame_starts(int offset);
-      int      v_start = v_sync_lines + v_back_lines;
-      int      lines = offset - v_start > 1 ? offset - v_start : 1;
-      realtime line_time = h_total * host_period;
-      realtime complete = (v_start + lines - 1) * line_time + (h_start + edges_in.width) * host_period;
+      realtime host_line_time = h_total * host_period;
+      realtime panel_line_time = 2 * h_total * core_period;
+      int      frame_lines;
+      int      due_line;
+      realtime due;
+      realtime latest;
       realtime lag;
       foreach (finished_frames[i]) begin
+        frame_lines = v_sync_lines + v_back_lines + finished_frames[i].image.height + v_front_lines;
+        due_line = offset + 1 < frame_lines ? offset + 1 : frame_lines;
+        due = due_line * host_line_time;
+        latest = due + panel_line_time + START_LATENCY * core_period;
         lag = finished_frames[i].panel_start - finished_frames[i].host_start;
-        $display("images: panel frame %0d starts %0.1f ns after host_vsync, %0.2f lines after the host completed line %0d",
-                 i, lag, (lag - complete) / line_time, lines - 1);
-        if (lag < complete || lag > complete + line_time + FRAME_LATENCY * core_period) begin
-          fail($sformatf("panel frame %0d starts %0.1f ns after host_vsync, expected %0.1f to %0.1f ns", i, lag,
-                         complete, complete + line_time + FRAME_LATENCY * core_period));
+        $display("images: panel frame %0d starts %0.1f ns after host_vsync, %0.3f panel lines after host line %0d began",
+                 i, lag, (lag - due) / panel_line_time, due_line);
+        if (lag < due || lag > latest) begin
+          fail($sformatf("panel frame %0d starts %0.1f ns after host_vsync, expected %0.1f to %0.1f ns", i, lag, due, latest));
         end
       end
     endtask
@@ -1328,7 +1463,8 @@ module fbc_chip_tb;
       int      black = 0;
 
       // A host 3% faster than the panel with no front porch gains two to four
-      // lines a frame on it, and the 20 lines of offset leave four to spare.
+      // lines a frame on it. At offset 20 the panel shows a line 21 to 22
+      // host lines after it was sent, which leaves two or three slots to spare.
       // The FIFO takes the 8 extra words of each line.
       set_host_timing(256);
       host_period = 2.0 * core_period * 0.97;
@@ -1382,7 +1518,9 @@ module fbc_chip_tb;
       words_t  long_lag  = make_packet(256, 8, 192);
       image_t  lapped_in = skewed_image(config_a_in, 48);
       image_t  lapped_out = skewed_image(config_a_out, 48);
+      words_t  skip_offset = make_packet(32, 4, 192);
       frame_check check;
+      frame_check skipped[$];
       status_t status;
       int      exact = 0;
       int      black = 0;
@@ -1418,6 +1556,12 @@ module fbc_chip_tb;
       // at slot 0 in the first lap of the write pointer. A slot that the panel
       // passes before its line is written must stay empty, so the panel shows
       // black when it comes back 24 lines later and never the earlier line.
+      // In panel lines, of which a host line at half rate lasts two, the frame
+      // is due at host line 2 and starts 4 + p lines after host_vsync, with p
+      // from 0 to 1 for the wait. Panel line j then begins at 7 + j + p, and
+      // host line j is complete at 6 + 2j plus 1.85 lines of h_start and
+      // pixels and the encoder latency. Line 0 is shown only if p is above
+      // about 0.85 and line 1 never, so the first black line is 0 or 1.
       $display("underflow: panel ahead of the host across the slot wrap");
       reset_in_traffic();
       host_period = 4.0 * core_period;
@@ -1425,10 +1569,10 @@ module fbc_chip_tb;
       check = expect_frame(lapped_out, 1'b1);
       host_frame(lapped_in, short_lag, check);
       host_until_panel_done();
-      $display("underflow: lapped frame with lines 0 to %0d as written, %0d black, %0d exact after the first black line",
-               check.first_black - 1, check.black_lines, check.late_exact);
-      if (check.first_black < 1 || check.first_black > LAPPED_LIMIT) begin
-        fail($sformatf("the lapped frame turned black at line %0d, expected 1 to %0d", check.first_black, LAPPED_LIMIT));
+      $display("underflow: lapped frame with %0d lines as written before line %0d, %0d black, %0d exact after the first black line",
+               check.exact_lines - check.late_exact, check.first_black, check.black_lines, check.late_exact);
+      if (check.first_black < 0 || check.first_black > LAPPED_LIMIT) begin
+        fail($sformatf("the lapped frame turned black at line %0d, expected 0 to %0d", check.first_black, LAPPED_LIMIT));
       end
       if (check.late_exact != 0 || check.exact_lines + check.black_lines != lapped_out.height) begin
         fail($sformatf("the lapped frame has %0d exact lines after the first black one", check.late_exact));
@@ -1436,6 +1580,36 @@ module fbc_chip_tb;
       read_status(status);
       expect_equal("STATUS underflow after the lapped frame", status.underflow, 1);
       expect_equal("STATUS overflow after the lapped frame", status.overflow, 0);
+
+      // Skipped frames. The panel frame of the first 4-line frame has the 40
+      // lines of the frame before it, so it runs 44 lines, from line 5 of
+      // its host frame to line 9 or 10 of the fifth one. The next three
+      // 4-line frames make their records while it runs and are replaced, so
+      // the panel goes on with the 12-line frame after them. That frame makes
+      // its due before the panel frame ends and shows its first 4 lines.
+      $display("underflow: frames replaced before the panel takes them");
+      h_total = 108;
+      v_front_lines = 3;
+      host_period = 2.0 * core_period;
+      timing_check = 1'b0;
+      reset_in_traffic();
+      tagged_lines = 0;
+      host_line_times.delete();
+      host_tagged_frame(40, 32, skip_offset);
+      timing_check = 1'b1;
+      skipped.push_back(expect_tagged("first 4-line frame", 32, 40, 4, 40));
+      skipped.push_back(expect_tagged("12-line frame after the skipped ones", 32, 56, 12, 4));
+      skipped.push_back(expect_tagged("next 12-line frame", 32, 68, 12, 12));
+      repeat (4) begin
+        host_tagged_frame(4, 32, no_words);
+      end
+      repeat (2) begin
+        host_tagged_frame(12, 32, no_words);
+      end
+      host_until_panel_done();
+      tagged_summary("skipped frames", skipped, 1'b1);
+      read_status(status);
+      expect_sticky(status, 0, 1, 0, 0, 0, 0);
     endtask
 
     // RESETS
@@ -2153,18 +2327,202 @@ module fbc_chip_tb;
       expect_config(status, 1280, 2, 192, 1'b1);
     endtask
 
+    // LINE ORDER
+    // One host stream after rst_n, with the host timing set beforehand. The
+    // first frame carries the packet and is not shown. The panel frame of
+    // each later frame has as many active lines as the frame before it.
+    task tagged_input(string name, int width, words_t packet, int heights[$], output frame_check checks[$]);
+      timing_check = 1'b0;
+      reset_in_traffic();
+      tagged_lines = 0;
+      host_line_times.delete();
+      checks.delete();
+      host_tagged_frame(heights[0], width, packet);
+      timing_check = 1'b1;
+      for (int f = 1; f < heights.size(); f++) begin
+        checks.push_back(expect_tagged($sformatf("%s frame %0d", name, f), width, tagged_lines, heights[f], heights[f - 1]));
+        host_tagged_frame(heights[f], width, no_words);
+      end
+      host_until_panel_done();
+    endtask
+
+    // Counts the panel lines of one input and bounds their lag behind the
+    // host. The upper bound is the 24 slots, where the panel frames keep up
+    // with the host frames.
+    task tagged_summary(string name, frame_check checks[$], bit lag_bounded);
+      int  frames = 0;
+      int  lines = 0;
+      int  exact = 0;
+      int  black = 0;
+      int  other = 0;
+      real lowest = 0.0;
+      real highest = 0.0;
+      foreach (checks[i]) begin
+        if (checks[i].panel_start > 0.0) begin
+          frames++;
+        end
+        if (checks[i].exact_lines != 0) begin
+          if (exact == 0 || checks[i].lag_lowest < lowest) begin
+            lowest = checks[i].lag_lowest;
+          end
+          if (exact == 0 || checks[i].lag_highest > highest) begin
+            highest = checks[i].lag_highest;
+          end
+        end
+        lines += checks[i].lines;
+        exact += checks[i].exact_lines;
+        black += checks[i].black_lines;
+        other += checks[i].other_lines;
+      end
+      $display("%s: %0d panel frames for %0d host frames, %0d panel lines, %0d as sent, %0d black, %0d of other lines",
+               name, frames, checks.size(), lines, exact, black, other);
+      if (exact == 0) begin
+        return;
+      end
+      $display("%s: lines shown %0.2f to %0.2f host lines after the host sent them", name, lowest, highest);
+      if (lowest < 1.0) begin
+        fail($sformatf("%s: a line was shown %0.2f host lines after the host sent it, expected at least 1", name, lowest));
+      end
+      if (lag_bounded && highest >= 24.0) begin
+        fail($sformatf("%s: a line was shown %0.2f host lines after the host sent it, beyond the 24 slots", name, highest));
+      end
+    endtask
+
+    task tagged_case(string name, int width, int offset, int budget, int heights[$], bit lag_bounded,
+                     output status_t status);
+      frame_check checks[$];
+      tagged_input(name, width, make_packet(width, offset, budget), heights, checks);
+      tagged_summary(name, checks, lag_bounded);
+      read_status(status);
+      $display("%s: overflow %0d, underflow %0d", name, status.overflow, status.underflow);
+      expect_config(status, width, offset, budget);
+    endtask
+
+    // VERTICAL PORCH
+    task test_vertical_porch();
+      status_t status;
+
+      // v_start 30 with offset 20
+      h_total = 140;
+      v_sync_lines = 5;
+      v_back_lines = 25;
+      v_front_lines = 3;
+      host_period = 2.0 * core_period;
+      tagged_case("vertical_porch A", 64, 20, 192, '{40, 40, 40, 40}, 1'b1, status);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+
+      // v_start 23 with a host 200 ppm slow, at the edge of the legal range
+      v_back_lines = 18;
+      host_period = 2.0 * core_period * 1.0002;
+      tagged_case("vertical_porch slow host", 64, 20, 192, '{60, 60, 60, 60}, 1'b1, status);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+
+      // CEA-861 1280x720 vertical timing at the reset offset
+      v_back_lines = 20;
+      v_front_lines = 5;
+      host_period = 2.0 * core_period;
+      tagged_case("vertical_porch B", 64, 12, 192, '{60, 60, 60}, 1'b1, status);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+    endtask
+
+    // SHORT FRAMES
+    task test_short_frames();
+      status_t status;
+
+      h_total = 108;
+      v_sync_lines = 1;
+      v_back_lines = 1;
+      v_front_lines = 2;
+      host_period = 2.0 * core_period;
+      tagged_case("short_frames", 32, 20, 192, '{6, 6, 6, 6, 6, 6}, 1'b1, status);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+    endtask
+
+    // FRAME LINES
+    task test_frame_lines();
+      status_t status;
+
+      // The panel frame of the 5-line frame passes the slots of the next
+      // frame's lines 0 to 7 while the host writes them.
+      h_total = 113;
+      v_sync_lines = 3;
+      v_back_lines = 1;
+      v_front_lines = 2;
+      host_period = 2.0 * core_period;
+      tagged_case("frame_lines A", 32, 6, 173, '{13, 13, 5, 13, 13}, 1'b1, status);
+      expect_sticky(status, 0, 1, 0, 0, 0, 0);
+
+      // Line 6 of the 6-line frame's panel frame meets the next frame's line 0,
+      // complete. That panel frame lasts 23 lines longer than its host frame,
+      // so the next frame's six lines are shown more than 24 host lines after
+      // the host sent them. They are still in their slots, because the lines
+      // of that frame beyond the six are not written.
+      h_total = 92;
+      v_sync_lines = 1;
+      tagged_case("frame_lines B", 16, 6, 192, '{30, 30, 6, 30, 30}, 1'b0, status);
+      expect_sticky(status, 0, 1, 0, 0, 0, 0);
+
+      // Line 11 of each 11-line frame's panel frame is missing
+      h_total = 140;
+      v_sync_lines = 2;
+      v_back_lines = 2;
+      v_front_lines = 3;
+      tagged_case("frame_lines alternating", 64, 8, 192, '{12, 11, 12, 11, 12, 11}, 1'b1, status);
+      expect_sticky(status, 0, 1, 0, 0, 0, 0);
+    endtask
+
+    task run_test(string name);
+      case (name)
+        "workload":       test_workload();
+        "images":         test_images();
+        "config":         test_config();
+        "drift":          test_drift();
+        "overflow":       test_overflow();
+        "underflow":      test_underflow();
+        "resets":         test_resets();
+        "reset_cdc":      test_reset_cdc();
+        "tap": begin
+          test_tap();
+          test_test_mode();
+        end
+        "mbist":          test_mbist();
+        "stall":          test_stall();
+        "vertical_porch": test_vertical_porch();
+        "short_frames":   test_short_frames();
+        "frame_lines":    test_frame_lines();
+        default:          fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+    // Several tests can be named, separated by commas, and run in turn
+    function automatic names_t test_names(string list);
+      names_t names;
+      int     first = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i == list.len() || list.getc(i) == ",") begin
+          names.push_back(list.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+      return names;
+    endfunction
+
     task main();
-      real     limit_us;
+      real     limit_us = 0.0;
       realtime begin_time;
+      names_t  names;
 
       void'($value$plusargs("test=%s", test_name));
-      case (test_name)
-        "tap":                limit_us = 2500.0;
-        "drift":              limit_us = 12000.0;
-        "config", "overflow": limit_us = 6000.0;
-        "mbist":              limit_us = 5000.0;
-        default:              limit_us = 4000.0;
-      endcase
+      names = test_names(test_name);
+      foreach (names[i]) begin
+        case (names[i])
+          "tap":                limit_us += 2500.0;
+          "drift":              limit_us += 12000.0;
+          "config", "overflow": limit_us += 6000.0;
+          "mbist":              limit_us += 5000.0;
+          default:              limit_us += 4000.0;
+        endcase
+      end
       if (!$value$plusargs("period_ns=%f", core_period)) begin
         core_period = 8.6806;
       end
@@ -2181,23 +2539,13 @@ module fbc_chip_tb;
       load_cases();
       power_up();
       begin_time = $realtime;
-      case (test_name)
-        "workload":  test_workload();
-        "images":    test_images();
-        "config":    test_config();
-        "drift":     test_drift();
-        "overflow":  test_overflow();
-        "underflow": test_underflow();
-        "resets":    test_resets();
-        "reset_cdc": test_reset_cdc();
-        "tap": begin
-          test_tap();
-          test_test_mode();
+      foreach (names[i]) begin
+        error_base = errors;
+        run_test(names[i]);
+        if (names.size() > 1) begin
+          $display("test %s: %0d errors", names[i], errors - error_base);
         end
-        "mbist":     test_mbist();
-        "stall":     test_stall();
-        default:     fail($sformatf("unknown test %s", test_name));
-      endcase
+      end
 
       if (stray_lines != 0) begin
         fail($sformatf("%0d panel lines fell outside the expected frames", stray_lines));

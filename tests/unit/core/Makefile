@@ -31,6 +31,7 @@ elaborate:
 	  hierarchy -check -top fbc_core"
 
 line_buffer:
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/line_buffer --top-module tb_fbc_line_buffer \
 	  tb_fbc_line_buffer.sv $(LINE_BUFFER) $(SRAM)
 	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=all | tee $(BUILD)/line_buffer_all.log
@@ -43,12 +44,21 @@ line_buffer:
 	grep -q "^PASS" $(BUILD)/line_buffer_bist_fault.log
 	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=skipped_slot | tee $(BUILD)/line_buffer_skipped.log
 	grep -q "^PASS" $(BUILD)/line_buffer_skipped.log
+	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=frame_start | tee $(BUILD)/line_buffer_frame_start.log
+	grep -q "^PASS" $(BUILD)/line_buffer_frame_start.log
+	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=slot_lap | tee $(BUILD)/line_buffer_slot_lap.log
+	grep -q "^PASS" $(BUILD)/line_buffer_slot_lap.log
+	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=two_dues | tee $(BUILD)/line_buffer_two_dues.log
+	grep -q "^PASS" $(BUILD)/line_buffer_two_dues.log
 
 # Each of these runs must fail: a forbidden BIST sequence, busy late against
 # bist_active, a line buffer whose A_BIST_EN register follows bist_active
 # through a reset, one that reads every odd slot from the even slot's half of
 # the macro, one that writes the line of a skipped slot, a wrapper that lets
-# A_MEN through in test mode, and a BIST compare blind to the low byte.
+# A_MEN through in test mode, a BIST compare blind to the low byte, and line
+# buffers that ignore the lap bit of a slot, never start a frame early, grant
+# a panel line that its host frame does not have, or write lines beyond the
+# record's v_active.
 broken: line_buffer
 	! $(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=bad_sequence > $(BUILD)/bad_sequence.log 2>&1
 	grep -q "A_BIST_EN change" $(BUILD)/bad_sequence.log
@@ -90,8 +100,37 @@ broken: line_buffer
 	  tb_fbc_line_buffer.sv $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
 	! $(BUILD)/broken/Vtb_fbc_line_buffer +test=bist_fault > $(BUILD)/broken_compare.log 2>&1
 	grep -q "fault not reported" $(BUILD)/broken_compare.log
+	sed -e 's/slot_lap\[read_slot\] == read_lap/1'"'"'b1/' \
+	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/broken --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/broken/Vtb_fbc_line_buffer +test=slot_lap > $(BUILD)/broken_lap.log 2>&1
+	grep -q "line a buffer later granted" $(BUILD)/broken_lap.log
+	sed -e 's/assign frame_early = !record_pending;/assign frame_early = 1'"'"'b0;/' \
+	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/broken --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/broken/Vtb_fbc_line_buffer +test=frame_start > $(BUILD)/broken_early.log 2>&1
+	grep -q "not due early" $(BUILD)/broken_early.log
+	sed -e 's/assign request_line_held = request_slot_full \&\& !line_beyond;/assign request_line_held = request_slot_full;/' \
+	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/broken --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/broken/Vtb_fbc_line_buffer +test=frame_start > $(BUILD)/broken_beyond.log 2>&1
+	grep -q "frame of two lines granted" $(BUILD)/broken_beyond.log
+	sed -e 's/word_shown \&\& !word_extra \&\& /word_shown \&\& /' \
+	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/broken --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/broken/Vtb_fbc_line_buffer +test=frame_start > $(BUILD)/broken_extra.log 2>&1
+	grep -q "line beyond v_active written" $(BUILD)/broken_extra.log
 
 panel:
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel --top-module tb_fbc_panel_tx \
 	  tb_fbc_panel_tx.sv $(PANEL) $(LINE_BUFFER) $(SRAM)
 	$(BUILD)/panel/Vtb_fbc_panel_tx | tee $(BUILD)/panel.log
@@ -101,7 +140,9 @@ panel:
 # registers loaded in every cycle, DE held one clock too long, a decoder that
 # takes the width of the newest record instead of the panel's own copy (these
 # two run without assertions, so that the testbench's own line checks report
-# them), and a frame start that ignores the offset.
+# them), a frame due that ignores the offset, and a frame started early that
+# shows DE before its record is loaded or loads its geometry only at the start
+# (these two also without assertions).
 panel_broken: panel
 	! $(BUILD)/panel/Vtb_fbc_panel_tx +slow_decoder=200 > $(BUILD)/panel_slow.log 2>&1
 	grep -q "FIFO empty during DE" $(BUILD)/panel_slow.log
@@ -127,20 +168,39 @@ panel_broken: panel
 	  tb_fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
 	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx +verilator+noassert > $(BUILD)/panel_width.log 2>&1
 	grep -q "^FAIL" $(BUILD)/panel_width.log
-	sed -e 's/start_lines <= record_offset - 5.(frame_v_start);/start_lines <= 5'"'"'d1;/' \
+	sed -e 's/host_line_index == cfg_offset/host_line_index == 5'"'"'d0/' \
 	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
 	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
 	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_broken --top-module tb_fbc_panel_tx \
 	  tb_fbc_panel_tx.sv $(PANEL) $(BUILD)/broken_rtl/fbc_line_buffer.sv $(filter-out $(RTL)/fbc_line_buffer.sv,$(LINE_BUFFER)) $(SRAM)
 	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx > $(BUILD)/panel_start.log 2>&1
-	grep -q "frame taken after" $(BUILD)/panel_start.log
+	grep -q "frame taken before it was due" $(BUILD)/panel_start.log
+	sed -e 's/if (v_next == v_start \&\& !record_waiting) begin/if (v_next == v_start) begin/' \
+	  $(RTL)/fbc_panel_tx.sv > $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	! diff -q $(RTL)/fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_broken --top-module tb_fbc_panel_tx \
+	  tb_fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
+	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx +verilator+noassert > $(BUILD)/panel_early.log 2>&1
+	grep -q "before its record was loaded" $(BUILD)/panel_early.log
+	sed -e 's/if (frame_take || record_load) begin/if (frame_take) begin/' \
+	  $(RTL)/fbc_panel_tx.sv > $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	! diff -q $(RTL)/fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_broken --top-module tb_fbc_panel_tx \
+	  tb_fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
+	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx +verilator+noassert > $(BUILD)/panel_record.log 2>&1
+	grep -q ": 0 active lines" $(BUILD)/panel_record.log
 
-# The second run must fail: a panel line one clock short of the host's.
+# The second run starts every frame early, with v_start beyond the reset
+# offset. The last two runs must fail: a panel line one clock short of the
+# host's, and a frame due one host line late.
 core:
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/core --top-module tb_fbc_core \
 	  tb_fbc_core.sv -y $(RTL) $(STANDINS) $(CELLS) $(SRAM)
 	$(BUILD)/core/Vtb_fbc_core | tee $(BUILD)/core.log
 	grep -q "^PASS" $(BUILD)/core.log
+	$(BUILD)/core/Vtb_fbc_core +v_start=14 | tee $(BUILD)/core_early.log
+	grep -q "^PASS" $(BUILD)/core_early.log
 	mkdir -p $(BUILD)/broken_rtl
 	sed -e 's/h_last <= frame_h_total - 12.d1;/h_last <= frame_h_total - 12'"'"'d2;/' \
 	  $(RTL)/fbc_panel_tx.sv > $(BUILD)/broken_rtl/fbc_panel_tx.sv
@@ -149,6 +209,13 @@ core:
 	  tb_fbc_core.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv -y $(RTL) $(STANDINS) $(CELLS) $(SRAM)
 	! $(BUILD)/core_broken/Vtb_fbc_core > $(BUILD)/core_broken.log 2>&1
 	grep -q "panel line of 1399 clocks" $(BUILD)/core_broken.log
+	sed -e 's/host_line_index == cfg_offset/host_line_index == cfg_offset + 5'"'"'d1/' \
+	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/core_broken --top-module tb_fbc_core \
+	  tb_fbc_core.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv -y $(RTL) $(STANDINS) $(CELLS) $(SRAM)
+	! $(BUILD)/core_broken/Vtb_fbc_core > $(BUILD)/core_lag.log 2>&1
+	grep -q "host lines after the host sent it" $(BUILD)/core_lag.log
 
 # The same testbenches in a four-state simulator, without the assertions. The
 # last run must fail: a sticky bit without its reset stays unknown.
@@ -158,6 +225,8 @@ icarus:
 	  tb_fbc_line_buffer.sv $(LINE_BUFFER) $(SRAM)
 	vvp -n $(BUILD)/icarus/line_buffer.vvp +test=all | tee $(BUILD)/icarus_line_buffer.log
 	grep -q "^PASS" $(BUILD)/icarus_line_buffer.log
+	vvp -n $(BUILD)/icarus/line_buffer.vvp +test=frame_start | tee $(BUILD)/icarus_frame_start.log
+	grep -q "^PASS" $(BUILD)/icarus_frame_start.log
 	iverilog -g2012 -gno-assertions -DFUNCTIONAL -o $(BUILD)/icarus/panel.vvp -s tb_fbc_panel_tx \
 	  tb_fbc_panel_tx.sv $(PANEL) $(LINE_BUFFER) $(SRAM)
 	vvp -n $(BUILD)/icarus/panel.vvp | tee $(BUILD)/icarus_panel.log

@@ -15,11 +15,19 @@ module tb_fbc_line_buffer;
   logic         word_sol = 1'b0;
   logic         word_eol = 1'b0;
   logic [4:0]   cfg_offset = 5'd3;
+  logic [11:0]  tim_h_total = 12'd200;
+  logic [11:0]  tim_h_start = 12'd40;
+  logic [11:0]  tim_v_sync = 12'd2;
   logic [11:0]  tim_v_start = 12'd1;
+  logic [11:0]  tim_v_active = 12'd30;
   logic         tim_valid = 1'b1;
+  logic         host_frame = 1'b0;
+  logic         host_line = 1'b0;
 
   logic         frame_ready;
+  logic         frame_early;
   logic         frame_take = 1'b0;
+  logic         record_load;
   logic [10:0]  frame_width;
   logic [11:0]  frame_h_total;
   logic [11:0]  frame_h_sync;
@@ -76,15 +84,19 @@ module tb_fbc_line_buffer;
     .word_eol       (word_eol),
     .cfg_width      (11'(16 * SEGMENTS)),
     .cfg_offset     (cfg_offset),
-    .tim_h_total    (12'd200),
+    .tim_h_total    (tim_h_total),
     .tim_h_sync     (12'd8),
-    .tim_h_start    (12'd40),
-    .tim_v_sync     (12'd2),
+    .tim_h_start    (tim_h_start),
+    .tim_v_sync     (tim_v_sync),
     .tim_v_start    (tim_v_start),
-    .tim_v_active   (12'd30),
+    .tim_v_active   (tim_v_active),
     .tim_valid      (tim_valid),
+    .host_frame     (host_frame),
+    .host_line      (host_line),
     .frame_ready    (frame_ready),
+    .frame_early    (frame_early),
     .frame_take     (frame_take),
+    .record_load    (record_load),
     .frame_width    (frame_width),
     .frame_h_total  (frame_h_total),
     .frame_h_sync   (frame_h_sync),
@@ -205,6 +217,30 @@ module tb_fbc_line_buffer;
     frame_take = 1'b0;
   endtask
 
+  // A host line start as it leaves the synchronizers: host_frame for line 0
+  // of a frame, host_line for every later line
+  task automatic host_start(input bit first);
+    host_frame = first;
+    host_line = !first;
+    step();
+    host_frame = 1'b0;
+    host_line = 1'b0;
+    step(2);
+  endtask
+
+  // Host lines up to and including line last, each checked not to make the
+  // frame due
+  task automatic host_lines_before_due(input int first, input int last);
+    for (int line = first; line <= last; line++) begin
+      host_start(1'b0);
+      check(!frame_ready, $sformatf("frame due at host line %0d with offset %0d", line, cfg_offset));
+    end
+  endtask
+
+  function automatic int slot_plus(input int slot, input int lines);
+    return (slot + lines) % 24;
+  endfunction
+
   task automatic run_bist();
     start_toggle = 1'b1;
     step(20);
@@ -221,6 +257,23 @@ module tb_fbc_line_buffer;
     end
   end
 
+  // RECORD LOADS
+  int          record_loads = 0;
+  logic [11:0] load_h_total;
+  logic [11:0] load_h_start;
+  logic [11:0] load_v_start;
+  logic [10:0] load_width;
+
+  always @(posedge clk) begin
+    if (rst_n && record_load) begin
+      record_loads <= record_loads + 1;
+      load_h_total <= frame_h_total;
+      load_h_start <= frame_h_start;
+      load_v_start <= frame_v_start;
+      load_width <= frame_width;
+    end
+  end
+
   // KNOWN CONTROLS
   // Meaningful in a four-state simulator: from two cycles after the first
   // reset on, no control output or macro enable may be unknown. The XOR
@@ -231,7 +284,7 @@ module tb_fbc_line_buffer;
   always @(posedge clk) begin
     if (rst_n && known_from == 0) known_from <= cycle + 2;
     if (known_from != 0 && cycle > known_from) begin
-      check((^{frame_ready, line_grant, fetch_valid, overflow, underflow, bist_fail,
+      check((^{frame_ready, frame_early, record_load, line_grant, fetch_valid, overflow, underflow, bist_fail,
                u_line_buffer.launch_men, u_line_buffer.launch_wen, u_line_buffer.launch_ren,
                u_line_buffer.launch_bist_men, u_line_buffer.launch_bist_en}) !== 1'bx,
             "unknown control output");
@@ -415,6 +468,277 @@ module tb_fbc_line_buffer;
       check(!overflow && u_line_buffer.slot_full == '0, "slots left full");
     end
 
+    if (test_name == "frame_start") begin
+      // The first frame after reset has no valid timing, so it never becomes
+      // due and none of its lines is written
+      tim_valid = 1'b0;
+      tim_h_total = 12'd190;
+      host_start(1'b1);
+      host_start(1'b0);
+      write_line(1, 1'b1);
+      host_start(1'b0);
+      write_line(2, 1'b0);
+      host_lines_before_due(3, 5);
+      check(u_line_buffer.slot_full == '0, "line of a frame without valid timing written");
+      tim_valid = 1'b1;
+
+      // The next frame passes the offset before its first pixel (v_start 5),
+      // so it starts early with the line timing of the first record and
+      // loads the rest of its own record with that pixel
+      host_start(1'b1);
+      host_lines_before_due(1, 3);
+      host_start(1'b0);
+      check(frame_ready && frame_early, "frame without its first pixel not due early at host line offset + 1");
+      check(frame_h_total == 12'd190, $sformatf("early start with h_total %0d", frame_h_total));
+      take_frame();
+      check(!frame_ready, "frame still due after the take");
+      host_start(1'b0);
+      tim_h_total = 12'd200;
+      tim_h_start = 12'd44;
+      tim_v_start = 12'd5;
+      check(record_loads == 0, "record loaded before the first pixel");
+      write_line(10, 1'b1);
+      check(record_loads == 1, $sformatf("%0d record loads at the first pixel", record_loads));
+      check(load_h_total == 12'd200 && load_h_start == 12'd44 && load_v_start == 12'd5 && load_width == 11'd32,
+            $sformatf("record loaded with h_total %0d h_start %0d v_start %0d width %0d",
+                      load_h_total, load_h_start, load_v_start, load_width));
+      host_start(1'b0);
+      write_line(11, 1'b0);
+      read_line(10);
+      read_line(11);
+
+      // Due at host line offset + 1 once the first pixel has come
+      tim_v_start = 12'd1;
+      host_start(1'b1);
+      check(!frame_ready, "frame due at line 0");
+      host_start(1'b0);
+      write_line(20, 1'b1);
+      host_start(1'b0);
+      write_line(21, 1'b0);
+      host_lines_before_due(3, 3);
+      host_start(1'b0);
+      check(frame_ready && !frame_early, "frame not due at host line offset + 1");
+      check(frame_h_start == 12'd44 && frame_v_start == 12'd1, "record of the due frame not presented");
+      take_frame();
+      check(!frame_ready, "frame still due after the take");
+      read_line(20);
+      read_line(21);
+
+      // A frame of fewer lines is due at the next line 0
+      host_start(1'b1);
+      host_start(1'b0);
+      write_line(30, 1'b1);
+      host_start(1'b0);
+      write_line(31, 1'b0);
+      host_lines_before_due(3, 3);
+      host_start(1'b1);
+      check(frame_ready && !frame_early, "short frame not due at the next line 0");
+      take_frame();
+      read_line(30);
+
+      // An early start empties every slot, here line 31 that the panel has
+      // not read yet
+      host_lines_before_due(1, 3);
+      host_start(1'b0);
+      check(frame_ready && frame_early, "frame not due early");
+      check(u_line_buffer.slot_full != '0, "line 31 not held before the early start");
+      take_frame();
+      check(u_line_buffer.slot_full == '0, "early start left a slot full");
+      host_start(1'b0);
+      tim_v_start = 12'd5;
+      write_line(40, 1'b1);
+      check(record_loads == 2 && load_v_start == 12'd5, "record of the second early frame not loaded");
+      read_line(40);
+
+      // A record replaced before the panel takes it drops its due when the
+      // new frame has not made its own, and its lines are dropped at once
+      tim_v_start = 12'd1;
+      host_start(1'b1);
+      host_start(1'b0);
+      skipped_slot = u_line_buffer.write_slot;
+      write_line(50, 1'b1);
+      for (int line = 2; line <= 4; line++) begin
+        host_start(1'b0);
+        write_line(49 + line, 1'b0);
+      end
+      check(frame_ready && !frame_early, "frame not due");
+      host_start(1'b1);
+      check(frame_ready, "due lost at line 0 while its record waits");
+      host_start(1'b0);
+      tim_h_start = 12'd48;
+      write_line(60, 1'b1);
+      check(!frame_ready, "due kept with a replaced record");
+      for (int line = 0; line < 4; line++) begin
+        check(!u_line_buffer.slot_full[slot_plus(skipped_slot, line)],
+              $sformatf("line %0d of a replaced frame kept", 50 + line));
+      end
+      host_start(1'b0);
+      write_line(61, 1'b0);
+      host_lines_before_due(3, 3);
+      host_start(1'b0);
+      check(frame_ready && !frame_early && frame_h_start == 12'd48, "new frame not due with its own record");
+      take_frame();
+      read_line(60);
+      read_line(61);
+
+      // A new frame that made its own due before its first pixel keeps it
+      // when its record replaces the waiting one
+      host_start(1'b1);
+      host_start(1'b0);
+      skipped_slot = u_line_buffer.write_slot;
+      write_line(70, 1'b1);
+      for (int line = 2; line <= 4; line++) begin
+        host_start(1'b0);
+      end
+      check(frame_ready && !frame_early, "frame not due");
+      host_start(1'b1);
+      for (int line = 1; line <= 6; line++) begin
+        host_start(1'b0);
+      end
+      tim_h_start = 12'd52;
+      tim_v_start = 12'd6;
+      write_line(80, 1'b1);
+      check(frame_ready && !frame_early && frame_h_start == 12'd52,
+            "own due of the new frame dropped with the replaced record");
+      check(!u_line_buffer.slot_full[skipped_slot], "line 70 of a replaced frame kept");
+      take_frame();
+      read_line(80);
+
+      // Lines beyond the v_active of the frame's record are not written,
+      // set no status bit and still advance the write slot
+      tim_v_start = 12'd1;
+      tim_v_active = 12'd2;
+      host_start(1'b1);
+      host_start(1'b0);
+      skipped_slot = u_line_buffer.write_slot;
+      write_line(90, 1'b1);
+      host_start(1'b0);
+      write_line(91, 1'b0);
+      host_start(1'b0);
+      write_line(92, 1'b0);
+      check(u_line_buffer.slot_full[skipped_slot] && u_line_buffer.slot_full[slot_plus(skipped_slot, 1)],
+            "lines within v_active not written");
+      check(!u_line_buffer.slot_full[slot_plus(skipped_slot, 2)], "line beyond v_active written");
+      check(u_line_buffer.write_slot == slot_plus(skipped_slot, 3), "line beyond v_active did not advance the write slot");
+      check(!overflow && !underflow, "status set by a line beyond v_active");
+      host_start(1'b0);
+      check(frame_ready && !frame_early, "frame not due");
+      take_frame();
+      read_line(90);
+      read_line(91);
+
+      // A panel line that its host frame does not have is refused with
+      // underflow once the next frame has started, and leaves that frame's
+      // lines in their slots
+      tim_v_active = 12'd30;
+      host_start(1'b1);
+      host_start(1'b0);
+      write_line(100, 1'b1);
+      host_start(1'b0);
+      write_line(101, 1'b0);
+      host_lines_before_due(3, 3);
+      host_start(1'b0);
+      take_frame();
+      read_line(100);
+      read_line(101);
+      tim_v_active = 12'd2;
+      host_start(1'b1);
+      host_start(1'b0);
+      skipped_slot = u_line_buffer.write_slot;
+      write_line(110, 1'b1);
+      host_start(1'b0);
+      write_line(111, 1'b0);
+      check(!underflow, "underflow before the missing lines");
+      request_line(granted);
+      check(!granted && underflow, "line 2 of a frame of two lines granted");
+      request_line(granted);
+      check(!granted, "line 3 of a frame of two lines granted");
+      check(u_line_buffer.slot_full[skipped_slot] && u_line_buffer.slot_full[slot_plus(skipped_slot, 1)],
+            "missing panel line emptied a slot of the next frame");
+      check(u_line_buffer.slot_skipped == '0, "missing panel line marked a slot");
+      host_lines_before_due(3, 3);
+      host_start(1'b0);
+      check(frame_ready && !frame_early, "frame not due");
+      take_frame();
+      read_line(110);
+      read_line(111);
+
+      // Offsets 1 and 20, the ends of the range. The offset is the one in
+      // force at each line start.
+      tim_v_active = 12'd30;
+      cfg_offset = 5'd1;
+      host_start(1'b1);
+      host_start(1'b0);
+      write_line(120, 1'b1);
+      host_start(1'b0);
+      check(frame_ready && !frame_early, "frame not due at host line 2 with offset 1");
+      take_frame();
+      read_line(120);
+      host_start(1'b1);
+      host_start(1'b0);
+      cfg_offset = 5'd20;
+      write_line(130, 1'b1);
+      host_lines_before_due(2, 20);
+      host_start(1'b0);
+      check(frame_ready && !frame_early, "frame not due at host line 21 with offset 20");
+      take_frame();
+      read_line(130);
+      check(record_loads == 2, $sformatf("%0d record loads, two early starts", record_loads));
+      check(!overflow, "overflow");
+    end
+
+    if (test_name == "slot_lap") begin
+      // The host runs a whole buffer ahead: line 24 is dropped as an
+      // overflow, and once the panel has emptied the slots the host writes
+      // lines 25 to 48, so slot 0 holds line 48 when the panel asks for line
+      // 24. That line is black and line 48 waits for its own turn.
+      tim_v_active = 12'd100;
+      write_line(1000, 1'b1);
+      take_frame();
+      for (int line = 1; line < 24; line++) write_line(1000 + line, 1'b0);
+      check(!overflow, "overflow before the buffer was full");
+      write_line(1024, 1'b0);
+      check(overflow, "overflow not set");
+      for (int line = 0; line < 24; line++) read_line(1000 + line);
+      for (int line = 25; line < 49; line++) write_line(1000 + line, 1'b0);
+      check(u_line_buffer.slot_full == '1, "lines 25 to 48 not written");
+      check(!underflow, "underflow before the dropped line");
+      request_line(granted);
+      check(!granted && underflow, "line a buffer later granted for the dropped line");
+      check(u_line_buffer.slot_full[0], "line 48 emptied by the request for line 24");
+      for (int line = 25; line < 49; line++) read_line(1000 + line);
+      check(u_line_buffer.slot_full == '0, "slots left full");
+    end
+
+    if (test_name == "two_dues") begin
+      // Frame A is due and waits for the panel. Frame B reaches line offset + 1
+      // before its first pixel (v_start 6), and the panel takes A in between, so
+      // B must still be due after its first pixel.
+      host_start(1'b1);
+      host_start(1'b0);
+      write_line(70, 1'b1);
+      for (int line = 2; line <= 4; line++) host_start(1'b0);
+      check(frame_ready && !frame_early, "A not due");
+      host_start(1'b1);
+      for (int line = 1; line <= 4; line++) host_start(1'b0);
+      $display("B due made: frame_ready %0d frame_early %0d", frame_ready, frame_early);
+      take_frame();
+      $display("after take: frame_ready %0d frame_early %0d h_start %0d", frame_ready, frame_early, frame_h_start);
+      read_line(70);
+      host_start(1'b0);
+      host_start(1'b0);
+      tim_h_start = 12'd52;
+      tim_v_start = 12'd6;
+      write_line(80, 1'b1);
+      step(4);
+      $display("after B pixel: frame_ready %0d frame_early %0d record_load %0d loads %0d", frame_ready, frame_early, record_load, record_loads);
+      for (int line = 7; line <= 12; line++) host_start(1'b0);
+      $display("B line 12: frame_ready %0d", frame_ready);
+      host_start(1'b1);
+      $display("C line 0: frame_ready %0d", frame_ready);
+      check(frame_ready, "frame B never due after the panel took A");
+    end
+
     if (test_name == "all") begin
       // Alternate cycles on macro 0: slot 1 is written while slot 0 is read
       write_line(1, 1'b1);
@@ -442,11 +766,15 @@ module tb_fbc_line_buffer;
 
       // Frame start drops the unread lines of the earlier frame
       write_line(200, 1'b0);
+      host_start(1'b1);
+      host_start(1'b0);
       write_line(201, 1'b1);
-      check(!frame_ready, "frame ready before max(offset - v_start, 1) lines");
+      check(!frame_ready, "frame due at its first pixel");
+      host_start(1'b0);
       write_line(202, 1'b0);
-      step(2);
-      check(frame_ready, "frame not ready after max(offset - v_start, 1) lines");
+      host_lines_before_due(3, 3);
+      host_start(1'b0);
+      check(frame_ready && !frame_early, "frame not due at host line offset + 1");
       check(u_line_buffer.slot_full[3] && u_line_buffer.slot_full[4], "lines not written");
       take_frame();
       check(!frame_ready, "frame ready after the take");

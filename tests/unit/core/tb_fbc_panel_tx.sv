@@ -3,17 +3,27 @@
 module tb_fbc_panel_tx;
 
   localparam int H_TOTAL = 120;
-  localparam int H_SYNC = 8;
-  localparam int H_START = 40;
-  localparam int V_SYNC = 2;
-  localparam int V_START = 3;
   localparam int V_ACTIVE = 6;
-  localparam int OFFSET = 8;             // the panel lags enough to meet each new record mid-frame
-  localparam int HOST_LINES = 12;        // host lines per frame, active and blank
-  localparam int LINE_CYCLES = 2 * H_TOTAL;
+  localparam int OFFSET = 8;
+  localparam int LINE_CYCLES = 2 * H_TOTAL;  // host and panel lines alike
+  localparam int LINE_LEAD = 20;             // cycles from a host line start to its first word
   localparam int FRAMES = 8;
-  localparam int LATE_FRAME = 4;         // host stalls in the middle of this frame
-  localparam int BIST_FRAME = 2;         // functional accesses blocked for two lines of this frame
+  localparam int BIST_FRAME = 1;             // functional accesses blocked for two lines of this frame
+  localparam int LATE_FRAME = 5;             // blank host lines after its second picture line
+  localparam int GAP_LINES = 12;
+  localparam int SHIFT_FRAME = 2;            // its last line is longer, see below
+  localparam int SHIFT_CYCLES = 127;
+
+  // Host timing of each frame, as its record carries it. Frame 3 has fewer
+  // than OFFSET + 1 lines, so it is due at the next line 0. Frame 4 has
+  // v_start beyond the offset and starts before its first pixel, and its
+  // record brings new geometry and sync widths.
+  int v_start_of [FRAMES] = '{3, 3, 3, 1, 11, 3, 3, 3};
+  int h_start_of [FRAMES] = '{40, 40, 40, 40, 48, 40, 40, 40};
+  int width_of [FRAMES] = '{32, 32, 32, 32, 48, 32, 16, 16};
+  int h_sync_of [FRAMES] = '{8, 8, 8, 8, 12, 12, 12, 12};
+  int v_sync_of [FRAMES] = '{2, 2, 2, 2, 3, 3, 3, 3};
+  int front_of [FRAMES] = '{3, 4, 3, 2, 2, 3, 3, 3};
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -24,9 +34,17 @@ module tb_fbc_panel_tx;
   logic        word_sol = 1'b0;
   logic        word_eol = 1'b0;
   logic [10:0] cfg_width = 11'd32;
+  logic [11:0] tim_h_sync = 12'd8;
+  logic [11:0] tim_h_start = 12'd40;
+  logic [11:0] tim_v_sync = 12'd2;
+  logic [11:0] tim_v_start = 12'd3;
+  logic        host_frame = 1'b0;
+  logic        host_line = 1'b0;
 
   logic        frame_ready;
+  logic        frame_early;
   logic        frame_take;
+  logic        record_load;
   logic [10:0] frame_width;
   logic [11:0] frame_h_total;
   logic [11:0] frame_h_sync;
@@ -60,8 +78,12 @@ module tb_fbc_panel_tx;
   logic [23:0] panel_data;
 
   int          errors = 0;
+  int          cycle = 0;
   int          slow_decoder = 0;
-  int          frame_width_of [FRAMES + 2];
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
 
   always #4.34 clk = !clk;
 
@@ -85,14 +107,18 @@ module tb_fbc_panel_tx;
     .cfg_width      (cfg_width),
     .cfg_offset     (5'(OFFSET)),
     .tim_h_total    (12'(H_TOTAL)),
-    .tim_h_sync     (12'(H_SYNC)),
-    .tim_h_start    (12'(H_START)),
-    .tim_v_sync     (12'(V_SYNC)),
-    .tim_v_start    (12'(V_START)),
+    .tim_h_sync     (tim_h_sync),
+    .tim_h_start    (tim_h_start),
+    .tim_v_sync     (tim_v_sync),
+    .tim_v_start    (tim_v_start),
     .tim_v_active   (12'(V_ACTIVE)),
     .tim_valid      (1'b1),
+    .host_frame     (host_frame),
+    .host_line      (host_line),
     .frame_ready    (frame_ready),
+    .frame_early    (frame_early),
     .frame_take     (frame_take),
+    .record_load    (record_load),
     .frame_width    (frame_width),
     .frame_h_total  (frame_h_total),
     .frame_h_sync   (frame_h_sync),
@@ -126,7 +152,9 @@ module tb_fbc_panel_tx;
     .clk            (clk),
     .rst_n          (rst_n),
     .frame_ready    (frame_ready),
+    .frame_early    (frame_early),
     .frame_take     (frame_take),
+    .record_load    (record_load),
     .frame_width    (frame_width),
     .frame_h_total  (frame_h_total),
     .frame_h_sync   (frame_h_sync),
@@ -213,8 +241,30 @@ module tb_fbc_panel_tx;
   end
 
   // HOST STAND-IN
+  // A host line lasts as long as a panel line. Its start reaches the line
+  // buffer as a host_frame pulse for line 0 and a host_line pulse for every
+  // later line, and a picture line's words follow LINE_LEAD cycles later.
+  int host_line_cycle [FRAMES][64];
+
   function automatic logic [15:0] tag_of(int frame, int line);
     return 16'(frame * 16 + line + 1);
+  endfunction
+
+  function automatic int lines_of(int frame);
+    return v_start_of[frame] + V_ACTIVE + (frame == LATE_FRAME ? GAP_LINES : 0) + front_of[frame];
+  endfunction
+
+  // Picture line sent in a host line, -1 for a blank line
+  function automatic int picture_line(int frame, int line);
+    int index = line - v_start_of[frame];
+    if (frame == LATE_FRAME && index >= 2) begin
+      index = index >= 2 + GAP_LINES ? index - GAP_LINES : -1;
+    end
+    return index >= 0 && index < V_ACTIVE ? index : -1;
+  endfunction
+
+  function automatic bit starts_early(int frame);
+    return frame > 0 && v_start_of[frame] > OFFSET;
   endfunction
 
   task automatic write_line(input int frame, input int line);
@@ -236,38 +286,62 @@ module tb_fbc_panel_tx;
     end
   endtask
 
+  // The frame's timing and configuration are set with its first pixel, where
+  // the line buffer makes the record.
+  task automatic host_line_of(input int frame, input int line);
+    int picture = picture_line(frame, line);
+    #1;
+    host_line_cycle[frame][line] = cycle;
+    host_frame = line == 0;
+    host_line = line != 0;
+    @(posedge clk);
+    #1;
+    host_frame = 1'b0;
+    host_line = 1'b0;
+    repeat (LINE_LEAD - 1) @(posedge clk);
+    if (picture == 0) begin
+      cfg_width = 11'(width_of[frame]);
+      tim_h_sync = 12'(h_sync_of[frame]);
+      tim_h_start = 12'(h_start_of[frame]);
+      tim_v_sync = 12'(v_sync_of[frame]);
+      tim_v_start = 12'(v_start_of[frame]);
+    end
+    if (picture >= 0) begin
+      write_line(frame, picture);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("slow_decoder=%d", slow_decoder)) slow_decoder = 0;
     repeat (10) @(posedge clk);
     #1 rst_n = 1'b1;
+    @(posedge clk);
     for (int frame = 0; frame < FRAMES; frame++) begin
-      // The new width rides with the frame from its first word on.
-      cfg_width = frame >= 6 ? 11'd16 : 11'd32;
-      frame_width_of[frame] = int'(cfg_width);
-      for (int line = 0; line < HOST_LINES; line++) begin
-        if (frame == LATE_FRAME && line == 5) begin
-          repeat (10 * LINE_CYCLES) @(posedge clk);
-        end
-        if (line < V_ACTIVE) begin
-          fork
-            write_line(frame, line);
-            repeat (LINE_CYCLES) @(posedge clk);
-          join
-        end else begin
+      for (int line = 0; line < lines_of(frame); line++) begin
+        fork
+          host_line_of(frame, line);
           repeat (LINE_CYCLES) @(posedge clk);
-        end
+        join
+      end
+
+      // Host line starts move about half a line against the panel lines from
+      // here on, so that a due frame waits for the next panel line end.
+      if (frame == SHIFT_FRAME) begin
+        repeat (SHIFT_CYCLES) @(posedge clk);
       end
     end
   end
 
   // PANEL MONITOR
   // Samples at the falling edge of panel_pclk, half a panel clock after the
-  // outputs change, and rebuilds frames and lines from the sync pulses.
+  // outputs change, and rebuilds frames and lines from the sync pulses. A
+  // frame started early keeps the line timing of the frame before it.
   int  clock_in_line = 0;
   int  hsync_clocks = 0;
   int  de_first = -1;
   int  de_clocks = 0;
   int  line_in_frame = -1;
+  int  line_cycle = 0;
   int  vsync_lines = 0;
   int  active_lines = 0;
   int  panel_frame = -1;
@@ -275,6 +349,7 @@ module tb_fbc_panel_tx;
   int  late_frame_black = 0;
   int  bist_frame_black = 0;
   int  pixel_errors = 0;
+  int  lag_checked = 0;
   bit  line_black = 1'b0;
   bit  line_seen = 1'b0;
   bit  previous_hsync = 1'b0;
@@ -286,15 +361,25 @@ module tb_fbc_panel_tx;
     return {tag[7:0], 16'(index)};
   endfunction
 
+  function automatic int shown_h_sync(int frame);
+    return starts_early(frame) ? h_sync_of[frame - 1] : h_sync_of[frame];
+  endfunction
+
+  function automatic int shown_v_sync(int frame);
+    return starts_early(frame) ? v_sync_of[frame - 1] : v_sync_of[frame];
+  endfunction
+
   task automatic close_line();
     if (!line_seen) return;
     check(clock_in_line == H_TOTAL, $sformatf("line of %0d clocks", clock_in_line));
-    check(hsync_clocks == H_SYNC, $sformatf("hsync of %0d clocks", hsync_clocks));
+    if (panel_frame >= 0 && panel_frame < FRAMES) begin
+      check(hsync_clocks == shown_h_sync(panel_frame),
+            $sformatf("frame %0d: hsync of %0d clocks", panel_frame, hsync_clocks));
+    end
     if (de_clocks > 0) begin
-      check(de_first == H_START, $sformatf("DE from clock %0d", de_first));
       if (panel_frame >= 0 && panel_frame < FRAMES) begin
-        check(de_clocks == frame_width_of[panel_frame],
-              $sformatf("frame %0d: DE of %0d clocks", panel_frame, de_clocks));
+        check(de_first == h_start_of[panel_frame], $sformatf("frame %0d: DE from clock %0d", panel_frame, de_first));
+        check(de_clocks == width_of[panel_frame], $sformatf("frame %0d: DE of %0d clocks", panel_frame, de_clocks));
       end
       active_lines++;
       if (line_black) begin
@@ -303,6 +388,17 @@ module tb_fbc_panel_tx;
         if (panel_frame == BIST_FRAME) bist_frame_black++;
       end
     end
+  endtask
+
+  // The panel shows host line n of a frame between OFFSET + 1 and OFFSET + 2
+  // host lines after the host started it. The few cycles of the line start
+  // pulse and the output register are allowed for.
+  task automatic check_lag();
+    int host_cycle = host_line_cycle[panel_frame][v_start_of[panel_frame] + active_lines];
+    int lag = line_cycle - host_cycle;
+    lag_checked++;
+    check(lag >= (OFFSET + 1) * LINE_CYCLES && lag <= (OFFSET + 2) * LINE_CYCLES + 8,
+          $sformatf("frame %0d line %0d shown %0d cycles after the host started it", panel_frame, active_lines, lag));
   endtask
 
   always @(negedge panel_pclk) begin
@@ -315,6 +411,7 @@ module tb_fbc_panel_tx;
         close_line();
         started = 1'b1;
         line_seen = 1'b1;
+        line_cycle = cycle;
         clock_in_line = 0;
         hsync_clocks = 0;
         de_first = -1;
@@ -322,8 +419,9 @@ module tb_fbc_panel_tx;
         line_black = 1'b0;
         line_in_frame++;
         if (panel_vsync && !previous_vsync) begin
-          if (panel_frame >= 0) begin
-            check(vsync_lines == V_SYNC, $sformatf("vsync of %0d lines", vsync_lines));
+          if (panel_frame >= 0 && panel_frame < FRAMES) begin
+            check(vsync_lines == shown_v_sync(panel_frame),
+                  $sformatf("frame %0d: vsync of %0d lines", panel_frame, vsync_lines));
             check(active_lines == V_ACTIVE, $sformatf("frame %0d: %0d active lines", panel_frame, active_lines));
           end
           panel_frame++;
@@ -337,9 +435,12 @@ module tb_fbc_panel_tx;
       if (panel_de) begin
         if (de_first < 0) begin
           de_first = clock_in_line;
-          check(line_in_frame == V_START + active_lines,
-                $sformatf("DE on line %0d of the frame", line_in_frame));
           line_black = panel_data == '0;
+          if (panel_frame >= 0 && panel_frame < FRAMES) begin
+            check(line_in_frame == v_start_of[panel_frame] + active_lines,
+                  $sformatf("frame %0d: DE on line %0d", panel_frame, line_in_frame));
+            if (!line_black) check_lag();
+          end
         end
         if (line_black) begin
           check(panel_data == '0, "pixel in a black line");
@@ -362,7 +463,7 @@ module tb_fbc_panel_tx;
   int bist_refused = 0;
 
   initial begin
-    wait (panel_frame == BIST_FRAME && u_panel_tx.v_count == 12'(V_START)
+    wait (panel_frame == BIST_FRAME && u_panel_tx.v_count == 12'(v_start_of[BIST_FRAME])
           && u_panel_tx.h_count == 12'(H_TOTAL - 4));
     @(posedge clk);
     #1 bist_busy = 1'b1;
@@ -384,15 +485,90 @@ module tb_fbc_panel_tx;
   end
 
   // FRAME START RULE
+  // A frame is due from the start of host line OFFSET + 1, or from the next
+  // line 0 if it has fewer lines. It starts at the end of the first panel
+  // line that ends once it is due and the previous panel frame, of v_start +
+  // v_active + 1 lines, has ended. A frame started early takes the rest of
+  // its record at record_load and shows no DE before it.
   int takes = 0;
+  int record_loads = 0;
+  int host_index = 0;
+  int due_cycle = 0;
+  int lines_since_take = 0;
+  bit due = 1'b0;
+  bit due_made = 1'b0;
+  bit frame_has_pixel = 1'b0;
+  bit record_waiting = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n && frame_take) begin
-      takes <= takes + 1;
-      check(u_line_buffer.lines_done >= (OFFSET > V_START + 1 ? OFFSET - V_START : 1),
-            $sformatf("frame taken after %0d host lines", u_line_buffer.lines_done));
-      check(!u_panel_tx.in_frame || u_panel_tx.v_count == u_panel_tx.v_end,
-            "frame taken before the previous panel frame ended");
+    bit boundary;
+    bit ended;
+    if (rst_n) begin
+      boundary = u_panel_tx.tick && (!u_panel_tx.running || u_panel_tx.line_end);
+      ended = takes == 0 || lines_since_take + 1 >= v_start_of[takes - 1] + V_ACTIVE + 1;
+      if (frame_take) begin
+        check(boundary, "frame taken away from a panel line end");
+        check(due, "frame taken before it was due");
+        check(ended, "frame taken before the previous panel frame ended");
+        if (takes < FRAMES) begin
+          check(frame_early == starts_early(takes),
+                $sformatf("frame %0d taken with frame_early %0d", takes, frame_early));
+          if (starts_early(takes)) begin
+            check(frame_h_sync == 12'(h_sync_of[takes - 1]) && frame_v_sync == 12'(v_sync_of[takes - 1]),
+                  $sformatf("frame %0d started early without the newest record's line timing", takes));
+          end else begin
+            check(frame_v_start == 12'(v_start_of[takes]) && frame_h_start == 12'(h_start_of[takes])
+                  && frame_width == 11'(width_of[takes]) && frame_h_sync == 12'(h_sync_of[takes]),
+                  $sformatf("frame %0d taken with another record", takes));
+          end
+        end
+        record_waiting = frame_early;
+        takes++;
+        due = 1'b0;
+        lines_since_take = 0;
+      end else begin
+        if (boundary && due && cycle > due_cycle && ended) begin
+          check(1'b0, $sformatf("frame %0d not taken at the first panel line end once due", takes));
+        end
+        if (u_panel_tx.tick && u_panel_tx.line_end && u_panel_tx.running) begin
+          lines_since_take++;
+        end
+      end
+
+      if (record_load) begin
+        record_loads++;
+        check(record_waiting, "record loaded into a frame that did not start early");
+        check(takes > 0 && frame_v_start == 12'(v_start_of[takes - 1]) && frame_h_start == 12'(h_start_of[takes - 1])
+              && frame_width == 11'(width_of[takes - 1]),
+              $sformatf("frame %0d loaded another record", takes - 1));
+        check(takes > 0 && lines_since_take + 1 < v_start_of[takes - 1],
+              $sformatf("record loaded on panel line %0d, less than a line before v_start", lines_since_take));
+        record_waiting = 1'b0;
+      end
+      if (record_waiting && panel_de) begin
+        check(1'b0, "DE in an early frame before its record was loaded");
+      end
+
+      if (host_frame) begin
+        if (!due_made && frame_has_pixel) begin
+          due = 1'b1;
+          due_cycle = cycle;
+        end
+        host_index = 0;
+        due_made = 1'b0;
+        frame_has_pixel = 1'b0;
+      end
+      if (host_line) begin
+        host_index++;
+        if (host_index == OFFSET + 1) begin
+          due = 1'b1;
+          due_made = 1'b1;
+          due_cycle = cycle;
+        end
+      end
+      if (word_valid && word_sof) begin
+        frame_has_pixel = 1'b1;
+      end
     end
   end
 
@@ -400,21 +576,28 @@ module tb_fbc_panel_tx;
   always @(posedge clk) begin
     if (rst_n) begin
       check((^{panel_pclk, panel_de, panel_hsync, panel_vsync, panel_data,
-               frame_take, line_request, decoder_start, pix_ready}) !== 1'bx,
+               frame_take, line_request, decoder_start, pix_ready, frame_ready, frame_early, record_load}) !== 1'bx,
             "unknown panel port output");
     end
   end
 
   // RESULT
   initial begin
+    int host_lines;
+    host_lines = SHIFT_CYCLES / LINE_CYCLES + 1;
+    for (int frame = 0; frame < FRAMES; frame++) host_lines += lines_of(frame);
     wait (rst_n);
-    repeat ((FRAMES * HOST_LINES + 8) * LINE_CYCLES) @(posedge clk);
-    check(panel_frame >= FRAMES - 2, $sformatf("only %0d panel frames", panel_frame + 1));
-    check(late_frame_black > 0 && underflow, "late host lines did not go out black with underflow");
+    repeat ((host_lines + 12) * LINE_CYCLES) @(posedge clk);
+    check(panel_frame == FRAMES - 1 && takes == FRAMES,
+          $sformatf("%0d panel frames from %0d takes", panel_frame + 1, takes));
+    check(record_loads == 1, $sformatf("%0d record loads for one early frame", record_loads));
+    check(late_frame_black == V_ACTIVE - 2 && underflow,
+          $sformatf("%0d late host lines out black", late_frame_black));
     check(bist_refused == 2 && bist_frame_black == V_ACTIVE - 1,
           $sformatf("%0d lines refused during BIST, %0d black lines in that frame", bist_refused, bist_frame_black));
     check(black_lines == late_frame_black + bist_frame_black,
           $sformatf("%0d black lines outside the late and BIST frames", black_lines - late_frame_black - bist_frame_black));
+    check(lag_checked == FRAMES * V_ACTIVE - black_lines, $sformatf("lag checked on %0d lines", lag_checked));
     check(!overflow, "overflow");
     $display("panel frames %0d, black lines %0d, %0d of them after a BIST refusal", panel_frame + 1, black_lines, bist_frame_black);
     if (errors == 0) begin

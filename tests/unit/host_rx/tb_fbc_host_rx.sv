@@ -64,6 +64,8 @@ module tb_fbc_host_rx;
   logic [11:0] tim_v_start;
   logic [11:0] tim_v_active;
   logic        tim_valid;
+  logic        host_frame;
+  logic        host_line;
   logic        packet_error;
   logic        range_error;
   logic        line_length_error;
@@ -99,6 +101,8 @@ module tb_fbc_host_rx;
     .tim_v_start       (tim_v_start),
     .tim_v_active      (tim_v_active),
     .tim_valid         (tim_valid),
+    .host_frame        (host_frame),
+    .host_line         (host_line),
     .packet_error      (packet_error),
     .range_error       (range_error),
     .line_length_error (line_length_error),
@@ -303,6 +307,81 @@ module tb_fbc_host_rx;
                          tim_h_total, tim_h_sync, tim_h_start, tim_v_sync, tim_v_start, tim_v_active,
                          item.h_total, item.h_sync, item.h_start, item.v_sync, item.v_start, item.v_active));
         end
+      end
+    end
+  end
+
+  // LINE START MARKS
+  // Each host_hsync rise that the host side samples gives one pulse in the
+  // core: host_frame for the first rise at or after a host_vsync rise (line
+  // 0), host_line for any other. A rise before the first host_vsync rise
+  // after reset belongs to no frame and may give either pulse.
+  typedef enum int {MARK_FRAME, MARK_LINE, MARK_ANY} mark_t;
+
+  localparam realtime MARK_LATENCY = 8 * 17362;  // eight host cycles
+
+  mark_t   marks[$];
+  realtime mark_times[$];
+  logic    mark_hsync = 1'b1;
+  logic    mark_vsync = 1'b1;
+  logic    mark_framed = 1'b0;
+  logic    mark_line_zero = 1'b0;
+  int      frame_marks = 0;
+  int      line_marks = 0;
+
+  // The capture registers reset high, so a rise needs a low sample after the release.
+  always @(posedge host_pclk) begin
+    if (!host_rst_n) begin
+      mark_hsync = 1'b1;
+      mark_vsync = 1'b1;
+      mark_framed = 1'b0;
+      mark_line_zero = 1'b0;
+    end else begin
+      if (host_vsync && !mark_vsync) begin
+        mark_framed = 1'b1;
+        mark_line_zero = 1'b1;
+      end
+      if (host_hsync && !mark_hsync) begin
+        marks.push_back(!mark_framed ? MARK_ANY : mark_line_zero ? MARK_FRAME : MARK_LINE);
+        mark_times.push_back($realtime);
+        mark_line_zero = 1'b0;
+      end
+      mark_hsync = host_hsync;
+      mark_vsync = host_vsync;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    mark_t kind;
+    if (!core_rst_n) begin
+      marks.delete();
+      mark_times.delete();
+    end else begin
+      if (host_frame && host_line) begin
+        fail("host_frame and host_line in one cycle");
+      end
+      if (host_frame || host_line) begin
+        if (marks.size() == 0) begin
+          fail($sformatf("%s without a host_hsync rise", host_frame ? "host_frame" : "host_line"));
+        end else begin
+          kind = marks.pop_front();
+          void'(mark_times.pop_front());
+          if (kind == MARK_FRAME && !host_frame) begin
+            fail("host_line for line 0 of a frame");
+          end
+          if (kind == MARK_LINE && !host_line) begin
+            fail("host_frame for a line after line 0");
+          end
+          if (kind != MARK_ANY) begin
+            if (host_frame) frame_marks++;
+            if (host_line) line_marks++;
+          end
+        end
+      end
+      if (mark_times.size() != 0 && $realtime - mark_times[0] > MARK_LATENCY) begin
+        fail($sformatf("host_hsync rise at %0t not passed to the core", mark_times[0]));
+        marks.pop_front();
+        mark_times.pop_front();
       end
     end
   end
@@ -549,6 +628,18 @@ module tb_fbc_host_rx;
     drain_and_check({name, " second frame taken"});
   endtask
 
+  // host_vsync rising between two host_hsync rises, so line 0 is the line of the next rise. The
+  // frame has no picture and only its line starts are checked.
+  task automatic vsync_between_rises_case();
+    fresh_reset();
+    for (int line = 0; line < 8; line++) begin
+      for (int c = 0; c < 128; c++) begin
+        host_cycle(1'b0, c < 8, (line == 2 && c >= 30) || line == 3 || line == 4, '0);
+      end
+    end
+    drain_and_check("host_vsync between two host_hsync rises");
+  endtask
+
   // SEQUENCE
   int words[$];
   int cut_offsets[$] = '{0, 1, 2, 3, 4, 7, 640, 1279, 1290, 1340};
@@ -705,6 +796,7 @@ module tb_fbc_host_rx;
 
     reset_edge_case(1'b1);
     reset_edge_case(1'b0);
+    vsync_between_rises_case();
 
     // Reset release with host_vsync high and with host_vsync low in mid-picture.
     foreach (release_delays[i]) begin
@@ -736,6 +828,10 @@ module tb_fbc_host_rx;
     end
 
     $display("checked %0d pixels in %0d frames", checked_pixels, checked_frames);
+    $display("line starts passed to the core: %0d line 0, %0d later lines", frame_marks, line_marks);
+    if (frame_marks < checked_frames / 2 || line_marks < frame_marks) begin
+      fail("too few line starts checked");
+    end
     $display("latency from host capture to pix_valid: min %0.2f ns, max %0.2f ns", latency_min / 1000.0, latency_max / 1000.0);
     if (errors == 0) begin
       $display("PASS");
