@@ -21,9 +21,15 @@ set_max_delay 17.3611 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
 
 # scan_en switches at the 50 MHz capture clock, so its tree is held to that period and not to the
-# functional host budget of host_de.
+# functional host budget of host_de. The falling-edge chain heads take it half a period after the
+# tester's edge, and the tester spends 5 ns of that, so from the 7.0 ns input delay of host_de their
+# bound is 12 ns. The heads have no scan pins before scan replacement.
 set scan_enable [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_and2_*" u_core.u_scan_port.*] -filter "direction == output"]
 set_max_delay 20.0 -through $scan_enable
+set falling_heads [get_pins -quiet -of_objects [all_registers -fall_clock [get_clocks core_clk] -cells] -filter "lib_pin_name == SCE"]
+if {[llength $falling_heads] > 0} {
+  set_max_delay 12.0 -through $scan_enable -to $falling_heads
+}
 
 # Scan-out runs at the shift clock against a quarter-period budget, so its paths through the
 # test-mode muxes take no functional setup check.

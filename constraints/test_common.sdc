@@ -16,9 +16,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# Test mode selects the scan-out muxes and bypasses the reset synchronizers. host_de is scan_en.
+# Test mode selects the scan-out muxes and bypasses the reset synchronizers. host_de is scan_en, which
+# each mode sets or leaves free.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis $scan_enable [get_ports host_de]
 
 # BOARD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -46,9 +46,13 @@ set_output_delay {*}$tester_clock -min 0.0 $tester_outputs
 source constraints/jtag.sdc
 
 # CLOCK CROSSINGS
-# TCK stays asynchronous to the tester clock. Its crossings are bounded by the test period, the shorter
-# of the two, and take no hold check.
+# TCK stays asynchronous to both tester clocks, as in func and bist. The tester also holds jtag_trst_n
+# low through scan, so the TAP and the boundary-scan cells, which observe the scan outputs on
+# panel_data, stay in reset and take nothing from either clock. The crossings are bounded by the test
+# period, the shorter of the two, and take no hold check. No path leads from TCK into host_pclk.
 set_max_delay $test_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks jtag_tck]
 set_max_delay $test_period -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks core_clk]
+set_max_delay $test_period -ignore_clock_latency -from [get_clocks host_pclk] -to [get_clocks jtag_tck]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks jtag_tck]
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks host_pclk] -to [get_clocks jtag_tck]

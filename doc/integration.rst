@@ -604,15 +604,33 @@ of core_clk at its pin and strobes scan_out in the last 10 ns before the next
 rising edge, and 5 ns each in capture. The scan chain definition lists the
 cells of each chain in shift order.
 
+The tester switches host_de (scan_en) only in cycles at the capture period,
+within 5 ns of the rising edge of core_clk at its pin: low in the cycle that
+ends on a capture edge and high again in the cycle after it. The falling-edge
+heads take the new value at the falling edge 10 ns after that rising edge, and
+every other cell at the next rising edge, 20 ns after it.
+
+Shift and capture share their clocks, pin budgets and crossings. Shift holds
+host_de high by case analysis. Capture leaves it free at the tester's input
+delay, so sign-off times the scan-enable gate and its tree to every SE pin at
+the capture period, and to the falling-edge heads at half of it. In both modes
+the tester holds jtag_trst_n low, so the TAP and the boundary-scan register,
+whose cells 4 to 19 observe the scan outputs, stay in reset. Their crossings
+with core_clk and host_pclk are therefore bounded by the test period and take
+no hold check, as in func and bist. The flow's own constraints hold the
+scan-enable tree to these budgets or tighter, counted from the functional
+input delay of host_de.
+
 The project's shift simulation flushes all 16 chains on the final netlist
 (``SHIFT PASS 16 chains, 595 shift cycles at 40 ns``, run rel18). In
 sign-off the shift mode has 7.233 ns of setup slack at the slow corner. In
 capture the worst setup slack is 0.695 ns at the slow corner, from the last
 cell of chain 7 to panel_data[7], and 3.954 ns from host_data[0] into a chain
-head. Hold at the fast corner is met in every mode, by 0.0485 ns in shift and
-capture and by 0.059 ns in func and bist. The macros' arrays are not covered
-by scan, since the macros are disabled in test mode, and the memory BIST tests
-them.
+head. Hold at the fast corner is met by 0.059 ns in func and bist. Run rel18
+was signed off with host_de held low in capture and with hold checked between
+host_pclk and jtag_tck, so its shift and capture figures do not cover the
+scan-enable paths. The macros' arrays are not covered by scan, since the
+macros are disabled in test mode, and the memory BIST tests them.
 
 Memory BIST through the TAP
 ---------------------------

@@ -1,6 +1,10 @@
 include = "signoff/fbc_chip.limits.toml"
 design = "design.json"
 
+# In shift and capture the tester drives core_clk and host_pclk in phase from one source, and only
+# there do the constraints time the two together. In func and bist their crossings stay bounded.
+related_clocks = [["core_clk", "host_pclk"]]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/fbc_sram_model.sv"]
@@ -94,15 +98,20 @@ reason = "In test mode the reset synchronizers are bypassed and rst_n reaches ev
 scheme = "other"
 modes = ["capture"]
 from = ["host_data", "host_hsync", "host_vsync"]
-to = ["u_core.u_host_rx.u_capture.*"]
-reason = "The tester applies the host pins against core_clk, which it drives in phase with host_pclk from one source, so the capture registers take them like any scan input."
+reason = "The tester applies the host pins against core_clk, which it drives in phase with host_pclk from one source, so the capture registers and, through host_data[15:0] as scan_in, the chain heads take them like any other input of the mode."
 
 [[crossing]]
 scheme = "other"
 modes = ["capture"]
 from = ["u_core.u_host_rx.*", "u_core.u_encoder.*", "u_core.u_decoder.*", "u_core.u_line_buffer.*", "u_core.u_panel_tx.*", "u_core.u_mbist.*"]
-to = ["panel_data", "u_core.u_tap.u_boundary_scan.cells"]
-reason = "In test mode panel_data[15:0] carry scan_out through plain muxes, so each chain's last flip-flop reaches the pad and the boundary-scan cell that observes it. The tester strobes scan_out after shift and leaves TCK still during scan, so neither path carries a value that is used across clocks."
+to = ["u_core.u_tap.u_boundary_scan.cells"]
+reason = "In test mode panel_data[15:0] carry scan_out through plain muxes, so each chain's last flip-flop reaches the boundary-scan cell that observes the pad. The tester holds jtag_trst_n low through scan, so that cell stays in reset and takes nothing across clocks."
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["u_core.u_tap.mbist_start_toggle"]
+reason = "The tester holds jtag_trst_n low through scan, so the MBIST start toggle keeps its reset value. With scan_en free in capture, the first stage of its synchronizer also feeds the next cell of its scan chain."
 
 # Host FIFO and status synchronizers
 [[crossing]]
@@ -120,6 +129,11 @@ scheme = "synchroniser"
 from = ["u_core.u_host_rx.u_fifo.overflow", "u_core.u_host_rx.u_former.line_length_error", "u_core.u_host_rx.u_parser.packet_error", "u_core.u_host_rx.u_parser.range_error", "u_core.u_line_buffer.overflow", "u_core.u_line_buffer.underflow"]
 to = ["u_core.u_tap.u_status_sync.first_stage"]
 reason = "Sticky status bits 5:0 of STATUS, levels cleared only by rst_n, taken into jtag_tck through two flip-flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_rx.u_timing.frame_toggle", "u_core.u_host_rx.u_timing.line_toggle"]
+reason = "Host line starts, one toggle for line 0 of a frame and one for the later lines. Each toggles at most once per host line of at least 72 host_pclk cycles, and the core synchronizes and edge-detects them, so no toggle is missed and the two cannot reorder."
 
 [[crossing]]
 scheme = "synchroniser"
