@@ -30,6 +30,8 @@
 set accept_hold 0.02
 set macro_cells [get_cells -filter "ref_name == $sram" *]
 set macro_inputs [get_pins -of_objects $macro_cells -filter "direction == input"]
+set macro_data_inputs [lmap pin $macro_inputs {expr {[get_property $pin name] in {A_CLK A_BIST_CLK} ? [continue] : $pin}}]
+set read_data_pins [get_pins u_core.u_line_buffer.g_macro*.u_sram.rdata*/D]
 set macro_slew_target [expr {0.9 * 0.5952}]
 set_max_capacitance [expr {0.9 * 0.064}] [get_pins -of_objects $macro_cells -filter "name =~ A_DOUT*"]
 set_max_transition 1.0 [current_design]
@@ -99,6 +101,55 @@ proc spares_unchanged {label} {
   puts "FBC $label spare cells unchanged [llength $spares_before]"
 }
 
+proc worst_endpoint_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# MACRO CLOCK CHAIN
+# The tree stage sets the macro clock's delay chain on placement estimates, and after routing the macros
+# were clocked up to 0.8 ns later than planned (run rel20), which the read paths pay for. One chain
+# buffer less took w2b's worst read path from -0.025 ns to +0.11 ns, and its macro input setup from
+# +0.274 ns to +0.145 ns (trial w2c). So on each extraction the chain loses its last buffer, or gains
+# one, where the worst read path and the worst macro input differ by more than 0.2 ns, about one and a
+# half buffer delays, and the smaller of the two is under the setup margin.
+proc macro_chain_step {label margin} {
+  global macro_data_inputs read_data_pins dbu
+  set block [ord::get_db_block]
+  set read [worst_endpoint_slack $read_data_pins]
+  set input [worst_endpoint_slack $macro_data_inputs]
+  set chain [lsort -dictionary [lmap inst [$block getInsts] {expr {[string match clkbuf_macro_delay_* [$inst getName]] ? [$inst getName] : [continue]}}]]
+  puts [format "FBC %s macro clock chain %d buffers, worst read path %.3f ns, worst macro input %.3f ns" \
+    $label [llength $chain] $read $input]
+  if {[llength $chain] == 0 || min($read, $input) >= $margin || abs($read - $input) <= 0.2} { return 0 }
+  set last [$block findInst [lindex $chain end]]
+  if {$read < $input} {
+    set in_net [[$last findITerm A] getNet]
+    set out_net [[$last findITerm X] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $out_net
+    puts "FBC $label macro clock chain buffer [lindex $chain end] taken out"
+  } else {
+    set index [expr {[lindex [split [lindex $chain end] _] end] + 1}]
+    set load [lindex [lmap iterm [[[$last findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    lassign [$last getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [pin_of $load] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_macro_delay_$index -net_name clknet_macro_delay_$index
+    puts "FBC $label macro clock chain buffer clkbuf_macro_delay_$index added"
+  }
+  return 1
+}
+
 proc eco_round {label name drc_file may_repair} {
   global build_dir dbu
   set block [ord::get_db_block]
@@ -120,6 +171,7 @@ proc eco_round {label name drc_file may_repair} {
 
   set snapshot [cell_snapshot]
   global_route -start_incremental
+  macro_chain_step $label 0.1
 
   # SLEW AND CAPACITANCE
   # A net that gets a buffer keeps its driver and its extracted parasitics until the next extraction,
