@@ -389,8 +389,10 @@ Between frames the generator keeps sending blank lines with panel_hsync.
 The host's line starts cross into the core through two toggle
 synchronizers, one for line 0 of a frame (the line of the first host_hsync
 rise at or after host_vsync rises) and one for every later line. A panel
-frame is due when the host starts line offset + 1 of a frame, or at the next
-line 0 if the frame has fewer lines. It starts at the end of the first panel
+frame is due at the first line start of a frame whose line is offset + 1 or
+later, with the offset in force at that start, or at the next line 0 if the
+frame has fewer lines. An offset that falls at the first pixel below a line
+already passed thus makes the next line start due. It starts at the end of the first panel
 line that ends once the frame is due and the panel's previous frame has
 ended, so the panel shows every line offset + 1 to offset + 2 host lines
 after the host sent it, whatever v_start is. At offset 20 the panel

@@ -286,10 +286,11 @@ module fbc_line_buffer (
 
   // PANEL START
   // A panel frame is due when the host starts line offset + 1 of its frame, counting the line of the
-  // VSYNC rise as line 0, or at the next line 0 if the frame has fewer lines. A due frame whose first
-  // pixel has not come yet starts early with the line timing of the newest record, and takes the rest
-  // of its record with that pixel, so a long back porch does not add to the lag.
-  assign due_line = host_line && host_line_index == cfg_offset && !due_fired;
+  // VSYNC rise as line 0, or at the next line 0 if the frame has fewer lines. The offset can drop at
+  // the first pixel below a line already passed, so any later line start is due as well. A due frame
+  // whose first pixel has not come yet starts early with the line timing of the newest record, and
+  // takes the rest of its record with that pixel, so a long back porch does not add to the lag.
+  assign due_line = host_line && host_line_index >= cfg_offset && !due_fired;
   assign early_allowed = record_seen && !sof_in_frame && !(word_valid && word_sof);
   assign frame_ready = start_due && (record_pending || early_allowed);
   assign frame_early = !record_pending;
