@@ -381,7 +381,7 @@ def segment_word_address(slot, segment, index):
 class HostTiming:
     h_total: int = 1480   # host_pclk cycles per line
     h_start: int = 100
-    v_start: int = 10     # lines from host_vsync rising to the first picture line
+    v_start: int = 10     # lines from line 0 to the first picture line
     v_total: int = 820    # lines per frame
     period: Fraction = Fraction(2)  # core_clk cycles per host_pclk cycle
 
@@ -391,6 +391,7 @@ class HostFrame:
     lines: int
     width: int = 1280
     offset: int = 12
+    v_total: int = 0      # lines of this frame, 0 for the timing's v_total
 
 
 @dataclass
@@ -398,12 +399,13 @@ class PanelFrame:
     host_frame: int
     start: Fraction
     sources: list        # (host frame, line) shown on each active line, None for black
+    early: bool = False  # started before the host frame's first pixel
 
 
 @dataclass
 class PanelRecord:
     frame: int
-    first_slot: int
+    first_line: int      # picture lines since reset before the frame's first
     width: int
     offset: int
     v_active: int
@@ -423,22 +425,39 @@ class FrameModelResult:
         return any(None in frame.sources for frame in self.panel_frames)
 
 
+def frame_lines(timing, spec):
+    return spec.v_total or timing.v_total
+
+
+def frame_starts(timing, frames):
+    """Return the core_clk time of line 0 of each frame and of the frame after the last."""
+    starts = [Fraction(0)]
+    for spec in frames:
+        starts.append(starts[-1] + frame_lines(timing, spec) * timing.h_total * timing.period)
+    return starts
+
+
+def slot_lap(number):
+    return number // LINE_SLOTS % 2
+
+
 class FrameModel:
     """Line slots and panel frame starts, in core_clk cycles.
 
     A host line reaches the line buffer `latency` cycles after the host sends
     it. Its slot is checked at its first pixel and becomes full after its
     last. A panel line checks its slot at panel_hsync rising and empties it at
-    the end of its panel_de. Predictions hold to about `latency` cycles, so a
-    test should keep its events further apart than that.
+    the end of its panel_de. The host's line starts reach the panel side
+    without delay. Predictions hold to about `latency` cycles, so a test
+    should keep its events further apart than that.
 
-    A host frame's record replaces a waiting one at the frame's first picture
-    line. The panel starts a frame at the first of its own line boundaries at
-    which both start conditions hold, and the first frame it shows at once.
-    The first frame after reset has no valid timing, so its lines are not
-    written and it gives no record. A slot that the panel passes unread is
-    marked skipped: a write in progress then ends in an empty slot, and a
-    line not yet started is not written.
+    Host line 0 of a frame begins at the frame start. A panel frame is due
+    when the host begins line offset + 1, or at the next line 0 if the frame
+    has fewer lines, and starts at the first panel line end at which it is due
+    and the previous panel frame has ended. The first panel frame starts at
+    once. A frame due before its first pixel starts early and loads its
+    record with that pixel. After the listed frames the host begins one more
+    frame, without picture lines, so that a short last frame falls due.
     """
 
     def __init__(self, timing, frames, latency=64):
@@ -449,129 +468,197 @@ class FrameModel:
         self.sequence = 0
         self.now = 0
 
-        self.slot_tag = [None] * LINE_SLOTS   # (frame, line) held or being written
+        self.slot_line = [None] * LINE_SLOTS  # picture line number since reset, which names the lap
+        self.slot_tag = [None] * LINE_SLOTS   # (frame, line) of that line
         self.slot_full = [False] * LINE_SLOTS
         self.slot_writing = [False] * LINE_SLOTS
         self.slot_skipped = [False] * LINE_SLOTS
-        self.write_slot = 0
+        self.write_line = 0
         self.dropped = []
-        self.completed = {}                   # host frame -> lines written or dropped
-        self.measured_lines = 0               # v_active, lines of the previous frame
 
+        self.offset = Config().offset         # offset in force
+        self.lines_done = 0                   # picture lines of the host frame so far
+        self.v_active = 0                     # of the newest record
+        self.first_pixel_seen = False         # in the host frame
+        self.due_fired = False                # in the host frame
+        self.due = False
         self.record = None                    # frame record not yet taken by the panel
+        self.record_seen = False
+
         self.panel_frames = []
         self.panel_end = None
         self.panel_line = 2 * timing.h_total
+        self.await_record = False
+        self.read_line = 0
+        self.read_count = 0
+        self.host_frame_lines = None          # picture lines of the frame in the panel, once known
 
     def schedule(self, time, priority, action, *arguments):
         heapq.heappush(self.events, (time, priority, self.sequence, action, arguments))
         self.sequence += 1
 
+    def empty_slots(self, condition):
+        for slot in range(LINE_SLOTS):
+            if self.slot_full[slot] and condition(self.slot_tag[slot][0]):
+                self.slot_full[slot] = False
+
     # Host side
 
-    def host_line(self, frame, line, end):
-        if frame == 0:
-            self.measured_lines = self.frames[frame].lines
-            self.write_slot = (self.write_slot + 1) % LINE_SLOTS
-            return
+    def host_line_begin(self, line):
         if line == 0:
-            self.slot_skipped = [False] * LINE_SLOTS
-            spec = self.frames[frame]
-            self.record = PanelRecord(frame, self.write_slot, spec.width, spec.offset, self.measured_lines)
-            self.measured_lines = spec.lines
-            self.completed[frame] = 0
+            self.due = self.record is not None and (self.due or not self.due_fired)
+            self.due_fired = False
+            self.first_pixel_seen = False
+        elif line >= self.offset + 1 and not self.due_fired:
+            self.due = True
+            self.due_fired = True
+        self.try_panel_start()
 
-        slot = self.write_slot
-        self.write_slot = (slot + 1) % LINE_SLOTS
-        written = False
-        if self.slot_skipped[slot]:
-            self.slot_skipped[slot] = False
-        elif self.slot_full[slot]:
-            self.dropped.append((frame, line))
+    def first_pixel(self, frame):
+        spec = self.frames[frame]
+        self.slot_skipped = [False] * LINE_SLOTS
+        self.first_pixel_seen = True
+        self.record_seen = True
+        self.offset = spec.offset
+        previous_lines = self.lines_done
+        self.v_active = previous_lines
+        self.lines_done = 0
+
+        # Record replaced, its frame skipped
+        replaced = self.record
+        if replaced is not None:
+            self.empty_slots(lambda tag_frame: tag_frame == replaced.frame)
+            self.due = self.due and self.due_fired
+            self.record = None
+
+        record = PanelRecord(frame, self.write_line, spec.width, spec.offset, self.v_active)
+        if self.await_record:
+            self.await_record = False
+            self.load_record(record)
         else:
-            written = True
+            if self.host_frame_lines is None:
+                self.host_frame_lines = previous_lines
+            if frame > 0:
+                self.record = record
+        self.try_panel_start()
+
+    def host_line(self, frame, line, end):
+        if line == 0:
+            self.first_pixel(frame)
+
+        number = self.write_line
+        slot = number % LINE_SLOTS
+        self.write_line += 1
+        skipped = self.slot_skipped[slot]
+        self.slot_skipped[slot] = False
+
+        # v_active is 0 in the first frame after reset, so none of its lines is written
+        shown = line < self.v_active
+        if shown and self.slot_full[slot]:
+            self.dropped.append((frame, line))
+        elif shown and not skipped:
+            self.slot_line[slot] = number
             self.slot_tag[slot] = (frame, line)
             self.slot_writing[slot] = True
-        self.schedule(end, 0, self.host_line_end, frame, line, slot, written)
+        self.schedule(end, 0, self.host_line_end, slot, number)
 
-    def host_line_end(self, frame, line, slot, written):
-        if written and self.slot_tag[slot] == (frame, line):
+    def host_line_end(self, slot, number):
+        self.lines_done += 1
+        if self.slot_writing[slot] and self.slot_line[slot] == number:
             self.slot_writing[slot] = False
-            if self.slot_skipped[slot]:
-                self.slot_skipped[slot] = False
-                self.slot_tag[slot] = None
-            else:
-                self.slot_full[slot] = True
-        self.completed[frame] += 1
-        self.try_panel_start()
+            self.slot_full[slot] = True
 
     # Panel side
 
     def try_panel_start(self):
-        record = self.record
-        if record is None:
+        early_allowed = self.record_seen and not self.first_pixel_seen
+        if not self.due or not (self.record is not None or early_allowed):
             return
-        needed = max(record.offset - self.timing.v_start, 1)
-        if self.completed[record.frame] < needed:
+        if not self.panel_frames:
+            self.start_panel_frame()
             return
-        if self.panel_end is None:
-            self.start_panel_frame(self.now, record)
-            return
-        if self.now < self.panel_end:
+        if self.await_record or self.now < self.panel_end:
             return
 
         # Panel keeps its own line timing between frames
         lines = -((self.panel_end - self.now) // self.panel_line)
         start = self.panel_end + lines * self.panel_line
         if start == self.now:
-            self.start_panel_frame(start, record)
+            self.start_panel_frame()
         else:
             self.schedule(start, 3, self.try_panel_start)
 
-    def start_panel_frame(self, start, record):
-        timing = self.timing
+    def start_panel_frame(self):
+        record = self.record
+        self.due = record is not None and not self.first_pixel_seen and self.due_fired
         self.record = None
+        self.slot_skipped = [False] * LINE_SLOTS
+        self.read_count = 0
+        self.host_frame_lines = None
 
-        # Drop unread lines of earlier frames
-        for slot in range(LINE_SLOTS):
-            tag = self.slot_tag[slot]
-            if tag is not None and tag[0] < record.frame:
-                self.slot_tag[slot] = None
-                self.slot_full[slot] = False
-            self.slot_skipped[slot] = False
-
-        panel_frame = PanelFrame(record.frame, start, [])
+        panel_frame = PanelFrame(None, self.now, [], early=record is None)
         self.panel_frames.append(panel_frame)
+        if record is None:
+            self.empty_slots(lambda tag_frame: True)
+            self.read_line = self.write_line
+            self.await_record = True
+        else:
+            self.empty_slots(lambda tag_frame: tag_frame < record.frame)
+            self.load_record(record)
+
+    def load_record(self, record):
+        timing = self.timing
+        panel_frame = self.panel_frames[-1]
+        panel_frame.host_frame = record.frame
+        self.read_line = record.first_line
+        start = panel_frame.start
+        assert start + timing.v_start * self.panel_line > self.now, "record loaded after the panel reached v_start"
+
         for line in range(record.v_active):
             line_start = start + (timing.v_start + line) * self.panel_line
             de_end = line_start + 2 * (timing.h_start + record.width)
-            slot = (record.first_slot + line) % LINE_SLOTS
-            self.schedule(line_start, 1, self.panel_line_start, slot, panel_frame, de_end)
+            self.schedule(line_start, 1, self.panel_line_start, panel_frame, de_end)
         self.panel_end = start + (timing.v_start + record.v_active + 1) * self.panel_line
         self.schedule(self.panel_end, 3, self.try_panel_start)
 
-    def panel_line_start(self, slot, panel_frame, de_end):
-        if not self.slot_full[slot]:
-            panel_frame.sources.append(None)
-            self.slot_skipped[slot] = True
-            return
-        tag = self.slot_tag[slot]
-        panel_frame.sources.append(tag)
-        self.schedule(de_end, 1, self.panel_line_end, slot, tag)
+    def panel_line_start(self, panel_frame, de_end):
+        number = self.read_line
+        slot = number % LINE_SLOTS
+        missing = self.host_frame_lines is not None and self.read_count >= self.host_frame_lines
+        self.read_line += 1
+        self.read_count += 1
 
-    def panel_line_end(self, slot, tag):
-        if self.slot_tag[slot] == tag:
+        held = self.slot_full[slot] and slot_lap(self.slot_line[slot]) == slot_lap(number)
+        if held and not missing:
+            panel_frame.sources.append(self.slot_tag[slot])
+            self.schedule(de_end, 1, self.panel_line_end, slot, self.slot_line[slot])
+            return
+        panel_frame.sources.append(None)
+        if missing:
+            return
+
+        # Late line, abandoned
+        if self.slot_writing[slot] and self.slot_line[slot] == number:
+            self.slot_writing[slot] = False
+        elif number >= self.write_line:
+            self.slot_skipped[slot] = True
+
+    def panel_line_end(self, slot, number):
+        if self.slot_line[slot] == number:
             self.slot_full[slot] = False
 
     def run(self):
         timing = self.timing
-        frame_cycles = timing.v_total * timing.h_total * timing.period
+        host_line = timing.h_total * timing.period
+        starts = frame_starts(timing, self.frames)
         for frame, spec in enumerate(self.frames):
-            frame_start = frame * frame_cycles
+            for line in range(frame_lines(timing, spec)):
+                self.schedule(starts[frame] + line * host_line, 0, self.host_line_begin, line)
             for line in range(spec.lines):
-                first = frame_start + ((timing.v_start + line) * timing.h_total + timing.h_start) * timing.period
+                first = starts[frame] + ((timing.v_start + line) * timing.h_total + timing.h_start) * timing.period
                 last = first + spec.width * timing.period
                 self.schedule(first + self.latency, 2, self.host_line, frame, line, last + self.latency)
+        self.schedule(starts[-1], 0, self.host_line_begin, 0)
 
         while self.events:
             self.now, _, _, action, arguments = heapq.heappop(self.events)
@@ -777,12 +864,43 @@ def shown_lines(panel_frame):
     return [(panel_frame.host_frame, line) for line in range(len(panel_frame.sources))]
 
 
+def lines_in_place(panel_frames):
+    return all(source == (panel_frame.host_frame, line)
+               for panel_frame in panel_frames
+               for line, source in enumerate(panel_frame.sources) if source is not None)
+
+
+def due_time(timing, frames, frame):
+    """Return when frame `frame` falls due. The previous frame's offset is in force up to the line of
+    the first pixel, and the frame's own from the next line start on."""
+    spec = frames[frame]
+    previous = frames[frame - 1].offset if frame > 0 else Config().offset
+    count = frame_lines(timing, spec)
+    due = next((line for line in range(1, count)
+                if line >= (spec.offset if line > timing.v_start else previous) + 1), count)
+    return frame_starts(timing, frames)[frame] + due * timing.h_total * timing.period
+
+
+def check_panel_starts(test, name, timing, frames, result):
+    panel_line = 2 * timing.h_total
+    first = result.panel_frames[0]
+    test.expect(first.start == due_time(timing, frames, first.host_frame),
+                f"{name}: first panel frame starts when due")
+    for previous, panel_frame in zip(result.panel_frames, result.panel_frames[1:]):
+        previous_end = previous.start + (timing.v_start + len(previous.sources) + 1) * panel_line
+        ready = max(due_time(timing, frames, panel_frame.host_frame), previous_end)
+        grid = Fraction(panel_frame.start - first.start, panel_line)
+        test.expect(grid.denominator == 1 and ready <= panel_frame.start < ready + panel_line,
+                    f"{name}: panel frame {panel_frame.host_frame} starts at the first panel line end once due")
+
+
 def selftest_frames(test):
     timing = HostTiming(h_total=1480, h_start=100, v_start=10, v_total=820)
     frame_cycles = 820 * 1480 * 2
 
     # Matched clocks
-    result = run_frame_model(timing, [HostFrame(800, 1280, 12) for _ in range(4)])
+    frames = [HostFrame(800, 1280, 12) for _ in range(4)]
+    result = run_frame_model(timing, frames)
     steady = result.panel_frames
     test.expect(steady[0].host_frame == 1, "first frame after reset is not shown")
     test.expect(not result.dropped, "no line dropped with matched clocks")
@@ -790,32 +908,84 @@ def selftest_frames(test):
         test.expect(panel_frame.sources == shown_lines(panel_frame) and len(panel_frame.sources) == 800,
                     f"panel frame {panel_frame.host_frame} shows every line")
     test.expect(steady[1].start - steady[0].start == frame_cycles, "panel lag does not grow")
-    lag = steady[0].start - steady[0].host_frame * frame_cycles
-    test.expect(lag >= ((10 + 1) * 1480 + 100 + 1280) * 2 + 64, "panel starts after offset - v_start lines")
+    starts = frame_starts(timing, frames)
+    test.expect(all(panel_frame.start - starts[panel_frame.host_frame] == 13 * 1480 * 2 for panel_frame in steady),
+                "panel starts offset + 1 host lines after the frame start")
+    check_panel_starts(test, "matched clocks", timing, frames, result)
 
     # Host 2.5% slow with a small offset
     slow = replace(timing, v_start=3, period=Fraction(205, 100))
-    result = run_frame_model(slow, [HostFrame(800, 1280, 2) for _ in range(4)])
+    frames = [HostFrame(800, 1280, 2) for _ in range(4)]
+    result = run_frame_model(slow, frames)
+    check_panel_starts(test, "slow host", slow, frames, result)
+    test.expect(result.panel_frames[0].early, "frame due before its first pixel starts early")
     panel_frame = result.panel_frames[1]
-    sources = panel_frame.sources
-    black = [line for line, source in enumerate(sources) if source is None and line > 0]
-    test.expect(black and black[0] > 100, "slow host shows black lines once the lag is used up")
-    test.expect(all(source == (panel_frame.host_frame, line) for line, source in enumerate(sources)
-                    if source is not None), "a line is shown only in its own place")
+    host_start = frame_starts(slow, frames)[panel_frame.host_frame]
+    line_ends = [host_start + ((3 + line) * 1480 + 100 + 1280) * slow.period + 64 for line in range(800)]
+    late = [line for line, end in enumerate(line_ends) if panel_frame.start + (3 + line) * 2960 < end]
+    test.expect(late and panel_frame.sources == shown_lines(panel_frame)[:late[0]] + [None] * (800 - late[0]),
+                "slow host shows black lines once the lag is used up")
+    test.expect(lines_in_place(result.panel_frames), "a line is shown only in its own place")
     test.expect(not result.dropped, "a skipped slot never turns into an overflow")
 
     # Host 3% fast with a large offset
     fast = replace(timing, period=Fraction(194, 100))
     result = run_frame_model(fast, [HostFrame(800, 1280, 20) for _ in range(4)])
     test.expect(any(frame == 2 for frame, _ in result.dropped), "fast host laps the panel")
+    test.expect(lines_in_place(result.panel_frames[:1]),
+                "a dropped line is not replaced by the line a buffer later")
 
     # Width and offset change between frames
+    # The offset falls from 16 to 4 at the first pixel in line 10, below line 5, so the frame is due at
+    # line 11.
     frames = [HostFrame(800, 1280, 16)] * 3 + [HostFrame(800, 1024, 4)] * 2
     result = run_frame_model(timing, frames)
+    check_panel_starts(test, "configuration change", timing, frames, result)
     test.expect(not any(frame >= 2 for frame, _ in result.dropped), "configuration change drops no line")
     for panel_frame in result.panel_frames[2:]:
         test.expect(panel_frame.sources == shown_lines(panel_frame) and len(panel_frame.sources) == 800,
                     f"frame {panel_frame.host_frame} complete across the change")
+
+    # Vertical back porch of 30 lines at offset 20
+    porch = HostTiming(h_total=140, h_start=40, v_start=30, v_total=73)
+    frames = [HostFrame(40, 64, 20) for _ in range(4)]
+    result = run_frame_model(porch, frames)
+    check_panel_starts(test, "back porch", porch, frames, result)
+    test.expect([panel_frame.host_frame for panel_frame in result.panel_frames] == [1, 2, 3],
+                "back porch: every frame after the first is shown")
+    for panel_frame in result.panel_frames:
+        test.expect(panel_frame.early and panel_frame.sources == shown_lines(panel_frame)
+                    and len(panel_frame.sources) == 40,
+                    f"back porch: frame {panel_frame.host_frame} starts early and shows every line")
+    test.expect(not result.overflow and not result.underflow, "back porch: no overflow or underflow")
+
+    # 6-line frames at offset 20
+    short = HostTiming(h_total=108, h_start=40, v_start=2, v_total=10)
+    frames = [HostFrame(6, 32, 20) for _ in range(6)]
+    result = run_frame_model(short, frames)
+    check_panel_starts(test, "short frames", short, frames, result)
+    test.expect([panel_frame.host_frame for panel_frame in result.panel_frames] == [1, 2, 3, 4, 5],
+                "short frames: every frame after the first is shown")
+    for panel_frame in result.panel_frames:
+        test.expect(panel_frame.sources == shown_lines(panel_frame) and len(panel_frame.sources) == 6,
+                    f"short frames: frame {panel_frame.host_frame} shows every line")
+    test.expect(not result.overflow and not result.underflow, "short frames: no overflow or underflow")
+
+    # 6-line frame between 30-line frames
+    changing = HostTiming(h_total=92, h_start=40, v_start=2)
+    frames = [HostFrame(lines, 16, 6, v_total=lines + 4) for lines in (30, 30, 6, 30, 30)]
+    result = run_frame_model(changing, frames)
+    check_panel_starts(test, "frame lines", changing, frames, result)
+    shown = {panel_frame.host_frame: panel_frame for panel_frame in result.panel_frames}
+    test.expect(sorted(shown) == [1, 2, 3, 4], "frame lines: every frame after the first is shown")
+    test.expect(shown[2].sources == shown_lines(shown[2])[:6] + [None] * 24,
+                "frame lines: 6-line frame shows its lines, then black")
+    test.expect(shown[3].sources == shown_lines(shown[3]) and len(shown[3].sources) == 6,
+                "frame lines: next frame shows its own 6 lines in its own frame")
+    for frame in (1, 4):
+        test.expect(shown[frame].sources == shown_lines(shown[frame]) and len(shown[frame].sources) == 30,
+                    f"frame lines: frame {frame} shows every line")
+    test.expect(not result.overflow, "frame lines: no overflow")
 
 
 def selftest(seed=1):
