@@ -122,11 +122,18 @@ proc macro_chain_step {label margin} {
   set block [ord::get_db_block]
   set read [worst_endpoint_slack $read_data_pins]
   set input [worst_endpoint_slack $macro_data_inputs]
-  set chain [lsort -dictionary [lmap inst [$block getInsts] {expr {[string match clkbuf_macro_delay_* [$inst getName]] ? [$inst getName] : [continue]}}]]
+  set chain [lmap inst [$block getInsts] {expr {[string match clkbuf_macro_delay_* [$inst getName]] ? [$inst getName] : [continue]}}]
+
+  # The chain's last buffer is the first one met going up the macro clock from a macro's clock pin.
+  set macro [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}] 0]
+  set last [net_driver [[$macro findITerm A_CLK] getNet]]
+  while {$last ne "NULL" && ![string match clkbuf_macro_delay_* [$last getName]] && [$last findITerm A] ne "NULL"} {
+    set last [net_driver [[$last findITerm A] getNet]]
+  }
   puts [format "FBC %s macro clock chain %d buffers, worst read path %.3f ns, worst macro input %.3f ns" \
     $label [llength $chain] $read $input]
   if {[llength $chain] == 0 || min($read, $input) >= $margin || abs($read - $input) <= 0.2} { return 0 }
-  set last [$block findInst [lindex $chain end]]
+  require {$last ne "NULL" && [string match clkbuf_macro_delay_* [$last getName]]} "$label: no macro clock chain buffer above the macros"
   if {$read < $input} {
     set in_net [[$last findITerm A] getNet]
     set out_net [[$last findITerm X] getNet]
@@ -136,11 +143,12 @@ proc macro_chain_step {label margin} {
         $iterm connect $in_net
       }
     }
+    set name [$last getName]
     odb::dbInst_destroy $last
     odb::dbNet_destroy $out_net
-    puts "FBC $label macro clock chain buffer [lindex $chain end] taken out"
+    puts "FBC $label macro clock chain buffer $name taken out"
   } else {
-    set index [expr {[lindex [split [lindex $chain end] _] end] + 1}]
+    set index [llength $chain]
     set load [lindex [lmap iterm [[[$last findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
     lassign [$last getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [pin_of $load] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
