@@ -2471,6 +2471,80 @@ module fbc_chip_tb;
       expect_sticky(status, 0, 1, 0, 0, 0, 0);
     endtask
 
+    // OFFSET DROP
+    // The packet of frame 2 lowers the offset from 16 to 4 at the first pixel
+    // in line 10, when line 5 has passed, so that frame is due at the start of
+    // line 11. Held back to the next frame's line 0 instead, it would lose
+    // lines to overflow at this height. The long front porch ends every panel
+    // frame before the next one is due, so the due alone sets each start.
+    task test_offset_drop();
+      int         offsets[$] = '{16, 16, 4, 4, 4};
+      int         width = 32;
+      int         height = 26;
+      frame_check checks[$];
+      status_t    status;
+      realtime    host_line_time;
+      realtime    panel_line_time;
+      int         v_start;
+      int         frame_lines;
+      int         in_force;
+      int         due_line;
+      realtime    due;
+      realtime    latest;
+      realtime    lag;
+
+      h_total = 108;
+      v_sync_lines = 2;
+      v_back_lines = 8;
+      v_front_lines = 10;
+      host_period = 2.0 * core_period;
+      timing_check = 1'b0;
+      reset_in_traffic();
+      tagged_lines = 0;
+      host_line_times.delete();
+      host_tagged_frame(height, width, make_packet(width, offsets[0], 192));
+      timing_check = 1'b1;
+      for (int f = 1; f < offsets.size(); f++) begin
+        checks.push_back(expect_tagged($sformatf("offset_drop frame %0d", f), width, tagged_lines, height, height));
+        host_tagged_frame(height, width, offsets[f] != offsets[f - 1] ? make_packet(width, offsets[f], 192) : no_words);
+        checks[f - 1].host_start = host_vsync_time;
+      end
+      host_until_panel_done();
+      tagged_summary("offset_drop", checks, 1'b1);
+
+      // Due window of each panel frame
+      // The previous frame's offset holds up to the start of line v_start,
+      // in which the first pixel comes, and the frame's own after it.
+      host_line_time = h_total * host_period;
+      panel_line_time = 2 * h_total * core_period;
+      v_start = v_sync_lines + v_back_lines;
+      frame_lines = v_start + height + v_front_lines;
+      foreach (checks[i]) begin
+        expect_equal($sformatf("lines of %s shown as sent", checks[i].image.name), checks[i].exact_lines, height);
+        due_line = frame_lines;
+        for (int line = frame_lines - 1; line >= 1; line--) begin
+          in_force = line <= v_start ? offsets[i] : offsets[i + 1];
+          if (line > in_force) begin
+            due_line = line;
+          end
+        end
+        due = due_line * host_line_time;
+        latest = due + panel_line_time + START_LATENCY * core_period;
+        lag = checks[i].panel_start - checks[i].host_start;
+        $display("offset_drop: panel frame %0d at offset %0d starts %0.3f panel lines after host line %0d began",
+                 i + 1, offsets[i + 1], (lag - due) / panel_line_time, due_line);
+        if (checks[i].panel_start == 0.0 || lag < due || lag > latest) begin
+          fail($sformatf("panel frame of %s starts %0.1f ns after host_vsync, expected %0.1f to %0.1f ns",
+                         checks[i].image.name, lag, due, latest));
+        end
+      end
+
+      read_status(status);
+      $display("offset_drop: overflow %0d, underflow %0d", status.overflow, status.underflow);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+      expect_config(status, width, offsets[offsets.size() - 1], 192);
+    endtask
+
     task run_test(string name);
       case (name)
         "workload":       test_workload();
@@ -2489,7 +2563,10 @@ module fbc_chip_tb;
         "stall":          test_stall();
         "vertical_porch": test_vertical_porch();
         "short_frames":   test_short_frames();
-        "frame_lines":    test_frame_lines();
+        "frame_lines": begin
+          test_frame_lines();
+          test_offset_drop();
+        end
         default:          fail($sformatf("unknown test %s", name));
       endcase
     endtask
