@@ -158,30 +158,34 @@ proc macro_chain_step {label margin} {
   return 1
 }
 
-# READ REGISTER CLOCKS
-# A read register on an early leaf leaves its SRAM read path short: in rel22's first ECO round
-# rdata[62] of g_macro[5] took its clock at 2.157 ns, 0.35 ns ahead of the core_clk mean, and missed by
-# 0.153 ns behind the macro's 6.8 ns read. A read register under the setup margin whose own outgoing
-# paths have 1 ns to spare gets a buf_1 in front of its clock pin, once, which moves its capture about
-# 0.1 ns later. The hold repair of the round then covers its scan input.
-proc read_clock_delays {label margin} {
-  global read_data_pins dbu
+# LATE CAPTURE
+# A register on an early clock leaf leaves its paths short: in rel22's first ECO round the read
+# register rdata[62] of g_macro[5] took its clock at 2.157 ns, 0.35 ns ahead of the core_clk mean, and
+# missed by 0.153 ns behind the macro's 6.8 ns read, and in rel22b's second round check_valid of
+# g_macro[10] and next_word[47] of the unpacker missed by 0.017 ns with 7.7 ns and 5.0 ns to spare on
+# their outgoing paths, which sizing and pin swaps did not recover. A register under the margin whose
+# outgoing paths have 1 ns to spare gets a delay cell in front of its clock pin, once, which moves its
+# capture about 0.19 ns later. The hold repair of the round then covers its scan input.
+proc late_capture {label margin} {
+  global dbu
   set delayed 0
-  foreach pin $read_data_pins {
+  foreach pin [all_registers -edge_triggered -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "D" || [string match spare_* [get_full_name $pin]]} continue
     set slack [get_property $pin slack_max]
     if {![string is double -strict $slack] || $slack >= $margin} continue
     set cell [get_cells -of_objects $pin]
-    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {[llength $clock_pin] != 1} continue
     set clock_net [[sta::sta_to_db_pin $clock_pin] getNet]
-    if {[string match clkbuf_read_delay* [[net_driver $clock_net] getName]]} continue
+    if {[string match clkbuf_late_capture* [[net_driver $clock_net] getName]]} continue
     set outgoing [worst_endpoint_slack [get_pins -of_objects $cell -filter "direction == output"]]
     if {$outgoing < 1.0} continue
     lassign [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] x y
     insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $clock_pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clkbuf_read_delay -net_name clknet_read_delay
+      -buffer_name clkbuf_late_capture -net_name clknet_late_capture
     incr delayed
   }
-  puts "FBC $label read register clock delays $delayed"
+  puts "FBC $label late capture delays $delayed"
 }
 
 proc eco_round {label name drc_file may_repair} {
@@ -272,7 +276,7 @@ proc eco_round {label name drc_file may_repair} {
   # misses by its wire and not by the clock: rel22's first round read A_BIST_DIN of g_macro[11] at
   # -0.643 ns before its buffer, added a chain buffer and left the read paths 0.12 ns worse.
   macro_chain_step $label 0.1
-  read_clock_delays $label 0.1
+  late_capture $label 0.05
 
   # SETUP AND HOLD
   repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
