@@ -504,9 +504,10 @@ edge of host_hsync at or after host_vsync rises (the edge from which v_start
 is counted). A panel frame is due at the first line start of the new frame
 that begins line offset + 1 or a later line, or when the next frame begins if
 the frame has fewer lines. The offset is the one in force at that line start,
-which is the new frame's own once its first pixel has come. The panel frame starts, and loads the record, at
-the end of the first panel line that ends once the frame is due and the
-panel's previous frame has ended. The panel thus shows each line offset + 1
+which is the new frame's own once its first pixel has come. The panel frame
+starts, and loads the record, at the end of the first panel line that ends
+once the frame is due and the panel's previous frame has ended, or at once
+if the panel has sent no frame since reset. The panel thus shows each line offset + 1
 to offset + 2 lines after the host sent it, whatever the vertical blanking,
 so even at offset 20 a line leaves its slot before the host needs the slot
 again. The panel's vertical blanking absorbs the drift between host_pclk and

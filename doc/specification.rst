@@ -1169,8 +1169,9 @@ of each of the four channels and each half of the spine. Further groups
 are added by a greedy cover until the mean place of every 10 um bin of
 placed cells lies within 230 um of a group, which leaves 40 um for the bins,
 the spread of a group and its legalization.
-The placement of release 1.2 holds 47 groups: 376 spare cells and 141 tie
-cells, 6,652 um2, or 0.51% of the core outside the macros. They are fixed
+The placement of run rel22 holds 45 groups: 360 spare cells and 135 tie
+cells, 6,369 um2, or 0.49% of the core outside the macros (release 1.2's
+rel20 held 47). The count follows the placement. They are fixed
 where detailed placement leaves them. The spare gates, the tie cells and
 the tie nets are dont_touch, so that no repair sizes, buffers or removes
 them. The flip-flops are left without dont_touch, since OpenROAD's clock tree

@@ -416,6 +416,51 @@ utilization is the cells' share of the core outside the macros.
      - 306 at global route
      - 0 router markers in every round
      - spares 6,652 um2 added at placement (0.51%)
+   * - panel-a
+     - working tree before 718a129 (single due, equality due), flow of 06ffaae with the chain step
+     - first ECO round, stopped in its antenna repair
+     - -0.456 slow at the first extraction (read path -0.110)
+     - -3.455
+     - -0.224 fast
+     - n/a
+     - 0 router markers
+     - trial of the chain step
+   * - rel21
+     - d27e151, make signoff from an empty folder
+     - stopped in global routing for the equality due
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - rel22
+     - e340dc1, make signoff from an empty folder, pulled to f0307b6 before the ECO stage
+     - second ECO round, stopped (runs/panel-start.rst)
+     - -0.153 slow, second extraction
+     - -0.221
+     - +0.075 fast
+     - n/a
+     - 0 router markers
+     - 45 spare groups, 6,369 um2
+   * - rel22b
+     - 787d321, rel22's stages up to detailed routing (inputs unchanged), its own ECO stage
+     - third ECO round, stopped
+     - -0.017 slow at the second extraction, -0.135 at the third
+     - -0.034
+     - +0.075 fast
+     - n/a
+     - 0 router markers
+     - the same placement
+   * - rel22c
+     - 3f30e3b, rel22's stages up to detailed routing, its own ECO stage
+     - first ECO round when this work stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the same placement
 
 Records:
 
@@ -447,6 +492,9 @@ Records:
   w2b, the macro clock trial w2c, the release build rel20 that did not
   close, and the cause of the
   3-byte difference between the placed databases of rel17 and rel18.
+- ``panel-start.rst``: the line buffer and panel start repair, its tests,
+  the test-mode constraints, the trial panel-a and the builds rel21, rel22,
+  rel22b and rel22c, none of which reached sign-off.
 - ``gpl-timing-driven.rst``: the OpenSTA abort of timing-driven placement
   and its reproducer.
 - ``own-checks.rst``: the bad input on which each own check failed.

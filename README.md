@@ -11,18 +11,34 @@ in [doc/specification.rst](doc/specification.rst), its ports and registers in
 
 <img src="runs/routed.png" width="320" alt="fbc_chip after routing (supply nets hidden)">
 
-**Release 1.2: not signed off.** The head adds 47 spare groups for
+**Head: the line buffer repaired, not signed off.** The head mends four
+faults of the line buffer and its panel start that lost, replaced or never
+showed picture lines on legal host timing: a vertical back porch of 24
+lines or more, host frames shorter than the old start threshold, and slots
+that did not name their line. A panel frame is now due when the host starts
+line offset + 1 of a frame, counted from host_vsync, so the panel trails the
+host by offset + 1 to offset + 2 lines whatever v_start is. The test modes
+now bound and cut host_pclk against jtag_tck, and capture times scan_en
+(host_de) to every SE pin. [runs/panel-start.rst](runs/panel-start.rst)
+records the repair, its tests and its layout. The layout of the repaired
+RTL is not closed: its build rel22b (787d321) read -0.017 ns at the slow
+corner at its second ECO extraction and was still in its ECO rounds when
+this work stopped, so it reached neither the GDS nor sign-off. The misses
+stand in signoff/pending. The head's flow adds a late-capture step to the
+ECO round (3f30e3b) that has not yet run in a build.
+
+**Release 1.2: not signed off.** Release 1.2 added 47 spare groups for
 metal-only changes (doc/specification.rst, Floorplan, Spare cells, and
 doc/integration.rst, Spare cells), their list in doc/handoff, an own check
 of them, and an ECO stage that repeats its round until its own extraction
 needs no repair. In its release build, rel20 (commit 9db3efc), that stage
 ended at its bound with setup at the slow corner at -1.761 ns, so the
-build reached neither the GDS nor sign-off. (A stray signal from this work
-ended rel20's make in the first ECO round; the rounds ran on to the bound,
-and the release run that followed failed for want of a final database.) The misses stand in
-signoff/pending, and [runs/release-1.2.rst](runs/release-1.2.rst) traces
-them to a later macro clock after routing. Release 1.1 stays the signed-off
-release, and `git checkout 09e2a79` followed by `make signoff` rebuilds it.
+build reached neither the GDS nor sign-off (runs/release-1.2.rst). The
+scripts of its trial w2c stay in runs/trials and run at 9db3efc.
+
+Release 1.1 stays the signed-off release, and `git checkout 09e2a79`
+followed by `make signoff` rebuilds it. It carries the line-buffer faults
+that the head repairs.
 
 **Release 1.1: SIGNOFF PASS.** Release 1.1 is commit 09e2a79. Its release
 build, rel18, is one `make signoff` of that commit in a fresh clone beside
@@ -51,8 +67,9 @@ The table is release 1.1's. Sign-off figures come from run rel18, the full
 [runs/signoff.csv](runs/signoff.csv), which rel17 recorded and rel18 equals
 in every figure. The own checks ran on the same database, netlist and
 layout. Rel14's figures are in [runs/close-2.rst](runs/close-2.rst) and
-release 1.0's in [runs/release-1.0.rst](runs/release-1.0.rst). The last two
-rows are the head's, from rel20, which did not reach sign-off.
+release 1.0's in [runs/release-1.0.rst](runs/release-1.0.rst). The last four
+rows are the head's: the bench from CI at f0307b6, the spares from rel22's
+placement, and the ECO from rel22 and rel22b, which did not reach sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -81,8 +98,10 @@ rows are the head's, from rel20, which did not reach sign-off.
 | clock-domain crossings | listed, verified where possible | pass | rel18 (09e2a79) |
 | boundary scan against the BSDL | EXTEST and SAMPLE/PRELOAD in BSDL order | passes on the RTL (CI) and the final netlist | rel18 (09e2a79), own check |
 | hand-off views | built and readable | GDS, netlists, LEF, Liberty at 3 corners, SPEF at 3 RC corners, SDC per mode; read back | rel18 (09e2a79), own check |
-| spare cells | every standard cell within 270 um of a spare of each kind | 47 groups, 6,652 um2; farthest cell 244.6 um from a NAND spare | rel20 (9db3efc), placed database, own check |
-| ECO stage | converges within 5 rounds | not met: setup -1.761 ns at the slow corner when the bound stopped it | rel20 (9db3efc), flow extraction |
+| panel start and line slots (head) | every line shown on legal host timing | 17 of 17 bench items, the new run with a 30-line back porch, 6-line frames, frames of changing length and an offset drop | CI at f0307b6 |
+| spare cells | every standard cell within 270 um of a spare of each kind | 45 groups, 6,369 um2; farthest cell 242.5 um from a NOR spare | rel22 (f0307b6), placed database, own check |
+| ECO stage | converges within 5 rounds | not met in this work: rel22b at -0.017 ns at its second extraction, still in its rounds when stopped | rel22b (787d321), flow extraction |
+| ECO stage, release 1.2 | converges within 5 rounds | not met: setup -1.761 ns at the slow corner when the bound stopped it | rel20 (9db3efc), flow extraction |
 
 The cell counts differ in what they count. The per-unit synthesis report
 gives 22,399 cells (21,812 in the CANDIDATES sweep of synthesis-1, before the
@@ -96,12 +115,15 @@ lockup latch (doc/integration.rst, Cell counts).
 
 ## RTL freeze
 
-The RTL is frozen at commit 664748d. From there on an RTL change needs a
+The RTL was frozen at commit 664748d. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 last changes before the freeze, each with the report line that called for
 it, are the read-data OR by channel (global-route overflow, runs/route-2.rst),
 the channel groups as a plain mask (the four-state check's Icarus build), and
-the registered EXTEST pad select (the crossings check).
+the registered EXTEST pad select (the crossings check). Since the freeze the
+line buffer, the panel start and the host line marks changed in cb733ff and
+718a129, for lines lost, replaced or never shown on legal host timing, each
+shown by a bench run that failed before the change (runs/panel-start.rst).
 
 ## Tools
 
@@ -122,10 +144,10 @@ regenerates the BSDL and runs the boundary-scan testbench on the RTL, runs
 the flow through detailed placement with its checks (every endpoint
 constrained, no SDC name that matches nothing, legal macros, a connected
 grid, and the project's floorplan and scan check `scripts/check_floorplan.tcl`),
-and finally `signoff run --early` on the placed database. At 9db3efc it
-passed in 6.7 minutes at NUM_CORES=4, in a clean clone with an empty HOME,
-beside the rel20 build, and at c84d934 (the release 1.2 records) in 6.8
-minutes alone at its default of 8 threads.
+and finally `signoff run --early` on the placed database. At f0307b6 it
+passed in 14.1 minutes at NUM_CORES=4, in a clean clone with an empty HOME,
+beside the rel22 build at 8 threads; at c84d934 it took 6.8 minutes alone
+at its default of 8 threads.
 `.ci/run` installs what it needs and calls it.
 
 ## Sign-off
@@ -210,8 +232,12 @@ and the unit benches under `tests/unit/*/Makefile`.
 Closed:
 
 - Specification, interface and design review (DR-1 to DR-12, R-13 to
-  R-30), the reference model, the RTL at CANDIDATES = 8 and an eleven-run
+  R-30), the reference model, the RTL at CANDIDATES = 8 and a twelve-run
   testbench. Coverage and mutants run in CI.
+- The line buffer and panel start repair in the RTL, the specification,
+  the interface and the reference model, with a bench run that fails on the
+  previous RTL and passes on the head, and the test-mode constraints of
+  host_pclk against jtag_tck and of scan_en (runs/panel-start.rst).
 - RTL freeze, with the die for 56% in the specification (Floorplan, Die
   outline), now derived from release-1.0's routed cells, and the die built
   to it (2,484 um, 57.4% routed in rel18).
@@ -253,21 +279,32 @@ Closed:
 
 Open:
 
-- Release 1.2 is not signed off (signoff/pending). The layout with the
-  spares did not close: rel20's ECO stage stopped at its bound with setup
-  at -1.761 ns at the slow corner, on the SRAM read paths and the
-  decoder's unpacker, because the macro clock arrives up to 0.8 ns later
-  after routing than in rel17 and the ECO sizes data cells only. In trial
-  w2c one macro clock chain buffer less took the read paths from -0.025 ns
-  to +0.11 ns. The next steps are to rebalance that chain on the extraction,
-  to fix the unpacker path, to buffer or raise the clock pad net and trunks,
-  and to reroute only what a round changed (runs/release-1.2.rst).
-  Sign-off has not judged a layout with spares.
+- The layout of the repaired RTL is not closed, and sign-off has not judged
+  it (signoff/pending). Rel22b's ECO rounds set the macro clock chain on the
+  extraction and delay the clock of late read registers. Its second
+  extraction stood at -0.017 ns on two registers with 5 ns and more to spare
+  on their outgoing paths, which the late-capture step of 3f30e3b covers;
+  that step has not run through a reroute. The next build runs
+  `make signoff` of the head, then `make handoff-update` and a
+  `signoff run --record` for the moved figures (runs/panel-start.rst).
+- The new constraints are not yet judged on a layout: capture now times
+  scan_en to the falling-edge chain heads at half the capture period
+  (-0.001 ns on a trial clock-tree database), and every scan flip-flop is
+  now a capture port register for the port skew check (0.443 ns estimated
+  on that database, against 0.6 ns).
+- doc/handoff (scan chains, test-pin map, BSDL and spare list) and
+  runs/signoff.csv still hold release 1.1's and release 1.2's builds, and
+  doc/integration.rst gives rel18's figures, until a build of the head
+  closes.
+- Release 1.2 is not signed off. The layout with the spares did not close:
+  rel20's ECO stage stopped at its bound with setup at -1.761 ns at the slow
+  corner (runs/release-1.2.rst).
 - In release 1.1 nothing is pending at sign-off. Its thinnest margins are
   setup at the slow corner (+0.027 ns, in the decoder's unpacker), hold at
   the fast corner (+0.048 ns, from the host receiver to the boundary-scan
-  register in shift and capture) and capture-mode port skew (0.578 ns
-  against 0.6 ns), all in rel18 as in rel17.
+  register in shift and capture, a path that the head no longer checks for
+  hold) and capture-mode port skew (0.578 ns against 0.6 ns), all in rel18
+  as in rel17.
 - A board must assert jtag_trst_n at power-up, or a start pulse left in the
   TAP could start an MBIST run after the core reset (see the interface
   document, Resets).
