@@ -180,6 +180,6 @@ Not run or not judged
   scan register were read on a trial clock-tree database only (-0.001 ns to
   the falling-edge chain heads, 0.443 ns of skew against 0.6 ns).
 - The late-capture step of 3f30e3b has not run through a reroute.
-- The unit benches were run in full once, before the two late RTL
-  mends; the line-buffer bench's ``two_dues`` case was added and passes on
-  the head.
+- The unit benches (every target of tests/unit/core and tests/unit/host_rx)
+  pass on the head. Their two due mutants in the core Makefile now edit the
+  at-or-after compare.

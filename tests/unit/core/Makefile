@@ -168,7 +168,7 @@ panel_broken: panel
 	  tb_fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
 	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx +verilator+noassert > $(BUILD)/panel_width.log 2>&1
 	grep -q "^FAIL" $(BUILD)/panel_width.log
-	sed -e 's/host_line_index == cfg_offset/host_line_index == 5'"'"'d0/' \
+	sed -e 's/host_line_index >= cfg_offset/host_line_index >= 5'"'"'d0/' \
 	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
 	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
 	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_broken --top-module tb_fbc_panel_tx \
@@ -209,7 +209,7 @@ core:
 	  tb_fbc_core.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv -y $(RTL) $(STANDINS) $(CELLS) $(SRAM)
 	! $(BUILD)/core_broken/Vtb_fbc_core > $(BUILD)/core_broken.log 2>&1
 	grep -q "panel line of 1399 clocks" $(BUILD)/core_broken.log
-	sed -e 's/host_line_index == cfg_offset/host_line_index == cfg_offset + 5'"'"'d1/' \
+	sed -e 's/host_line_index >= cfg_offset/host_line_index >= cfg_offset + 5'"'"'d1/' \
 	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
 	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
 	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/core_broken --top-module tb_fbc_core \
