@@ -10,19 +10,22 @@ proc fail {message} {
 }
 
 # PLACES
-# Every spare and tie cell that detailed placement left, from its list, stands in the final database
-# with the same cell, place and orientation, and no other spare has appeared.
-set handle [open $::env(FBC_SPARE_PLACED)]
+# Every spare and tie cell that detailed placement and the spare top-up left, from their lists, stands in
+# the final database with the same cell, place and orientation, and no other spare has appeared.
 set listed {}
-foreach line [split [read $handle] "\n"] {
-  if {[string match "#*" $line] || [string trim $line] eq ""} continue
-  if {[scan $line "%s %s %s %f %f %s %s" name cell kind x y orient net] != 7} {
-    fail "unread line in $::env(FBC_SPARE_PLACED): $line"
-    continue
+foreach list_file $::env(FBC_SPARE_PLACED) {
+  set handle [open $list_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[scan $line "%s %s %s %f %f %s %s" name cell kind x y orient net] != 7} {
+      fail "unread line in $list_file: $line"
+      continue
+    }
+    if {[dict exists $listed $name]} { fail "$name is listed twice" }
+    dict set listed $name [list $cell $kind $x $y $orient]
   }
-  dict set listed $name [list $cell $kind $x $y $orient]
+  close $handle
 }
-close $handle
 if {[dict size $listed] == 0} { fail "no spare cells listed in $::env(FBC_SPARE_PLACED)" }
 
 set spares {}

@@ -41,16 +41,16 @@ ir-bist:
 	FBC_ODB=$(FBC_ODB) FBC_IR_DIR=$(OWN_CHECKS)/ir_bist $(OWN_OPENROAD) scripts/check_ir_bist.tcl
 
 # SPARE CELLS
-# The spares of the final database against the list that detailed placement wrote, and the reach of
-# Specification, Floorplan, Spare cells.
+# The spares of the final database against the lists that detailed placement and the spare top-up
+# wrote, and the reach of Specification, Floorplan, Spare cells.
 SPARE_REACH_UM = 270
-SPARE_PLACED ?= $(FBC_BUILD)/place/spare_cells.txt
+SPARE_PLACED ?= $(FBC_BUILD)/place/spare_cells.txt $(FBC_BUILD)/route/spare_cells_added.txt
 
 spare-list:
 	FBC_ODB=$(FBC_ODB) FBC_SPARE_LIST=$(DELIVERABLES)/spare_cells.txt $(OWN_OPENROAD) scripts/write_spare_list.tcl
 
 spare-check:
-	FBC_ODB=$(FBC_ODB) FBC_SPARE_PLACED=$(SPARE_PLACED) FBC_SPARE_REACH=$(SPARE_REACH_UM) $(OWN_OPENROAD) scripts/check_spares.tcl
+	FBC_ODB=$(FBC_ODB) FBC_SPARE_PLACED="$(SPARE_PLACED)" FBC_SPARE_REACH=$(SPARE_REACH_UM) $(OWN_OPENROAD) scripts/check_spares.tcl
 
 # HAND-OFF
 # doc/handoff holds the committed scan chain definition, test-mode pin map, BSDL and spare list.
