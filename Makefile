@@ -104,22 +104,23 @@ cts: place
 
 # ROUTING
 # The ECO rounds repair on the extraction of the routes before them until an extraction needs no
-# repair (flow/eco_rounds.sh). Spare groups then cover the cells that the repairs placed beyond the
-# spares' reach (flow/spare_topup.tcl), and their list joins the placement's. The last stage fills
+# repair (flow/eco_rounds.sh). A clock pad over its limits then gets a buffer, and spare groups cover
+# the cells that the repairs placed beyond the spares' reach (flow/post_eco.tcl). Their list joins the
+# placement's. The last stage fills
 # the database and writes the final views.
 route: cts
 	$(call openroad_stage,global_route,$(ROUTE),$(CTS)/4_cts.odb)
 	$(call openroad_stage,detail_route,$(ROUTE),$(ROUTE)/5_grt.odb)
 	$(call stage,eco,$(ROUTE)/6_route.odb $(SETUP) flow/route_report.tcl flow/eco_rounds.sh flow/eco.tcl flow/eco_round.tcl,\
 	  flow/eco_rounds.sh > $(ROUTE)/eco_rounds.log 2>&1 || { tail -5 $(ROUTE)/eco_rounds.log; exit 1; })
-	$(call openroad_stage,spare_topup,$(ROUTE),$(ROUTE)/7_eco.odb)
-	$(call stage,spare_list_added,$(ROUTE)/7_spares.odb $(PLACE)/spare_cells.txt scripts/write_spare_list.tcl,\
-	  FBC_ODB=$(ROUTE)/7_spares.odb FBC_SPARE_LIST=$(ROUTE)/spare_cells_added.txt FBC_SPARE_EXCLUDE=$(PLACE)/spare_cells.txt \
+	$(call openroad_stage,post_eco,$(ROUTE),$(ROUTE)/7_eco.odb)
+	$(call stage,spare_list_added,$(ROUTE)/7_post.odb $(PLACE)/spare_cells.txt scripts/write_spare_list.tcl,\
+	  FBC_ODB=$(ROUTE)/7_post.odb FBC_SPARE_LIST=$(ROUTE)/spare_cells_added.txt FBC_SPARE_EXCLUDE=$(PLACE)/spare_cells.txt \
 	    $(OPENROAD) scripts/write_spare_list.tcl > $(ROUTE)/spare_list_added.log 2>&1 || \
 	  { grep "FBC-ERROR\|ERROR" $(ROUTE)/spare_list_added.log; exit 1; })
-	$(call openroad_stage,eco_final,$(ROUTE),$(ROUTE)/7_spares.odb)
+	$(call openroad_stage,eco_final,$(ROUTE),$(ROUTE)/7_post.odb)
 	$(call clock_report,route,$(FINAL),$(FINAL)/final.odb,func bist shift capture,slow typ fast)
-	@grep -h "^FBC" $(ROUTE)/global_route.log $(ROUTE)/detail_route.log $(ROUTE)/eco_rounds.log $(ROUTE)/spare_topup.log \
+	@grep -h "^FBC" $(ROUTE)/global_route.log $(ROUTE)/detail_route.log $(ROUTE)/eco_rounds.log $(ROUTE)/post_eco.log \
 	  $(ROUTE)/eco_final.log
 
 # GDS

@@ -1,13 +1,13 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/route/7_spares.odb constraints/flow.sdc {slow fast}
+load_stage $build_dir/route/7_post.odb constraints/flow.sdc {slow fast}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # The ECO rounds end on a database whose own extraction they accepted (flow/eco_rounds.sh), and the
-# spare top-up adds only spare groups and their tie nets to it (flow/spare_topup.tcl), so this stage
-# changes no cell and no wire.
-require {[check_antennas] == 0} "antenna violations on the spare top-up's database"
+# post-ECO stage adds only clock pad buffers, spare groups and their nets to it (flow/post_eco.tcl), so
+# this stage changes no cell and no wire.
+require {[check_antennas] == 0} "antenna violations on the post-ECO database"
 
 # FILL
 remove_fillers
@@ -17,10 +17,10 @@ require {!$failed} "check_placement: $message"
 global_connect
 
 # COUNTS
-# The router's violations are those of its last run, in the spare top-up, the round that wrote the
+# The router's violations are those of its last run, in the post-ECO stage, the round that wrote the
 # database or the routing stage.
 check_antennas -report_file $build_dir/route/eco_antenna.rpt
-set handle [open $build_dir/route/7_spares_drc.rpt]
+set handle [open $build_dir/route/7_post_drc.rpt]
 set router_violations [llength [regexp -all -line -inline {^violation type} [read $handle]]]
 close $handle
 puts "FBC eco_final router violations $router_violations"

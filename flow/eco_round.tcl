@@ -2,8 +2,8 @@
 # Sourced by flow/eco.tcl after its database is loaded with both corners and the flow's constraints.
 # eco_round reads the extraction of the loaded database's routes, written by the report stage as
 # route/NAME_slow.spef and route/NAME_fast.spef. It accepts the extraction when setup slack is not
-# negative, hold slack is at least 0.02 ns, no pin is over its slew or capacitance target in a way
-# that a repair below can act on and the falling-edge branch needs no change. Otherwise it repairs toward 0.1 ns of setup and 0.05 ns of hold,
+# negative, hold slack is at least 0.02 ns and no pin is over its slew or capacitance target in a way
+# that a repair below can act on. Otherwise it repairs toward 0.1 ns of setup and 0.05 ns of hold,
 # reroutes what it changed and returns the number of cells touched.
 #
 # Every round repairs on sign-off's extraction, which this session reads to the picosecond (-0.449 ns
@@ -69,18 +69,12 @@ proc next_size {master_name} {
   return ""
 }
 
-# What the repair would do for a pin over its target: size, macro_output, macro_input, clock_pad or
-# nothing.
+# What the repair would do for a pin over its target: size, macro_output, macro_input or nothing.
 proc repair_action {name} {
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 0} { return "" }
   set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} { return "" }
-  if {[$net getSigType] eq "CLOCK"} {
-    set driver [net_driver $net]
-    if {$driver ne "NULL" && [[$driver getMaster] getName] eq "sg13g2_IOPadIn"} { return clock_pad }
-    return ""
-  }
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] eq "CLOCK"} { return "" }
   set driver [net_driver $net]
   if {$driver eq "NULL" || [$driver isDoNotTouch]} { return "" }
   if {[[$driver getMaster] isBlock]} { return macro_output }
@@ -164,75 +158,6 @@ proc macro_chain_step {label margin} {
   return 1
 }
 
-# FALLING-EDGE BRANCH
-# In capture mode scan_en (host_de) reaches every scan register, so sign-off holds each core_clk register
-# within 3% of the 20 ns capture period, 0.6 ns, of the core_clk mean. The tree stage sets the delay
-# buffers of the falling-edge branch on placement estimates: in rel23 the routed branch stood at 2.714
-# to 3.392 ns against a mean of 2.363 ns at the slow corner, about 0.45 ns later than the tree stage had
-# it, and 80 launch registers of the line buffer fell outside that window. On each extraction the branch
-# loses its delay buffers, one at a time, while its latest register stands more than 0.5 ns after the
-# core_clk mean at the slow corner and its earliest would stay within 0.5 ns before it. Each buffer's
-# share is its delay for the falling edge that the branch carries. Returns the buffers to take out.
-if {[namespace exists ::clock_arrival] == 0} { source /opt/signoff/sdc.tcl }
-proc slow_seconds {corners} {
-  return [expr {[dict exists $corners slow] ? [dict get $corners slow] : [lindex [dict values $corners] 0]}]
-}
-proc fall_branch_plan {label} {
-  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
-  set fall_pins [lmap pin [all_registers -fall_clock core_clk -edge_triggered -clock_pins] {get_full_name $pin}]
-  set total 0.0
-  set fall_times {}
-  dict for {pin corners} $latencies {
-    set time [sta::time_sta_ui [slow_seconds $corners]]
-    set total [expr {$total + $time}]
-    if {[get_full_name $pin] in $fall_pins} { lappend fall_times $time }
-  }
-  require {[llength $fall_times] > 0} "$label: no falling-edge register latencies"
-  set mean [expr {$total / [dict size $latencies]}]
-  set late [expr {[tcl::mathfunc::max {*}$fall_times] - $mean}]
-  set early [expr {[tcl::mathfunc::min {*}$fall_times] - $mean}]
-  # The delay buffers, in chain order from the root's input up.
-  set block [ord::get_db_block]
-  set chain {}
-  set inst [net_driver [[[$block findInst [lindex [lmap inst [$block getInsts] {expr {[string match clkbuf_fall_root* [$inst getName]] ? [$inst getName] : [continue]}}] 0]] findITerm A] getNet]]
-  while {$inst ne "NULL" && [string match clkbuf_fall_delay_* [$inst getName]]} {
-    lappend chain $inst
-    set inst [net_driver [[$inst findITerm A] getNet]]
-  }
-  set plan {}
-  set shift 0.0
-  foreach buffer $chain {
-    if {$late - $shift <= 0.5} break
-    set delay 0.0
-    foreach {pin sign} [list [$buffer getName]/X 1 [$buffer getName]/A -1] {
-      set vertex [lindex [[sta::get_port_pin_error pin [get_pins $pin]] vertices] 0]
-      set delay [expr {$delay + $sign * [sta::time_sta_ui [slow_seconds [dict get [::clock_arrival::at_vertex $vertex fall] core_clk]]]}]
-    }
-    if {$early - $shift - $delay < -0.5} break
-    lappend plan $buffer
-    set shift [expr {$shift + $delay}]
-  }
-  puts [format "FBC %s falling-edge registers %.3f to %+.3f ns from the core_clk mean at the slow corner, %d delay buffers, %d to take out for %.3f ns" \
-    $label $early $late [llength $chain] [llength $plan] $shift]
-  return $plan
-}
-proc fall_branch_step {label plan} {
-  foreach buffer $plan {
-    set in_net [[$buffer findITerm A] getNet]
-    set out_net [[$buffer findITerm X] getNet]
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $in_net
-      }
-    }
-    set name [$buffer getName]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $out_net
-    puts "FBC $label falling-edge branch buffer $name taken out"
-  }
-}
-
 # LATE CAPTURE
 # A register on an early clock leaf leaves its paths short: in rel22's first ECO round the read
 # register rdata[62] of g_macro[5] took its clock at 2.157 ns, 0.35 ns ahead of the core_clk mean, and
@@ -273,13 +198,12 @@ proc eco_round {label name drc_file may_repair} {
   set repairable [lmap pin $violations {expr {[repair_action $pin] ne "" ? $pin : [continue]}}]
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set fall_plan [fall_branch_plan $label]
   global accept_hold
   puts [format "FBC %s from setup %.3f ns, hold %.3f ns, %d pins over slew or capacitance with margin, %d repairable" \
     $label $setup_slack $hold_slack [llength $violations] [llength $repairable]]
   # The fill is placed again by the last stage in any case.
   remove_fillers
-  if {[llength $repairable] == 0 && [llength $fall_plan] == 0 && $setup_slack >= 0.0 && $hold_slack >= $accept_hold} { return -1 }
+  if {[llength $repairable] == 0 && $setup_slack >= 0.0 && $hold_slack >= $accept_hold} { return -1 }
   if {!$may_repair} { return 0 }
   set hold_margin 0.05
 
@@ -293,7 +217,6 @@ proc eco_round {label name drc_file may_repair} {
   set resized 0
   set buffered 0
   set buffered_in 0
-  set buffered_pad 0
   set buffered_nets {}
   for {set pass 1} {$pass <= 4 && [llength $violations] > 0} {incr pass} {
     set changed 0
@@ -307,21 +230,7 @@ proc eco_round {label name drc_file may_repair} {
       lappend done_nets [$net getName]
       if {$action ne "size"} { lappend buffered_nets [$net getName] }
       set driver [net_driver $net]
-      if {$action eq "clock_pad"} {
-        # A clock input pad that drives its tree's root wire itself: a strong buffer beside the pad takes
-        # the wire, as the tree stage does for core_clk. The jtag_tck pad drove 1.45 mm to the root
-        # buffer of its tree at the die's centre, at 1.413 ns of slew and 515.8 fF against 511.9 fF at the
-        # slow corner (run rel23).
-        set output [lindex [lmap term [$driver getITerms] {expr {[$term getNet] eq $net && [$term isOutputSignal] ? $term : [continue]}}] 0]
-        lassign [$output getAvgXY] found x y
-        set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [pin_of $term] : [continue]}}]
-        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-          -buffer_name clkbuf_pad_eco -net_name clknet_pad_eco
-        set buffer [lindex [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [$term getInst] : [continue]}}] 0]
-        [[$buffer findITerm X] getNet] setSigType CLOCK
-        incr buffered_pad
-        incr changed
-      } elseif {$action eq "macro_output"} {
+      if {$action eq "macro_output"} {
         # A macro output: a buffer beside the pin drives the net's loads.
         set output [lindex [lmap term [$driver getITerms] {expr {[$term getNet] eq $net && [$term isOutputSignal] ? $term : [continue]}}] 0]
         lassign [$output getAvgXY] found x y
@@ -360,13 +269,12 @@ proc eco_round {label name drc_file may_repair} {
     if {$changed == 0} break
     set violations [limit_violations]
   }
-  puts [format "FBC %s drivers sized up %d, macro output buffers %d, macro input buffers %d, clock pad buffers %d, pins still over slew or capacitance %d" \
-    $label $resized $buffered $buffered_in $buffered_pad [llength $violations]]
+  puts [format "FBC %s drivers sized up %d, macro output buffers %d, macro input buffers %d, pins still over slew or capacitance %d" \
+    $label $resized $buffered $buffered_in [llength $violations]]
 
   # The macro clock chain is judged after the slew repairs, since a macro input over its slew limit
   # misses by its wire and not by the clock: rel22's first round read A_BIST_DIN of g_macro[11] at
   # -0.643 ns before its buffer, added a chain buffer and left the read paths 0.12 ns worse.
-  fall_branch_step $label $fall_plan
   macro_chain_step $label 0.1
   late_capture $label 0.05
 

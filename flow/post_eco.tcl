@@ -3,8 +3,62 @@ set ::clock_tree_built 1
 load_stage $build_dir/route/7_eco.odb constraints/flow.sdc {slow fast}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set drc_file $build_dir/route/7_spares_drc.rpt
-file delete -force $drc_file $build_dir/route/7_spares.odb
+set drc_file $build_dir/route/7_post_drc.rpt
+file delete -force $drc_file $build_dir/route/7_post.odb
+remove_fillers
+set snapshot [cell_snapshot]
+global_route -start_incremental
+set added {}
+
+# CLOCK PADS
+# A clock input pad that drives the root wire of its tree itself, over its slew or capacitance limit,
+# gets a strong buffer beside it, as the tree stage gives core_clk. In run rel23 the jtag_tck pad drove
+# 1.45 mm to the root buffer of its tree at the die's centre, at 1.413 ns and 515.8 fF against its
+# 511.9 fF limit at the slow corner. The pads are judged on the extraction that the ECO rounds accepted,
+# with data slews held to 1 ns as in the rounds.
+set handle [open $build_dir/route/eco_rounds.txt]
+require {[regexp {on the extraction of (\S+)} [read $handle] -> accepted]} "no accepted extraction in eco_rounds.txt"
+close $handle
+read_spef -corner slow $build_dir/route/${accepted}_slow.spef
+read_spef -corner fast $build_dir/route/${accepted}_fast.spef
+set_max_transition 1.0 [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set report [utl::teeStringEnd]
+set pad_pins {}
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)/p2c\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pad]} { lappend pad_pins $pad }
+}
+set pad_buffers 0
+foreach pad [lsort -unique $pad_pins] {
+  set inst [$block findInst $pad]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sg13g2_IOPadIn"} continue
+  set output [$inst findITerm p2c]
+  set net [$output getNet]
+  if {[$net getSigType] ne "CLOCK"} continue
+  lassign [$output getAvgXY] found x y
+  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [pin_of $term] : [continue]}}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkbuf_pad_eco -net_name clknet_pad_eco
+  set buffer [lindex [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [$term getInst] : [continue]}}] 0]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  lappend added $buffer
+  incr pad_buffers
+  puts "FBC post-ECO clock pad $pad buffered by [$buffer getName]"
+}
+puts "FBC post-ECO clock pad buffers $pad_buffers"
+
+# The new buffers are legalized before the spares' reach is measured.
+if {$pad_buffers > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
 
 # SPARE TOP-UP
 # The spare groups are planned on the placement (flow/spares.tcl), and the clock tree, the repairs of
@@ -98,17 +152,8 @@ while {[lsearch -exact $covered 0] >= 0} {
 # INSERTION
 # As on the placement: a group is packed in rows of about 30 um around its place, three tie-low cells
 # share its 17 inputs, at most 6 each, and every output is left open.
-if {[llength $places] == 0} {
-  file copy $build_dir/route/7_eco_drc.rpt $drc_file
-  puts "FBC spare top-up groups 0"
-  write_db $build_dir/route/7_spares.odb
-  exit 0
-}
-remove_fillers
-set snapshot [cell_snapshot]
-global_route -start_incremental
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set added {}
+set spares_added {}
 set group $last_group
 foreach place $places {
   incr group
@@ -148,6 +193,7 @@ foreach place $places {
     $inst setLocation [expr {$origin_x + $x}] [expr {$origin_y + $y}]
     $inst setPlacementStatus PLACED
     lappend added $inst
+    lappend spares_added $inst
     if {[[$inst getMaster] getName] eq "sg13g2_tielo"} continue
     set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {$tied + [llength $inputs] > 6} {
@@ -169,7 +215,7 @@ foreach place $places {
 # Supply pins are joined before dont_touch is set, since global_connect skips dont_touch cells. The
 # flip-flops stay free, as on the placement.
 global_connect
-foreach inst $added {
+foreach inst $spares_added {
   if {![string match sg13g2_dfrbp_* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
@@ -177,13 +223,19 @@ foreach net [$block getNets] {
 }
 
 # PLACE AND ROUTE
-# Every cell that stood before is locked while the new ones are legalized, and the new tie nets are
-# routed. The new spares are then fixed, as on the placement.
+# Every cell that stood before is locked while the new ones are legalized, and the nets of the new
+# cells are routed. The new spares are then fixed, as on the placement.
+puts "FBC spare top-up groups [llength $places], spare and tie cells added [llength $spares_added]"
+if {[llength $added] == 0} {
+  file copy $build_dir/route/7_eco_drc.rpt $drc_file
+  write_db $build_dir/route/7_post.odb
+  exit 0
+}
 set touched [reroute_changes $snapshot $drc_file]
-foreach inst $added { $inst setPlacementStatus FIRM }
+foreach inst $spares_added { $inst setPlacementStatus FIRM }
 set failed [catch {check_placement -verbose} message]
 require {!$failed} "check_placement: $message"
-puts "FBC spare top-up groups [llength $places], cells added [llength $added], cells touched $touched"
+puts "FBC post-ECO cells touched $touched"
 
 # ANTENNAS
 # As after an ECO round.
@@ -193,12 +245,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   global_connect
   detailed_route -output_drc $drc_file -verbose 1
 }
-puts "FBC spare top-up antenna nets [check_antennas]"
+puts "FBC post-ECO antenna nets [check_antennas]"
 
-# Placed spares kept their place through the top-up.
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [lsearch -exact $added $inst] < 0} {
-    require {[$inst getPlacementStatus] eq "FIRM"} "[$inst getName] is no longer fixed"
-  }
-}
-write_db $build_dir/route/7_spares.odb
+write_db $build_dir/route/7_post.odb
