@@ -10,34 +10,36 @@ memory BIST and the status registers, and the test_mode pin turns 16 host and
 16 panel data pads into scan inputs and outputs.
 
 We keep these notes for the engineers who take the die into a package, onto a
-board and onto a tester. The measured figures come from run rel18, the
-release build of release 1.1: commit 09e2a79 built by ``make signoff`` in a
-fresh clone from an empty build folder, unless another run is named. Sign-off
-on rel18 ends in SIGNOFF PASS, every own check passes, and the release run
-``signoff run --release`` on the same build passes too. Rel18's final DEF and
-netlist are identical to those of rel17 (commit df2776e), and so is every
-figure below. Rel16, the build of commit 9eb3cef, has the same flow and gave
-the same figures. The die, core and pad positions are also those of runs
-rel13 and rel14 (commits 99ac403 and 5d5770c), which build the same 2,484 um
-die.
-The thinnest margins of rel18 are listed under Open items. The ports,
-registers and their behaviour are defined in the Vuoksi-FBC interface, and
-these notes point to its sections instead of repeating them.
+board and onto a tester. The measured figures come from run rel25, unless
+another run is named. Rel25 is the flow of commit c4ae014 at 8 threads,
+followed by the hand-off files, the sign-off run and the own checks. It took
+its stages up to the ECO rounds unchanged from the build folder of run rel23
+(commit 486fe34), whose inputs to them are the same, and ran every step from
+the post-ECO buffering and spare top-up onwards anew.
+
+Rel25 is not signed off. Sign-off ends in SIGNOFF OPEN with one item open:
+the core_clk skew at the port registers in capture mode (1.028 ns at the slow
+corner and 0.760 ns at the typical one, against at most 0.6 ns), which stands
+in signoff/pending. Of the own checks, the utilization check fails at 58.1%, and the shift
+and MBIST simulations on the final netlist pass. Open items gives the figures
+and the thinnest margins. Rel25 has the die, core and pad positions of
+release 1.1 (run rel18, commit 09e2a79). The ports, registers and their
+behaviour are defined in the Vuoksi-FBC interface, and these notes point to
+its sections instead of repeating them.
 
 Die and pad ring
 ----------------
 
 The die is 2,484 x 2,484 um, seal ring included, and the core inside the pad
 ring is 1,764.00 x 1,761.48 um with its lower-left corner at (360.00, 362.88)
-(runs rel13, rel14, rel16, rel17 and rel18). Each side has 22 pads at a pitch of 83 um
-between corner cells of 180 um, with I/O fillers between them. Each pad carries
-a 70 x 70 um bond pad outside its cell. The bond-pad centres lie 105 um in from
-the die edge, at 371 + 83n um along the side for position n. Positions count
-from the south end of the west and east sides and from the west end of the
-south and north sides, in die coordinates with the origin at the south-west
-corner.
+(run rel25). Each side has 22 pads at a pitch of 83 um between corner cells of
+180 um, with I/O fillers between them. Each pad carries a 70 x 70 um bond pad
+outside its cell. The bond-pad centres lie 105 um in from the die edge, at
+371 + 83n um along the side for position n. Positions count from the south end
+of the west and east sides and from the west end of the south and north sides,
+in die coordinates with the origin at the south-west corner.
 
-.. list-table:: Pads by position (runs rel13, rel14, rel16, rel17 and rel18)
+.. list-table:: Pads by position (run rel25, commit c4ae014)
    :header-rows: 1
 
    * - n
@@ -272,11 +274,14 @@ inherits the jitter of core_clk.
 The registers that take the host pins and the falling-edge registers that
 launch the macro inputs each have a clock branch of their own, delayed towards
 the mean arrival of their clock. In func mode the host capture registers lie
-within 0.215 ns of the host_pclk mean at the slow corner, 0.117 ns at the
-typical and 0.104 ns at the fast one (run rel18). The falling-edge registers
-lie within 0.633, 0.432 and 0.281 ns of the core_clk mean.
+within 0.188 ns of the host_pclk mean at the slow corner, 0.103 ns at the
+typical and 0.089 ns at the fast one (run rel25). The falling-edge registers
+come too late. They take their clock 0.351 to 1.028 ns after the core_clk mean
+at the slow corner, 0.201 to 0.760 ns at the typical and 0.089 to 0.547 ns at
+the fast one. At the slow and typical corners that fails the port skew
+limit of capture mode (see Open items).
 
-.. list-table:: Mean clock arrival at the registers from the clock pin, ns (run rel18)
+.. list-table:: Mean clock arrival at the registers from the clock pin, ns (run rel25, commit c4ae014)
    :header-rows: 1
 
    * - Clock
@@ -284,17 +289,17 @@ lie within 0.633, 0.432 and 0.281 ns of the core_clk mean.
      - typical
      - fast
    * - core_clk
-     - 2.410
-     - 1.587
-     - 1.115
+     - 2.363
+     - 1.553
+     - 1.088
    * - host_pclk
-     - 1.748
-     - 1.121
-     - 0.762
+     - 1.680
+     - 1.080
+     - 0.734
    * - jtag_tck
-     - 2.513
-     - 1.637
-     - 1.131
+     - 2.019
+     - 1.341
+     - 0.943
 
 Resets and power-up
 -------------------
@@ -337,7 +342,7 @@ A board brings the chip up as follows:
 
 test_mode changes only while rst_n is low, and rst_n stays low for its minimum
 length after test_mode falls. The full rules, including what a reset of one
-domain alone does, are in the Vuoksi-FBC interface (Resets). In run rel18
+domain alone does, are in the Vuoksi-FBC interface (Resets). In run rel25
 the recovery and removal checks pass in all modes and corners, and the
 testbench's reset runs (``test=resets`` and ``test=reset_cdc``) pass on the
 final netlist.
@@ -351,7 +356,7 @@ in current. Sign-off measures it at the workload, and the project's own check
 measures it at the MBIST activity, where six macros are accessed in each
 cycle.
 
-.. list-table:: Power and static drop (run rel18)
+.. list-table:: Power and static drop (run rel25, commit c4ae014)
    :header-rows: 1
 
    * - Condition
@@ -359,22 +364,22 @@ cycle.
      - VDD drop
      - VSS drop
    * - workload, func mode, typical corner (sign-off)
-     - 86.7 mW
-     - 5.76 mV, 0.48% of 1.2 V
-     - 4.08 mV, 0.34% of 1.2 V
+     - 86.4 mW
+     - 5.79 mV, 0.48% of 1.2 V
+     - 4.97 mV, 0.41% of 1.2 V
    * - MBIST, macros 0 to 5, slow-corner libraries (own check)
      - 100.0 mW
-     - 8.19 mV, 0.758% of 1.08 V
-     - 6.03 mV, 0.558% of 1.08 V
+     - 7.94 mV, 0.735% of 1.08 V
+     - 6.23 mV, 0.577% of 1.08 V
    * - MBIST, macros 6 to 11, slow-corner libraries (own check)
      - 100.0 mW
-     - 7.41 mV, 0.686% of 1.08 V
-     - 5.58 mV, 0.517% of 1.08 V
+     - 7.46 mV, 0.691% of 1.08 V
+     - 5.78 mV, 0.535% of 1.08 V
 
 The workload figure is the testbench's sustained run (``test=workload``),
 whose activity comes from a simulation without cell delays, which leaves
-glitch power out. Of the 86.7 mW, 33.3 mW is in the clock trees, 23.9 mW in
-the flip-flops, 23.6 mW in the pad cells, 4.1 mW in combinational logic and
+glitch power out. Of the 86.4 mW, 32.7 mW is in the clock trees, 24.2 mW in
+the flip-flops, 23.4 mW in the pad cells, 4.4 mW in combinational logic and
 1.8 mW in the macros, with 0.016 mW of leakage. The kit's Liberty splits the
 pads' power between IOVDD and VDD. The other 63.1 mW, about 53 mA at 1.2 V, is
 drawn from VDD in addition to the pads' share. The MBIST figure assumes 0.1
@@ -421,11 +426,11 @@ included. For the host inputs these are the paths into the host capture
 registers, because the pins' other loads (scan inputs and boundary-scan cells)
 are bounded as crossings and not by the host budget. bist gives the same
 figures. The pin figures follow from the slack and the budget. For example,
-the host setup at the slow corner is 17.361 - 7.0 - 6.813 = 3.548 ns before
-the host_pclk edge, and a hold of 1.0 - 1.174 = -0.174 ns at the fast corner
-means that the data may change 0.174 ns before that edge.
+the host setup at the slow corner is 17.361 - 7.0 - 7.188 = 3.173 ns before
+the host_pclk edge, and a hold of 1.0 - 1.140 = -0.140 ns at the fast corner
+means that the data may change 0.140 ns before that edge.
 
-.. list-table:: Port timing in func mode, ns (run rel18)
+.. list-table:: Port timing in func mode, ns (run rel25, commit c4ae014)
    :header-rows: 1
 
    * - Figure
@@ -433,55 +438,55 @@ means that the data may change 0.174 ns before that edge.
      - typical
      - fast
    * - host inputs, setup slack against 7.0 ns
-     - 6.813
-     - 8.135
-     - 8.837
+     - 7.188
+     - 8.355
+     - 8.972
    * - host inputs, hold slack against 1.0 ns
-     - 1.317
-     - 1.220
-     - 1.174
+     - 1.303
+     - 1.199
+     - 1.140
    * - host inputs, setup needed before host_pclk at the pin
-     - 3.548
-     - 2.226
-     - 1.524
+     - 3.173
+     - 2.006
+     - 1.389
    * - host inputs, hold needed after host_pclk at the pin
-     - -0.317
-     - -0.220
-     - -0.174
+     - -0.303
+     - -0.199
+     - -0.140
    * - panel outputs, setup slack against 8.0 ns
-     - 4.748
-     - 6.376
-     - 7.292
+     - 5.141
+     - 6.602
+     - 7.356
    * - panel outputs, valid after panel_pclk rising at the pin
-     - 4.613
-     - 2.985
-     - 2.069
+     - 4.221
+     - 2.759
+     - 2.005
    * - panel outputs, hold slack against 0 ns
-     - 0.900
-     - 0.388
-     - 0.127
+     - 0.743
+     - 0.333
+     - 0.131
    * - panel pads, worst transition into 10 pF
      - 2.54
      - 1.67
      - 1.22
    * - jtag_tms, setup slack against 22.5 ns
-     - 24.021
-     - 25.257
-     - 25.946
+     - 23.391
+     - 24.917
+     - 25.754
    * - jtag_tdi, setup slack against 22.5 ns
-     - 24.547
-     - 25.613
-     - 26.204
+     - 24.388
+     - 25.553
+     - 26.186
    * - jtag_tdo, setup slack against 22.5 ns
-     - 19.181
-     - 22.208
-     - 23.770
+     - 19.193
+     - 22.225
+     - 23.828
    * - jtag_tdo, hold slack against 0 ns
-     - 5.702
-     - 3.507
-     - 2.393
+     - 5.637
+     - 3.415
+     - 2.314
    * - jtag_tdo pad, worst transition into 5 pF
-     - 2.65
+     - 2.67
      - 1.42
      - 1.01
 
@@ -491,13 +496,13 @@ final database, the fast-corner SPEF of the sign-off run and the func SDC of
 the hand-off views. The same session gives sign-off's 1.22 ns for the panel
 pads.
 
-The host pins therefore need their data from 3.55 ns before the host_pclk edge
-at the pin until 0.17 ns before it, over all three corners. That is inside the
+The host pins therefore need their data from 3.17 ns before the host_pclk edge
+at the pin until 0.14 ns before it, over all three corners. That is inside the
 window that the host budget leaves, from 10.36 ns before the edge to 1.0 ns
-after it. The panel outputs settle within 4.61 ns of the panel_pclk edge at
-the pin, which leaves 12.7 ns of the 17.361 ns period to the panel. The worst
-setup path of the panel port is panel_data[7] and the worst hold path
-panel_data[13] at the fast corner.
+after it. The panel outputs settle within 4.22 ns of the panel_pclk edge at
+the pin, which leaves 13.1 ns of the 17.361 ns period to the panel. The worst
+setup path of the panel port is panel_data[15] at the slow corner and the
+worst hold path panel_data[12] at the fast corner.
 
 The host data paths carry delay cells (at most four, on host_data[10] among
 others), because the flow repairs hold at the host pins from a zero minimum
@@ -559,7 +564,7 @@ TAP works as in function mode.
      - functional outputs, which follow chain data during shift
 
 Every flip-flop except the 262 of the TAP and the boundary-scan register is on
-one of 16 chains, 5,437 scan flip-flops in all (run rel18). The chains are
+one of 16 chains, 5,502 scan flip-flops in all (run rel25). The chains are
 stitched in placement order. The 103 falling-edge flip-flops, which launch the
 macro inputs, stand at the heads of chains 0 to 13, because a rising-edge cell
 followed by a falling-edge one would lose a bit in shift. The half-cycle steps
@@ -568,7 +573,7 @@ shifts in one cycle less than it has cells. One lockup latch (sg13g2_dllrq_1,
 open while core_clk is low) stands in chain 13 where it passes from core_clk
 to host_pclk.
 
-.. list-table:: Scan chains (run rel18)
+.. list-table:: Scan chains (run rel25, commit c4ae014)
    :header-rows: 1
 
    * - Chains
@@ -576,28 +581,28 @@ to host_pclk.
      - Shift cycles
      - Falling-edge head cells
      - Clock
-   * - 0 to 5
-     - 340 each
-     - 339
+   * - 0 to 4
+     - 344 each
+     - 343
      - 8 each
      - core_clk
-   * - 6 to 12
-     - 340 each
-     - 339
+   * - 5 to 12
+     - 344 each
+     - 343
      - 7 each
      - core_clk
    * - 13
-     - 339
-     - 338
-     - 6
-     - 321 cells on core_clk, then the lockup latch and 18 on host_pclk
+     - 344
+     - 343
+     - 7
+     - 332 cells on core_clk, then the lockup latch and 12 on host_pclk
    * - 14, 15
-     - 339 each
-     - 339
+     - 343 each
+     - 343
      - none
      - host_pclk
 
-A pattern therefore loads in 339 shift cycles, 13.56 us at 40 ns. A bit
+A pattern therefore loads in 343 shift cycles, 13.72 us at 40 ns. A bit
 launched on scan_in in shift cycle k is strobed on scan_out in cycle k plus
 the chain's length. The tester applies scan_in within 10 ns of the rising edge
 of core_clk at its pin and strobes scan_out in the last 10 ns before the next
@@ -622,15 +627,17 @@ scan-enable tree to these budgets or tighter, counted from the functional
 input delay of host_de.
 
 The project's shift simulation flushes all 16 chains on the final netlist
-(``SHIFT PASS 16 chains, 595 shift cycles at 40 ns``, run rel18). In
-sign-off the shift mode has 7.233 ns of setup slack at the slow corner. In
-capture the worst setup slack is 0.695 ns at the slow corner, from the last
-cell of chain 7 to panel_data[7], and 3.954 ns from host_data[0] into a chain
-head. Hold at the fast corner is met by 0.059 ns in func and bist. Run rel18
-was signed off with host_de held low in capture and with hold checked between
-host_pclk and jtag_tck, so its shift and capture figures do not cover the
-scan-enable paths. The macros' arrays are not covered by scan, since the
-macros are disabled in test mode, and the memory BIST tests them.
+(``SHIFT PASS 16 chains, 599 shift cycles at 40 ns``, run rel25). In
+sign-off the shift mode has 8.028 ns of setup slack at the slow corner, from
+host_data[1] into the head of chain 1. In capture the worst setup slack is
+0.353 ns at the slow corner, on the half-period path from host_de to the SE
+pin of a falling-edge head (launch_data[60] of the line buffer). The last cell
+of chain 1 reaches panel_data[1] with 2.394 ns to spare, and host_data[1]
+reaches the head of chain 1 with 3.028 ns. Hold at the fast corner is met by
+0.077 ns in shift and capture, as in func and bist. The falling-edge heads
+also miss the port skew limit of capture mode (see Open items). The macros'
+arrays are not covered by scan, since the macros are disabled in test mode,
+and the memory BIST tests them.
 
 Memory BIST through the TAP
 ---------------------------
@@ -680,7 +687,7 @@ On the final netlist the project's MBIST simulation reads
 the tested bits of all twelve macros set. It saw done 21,987 core cycles
 (190.9 us) after the Update-DR of the start, polling through the TAP at 20
 MHz. With a stuck bit planted at word 300 of macro 7 it reads that macro
-failed at address 300 (run rel18). The simulation uses the kit's
+failed at address 300 (run rel25). The simulation uses the kit's
 behavioural model of the SRAM.
 
 Hand-off views
@@ -690,10 +697,10 @@ Hand-off views
 into ``build/fbc_chip/views``, and ``make signoff`` builds them on its way to
 the sign-off run. Each Liberty corner is written in an OpenROAD session of its
 own. ``make check-views`` reads every view back and compares it with the
-final database. In run rel18 all views were built and all passed that
+final database. In run rel25 all views were built and all passed that
 check.
 
-.. list-table:: Hand-off views (run rel18)
+.. list-table:: Hand-off views (run rel25, commit c4ae014)
    :header-rows: 1
 
    * - View
@@ -708,7 +715,7 @@ check.
    * - Verilog netlist (``fbc_chip.v``, ``fbc_chip_pg.v``)
      - the final netlist, once without and once with supply pins
      - none
-     - ``fbc_chip.v`` equal to the flow's final netlist, 42,350 cells in
+     - ``fbc_chip.v`` equal to the flow's final netlist, 42,686 cells in
        both files and in the final database
    * - LEF
      - abstract of the die with its outline, signal and supply pins and
@@ -718,12 +725,12 @@ check.
    * - Liberty
      - timing model of the chip at its pins
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
-     - 68 pins each, largest clock-to-output 15.02, 9.42 and 6.41 ns
+     - 68 pins each, largest clock-to-output 15.153, 9.521 and 6.476 ns
    * - SPEF
      - parasitics of the final layout
      - maximum, nominal and minimum RC (capacitance scaled by 1.12, 1.0 and
        0.88), the three that sign-off uses
-     - each annotates all 41,680 routed nets
+     - each annotates all 41,703 routed nets
    * - SDC
      - constraints at the pins
      - func, bist, shift, capture
@@ -732,7 +739,7 @@ check.
 
 The kit's extraction rules are nominal only, and sign-off takes the maximum
 and minimum RC as the nominal capacitance times 1.12 and 0.88. Sign-off judges
-the GDS (DRC with density and LVS, both clean in run rel18) but compares
+the GDS (DRC with density and LVS, both clean in run rel25) but compares
 none of the other views with its own analysis.
 
 The test hand-off lies in ``doc/handoff/``: the scan chain definition and the
@@ -745,15 +752,18 @@ adds its own pin map string.
 Spare cells
 -----------
 
-The flow of release 1.2 places 47 spare groups for changes made in the
-metal layers alone. Release 1.1's signed-off layout has none, and the layout
-with the spares has not been closed yet (runs/release-1.2.rst), so the
-figures below are those of its placement (run rel20). Each holds two inverters, a NAND, a NOR, an AND-OR-invert gate, a
+Rel25's final database holds 48 spare groups for changes made in the metal
+layers alone. Detailed placement places 45 of them. After the ECO rounds the
+flow adds 3 more groups, because the clock tree, the repairs and the ECO had
+put 20 cells beyond the reach of the first 45, the farthest 391.0 um from a
+spare. Each group holds two inverters, a NAND, a NOR, an AND-OR-invert gate, a
 multiplexer, an XOR gate and a flip-flop with reset, all at their smallest
-drive, and three tie-low cells. Their mix, places and reach are derived in the
-specification (Floorplan, Spare cells). Every standard cell lies within
-270 um of a spare of each kind, and a spare can drive a wire of that reach
-within 10% of the core_clk period at the slow corner.
+drive, and three tie-low cells. The 48 groups have 384 spare cells and 144 tie
+cells, 528 in all, with 6,793 um2 of cell area. Their mix, places and reach
+are derived in the specification (Floorplan, Spare cells). In rel25 each of
+the 41,402 standard cells that the check measures lies within 270 um of a
+spare of each kind, the farthest 247.0 um away, and a spare can drive a wire
+of that reach within 10% of the core_clk period at the slow corner.
 
 ``doc/handoff/spare_cells.txt`` lists every spare and tie cell with its
 cell, kind, lower-left corner in um, orientation and tie net. The build
@@ -768,10 +778,10 @@ The instances are named ``spare_NN_KIND_I`` for group NN, and the group's
 tie cells are ``spare_NN_tie_0`` to ``spare_NN_tie_2``. Every input of a
 spare is on one of the tie nets ``spare_NN_tie_lo_0`` to
 ``spare_NN_tie_lo_2``, the flip-flop's D, CLK and RESET_B included, and no
-output is connected. The list gives each spare's tie net. A spare flip-flop is therefore held in reset, outside
-the clock tree and the scan chains. One that is put to use must take its
-clock from a leaf net of its domain and its reset from the domain's reset
-net, and it is not scan-tested.
+output is connected. The list gives each spare's tie net. A spare flip-flop
+is therefore held in reset, outside the clock tree and the scan chains. One
+that is put to use must take its clock from a leaf net of its domain and its
+reset from the domain's reset net, and it is not scan-tested.
 
 In the database the spare gates, the tie cells and the tie nets are
 dont_touch, so that the flow's repairs keep them, and a change must clear
@@ -779,7 +789,8 @@ that before it reconnects a pin. The flip-flops are not dont_touch, since a
 dont_touch flip-flop stops OpenROAD's clock tree builder (ODB-0370), which
 was not tried here. All spares have the placement status FIRM.
 ``make spare-check`` finds every spare at the place that detailed placement
-gave it, with its inputs tied and its outputs open, and measures the reach.
+or the top-up after the ECO gave it, with its inputs tied and its outputs
+open, and measures the reach.
 
 A metal-only change may rewire Metal1 to TopMetal2 and the vias between
 them. Activ, GatPoly, Cont and the implants stay as they are. The block's
@@ -795,7 +806,7 @@ unit's hierarchy and maps with ABC's default script at 8,680 ps. The flow's
 synthesis flattens the design and maps it with ORFS's area script. Sign-off
 counts that flat netlist and the final database.
 
-.. list-table:: Cell counts
+.. list-table:: Cell counts (run rel25, commit c4ae014, and the sweep)
    :header-rows: 1
 
    * - Count
@@ -808,54 +819,53 @@ counts that flat netlist and the final database.
      - the total row of the report, which adds up the standard cells of the
        seven units and the fbc_core glue, without ABC's buffers, pads and
        macros
-   * - the same report on the frozen RTL
-     - 22,399
-     - rel18
-     - as above, with the TAP controller now counted in fbc_tap
+   * - the same report on the RTL of rel25
+     - 22,648
+     - rel25
+     - as above, with the TAP controller counted in fbc_tap
    * - sign-off ``synth_cells``
-     - 29,981
-     - rel18
+     - 30,049
+     - rel25
      - all cells with signal pins in the flow's flat synthesis netlist
-       except the macros, which is 29,917 standard cells and 64 signal pads
+       except the macros, which is 29,985 standard cells and 64 signal pads
    * - sign-off ``logic_cells``
-     - 27,472
-     - rel18
-     - ``synth_cells`` without the 2,429 buffers, the 17 tie cells and the
+     - 27,489
+     - rel25
+     - ``synth_cells`` without the 2,480 buffers, the 17 tie cells and the
        63 input and output pads, which sign-off counts as buffers
    * - sign-off ``placed_cells``
-     - 42,250
-     - rel18
+     - 42,586
+     - rel25
      - all instances in the core rows that have signal pins in the final
-       database. Fillers, pads, corners, bond pads and macros are left out.
+       database, spares included. Fillers, pads, corners, bond pads and
+       macros are left out.
 
-Between the sweep and rel18 the per-unit total grew by 587 cells, over half
-of them in the line buffer (3,973 to 4,297 cells). Since close-1 the report
-also counts the TAP controller, which it used to miss, and the units' figures
-moved by a few tens of cells with that change of hierarchy (the encoder from
-7,786 in release-2 to 7,762). The RTL did not change between release-2 and
-close-1, and rel18 builds the same RTL as close-1.
+Between the sweep and rel25 the per-unit total grew by 836 cells, 622 of them
+in the line buffer (3,973 to 4,595 cells). The RTL of rel25 carries the repair
+of the line buffer and of the panel start, and the report now also counts the
+TAP controller, which the sweep's report missed.
 
-The flat netlist has 27,488 standard cells besides the buffers (21,772 gates,
-5,699 flip-flops and 17 tie cells), which is 5,089 more than the per-unit
-run's 22,399. The two runs map wide multiplexers differently. The per-unit run
-uses 2,381 mux2 and 120 mux4 cells, and the flat run 464 mux2 and no mux4, with
-3,264 more nand2_1, 1,940 more o21ai_1 and 1,844 more inv_1 cells. The flat
-run also has 30 fewer registers. The flow removes the 2,429 synthesis buffers
-at the floorplan.
+The flat netlist has 27,505 standard cells besides the buffers (21,724 gates,
+5,764 flip-flops and 17 tie cells), which is 4,857 more than the per-unit
+run's 22,648. The two runs map wide multiplexers differently. The per-unit run
+uses 2,470 mux2 and 110 mux4 cells, and the flat run 534 mux2 and no mux4,
+with 2,786 more nand2_1, 1,959 more o21ai_1 and 1,788 more inv_1 cells. The
+flat run also has 30 fewer registers. The flow removes the 2,480 synthesis
+buffers at the floorplan.
 
-.. list-table:: From the synthesis netlist to the final database (run rel18)
+.. list-table:: From the synthesis netlist to the final database (run rel25, commit c4ae014)
    :header-rows: 1
 
    * - Part of the final database
      - Cells
      - Origin
    * - synthesized gates
-     - 21,770
-     - the synthesis netlist's 21,772 gates, of which repair removed two
+     - 21,722
+     - the synthesis netlist's 21,724 gates, of which repair removed two
        inverters
    * - flip-flops
-     - 5,699
-     - 5,437 replaced by scan flip-flops, 262 of the TAP and boundary-scan
+     - 5,764
+     - 5,502 replaced by scan flip-flops, 262 of the TAP and boundary-scan
        register left as they are
    * - tie cells
      - 4,455
@@ -864,51 +874,89 @@ at the floorplan.
        of flip-flops without a reset and of the lockup latch, and 2 constant
        data inputs.
    * - repair buffers
-     - 6,818
-     - design-rule repair, 4,409 for fanout, 2,012 on long wires, 264 for
-       slew and 2 for capacitance, with 108 in the location trees of the two
-       BIST data nets, 8 from hold repair, 6 that the ECO put beside macro
-       outputs and 9 that it put beside macro inputs whose driver was
+     - 6,710
+     - design-rule repair, 4,428 for fanout, 1,902 on long wires, 251 for
+       slew and 7 for capacitance, with 108 in the location trees of the two
+       BIST data nets, 5 from hold repair, 5 that the ECO put beside macro
+       outputs and 4 that it put beside macro inputs whose driver was
        already the largest buffer
    * - cloned inverters
      - 139
      - timing repair
    * - clock tree
-     - 1,944
-     - 1,394 clock buffers (35 beside isolated sinks, 45 in the falling-edge
-       branch, 21 in the host capture branch, 8 macro clock delay buffers
-       and 1 at the clock pad among them) and 550 dummy loads (184 buffers,
-       366 inverters)
+     - 1,883
+     - 1,360 clock buffers (37 beside isolated sinks, 41 in the falling-edge
+       branch, 20 in the host capture branch, 9 macro clock delay buffers
+       and 2 at the core_clk and jtag_tck pads among them), 9 delay cells
+       that the ECO put in front of the clock pins of late-capturing
+       registers, and 514 dummy loads (177 buffers, 337 inverters)
    * - hold and delay cells
-     - 730
-     - 623 hold buffers, 101 panel output delay cells, 6 reset delay cells
+     - 728
+     - 615 hold buffers, 107 panel output delay cells, 6 reset delay cells
    * - antenna diodes
-     - 694
+     - 656
      - antenna repair
    * - lockup latch
      - 1
      - scan stitching
+   * - spare cells
+     - 528
+     - 384 spare gates and flip-flops and 144 tie cells in 48 groups
    * - total placed cells
-     - 42,250
+     - 42,586
      - sum of the rows above
 
-So 29,981 less the 64 signal pads, the 2,429 buffers, the 17 tie cells and the
-two inverters leaves the 27,469 gates and flip-flops of synthesis, and the
-flow adds 14,781 cells to them. The specification planned about 26,000 cells
-after the tree and repair. The flat mapping, the tie cells and the repair
-buffers make most of the difference. The final database holds 88,204
-instances, the placed cells together with 45,582 fillers, 88 pads, 88 bond
-pads, 12 macros, 4 corner cells and 180 I/O fillers.
+So 30,049 less the 64 signal pads, the 2,480 buffers, the 17 tie cells and the
+two inverters leaves the 27,486 gates and flip-flops of synthesis, and the
+flow adds 15,100 cells to them, 528 of them spares. The specification planned
+about 26,000 cells after the tree and repair. The flat mapping, the tie cells
+and the repair buffers make most of the difference. The final database holds
+87,976 instances, the placed cells together with 45,018 fillers, 88 pads, 88
+bond pads, 12 macros, 4 corner cells and 180 I/O fillers.
 
 Open items
 ----------
 
-No sign-off item is open in run rel18. The margins below are the thinnest in
-its sign-off report. The slacks include the uncertainties and derates given
-under Clocks, and they leave little room beyond the clocks and corners that
-sign-off assumes.
+Sign-off on rel25 ends in SIGNOFF OPEN: the clocks check has the item below
+open in signoff/pending, and the other 29 checks pass. Of the own checks,
+only the utilization check fails.
 
-.. list-table:: Thinnest margins (run rel18)
+.. list-table:: Failures of run rel25 (commit c4ae014)
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+     - Where
+   * - core_clk skew at the port registers, capture mode, slow corner
+       (sign-off)
+     - 1.028 ns, 80 of 4,804 port registers over
+     - at most 0.6 ns
+     - launch_data[49] in the line buffer, 3.392 ns against the mean of
+       2.363 ns
+   * - core_clk skew at the port registers, capture mode, typical corner
+       (sign-off)
+     - 0.760 ns, 11 of 4,804 port registers over
+     - at most 0.6 ns
+     - launch_data[49], 2.313 ns against the mean of 1.553 ns
+   * - utilization outside the macros (own check)
+     - 58.1%, 759,325 um2 of cells in 1,306,022 um2
+     - 56%, within 2 points
+     - the whole core, the 48 spare groups included
+
+In capture, scan_en (host_de) reaches every scan register, so every core_clk
+register is a port register and must lie within 0.6 ns of the core_clk mean.
+The 103 falling-edge registers stand on a branch of their own that arrives too
+late. Taking the branch earlier costs the half-period path from host_de to the
+same registers, which has 0.353 ns to spare. The fast corner passes at
+0.547 ns. This miss stands in signoff/pending with its figures. The spare cells make 6,793 um2 of the 759,325 um2 that the
+utilization check counts, and without them the figure would be 57.6%.
+
+The margins below are the thinnest in rel25's sign-off report. The slacks
+include the uncertainties and derates given under Clocks, and they leave
+little room beyond the clocks and corners that sign-off assumes.
+
+.. list-table:: Thinnest margins (run rel25, commit c4ae014)
    :header-rows: 1
 
    * - Figure
@@ -916,27 +964,26 @@ sign-off assumes.
      - Limit
      - Where
    * - setup slack, func and bist, slow corner
-     - +0.027 ns
+     - +0.075 ns
      - 0 ns
-     - current_word[28] to current_word[38] in the decoder's unpacker
-   * - hold slack, func and bist, fast corner
-     - +0.059 ns
+     - launch_bist_addr[0] in the line buffer to A_BIST_DIN[53] of macro 11
+   * - hold slack, all modes, fast corner
+     - +0.077 ns
      - 0 ns
-     - data_shift[71] to data_shift[70] in the TAP
+     - predictor_luma[1] to predictor_co[1] in candidate loop 4 of the
+       encoder
+   * - panel output hold slack, func and bist, fast corner
+     - +0.131 ns
+     - 0 ns
+     - panel_data[12]
+   * - setup slack, capture, slow corner
+     - +0.353 ns
+     - 0 ns
+     - host_de to the SE pin of launch_data[60] in the line buffer
    * - core cycles per 1,280-pixel line (``line_cycles``, ``test=workload``)
      - 2,560
      - at most 2,560
      - encoder and decoder
-   * - hold slack, shift and capture, fast corner
-     - +0.0485 ns
-     - 0 ns
-     - h_sync[5] in the host receiver's timing unit to cell 19 of the
-       boundary-scan register
-   * - core_clk skew at the port registers, capture mode, slow corner
-     - 0.578 ns (3.7% under the limit)
-     - at most 0.6 ns
-     - current_word[33] in the decoder's unpacker, 2.987 ns against the mean
-       of 2.410 ns
    * - die area
      - 6,170,256 um2 (2,484 um a side, 1.9% under the limit)
      - at most 6,290,064 um2, the 2,508 um die at RTL freeze
@@ -944,6 +991,7 @@ sign-off assumes.
 
 The line figure has no margin by construction, because the encoder and the
 decoder take one sample in each core cycle and a 1,280-pixel line has 2,560
-samples. Every other slack in the report is larger than those in the table.
-Every other figure with a limit lies more than 5% inside it, except the clock
+samples. Every other setup slack in the report is larger than 0.353 ns, and
+every other hold slack larger than 0.131 ns. Every other figure with a limit
+lies more than 5% inside it, apart from the failures above and the clock
 periods, which equal the design's targets.

@@ -976,8 +976,13 @@ least 0.02 ns and no pin over its target that a repair can act on, and
 repairs toward 0.1 ns of setup and 0.05 ns of hold, so that a round's
 reroute has some room. It fails after five rounds of repair without such an
 extraction. Unchanged cells stay where they are, and the spare cells are
-neither repaired nor used. The last extraction is therefore that of the
-final routes, which sign-off reads as well.
+neither repaired nor used.
+
+A post-ECO stage then gives each clock input pad that is over its slew or
+capacitance limit on the accepted extraction a strong buffer beside the
+pad, as the tree stage gives core_clk, and adds the spare groups of Spare
+cells below. It reroutes only the nets of the cells that it adds, and
+these changes are not extracted again before sign-off.
 
 The routed design must stay within 2 points of 56% outside the macros (54% to
 58%). The outline counts the routed cells of the last closing build, and the
@@ -1179,9 +1184,20 @@ builder is known to stop on a dont_touch flip-flop (ODB-0370, not tried
 here), and no repair acts on a flip-flop whose output is open. Every ECO
 round checks that no spare has changed.
 
+The clock tree, the repairs after it and the ECO rounds add cells where
+the placement had none, mostly hold and wire buffers at the core's edges.
+After the ECO rounds, further groups of the same mix and ties cover every
+standard cell that then lies beyond the reach. They are planned by the same
+greedy cover within 230 um of the cells, legalized with every other cell
+fixed, and their list joins the placement's. Run rel25 added 3 groups (33
+cells) for 20 such cells, which stood 273 to 391 um from a spare, so its
+final database holds 48 groups.
+
 The spares count as standard-cell area in the utilization. Release 1.1's
 routed cells (749,413 um2) and the spares fill 57.9% of the core outside the
 macros, inside the 58% bound, so the die outline stays as derived above.
+With the repaired line buffer, run rel25's final database fills 58.1%, over
+that bound, and the outline was not changed for it.
 
 Power grid
 ----------

@@ -461,6 +461,33 @@ utilization is the cells' share of the core outside the macros.
      - n/a
      - n/a
      - the same placement
+   * - rel23
+     - 486fe34, rel22's stages up to detailed routing, its own ECO stage and the rest
+     - sign-off, failing on capture port skew, the jtag_tck pad's slew and capacitance, a stale pending row and the record; the spare check fails
+     - +0.078 slow
+     - 0.000
+     - +0.077 fast
+     - n/a
+     - clean
+     - 758,850 um2, 58.1%
+   * - rel24
+     - bb33a06, rel22's stages up to detailed routing, its own ECO stage
+     - second ECO round, stopped
+     - -0.181 slow at the second extraction
+     - -0.796
+     - +0.048 fast
+     - n/a
+     - n/a
+     - the same placement
+   * - rel25
+     - c4ae014, rel23's stages up to the ECO rounds (inputs unchanged), post-ECO stage and the rest
+     - sign-off, SIGNOFF OPEN on capture port skew (pending); the utilization check fails at 58.1%
+     - +0.078 slow
+     - 0.000
+     - +0.077 fast
+     - n/a
+     - clean
+     - 759,325 um2, 58.1%, 48 spare groups
 
 Records:
 
@@ -493,14 +520,17 @@ Records:
   close, and the cause of the
   3-byte difference between the placed databases of rel17 and rel18.
 - ``panel-start.rst``: the line buffer and panel start repair, its tests,
-  the test-mode constraints, the trial panel-a and the builds rel21, rel22,
-  rel22b and rel22c, none of which reached sign-off.
+  the test-mode constraints, the trial panel-a, the builds rel21 to rel22c
+  that did not close, and rel23 to rel25, which reached sign-off.
 - ``gpl-timing-driven.rst``: the OpenSTA abort of timing-driven placement
   and its reproducer.
 - ``own-checks.rst``: the bad input on which each own check failed.
+- ``trials/``: scripts that no build of the head runs: the macro clock
+  chain trial w2c (at 9db3efc) and rel24's ECO round (``eco_round_rel24.tcl``,
+  flow/eco_round.tcl at bb33a06).
 - ``placed.png``: the placed design of placement-1 (power nets hidden).
 - ``placed_units.png``: the placement of rel13, rel14, rel16, rel17 and rel18 (the same placement) coloured by unit.
 - ``placed_spares.png``: rel20's placement coloured by unit, with the spare
   groups in cyan (drawn 5 um larger each way).
 - ``routed_violating.png``: route-1's routing, with its router violations.
-- ``routed.png``: the routed layout of the latest closing build (supply nets hidden).
+- ``routed.png``: the routed layout of rel25, the head's build (supply nets hidden).

@@ -67,7 +67,11 @@ input and what the check printed or how it ended.
        and 218 cells beyond 270 um of a NAND spare; "drives 1 loads" and
        "is not on a tie net"; "spare_03_mux2_0/S is not on a tie net";
        15,817 cells and kinds beyond the reach; the multiplexer fault again
-       on rel20's placed database, with the same line
+       on rel20's placed database, with the same line. With the top-up's
+       list (7cf0a6a, on a copy of rel23's ECO database after the post-ECO
+       groups): spare_46_aoi21_0 left out of the lists, and spare_47_xor2_0
+       listed twice, gave "spare_46_aoi21_0 is not in the placed list" and
+       "spare_47_xor2_0 is listed twice"
    * - flow constraint check with spare flip-flops (``require_constrained``)
      - the placed database with one encoder scan flip-flop's clock pin cut,
        beside the 47 spare flip-flops whose clocks are tied
@@ -199,7 +203,8 @@ On a copy of rel17's build, with ``release = true`` taken out so that
 ``signoff run --only faults`` would plant them, all eleven were caught in
 194 s. The twelfth, spare_taken, came with release 1.2. It was planted by
 hand in a copy of a placed database, where ``make spare-check`` printed its
-line, and no release run has planted it yet, since no build with spares has
-reached a final database. The committed scan chain definition, pin map and BSDL are compared
+line, and no release run has planted it yet. Rel23 and rel25 are the first
+builds with spares to reach a final database, and no release run has been
+made on them. The committed scan chain definition, pin map and BSDL are compared
 with the built ones by sign-off's rebuilt check, which replaced the project's
 own diff of these files.

@@ -5,7 +5,8 @@ Four faults of the line buffer and its panel start rule lost picture lines,
 showed the wrong ones or left the panel dark on host timing that the
 interface calls legal, and two test-mode constraints timed a crossing as
 synchronous and left scan_en untimed. The RTL and the constraints were
-repaired together, and the block was laid out once more in run rel22.
+repaired together, and the block was laid out again. Run rel25 is the
+layout of the head.
 
 Causes and repairs
 ------------------
@@ -169,17 +170,140 @@ Each spare group kept its place, tie nets and cells through every round
 cells (6,369 um2), and ``make spare-check`` on it found every standard cell
 within 270 um of a spare of each kind (farthest 242.5 um, NOR).
 
+Closing the layout
+------------------
+
+- Rel23 is ``make signoff`` of 486fe34 in a copy of rel22's build folder,
+  whose stages through detailed routing have the same inputs (make found
+  each unchanged). Its ECO stage, with the late capture of 3f30e3b,
+  converged after two rounds: the first round read -0.643 ns at A_BIST_DIN
+  of g_macro[11], sized 36 drivers, buffered 5 macro outputs and 3 macro
+  inputs, added a macro chain buffer and delayed the capture of 9
+  registers; the second read -0.011 ns at the same macro's inputs and
+  sized 5 drivers; the third extraction read +0.078 ns of setup and
+  +0.077 ns of hold and was accepted. The first sign-off run read no
+  database, because the build had gone to a folder of its own, so
+  sign-off was run again on it once build/fbc_chip pointed there and
+  doc/handoff held its files. That run failed on three items and on the
+  record, whose figures the new layout changes::
+
+     FAIL  electrical  slew/func/slow_1p08V_125C: worst u_pad_jtag_tck/p2c 1.413 ns (at most 1.2)
+                       capacitance/func/slow_1p08V_125C: u_pad_jtag_tck/p2c 515.8 fF (at most 511.9)
+     FAIL  clocks      port_skew/capture/slow_1p08V_125C/core_clk: 1.0281 ns (at most 0.6),
+                       launch_data[49] at 3.392, mean 2.363; 80 of 4804 port registers over
+     FAIL  slack       nothing fails under the pending row fbc_chip:slack:setup/*/slow_1p08V_125C
+
+  Setup was met by 0.078 ns and hold by 0.077 ns, and DRC (2,930 s), LVS,
+  IR, power, crossings and gate simulation passed. Of the own checks only
+  the spare check failed: 20 hold and wire buffers that the repairs after
+  the placement put at the core's edges stood 273 to 391 um from a spare of
+  some kind.
+- The jtag_tck pad drove the 1.45 mm wire to its tree's root buffer at the
+  die's centre itself. The tree stage gives core_clk a buffer beside its
+  pad, and jtag_tck had none.
+- In capture, scan_en (host_de) now reaches every scan register, so sign-off
+  holds every core_clk register, and not only the chain heads, within
+  0.6 ns of the mean. The 103 falling-edge registers stand on a branch of
+  their own, whose delay buffers the tree stage set on placement estimates:
+  routed, the branch stood at 2.714 to 3.392 ns against a core_clk mean of
+  2.363 ns, about 0.45 ns later than at the tree stage, and its level-1
+  buffers each drive leaves up to 450 um apart.
+- Rel24 (bb33a06, rel22's stages through detailed routing) took the
+  branch's four delay buffers out in its first ECO round (estimate -0.191
+  to +0.487 ns from the mean) and buffered the jtag_tck pad. At its second
+  extraction the branch still reached +0.629 ns, with no delay buffer left,
+  and the half-period path from host_de to the SE pins of the same
+  registers missed by 0.181 ns in the flow's bound. That path carries the
+  two hold delay cells behind the host_de pad (1.94 ns at the slow corner)
+  and a third in the scan-enable tree, which the capture hold at the fast
+  corner needs (+0.262 ns at the closest SE pin in rel23). In rel23 its
+  slack at sign-off was +0.353 ns, so the branch can move only about
+  0.35 ns earlier, and its 0.68 ns spread leaves no place inside both
+  bounds. Rel24 was stopped in its second round, and the rounds went back
+  to their 486fe34 form.
+- Rel25 (c4ae014) is ``make signoff`` in a copy of rel23's build folder,
+  whose stages through the ECO rounds have the same inputs. Its post-ECO
+  stage buffers a clock input pad that is over its limits on the accepted
+  extraction, and covers the cells beyond the spares' reach with further
+  groups: one buf_16 beside the jtag_tck pad, and 3 groups (33 cells) for
+  the 20 cells, routed with 35 cells touched, no router marker and no
+  antenna net. The make run was stopped as sign-off began, the hand-off
+  files were written into doc/handoff (``make handoff-update``), and then
+  ``signoff run signoff/fbc_chip.toml --record`` and ``make -k
+  own-checks`` ran on the build.
+
+The first sign-off run on rel25 still carried the pending row of the
+setup miss, which nothing failed under any more, and failed on it and on
+the capture port skew. With the pending list corrected to the port skew
+alone, the second run on the same build ended in SIGNOFF OPEN::
+
+     OPEN  clocks      port_skew/capture/slow_1p08V_125C/core_clk: 1.0282 ns (at most 0.6),
+                       launch_data[49] at 3.392, mean 2.363; 80 of 4804 port registers over
+                       port_skew/capture/typ_1p20V_25C/core_clk: 0.75999 ns (at most 0.6); 11 over
+     PASS  slack       84 of 84 items, setup +0.075 ns (slow), hold +0.077 ns (fast)
+     PASS  electrical  37 of 37 items
+
+Every own check passed on rel25 but utilization, at 58.1% against 56%
+within 2 points (58.1% in rel23 as well): the spare check (48 groups, 528
+cells, farthest cell 247.0 um from an inverter spare), the shift and MBIST
+simulations, the four-state reset check, TM2.bR, the drop at the MBIST
+activity, the BSDL and boundary-scan bench and the view read-back.
+
+.. list-table:: Rel23 and rel25 at sign-off
+   :header-rows: 1
+
+   * - Item
+     - Rel23 (486fe34)
+     - Rel25 (c4ae014)
+   * - setup, slow corner
+     - +0.078 ns
+     - +0.075 ns
+   * - hold, fast corner
+     - +0.077 ns
+     - +0.077 ns
+   * - capture setup, host_de to the falling-edge SE pins
+     - +0.353 ns
+     - +0.353 ns
+   * - capture port skew, slow and typical
+     - 1.028 and 0.760 ns, failed
+     - 1.028 and 0.760 ns, pending
+   * - jtag_tck pad output, slow corner
+     - 1.413 ns and 515.8 fF, failed
+     - met
+   * - cells beyond the spares' reach
+     - 20, farthest 391.0 um
+     - none, farthest 247.0 um
+   * - utilization outside the macros
+     - 58.1%
+     - 58.1%
+   * - cell area, placed cells
+     - 758,850 um2
+     - 759,325 um2, 42,586 cells
+   * - power at the workload, static drop
+     - 86.5 mW
+     - 86.4 mW, 0.483% VDD and 0.414% VSS
+   * - DRC, LVS
+     - clean (DRC 2,930 s)
+     - clean (DRC 3,887 s beside a second run)
+   * - verdict
+     - SIGNOFF FAIL
+     - SIGNOFF OPEN (second run)
+
 Not run or not judged
 ---------------------
 
-- No build of the repaired RTL reached the GDS, so sign-off, the own checks
-  on a final database, gate-level simulation, the hand-off files and
-  ``--record`` did not run on it. doc/handoff and runs/signoff.csv still
-  hold the earlier builds'.
-- The capture mode's scan_en paths and the capture port skew over every
-  scan register were read on a trial clock-tree database only (-0.001 ns to
-  the falling-edge chain heads, 0.443 ns of skew against 0.6 ns).
-- The late-capture step of 3f30e3b has not run through a reroute.
+- Rel25 was not built from an empty folder. It reused rel23's stages up to
+  the ECO rounds, and rel23 reused rel22's up to detailed routing, in each
+  case with make finding the inputs unchanged.
+- No ``make release`` has run on rel25, so the release fault spare_taken
+  has not yet been planted by sign-off in a final database.
+- Rel24 was stopped in its second ECO round, so its branch change never
+  reached sign-off. The capture setup that it would have cost is inferred
+  from rel23's slack (+0.353 ns) and the flow's bound (-0.181 ns), not
+  measured by sign-off.
+- The post-ECO changes (one clock pad buffer, three spare groups and their
+  tie nets) were not extracted by the flow before sign-off, which read
+  setup 0.003 ns below the ECO's last extraction.
 - The unit benches (every target of tests/unit/core and tests/unit/host_rx)
-  pass on the head. Their two due mutants in the core Makefile now edit the
+  pass on the head. Their two due mutants in the core Makefile edit the
   at-or-after compare.

@@ -1,16 +1,16 @@
 name,figure,value
 fbc_chip,bench_line_cycles,2560
-fbc_chip,cell_area_um2,749413
+fbc_chip,cell_area_um2,759325
 fbc_chip,core_area_um2,3.10725e+06
 fbc_chip,die_area_um2,6.17026e+06
-fbc_chip,excepted_endpoints,4608
-fbc_chip,exceptions,27
-fbc_chip,hold_slack_ns,0.048544
+fbc_chip,excepted_endpoints,4618
+fbc_chip,exceptions,29
+fbc_chip,hold_slack_ns,0.077094
 fbc_chip,max_delays_ns,136.042
 fbc_chip,multicycles,3
 fbc_chip,period_ns,8.6806
-fbc_chip,power_mw,86.6569
-fbc_chip,setup_slack_ns,0.027122
-fbc_chip,synth_cells,29981
-fbc_chip,timed_endpoints,59502
-fbc_chip,wire_length_um,3.49721e+06
+fbc_chip,power_mw,86.4483
+fbc_chip,setup_slack_ns,0.074961
+fbc_chip,synth_cells,30049
+fbc_chip,timed_endpoints,65779
+fbc_chip,wire_length_um,3.44605e+06

@@ -1,0 +1,404 @@
+# ECO ROUND
+# Sourced by flow/eco.tcl after its database is loaded with both corners and the flow's constraints.
+# eco_round reads the extraction of the loaded database's routes, written by the report stage as
+# route/NAME_slow.spef and route/NAME_fast.spef. It accepts the extraction when setup slack is not
+# negative, hold slack is at least 0.02 ns, no pin is over its slew or capacitance target in a way
+# that a repair below can act on and the falling-edge branch needs no change. Otherwise it repairs toward 0.1 ns of setup and 0.05 ns of hold,
+# reroutes what it changed and returns the number of cells touched.
+#
+# Every round repairs on sign-off's extraction, which this session reads to the picosecond (-0.449 ns
+# on release-1.0's routes), and buffers no routed net by a wire-load estimate, so that every net keeps
+# the parasitics that it was extracted with or gets a short new wire beside a macro pin:
+# - Repair on routing estimates read the macro input nets on Metal5 short of their extracted load, and
+#   49 macro input pins stayed over their slew limit at sign-off (release-1.0). Its incremental router
+#   also stopped on a pin that the routing stage's antenna diodes had moved off its guides (GRT-0703,
+#   trial c2).
+# - repair_design on the extraction buffered 127 nets by wire loads (EST-0027), and after the reroute one
+#   macro input path stood at -1.96 ns (trial eco-5).
+# The driver of each pin over its slew or capacitance limit is sized up instead, a macro output over
+# its limit gets a buffer beside the pin, so does a macro input whose driver is the largest buffer
+# already, the setup repair only resizes and swaps pins, and hold buffers go beside the register
+# inputs that need them. On release-1.0's routes one such round took setup from
+# -0.449 ns to -0.03 ns and the macro slews from 49 pins to one (trial eco-6).
+#
+# The sizing aims 10% inside the macro inputs' slew limit (0.5952 ns in the slow view) and the macro
+# outputs' capacitance limit, since the reroute of the resized cells moves their loads a little: without
+# a margin one macro input landed at its limit (trial eco-6). The timer takes the tighter of the
+# capacitance bound and each corner's Liberty limit; the slew target is checked here, since an SDC
+# bound takes no pins. Pins that no repair can act on, such as the pads that drive the board's load,
+# do not hold the stage open.
+set accept_hold 0.02
+set macro_cells [get_cells -filter "ref_name == $sram" *]
+set macro_inputs [get_pins -of_objects $macro_cells -filter "direction == input"]
+set macro_data_inputs [lmap pin $macro_inputs {expr {[get_property $pin name] in {A_CLK A_BIST_CLK} ? [continue] : $pin}}]
+set read_data_pins [get_pins u_core.u_line_buffer.g_macro*.u_sram.rdata*/D]
+set macro_slew_target [expr {0.9 * 0.5952}]
+set_max_capacitance [expr {0.9 * 0.064}] [get_pins -of_objects $macro_cells -filter "name =~ A_DOUT*"]
+set_max_transition 1.0 [current_design]
+
+proc macro_slew_misses {} {
+  global macro_inputs macro_slew_target
+  set pins {}
+  foreach pin $macro_inputs {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $macro_slew_target} { lappend pins [get_full_name $pin] }
+  }
+  return $pins
+}
+
+# Pins over their slew or capacitance limit at any corner, by name.
+proc limit_violations {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return [lsort -unique [concat $pins [macro_slew_misses]]]
+}
+
+# The next drive strength of a cell's family, or an empty string.
+proc next_size {master_name} {
+  if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master_name -> family size]} { return "" }
+  foreach bigger {2 4 8 16} {
+    if {$bigger <= $size} continue
+    set master [[ord::get_db] findMaster ${family}_$bigger]
+    if {$master ne "NULL"} { return ${family}_$bigger }
+  }
+  return ""
+}
+
+# What the repair would do for a pin over its target: size, macro_output, macro_input, clock_pad or
+# nothing.
+proc repair_action {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} { return "" }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} { return "" }
+  if {[$net getSigType] eq "CLOCK"} {
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [[$driver getMaster] getName] eq "sg13g2_IOPadIn"} { return clock_pad }
+    return ""
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [$driver isDoNotTouch]} { return "" }
+  if {[[$driver getMaster] isBlock]} { return macro_output }
+  if {[next_size [[$driver getMaster] getName]] ne ""} { return size }
+  if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} { return macro_input }
+  return ""
+}
+
+# Spare cells keep their cell, place and tie net through a round.
+proc spare_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    lappend state [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+      [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}}]]
+  }
+  return $state
+}
+set spares_before [spare_state]
+proc spares_unchanged {label} {
+  global spares_before
+  require {[llength $spares_before] > 0} "$label: no spare cells in the database"
+  require {[spare_state] eq $spares_before} "$label: a spare cell changed"
+  puts "FBC $label spare cells unchanged [llength $spares_before]"
+}
+
+proc worst_endpoint_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# MACRO CLOCK CHAIN
+# The tree stage sets the macro clock's delay chain on placement estimates, and after routing the macros
+# were clocked up to 0.8 ns later than planned (run rel20), which the read paths pay for. One chain
+# buffer less took w2b's worst read path from -0.025 ns to +0.11 ns, and its macro input setup from
+# +0.274 ns to +0.145 ns (trial w2c). So on each extraction the chain loses its last buffer, or gains
+# one, where the worst read path and the worst macro input differ by more than 0.2 ns, about one and a
+# half buffer delays, and the smaller of the two is under the setup margin.
+proc macro_chain_step {label margin} {
+  global macro_data_inputs read_data_pins dbu
+  set block [ord::get_db_block]
+  set read [worst_endpoint_slack $read_data_pins]
+  set input [worst_endpoint_slack $macro_data_inputs]
+  set chain [lmap inst [$block getInsts] {expr {[string match clkbuf_macro_delay_* [$inst getName]] ? [$inst getName] : [continue]}}]
+
+  # The chain's last buffer is the first one met going up the macro clock from a macro's clock pin.
+  set macro [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}] 0]
+  set last [net_driver [[$macro findITerm A_CLK] getNet]]
+  while {$last ne "NULL" && ![string match clkbuf_macro_delay_* [$last getName]] && [$last findITerm A] ne "NULL"} {
+    set last [net_driver [[$last findITerm A] getNet]]
+  }
+  puts [format "FBC %s macro clock chain %d buffers, worst read path %.3f ns, worst macro input %.3f ns" \
+    $label [llength $chain] $read $input]
+  if {[llength $chain] == 0 || min($read, $input) >= $margin || abs($read - $input) <= 0.2} { return 0 }
+  require {$last ne "NULL" && [string match clkbuf_macro_delay_* [$last getName]]} "$label: no macro clock chain buffer above the macros"
+  if {$read < $input} {
+    set in_net [[$last findITerm A] getNet]
+    set out_net [[$last findITerm X] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    set name [$last getName]
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $out_net
+    puts "FBC $label macro clock chain buffer $name taken out"
+  } else {
+    set index [llength $chain]
+    set load [lindex [lmap iterm [[[$last findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    lassign [$last getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [pin_of $load] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_macro_delay_$index -net_name clknet_macro_delay_$index
+    puts "FBC $label macro clock chain buffer clkbuf_macro_delay_$index added"
+  }
+  return 1
+}
+
+# FALLING-EDGE BRANCH
+# In capture mode scan_en (host_de) reaches every scan register, so sign-off holds each core_clk register
+# within 3% of the 20 ns capture period, 0.6 ns, of the core_clk mean. The tree stage sets the delay
+# buffers of the falling-edge branch on placement estimates: in rel23 the routed branch stood at 2.714
+# to 3.392 ns against a mean of 2.363 ns at the slow corner, about 0.45 ns later than the tree stage had
+# it, and 80 launch registers of the line buffer fell outside that window. On each extraction the branch
+# loses its delay buffers, one at a time, while its latest register stands more than 0.5 ns after the
+# core_clk mean at the slow corner and its earliest would stay within 0.5 ns before it. Each buffer's
+# share is its delay for the falling edge that the branch carries. Returns the buffers to take out.
+if {[namespace exists ::clock_arrival] == 0} { source /opt/signoff/sdc.tcl }
+proc slow_seconds {corners} {
+  return [expr {[dict exists $corners slow] ? [dict get $corners slow] : [lindex [dict values $corners] 0]}]
+}
+proc fall_branch_plan {label} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set fall_pins [lmap pin [all_registers -fall_clock core_clk -edge_triggered -clock_pins] {get_full_name $pin}]
+  set total 0.0
+  set fall_times {}
+  dict for {pin corners} $latencies {
+    set time [sta::time_sta_ui [slow_seconds $corners]]
+    set total [expr {$total + $time}]
+    if {[get_full_name $pin] in $fall_pins} { lappend fall_times $time }
+  }
+  require {[llength $fall_times] > 0} "$label: no falling-edge register latencies"
+  set mean [expr {$total / [dict size $latencies]}]
+  set late [expr {[tcl::mathfunc::max {*}$fall_times] - $mean}]
+  set early [expr {[tcl::mathfunc::min {*}$fall_times] - $mean}]
+  # The delay buffers, in chain order from the root's input up.
+  set block [ord::get_db_block]
+  set chain {}
+  set inst [net_driver [[[$block findInst [lindex [lmap inst [$block getInsts] {expr {[string match clkbuf_fall_root* [$inst getName]] ? [$inst getName] : [continue]}}] 0]] findITerm A] getNet]]
+  while {$inst ne "NULL" && [string match clkbuf_fall_delay_* [$inst getName]]} {
+    lappend chain $inst
+    set inst [net_driver [[$inst findITerm A] getNet]]
+  }
+  set plan {}
+  set shift 0.0
+  foreach buffer $chain {
+    if {$late - $shift <= 0.5} break
+    set delay 0.0
+    foreach {pin sign} [list [$buffer getName]/X 1 [$buffer getName]/A -1] {
+      set vertex [lindex [[sta::get_port_pin_error pin [get_pins $pin]] vertices] 0]
+      set delay [expr {$delay + $sign * [sta::time_sta_ui [slow_seconds [dict get [::clock_arrival::at_vertex $vertex fall] core_clk]]]}]
+    }
+    if {$early - $shift - $delay < -0.5} break
+    lappend plan $buffer
+    set shift [expr {$shift + $delay}]
+  }
+  puts [format "FBC %s falling-edge registers %.3f to %+.3f ns from the core_clk mean at the slow corner, %d delay buffers, %d to take out for %.3f ns" \
+    $label $early $late [llength $chain] [llength $plan] $shift]
+  return $plan
+}
+proc fall_branch_step {label plan} {
+  foreach buffer $plan {
+    set in_net [[$buffer findITerm A] getNet]
+    set out_net [[$buffer findITerm X] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    set name [$buffer getName]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    puts "FBC $label falling-edge branch buffer $name taken out"
+  }
+}
+
+# LATE CAPTURE
+# A register on an early clock leaf leaves its paths short: in rel22's first ECO round the read
+# register rdata[62] of g_macro[5] took its clock at 2.157 ns, 0.35 ns ahead of the core_clk mean, and
+# missed by 0.153 ns behind the macro's 6.8 ns read, and in rel22b's second round check_valid of
+# g_macro[10] and next_word[47] of the unpacker missed by 0.017 ns with 7.7 ns and 5.0 ns to spare on
+# their outgoing paths, which sizing and pin swaps did not recover. A register under the margin whose
+# outgoing paths have 1 ns to spare gets a delay cell in front of its clock pin, once, which moves its
+# capture about 0.19 ns later. The hold repair of the round then covers its scan input.
+proc late_capture {label margin} {
+  global dbu
+  set delayed 0
+  foreach pin [all_registers -edge_triggered -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "D" || [string match spare_* [get_full_name $pin]]} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $margin} continue
+    set cell [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {[llength $clock_pin] != 1} continue
+    set clock_net [[sta::sta_to_db_pin $clock_pin] getNet]
+    if {[string match clkbuf_late_capture* [[net_driver $clock_net] getName]]} continue
+    set outgoing [worst_endpoint_slack [get_pins -of_objects $cell -filter "direction == output"]]
+    if {$outgoing < 1.0} continue
+    lassign [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $clock_pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_late_capture -net_name clknet_late_capture
+    incr delayed
+  }
+  puts "FBC $label late capture delays $delayed"
+}
+
+proc eco_round {label name drc_file may_repair} {
+  global build_dir dbu
+  set block [ord::get_db_block]
+  read_spef -corner slow $build_dir/route/${name}_slow.spef
+  read_spef -corner fast $build_dir/route/${name}_fast.spef
+  report_corner_slacks ${label}_extracted {slow fast}
+  set violations [limit_violations]
+  set repairable [lmap pin $violations {expr {[repair_action $pin] ne "" ? $pin : [continue]}}]
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set fall_plan [fall_branch_plan $label]
+  global accept_hold
+  puts [format "FBC %s from setup %.3f ns, hold %.3f ns, %d pins over slew or capacitance with margin, %d repairable" \
+    $label $setup_slack $hold_slack [llength $violations] [llength $repairable]]
+  # The fill is placed again by the last stage in any case.
+  remove_fillers
+  if {[llength $repairable] == 0 && [llength $fall_plan] == 0 && $setup_slack >= 0.0 && $hold_slack >= $accept_hold} { return -1 }
+  if {!$may_repair} { return 0 }
+  set hold_margin 0.05
+
+  set snapshot [cell_snapshot]
+  global_route -start_incremental
+
+  # SLEW AND CAPACITANCE
+  # A net that gets a buffer keeps its driver and its extracted parasitics until the next extraction,
+  # so it takes one buffer in a round: read again in the next pass, A_DOUT[1] of g_macro[6] took four
+  # in a row, 0.36 ns on its read path (trial w2).
+  set resized 0
+  set buffered 0
+  set buffered_in 0
+  set buffered_pad 0
+  set buffered_nets {}
+  for {set pass 1} {$pass <= 4 && [llength $violations] > 0} {incr pass} {
+    set changed 0
+    set done_nets {}
+    foreach name $violations {
+      set action [repair_action $name]
+      if {$action eq ""} continue
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      set net [$iterm getNet]
+      if {[$net getName] in $done_nets || [$net getName] in $buffered_nets} continue
+      lappend done_nets [$net getName]
+      if {$action ne "size"} { lappend buffered_nets [$net getName] }
+      set driver [net_driver $net]
+      if {$action eq "clock_pad"} {
+        # A clock input pad that drives its tree's root wire itself: a strong buffer beside the pad takes
+        # the wire, as the tree stage does for core_clk. The jtag_tck pad drove 1.45 mm to the root
+        # buffer of its tree at the die's centre, at 1.413 ns of slew and 515.8 fF against 511.9 fF at the
+        # slow corner (run rel23).
+        set output [lindex [lmap term [$driver getITerms] {expr {[$term getNet] eq $net && [$term isOutputSignal] ? $term : [continue]}}] 0]
+        lassign [$output getAvgXY] found x y
+        set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [pin_of $term] : [continue]}}]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name clkbuf_pad_eco -net_name clknet_pad_eco
+        set buffer [lindex [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [$term getInst] : [continue]}}] 0]
+        [[$buffer findITerm X] getNet] setSigType CLOCK
+        incr buffered_pad
+        incr changed
+      } elseif {$action eq "macro_output"} {
+        # A macro output: a buffer beside the pin drives the net's loads.
+        set output [lindex [lmap term [$driver getITerms] {expr {[$term getNet] eq $net && [$term isOutputSignal] ? $term : [continue]}}] 0]
+        lassign [$output getAvgXY] found x y
+        set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [pin_of $term] : [continue]}}]
+        set box [$driver getBBox]
+        set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 10 * $dbu : [$box yMax] + 10 * $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name eco_macro_out -net_name eco_macro_out_net
+        incr buffered
+        incr changed
+      } elseif {$action eq "size"} {
+        replace_cell [get_cells [$driver getName]] [next_size [[$driver getMaster] getName]]
+        incr resized
+        incr changed
+      } else {
+        # A macro input whose driver is the largest buffer already: a buffer beside the macro's pin
+        # edge drives it and the net's other macro inputs in the same channel, and the long wire ends
+        # at that buffer's input instead of the macro pin (A_BIST_MEN of g_macro[1] at 0.833 ns
+        # against 0.595 ns behind a buf_16, run rel14).
+        set macro [$iterm getInst]
+        lassign [$iterm getAvgXY] found x y
+        set box [$macro getBBox]
+        set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 10 * $dbu : [$box yMax] + 10 * $dbu}]
+        set loads {}
+        foreach term [$net getITerms] {
+          if {![$term isInputSignal] || ![[[$term getInst] getMaster] isBlock]} continue
+          lassign [$term getAvgXY] found tx ty
+          if {abs($tx - $x) + abs($ty - $y) <= 150 * $dbu} { lappend loads [pin_of $term] }
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name eco_macro_in -net_name eco_macro_in_net
+        incr buffered_in
+        incr changed
+      }
+    }
+    if {$changed == 0} break
+    set violations [limit_violations]
+  }
+  puts [format "FBC %s drivers sized up %d, macro output buffers %d, macro input buffers %d, clock pad buffers %d, pins still over slew or capacitance %d" \
+    $label $resized $buffered $buffered_in $buffered_pad [llength $violations]]
+
+  # The macro clock chain is judged after the slew repairs, since a macro input over its slew limit
+  # misses by its wire and not by the clock: rel22's first round read A_BIST_DIN of g_macro[11] at
+  # -0.643 ns before its buffer, added a chain buffer and left the read paths 0.12 ns worse.
+  fall_branch_step $label $fall_plan
+  macro_chain_step $label 0.1
+  late_capture $label 0.05
+
+  # SETUP AND HOLD
+  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  }
+  # The hold repair leaves single endpoints that it cannot buffer (RSZ-0064). One scan input stayed
+  # 0.035 ns short at sign-off (run release-1.0). A delay cell goes beside each register input still
+  # under the margin, where its setup slack has 1 ns of room for it. Register inputs are read by their
+  # own slack, since the path ends of a search made after the repair aborted OpenROAD (trial eco-4).
+  set short {}
+  foreach pin [all_registers -data_pins] {
+    if {[string match spare_* [get_full_name $pin]]} continue
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $hold] || ![string is double -strict $setup]} continue
+    if {$hold < $hold_margin && $setup >= 1.0} { lappend short [get_full_name $pin] }
+  }
+  foreach name $short {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name hold_delay -net_name hold_delay_net
+  }
+  puts "FBC $label hold delay cells [llength $short]"
+  report_corner_slacks ${label}_repaired {slow fast}
+
+  set touched [reroute_changes $snapshot $drc_file]
+  puts "FBC $label cells added, resized or moved $touched"
+  return $touched
+}

@@ -11,21 +11,24 @@ in [doc/specification.rst](doc/specification.rst), its ports and registers in
 
 <img src="runs/routed.png" width="320" alt="fbc_chip after routing (supply nets hidden)">
 
-**Head: the line buffer repaired, not signed off.** The head mends four
-faults of the line buffer and its panel start that lost, replaced or never
-showed picture lines on legal host timing: a vertical back porch of 24
-lines or more, host frames shorter than the old start threshold, and slots
-that did not name their line. A panel frame is now due when the host starts
-line offset + 1 of a frame, counted from host_vsync, so the panel trails the
-host by offset + 1 to offset + 2 lines whatever v_start is. The test modes
-now bound and cut host_pclk against jtag_tck, and capture times scan_en
-(host_de) to every SE pin. [runs/panel-start.rst](runs/panel-start.rst)
-records the repair, its tests and its layout. The layout of the repaired
-RTL is not closed: its build rel22b (787d321) read -0.017 ns at the slow
-corner at its second ECO extraction and was still in its ECO rounds when
-this work stopped, so it reached neither the GDS nor sign-off. The misses
-stand in signoff/pending. The head's flow adds a late-capture step to the
-ECO round (3f30e3b) that has not yet run in a build.
+**Head: the line buffer repaired and laid out again, one sign-off item
+open.** The head mends four faults of the line buffer and its panel start
+that lost, replaced or never showed picture lines on legal host timing: a
+vertical back porch of 24 lines or more, host frames shorter than the old
+start threshold, and slots that did not name their line. A panel frame is
+now due when the host starts line offset + 1 of a frame, counted from
+host_vsync, so the panel trails the host by offset + 1 to offset + 2 lines
+whatever v_start is. The test modes now bound and cut host_pclk against
+jtag_tck, and capture times scan_en (host_de) to every SE pin. Its build,
+rel25 (commit c4ae014), routes with no router marker or antenna violation,
+meets setup by 0.075 ns and hold by 0.077 ns, and passes DRC, LVS, IR,
+power, crossings and gate simulation. Its sign-off run ends in SIGNOFF OPEN,
+with one item open in signoff/pending: in capture every core_clk register
+is now a port register, and the falling-edge launch registers of the line
+buffer stand up to 1.028 ns from the core_clk mean against 0.6 ns. One own
+check fails as well: utilization outside the macros is 58.1%, 0.1 point
+over 56% within 2 points. [runs/panel-start.rst](runs/panel-start.rst)
+records the repair, its tests and its builds.
 
 **Release 1.2: not signed off.** Release 1.2 added 47 spare groups for
 metal-only changes (doc/specification.rst, Floorplan, Spare cells, and
@@ -36,7 +39,7 @@ ended at its bound with setup at the slow corner at -1.761 ns, so the
 build reached neither the GDS nor sign-off (runs/release-1.2.rst). The
 scripts of its trial w2c stay in runs/trials and run at 9db3efc.
 
-Release 1.1 stays the signed-off release, and `git checkout 09e2a79`
+Release 1.1 stays the last signed-off release, and `git checkout 09e2a79`
 followed by `make signoff` rebuilds it. It carries the line-buffer faults
 that the head repairs.
 
@@ -61,57 +64,52 @@ corner, port skew, slew and capacitance missed and utilization at 52.4%.
 
 ## Targets and results
 
-The table is release 1.1's. Sign-off figures come from run rel18, the full
-`signoff run` on the release build of commit 09e2a79 (flow of 9eb3cef, RTL of
-664748d), within 2% of
-[runs/signoff.csv](runs/signoff.csv), which rel17 recorded and rel18 equals
-in every figure. The own checks ran on the same database, netlist and
-layout. Rel14's figures are in [runs/close-2.rst](runs/close-2.rst) and
-release 1.0's in [runs/release-1.0.rst](runs/release-1.0.rst). The last four
-rows are the head's: the bench from CI at f0307b6, the spares from rel22's
-placement, and the ECO from rel22 and rel22b, which did not reach sign-off.
+The table is the head's. Sign-off figures come from run rel25, the full
+`signoff run --record` on the build of commit c4ae014, which wrote
+[runs/signoff.csv](runs/signoff.csv); the own checks ran on the same
+database, netlist and layout. Release 1.1's figures (rel18) are in
+[runs/release-1.1.rst](runs/release-1.1.rst), and they are named below where
+they differ.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| func and bist setup, slow corner | met | met, +0.027 ns (rel14: -0.318 ns, 2 endpoints; release-1.0: -0.449 ns, 38 endpoints) | rel18 (09e2a79) |
-| setup, typical corner | met | met | rel18 (09e2a79) |
-| hold, fast corner | met | met, +0.048 ns | rel18 (09e2a79) |
-| shift and capture removal, host crossings | met | met | rel18 (09e2a79) |
-| throughput (bench_line_cycles) | at most 2,560 | 2,560 | rel18 (09e2a79) and CI |
-| cells | 32,000 planned, 64,000 ceiling | 27,472 logic cells at synthesis; 42,250 placed, 749,413 um2 | rel18 (09e2a79) |
-| die | at most 2,508 um (6,290,064 um2), 88 pads | 2,484 um | rel18 (09e2a79) |
-| utilization outside the macros | 56% within 2 points | 57.4% routed | rel18 (09e2a79), own check |
-| scan | 16 chains within 2% in shift cycles | 338 to 339 shift cycles, 1 lockup latch; shift simulation passes on the final netlist | rel18 (09e2a79), own checks |
-| MBIST | under 50,000 cycles, passes on the final netlist | 21,987 core cycles through the TAP; passes, and names an injected fault in macro 7 | rel18 (09e2a79), own check |
-| routing | no router marker, no antenna violation | none | rel18 (09e2a79) |
-| DRC with density, LVS | clean | clean | rel18 (09e2a79) |
-| static IR at the workload | 1.6% per rail | 0.480% VDD, 0.340% VSS | rel18 (09e2a79) |
-| static IR at the MBIST activity (DR-9) | 1.6% per rail | 0.758% VDD, 0.558% VSS of 1.08 V at 100.0 mW | rel18 (09e2a79), own check |
-| power at the workload | reported | 86.7 mW | rel18 (09e2a79) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside shapes over 5 um | met | rel18 (09e2a79), own check |
-| slew, capacitance | Liberty and SDC | met in every mode and corner (rel14: 1 macro input at slow, 3 at fast; release-1.0: 49 slews and 20 capacitance misses at slow) | rel18 (09e2a79) |
-| clock-pin slew at typical | 150 ps | met | rel18 (09e2a79) |
-| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | met in every mode and corner, worst 0.578 ns in capture at slow (release-1.0: 0.806 ns) | rel18 (09e2a79) |
-| testbench on RTL, gates and final netlist | all runs pass | 22 of 22 gate runs, 16 of 16 bench items | rel18 (09e2a79) |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | 100% of the mutants and of the control mutants; 99.1% lines, 98.6% branches | rel18 (09e2a79) and CI |
-| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | rel18 (09e2a79), own check |
-| clock-domain crossings | listed, verified where possible | pass | rel18 (09e2a79) |
-| boundary scan against the BSDL | EXTEST and SAMPLE/PRELOAD in BSDL order | passes on the RTL (CI) and the final netlist | rel18 (09e2a79), own check |
-| hand-off views | built and readable | GDS, netlists, LEF, Liberty at 3 corners, SPEF at 3 RC corners, SDC per mode; read back | rel18 (09e2a79), own check |
-| panel start and line slots (head) | every line shown on legal host timing | 17 of 17 bench items, the new run with a 30-line back porch, 6-line frames, frames of changing length and an offset drop | CI at f0307b6 |
-| spare cells | every standard cell within 270 um of a spare of each kind | 45 groups, 6,369 um2; farthest cell 242.5 um from a NOR spare | rel22 (f0307b6), placed database, own check |
-| ECO stage | converges within 5 rounds | not met in this work: rel22b at -0.017 ns at its second extraction, still in its rounds when stopped | rel22b (787d321), flow extraction |
+| func and bist setup, slow corner | met | met, +0.075 ns (rel18: +0.027 ns) | rel25 (c4ae014) |
+| setup, typical corner | met | met, +1.300 ns | rel25 (c4ae014) |
+| hold, fast corner | met | met, +0.077 ns (rel18: +0.048 ns) | rel25 (c4ae014) |
+| shift and capture | met | met; capture setup +0.353 ns at the slow corner, from host_de to the SE pins of the falling-edge registers | rel25 (c4ae014) |
+| throughput (bench_line_cycles) | at most 2,560 | 2,560 | rel25 (c4ae014) and CI |
+| cells | 32,000 planned, 64,000 ceiling | 27,489 logic cells at synthesis; 42,586 placed, 759,325 um2 | rel25 (c4ae014) |
+| die | at most 2,508 um (6,290,064 um2), 88 pads | 2,484 um | rel25 (c4ae014) |
+| utilization outside the macros | 56% within 2 points | **not met: 58.1% routed** (rel18: 57.4%) | rel25 (c4ae014), own check |
+| scan | 16 chains within 2% in shift cycles | 343 shift cycles on each, 1 lockup latch; shift simulation passes on the final netlist | rel25 (c4ae014), own checks |
+| MBIST | under 50,000 cycles, passes on the final netlist | 21,987 core cycles through the TAP; passes, and names an injected fault in macro 7 | rel25 (c4ae014), own check |
+| routing | no router marker, no antenna violation | none | rel25 (c4ae014) |
+| DRC with density, LVS | clean | clean | rel25 (c4ae014) |
+| static IR at the workload | 1.6% per rail | 0.483% VDD, 0.414% VSS | rel25 (c4ae014) |
+| static IR at the MBIST activity (DR-9) | 1.6% per rail | 0.735% VDD, 0.577% VSS of 1.08 V at 100.0 mW | rel25 (c4ae014), own check |
+| power at the workload | reported | 86.4 mW | rel25 (c4ae014) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside shapes over 5 um | met | rel25 (c4ae014), own check |
+| slew, capacitance | Liberty and SDC | met in every mode and corner (rel23: the jtag_tck pad's output at 1.413 ns and 515.8 fF, before the post-ECO stage buffered it) | rel25 (c4ae014) |
+| clock-pin slew at typical | 150 ps | met | rel25 (c4ae014) |
+| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | **not met in capture: 1.028 ns at the slow corner and 0.760 ns at the typical one** (80 and 11 falling-edge launch registers over), pending; met in the other modes and at the fast corner. In rel18 only the chain heads were capture port registers (0.578 ns) | rel25 (c4ae014) |
+| testbench on RTL, gates and final netlist | all runs pass | 24 of 24 gate runs, 17 of 17 bench items | rel25 (c4ae014) |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | 100% of the mutants and of the control mutants; 99.1% lines, 98.6% branches | rel25 (c4ae014) and CI |
+| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | rel25 (c4ae014), own check |
+| clock-domain crossings | listed, verified where possible | pass | rel25 (c4ae014) |
+| boundary scan against the BSDL | EXTEST and SAMPLE/PRELOAD in BSDL order | passes on the RTL (CI) and the final netlist | rel25 (c4ae014), own check |
+| hand-off views | built and readable | GDS, netlists, LEF, Liberty at 3 corners, SPEF at 3 RC corners, SDC per mode; read back | rel25 (c4ae014), own check |
+| panel start and line slots | every line shown on legal host timing | 17 of 17 bench items, among them the run with a 30-line back porch, 6-line frames, frames of changing length and an offset drop | rel25 (c4ae014) and CI |
+| spare cells | every standard cell within 270 um of a spare of each kind | 48 groups (45 placed, 3 after the ECO), 528 cells; farthest cell 247.0 um from an inverter spare | rel25 (c4ae014), own check |
+| ECO stage | converges within 5 rounds | converged after 2 rounds, +0.078 ns setup and +0.077 ns hold on its own extraction | rel23 (486fe34), whose ECO stage rel25 reused |
 | ECO stage, release 1.2 | converges within 5 rounds | not met: setup -1.761 ns at the slow corner when the bound stopped it | rel20 (9db3efc), flow extraction |
 
-The cell counts differ in what they count. The per-unit synthesis report
-gives 22,399 cells (21,812 in the CANDIDATES sweep of synthesis-1, before the
-TAP controller was counted in), with wide multiplexers mapped as mux2 and
-mux4. The flow's flat synthesis maps the same RTL into 29,917 standard cells,
-and sign-off's synth_cells of 29,981 adds the 64 signal pads. Its logic_cells
-of 27,472 leaves out the 2,429 buffers that the flow removes, the ties and
-the pads. The final database of rel18 holds 42,250 placed cells (41,425 in release-1.0), which add tie cells,
-repair buffers, the clock trees, hold and delay cells, antenna diodes and one
-lockup latch (doc/integration.rst, Cell counts).
+The cell counts differ in what they count. Sign-off's synth_cells of 30,049
+counts the flow's flat synthesis with the 64 signal pads, and its
+logic_cells of 27,489 leaves out the buffers that the flow removes, the ties
+and the pads. The final database of rel25 holds 42,586 placed cells, which
+add tie cells, repair buffers, the clock trees, hold and delay cells,
+antenna diodes, the spares and one lockup latch (doc/integration.rst, Cell
+counts).
 
 ## RTL freeze
 
@@ -154,15 +152,15 @@ at its default of 8 threads.
 
 `make signoff` rebuilds every result from the checkout (synthesis, floorplan
 and scan, placement, clock tree, global route with its repair, detailed
-route, the ECO rounds, GDS and the hand-off views in `build/fbc_chip/views`),
+route, the ECO rounds, the post-ECO clock pad buffers and spare groups, GDS
+and the hand-off views in `build/fbc_chip/views`),
 writes the scan chain definition, the test-mode pin map, the BSDL and the
 spare list anew into `build/fbc_chip/deliverables`, runs
 `signoff run signoff/fbc_chip.toml` and then the project's own checks
 (`make own-checks`), which run whatever sign-off finds. Sign-off judges the
 run's figures against runs/signoff.csv (the record check) and the four
 hand-off files against their committed copies in doc/handoff (the rebuilt
-check). At the head the ECO stage stops at its bound, and with it the
-target. `make signoff SIGNOFF_FLAGS=--record`
+check). `make signoff SIGNOFF_FLAGS=--record`
 renews the record instead. `make release` then runs
 `signoff run signoff/fbc_chip.toml --release` on that build: every check
 again, the lock beside the checkout, and the faults of the configuration,
@@ -173,6 +171,16 @@ routing, 22 of its three fixed ECO rounds and their extractions, and 31 of
 the hand-off files, sign-off and own checks. `make release` then took 31.7
 minutes.
 Rel17, the same flow, took 168.8 minutes on a machine that ran slower.
+Rel25 is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` of c4ae014 in a
+copy of rel23's build folder, whose stages up to the ECO rounds have the
+same inputs. The post-ECO stage took 520 s, the final database and clock
+reports 306 s, the GDS 267 s and the views 288 s. The target was stopped as
+sign-off began, because the new layout changes the hand-off files, and its
+remaining steps ran by hand: `make handoff-update`, then
+`signoff run signoff/fbc_chip.toml --record` (69 minutes, 65 of them DRC,
+beside the own checks and a second sign-off run) and `make -k own-checks`.
+A build of the head from an empty folder has not been run; rel22 took
+8,464 s to its second ECO round.
 
 The own checks cover what the command does not measure: the scan chain
 definition and test-mode pin map written from the final database, the shift simulation through every chain
@@ -239,8 +247,8 @@ Closed:
   previous RTL and passes on the head, and the test-mode constraints of
   host_pclk against jtag_tck and of scan_en (runs/panel-start.rst).
 - RTL freeze, with the die for 56% in the specification (Floorplan, Die
-  outline), now derived from release-1.0's routed cells, and the die built
-  to it (2,484 um, 57.4% routed in rel18).
+  outline), derived from release-1.0's routed cells, and the die built
+  to it (2,484 um, 57.4% routed in rel18, 58.1% in rel25).
 - The flow estimates and extracts at sign-off's RC, and its extraction gives
   sign-off's slack exactly (runs/route-4.rst). Its layer values are fitted
   to the kit's extraction of this design's routes (runs/close-2.rst), and
@@ -249,19 +257,24 @@ Closed:
   three fixed rounds; the head repeats them until an extraction needs no
   repair, at most five (runs/release-1.2.rst).
 - Spare cells: the plan in the specification (Floorplan, Spare cells), the
-  placement stage that inserts them, their list in doc/handoff with its
+  placement stage that inserts them, the post-ECO groups for cells that the
+  later repairs place beyond the reach, their list in doc/handoff with its
   rebuilt check, the integration notes, and `make spare-check` with its
-  release fault, seen to fail on five bad inputs (runs/own-checks.rst).
+  release fault, seen to fail on seven bad inputs (runs/own-checks.rst).
+  It passes on rel25's final database.
 - Scan: 16 chains stitched in placement order, with lockup latches and
   falling-edge heads. Their definition and the test-mode pin map are
   committed in doc/handoff, and sign-off compares them with the ones written
   from the final database. The shift simulation passes on the final
   netlist.
 - Clock trees for core_clk, host_pclk and jtag_tck, with branches of their
-  own for the falling-edge chain heads and the host capture registers; port
-  skew and clock-pin slew met in every mode and corner (rel18); a
-  routed database with no router marker and no antenna violation; a GDS with
-  the kit's seal ring and the flow's fill.
+  own for the falling-edge registers and the host capture registers, and a
+  buffer beside the core_clk and jtag_tck pads; clock-pin slew met in every
+  mode and corner (rel25); a routed database with no router marker and no
+  antenna violation; a GDS with the kit's seal ring and the flow's fill.
+- The layout of the repaired RTL (rel25): setup, hold, slew, capacitance,
+  DRC, LVS, IR, power, crossings, gate simulation and the hand-off files
+  pass at sign-off, and every own check passes but utilization.
 - Fast-corner hold, host capture skew, the jtag_tdo load, antennas and the
   die outline, missed in release-2 and met since release-1.0; utilization,
   port skew and capacitance, missed in release-1.0 and met since rel14;
@@ -270,32 +283,36 @@ Closed:
 - The hand-off views, the BSDL with its testbench, and the integration
   notes.
 - The full sign-off run in every mode and level, SIGNOFF PASS in rel17
-  (recorded in runs/signoff.csv) and again in rel18, the release build of
-  release 1.1, judged against that record. Every check passes, and so do
-  all own checks.
+  and again in rel18, the release build of release 1.1, judged against
+  rel17's record. runs/signoff.csv now holds rel25's figures.
 - The release bars of release 1.1: `signoff run --release` on rel18 passes,
   with the lock, the three hand-off files rebuilt, the record, and a fault
   for each own check planted and caught (runs/release-1.1.rst).
 
 Open:
 
-- The layout of the repaired RTL is not closed, and sign-off has not judged
-  it (signoff/pending). Rel22b's ECO rounds set the macro clock chain on the
-  extraction and delay the clock of late read registers. Its second
-  extraction stood at -0.017 ns on two registers with 5 ns and more to spare
-  on their outgoing paths, which the late-capture step of 3f30e3b covers;
-  that step has not run through a reroute. The next build runs
-  `make signoff` of the head, then `make handoff-update` and a
-  `signoff run --record` for the moved figures (runs/panel-start.rst).
-- The new constraints are not yet judged on a layout: capture now times
-  scan_en to the falling-edge chain heads at half the capture period
-  (-0.001 ns on a trial clock-tree database), and every scan flip-flop is
-  now a capture port register for the port skew check (0.443 ns estimated
-  on that database, against 0.6 ns).
-- doc/handoff (scan chains, test-pin map, BSDL and spare list) and
-  runs/signoff.csv still hold release 1.1's and release 1.2's builds, and
-  doc/integration.rst gives rel18's figures, until a build of the head
-  closes.
+- Capture-mode port skew (signoff/pending). Since capture times scan_en to
+  every SE pin, every core_clk register is a capture port register, and the
+  103 falling-edge registers of the line buffer stand up to 1.028 ns after
+  the core_clk mean at the slow corner and 0.760 ns at the typical one,
+  against 0.6 ns. Their branch cannot simply move earlier: the half-period
+  path from host_de to their SE pins runs through the hold delay cells of
+  host_de and had 0.353 ns to spare, and rel24, with the branch 0.5 ns
+  earlier, still reached 0.629 ns while that path missed (runs/panel-start.rst).
+  A scan_en feed for those registers ahead of the hold cells and a branch
+  balanced on the routes are needed.
+- Utilization outside the macros is 58.1% in rel25, 0.1 point over 56%
+  within 2 points, and `make core-utilization` fails. The repaired line
+  buffer and the spares (6,793 um2, 48 groups) took it over; without the
+  spares it would be 57.6%. The die outline was not changed.
+- Rel25 was not built from an empty folder: it reused rel23's stages up to
+  the ECO rounds, whose inputs are unchanged, and rel23 those of rel22, a
+  clean build of e340dc1 pulled to f0307b6 before its ECO stage. No
+  `make release` has run on the head's build.
+- The ECO round of rel24, with the falling-edge branch step and the clock
+  pad buffer, stays in runs/trials/eco_round_rel24.tcl, outside the build
+  and CI. It is flow/eco_round.tcl of bb33a06 and runs there. The head
+  carries the pad buffer in its post-ECO stage.
 - Release 1.2 is not signed off. The layout with the spares did not close:
   rel20's ECO stage stopped at its bound with setup at -1.761 ns at the slow
   corner (runs/release-1.2.rst).
@@ -304,7 +321,9 @@ Open:
   the fast corner (+0.048 ns, from the host receiver to the boundary-scan
   register in shift and capture, a path that the head no longer checks for
   hold) and capture-mode port skew (0.578 ns against 0.6 ns), all in rel18
-  as in rel17.
+  as in rel17. Rel25's thinnest margins are setup at the slow corner
+  (+0.075 ns), hold at the fast corner (+0.077 ns) and the capture setup
+  from host_de to the falling-edge registers (+0.353 ns).
 - A board must assert jtag_trst_n at power-up, or a start pulse left in the
   TAP could start an MBIST run after the core reset (see the interface
   document, Resets).
