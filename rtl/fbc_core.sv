@@ -48,6 +48,8 @@ module fbc_core #(
   logic         tim_valid;
   logic         host_frame;
   logic         host_line;
+  logic [11:0]  host_h_total;
+  logic         frame_done;
   logic         packet_error;
   logic         range_error;
   logic         line_length_error;
@@ -228,6 +230,8 @@ module fbc_core #(
     .frame_early    (frame_early),
     .frame_take     (frame_take),
     .record_load    (record_load),
+    .host_h_total   (host_h_total),
+    .frame_done     (frame_done),
     .frame_width    (frame_width),
     .frame_h_total  (frame_h_total),
     .frame_h_sync   (frame_h_sync),
@@ -282,6 +286,8 @@ module fbc_core #(
     .frame_early    (frame_early),
     .frame_take     (frame_take),
     .record_load    (record_load),
+    .host_h_total   (host_h_total),
+    .frame_done     (frame_done),
     .frame_width    (frame_width),
     .frame_h_total  (frame_h_total),
     .frame_h_sync   (frame_h_sync),

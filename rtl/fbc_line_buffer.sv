@@ -23,6 +23,8 @@ module fbc_line_buffer (
   output logic         frame_early,      // the record of the due frame follows on record_load
   input  logic         frame_take,
   output logic         record_load,
+  output logic [11:0]  host_h_total,     // the host's line length, measured in the core
+  output logic         frame_done,       // the panel has requested every line of its host frame
   output logic [10:0]  frame_width,
   output logic [11:0]  frame_h_total,
   output logic [11:0]  frame_h_sync,
@@ -82,6 +84,8 @@ module fbc_line_buffer (
   logic                word_live;
   logic                word_accept;
   logic                word_extra;       // beyond the lines that the frame's panel frame shows
+  logic                word_slot_free;
+  logic                early_take;
   logic [7:0]          word_index;
   logic [11:0]         lines_done;
 
@@ -96,6 +100,9 @@ module fbc_line_buffer (
   logic                record_first_lap;
 
   logic [4:0]          host_line_index;  // host lines since line 0 of the frame, saturating
+  logic [12:0]         host_line_cycles; // core cycles since the host's last line start
+  logic [12:0]         host_line_before; // the same for the line before
+  logic [12:0]         host_two_lines;   // mean of the last two lines, in host_pclk cycles
   logic                due_fired;        // this host frame has made a panel frame due
   logic                due_line;
   logic                start_due;
@@ -110,6 +117,7 @@ module fbc_line_buffer (
 
   logic [4:0]          read_slot;
   logic                read_lap;
+  logic signed [12:0] read_distance;    // host lines completed past the read pointer
   logic                read_at_write;    // panel and host on the same line
   logic                read_ahead;       // panel ahead of the host
   logic                line_passed;      // panel passes a slot that is not full
@@ -175,7 +183,9 @@ module fbc_line_buffer (
   assign word_accept = word_valid && !access_blocked;
   assign word_shown = word_sof ? tim_valid : frame_shown;
   assign word_extra = word_sof ? tim_v_active == '0 : lines_done >= frame_v_active;
-  assign word_live = word_sol ? word_shown && !word_extra && !slot_full[write_slot] && (word_sof || !slot_skipped[write_slot])
+  assign early_take = frame_take && frame_early;
+  assign word_slot_free = !slot_full[write_slot] || early_take;
+  assign word_live = word_sol ? word_shown && !word_extra && word_slot_free && (word_sof || !slot_skipped[write_slot])
                               : write_live;
   assign word_index = word_sol ? 8'd0 : write_index;
 
@@ -198,7 +208,7 @@ module fbc_line_buffer (
         if (word_sof) begin
           frame_shown <= tim_valid;
         end
-        if (word_sol && word_shown && !word_extra && slot_full[write_slot]) begin
+        if (word_sol && word_shown && !word_extra && !word_slot_free) begin
           overflow <= 1'b1;
         end
       end else if (access_blocked) begin
@@ -269,7 +279,7 @@ module fbc_line_buffer (
       frame_v_start <= '0;
       frame_v_active <= '0;
     end else if (word_valid && word_sof) begin
-      record_pending <= tim_valid && !await_record;
+      record_pending <= tim_valid && !await_record && !early_take;
       record_first_slot <= write_slot;
       record_first_lap <= write_lap;
       frame_width <= cfg_width;
@@ -288,10 +298,11 @@ module fbc_line_buffer (
   // A panel frame is due when the host starts line offset + 1 of its frame, counting the line of the
   // VSYNC rise as line 0, or at the next line 0 if the frame has fewer lines. The offset can drop at
   // the first pixel below a line already passed, so any later line start is due as well. A due frame
-  // whose first pixel has not come yet starts early with the line timing of the newest record, and
-  // takes the rest of its record with that pixel, so a long back porch does not add to the lag.
+  // whose first pixel has not come yet, or comes in the cycle of the start, starts early on the host's
+  // measured line length and takes its record with that pixel, so a long back porch does not add to
+  // the lag.
   assign due_line = host_line && host_line_index >= cfg_offset && !due_fired;
-  assign early_allowed = record_seen && !sof_in_frame && !(word_valid && word_sof);
+  assign early_allowed = record_seen && !sof_in_frame;
   assign frame_ready = start_due && (record_pending || early_allowed);
   assign frame_early = !record_pending;
 
@@ -336,6 +347,26 @@ module fbc_line_buffer (
     end
   end
 
+  // HOST LINE LENGTH
+  // Two line periods in core cycles, rounded to host_pclk cycles at core_clk/2. The sum of two takes
+  // out the synchronizer's one-cycle uncertainty at the middle line start. A due comes at line 2 at
+  // the earliest, so both lines belong to the due frame.
+  assign host_two_lines = 13'((15'(host_line_cycles) + 15'(host_line_before) + 15'd2) >> 2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_line_cycles <= '0;
+      host_line_before <= '0;
+      host_h_total <= '0;
+    end else if (host_frame || host_line) begin
+      host_line_cycles <= 13'd1;
+      host_line_before <= host_line_cycles;
+      host_h_total <= host_two_lines[12] ? 12'hfff : host_two_lines[11:0];
+    end else if (host_line_cycles != 13'h1fff) begin
+      host_line_cycles <= host_line_cycles + 13'd1;
+    end
+  end
+
   // FRAME IN THE PANEL
   // The first record after the take of a frame started early is that frame's own. Any later
   // record closes the frame in the panel, whose lines beyond the host frame's count are missing.
@@ -347,10 +378,10 @@ module fbc_line_buffer (
       frame_lines <= '0;
       read_count <= '0;
     end else begin
-      record_load <= word_valid && word_sof && await_record && !frame_take;
+      record_load <= word_valid && word_sof && (await_record ? !frame_take : early_take);
       if (frame_take) begin
-        await_record <= frame_early;
-        end_known <= word_valid && word_sof;
+        await_record <= frame_early && !(word_valid && word_sof);
+        end_known <= word_valid && word_sof && !frame_early;
         frame_lines <= lines_done;
         read_count <= '0;
       end else begin
@@ -370,6 +401,7 @@ module fbc_line_buffer (
   end
 
   assign line_beyond = end_known && read_count >= frame_lines;
+  assign frame_done = line_beyond;
 
   // LINE REQUESTS
   // A slot holds the panel's line only with the lap of the read pointer, because a line dropped as
@@ -408,12 +440,26 @@ module fbc_line_buffer (
   end
 
   // PASSED SLOTS
-  // The lap bits order the two pointers, which the offset keeps well under
-  // 24 lines apart. A line starting in the cycle of the pass counts as
-  // started, because its first word is already accepted.
+  // The distance orders the two pointers at any lag, where the lap bits hold only within 24 lines. A
+  // pointer set to the record's first slot stands lines_done lines behind the write pointer. A line
+  // starting in the cycle of the pass counts as started, because its first word is already accepted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_distance <= '0;
+    end else if (early_take) begin
+      read_distance <= 13'(word_valid && word_eol);
+    end else if (frame_take || record_load) begin
+      read_distance <= lines_done == 12'hfff ? 13'sd4095 : $signed({1'b0, lines_done}) + 13'(word_valid && word_eol);
+    end else if (word_valid && word_eol && !line_request && read_distance != 13'sd4095) begin
+      read_distance <= read_distance + 13'sd1;
+    end else if (line_request && !(word_valid && word_eol) && read_distance != -13'sd4096) begin
+      read_distance <= read_distance - 13'sd1;
+    end
+  end
+
   assign line_passed = line_request && !request_slot_full && !line_beyond;
-  assign read_at_write = read_slot == write_slot && read_lap == write_lap;
-  assign read_ahead = read_lap == write_lap ? read_slot > write_slot : read_slot < write_slot;
+  assign read_at_write = read_distance == 13'sd0;
+  assign read_ahead = read_distance < 13'sd0;
   assign line_started = read_at_write && (write_open || (word_valid && word_sol));
 
   // A skipped mark is not cleared by BIST, since the line it drops would

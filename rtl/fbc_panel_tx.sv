@@ -6,6 +6,8 @@ module fbc_panel_tx (
   input  logic        frame_early,
   output logic        frame_take,
   input  logic        record_load,
+  input  logic [11:0] host_h_total,
+  input  logic        frame_done,
   input  logic [10:0] frame_width,
   input  logic [11:0] frame_h_total,
   input  logic [11:0] frame_h_sync,
@@ -75,13 +77,14 @@ module fbc_panel_tx (
   // FRAME START
   // The record is copied only at a frame start, so a new configuration never
   // reaches the tail of the frame that is going out.
-  assign line_end = h_count == h_last;
+  assign line_end = h_count >= h_last;
   assign frame_over = !in_frame || (v_count == v_end && !record_waiting) || v_count == 12'hfff;
   assign frame_take = tick && frame_ready && (!running || (line_end && frame_over));
   assign v_next = v_count + 12'd1;
 
-  // A frame started early keeps the previous line timing and takes its picture geometry with the
-  // record, which comes before the frame reaches line v_start.
+  // A frame started early runs on the host's measured line length and the newest record's sync widths
+  // until its own record comes, which is before the frame reaches line v_start. The record then sets
+  // the whole line and frame timing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       segments <= '0;
@@ -95,14 +98,18 @@ module fbc_panel_tx (
       record_waiting <= 1'b0;
     end else begin
       if (frame_take) begin
-        h_last <= frame_h_total - 12'd1;
-        h_sync <= frame_h_sync;
-        v_sync <= frame_v_sync;
         record_waiting <= frame_early;
       end else if (record_load) begin
         record_waiting <= 1'b0;
       end
+      if (frame_take && frame_early) begin
+        h_last <= host_h_total - 12'd1;
+      end else if (frame_take || record_load) begin
+        h_last <= frame_h_total - 12'd1;
+      end
       if (frame_take || record_load) begin
+        h_sync <= frame_h_sync;
+        v_sync <= frame_v_sync;
         segments <= frame_width[10:4];
         h_start <= frame_h_start;
         h_de_end <= frame_h_start + 12'(frame_width);
@@ -139,9 +146,13 @@ module fbc_panel_tx (
           in_frame <= 1'b0;
           line_vsync <= 1'b0;
           line_active <= 1'b0;
+        end else if (line_active && frame_done) begin
+          // The host frame had fewer lines than its record, so the closing line follows its last.
+          v_count <= v_end;
+          line_active <= 1'b0;
         end else begin
           v_count <= v_next;
-          if (v_next == v_sync) begin
+          if (v_next >= v_sync) begin
             line_vsync <= 1'b0;
           end
           if (v_next == v_start && !record_waiting) begin
