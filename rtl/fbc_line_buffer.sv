@@ -369,7 +369,8 @@ module fbc_line_buffer (
 
   // FRAME IN THE PANEL
   // The first record after the take of a frame started early is that frame's own. Any later
-  // record closes the frame in the panel, whose lines beyond the host frame's count are missing.
+  // record closes the frame in the panel and carries its line count, as the host side counted the
+  // lines. The words that reached the line buffer can be fewer, since a full FIFO drops words.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       await_record <= 1'b0;
@@ -382,7 +383,7 @@ module fbc_line_buffer (
       if (frame_take) begin
         await_record <= frame_early && !(word_valid && word_sof);
         end_known <= word_valid && word_sof && !frame_early;
-        frame_lines <= lines_done;
+        frame_lines <= tim_v_active;
         read_count <= '0;
       end else begin
         if (word_valid && word_sof) begin
@@ -390,7 +391,7 @@ module fbc_line_buffer (
             await_record <= 1'b0;
           end else if (!end_known) begin
             end_known <= 1'b1;
-            frame_lines <= lines_done;
+            frame_lines <= tim_v_active;
           end
         end
         if (line_request && read_count != 12'hfff) begin
