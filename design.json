@@ -89,7 +89,7 @@
       "+test=tap",
       "+test=mbist",
       "+test=stall",
-      "+test=vertical_porch,short_frames,frame_lines"
+      "+test=vertical_porch,short_frames,frame_lines,line_timing,short_after_long,sof_start"
     ]
   },
   "spec": "doc/specification.rst",

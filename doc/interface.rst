@@ -488,7 +488,8 @@ the rising edge of panel_hsync and from line 0 at the start of a panel frame.
        panel_de is low
 
 A panel frame ends one line after its last active line, so it has
-v_start + v_active + 1 lines. Between frames the panel sends blank lines of
+v_start + v_active + 1 lines, or fewer when its host frame has fewer lines
+than v_active (see below). Between frames the panel sends blank lines of
 h_total clocks, with panel_hsync only.
 
 Each panel frame shows one host frame, and its active line j is that frame's
@@ -506,17 +507,20 @@ that begins line offset + 1 or a later line, or when the next frame begins if
 the frame has fewer lines. The offset is the one in force at that line start,
 which is the new frame's own once its first pixel has come. The panel frame
 starts, and loads the record, at the end of the first panel line that ends
-once the frame is due and the panel's previous frame has ended, or at once
-if the panel has sent no frame since reset. The panel thus shows each line offset + 1
+once the frame is due and the panel's previous frame has ended, a line end in
+the cycle in which the frame's first pixel reaches the line buffer included,
+or at once if the panel has sent no frame since reset. The panel thus shows each line offset + 1
 to offset + 2 lines after the host sent it, whatever the vertical blanking,
 so even at offset 20 a line leaves its slot before the host needs the slot
 again. The panel's vertical blanking absorbs the drift between host_pclk and
 core_clk/2.
 
 When v_start is more than offset, the panel frame starts before the host
-frame's first pixel. It then keeps h_total, h_sync and v_sync of the frame
-before, and loads the rest of the record with the first pixel, which always
-comes before the panel reaches line v_start.
+frame's first pixel. Its lines then last as long as the host's last two
+lines, as the core measures them, with h_sync and v_sync of the frame before,
+and it loads the whole record with the first pixel, which always comes
+before the panel reaches line v_start. A change of line length between
+frames thus changes the panel's lines with the host's.
 
 After rst_n, panel_pclk starts to toggle when the core leaves reset. The
 other panel outputs stay low until the first panel frame starts. The first
@@ -526,11 +530,14 @@ is not known. Its lines are not written, so they set neither ``overflow`` nor
 packet and the length of its lines are checked as in any other frame.
 
 A host frame with a different number of lines reaches the panel one frame
-late. The panel frame shows as many lines as the previous host frame had, so
-extra lines are neither written nor shown, and missing lines are sent black
-with ``underflow`` set. Neither takes a slot from the next frame, whose lines
-are shown in their own frame. A panel frame with many missing lines ends
-late, and the next panel frame then starts up to that many lines late.
+late, because its record carries the line count of the frame before. Lines
+beyond that count are neither written nor shown. The frame's own count is
+known once the next host frame's first pixel has come, and the panel frame
+then ends after that many active lines, or after the line that it is sending
+if it has already passed them. Lines that it sends before then and that the
+host frame does not have are missing lines, sent black with ``underflow``
+set. Neither takes a slot from the next frame, whose lines are shown in
+their own frame.
 
 Line buffer
 -----------

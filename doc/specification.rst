@@ -321,7 +321,9 @@ never address the same slot (see below).
 The write slot pointer advances by one for every picture line, written or
 dropped, and wraps from 23 to 0 across frames. The pointer's lap bit, which
 toggles at each wrap, is stored with the line, so a slot names the line it
-holds. A slot is marked full when its last word is written, and empty when
+holds. A signed count of the lines between the two pointers, loaded at each
+panel frame start, tells whether the panel is ahead of the host or behind it
+at any lag. A slot is marked full when its last word is written, and empty when
 the panel has read its last word. A line that starts while its slot is still
 full (the host laps the panel) is dropped: it is not written, the slot keeps
 the older line, and the sticky bit ``overflow`` is set. The panel reads a line
@@ -349,10 +351,12 @@ lines advance the write slot pointer like any other picture line.
 
 The first line of a new host frame clears every skipped mark, so that marks
 left by a shorter previous frame never drop the new frame's lines. That line
-also tells the panel how many lines the frame that it is showing had. Any
-later line of the panel frame is missing: it is sent black with ``underflow``
-set, and no slot is read, emptied or marked, so the new frame's lines in
-those slots wait for their own frame.
+also tells the panel how many lines the frame that it is showing had. A panel
+line sent before then that the frame does not have is missing: it is sent
+black with ``underflow`` set, and no slot is read, emptied or marked, so the
+new frame's lines in those slots wait for their own frame. Once the count is
+known, the panel frame ends after that many active lines, or after the line
+that it is sending if it has already passed them.
 
 Every macro is accessed through ``fbc_sram``. Its inputs (address, data and
 enables of both ports) are launched by falling-edge registers, one shared set
@@ -383,7 +387,10 @@ The panel timing generator counts in panel clocks with the host's measured
 timing: each line lasts h_total clocks, panel_hsync is high for the first
 h_sync clocks, and panel_de is high for ``width`` clocks from clock h_start. A
 panel frame starts with panel_vsync high for v_sync lines, sends v_active
-lines from line v_start on, and ends one line after its last active line.
+lines from line v_start on, or fewer when its host frame turns out shorter
+(see Line buffer), and ends one line after its last active line. A line ends
+at the first clock at or past h_total - 1, so a shorter line length loaded
+during a line still ends it.
 Between frames the generator keeps sending blank lines with panel_hsync.
 
 The host's line starts cross into the core through two toggle
@@ -394,7 +401,7 @@ later, with the offset in force at that start, or at the next line 0 if the
 frame has fewer lines. An offset that falls at the first pixel below a line
 already passed thus makes the next line start due. It starts at the end of the first panel
 line that ends once the frame is due and the panel's previous frame has
-ended, so the panel shows every line offset + 1 to offset + 2 host lines
+ended, a line end in the cycle of the frame's first word included, so the panel shows every line offset + 1 to offset + 2 host lines
 after the host sent it, whatever v_start is. At offset 20 the panel
 therefore reads a line within 23 host lines of its start, with the drift of
 a 4,095-line frame (0.82 lines at 200 ppm) included, before the host starts
@@ -405,10 +412,15 @@ and the lag of the panel behind the host does not grow from frame to frame.
 
 The host side keeps one frame record (first slot, timing and configuration)
 for the panel, made with the frame's first pixel. If that pixel has not come
-when the frame is due (v_start more than offset), the panel starts early with
-the line timing of the newest record (h_total, h_sync, v_sync) and empties
-every slot. It loads the rest of the record when the first pixel comes, at
-least one host line before it reaches line v_start. Otherwise the panel loads
+when the frame is due (v_start more than offset), or comes in the cycle of
+the start, the panel starts early and empties every slot. Its lines then last
+the host's line length as the core measures it: the core counts its cycles
+over the host's last two line periods and rounds the mean to host_pclk
+cycles, which takes out the synchronizer's one-cycle uncertainty at the
+middle line start. Both lines belong to the due frame, since a frame is due
+at its line 2 at the earliest. h_sync and v_sync come from the newest record
+until the first pixel comes, at least one host line before the panel reaches
+line v_start, and the whole record, line timing included, is loaded then. Otherwise the panel loads
 the whole record at its start, and lines of earlier frames that it has not
 read are dropped and their slots emptied. A host frame that starts before the
 panel has taken the previous record replaces it, and the panel skips that
@@ -938,8 +950,8 @@ and above (Metal2 to Metal4 are blocked over it, apart from Metal2 along the
 pin edge), and TopMetal1, the only upright layer there, has 1.64 um lines at
 1.64 um spacing, so its tracks are 3.28 um apart.
 
-The die is the outline below, 2,484 um a side, and the core is what the pad
-ring and the core rings leave of it, 1,764 um a side. Two limits must fit
+The die is the outline below, 2,500 um a side, and the core is what the pad
+ring and the core rings leave of it, 1,780 um a side. Two limits must fit
 inside it:
 
 - Macro row: 2 x 784.48 + 72 + 2 x 25 = 1,691 um across.
@@ -1006,25 +1018,25 @@ goal of 6,290,064 um2 (2,508 um a side).
 
    * - Figure
      - At RTL freeze (release-2)
-     - From release-1.0
+     - From rel25
    * - cells
      - 780,517 um2 after the tree and repair
-     - 731,662 um2 routed (fill excluded)
+     - 759,325 um2 routed, spares included (fill excluded)
    * - macros
      - 1,801,229 um2
      - 1,801,229 um2
    * - core outside the macros at 56%
      - 1,393,780 um2
-     - 1,306,539 um2
+     - 1,355,938 um2
    * - core at 56%
      - 3,195,009 um2, 1,787.5 um a side
-     - 3,107,768 um2, 1,762.9 um a side
+     - 3,157,167 um2, 1,776.8 um a side
    * - die at 56%
      - 1,787.5 + 2 x 360 = 2,508 um a side
-     - 1,762.9 + 2 x 360 = 2,483 um, built as 2,484 um
+     - 1,776.8 + 2 x 360 = 2,497 um, built as 2,500 um
    * - core as built
      - 1,788.0 x 1,787.9 um (release-1.0)
-     - 1,764.0 x 1,761.5 um
+     - 1,764.0 x 1,761.5 um in the die of 2,484 um (rel25)
 
 Release-2 was built to a 40% growth allowance instead, in a die of 2,522 um
 with a core of 1,801.4 x 1,799.3 um, and reached 54.9% after its ECO. The

@@ -63,8 +63,8 @@ set core_by_pads [expr {$die_by_pads - 2 * $core_margin}]
 
 # The die holds the routed cells at 56% outside the macros. The outline fixed at RTL freeze, 2,508 um,
 # counted the cells after the tree of release-2 (780,517 um2). The routed cells of rel25, spares
-# included, came to 759,325 um2, which is 58.1% in the die of 2,484 um, and 56% of them gives 2,500 um
-# (the specification's "Die outline"). The macro row and the pad ring must fit inside it.
+# included, came to 759,325 um2, which is 58.1% in the die of 2,484 um. 56% of them gives 2,497 um,
+# built as 2,500 um for the cells of the repaired panel start (the specification's "Die outline"). The macro row and the pad ring must fit inside it.
 set die_side 2500
 set core_side [expr {$die_side - 2 * $core_margin}]
 require {$core_side >= $core_by_macro_row} "the macro row needs a core of $core_by_macro_row um"

@@ -13,6 +13,8 @@ module fbc_chip_tb;
   localparam real         TCK_PERIOD    = 50.0;
   localparam int          START_LATENCY = 16;       // core cycles from a due host_hsync rise to panel_vsync, beyond the line wait
   localparam int          LAPPED_LIMIT  = 1;        // latest first black line of the lapped frame
+  localparam int          SOF_HSYNC_LOW  = 71;      // core cycles from a first pixel to the panel_hsync rise
+  localparam int          SOF_HSYNC_HIGH = 77;      // after a line end with the first word
 
   // PINS
   // Logic that reads a variable written only from a class method is not
@@ -206,8 +208,13 @@ module fbc_chip_tb;
     int      host_lines    = 0;      // lines that the host frame has, black after them
     int      other_lines   = 0;
     int      wrong_lines   = 0;
-    real     lag_lowest    = 0.0;    // host lines from sending to showing
+    real     lag_lowest    = 0.0;    // host lines of the frame from sending to showing
     real     lag_highest   = 0.0;
+    int      lines_least   = -1;     // fewest lines, where the frame may end short
+    int      line_total    = 0;      // clocks of a line with DE, 0 for h_total
+    int      vsync_total   = 0;      // clocks of panel_vsync, 0 for v_sync lines of h_total, -1 not checked
+    int      host_line0    = -1;     // index of the host frame's line 0 in host_line_starts
+    int      panel_line0   = -1;     // index of the panel frame's line 0 in panel_line_starts
   endclass
 
   frame_check  expected_frames[$];
@@ -227,6 +234,9 @@ module fbc_chip_tb;
   bit          line_had_de        = 1'b0;
   realtime     panel_de_time      = 0.0;
   realtime     host_line_times[int];      // first pixel of each tagged host line
+  realtime     host_line_starts[$];       // host_hsync rise of every host line
+  realtime     panel_line_starts[$];      // panel_hsync rise of every panel line
+  int          de_line_total      = 0;    // expected clocks of the line in which panel_de rose
 
   // Host timing, in host_pclk cycles and lines
   int h_total       = 1344;
@@ -336,7 +346,7 @@ module fbc_chip_tb;
       frame.black_lines++;
     end
     if (shown == wanted && shown >= 0) begin
-      lag = (panel_de_time - host_line_times[shown]) / (h_total * host_period);
+      lag = (panel_de_time - host_line_times[shown]) / ((frame.line_total != 0 ? frame.line_total : h_total) * host_period);
       if (frame.exact_lines == 0 || lag < frame.lag_lowest) begin
         frame.lag_lowest = lag;
       end
@@ -356,7 +366,8 @@ module fbc_chip_tb;
   endfunction
 
   function automatic void frame_finish(frame_check frame);
-    if (frame.lines != frame.image.height) begin
+    int least = frame.lines_least >= 0 ? frame.lines_least : frame.image.height;
+    if (frame.lines < least || frame.lines > frame.image.height) begin
       fail($sformatf("panel frame of %s ended after %0d of %0d lines", frame.image.name, frame.lines, frame.image.height));
     end
     if (frame.wrong_lines > 3) begin
@@ -381,6 +392,7 @@ module fbc_chip_tb;
     end
     if (current_frame != null) begin
       current_frame.panel_start = $realtime;
+      current_frame.panel_line0 = panel_line_starts.size() - 1;
     end
   endfunction
 
@@ -399,7 +411,9 @@ module fbc_chip_tb;
     y = frame.lines;
     frame.lines++;
     if (y >= frame.image.height) begin
-      fail($sformatf("panel frame of %s has an extra line %0d", frame.image.name, y));
+      if (y == frame.image.height) begin
+        fail($sformatf("panel frame of %s has an extra line %0d", frame.image.name, y));
+      end
       return;
     end
     if (panel_line.size() != frame.image.width) begin
@@ -438,7 +452,9 @@ module fbc_chip_tb;
         end
       end
     end
-    if (frame.lines == frame.image.height) begin
+    // A frame that may end short stays open to its successor, so that lines
+    // beyond the most it may have show as extra lines.
+    if (frame.lines == frame.image.height && (frame.lines_least < 0 || frame.lines_least == frame.image.height)) begin
       frame_finish(frame);
       current_frame = null;
     end
@@ -455,8 +471,9 @@ module fbc_chip_tb;
     bit          vsync_last = sample_last[24];
 
     if (hsync && !hsync_last) begin
-      if (timing_check && line_had_de && line_clock != h_total) begin
-        fail($sformatf("panel line lasted %0d clocks, expected h_total %0d", line_clock, h_total));
+      panel_line_starts.push_back($realtime);
+      if (timing_check && line_had_de && line_clock != de_line_total) begin
+        fail($sformatf("panel line lasted %0d clocks, expected h_total %0d", line_clock, de_line_total));
       end
       line_clock = 0;
       line_had_de = 1'b0;
@@ -469,8 +486,14 @@ module fbc_chip_tb;
       panel_frame_start();
       vsync_clocks = 0;
     end
-    if (!vsync && vsync_last && timing_check && vsync_clocks != v_sync_lines * h_total) begin
-      fail($sformatf("panel_vsync was high for %0d clocks, expected %0d lines of %0d", vsync_clocks, v_sync_lines, h_total));
+    if (!vsync && vsync_last && timing_check) begin
+      if (current_frame == null || current_frame.vsync_total == 0) begin
+        if (vsync_clocks != v_sync_lines * h_total) begin
+          fail($sformatf("panel_vsync was high for %0d clocks, expected %0d lines of %0d", vsync_clocks, v_sync_lines, h_total));
+        end
+      end else if (current_frame.vsync_total > 0 && vsync_clocks != current_frame.vsync_total) begin
+        fail($sformatf("panel_vsync was high for %0d clocks, expected %0d", vsync_clocks, current_frame.vsync_total));
+      end
     end
     if (vsync) begin
       vsync_clocks++;
@@ -483,6 +506,7 @@ module fbc_chip_tb;
       panel_line.delete();
       line_had_de = 1'b1;
       panel_de_time = $realtime;
+      de_line_total = current_frame != null && current_frame.line_total != 0 ? current_frame.line_total : h_total;
     end
     if (de) begin
       panel_line.push_back(data);
@@ -593,6 +617,12 @@ module fbc_chip_tb;
   realtime host_vsync_time  = 0.0;
   realtime host_de_time     = 0.0;
   int      tagged_lines     = 0;      // host line number of the next tagged line
+
+  // The bench's delays are whole picoseconds, so host_period = 2 * core_period
+  // leaves host_pclk slightly slow. This period is core_clk/2 exactly.
+  function automatic real exact_host_period();
+    return 4.0 * $rtoi(core_period * 500.0 + 0.5) / 1000.0;
+  endfunction
 
   function automatic void set_host_timing(int width);
     h_total = width + 64;
@@ -757,6 +787,7 @@ module fbc_chip_tb;
           if (vsync && !host_vsync) begin
             host_vsync_time = $realtime;
           end
+          host_line_starts.push_back($realtime);
           ->host_line_start;
         end
         host_hsync = c < h_sync;
@@ -825,11 +856,11 @@ module fbc_chip_tb;
     endtask
 
     // A frame of tagged lines, numbered on from tagged_lines
-    task host_tagged_frame(int lines, int width, words_t packet);
+    task host_tagged_frame(int lines, int width, words_t packet, int back_lines = -1);
       for (int line = 0; line < v_sync_lines; line++) begin
         host_line(1'b1, line == 0 ? packet : no_words);
       end
-      host_blank(v_back_lines);
+      host_blank(back_lines < 0 ? v_back_lines : back_lines);
       for (int y = 0; y < lines; y++) begin
         host_line_number = y;
         host_line(1'b0, tagged_row(tagged_lines, width));
@@ -1518,9 +1549,10 @@ module fbc_chip_tb;
       words_t  long_lag  = make_packet(256, 8, 192);
       image_t  lapped_in = skewed_image(config_a_in, 48);
       image_t  lapped_out = skewed_image(config_a_out, 48);
-      words_t  skip_offset = make_packet(32, 4, 192);
+      words_t  tagged_offset = make_packet(32, 4, 192);
+      words_t  skip_offset = make_packet(32, 20, 192);
       frame_check check;
-      frame_check skipped[$];
+      frame_check frames[$];
       status_t status;
       int      exact = 0;
       int      black = 0;
@@ -1581,25 +1613,31 @@ module fbc_chip_tb;
       expect_equal("STATUS underflow after the lapped frame", status.underflow, 1);
       expect_equal("STATUS overflow after the lapped frame", status.overflow, 0);
 
-      // Skipped frames. The panel frame of the first 4-line frame has the 40
-      // lines of the frame before it, so it runs 44 lines, from line 5 of
-      // its host frame to line 9 or 10 of the fifth one. The next three
-      // 4-line frames make their records while it runs and are replaced, so
-      // the panel goes on with the 12-line frame after them. That frame makes
-      // its due before the panel frame ends and shows its first 4 lines.
-      $display("underflow: frames replaced before the panel takes them");
+      // Short frame after a long one. The panel frame of the first 4-line
+      // frame has the record's 40 lines and starts in line 5 of its host
+      // frame, so it sends its line j in line 8 + j. The next frame's first
+      // word comes in line 13, while the panel sends line 5. Lines 4 and 5 are
+      // missing, and the closing line ends as the next frame becomes due, so
+      // no frame is skipped and none shows a line more than offset + 2 lines
+      // after the host sent it.
+      $display("underflow: short frame after a long one");
       h_total = 108;
+      v_sync_lines = 2;
+      v_back_lines = 1;
       v_front_lines = 3;
       host_period = 2.0 * core_period;
       timing_check = 1'b0;
       reset_in_traffic();
       tagged_lines = 0;
       host_line_times.delete();
-      host_tagged_frame(40, 32, skip_offset);
+      host_tagged_frame(40, 32, tagged_offset);
       timing_check = 1'b1;
-      skipped.push_back(expect_tagged("first 4-line frame", 32, 40, 4, 40));
-      skipped.push_back(expect_tagged("12-line frame after the skipped ones", 32, 56, 12, 4));
-      skipped.push_back(expect_tagged("next 12-line frame", 32, 68, 12, 12));
+      frames.push_back(expect_tagged("first 4-line frame", 32, 40, 4, 6));
+      frames.push_back(expect_tagged("second 4-line frame", 32, 44, 4, 4));
+      frames.push_back(expect_tagged("third 4-line frame", 32, 48, 4, 4));
+      frames.push_back(expect_tagged("fourth 4-line frame", 32, 52, 4, 4));
+      frames.push_back(expect_tagged("first 12-line frame", 32, 56, 12, 4));
+      frames.push_back(expect_tagged("second 12-line frame", 32, 68, 12, 12));
       repeat (4) begin
         host_tagged_frame(4, 32, no_words);
       end
@@ -1607,9 +1645,50 @@ module fbc_chip_tb;
         host_tagged_frame(12, 32, no_words);
       end
       host_until_panel_done();
-      tagged_summary("skipped frames", skipped, 1'b1);
+      tagged_summary("short frame", frames, 1'b1);
+      foreach (frames[i]) begin
+        if (frames[i].exact_lines != 0 && frames[i].lag_highest > 6.0 + START_LATENCY / (2.0 * h_total)) begin
+          fail($sformatf("panel frame of %s shows its lines up to %0.2f host lines late, expected at most offset + 2",
+                         frames[i].image.name, frames[i].lag_highest));
+        end
+      end
       read_status(status);
       expect_sticky(status, 0, 1, 0, 0, 0, 0);
+
+      // Frames replaced before the panel takes them. At offset 20 the panel
+      // frame of the 40-line frame ends 23 lines after the host's last line.
+      // Without a front porch the three 1-line frames and the 5-line frame make
+      // their records in that time, so the first three are replaced and
+      // skipped. The 5-line frame is due when the next frame begins, before
+      // the panel is free, and shows the one line of the record that the last
+      // skipped frame left. The first 12-line frame shows the 5 lines of its
+      // record and the second one all 12.
+      $display("underflow: frames replaced before the panel takes them");
+      v_front_lines = 0;
+      timing_check = 1'b0;
+      reset_in_traffic();
+      tagged_lines = 0;
+      host_line_times.delete();
+      frames.delete();
+      host_tagged_frame(40, 32, skip_offset);
+      timing_check = 1'b1;
+      frames.push_back(expect_tagged("40-line frame", 32, 40, 40, 40));
+      frames.push_back(expect_tagged("5-line frame after the skipped ones", 32, 83, 5, 1));
+      frames.push_back(expect_tagged("first 12-line frame", 32, 88, 12, 5));
+      frames.push_back(expect_tagged("second 12-line frame", 32, 100, 12, 12));
+      host_tagged_frame(40, 32, no_words);
+      repeat (3) begin
+        host_tagged_frame(1, 32, no_words);
+      end
+      host_tagged_frame(5, 32, no_words);
+      repeat (2) begin
+        host_tagged_frame(12, 32, no_words);
+      end
+      host_until_panel_done();
+      tagged_summary("skipped frames", frames, 1'b1);
+      read_status(status);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+      v_front_lines = 3;
     endtask
 
     // RESETS
@@ -2330,18 +2409,25 @@ module fbc_chip_tb;
     // LINE ORDER
     // One host stream after rst_n, with the host timing set beforehand. The
     // first frame carries the packet and is not shown. The panel frame of
-    // each later frame has as many active lines as the frame before it.
-    task tagged_input(string name, int width, words_t packet, int heights[$], output frame_check checks[$]);
+    // each later frame f has shown[f - 1] active lines. A frame takes its
+    // back porch from back_porches, or from v_back_lines if that is empty.
+    task tagged_input(string name, int width, words_t packet, int heights[$], int back_porches[$], int shown[$],
+                      output frame_check checks[$]);
+      if (shown.size() != heights.size() - 1 || (back_porches.size() != 0 && back_porches.size() != heights.size())) begin
+        fail($sformatf("%s: %0d host frames with %0d back porches and %0d panel frames", name, heights.size(),
+                       back_porches.size(), shown.size()));
+        return;
+      end
       timing_check = 1'b0;
       reset_in_traffic();
       tagged_lines = 0;
       host_line_times.delete();
       checks.delete();
-      host_tagged_frame(heights[0], width, packet);
+      host_tagged_frame(heights[0], width, packet, back_porches.size() != 0 ? back_porches[0] : -1);
       timing_check = 1'b1;
       for (int f = 1; f < heights.size(); f++) begin
-        checks.push_back(expect_tagged($sformatf("%s frame %0d", name, f), width, tagged_lines, heights[f], heights[f - 1]));
-        host_tagged_frame(heights[f], width, no_words);
+        checks.push_back(expect_tagged($sformatf("%s frame %0d", name, f), width, tagged_lines, heights[f], shown[f - 1]));
+        host_tagged_frame(heights[f], width, no_words, back_porches.size() != 0 ? back_porches[f] : -1);
       end
       host_until_panel_done();
     endtask
@@ -2388,10 +2474,10 @@ module fbc_chip_tb;
       end
     endtask
 
-    task tagged_case(string name, int width, int offset, int budget, int heights[$], bit lag_bounded,
-                     output status_t status);
+    task tagged_case(string name, int width, int offset, int budget, int heights[$], int back_porches[$], int shown[$],
+                     bit lag_bounded, output status_t status);
       frame_check checks[$];
-      tagged_input(name, width, make_packet(width, offset, budget), heights, checks);
+      tagged_input(name, width, make_packet(width, offset, budget), heights, back_porches, shown, checks);
       tagged_summary(name, checks, lag_bounded);
       read_status(status);
       $display("%s: overflow %0d, underflow %0d", name, status.overflow, status.underflow);
@@ -2408,20 +2494,20 @@ module fbc_chip_tb;
       v_back_lines = 25;
       v_front_lines = 3;
       host_period = 2.0 * core_period;
-      tagged_case("vertical_porch A", 64, 20, 192, '{40, 40, 40, 40}, 1'b1, status);
+      tagged_case("vertical_porch A", 64, 20, 192, '{40, 40, 40, 40}, '{}, '{40, 40, 40}, 1'b1, status);
       expect_sticky(status, 0, 0, 0, 0, 0, 0);
 
       // v_start 23 with a host 200 ppm slow, at the edge of the legal range
       v_back_lines = 18;
       host_period = 2.0 * core_period * 1.0002;
-      tagged_case("vertical_porch slow host", 64, 20, 192, '{60, 60, 60, 60}, 1'b1, status);
+      tagged_case("vertical_porch slow host", 64, 20, 192, '{60, 60, 60, 60}, '{}, '{60, 60, 60}, 1'b1, status);
       expect_sticky(status, 0, 0, 0, 0, 0, 0);
 
       // CEA-861 1280x720 vertical timing at the reset offset
       v_back_lines = 20;
       v_front_lines = 5;
       host_period = 2.0 * core_period;
-      tagged_case("vertical_porch B", 64, 12, 192, '{60, 60, 60}, 1'b1, status);
+      tagged_case("vertical_porch B", 64, 12, 192, '{60, 60, 60}, '{}, '{60, 60}, 1'b1, status);
       expect_sticky(status, 0, 0, 0, 0, 0, 0);
     endtask
 
@@ -2434,7 +2520,7 @@ module fbc_chip_tb;
       v_back_lines = 1;
       v_front_lines = 2;
       host_period = 2.0 * core_period;
-      tagged_case("short_frames", 32, 20, 192, '{6, 6, 6, 6, 6, 6}, 1'b1, status);
+      tagged_case("short_frames", 32, 20, 192, '{6, 6, 6, 6, 6, 6}, '{}, '{6, 6, 6, 6, 6}, 1'b1, status);
       expect_sticky(status, 0, 0, 0, 0, 0, 0);
     endtask
 
@@ -2442,32 +2528,43 @@ module fbc_chip_tb;
     task test_frame_lines();
       status_t status;
 
-      // The panel frame of the 5-line frame passes the slots of the next
-      // frame's lines 0 to 7 while the host writes them.
+      // The panel frame of the 5-line frame sends its line j in line 11 + j of
+      // that host frame. The next frame has a back porch of five lines, so its
+      // first word comes in line 19, while the panel sends line 8. Lines 5 to
+      // 8 are missing and pass the slots of the next frame's lines 0 to 3
+      // before the host writes them, and the frame ends after line 8. The next
+      // frame starts three lines late and shows the five lines of its record.
+      // The host runs 0.2% fast. The first panel frame starts as soon as it
+      // is due, so a later due comes within a few core cycles of a panel line
+      // end, and one that just missed it would start the 5-line frame's panel
+      // frame a line late and change its missing lines.
       h_total = 113;
       v_sync_lines = 3;
       v_back_lines = 1;
       v_front_lines = 2;
-      host_period = 2.0 * core_period;
-      tagged_case("frame_lines A", 32, 6, 173, '{13, 13, 5, 13, 13}, 1'b1, status);
+      host_period = 2.0 * core_period * 0.998;
+      tagged_case("frame_lines A", 32, 6, 173, '{13, 13, 5, 13, 13}, '{1, 1, 1, 5, 1}, '{13, 9, 5, 13}, 1'b1, status);
       expect_sticky(status, 0, 1, 0, 0, 0, 0);
 
-      // Line 6 of the 6-line frame's panel frame meets the next frame's line 0,
-      // complete. That panel frame lasts 23 lines longer than its host frame,
-      // so the next frame's six lines are shown more than 24 host lines after
-      // the host sent them. They are still in their slots, because the lines
-      // of that frame beyond the six are not written.
+      // The next frame's first word tells the 6-line frame's count while the
+      // panel sends that frame's line 3, so its panel frame ends after line 5
+      // with no missing line. The next frame's record has 6 lines, and the
+      // other 24 lines of that frame are neither written nor shown.
       h_total = 92;
       v_sync_lines = 1;
-      tagged_case("frame_lines B", 16, 6, 192, '{30, 30, 6, 30, 30}, 1'b0, status);
-      expect_sticky(status, 0, 1, 0, 0, 0, 0);
+      host_period = 2.0 * core_period;
+      tagged_case("frame_lines B", 16, 6, 192, '{30, 30, 6, 30, 30}, '{}, '{30, 6, 6, 30}, 1'b1, status);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
 
-      // Line 11 of each 11-line frame's panel frame is missing
+      // An 11-line frame's count is known while the panel sends its line 9, so
+      // its panel frame ends after line 10. No frame follows the last one, so
+      // its count never becomes known and line 11 of the record is missing.
       h_total = 140;
       v_sync_lines = 2;
       v_back_lines = 2;
       v_front_lines = 3;
-      tagged_case("frame_lines alternating", 64, 8, 192, '{12, 11, 12, 11, 12, 11}, 1'b1, status);
+      tagged_case("frame_lines alternating", 64, 8, 192, '{12, 11, 12, 11, 12, 11}, '{}, '{11, 11, 11, 11, 12}, 1'b1,
+                  status);
       expect_sticky(status, 0, 1, 0, 0, 0, 0);
     endtask
 
@@ -2545,6 +2642,249 @@ module fbc_chip_tb;
       expect_config(status, width, offsets[offsets.size() - 1], 192);
     endtask
 
+    // FRAME STARTS AND LAG
+    // A panel frame starts at the end of the first panel line that ends once
+    // the frame is due and the previous panel frame has ended, or at once for
+    // the first frame after rst_n. The frame is due at the host_hsync rise of
+    // its line offset + 1. A panel frame ends after v_start lines, its active
+    // lines (no more than its host frame has) and one closing line. Where the
+    // due sets the start, every line is shown offset + 1 to offset + 2 host
+    // lines after the host sent it, plus the start latency.
+    task frame_timing(string name, frame_check checks[$], int offset, int v_start);
+      frame_check frame;
+      frame_check previous;
+      realtime    due;
+      realtime    ended;
+      realtime    earliest;
+      realtime    latest;
+      realtime    late_due;
+      real        margin;
+      int         active;
+      int         end_line;
+      bit         due_sets;
+      string      limit;
+
+      foreach (checks[i]) begin
+        frame = checks[i];
+        due = host_line_starts[frame.host_line0 + offset + 1];
+        late_due = due + START_LATENCY * core_period;
+        due_sets = 1'b1;
+        earliest = due;
+        latest = late_due;
+        if (i != 0) begin
+          previous = checks[i - 1];
+          if (previous.panel_line0 < 0) begin
+            continue;
+          end
+          active = previous.lines_least >= 0 ? previous.lines_least : previous.image.height;
+          end_line = previous.panel_line0 + v_start + active + 1;
+          if (end_line >= panel_line_starts.size()) begin
+            fail($sformatf("%s: the panel frame of %s did not end", name, previous.image.name));
+            continue;
+          end
+          ended = panel_line_starts[end_line];
+          due_sets = late_due > ended;
+          earliest = due > ended ? due : ended;
+          latest = due_sets ? late_due + 2 * previous.line_total * core_period : ended + core_period;
+        end
+        if (frame.panel_line0 < 0) begin
+          fail($sformatf("%s: the panel frame of %s never started", name, frame.image.name));
+          continue;
+        end
+
+        margin = START_LATENCY * core_period / (frame.line_total * host_period);
+        limit = due_sets ? "its due" : "the end of the frame before";
+        $display("%s: frame %0d starts %0.3f panel lines after %s, %0d lines, %0d as sent, %0d black, lag %0.2f to %0.2f host lines",
+                 name, i + 1, (frame.panel_start - earliest) / (2 * frame.line_total * core_period), limit,
+                 frame.lines, frame.exact_lines, frame.black_lines, frame.lag_lowest, frame.lag_highest);
+        if (frame.panel_start < earliest || frame.panel_start > latest) begin
+          fail($sformatf("%s: the panel frame of %s starts %0.1f ns after its due, expected %0.1f to %0.1f ns",
+                         name, frame.image.name, frame.panel_start - due, earliest - due, latest - due));
+        end
+        if (due_sets && frame.exact_lines != 0
+            && (frame.lag_lowest < offset + 1 || frame.lag_highest > offset + 2 + margin)) begin
+          fail($sformatf("%s: lines of %s shown %0.2f to %0.2f host lines after the host sent them, expected %0d to %0d",
+                         name, frame.image.name, frame.lag_lowest, frame.lag_highest, offset + 1, offset + 2));
+        end
+      end
+    endtask
+
+    // One host stream after rst_n in which width and line length can change
+    // from frame to frame, with a packet in each frame of a new width. A host
+    // frame shorter than the one before may have up to missing_allowed black
+    // lines after its own in its panel frame.
+    task timed_input(string name, int offset, int widths[$], int totals[$], int heights[$], int missing_allowed,
+                     output frame_check checks[$]);
+      frame_check check;
+      words_t     packet;
+      int         panel_lines;
+
+      timing_check = 1'b0;
+      reset_in_traffic();
+      tagged_lines = 0;
+      host_line_times.delete();
+      host_line_starts.delete();
+      panel_line_starts.delete();
+      checks.delete();
+      h_total = totals[0];
+      host_tagged_frame(heights[0], widths[0], make_packet(widths[0], offset, 192));
+
+      timing_check = 1'b1;
+      for (int f = 1; f < heights.size(); f++) begin
+        panel_lines = heights[f - 1];
+        if (heights[f] + missing_allowed < panel_lines) begin
+          panel_lines = heights[f] + missing_allowed;
+        end
+        check = expect_tagged($sformatf("%s frame %0d", name, f), widths[f], tagged_lines, heights[f], panel_lines);
+        check.lines_least = heights[f] < heights[f - 1] ? heights[f] : heights[f - 1];
+        check.line_total = totals[f];
+        check.vsync_total = totals[f] == totals[f - 1] ? v_sync_lines * totals[f] : -1;
+        check.host_line0 = host_line_starts.size();
+        checks.push_back(check);
+        packet = widths[f] != widths[f - 1] ? make_packet(widths[f], offset, 192) : no_words;
+        h_total = totals[f];
+        host_tagged_frame(heights[f], widths[f], packet);
+      end
+      host_until_panel_done();
+    endtask
+
+    // LINE TIMING
+    // At v_start 10 every frame is due before its first pixel and starts
+    // early, so the frame of a new line length starts before its record.
+    task line_timing_case(string name, int offset, int widths[$], int totals[$], int heights[$]);
+      frame_check checks[$];
+      status_t    status;
+      int         test_base = error_base;
+
+      // Errors are listed up to the limit for each case
+      error_base = errors;
+      timed_input(name, offset, widths, totals, heights, 0, checks);
+      tagged_summary(name, checks, 1'b1);
+      frame_timing(name, checks, offset, v_sync_lines + v_back_lines);
+      read_status(status);
+      $display("%s: overflow %0d, underflow %0d", name, status.overflow, status.underflow);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+      expect_config(status, widths[widths.size() - 1], offset, 192);
+      error_base = test_base;
+    endtask
+
+    task test_line_timing();
+      v_sync_lines = 2;
+      v_back_lines = 8;
+      v_front_lines = 2;
+      host_period = exact_host_period();
+      line_timing_case("line_timing A", 4, '{64, 64, 64, 256, 256, 256}, '{140, 140, 140, 320, 320, 320},
+                       '{20, 20, 20, 20, 20, 20});
+      line_timing_case("line_timing B", 8, '{16, 16, 16, 96, 96, 96}, '{74, 74, 74, 152, 152, 152},
+                       '{20, 20, 20, 20, 20, 20});
+
+      // The last frame of long lines ends its panel frame about ten short
+      // host lines into the next frame, so the next frames start when the one
+      // before ends, and the lag falls by a line with every frame.
+      line_timing_case("line_timing C", 4, '{256, 256, 256, 64, 64, 64}, '{320, 320, 320, 140, 140, 140},
+                       '{40, 40, 40, 40, 40, 40});
+    endtask
+
+    // SHORT AFTER LONG
+    // The panel frame of the first 40-line frame learns its length from the
+    // next frame's first pixel, which comes in about the panel line after
+    // its last active line. That line may go out black and then closes the
+    // frame.
+    task test_short_after_long();
+      frame_check checks[$];
+      status_t    status;
+
+      v_sync_lines = 1;
+      v_back_lines = 2;
+      v_front_lines = 2;
+      host_period = exact_host_period();
+      timed_input("short_after_long", 4, '{32, 32, 32, 32, 32, 32}, '{96, 96, 96, 96, 96, 96},
+                  '{120, 120, 40, 40, 40, 40}, 1, checks);
+      tagged_summary("short_after_long", checks, 1'b1);
+      frame_timing("short_after_long", checks, 4, v_sync_lines + v_back_lines);
+      read_status(status);
+      $display("short_after_long: %0d black lines after the 40-line frame, overflow %0d, underflow %0d",
+               checks[1].black_lines, status.overflow, status.underflow);
+      expect_sticky(status, 0, checks[1].black_lines != 0, 0, 0, 0, 0);
+      expect_config(status, 32, 4, 192);
+    endtask
+
+    // SOF START
+    // Every frame is due at its line 2, which holds its first pixel. A pause
+    // of one host cycle before a frame moves the host's lines two core cycles
+    // later against the panel's, so the panel line end walks back across the
+    // cycle in which the frame's first word reaches the line buffer. The
+    // ports do not show that cycle. On the RTL a line end in it is followed
+    // by a panel_hsync rise SOF_HSYNC_LOW to SOF_HSYNC_HIGH core cycles after
+    // the host drives the first pixel (host_pclk exactly core_clk/2, this
+    // bench's phase). Both the line end and the first word fall in cycles at
+    // whose end panel_pclk rises, so a walk in steps of two cycles from
+    // beyond that window to before it meets the first word once.
+    task host_pause(int cycles);
+      repeat (cycles) begin
+        @(negedge host_pclk);
+      end
+    endtask
+
+    task test_sof_start();
+      int         pauses[$] = '{0, 79, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+      frame_check checks[$];
+      frame_check check;
+      realtime    first_pixel[$];
+      int         hsync_after[$];
+      int         k;
+      bit         steady = 1'b1;
+      status_t    status;
+
+      h_total = 156;
+      v_sync_lines = 2;
+      v_back_lines = 0;
+      v_front_lines = 3;
+      host_period = exact_host_period();
+      timing_check = 1'b0;
+      reset_in_traffic();
+      tagged_lines = 0;
+      host_line_times.delete();
+      host_line_starts.delete();
+      panel_line_starts.delete();
+      host_tagged_frame(6, 64, make_packet(64, 1, 192));
+
+      timing_check = 1'b1;
+      foreach (pauses[f]) begin
+        host_pause(pauses[f]);
+        check = expect_tagged($sformatf("sof_start frame %0d", f + 1), 64, tagged_lines, 6, 6);
+        check.line_total = h_total;
+        check.host_line0 = host_line_starts.size();
+        checks.push_back(check);
+        host_tagged_frame(6, 64, no_words);
+        first_pixel.push_back(host_line_times[tagged_lines - 6]);
+      end
+      host_until_panel_done();
+      tagged_summary("sof_start", checks, 1'b1);
+      frame_timing("sof_start", checks, 1, 2);
+
+      // Walk of the line end
+      foreach (first_pixel[f]) begin
+        k = 0;
+        while (k < panel_line_starts.size() && panel_line_starts[k] < first_pixel[f]) begin
+          k++;
+        end
+        hsync_after.push_back(k < panel_line_starts.size() ? int'($floor((panel_line_starts[k] - first_pixel[f]) / core_period)) : -1);
+        $display("sof_start: frame %0d, first panel_hsync rise %0d core cycles after the first pixel", f + 1, hsync_after[f]);
+        if (f >= 2 && hsync_after[f] != hsync_after[f - 1] - 2) begin
+          steady = 1'b0;
+        end
+      end
+      if (!steady || hsync_after[1] < SOF_HSYNC_HIGH + 2 || hsync_after[hsync_after.size() - 1] > SOF_HSYNC_LOW - 2) begin
+        fail($sformatf("sof_start: the panel_hsync rises did not walk from %0d to %0d core cycles after the first pixel in steps of two, so no line end surely met a first word",
+                       SOF_HSYNC_HIGH + 2, SOF_HSYNC_LOW - 2));
+      end
+
+      read_status(status);
+      $display("sof_start: overflow %0d, underflow %0d", status.overflow, status.underflow);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+    endtask
+
     task run_test(string name);
       case (name)
         "workload":       test_workload();
@@ -2567,6 +2907,9 @@ module fbc_chip_tb;
           test_frame_lines();
           test_offset_drop();
         end
+        "line_timing":      test_line_timing();
+        "short_after_long": test_short_after_long();
+        "sof_start":        test_sof_start();
         default:          fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -2597,6 +2940,9 @@ module fbc_chip_tb;
           "drift":              limit_us += 12000.0;
           "config", "overflow": limit_us += 6000.0;
           "mbist":              limit_us += 5000.0;
+          "line_timing":        limit_us += 4000.0;
+          "short_after_long":   limit_us += 2000.0;
+          "sof_start":          limit_us += 2000.0;
           default:              limit_us += 4000.0;
         endcase
       end
