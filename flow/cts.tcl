@@ -130,9 +130,10 @@ proc port_branch {name source_net sinks root_location} {
   while {[llength $loads] > 8} {
     set next {}
     set index 0
-    # The leaves' groups are at most 80 um across, as for the isolated sinks; the levels above group
-    # their buffers by count alone.
-    foreach group [bisect_groups $loads 8 [expr {$level == 0 ? 80.0 : Inf}]] {
+    # The leaves' groups are at most 80 um across, as for the isolated sinks, and each level above
+    # may span three times more. Grouped by count alone, the upper levels drove leaves up to 450 um
+    # apart, and the falling-edge registers spread over 0.93 ns at global route (run rel25).
+    foreach group [bisect_groups $loads 8 [expr {80.0 * 3 ** $level}]] {
       set buffer clkbuf_${name}_${level}_$index
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $group {pin_of $iterm}] -location [centroid $group] \
         -buffer_name $buffer -net_name clknet_${name}_${level}_$index
@@ -144,6 +145,34 @@ proc port_branch {name source_net sinks root_location} {
     set loads $next
     incr level
   }
+
+  # Top repeaters
+  # Every load of the root gets the same number of buffers on its way, spaced along the line to it,
+  # so that no clock wire in the branch runs much over 300 um and the paths keep equal depth.
+  lassign [$root getLocation] root_x root_y
+  set farthest 0.0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set farthest [expr {max($farthest, (abs($x - $root_x) + abs($y - $root_y)) / 1000.0)}]
+  }
+  set repeaters [expr {int(ceil($farthest / 300.0)) - 1}]
+  set index 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set load $iterm
+    for {set step $repeaters} {$step > 0} {incr step -1} {
+      set fraction [expr {double($step) / ($repeaters + 1)}]
+      set location [list [expr {($root_x + ($x - $root_x) * $fraction) / 1000.0}] [expr {($root_y + ($y - $root_y) * $fraction) / 1000.0}]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [pin_of $load] -location $location \
+        -buffer_name clkbuf_${name}_top_${index}_$step -net_name clknet_${name}_top_${index}_$step
+      set inst [net_driver [$load getNet]]
+      [[$inst findITerm X] getNet] setSigType CLOCK
+      set load [$inst findITerm A]
+    }
+    incr index
+  }
+  puts [format "FBC %s branch %d levels, %d repeaters on each of the root's %d loads, the farthest %.0f um away" \
+    $name $level $repeaters [llength $loads] $farthest]
   return $root
 }
 
@@ -234,9 +263,11 @@ puts "FBC clock buffers left without loads and removed [remove_idle_clock_buffer
 # Branch delays
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set target [mean_arrival $rise_clocks rise]
+# The branch is aimed 0.3 ns ahead of the placement estimate. On rel25's placement the branch came out
+# 0.17 ns later at global route than estimated here and the core_clk mean 0.12 ns earlier.
+set target [expr {[mean_arrival $rise_clocks rise] - 0.3}]
 lassign [delay_branch fall $fall_root $fall_clocks rise core_clk $target] added arrival
-puts [format "FBC falling-edge branch %d registers, %d delay buffers, at %.3f ns against the core_clk mean of %.3f ns (slow corner)" \
+puts [format "FBC falling-edge branch %d registers, %d delay buffers, at %.3f ns against a target of %.3f ns, 0.3 ns ahead of the core_clk mean (slow corner)" \
   [llength $fall_clocks] $added $arrival $target]
 set target [mean_arrival $host_clocks rise host_pclk]
 lassign [delay_branch capture $capture_root $capture_clocks rise host_pclk $target] added arrival
@@ -325,6 +356,40 @@ for {set index 0} {$index < 6} {incr index} {
     -buffer_name reset_delay_$index -net_name reset_delay_net_$index
 }
 puts "FBC reset delay 6 cells behind the rst_n pad"
+
+# FALLING-EDGE SCAN ENABLE
+# Hold repair puts delay cells behind the host_de pad for the host capture register, and the scan-enable
+# gate sat behind them, so the half-period path to the SE pins of the falling-edge registers carried
+# them. Those registers capture scan_en half a period after the tester's edge and need no hold delay.
+# They take a copy of the gate, fed straight from the pad and placed at their centroid.
+set enable_gate [lindex [lmap inst [$block getInsts] {expr {[string match u_core.u_scan_port.* [$inst getName]] &&
+  [string match sg13g2_and2_* [[$inst getMaster] getName]] ? $inst : [continue]}}] 0]
+require {$enable_gate ne ""} "no scan-enable gate in u_core.u_scan_port"
+set host_de_net [[[$block findInst u_pad_host_de] findITerm p2c] getNet]
+set fall_enables [lmap pin [get_pins -of_objects [all_registers -fall_clock core_clk -cells] -filter "lib_pin_name == SCE"] {sta::sta_to_db_pin $pin}]
+require {[llength $fall_enables] == [llength $fall_clocks]} "[llength $fall_enables] SE pins on [llength $fall_clocks] falling-edge registers"
+set fall_gate [odb::dbInst_create $block [$enable_gate getMaster] [$enable_gate getName]_fall]
+set fall_enable_net [odb::dbNet_create $block [$enable_gate getName]_fall_net]
+foreach iterm [$enable_gate getITerms] {
+  if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+  set source [net_driver $net]
+  while {$source ne "NULL" && [string match sg13g2_buf_* [[$source getMaster] getName]]} {
+    set source [net_driver [[$source findITerm A] getNet]]
+  }
+  if {$source ne "NULL" && [$source getName] eq "u_pad_host_de"} { set net $host_de_net }
+  [$fall_gate findITerm [[$iterm getMTerm] getName]] connect $net
+}
+require {[lsearch [lmap iterm [$fall_gate getITerms] {$iterm getNet}] $host_de_net] >= 0} \
+  "the scan-enable gate [$enable_gate getName] is not fed from the host_de pad"
+[$fall_gate findITerm X] connect $fall_enable_net
+foreach iterm $fall_enables {
+  $iterm disconnect
+  $iterm connect $fall_enable_net
+}
+lassign [centroid $fall_enables] enable_x enable_y
+$fall_gate setLocation [expr {int($enable_x * $dbu)}] [expr {int($enable_y * $dbu)}]
+$fall_gate setPlacementStatus PLACED
+puts "FBC falling-edge scan enable [$fall_gate getName] drives [llength $fall_enables] SE pins from the host_de pad"
 
 # LEGALIZATION
 detailed_placement

@@ -115,19 +115,24 @@ if {$scan_enable eq "NULL"} {
   puts "FAIL  no scan enable gate u_core.u_scan_port.u_scan_en"
   exit 1
 }
-set scan_enable_net [[$scan_enable findITerm X] getNet]
 set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
 set host_de_net [[[$block findInst u_pad_host_de] findITerm p2c] getNet]
 
 # SCAN ENABLE
-set enable_inputs [lsort [list [source_of [[$scan_enable findITerm A] getNet]] [source_of [[$scan_enable findITerm B] getNet]]]]
-if {$enable_inputs ne [lsort {u_pad_host_de u_pad_test_mode}]} {
-  fail "scan_en is formed from $enable_inputs, not from the host_de and test_mode pads"
-}
+# The falling-edge registers take a copy of the gate, u_scan_en_fall, which the clock tree stage adds.
+set enable_gates [list $scan_enable]
+set fall_gate [$block findInst u_core.u_scan_port.u_scan_en_fall]
+if {$fall_gate ne "NULL"} { lappend enable_gates $fall_gate }
 set enabled {}
-foreach load [loads_through $scan_enable_net] {
-  lassign $load iterm inversions
-  if {[[$iterm getMTerm] getName] eq "SCE" && $inversions == 0} { lappend enabled [[$iterm getInst] getName] }
+foreach gate $enable_gates {
+  set enable_inputs [lsort [list [source_of [[$gate findITerm A] getNet]] [source_of [[$gate findITerm B] getNet]]]]
+  if {$enable_inputs ne [lsort {u_pad_host_de u_pad_test_mode}]} {
+    fail "scan_en gate [$gate getName] is formed from $enable_inputs, not from the host_de and test_mode pads"
+  }
+  foreach load [loads_through [[$gate findITerm X] getNet]] {
+    lassign $load iterm inversions
+    if {[[$iterm getMTerm] getName] eq "SCE" && $inversions == 0} { lappend enabled [[$iterm getInst] getName] }
+  }
 }
 set enabled [lsort -unique $enabled]
 foreach inst $scan_cells {
