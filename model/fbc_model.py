@@ -456,8 +456,18 @@ class FrameModel:
     has fewer lines, and starts at the first panel line end at which it is due
     and the previous panel frame has ended. The first panel frame starts at
     once. A frame due before its first pixel starts early and loads its
-    record with that pixel. After the listed frames the host begins one more
+    record with that pixel. Until then the hardware runs it on the host's
+    measured line length, which here is the one line length of host and
+    panel alike. A start in the cycle of the first pixel is below the
+    model's resolution. After the listed frames the host begins one more
     frame, without picture lines, so that a short last frame falls due.
+
+    A panel frame sends the v_active lines of its record, which is the line
+    count of the host frame before. The next host frame's first pixel tells
+    the panel how many lines its own frame has, and the panel frame then
+    ends with the closing line after its last line, or after the line being
+    sent if the panel has already passed the last line. A line sent before
+    the count is known that the frame does not have is missing (black).
     """
 
     def __init__(self, timing, frames, latency=64):
@@ -487,6 +497,7 @@ class FrameModel:
 
         self.panel_frames = []
         self.panel_end = None
+        self.panel_lines = 0                  # active lines that the panel frame sends
         self.panel_line = 2 * timing.h_total
         self.await_record = False
         self.read_line = 0
@@ -538,6 +549,7 @@ class FrameModel:
         else:
             if self.host_frame_lines is None:
                 self.host_frame_lines = previous_lines
+                self.close_panel_frame()
             if frame > 0:
                 self.record = record
         self.try_panel_start()
@@ -617,11 +629,28 @@ class FrameModel:
         for line in range(record.v_active):
             line_start = start + (timing.v_start + line) * self.panel_line
             de_end = line_start + 2 * (timing.h_start + record.width)
-            self.schedule(line_start, 1, self.panel_line_start, panel_frame, de_end)
+            self.schedule(line_start, 1, self.panel_line_start, panel_frame, line, de_end)
+        self.panel_lines = record.v_active
         self.panel_end = start + (timing.v_start + record.v_active + 1) * self.panel_line
         self.schedule(self.panel_end, 3, self.try_panel_start)
 
-    def panel_line_start(self, panel_frame, de_end):
+    def close_panel_frame(self):
+        if not self.panel_frames or self.now >= self.panel_end:
+            return
+        panel_frame = self.panel_frames[-1]
+        first_line = panel_frame.start + self.timing.v_start * self.panel_line
+        started = 0 if self.now < first_line else (self.now - first_line) // self.panel_line + 1
+
+        # A frame without lines still sends line v_start, black
+        lines = min(self.panel_lines, max(self.host_frame_lines, started, 1))
+        if lines < self.panel_lines:
+            self.panel_lines = lines
+            self.panel_end = panel_frame.start + (self.timing.v_start + lines + 1) * self.panel_line
+            self.schedule(self.panel_end, 3, self.try_panel_start)
+
+    def panel_line_start(self, panel_frame, line, de_end):
+        if panel_frame is not self.panel_frames[-1] or line >= self.panel_lines:
+            return
         number = self.read_line
         slot = number % LINE_SLOTS
         missing = self.host_frame_lines is not None and self.read_count >= self.host_frame_lines
@@ -978,14 +1007,40 @@ def selftest_frames(test):
     check_panel_starts(test, "frame lines", changing, frames, result)
     shown = {panel_frame.host_frame: panel_frame for panel_frame in result.panel_frames}
     test.expect(sorted(shown) == [1, 2, 3, 4], "frame lines: every frame after the first is shown")
-    test.expect(shown[2].sources == shown_lines(shown[2])[:6] + [None] * 24,
-                "frame lines: 6-line frame shows its lines, then black")
+    test.expect(shown[2].sources == shown_lines(shown[2]) and len(shown[2].sources) == 6,
+                "frame lines: 6-line frame ends after its own lines")
     test.expect(shown[3].sources == shown_lines(shown[3]) and len(shown[3].sources) == 6,
                 "frame lines: next frame shows its own 6 lines in its own frame")
     for frame in (1, 4):
         test.expect(shown[frame].sources == shown_lines(shown[frame]) and len(shown[frame].sources) == 30,
                     f"frame lines: frame {frame} shows every line")
-    test.expect(not result.overflow, "frame lines: no overflow")
+    test.expect(not result.overflow and not result.underflow, "frame lines: no overflow or underflow")
+
+    # 40-line frames after 120-line frames
+    # At offset 4 the panel starts line 40 of frame 2 just before frame 3's first pixel gives the count,
+    # so that line goes out black and the closing line follows it. At offset 8 the count comes four
+    # lines before the panel reaches line 40.
+    shorter = HostTiming(h_total=96, h_start=40, v_start=3)
+    for offset, sent in ((4, 41), (8, 40)):
+        name = f"shorter frames at offset {offset}"
+        frames = [HostFrame(lines, 32, offset, v_total=lines + 5) for lines in (120, 120, 40, 40, 40, 40)]
+        result = run_frame_model(shorter, frames)
+        check_panel_starts(test, name, shorter, frames, result)
+        shown = {panel_frame.host_frame: panel_frame for panel_frame in result.panel_frames}
+        test.expect(sorted(shown) == [1, 2, 3, 4, 5], f"{name}: every frame after the first is shown")
+        test.expect(not result.dropped, f"{name}: no line dropped")
+        for frame, panel_frame in shown.items():
+            lines = frames[frame].lines
+            test.expect(panel_frame.sources[:lines] == shown_lines(panel_frame)[:lines],
+                        f"{name}: frame {frame} shows every line")
+        test.expect(2 in shown and len(shown[2].sources) == sent and shown[2].sources[40:] == [None] * (sent - 40),
+                    f"{name}: frame 2 ends after {sent} lines")
+        for frame in (3, 4, 5):
+            due = due_time(shorter, frames, frame)
+            test.expect(frame in shown and len(shown[frame].sources) == 40
+                        and due <= shown[frame].start < due + 2 * shorter.h_total,
+                        f"{name}: frame {frame} sends 40 lines from when it is due")
+        test.expect(result.underflow == (sent > 40), f"{name}: underflow only from the line sent black")
 
 
 def selftest(seed=1):

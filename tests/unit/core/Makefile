@@ -50,6 +50,12 @@ line_buffer:
 	grep -q "^PASS" $(BUILD)/line_buffer_slot_lap.log
 	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=two_dues | tee $(BUILD)/line_buffer_two_dues.log
 	grep -q "^PASS" $(BUILD)/line_buffer_two_dues.log
+	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=line_length | tee $(BUILD)/line_buffer_line_length.log
+	grep -q "^PASS" $(BUILD)/line_buffer_line_length.log
+	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=frame_end | tee $(BUILD)/line_buffer_frame_end.log
+	grep -q "^PASS" $(BUILD)/line_buffer_frame_end.log
+	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=sof_take | tee $(BUILD)/line_buffer_sof_take.log
+	grep -q "^PASS" $(BUILD)/line_buffer_sof_take.log
 
 # Each of these runs must fail: a forbidden BIST sequence, busy late against
 # bist_active, a line buffer whose A_BIST_EN register follows bist_active
@@ -57,8 +63,10 @@ line_buffer:
 # the macro, one that writes the line of a skipped slot, a wrapper that lets
 # A_MEN through in test mode, a BIST compare blind to the low byte, and line
 # buffers that ignore the lap bit of a slot, never start a frame early, grant
-# a panel line that its host frame does not have, or write lines beyond the
-# record's v_active.
+# a panel line that its host frame does not have, write lines beyond the
+# record's v_active, measure the host's line length over one line only, raise
+# frame_done a line late, or, at a take in the cycle of a frame's first word,
+# drop the first line or never load the record.
 broken: line_buffer
 	! $(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=bad_sequence > $(BUILD)/bad_sequence.log 2>&1
 	grep -q "A_BIST_EN change" $(BUILD)/bad_sequence.log
@@ -128,6 +136,34 @@ broken: line_buffer
 	  tb_fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
 	! $(BUILD)/broken/Vtb_fbc_line_buffer +test=frame_start > $(BUILD)/broken_extra.log 2>&1
 	grep -q "line beyond v_active written" $(BUILD)/broken_extra.log
+	sed -e 's/(15.(host_line_cycles) + 15.(host_line_before) + 15.d2) >> 2/(15'"'"'(host_line_cycles) + 15'"'"'d1) >> 1/' \
+	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/broken --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/broken/Vtb_fbc_line_buffer +test=line_length > $(BUILD)/broken_line_length.log 2>&1
+	grep -q "with lines of 299 and 301 cycles" $(BUILD)/broken_line_length.log
+	sed -e 's/assign frame_done = line_beyond;/assign frame_done = end_known \&\& read_count > frame_lines;/' \
+	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/broken --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/broken/Vtb_fbc_line_buffer +test=frame_end > $(BUILD)/broken_frame_end.log 2>&1
+	grep -q "frame_done low after every line of the host frame was requested" $(BUILD)/broken_frame_end.log
+	sed -e 's/assign word_slot_free = !slot_full\[write_slot\] || early_take;/assign word_slot_free = !slot_full[write_slot];/' \
+	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/broken --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/broken/Vtb_fbc_line_buffer +test=sof_take > $(BUILD)/broken_sof_slot.log 2>&1
+	grep -q "first line of a frame taken in its first word's cycle not written" $(BUILD)/broken_sof_slot.log
+	sed -e 's/(await_record ? !frame_take : early_take)/(await_record ? !frame_take : 1'"'"'b0)/' \
+	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/broken --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/broken/Vtb_fbc_line_buffer +test=sof_take > $(BUILD)/broken_sof_load.log 2>&1
+	grep -q "record loaded in cycle" $(BUILD)/broken_sof_load.log
 
 panel:
 	mkdir -p $(BUILD)
@@ -140,9 +176,12 @@ panel:
 # registers loaded in every cycle, DE held one clock too long, a decoder that
 # takes the width of the newest record instead of the panel's own copy (these
 # two run without assertions, so that the testbench's own line checks report
-# them), a frame due that ignores the offset, and a frame started early that
-# shows DE before its record is loaded or loads its geometry only at the start
-# (these two also without assertions).
+# them), a frame due that ignores the offset, a frame started early that
+# shows DE before its record is loaded or loads its geometry only at the
+# start, one started on the newest record's h_total instead of the host's
+# measured line length, one that keeps the measured length after its record
+# loads, and a frame that sends every line of its record after its host frame
+# has ended (these five also without assertions).
 panel_broken: panel
 	! $(BUILD)/panel/Vtb_fbc_panel_tx +slow_decoder=200 > $(BUILD)/panel_slow.log 2>&1
 	grep -q "FIFO empty during DE" $(BUILD)/panel_slow.log
@@ -189,6 +228,27 @@ panel_broken: panel
 	  tb_fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
 	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx +verilator+noassert > $(BUILD)/panel_record.log 2>&1
 	grep -q ": 0 active lines" $(BUILD)/panel_record.log
+	sed -e 's/h_last <= host_h_total - 12.d1;/h_last <= frame_h_total - 12'"'"'d1;/' \
+	  $(RTL)/fbc_panel_tx.sv > $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	! diff -q $(RTL)/fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_broken --top-module tb_fbc_panel_tx \
+	  tb_fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
+	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx +verilator+noassert > $(BUILD)/panel_host_length.log 2>&1
+	grep -q "frame 4: line of 120 clocks, expected 104" $(BUILD)/panel_host_length.log
+	sed -e 's/end else if (frame_take || record_load) begin/end else if (frame_take) begin/' \
+	  $(RTL)/fbc_panel_tx.sv > $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	! diff -q $(RTL)/fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_broken --top-module tb_fbc_panel_tx \
+	  tb_fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
+	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx +verilator+noassert > $(BUILD)/panel_reload.log 2>&1
+	grep -q "frame 8: line of 105 clocks, expected 104" $(BUILD)/panel_reload.log
+	sed -e 's/end else if (line_active \&\& frame_done) begin/end else if (1'"'"'b0) begin/' \
+	  $(RTL)/fbc_panel_tx.sv > $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	! diff -q $(RTL)/fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_broken --top-module tb_fbc_panel_tx \
+	  tb_fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
+	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx +verilator+noassert > $(BUILD)/panel_frame_done.log 2>&1
+	grep -q "frame 6: 6 active lines" $(BUILD)/panel_frame_done.log
 
 # The second run starts every frame early, with v_start beyond the reset
 # offset. The last two runs must fail: a panel line one clock short of the

@@ -28,6 +28,8 @@ module tb_fbc_line_buffer;
   logic         frame_early;
   logic         frame_take = 1'b0;
   logic         record_load;
+  logic [11:0]  host_h_total;
+  logic         frame_done;
   logic [10:0]  frame_width;
   logic [11:0]  frame_h_total;
   logic [11:0]  frame_h_sync;
@@ -97,6 +99,8 @@ module tb_fbc_line_buffer;
     .frame_early    (frame_early),
     .frame_take     (frame_take),
     .record_load    (record_load),
+    .host_h_total   (host_h_total),
+    .frame_done     (frame_done),
     .frame_width    (frame_width),
     .frame_h_total  (frame_h_total),
     .frame_h_sync   (frame_h_sync),
@@ -164,18 +168,21 @@ module tb_fbc_line_buffer;
 
   // Words leave the encoder at most every other cycle, here with random
   // gaps so that they meet both port phases.
-  task automatic write_line(input int tag, input bit sof);
+  // With take set, the panel takes a frame in the cycle of the first word.
+  task automatic write_line(input int tag, input bit sof, input bit take = 1'b0);
     for (int i = 0; i < WORDS; i++) begin
       word_valid = 1'b1;
       word_data = word_of(tag, i);
       word_sof = sof && i == 0;
       word_sol = i == 0;
       word_eol = i == WORDS - 1;
+      frame_take = take && i == 0;
       step();
       word_valid = 1'b0;
       word_sof = 1'b0;
       word_sol = 1'b0;
       word_eol = 1'b0;
+      frame_take = 1'b0;
       step(1 + $urandom_range(0, 2));
     end
   endtask
@@ -237,6 +244,18 @@ module tb_fbc_line_buffer;
     end
   endtask
 
+  // Host line starts a given number of cycles apart, for the line length
+  // measure. Returns host_h_total after the start.
+  task automatic host_start_after(input int cycles, input bit first, output int measured);
+    step(cycles - 1);
+    host_frame = first;
+    host_line = !first;
+    step();
+    host_frame = 1'b0;
+    host_line = 1'b0;
+    measured = int'(host_h_total);
+  endtask
+
   function automatic int slot_plus(input int slot, input int lines);
     return (slot + lines) % 24;
   endfunction
@@ -264,8 +283,15 @@ module tb_fbc_line_buffer;
   logic [11:0] load_v_start;
   logic [10:0] load_width;
 
+  int          take_sof_cycle = -1;
+  int          load_cycle = -1;
+
   always @(posedge clk) begin
+    if (rst_n && frame_take && word_valid && word_sof) begin
+      take_sof_cycle <= cycle;
+    end
     if (rst_n && record_load) begin
+      load_cycle <= cycle;
       record_loads <= record_loads + 1;
       load_h_total <= frame_h_total;
       load_h_start <= frame_h_start;
@@ -284,7 +310,7 @@ module tb_fbc_line_buffer;
   always @(posedge clk) begin
     if (rst_n && known_from == 0) known_from <= cycle + 2;
     if (known_from != 0 && cycle > known_from) begin
-      check((^{frame_ready, frame_early, record_load, line_grant, fetch_valid, overflow, underflow, bist_fail,
+      check((^{frame_ready, frame_early, record_load, host_h_total, frame_done, line_grant, fetch_valid, overflow, underflow, bist_fail,
                u_line_buffer.launch_men, u_line_buffer.launch_wen, u_line_buffer.launch_ren,
                u_line_buffer.launch_bist_men, u_line_buffer.launch_bist_en}) !== 1'bx,
             "unknown control output");
@@ -737,6 +763,112 @@ module tb_fbc_line_buffer;
       host_start(1'b1);
       $display("C line 0: frame_ready %0d", frame_ready);
       check(frame_ready, "frame B never due after the panel took A");
+    end
+
+    if (test_name == "line_length") begin
+      // Steady lines give exactly h_total, also with the synchronizer moving
+      // the line starts by a cycle, and a new length holds from the second
+      // line start after the change.
+      int measured;
+      int lengths [4] = '{96, 200, 1480, 4095};
+      int previous = 0;
+      host_start_after(2, 1'b1, measured);
+      foreach (lengths[k]) begin
+        for (int line = 1; line <= 4; line++) begin
+          host_start_after(2 * lengths[k], line == 4, measured);
+          if (line >= 2) begin
+            check(measured == lengths[k], $sformatf("host_h_total %0d after %0d lines of %0d clocks", measured, line,
+                                                    lengths[k]));
+          end else if (previous != 0) begin
+            check(measured == (2 * previous + 2 * lengths[k] + 2) / 4,
+                  $sformatf("host_h_total %0d one line after a change from %0d to %0d clocks", measured, previous,
+                            lengths[k]));
+          end
+        end
+        previous = lengths[k];
+      end
+      for (int line = 0; line < 6; line++) begin
+        host_start_after(line % 2 == 0 ? 2 * 150 - 1 : 2 * 150 + 1, 1'b0, measured);
+        if (line >= 1) check(measured == 150, $sformatf("host_h_total %0d with lines of 299 and 301 cycles", measured));
+      end
+      for (int line = 0; line < 3; line++) host_start_after(2 * 144 + 1, 1'b0, measured);
+      check(measured == 145, $sformatf("host_h_total %0d with lines of 289 cycles, rounded", measured));
+    end
+
+    if (test_name == "frame_end") begin
+      // frame_done rises once the panel has requested every line of its host
+      // frame, whose count the next frame's record carries, and falls at a take
+      write_line(1, 1'b1);
+      write_line(2, 1'b0);
+      write_line(3, 1'b0);
+      take_frame();
+      check(!frame_done, "frame_done before the frame's line count is known");
+      read_line(1);
+      read_line(2);
+      tim_v_active = 12'd3;
+      write_line(10, 1'b1);
+      check(!frame_done, "frame_done with one line of three still to request");
+      read_line(3);
+      check(frame_done, "frame_done low after every line of the host frame was requested");
+      request_line(granted);
+      check(!granted && frame_done, "frame_done fell at a request beyond the frame");
+      take_frame();
+      check(!frame_done, "frame_done held across a take");
+
+      // The panel has already requested more lines than the frame has
+      write_line(11, 1'b0);
+      read_line(10);
+      read_line(11);
+      request_line(granted);
+      check(!frame_done, "frame_done before the frame's line count is known");
+      tim_v_active = 12'd2;
+      write_line(20, 1'b1);
+      check(frame_done, "frame_done low with the panel past the frame's last line");
+
+      // The first word after an early take belongs to the frame itself, so only the next frame's first
+      // word gives the count
+      take_frame();
+      step(2);
+      take_frame();
+      check(frame_early == 1'b1 && !frame_done, "frame_done after an early take");
+      write_line(30, 1'b1);
+      check(record_loads == 1 && !frame_done, "frame_done at the first word of the frame started early");
+      read_line(30);
+      step(4);
+      check(!frame_done, "frame_done before the frame's line count is known");
+      tim_v_active = 12'd1;
+      write_line(40, 1'b1);
+      check(frame_done, "frame_done low after the one line of an early frame");
+      check(!overflow, "overflow");
+      tim_v_active = 12'd30;
+    end
+
+    if (test_name == "sof_take") begin
+      // A frame due early is taken in the cycle of its first word. The record
+      // loads in the next cycle, and the first line goes into its slot,
+      // which the take empties in that cycle, with no overflow.
+      write_line(1, 1'b1);
+      take_frame();
+      for (int line = 1; line < 24; line++) write_line(1 + line, 1'b0);
+      check(u_line_buffer.slot_full == '1, "24 lines not held");
+      skipped_slot = u_line_buffer.write_slot;
+      host_start(1'b1);
+      host_lines_before_due(1, 3);
+      host_start(1'b0);
+      check(frame_ready && frame_early, "frame not due early");
+      tim_h_start = 12'd56;
+      write_line(50, 1'b1, 1'b1);
+      check(take_sof_cycle >= 0 && load_cycle == take_sof_cycle + 1,
+            $sformatf("record loaded in cycle %0d after a take in the first word's cycle %0d", load_cycle, take_sof_cycle));
+      check(record_loads == 1 && load_h_start == 12'd56, "record of the frame taken in its first word's cycle not loaded");
+      check(!frame_ready, "frame still due after the take");
+      check(u_line_buffer.slot_full == 24'(1 << skipped_slot),
+            "first line of a frame taken in its first word's cycle not written");
+      check(!overflow, "overflow from the first line of a frame taken in its first word's cycle");
+      write_line(51, 1'b0);
+      read_line(50);
+      read_line(51);
+      check(!underflow && u_line_buffer.slot_full == '0, "slots left full");
     end
 
     if (test_name == "all") begin

@@ -2,28 +2,35 @@
 `timescale 1ns/1ps
 module tb_fbc_panel_tx;
 
-  localparam int H_TOTAL = 120;
-  localparam int V_ACTIVE = 6;
+  localparam int V_ACTIVE = 6;               // record of the first frame
   localparam int OFFSET = 8;
-  localparam int LINE_CYCLES = 2 * H_TOTAL;  // host and panel lines alike
   localparam int LINE_LEAD = 20;             // cycles from a host line start to its first word
-  localparam int FRAMES = 8;
+  localparam int FRAMES = 10;
   localparam int BIST_FRAME = 1;             // functional accesses blocked for two lines of this frame
   localparam int LATE_FRAME = 5;             // blank host lines after its second picture line
   localparam int GAP_LINES = 12;
   localparam int SHIFT_FRAME = 2;            // its last line is longer, see below
   localparam int SHIFT_CYCLES = 127;
+  localparam int EARLY_SHIFT_CYCLES = 48;    // after frame 3, see below
 
-  // Host timing of each frame, as its record carries it. Frame 3 has fewer
-  // than OFFSET + 1 lines, so it is due at the next line 0. Frame 4 has
-  // v_start beyond the offset and starts before its first pixel, and its
-  // record brings new geometry and sync widths.
-  int v_start_of [FRAMES] = '{3, 3, 3, 1, 11, 3, 3, 3};
-  int h_start_of [FRAMES] = '{40, 40, 40, 40, 48, 40, 40, 40};
-  int width_of [FRAMES] = '{32, 32, 32, 32, 48, 32, 16, 16};
-  int h_sync_of [FRAMES] = '{8, 8, 8, 8, 12, 12, 12, 12};
-  int v_sync_of [FRAMES] = '{2, 2, 2, 2, 3, 3, 3, 3};
-  int front_of [FRAMES] = '{3, 4, 3, 2, 2, 3, 3, 3};
+  // Host timing of each frame, as its record carries it. Frames 3 and 6
+  // have fewer than OFFSET + 1 lines, so they are due at the next line 0.
+  // Frames 4 and 8 have v_start beyond the offset and start before their
+  // first pixel, on the host's measured line length, and their records
+  // bring new geometry and sync widths. Frame 4 changes the line length.
+  // Frame 8's host lines are a core cycle longer than its h_total, as from
+  // a host clock 0.5% slow, so its measured length is 105 clocks until the
+  // record sets 104. Frame 6 has half the lines of its record and must end
+  // after its own three.
+  int v_start_of [FRAMES] = '{3, 3, 3, 1, 11, 3, 3, 3, 11, 3};
+  int h_start_of [FRAMES] = '{40, 40, 40, 40, 48, 40, 40, 40, 40, 40};
+  int width_of [FRAMES] = '{32, 32, 32, 32, 48, 32, 16, 16, 16, 16};
+  int h_sync_of [FRAMES] = '{8, 8, 8, 8, 12, 12, 12, 12, 10, 10};
+  int v_sync_of [FRAMES] = '{2, 2, 2, 2, 3, 3, 3, 3, 2, 2};
+  int front_of [FRAMES] = '{3, 4, 3, 2, 2, 3, 3, 4, 3, 4};
+  int h_total_of [FRAMES] = '{120, 120, 120, 120, 104, 104, 104, 104, 104, 104};
+  int line_cycles_of [FRAMES] = '{240, 240, 240, 240, 208, 208, 208, 208, 209, 208};
+  int active_of [FRAMES] = '{6, 6, 6, 6, 6, 6, 3, 3, 3, 3};
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -34,10 +41,12 @@ module tb_fbc_panel_tx;
   logic        word_sol = 1'b0;
   logic        word_eol = 1'b0;
   logic [10:0] cfg_width = 11'd32;
+  logic [11:0] tim_h_total = 12'd120;
   logic [11:0] tim_h_sync = 12'd8;
   logic [11:0] tim_h_start = 12'd40;
   logic [11:0] tim_v_sync = 12'd2;
   logic [11:0] tim_v_start = 12'd3;
+  logic [11:0] tim_v_active = 12'(V_ACTIVE);
   logic        host_frame = 1'b0;
   logic        host_line = 1'b0;
 
@@ -45,6 +54,8 @@ module tb_fbc_panel_tx;
   logic        frame_early;
   logic        frame_take;
   logic        record_load;
+  logic [11:0] host_h_total;
+  logic        frame_done;
   logic [10:0] frame_width;
   logic [11:0] frame_h_total;
   logic [11:0] frame_h_sync;
@@ -106,12 +117,12 @@ module tb_fbc_panel_tx;
     .word_eol       (word_eol),
     .cfg_width      (cfg_width),
     .cfg_offset     (5'(OFFSET)),
-    .tim_h_total    (12'(H_TOTAL)),
+    .tim_h_total    (tim_h_total),
     .tim_h_sync     (tim_h_sync),
     .tim_h_start    (tim_h_start),
     .tim_v_sync     (tim_v_sync),
     .tim_v_start    (tim_v_start),
-    .tim_v_active   (12'(V_ACTIVE)),
+    .tim_v_active   (tim_v_active),
     .tim_valid      (1'b1),
     .host_frame     (host_frame),
     .host_line      (host_line),
@@ -119,6 +130,8 @@ module tb_fbc_panel_tx;
     .frame_early    (frame_early),
     .frame_take     (frame_take),
     .record_load    (record_load),
+    .host_h_total   (host_h_total),
+    .frame_done     (frame_done),
     .frame_width    (frame_width),
     .frame_h_total  (frame_h_total),
     .frame_h_sync   (frame_h_sync),
@@ -155,6 +168,8 @@ module tb_fbc_panel_tx;
     .frame_early    (frame_early),
     .frame_take     (frame_take),
     .record_load    (record_load),
+    .host_h_total   (host_h_total),
+    .frame_done     (frame_done),
     .frame_width    (frame_width),
     .frame_h_total  (frame_h_total),
     .frame_h_sync   (frame_h_sync),
@@ -251,7 +266,22 @@ module tb_fbc_panel_tx;
   endfunction
 
   function automatic int lines_of(int frame);
-    return v_start_of[frame] + V_ACTIVE + (frame == LATE_FRAME ? GAP_LINES : 0) + front_of[frame];
+    return v_start_of[frame] + active_of[frame] + (frame == LATE_FRAME ? GAP_LINES : 0) + front_of[frame];
+  endfunction
+
+  // A record carries the line count of the frame before. The panel frame
+  // ends after the host frame's own lines when it has fewer.
+  function automatic int record_active(int frame);
+    return frame == 0 ? V_ACTIVE : active_of[frame - 1];
+  endfunction
+
+  function automatic int sent_of(int frame);
+    return record_active(frame) < active_of[frame] ? record_active(frame) : active_of[frame];
+  endfunction
+
+  // Measured over two host lines, in host_pclk cycles and rounded
+  function automatic int measured_h_total(int frame);
+    return (2 * line_cycles_of[frame] + 2) / 4;
   endfunction
 
   // Picture line sent in a host line, -1 for a blank line
@@ -260,7 +290,7 @@ module tb_fbc_panel_tx;
     if (frame == LATE_FRAME && index >= 2) begin
       index = index >= 2 + GAP_LINES ? index - GAP_LINES : -1;
     end
-    return index >= 0 && index < V_ACTIVE ? index : -1;
+    return index >= 0 && index < active_of[frame] ? index : -1;
   endfunction
 
   function automatic bit starts_early(int frame);
@@ -301,6 +331,8 @@ module tb_fbc_panel_tx;
     repeat (LINE_LEAD - 1) @(posedge clk);
     if (picture == 0) begin
       cfg_width = 11'(width_of[frame]);
+      tim_h_total = 12'(h_total_of[frame]);
+      tim_v_active = 12'(record_active(frame));
       tim_h_sync = 12'(h_sync_of[frame]);
       tim_h_start = 12'(h_start_of[frame]);
       tim_v_sync = 12'(v_sync_of[frame]);
@@ -320,7 +352,7 @@ module tb_fbc_panel_tx;
       for (int line = 0; line < lines_of(frame); line++) begin
         fork
           host_line_of(frame, line);
-          repeat (LINE_CYCLES) @(posedge clk);
+          repeat (line_cycles_of[frame]) @(posedge clk);
         join
       end
 
@@ -329,13 +361,22 @@ module tb_fbc_panel_tx;
       if (frame == SHIFT_FRAME) begin
         repeat (SHIFT_CYCLES) @(posedge clk);
       end
+
+      // Frame 4's shorter lines would move its due late in a panel line, and
+      // its record would load before the old record's v_start. The shift
+      // keeps the load in its panel line 2, one line past that v_start.
+      if (frame == 3) begin
+        repeat (EARLY_SHIFT_CYCLES) @(posedge clk);
+      end
     end
   end
 
   // PANEL MONITOR
   // Samples at the falling edge of panel_pclk, half a panel clock after the
   // outputs change, and rebuilds frames and lines from the sync pulses. A
-  // frame started early keeps the line timing of the frame before it.
+  // frame started early runs on the measured line length and the sync
+  // widths of the frame before it until its record loads. The line in which
+  // the record loads is not checked for length and hsync.
   int  clock_in_line = 0;
   int  hsync_clocks = 0;
   int  de_first = -1;
@@ -355,25 +396,39 @@ module tb_fbc_panel_tx;
   bit  previous_hsync = 1'b0;
   bit  previous_vsync = 1'b0;
   bit  started = 1'b0;
+  bit  line_waiting = 1'b0;          // started early, the record had not loaded at the line start
+  int  early_h_total = 0;            // host_h_total at the early take
+  int  load_cycle = -1000;
+  int  load_line = 0;                // panel line of the frame in which the record loaded
 
   function automatic logic [23:0] expected_pixel(int frame, int line, int index);
     logic [15:0] tag = tag_of(frame, line);
     return {tag[7:0], 16'(index)};
   endfunction
 
-  function automatic int shown_h_sync(int frame);
-    return starts_early(frame) ? h_sync_of[frame - 1] : h_sync_of[frame];
-  endfunction
-
+  // vsync falls at the end of the first line whose number + 1 reaches the
+  // v_sync in force, which changes with the record of an early frame
   function automatic int shown_v_sync(int frame);
-    return starts_early(frame) ? v_sync_of[frame - 1] : v_sync_of[frame];
+    int old_sync;
+    int new_sync = v_sync_of[frame];
+    if (!starts_early(frame)) return new_sync;
+    old_sync = v_sync_of[frame - 1];
+    if (old_sync <= load_line) return old_sync;
+    return new_sync > load_line + 1 ? new_sync : load_line + 1;
   endfunction
 
   task automatic close_line();
+    bit loaded;
+    int expected_clocks;
+    int expected_sync;
     if (!line_seen) return;
-    check(clock_in_line == H_TOTAL, $sformatf("line of %0d clocks", clock_in_line));
-    if (panel_frame >= 0 && panel_frame < FRAMES) begin
-      check(hsync_clocks == shown_h_sync(panel_frame),
+    loaded = load_cycle >= line_cycle - 4 && load_cycle <= cycle + 4;
+    if (panel_frame >= 0 && panel_frame < FRAMES && !loaded) begin
+      expected_clocks = line_waiting ? early_h_total : h_total_of[panel_frame];
+      expected_sync = line_waiting ? h_sync_of[panel_frame - 1] : h_sync_of[panel_frame];
+      check(clock_in_line == expected_clocks,
+            $sformatf("frame %0d: line of %0d clocks, expected %0d", panel_frame, clock_in_line, expected_clocks));
+      check(hsync_clocks == expected_sync,
             $sformatf("frame %0d: hsync of %0d clocks", panel_frame, hsync_clocks));
     end
     if (de_clocks > 0) begin
@@ -391,13 +446,18 @@ module tb_fbc_panel_tx;
   endtask
 
   // The panel shows host line n of a frame between OFFSET + 1 and OFFSET + 2
-  // host lines after the host started it. The few cycles of the line start
-  // pulse and the output register are allowed for.
+  // host lines after the host started it, the last of them a panel line of
+  // the frame before. The few cycles of the line start pulse and the output
+  // register are allowed for, and 16 cycles where the panel's lines differ
+  // from the host's by a cycle.
   task automatic check_lag();
     int host_cycle = host_line_cycle[panel_frame][v_start_of[panel_frame] + active_lines];
     int lag = line_cycle - host_cycle;
+    int host_line = line_cycles_of[panel_frame];
+    int drift = host_line == 2 * h_total_of[panel_frame] ? 0 : 16;
+    int previous_line = 2 * h_total_of[panel_frame == 0 ? 0 : panel_frame - 1];
     lag_checked++;
-    check(lag >= (OFFSET + 1) * LINE_CYCLES && lag <= (OFFSET + 2) * LINE_CYCLES + 8,
+    check(lag >= (OFFSET + 1) * host_line - drift && lag <= (OFFSET + 1) * host_line + previous_line + 8 + drift,
           $sformatf("frame %0d line %0d shown %0d cycles after the host started it", panel_frame, active_lines, lag));
   endtask
 
@@ -417,12 +477,14 @@ module tb_fbc_panel_tx;
         de_first = -1;
         de_clocks = 0;
         line_black = 1'b0;
+        line_waiting = u_panel_tx.record_waiting;
         line_in_frame++;
         if (panel_vsync && !previous_vsync) begin
           if (panel_frame >= 0 && panel_frame < FRAMES) begin
             check(vsync_lines == shown_v_sync(panel_frame),
                   $sformatf("frame %0d: vsync of %0d lines", panel_frame, vsync_lines));
-            check(active_lines == V_ACTIVE, $sformatf("frame %0d: %0d active lines", panel_frame, active_lines));
+            check(active_lines == sent_of(panel_frame),
+                  $sformatf("frame %0d: %0d active lines", panel_frame, active_lines));
           end
           panel_frame++;
           line_in_frame = 0;
@@ -464,12 +526,12 @@ module tb_fbc_panel_tx;
 
   initial begin
     wait (panel_frame == BIST_FRAME && u_panel_tx.v_count == 12'(v_start_of[BIST_FRAME])
-          && u_panel_tx.h_count == 12'(H_TOTAL - 4));
+          && u_panel_tx.h_count == 12'(h_total_of[BIST_FRAME] - 4));
     @(posedge clk);
     #1 bist_busy = 1'b1;
     @(posedge clk);
     #1 bist_active = 1'b1;
-    repeat (2 * LINE_CYCLES) @(posedge clk);
+    repeat (2 * line_cycles_of[BIST_FRAME]) @(posedge clk);
     #1 bist_active = 1'b0;
     @(posedge clk);
     #1 bist_busy = 1'b0;
@@ -488,8 +550,9 @@ module tb_fbc_panel_tx;
   // A frame is due from the start of host line OFFSET + 1, or from the next
   // line 0 if it has fewer lines. It starts at the end of the first panel
   // line that ends once it is due and the previous panel frame, of v_start +
-  // v_active + 1 lines, has ended. A frame started early takes the rest of
-  // its record at record_load and shows no DE before it.
+  // v_active + 1 lines or fewer after a short host frame, has ended. A frame
+  // started early runs on host_h_total, takes its record at record_load and
+  // shows no DE before it.
   int takes = 0;
   int record_loads = 0;
   int host_index = 0;
@@ -505,7 +568,7 @@ module tb_fbc_panel_tx;
     bit ended;
     if (rst_n) begin
       boundary = u_panel_tx.tick && (!u_panel_tx.running || u_panel_tx.line_end);
-      ended = takes == 0 || lines_since_take + 1 >= v_start_of[takes - 1] + V_ACTIVE + 1;
+      ended = takes == 0 || lines_since_take + 1 >= v_start_of[takes - 1] + sent_of(takes - 1) + 1;
       if (frame_take) begin
         check(boundary, "frame taken away from a panel line end");
         check(due, "frame taken before it was due");
@@ -515,7 +578,10 @@ module tb_fbc_panel_tx;
                 $sformatf("frame %0d taken with frame_early %0d", takes, frame_early));
           if (starts_early(takes)) begin
             check(frame_h_sync == 12'(h_sync_of[takes - 1]) && frame_v_sync == 12'(v_sync_of[takes - 1]),
-                  $sformatf("frame %0d started early without the newest record's line timing", takes));
+                  $sformatf("frame %0d started early without the newest record's sync widths", takes));
+            check(int'(host_h_total) == measured_h_total(takes),
+                  $sformatf("frame %0d started early with host_h_total %0d", takes, host_h_total));
+            early_h_total = int'(host_h_total);
           end else begin
             check(frame_v_start == 12'(v_start_of[takes]) && frame_h_start == 12'(h_start_of[takes])
                   && frame_width == 11'(width_of[takes]) && frame_h_sync == 12'(h_sync_of[takes]),
@@ -537,6 +603,8 @@ module tb_fbc_panel_tx;
 
       if (record_load) begin
         record_loads++;
+        load_cycle = cycle;
+        load_line = lines_since_take;
         check(record_waiting, "record loaded into a frame that did not start early");
         check(takes > 0 && frame_v_start == 12'(v_start_of[takes - 1]) && frame_h_start == 12'(h_start_of[takes - 1])
               && frame_width == 11'(width_of[takes - 1]),
@@ -583,21 +651,24 @@ module tb_fbc_panel_tx;
 
   // RESULT
   initial begin
-    int host_lines;
-    host_lines = SHIFT_CYCLES / LINE_CYCLES + 1;
-    for (int frame = 0; frame < FRAMES; frame++) host_lines += lines_of(frame);
+    int host_cycles = SHIFT_CYCLES + EARLY_SHIFT_CYCLES + 12 * 240;
+    int sent_lines = 0;
+    for (int frame = 0; frame < FRAMES; frame++) begin
+      host_cycles += lines_of(frame) * line_cycles_of[frame];
+      sent_lines += sent_of(frame);
+    end
     wait (rst_n);
-    repeat ((host_lines + 12) * LINE_CYCLES) @(posedge clk);
+    repeat (host_cycles) @(posedge clk);
     check(panel_frame == FRAMES - 1 && takes == FRAMES,
           $sformatf("%0d panel frames from %0d takes", panel_frame + 1, takes));
-    check(record_loads == 1, $sformatf("%0d record loads for one early frame", record_loads));
-    check(late_frame_black == V_ACTIVE - 2 && underflow,
+    check(record_loads == 2, $sformatf("%0d record loads for two early frames", record_loads));
+    check(late_frame_black == active_of[LATE_FRAME] - 2 && underflow,
           $sformatf("%0d late host lines out black", late_frame_black));
-    check(bist_refused == 2 && bist_frame_black == V_ACTIVE - 1,
+    check(bist_refused == 2 && bist_frame_black == active_of[BIST_FRAME] - 1,
           $sformatf("%0d lines refused during BIST, %0d black lines in that frame", bist_refused, bist_frame_black));
     check(black_lines == late_frame_black + bist_frame_black,
           $sformatf("%0d black lines outside the late and BIST frames", black_lines - late_frame_black - bist_frame_black));
-    check(lag_checked == FRAMES * V_ACTIVE - black_lines, $sformatf("lag checked on %0d lines", lag_checked));
+    check(lag_checked == sent_lines - black_lines, $sformatf("lag checked on %0d lines", lag_checked));
     check(!overflow, "overflow");
     $display("panel frames %0d, black lines %0d, %0d of them after a BIST refusal", panel_frame + 1, black_lines, bist_frame_black);
     if (errors == 0) begin
