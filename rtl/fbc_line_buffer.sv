@@ -102,7 +102,7 @@ module fbc_line_buffer (
   logic [4:0]          host_line_index;  // host lines since line 0 of the frame, saturating
   logic [12:0]         host_line_cycles; // core cycles since the host's last line start
   logic [12:0]         host_line_before; // the same for the line before
-  logic [12:0]         host_two_lines;   // mean of the last two lines, in host_pclk cycles
+  logic [11:0]         host_two_lines;   // mean of the last two lines, in host_pclk cycles
   logic                due_fired;        // this host frame has made a panel frame due
   logic                due_line;
   logic                start_due;
@@ -351,7 +351,7 @@ module fbc_line_buffer (
   // Two line periods in core cycles, rounded to host_pclk cycles at core_clk/2. The sum of two takes
   // out the synchronizer's one-cycle uncertainty at the middle line start. A due comes at line 2 at
   // the earliest, so both lines belong to the due frame.
-  assign host_two_lines = 13'((15'(host_line_cycles) + 15'(host_line_before) + 15'd2) >> 2);
+  assign host_two_lines = 12'((15'(host_line_cycles) + 15'(host_line_before) + 15'd2) >> 2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -361,7 +361,7 @@ module fbc_line_buffer (
     end else if (host_frame || host_line) begin
       host_line_cycles <= 13'd1;
       host_line_before <= host_line_cycles;
-      host_h_total <= host_two_lines[12] ? 12'hfff : host_two_lines[11:0];
+      host_h_total <= host_two_lines;
     end else if (host_line_cycles != 13'h1fff) begin
       host_line_cycles <= host_line_cycles + 13'd1;
     end
@@ -450,7 +450,7 @@ module fbc_line_buffer (
     end else if (early_take) begin
       read_distance <= 13'(word_valid && word_eol);
     end else if (frame_take || record_load) begin
-      read_distance <= lines_done == 12'hfff ? 13'sd4095 : $signed({1'b0, lines_done}) + 13'(word_valid && word_eol);
+      read_distance <= $signed({1'b0, lines_done}) + 13'(word_valid && word_eol);
     end else if (word_valid && word_eol && !line_request && read_distance != 13'sd4095) begin
       read_distance <= read_distance + 13'sd1;
     end else if (line_request && !(word_valid && word_eol) && read_distance != -13'sd4096) begin
