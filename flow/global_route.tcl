@@ -68,6 +68,40 @@ set_max_transition 1.0 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,clone,split"
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
+
+# FALLING-EDGE SCAN ENABLE
+# Hold repair for the host capture register puts its delay cells at the host_de pad, ahead of every
+# load, the scan-enable copy of the falling-edge registers included. In rel27 the half-period path to
+# their SE pins then ran through two of them (1.42 ns) and stayed 0.027 ns short through five ECO
+# rounds, which only swapped pins on it. The copy takes host_de again from a buffer beside the pad.
+set block [ord::get_db_block]
+set fall_gate [$block findInst u_core.u_scan_port.u_scan_en_fall]
+require {$fall_gate ne "NULL"} "no scan-enable copy u_core.u_scan_port.u_scan_en_fall"
+set host_de_pad [$block findInst u_pad_host_de]
+set pad_net [[$host_de_pad findITerm p2c] getNet]
+set fed 0
+set bypassed 0
+foreach iterm [$fall_gate getITerms] {
+  if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+  set source [net_driver $net]
+  set through {}
+  while {$source ne "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[$source getMaster] getName]]} {
+    lappend through [[$source getMaster] getName]
+    set source [net_driver [[$source findITerm A] getNet]]
+  }
+  if {$source eq "NULL" || [$source getName] ne "u_pad_host_de"} continue
+  set bypassed [llength [lsearch -all -glob $through sg13g2_dlygate*]]
+  if {$bypassed > 0} {
+    $iterm disconnect
+    $iterm connect $pad_net
+    lassign [[$host_de_pad findITerm p2c] getAvgXY] found pad_x pad_y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [pin_of $iterm] -location [list [expr {$pad_x / 1000.0}] [expr {$pad_y / 1000.0}]] \
+      -buffer_name scan_en_fall_feed -net_name scan_en_fall_feed_net
+  }
+  set fed 1
+}
+require {$fed} "the scan-enable copy is not fed from the host_de pad"
+puts "FBC falling-edge scan enable fed from the host_de pad, ahead of $bypassed delay cells"
 detailed_placement
 global_route -congestion_report_file $build_dir/route/congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 estimate_parasitics -global_routing
