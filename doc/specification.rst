@@ -552,7 +552,9 @@ jtag_trst_n low, so the TAP and the boundary-scan register stay in reset.
 scan_en changes only in cycles at the capture period, within 5 ns of the
 rising edge of core_clk at its pin. It must therefore settle at the
 falling-edge heads within half that period and at every other scan flip-flop
-within a whole one.
+within a whole one. The falling-edge flip-flops take scan_en from a copy of
+the scan-enable gate that the layout adds, fed from the host_de pad ahead of
+the hold delay that the host capture register needs.
 
 Memory BIST
 -----------
@@ -1208,8 +1210,10 @@ final database holds 48 groups.
 The spares count as standard-cell area in the utilization. Release 1.1's
 routed cells (749,413 um2) and the spares fill 57.9% of the core outside the
 macros, inside the 58% bound, so the die outline stays as derived above.
-With the repaired line buffer, run rel25's final database fills 58.1%, over
-that bound, and the outline was not changed for it.
+With the repaired line buffer, run rel25's final database filled 58.1%,
+over that bound, so the outline was derived again from rel25's cells (see
+Die outline above) and grew to 2,500 um. Run rel27's last ECO database, in
+that die and before its post-ECO groups, fills 56.7%.
 
 Power grid
 ----------

@@ -488,6 +488,42 @@ utilization is the cells' share of the core outside the macros.
      - n/a
      - clean
      - 759,325 um2, 58.1%, 48 spare groups
+   * - cts-a
+     - c4ae014 with the falling-edge branch of 3747392 before its 0.3 ns aim, rel25's placement
+     - global route, capture mode measured
+     - -0.519 slow, func
+     - -32.7
+     - +0.105 slow
+     - not read
+     - n/a
+     - the same placement
+   * - rel26
+     - 5cee1dc without 3747392 (its revert), empty build folder
+     - fourth ECO round, stopped: A_BIST_MEN of g_macro[11] at -0.16 ns after three rounds
+     - -0.161 slow at the fourth extraction
+     - -0.320
+     - +0.050 fast
+     - 508 at global route
+     - 0 router markers
+     - 2,500 um die
+   * - rel27
+     - 5cee1dc, empty build folder
+     - ECO stage, failed at its bound: host_de to falling-edge SE at -0.010 ns on the sixth extraction
+     - -0.010 slow at the sixth extraction
+     - -0.013
+     - +0.056 fast
+     - 480 at global route
+     - 0 router markers, 0 antenna nets
+     - 56.7% on the last ECO database, 2,500 um die
+   * - rel28
+     - 27ec18b, rel27's stages through the clock tree (inputs unchanged)
+     - global route, stopped before detailed routing
+     - -0.424 slow
+     - -13.3
+     - -0.257 slow, -0.441 fast, before the ECO
+     - not read
+     - n/a
+     - the same placement
 
 Records:
 
@@ -522,6 +558,9 @@ Records:
 - ``panel-start.rst``: the line buffer and panel start repair, its tests,
   the test-mode constraints, the trial panel-a, the builds rel21 to rel22c
   that did not close, and rel23 to rel25, which reached sign-off.
+- ``frame-timing.rst``: the early frame's line timing, the frame end at its
+  host frame's count and the start in the first word's cycle, their tests,
+  the capture port skew trial cts-a, and the builds rel26 to rel28.
 - ``gpl-timing-driven.rst``: the OpenSTA abort of timing-driven placement
   and its reproducer.
 - ``own-checks.rst``: the bad input on which each own check failed.
@@ -533,4 +572,5 @@ Records:
 - ``placed_spares.png``: rel20's placement coloured by unit, with the spare
   groups in cyan (drawn 5 um larger each way).
 - ``routed_violating.png``: route-1's routing, with its router violations.
-- ``routed.png``: the routed layout of rel25, the head's build (supply nets hidden).
+- ``routed.png``: the routed layout of rel25, the last build that reached
+  sign-off (supply nets hidden).

@@ -34,6 +34,11 @@ input and what the check printed or how it ended.
    * - ``scripts/write_scan_deliverables.tcl``
      - a database with one SCD pin reconnected
      - "chain 5 ... reaches 2 scan pins", 242 cells on no chain
+   * - ``scripts/write_scan_deliverables.tcl``, scan-enable copy
+     - rel27's fourth ECO database with the test_mode input of
+       u_scan_en_fall tied high
+     - "scan_en gate u_core.u_scan_port.u_scan_en_fall is formed from
+       ... u_pad_host_de, not from the host_de and test_mode pads"
    * - ``scripts/check_scan_shift.sh``
      - a netlist with one SCD pin reconnected two cells back
      - "chain 5 expected 339, measured 338, SHIFT FAIL"

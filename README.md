@@ -11,24 +11,34 @@ in [doc/specification.rst](doc/specification.rst), its ports and registers in
 
 <img src="runs/routed.png" width="320" alt="fbc_chip after routing (supply nets hidden)">
 
-**Head: the line buffer repaired and laid out again, one sign-off item
-open.** The head mends four faults of the line buffer and its panel start
-that lost, replaced or never showed picture lines on legal host timing: a
-vertical back porch of 24 lines or more, host frames shorter than the old
-start threshold, and slots that did not name their line. A panel frame is
-now due when the host starts line offset + 1 of a frame, counted from
-host_vsync, so the panel trails the host by offset + 1 to offset + 2 lines
-whatever v_start is. The test modes now bound and cut host_pclk against
-jtag_tck, and capture times scan_en (host_de) to every SE pin. Its build,
-rel25 (commit c4ae014), routes with no router marker or antenna violation,
-meets setup by 0.075 ns and hold by 0.077 ns, and passes DRC, LVS, IR,
-power, crossings and gate simulation. Its sign-off run ends in SIGNOFF OPEN,
-with one item open in signoff/pending: in capture every core_clk register
-is now a port register, and the falling-edge launch registers of the line
-buffer stand up to 1.028 ns from the core_clk mean against 0.6 ns. One own
-check fails as well: utilization outside the macros is 58.1%, 0.1 point
-over 56% within 2 points. [runs/panel-start.rst](runs/panel-start.rst)
-records the repair, its tests and its builds.
+**Head: the panel frame timing repaired and laid out again.** The head
+mends three more faults of the panel start, each on host timing that the
+interface calls legal: a panel frame started before its first pixel ran on
+the line length of the frame before, a short frame's panel frame sent every
+line of its record and held the next frames back, and a due frame missed a
+panel line end in the cycle of its first word. An early frame now runs on
+the host's line length as the core measures it, a panel frame ends after its
+host frame's last line once the next record gives the count, and that cycle
+can start a frame. Earlier, the head mended four faults that lost, replaced
+or never showed lines (a vertical back porch of 24 lines or more, frames
+shorter than the old start threshold, slots that did not name their line),
+so the panel trails the host by offset + 1 to offset + 2 lines whatever
+v_start is. The test modes bound and cut host_pclk against jtag_tck, and
+capture times scan_en (host_de) to every SE pin. The die grows to 2,500 um
+for 56% utilization, and the falling-edge registers get a balanced clock
+branch and a scan-enable gate of their own. **No layout of the head has
+reached sign-off.** Its build rel27 (commit 5cee1dc) routed cleanly, and on
+its last extraction the falling-edge registers stood within 0.22 ns of the
+core_clk mean (rel25: 1.028 ns) and utilization was 56.7%, but its ECO stage
+stopped at its bound with one path 0.010 ns short: host_de to the SE pins of
+four falling-edge registers, behind two hold delay cells at the pad. The
+head (27ec18b) feeds that gate ahead of them, judged at global route only
+(+1.392 ns). Rel25 (commit c4ae014), the layout of the RTL before this
+repair, stays the last one judged by sign-off: SIGNOFF OPEN on capture port
+skew, with utilization at 58.1%.
+[runs/frame-timing.rst](runs/frame-timing.rst) and
+[runs/panel-start.rst](runs/panel-start.rst) record the repairs, their
+tests and their builds.
 
 **Release 1.2: not signed off.** Release 1.2 added 47 spare groups for
 metal-only changes (doc/specification.rst, Floorplan, Spare cells, and
@@ -64,10 +74,12 @@ corner, port skew, slew and capacitance missed and utilization at 52.4%.
 
 ## Targets and results
 
-The table is the head's. Sign-off figures come from run rel25, the full
-`signoff run --record` on the build of commit c4ae014, which wrote
-[runs/signoff.csv](runs/signoff.csv); the own checks ran on the same
-database, netlist and layout. Release 1.1's figures (rel18) are in
+No layout of the head has reached sign-off, so the sign-off figures below
+come from run rel25, the full `signoff run --record` on the build of commit
+c4ae014 (the RTL before the frame timing repair, in the die of 2,484 um),
+which wrote [runs/signoff.csv](runs/signoff.csv); the own checks ran on the
+same database, netlist and layout. Where rel27 (commit 5cee1dc, the head's
+RTL and die) measured a figure, it is named. Release 1.1's figures (rel18) are in
 [runs/release-1.1.rst](runs/release-1.1.rst), and they are named below where
 they differ.
 
@@ -79,8 +91,8 @@ they differ.
 | shift and capture | met | met; capture setup +0.353 ns at the slow corner, from host_de to the SE pins of the falling-edge registers | rel25 (c4ae014) |
 | throughput (bench_line_cycles) | at most 2,560 | 2,560 | rel25 (c4ae014) and CI |
 | cells | 32,000 planned, 64,000 ceiling | 27,489 logic cells at synthesis; 42,586 placed, 759,325 um2 | rel25 (c4ae014) |
-| die | at most 2,508 um (6,290,064 um2), 88 pads | 2,484 um | rel25 (c4ae014) |
-| utilization outside the macros | 56% within 2 points | **not met: 58.1% routed** (rel18: 57.4%) | rel25 (c4ae014), own check |
+| die | at most 2,508 um (6,290,064 um2), 88 pads | 2,500 um in the head (rel27); 2,484 um in rel25 | rel27 (5cee1dc), rel25 (c4ae014) |
+| utilization outside the macros | 56% within 2 points | 56.7% on rel27's last ECO database, before its post-ECO spares; **not met in rel25: 58.1% routed** (rel18: 57.4%) | rel27 (5cee1dc), rel25 (c4ae014), own check |
 | scan | 16 chains within 2% in shift cycles | 343 shift cycles on each, 1 lockup latch; shift simulation passes on the final netlist | rel25 (c4ae014), own checks |
 | MBIST | under 50,000 cycles, passes on the final netlist | 21,987 core cycles through the TAP; passes, and names an injected fault in macro 7 | rel25 (c4ae014), own check |
 | routing | no router marker, no antenna violation | none | rel25 (c4ae014) |
@@ -91,16 +103,16 @@ they differ.
 | TopMetal2 spacing (TM2.bR) | 5 um beside shapes over 5 um | met | rel25 (c4ae014), own check |
 | slew, capacitance | Liberty and SDC | met in every mode and corner (rel23: the jtag_tck pad's output at 1.413 ns and 515.8 fF, before the post-ECO stage buffered it) | rel25 (c4ae014) |
 | clock-pin slew at typical | 150 ps | met | rel25 (c4ae014) |
-| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | **not met in capture: 1.028 ns at the slow corner and 0.760 ns at the typical one** (80 and 11 falling-edge launch registers over), pending; met in the other modes and at the fast corner. In rel18 only the chain heads were capture port registers (0.578 ns) | rel25 (c4ae014) |
-| testbench on RTL, gates and final netlist | all runs pass | 24 of 24 gate runs, 17 of 17 bench items | rel25 (c4ae014) |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | 100% of the mutants and of the control mutants; 99.1% lines, 98.6% branches | rel25 (c4ae014) and CI |
+| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | **not met in capture in rel25: 1.028 ns at the slow corner and 0.760 ns at the typical one** (80 and 11 falling-edge launch registers over), pending; met in the other modes and at the fast corner. Rel27's last extraction: falling-edge registers -0.211 ns (slow) and -0.219 ns (fast) from the core_clk mean, by the flow and not by sign-off | rel25 (c4ae014), rel27 (5cee1dc) |
+| testbench on RTL, gates and final netlist | all runs pass | 17 of 17 bench items on the head's RTL (CI); 24 of 24 gate runs on rel25's netlists | CI at the head, rel25 (c4ae014) |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | 100% of the mutants and of the control mutants; 99.1% lines, 98.7% branches | CI at the head (5cee1dc's RTL) |
 | four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | rel25 (c4ae014), own check |
 | clock-domain crossings | listed, verified where possible | pass | rel25 (c4ae014) |
 | boundary scan against the BSDL | EXTEST and SAMPLE/PRELOAD in BSDL order | passes on the RTL (CI) and the final netlist | rel25 (c4ae014), own check |
 | hand-off views | built and readable | GDS, netlists, LEF, Liberty at 3 corners, SPEF at 3 RC corners, SDC per mode; read back | rel25 (c4ae014), own check |
-| panel start and line slots | every line shown on legal host timing | 17 of 17 bench items, among them the run with a 30-line back porch, 6-line frames, frames of changing length and an offset drop | rel25 (c4ae014) and CI |
+| panel start and line slots | every line shown on legal host timing | 17 of 17 bench items, among them the run with a 30-line back porch, 6-line frames, frames of changing length, an offset drop, changes of line length with early starts, a short frame after long ones and a start in the first word's cycle | CI at the head |
 | spare cells | every standard cell within 270 um of a spare of each kind | 48 groups (45 placed, 3 after the ECO), 528 cells; farthest cell 247.0 um from an inverter spare | rel25 (c4ae014), own check |
-| ECO stage | converges within 5 rounds | converged after 2 rounds, +0.078 ns setup and +0.077 ns hold on its own extraction | rel23 (486fe34), whose ECO stage rel25 reused |
+| ECO stage | converges within 5 rounds | **not met in rel27**: -0.010 ns on the sixth extraction, host_de to falling-edge SE; rel23 converged after 2 rounds, +0.078 ns setup and +0.077 ns hold | rel27 (5cee1dc), rel23 (486fe34), whose ECO stage rel25 reused |
 | ECO stage, release 1.2 | converges within 5 rounds | not met: setup -1.761 ns at the slow corner when the bound stopped it | rel20 (9db3efc), flow extraction |
 
 The cell counts differ in what they count. Sign-off's synth_cells of 30,049
@@ -121,7 +133,11 @@ the channel groups as a plain mask (the four-state check's Icarus build), and
 the registered EXTEST pad select (the crossings check). Since the freeze the
 line buffer, the panel start and the host line marks changed in cb733ff and
 718a129, for lines lost, replaced or never shown on legal host timing, each
-shown by a bench run that failed before the change (runs/panel-start.rst).
+shown by a bench run that failed before the change (runs/panel-start.rst),
+and again in 5e7e5e6, 69a1c02 and 5cee1dc, for the line timing of a frame
+started early, the end of a short frame and a start in the cycle of the
+first word, each shown by a bench test that failed before the change
+(runs/frame-timing.rst).
 
 ## Tools
 
@@ -180,8 +196,10 @@ sign-off began, because the new layout changes the hand-off files, and its
 remaining steps ran by hand: `make handoff-update`, then
 `signoff run signoff/fbc_chip.toml --record` (69 minutes, 65 of them DRC,
 beside the own checks and a second sign-off run) and `make -k own-checks`.
-A build of the head from an empty folder has not been run; rel22 took
-8,464 s to its second ECO round.
+Rel27, `make views NUM_CORES=7` of 5cee1dc from an empty build folder, took
+103 s of synthesis, 5,261 s of detailed routing (beside rel26 at 8 threads)
+and about 2 hours in its five ECO rounds before the stage failed at its
+bound, so no build of the head has reached the GDS.
 
 The own checks cover what the command does not measure: the scan chain
 definition and test-mode pin map written from the final database, the shift simulation through every chain
@@ -247,9 +265,15 @@ Closed:
   the interface and the reference model, with a bench run that fails on the
   previous RTL and passes on the head, and the test-mode constraints of
   host_pclk against jtag_tck and of scan_en (runs/panel-start.rst).
+- The frame timing repair: an early frame on the host's measured line
+  length, a panel frame that ends at its host frame's count, and a start in
+  the cycle of the first word, in the RTL, the specification, the interface,
+  the reference model and the unit benches, with three bench tests that fail
+  on the previous RTL and pass on the head (runs/frame-timing.rst).
 - RTL freeze, with the die for 56% in the specification (Floorplan, Die
-  outline), derived from release-1.0's routed cells, and the die built
-  to it (2,484 um, 57.4% routed in rel18, 58.1% in rel25).
+  outline), now derived from rel25's routed cells: 2,500 um in the head
+  (56.7% on rel27's last ECO database), where rel18 reached 57.4% and rel25
+  58.1% in the die of 2,484 um.
 - The flow estimates and extracts at sign-off's RC, and its extraction gives
   sign-off's slack exactly (runs/route-4.rst). Its layer values are fitted
   to the kit's extraction of this design's routes (runs/close-2.rst), and
@@ -273,9 +297,10 @@ Closed:
   buffer beside the core_clk and jtag_tck pads; clock-pin slew met in every
   mode and corner (rel25); a routed database with no router marker and no
   antenna violation; a GDS with the kit's seal ring and the flow's fill.
-- The layout of the repaired RTL (rel25): setup, hold, slew, capacitance,
-  DRC, LVS, IR, power, crossings, gate simulation and the hand-off files
-  pass at sign-off, and every own check passes but utilization.
+- The layout of the line-buffer repair of c4ae014 (rel25): setup, hold,
+  slew, capacitance, DRC, LVS, IR, power, crossings, gate simulation and
+  the hand-off files pass at sign-off, and every own check passes but
+  utilization.
 - Fast-corner hold, host capture skew, the jtag_tdo load, antennas and the
   die outline, missed in release-2 and met since release-1.0; utilization,
   port skew and capacitance, missed in release-1.0 and met since rel14;
@@ -292,24 +317,32 @@ Closed:
 
 Open:
 
+- No layout of the head has reached sign-off. Rel27 (5cee1dc, empty build
+  folder) routed with no router marker or antenna net, but its ECO stage
+  stopped at its bound of five rounds: the half-period path from host_de to
+  the SE pins of launch_bist_addr[4] to [7] stayed 0.010 ns short, behind
+  two hold delay cells that global route's hold repair put at the host_de
+  pad. The head (27ec18b) feeds the falling-edge scan-enable copy from a
+  buffer at the pad after that repair. Rel28 ran it to global route only
+  (+1.392 ns on that path), so it is not shown to close, and no
+  `make release` has run on a build of the head (runs/frame-timing.rst).
 - Capture-mode port skew (signoff/pending). Since capture times scan_en to
-  every SE pin, every core_clk register is a capture port register, and the
-  103 falling-edge registers of the line buffer stand up to 1.028 ns after
-  the core_clk mean at the slow corner and 0.760 ns at the typical one,
-  against 0.6 ns. Their branch cannot simply move earlier: the half-period
-  path from host_de to their SE pins runs through the hold delay cells of
-  host_de and had 0.353 ns to spare, and rel24, with the branch 0.5 ns
-  earlier, still reached 0.629 ns while that path missed (runs/panel-start.rst).
-  A scan_en feed for those registers ahead of the hold cells and a branch
-  balanced on the routes are needed.
-- Utilization outside the macros is 58.1% in rel25, 0.1 point over 56%
-  within 2 points, and `make core-utilization` fails. The repaired line
-  buffer and the spares (6,793 um2, 48 groups) took it over; without the
-  spares it would be 57.6%. The die outline was not changed.
-- Rel25 was not built from an empty folder: it reused rel23's stages up to
-  the ECO rounds, whose inputs are unchanged, and rel23 those of rel22, a
-  clean build of e340dc1 pulled to f0307b6 before its ECO stage. No
-  `make release` has run on the head's build.
+  every SE pin, every core_clk register is a capture port register. In
+  rel25, the last layout that sign-off judged, the 103 falling-edge
+  registers stood up to 1.028 ns after the core_clk mean at the slow corner
+  and 0.760 ns at the typical one, against 0.6 ns. The head's balanced
+  branch put them within 0.22 ns of the mean on rel27's last extraction, by
+  the flow's figures, but no sign-off run has judged it.
+- Utilization outside the macros (signoff/pending, own check): 58.1% in
+  rel25. The die of 2,500 um gives 56.7% on rel27's last ECO database, but
+  the check has not run on a final database of the head.
+- A host word that a full FIFO refuses takes its line start with it
+  (fbc_host_capture marks only the DE rise, and fbc_async_fifo drops a
+  refused word with its marker), where the interface passes the markers to
+  the next word written. The bench's overflow run showed it, and the frame
+  end was made independent of it, but the receiver is not mended.
+- The due that a replaced frame record passes on to the frame that replaces
+  it is not tested on its own.
 - The ECO round of rel24, with the falling-edge branch step and the clock
   pad buffer, stays in runs/trials/eco_round_rel24.tcl, outside the build
   and CI. It is flow/eco_round.tcl of bb33a06 and runs there. The head
