@@ -517,12 +517,12 @@ utilization is the cells' share of the core outside the macros.
      - 56.7% on the last ECO database, 2,500 um die
    * - rel28
      - 27ec18b, rel27's stages through the clock tree (inputs unchanged)
-     - global route, stopped before detailed routing
-     - -0.424 slow
+     - detailed route (14 threads, 2,570 s), stopped as the ECO stage began
+     - -0.424 slow at global route
      - -13.3
      - -0.257 slow, -0.441 fast, before the ECO
      - not read
-     - n/a
+     - 0 router markers, 1 antenna net
      - the same placement
 
 Records:

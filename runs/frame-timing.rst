@@ -220,7 +220,10 @@ could reach sign-off within the session:
 Global route reads this branch late: rel27 went from +0.327 ns there to
 -0.211 ns on its routes. Rel28's one register at +0.530 ns
 (launch_data[0]) is under the limit at global route but was not carried
-through routing.
+through routing. Once these records had landed, rel28's detailed route ran
+at 14 threads (2,570 s, no router marker, one antenna net left to the ECO
+stage, as in rel22) and was stopped as its ECO stage began, with the
+session's end.
 
 Not run
 -------
@@ -228,7 +231,8 @@ Not run
 - No build of the head reached the GDS, so there is no sign-off run, own
   check on a final database, gate simulation or release run of the head's
   layout. Rel25 (c4ae014) stays the last layout judged by sign-off.
-- Rel28's flow is judged at global route only.
+- Rel28's flow is judged at global route only; its routes were not
+  extracted.
 - The receiver fault that the overflow run exposed is not mended: a host
   word refused by a full FIFO takes its line start with it (fbc_host_capture
   marks only the DE rise, and fbc_async_fifo drops a refused word with its
