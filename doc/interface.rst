@@ -353,9 +353,13 @@ from the second frame after reset.
    * - configuration packets
      - only while host_vsync is high, at most one per frame
 
-A panel frame lasts v_start + v_active + 1 lines. The front porch of two lines
-keeps the host frame longer than that, so the lag of the panel behind the
-host does not grow from frame to frame.
+A panel frame lasts v_start + v_active + 1 lines, with the v_active of the
+host frame that it shows. The front porch of two lines keeps the host frame
+longer than that, so the lag of the panel behind the host does not grow from
+frame to frame. A host frame shorter than the count in its record can add
+missing lines (see Panel interface), but only until the host's next line 0
+gives its count, and its panel frame then ends at most two lines after that
+line 0, by the time the next frame falls due.
 
 Host words cross into the core through a 16-word FIFO. At legal timing the
 FIFO does not fill, because the core takes one pixel every two core cycles,
@@ -517,10 +521,12 @@ core_clk/2.
 
 When v_start is more than offset, the panel frame starts before the host
 frame's first pixel. Its lines then last as long as the host's last two
-lines, as the core measures them, with h_sync and v_sync of the frame before,
-and it loads the whole record with the first pixel, which always comes
-before the panel reaches line v_start. A change of line length between
-frames thus changes the panel's lines with the host's.
+lines, as the core measures them, with h_sync and v_sync of the frame before.
+It loads the record with the first pixel, which always comes before the panel
+reaches line v_start. The record's line length and v_sync take effect at once
+and its h_sync at the next line start, so every line has one panel_hsync
+pulse, from clock 0. A change of line length between frames thus changes the
+panel's lines with the host's.
 
 After rst_n, panel_pclk starts to toggle when the core leaves reset. The
 other panel outputs stay low until the first panel frame starts. The first
@@ -532,8 +538,8 @@ packet and the length of its lines are checked as in any other frame.
 A host frame with a different number of lines reaches the panel one frame
 late, because its record carries the line count of the frame before. Lines
 beyond that count are neither written nor shown. The frame's own count is
-known once the next host frame's first pixel has come, and the panel frame
-then ends after that many active lines, or after the line that it is sending
+known once the host begins the next frame's line 0, v_start lines or more
+before that frame's first pixel, and the panel frame then ends after that many active lines, or after the line that it is sending
 if it has already passed them. Lines that it sends before then and that the
 host frame does not have are missing lines, sent black with ``underflow``
 set. Neither takes a slot from the next frame, whose lines are shown in

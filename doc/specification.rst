@@ -350,13 +350,20 @@ packet and the length of its lines are checked as in any other frame. Its
 lines advance the write slot pointer like any other picture line.
 
 The first line of a new host frame clears every skipped mark, so that marks
-left by a shorter previous frame never drop the new frame's lines. That line
-also tells the panel how many lines the frame that it is showing had. A panel
-line sent before then that the frame does not have is missing: it is sent
-black with ``underflow`` set, and no slot is read, emptied or marked, so the
-new frame's lines in those slots wait for their own frame. Once the count is
-known, the panel frame ends after that many active lines, or after the line
-that it is sending if it has already passed them.
+left by a shorter previous frame never drop the new frame's lines.
+
+The host side counts each frame's picture lines and holds the count from the
+next host_vsync rise for a frame. The core loads it with the line 0 toggle of
+the next frame, at least v_start lines before that frame's first pixel, and
+this tells the panel how many lines the frame that it is showing had. A panel
+frame taken on a record whose host frame has already ended starts with its
+count. A panel line sent before the count is known that the frame does not
+have is missing: it is sent black with ``underflow`` set, and no slot is read,
+emptied or marked, so the new frame's lines in those slots wait for their own
+frame. Once the count is known, the panel frame ends after that many active
+lines, or after the line that it is sending if it has already passed them.
+Missing lines therefore come only when the front porch is longer than about
+offset + 1 lines.
 
 Every macro is accessed through ``fbc_sram``. Its inputs (address, data and
 enables of both ports) are launched by falling-edge registers, one shared set
@@ -420,7 +427,9 @@ cycles, which takes out the synchronizer's one-cycle uncertainty at the
 middle line start. Both lines belong to the due frame, since a frame is due
 at its line 2 at the earliest. h_sync and v_sync come from the newest record
 until the first pixel comes, at least one host line before the panel reaches
-line v_start, and the whole record, line timing included, is loaded then. Otherwise the panel loads
+line v_start, and the record is loaded then. Its line length and v_sync take
+effect at once, and its h_sync at the next line start, so that no line has a
+second hsync pulse. Otherwise the panel loads
 the whole record at its start, and lines of earlier frames that it has not
 read are dropped and their slots emptied. A host frame that starts before the
 panel has taken the previous record replaces it, and the panel skips that

@@ -48,6 +48,8 @@ module fbc_core #(
   logic         tim_valid;
   logic         host_frame;
   logic         host_line;
+  logic         host_frame_end;
+  logic [11:0]  host_lines;
   logic [11:0]  host_h_total;
   logic         frame_done;
   logic         packet_error;
@@ -175,6 +177,8 @@ module fbc_core #(
     .tim_valid         (tim_valid),
     .host_frame        (host_frame),
     .host_line         (host_line),
+    .host_frame_end    (host_frame_end),
+    .host_lines        (host_lines),
     .packet_error      (packet_error),
     .range_error       (range_error),
     .line_length_error (line_length_error),
@@ -226,6 +230,8 @@ module fbc_core #(
     .tim_valid      (tim_valid),
     .host_frame     (host_frame),
     .host_line      (host_line),
+    .host_frame_end (host_frame_end),
+    .host_lines     (host_lines),
     .frame_ready    (frame_ready),
     .frame_early    (frame_early),
     .frame_take     (frame_take),

@@ -31,6 +31,8 @@ module fbc_host_rx #(
   output logic        tim_valid,
   output logic        host_frame,   // the host started line 0 of a frame
   output logic        host_line,    // the host started a later line
+  output logic        host_frame_end, // the cycle after host_frame, with host_lines loaded
+  output logic [11:0] host_lines,   // picture lines of the host frame that host_frame closed
   output logic        packet_error,
   output logic        range_error,
   output logic        line_length_error,
@@ -59,6 +61,7 @@ module fbc_host_rx #(
   logic        held_valid;
   logic        frame_toggle;
   logic        line_toggle;
+  logic [11:0] frame_lines;
 
   fbc_host_capture u_capture (
     .host_pclk   (host_pclk),
@@ -97,6 +100,7 @@ module fbc_host_rx #(
     .v_start     (held_v_start),
     .v_active    (held_v_active),
     .valid       (held_valid),
+    .frame_lines (frame_lines),
     .frame_toggle(frame_toggle),
     .line_toggle (line_toggle)
   );
@@ -151,6 +155,21 @@ module fbc_host_rx #(
 
   assign host_frame = mark_sync[1] != mark_last[1];
   assign host_line  = mark_sync[0] != mark_last[0];
+
+  // FRAME LINE COUNT
+  // The host side sets the count no later than it flips frame_toggle and holds it for a frame, so it
+  // is stable when the synchronized toggle loads it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_frame_end <= 1'b0;
+      host_lines <= '0;
+    end else begin
+      host_frame_end <= host_frame;
+      if (host_frame) begin
+        host_lines <= frame_lines;
+      end
+    end
+  end
 
   assign head_ready = head_valid && (head_cfg || picture_take);
 

@@ -16,6 +16,7 @@ module fbc_host_timing (
   output logic [11:0] v_start,
   output logic [11:0] v_active,
   output logic        valid,
+  output logic [11:0] frame_lines,  // picture lines of the frame that the last VSYNC rise closed
   output logic        frame_toggle, // flips at the HSYNC rise that opens line 0 of a frame
   output logic        line_toggle   // flips at every later HSYNC rise
 );
@@ -131,5 +132,9 @@ module fbc_host_timing (
       frame_seen <= 1'b1;
     end
   end
+
+  // The count is set at the VSYNC rise, at or before the HSYNC rise that flips frame_toggle, and holds
+  // for a whole frame, so the core loads it when it sees that toggle.
+  assign frame_lines = v_active_measured;
 
 endmodule

@@ -19,6 +19,8 @@ module fbc_line_buffer (
   input  logic         tim_valid,
   input  logic         host_frame,
   input  logic         host_line,
+  input  logic         host_frame_end,   // the cycle after host_frame, with host_lines loaded
+  input  logic [11:0]  host_lines,       // picture lines of the host frame that host_frame closed
   output logic         frame_ready,
   output logic         frame_early,      // the record of the due frame follows on record_load
   input  logic         frame_take,
@@ -110,7 +112,9 @@ module fbc_line_buffer (
   logic                record_seen;
   logic                early_allowed;
   logic                await_record;     // the panel runs a frame started early
-  logic                end_known;        // the next host frame has started
+  logic                end_known;        // the frame in the panel has ended on the host side
+  logic                record_ended;     // the newest record's host frame has ended
+  logic [11:0]         record_lines;     // its picture lines
   logic [11:0]         frame_lines;      // picture lines of the frame in the panel
   logic [11:0]         read_count;       // line requests in the panel frame
   logic                line_beyond;      // the frame in the panel has no such line
@@ -368,9 +372,22 @@ module fbc_line_buffer (
   end
 
   // FRAME IN THE PANEL
-  // The first record after the take of a frame started early is that frame's own. Any later
-  // record closes the frame in the panel and carries its line count, as the host side counted the
-  // lines. The words that reached the line buffer can be fewer, since a full FIFO drops words.
+  // A host frame's line count is known from the host's next line 0, which comes at least v_start
+  // lines before that frame's first pixel. A frame started early is the host's current frame, and the
+  // first record after its take is its own. A frame taken on its record is the newest record's frame,
+  // which may have ended already.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_ended <= 1'b0;
+      record_lines <= '0;
+    end else if (word_valid && word_sof) begin
+      record_ended <= 1'b0;
+    end else if (host_frame_end && !record_ended) begin
+      record_ended <= 1'b1;
+      record_lines <= host_lines;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       await_record <= 1'b0;
@@ -382,17 +399,16 @@ module fbc_line_buffer (
       record_load <= word_valid && word_sof && (await_record ? !frame_take : early_take);
       if (frame_take) begin
         await_record <= frame_early && !(word_valid && word_sof);
-        end_known <= word_valid && word_sof && !frame_early;
-        frame_lines <= tim_v_active;
+        end_known <= !frame_early && (record_ended || host_frame_end);
+        frame_lines <= record_ended ? record_lines : host_lines;
         read_count <= '0;
       end else begin
         if (word_valid && word_sof) begin
-          if (await_record) begin
-            await_record <= 1'b0;
-          end else if (!end_known) begin
-            end_known <= 1'b1;
-            frame_lines <= tim_v_active;
-          end
+          await_record <= 1'b0;
+        end
+        if (host_frame_end && !end_known) begin
+          end_known <= 1'b1;
+          frame_lines <= host_lines;
         end
         if (line_request && read_count != 12'hfff) begin
           read_count <= read_count + 12'd1;

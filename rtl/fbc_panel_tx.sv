@@ -51,6 +51,7 @@ module fbc_panel_tx (
   logic [6:0]  segments;
   logic [11:0] h_last;
   logic [11:0] h_sync;
+  logic [11:0] h_sync_line;          // the width of this line's hsync pulse
   logic [11:0] h_start;
   logic [11:0] h_de_end;
   logic [11:0] v_sync;
@@ -84,7 +85,8 @@ module fbc_panel_tx (
 
   // A frame started early runs on the host's measured line length and the newest record's sync widths
   // until its own record comes, which is before the frame reaches line v_start. The record then sets
-  // the whole line and frame timing.
+  // the line length and vsync at once and the hsync width from the next line start, so that no line
+  // has a second hsync pulse.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       segments <= '0;
@@ -130,6 +132,7 @@ module fbc_panel_tx (
       v_count <= '0;
       line_vsync <= 1'b0;
       line_active <= 1'b0;
+      h_sync_line <= '0;
     end else if (frame_take) begin
       running <= 1'b1;
       in_frame <= 1'b1;
@@ -137,11 +140,13 @@ module fbc_panel_tx (
       v_count <= '0;
       line_vsync <= frame_v_sync != 12'd0;
       line_active <= 1'b0;
+      h_sync_line <= frame_h_sync;
     end else if (tick && running) begin
       if (!line_end) begin
         h_count <= h_count + 12'd1;
       end else begin
         h_count <= '0;
+        h_sync_line <= record_load ? frame_h_sync : h_sync;
         if (frame_over) begin
           in_frame <= 1'b0;
           line_vsync <= 1'b0;
@@ -150,6 +155,9 @@ module fbc_panel_tx (
           // The host frame had fewer lines than its record, so the closing line follows its last.
           v_count <= v_end;
           line_active <= 1'b0;
+          if (v_next >= v_sync) begin
+            line_vsync <= 1'b0;
+          end
         end else begin
           v_count <= v_next;
           if (v_next >= v_sync) begin
@@ -237,7 +245,7 @@ module fbc_panel_tx (
       panel_data <= '0;
     end else if (tick && running) begin
       panel_de <= pixel_enable;
-      panel_hsync <= h_count < h_sync;
+      panel_hsync <= h_count < h_sync_line;
       panel_vsync <= line_vsync;
       panel_data <= pixel_pop ? fifo_data[fifo_read] : 24'd0;
     end

@@ -153,6 +153,12 @@ from = ["u_core.u_host_rx.u_timing.h_total", "u_core.u_host_rx.u_timing.h_sync",
 to = ["u_core.u_host_rx.u_former.tim_*"]
 reason = "The measured timing is held from the host cycle that writes the frame's sof word, and the line former loads it only when it takes that word from the FIFO. The held set changes only with the next frame's sof word, which cannot be written while this one is still queued when a frame has 17 or more words."
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_rx.u_timing.v_active_measured"]
+to = ["u_core.u_host_rx.host_lines"]
+reason = "The host side sets a frame's line count at the host_vsync rise, no later than the host_hsync rise that flips frame_toggle, and holds it for a whole frame. The core loads it only in the cycle after the synchronized toggle changes, at least two core cycles after the count was launched."
+
 # Resets
 [[crossing]]
 scheme = "reset"
