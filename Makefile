@@ -41,8 +41,14 @@ endef
 
 # SYNTHESIS
 # The per-unit area report runs in Yosys beside the flat ORFS synthesis.
+# The bench's entries of design.json are left out of the stage's inputs, since synthesis never reads them.
+SYNTH_KEYS = $(FBC_BUILD)/synth_keys.json
 synth:
-	$(call stage,synth,$(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/module_area.tcl,\
+	@mkdir -p $(FBC_BUILD)
+	@python3 -c "import json, sys; design = json.load(open(sys.argv[1])); \
+	  json.dump({key: value for key, value in design.items() if key != 'bench'}, open(sys.argv[2], 'w'), sort_keys=True)" \
+	  $(DESIGN_JSON) $(SYNTH_KEYS)
+	$(call stage,synth,$(SYNTH_KEYS) $(RTL_FILES) flow/config.mk flow/module_area.tcl,\
 	  rm -rf $(SYNTH) && mkdir -p $(SYNTH) && \
 	  { yosys -c flow/module_area.tcl > $(SYNTH)/module_area.log 2>&1 & units=$$!; } && \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
