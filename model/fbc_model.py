@@ -460,14 +460,17 @@ class FrameModel:
     measured line length, which here is the one line length of host and
     panel alike. A start in the cycle of the first pixel is below the
     model's resolution. After the listed frames the host begins one more
-    frame, without picture lines, so that a short last frame falls due.
+    frame, without picture lines, so that a short last frame falls due and
+    its line count is known.
 
     A panel frame sends the v_active lines of its record, which is the line
-    count of the host frame before. The next host frame's first pixel tells
-    the panel how many lines its own frame has, and the panel frame then
-    ends with the closing line after its last line, or after the line being
-    sent if the panel has already passed the last line. A line sent before
-    the count is known that the frame does not have is missing (black).
+    count of the host frame before. The host frame's own count is known when
+    the host begins its next line 0. A panel frame taken after that line 0
+    knows the count from its start, and one running at that line 0 learns it
+    there. The panel frame then ends with the closing line after its last
+    line, or after the line being sent if the panel has already passed the
+    last line. A line sent before the count is known that the frame does not
+    have is black.
     """
 
     def __init__(self, timing, frames, latency=64):
@@ -503,6 +506,8 @@ class FrameModel:
         self.read_line = 0
         self.read_count = 0
         self.host_frame_lines = None          # picture lines of the frame in the panel, once known
+        self.ended_frame = None               # newest host frame whose next line 0 has begun
+        self.ended_lines = 0                  # picture lines of that frame
 
     def schedule(self, time, priority, action, *arguments):
         heapq.heappush(self.events, (time, priority, self.sequence, action, arguments))
@@ -515,7 +520,15 @@ class FrameModel:
 
     # Host side
 
-    def host_line_begin(self, line):
+    def host_line_begin(self, frame, line):
+        if line == 0 and frame > 0:
+            self.ended_frame = frame - 1
+            self.ended_lines = self.lines_done
+            shown = self.panel_frames[-1].host_frame if self.panel_frames else None
+            if shown == frame - 1 and self.host_frame_lines is None:
+                self.host_frame_lines = self.ended_lines
+                self.close_panel_frame()
+
         if line == 0:
             self.due = self.record is not None and (self.due or not self.due_fired)
             self.due_fired = False
@@ -531,8 +544,7 @@ class FrameModel:
         self.first_pixel_seen = True
         self.record_seen = True
         self.offset = spec.offset
-        previous_lines = self.lines_done
-        self.v_active = previous_lines
+        self.v_active = self.lines_done
         self.lines_done = 0
 
         # Record replaced, its frame skipped
@@ -546,12 +558,8 @@ class FrameModel:
         if self.await_record:
             self.await_record = False
             self.load_record(record)
-        else:
-            if self.host_frame_lines is None:
-                self.host_frame_lines = previous_lines
-                self.close_panel_frame()
-            if frame > 0:
-                self.record = record
+        elif frame > 0:
+            self.record = record
         self.try_panel_start()
 
     def host_line(self, frame, line, end):
@@ -633,6 +641,9 @@ class FrameModel:
         self.panel_lines = record.v_active
         self.panel_end = start + (timing.v_start + record.v_active + 1) * self.panel_line
         self.schedule(self.panel_end, 3, self.try_panel_start)
+        if record.frame == self.ended_frame:
+            self.host_frame_lines = self.ended_lines
+            self.close_panel_frame()
 
     def close_panel_frame(self):
         if not self.panel_frames or self.now >= self.panel_end:
@@ -682,12 +693,12 @@ class FrameModel:
         starts = frame_starts(timing, self.frames)
         for frame, spec in enumerate(self.frames):
             for line in range(frame_lines(timing, spec)):
-                self.schedule(starts[frame] + line * host_line, 0, self.host_line_begin, line)
+                self.schedule(starts[frame] + line * host_line, 0, self.host_line_begin, frame, line)
             for line in range(spec.lines):
                 first = starts[frame] + ((timing.v_start + line) * timing.h_total + timing.h_start) * timing.period
                 last = first + spec.width * timing.period
                 self.schedule(first + self.latency, 2, self.host_line, frame, line, last + self.latency)
-        self.schedule(starts[-1], 0, self.host_line_begin, 0)
+        self.schedule(starts[-1], 0, self.host_line_begin, len(self.frames), 0)
 
         while self.events:
             self.now, _, _, action, arguments = heapq.heappop(self.events)
@@ -1000,30 +1011,38 @@ def selftest_frames(test):
                     f"short frames: frame {panel_frame.host_frame} shows every line")
     test.expect(not result.overflow and not result.underflow, "short frames: no overflow or underflow")
 
-    # 6-line frame between 30-line frames
+    # Short frame between 30-line frames
+    # At offset 8 the 4-line frame falls due only at the next frame's line 0, so the panel takes it with
+    # its count already known.
     changing = HostTiming(h_total=92, h_start=40, v_start=2)
-    frames = [HostFrame(lines, 16, 6, v_total=lines + 4) for lines in (30, 30, 6, 30, 30)]
-    result = run_frame_model(changing, frames)
-    check_panel_starts(test, "frame lines", changing, frames, result)
-    shown = {panel_frame.host_frame: panel_frame for panel_frame in result.panel_frames}
-    test.expect(sorted(shown) == [1, 2, 3, 4], "frame lines: every frame after the first is shown")
-    test.expect(shown[2].sources == shown_lines(shown[2]) and len(shown[2].sources) == 6,
-                "frame lines: 6-line frame ends after its own lines")
-    test.expect(shown[3].sources == shown_lines(shown[3]) and len(shown[3].sources) == 6,
-                "frame lines: next frame shows its own 6 lines in its own frame")
-    for frame in (1, 4):
-        test.expect(shown[frame].sources == shown_lines(shown[frame]) and len(shown[frame].sources) == 30,
-                    f"frame lines: frame {frame} shows every line")
-    test.expect(not result.overflow and not result.underflow, "frame lines: no overflow or underflow")
+    for short, offset in ((6, 6), (4, 8)):
+        name = f"frame lines {short} at offset {offset}"
+        frames = [HostFrame(lines, 16, offset, v_total=lines + 4) for lines in (30, 30, short, 30, 30)]
+        result = run_frame_model(changing, frames)
+        check_panel_starts(test, name, changing, frames, result)
+        shown = {panel_frame.host_frame: panel_frame for panel_frame in result.panel_frames}
+        test.expect(sorted(shown) == [1, 2, 3, 4], f"{name}: every frame after the first is shown")
+        test.expect(2 in shown and shown[2].sources == shown_lines(shown[2]) and len(shown[2].sources) == short,
+                    f"{name}: {short}-line frame ends after its own lines")
+        test.expect(3 in shown and shown[3].sources == shown_lines(shown[3]) and len(shown[3].sources) == short,
+                    f"{name}: next frame shows its own {short} lines in its own frame")
+        for frame in (1, 4):
+            test.expect(frame in shown and shown[frame].sources == shown_lines(shown[frame])
+                        and len(shown[frame].sources) == 30,
+                        f"{name}: frame {frame} shows every line")
+        test.expect(not result.overflow and not result.underflow, f"{name}: no overflow or underflow")
 
     # 40-line frames after 120-line frames
-    # At offset 4 the panel starts line 40 of frame 2 just before frame 3's first pixel gives the count,
-    # so that line goes out black and the closing line follows it. At offset 8 the count comes four
-    # lines before the panel reaches line 40.
-    shorter = HostTiming(h_total=96, h_start=40, v_start=3)
-    for offset, sent in ((4, 41), (8, 40)):
-        name = f"shorter frames at offset {offset}"
-        frames = [HostFrame(lines, 32, offset, v_total=lines + 5) for lines in (120, 120, 40, 40, 40, 40)]
+    # Frame 3's line 0 gives frame 2's count. With a front porch of two lines the count comes before the
+    # panel reaches line 40. With six lines at offset 1 the panel first sends lines 40 to 43 black, and the
+    # closing line follows line 43. The host runs 0.25% fast there so that line 0 falls near the middle of a
+    # panel line and not at its start.
+    for offset, front, period, sent in ((4, 2, Fraction(2), 40), (8, 2, Fraction(2), 40),
+                                        (1, 6, Fraction(399, 200), 44)):
+        name = f"shorter frames at offset {offset}, front porch {front}"
+        shorter = HostTiming(h_total=96, h_start=40, v_start=3, period=period)
+        frames = [HostFrame(lines, 32, offset, v_total=3 + lines + front)
+                  for lines in (120, 120, 40, 40, 40, 40)]
         result = run_frame_model(shorter, frames)
         check_panel_starts(test, name, shorter, frames, result)
         shown = {panel_frame.host_frame: panel_frame for panel_frame in result.panel_frames}
@@ -1040,7 +1059,30 @@ def selftest_frames(test):
             test.expect(frame in shown and len(shown[frame].sources) == 40
                         and due <= shown[frame].start < due + 2 * shorter.h_total,
                         f"{name}: frame {frame} sends 40 lines from when it is due")
-        test.expect(result.underflow == (sent > 40), f"{name}: underflow only from the line sent black")
+        test.expect(result.underflow == (sent > 40), f"{name}: underflow only from the lines sent black")
+
+    # 40-line frames after 120-line frames behind a long back porch
+    # The panel starts every frame early here. Frame 3's line 0 gives frame 2's count while the panel is
+    # still inside frame 2's 40 lines, so frame 2 ends after its last line and frames 3 to 6 start when due.
+    for v_start, offset in ((30, 4), (25, 12)):
+        name = f"v_start {v_start} at offset {offset}"
+        porch = HostTiming(h_total=140, h_start=40, v_start=v_start)
+        frames = [HostFrame(lines, 64, offset, v_total=v_start + lines + 2)
+                  for lines in (120, 120, 40, 40, 40, 40, 40)]
+        result = run_frame_model(porch, frames)
+        check_panel_starts(test, name, porch, frames, result)
+        shown = {panel_frame.host_frame: panel_frame for panel_frame in result.panel_frames}
+        test.expect(sorted(shown) == [1, 2, 3, 4, 5, 6], f"{name}: every frame after the first is shown")
+        test.expect(not result.dropped, f"{name}: no line dropped")
+        test.expect(2 in shown and shown[2].sources == shown_lines(shown[2]) and len(shown[2].sources) == 40,
+                    f"{name}: frame 2 ends after its own 40 lines")
+        for frame in range(3, 7):
+            due = due_time(porch, frames, frame)
+            test.expect(frame in shown and shown[frame].sources == shown_lines(shown[frame])
+                        and len(shown[frame].sources) == 40
+                        and due <= shown[frame].start < due + 2 * porch.h_total,
+                        f"{name}: frame {frame} shows every line from when it is due")
+        test.expect(not result.underflow, f"{name}: no underflow")
 
 
 def selftest(seed=1):
