@@ -155,7 +155,7 @@ reason = "The measured timing is held from the host cycle that writes the frame'
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_host_rx.u_timing.v_active_measured"]
+from = ["u_core.u_host_rx.u_timing.frame_lines"]
 to = ["u_core.u_host_rx.host_lines"]
 reason = "The host side sets a frame's line count at the host_vsync rise, no later than the host_hsync rise that flips frame_toggle, and holds it for a whole frame. The core loads it only in the cycle after the synchronized toggle changes, at least two core cycles after the count was launched."
 
