@@ -1613,14 +1613,18 @@ module fbc_chip_tb;
       expect_equal("STATUS underflow after the lapped frame", status.underflow, 1);
       expect_equal("STATUS overflow after the lapped frame", status.overflow, 0);
 
-      // Short frame after a long one. The panel frame of the first 4-line
-      // frame has the record's 40 lines and starts in line 5 of its host
-      // frame, so it sends its line j in line 8 + j. The next frame's first
-      // word comes in line 13, while the panel sends line 5. Lines 4 and 5 are
-      // missing, and the closing line ends as the next frame becomes due, so
-      // no frame is skipped and none shows a line more than offset + 2 lines
-      // after the host sent it.
-      $display("underflow: short frame after a long one");
+      // Short frames after long ones. The panel frame of the first 4-line
+      // frame has the record's 40 lines and starts as soon as it is due, in
+      // line 5 of its host frame, so it sends its line j in line 8 + j. The
+      // host frame's front porch of six lines and a pause of half a line put
+      // the next host_vsync rise halfway through the panel's line 5, so lines
+      // 4 and 5 are missing and the closing line follows line 5. The pause
+      // also keeps every later host line start half a panel line from the
+      // panel's line ends, so that no due or count meets a line end. The
+      // panel frame of the 4-line frame after the 12-line ones sends its line
+      // j in line 8.5 + j, and the next host_vsync rise comes in line 10 after
+      // a front porch of three lines, so it ends after its own four lines.
+      $display("underflow: short frames after long ones");
       h_total = 108;
       v_sync_lines = 2;
       v_back_lines = 1;
@@ -1632,26 +1636,35 @@ module fbc_chip_tb;
       host_line_times.delete();
       host_tagged_frame(40, 32, tagged_offset);
       timing_check = 1'b1;
-      frames.push_back(expect_tagged("first 4-line frame", 32, 40, 4, 6));
+      frames.push_back(expect_tagged("first 4-line frame", 32, 40, 4, 40));
+      frames[0].lines_least = 4;
       frames.push_back(expect_tagged("second 4-line frame", 32, 44, 4, 4));
       frames.push_back(expect_tagged("third 4-line frame", 32, 48, 4, 4));
       frames.push_back(expect_tagged("fourth 4-line frame", 32, 52, 4, 4));
       frames.push_back(expect_tagged("first 12-line frame", 32, 56, 12, 4));
       frames.push_back(expect_tagged("second 12-line frame", 32, 68, 12, 12));
-      repeat (4) begin
-        host_tagged_frame(4, 32, no_words);
+      frames.push_back(expect_tagged("4-line frame after the 12-line ones", 32, 80, 4, 12));
+      frames[6].lines_least = 4;
+      frames.push_back(expect_tagged("last 4-line frame", 32, 84, 4, 4));
+      foreach (frames[i]) begin
+        v_front_lines = i == 0 ? 6 : 3;
+        host_tagged_frame(frames[i].host_lines, 32, no_words);
+        frames[i].host_start = host_vsync_time;
+        if (i == 0) begin
+          host_pause(h_total / 2);
+        end
       end
-      repeat (2) begin
-        host_tagged_frame(12, 32, no_words);
-      end
+      v_front_lines = 3;
       host_until_panel_done();
-      tagged_summary("short frame", frames, 1'b1);
+      tagged_summary("short frames", frames, 1'b1);
       foreach (frames[i]) begin
         if (frames[i].exact_lines != 0 && frames[i].lag_highest > 6.0 + START_LATENCY / (2.0 * h_total)) begin
           fail($sformatf("panel frame of %s shows its lines up to %0.2f host lines late, expected at most offset + 2",
                          frames[i].image.name, frames[i].lag_highest));
         end
       end
+      check_frame_end(frames[0], 6, frames[1].host_start, 3);
+      check_frame_end(frames[6], 4, frames[7].host_start, 3);
       read_status(status);
       expect_sticky(status, 0, 1, 0, 0, 0, 0);
 
@@ -2525,29 +2538,102 @@ module fbc_chip_tb;
     endtask
 
     // FRAME LINES
-    task test_frame_lines();
-      status_t status;
+    // A host frame shorter than its record has its line count known from the
+    // next host_vsync rise. Its panel frame must then send every active line
+    // that it began before that rise, and end after its own lines or after the
+    // line that it was sending. A line begun within START_LATENCY core cycles
+    // after the rise may go either way, since the count reaches the panel
+    // through the same synchronizer as a due. The frame must be open up to its
+    // record's count (image height) so that every line it sends is counted.
+    task check_frame_end(frame_check frame, int lines, realtime next_vsync, int v_start);
+      int first = frame.panel_line0 + v_start;
+      int begun = 0;
+      int begun_late = 0;
+      int least;
+      int most;
 
-      // The panel frame of the 5-line frame sends its line j in line 11 + j of
-      // that host frame. The next frame has a back porch of five lines, so its
-      // first word comes in line 19, while the panel sends line 8. Lines 5 to
-      // 8 are missing and pass the slots of the next frame's lines 0 to 3
-      // before the host writes them, and the frame ends after line 8. The next
-      // frame starts three lines late and shows the five lines of its record.
-      // The host runs 0.2% fast. The first panel frame starts as soon as it
-      // is due, so a later due comes within a few core cycles of a panel line
-      // end, and one that just missed it would start the 5-line frame's panel
-      // frame a line late and change its missing lines.
+      if (frame.panel_line0 < 0 || next_vsync == 0.0) begin
+        fail($sformatf("panel frame of %s or the next host_vsync rise was not seen", frame.image.name));
+        return;
+      end
+      while (begun < frame.image.height && first + begun < panel_line_starts.size()
+             && panel_line_starts[first + begun] < next_vsync) begin
+        begun++;
+      end
+      begun_late = begun;
+      while (begun_late < frame.image.height && first + begun_late < panel_line_starts.size()
+             && panel_line_starts[first + begun_late] < next_vsync + START_LATENCY * core_period) begin
+        begun_late++;
+      end
+      least = begun > frame.host_lines ? begun : frame.host_lines;
+      most = begun_late > frame.host_lines ? begun_late : frame.host_lines;
+      $display("frame end: %s has %0d of %0d lines, %0d active lines begun before the next host_vsync rise, %0d panel lines",
+               frame.image.name, frame.host_lines, frame.image.height, begun, frame.lines);
+      if (lines < least || lines > most) begin
+        fail($sformatf("the bench expects %0d lines in the panel frame of %s, but the next host_vsync rise allows %0d to %0d",
+                       lines, frame.image.name, least, most));
+      end
+      if (frame.lines != lines) begin
+        fail($sformatf("panel frame of %s ended after %0d lines, expected %0d once the next host_vsync rise came",
+                       frame.image.name, frame.lines, lines));
+      end
+    endtask
+
+    task test_frame_lines();
+      int         heights[$] = '{13, 5, 13, 5, 13, 13};
+      int         fronts[$]  = '{2, 11, 2, 5, 2, 2};
+      int         record;
+      frame_check checks[$];
+      status_t    status;
+
+      // The first panel frame starts as soon as it is due, in line 7 of its
+      // host frame, and a pause of half a line after that frame keeps every
+      // later host line start half a panel line from the panel's line ends.
+      // The panel frame of the first 5-line frame then sends its line j in
+      // line 11.5 + j of its host frame. The host frame's front porch of 11
+      // lines puts the next host_vsync rise in line 20, so lines 5 to 8 are
+      // missing and the closing line follows line 8. The missing lines pass
+      // the slots of the next frame's lines 0 to 3 before the host writes
+      // them, and that frame shows the five lines of its record. The second
+      // 5-line frame has a front porch of five lines, so its count comes in
+      // line 14, while the panel sends its line 2, and its panel frame ends
+      // after its own five lines.
       h_total = 113;
       v_sync_lines = 3;
       v_back_lines = 1;
       v_front_lines = 2;
-      host_period = 2.0 * core_period * 0.998;
-      tagged_case("frame_lines A", 32, 6, 173, '{13, 13, 5, 13, 13}, '{1, 1, 1, 5, 1}, '{13, 9, 5, 13}, 1'b1, status);
+      host_period = exact_host_period();
+      timing_check = 1'b0;
+      reset_in_traffic();
+      tagged_lines = 0;
+      host_line_times.delete();
+      host_tagged_frame(13, 32, make_packet(32, 6, 173));
+      timing_check = 1'b1;
+      foreach (heights[f]) begin
+        record = f == 0 ? 13 : heights[f - 1];
+        checks.push_back(expect_tagged($sformatf("frame_lines A frame %0d", f + 1), 32, tagged_lines, heights[f], record));
+        if (heights[f] < record) begin
+          checks[f].lines_least = heights[f];
+        end
+        v_front_lines = fronts[f];
+        host_tagged_frame(heights[f], 32, no_words);
+        checks[f].host_start = host_vsync_time;
+        if (f == 0) begin
+          host_pause(h_total / 2);
+        end
+      end
+      v_front_lines = 2;
+      host_until_panel_done();
+      tagged_summary("frame_lines A", checks, 1'b1);
+      check_frame_end(checks[1], 9, checks[2].host_start, 4);
+      check_frame_end(checks[3], 5, checks[4].host_start, 4);
+      read_status(status);
+      $display("frame_lines A: overflow %0d, underflow %0d", status.overflow, status.underflow);
+      expect_config(status, 32, 6, 173);
       expect_sticky(status, 0, 1, 0, 0, 0, 0);
 
-      // The next frame's first word tells the 6-line frame's count while the
-      // panel sends that frame's line 3, so its panel frame ends after line 5
+      // The next host_vsync rise tells the 6-line frame's count just before
+      // its panel frame begins line 0, so that panel frame ends after line 5
       // with no missing line. The next frame's record has 6 lines, and the
       // other 24 lines of that frame are neither written nor shown.
       h_total = 92;
@@ -2556,9 +2642,10 @@ module fbc_chip_tb;
       tagged_case("frame_lines B", 16, 6, 192, '{30, 30, 6, 30, 30}, '{}, '{30, 6, 6, 30}, 1'b1, status);
       expect_sticky(status, 0, 0, 0, 0, 0, 0);
 
-      // An 11-line frame's count is known while the panel sends its line 9, so
-      // its panel frame ends after line 10. No frame follows the last one, so
-      // its count never becomes known and line 11 of the record is missing.
+      // An 11-line frame's count comes with the next host_vsync rise near the
+      // end of the panel's line 4, so its panel frame ends after line 10. No
+      // frame follows the last one, so its count never becomes known and line
+      // 11 of the record is missing.
       h_total = 140;
       v_sync_lines = 2;
       v_back_lines = 2;
