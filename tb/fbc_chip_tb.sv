@@ -2543,14 +2543,19 @@ module fbc_chip_tb;
     // that it began before that rise, and end after its own lines or after the
     // line that it was sending. A line begun within START_LATENCY core cycles
     // after the rise may go either way, since the count reaches the panel
-    // through the same synchronizer as a due. The frame must be open up to its
-    // record's count (image height) so that every line it sends is counted.
+    // through the same synchronizer as a due. A frame with missing lines must
+    // also finish its closing line within two host lines of the rise. The
+    // frame must be open up to its record's count (image height) so that every
+    // line it sends is counted.
     task check_frame_end(frame_check frame, int lines, realtime next_vsync, int v_start);
-      int first = frame.panel_line0 + v_start;
-      int begun = 0;
-      int begun_late = 0;
-      int least;
-      int most;
+      int      first = frame.panel_line0 + v_start;
+      int      begun = 0;
+      int      begun_late = 0;
+      int      least;
+      int      most;
+      int      after_close;
+      realtime close_limit = 2 * h_total * host_period + START_LATENCY * core_period;
+      realtime closed;
 
       if (frame.panel_line0 < 0 || next_vsync == 0.0) begin
         fail($sformatf("panel frame of %s or the next host_vsync rise was not seen", frame.image.name));
@@ -2576,6 +2581,20 @@ module fbc_chip_tb;
       if (frame.lines != lines) begin
         fail($sformatf("panel frame of %s ended after %0d lines, expected %0d once the next host_vsync rise came",
                        frame.image.name, frame.lines, lines));
+      end
+
+      // Closing line
+      after_close = first + frame.lines + 1;
+      if (frame.lines > frame.host_lines && after_close >= panel_line_starts.size()) begin
+        fail($sformatf("the closing line of the panel frame of %s was not seen to end", frame.image.name));
+      end else if (frame.lines > frame.host_lines) begin
+        closed = panel_line_starts[after_close] - next_vsync;
+        $display("frame end: the closing line of %s ended %0.2f host lines after the next host_vsync rise",
+                 frame.image.name, closed / (h_total * host_period));
+        if (closed > close_limit) begin
+          fail($sformatf("panel frame of %s ended %0.1f ns after the next host_vsync rise, expected at most %0.1f ns",
+                         frame.image.name, closed, close_limit));
+        end
       end
     endtask
 
