@@ -181,7 +181,10 @@ panel:
 # start, one started on the newest record's h_total instead of the host's
 # measured line length, one that keeps the measured length after its record
 # loads, and a frame that sends every line of its record after its host frame
-# has ended (these five also without assertions).
+# has ended (these five also without assertions). The last four take a
+# record's h_sync in the middle of a line, which starts a second hsync pulse,
+# leave vsync high through the line end that closes a short frame, and lose
+# a host frame's line count at the take or at the host's next line 0.
 panel_broken: panel
 	! $(BUILD)/panel/Vtb_fbc_panel_tx +slow_decoder=200 > $(BUILD)/panel_slow.log 2>&1
 	grep -q "FIFO empty during DE" $(BUILD)/panel_slow.log
@@ -249,6 +252,34 @@ panel_broken: panel
 	  tb_fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
 	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx +verilator+noassert > $(BUILD)/panel_frame_done.log 2>&1
 	grep -q "frame 6: 6 active lines" $(BUILD)/panel_frame_done.log
+	sed -e 's/panel_hsync <= h_count < h_sync_line;/panel_hsync <= h_count < h_sync;/' \
+	  $(RTL)/fbc_panel_tx.sv > $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	! diff -q $(RTL)/fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_broken --top-module tb_fbc_panel_tx \
+	  tb_fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
+	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx > $(BUILD)/panel_hsync.log 2>&1
+	grep -q "frame 7: hsync of 2 clocks, expected 16" $(BUILD)/panel_hsync.log
+	sed -e '/end else if (line_active \&\& frame_done) begin/,/end else begin/{/line_vsync <= 1.b0;/d}' \
+	  $(RTL)/fbc_panel_tx.sv > $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	! diff -q $(RTL)/fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_broken --top-module tb_fbc_panel_tx \
+	  tb_fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
+	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx > $(BUILD)/panel_close_vsync.log 2>&1
+	grep -q "frame 7: vsync of 13 lines" $(BUILD)/panel_close_vsync.log
+	sed -e 's/end_known <= !frame_early \&\& (record_ended || host_frame_end);/end_known <= 1'"'"'b0;/' \
+	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_broken --top-module tb_fbc_panel_tx \
+	  tb_fbc_panel_tx.sv $(PANEL) $(BUILD)/broken_rtl/fbc_line_buffer.sv $(filter-out $(RTL)/fbc_line_buffer.sv,$(LINE_BUFFER)) $(SRAM)
+	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx > $(BUILD)/panel_count_take.log 2>&1
+	grep -q "frame 6: 6 active lines" $(BUILD)/panel_count_take.log
+	sed -e 's/if (host_frame_end \&\& !end_known) begin/if (1'"'"'b0) begin/' \
+	  $(RTL)/fbc_line_buffer.sv > $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	! diff -q $(RTL)/fbc_line_buffer.sv $(BUILD)/broken_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_broken --top-module tb_fbc_panel_tx \
+	  tb_fbc_panel_tx.sv $(PANEL) $(BUILD)/broken_rtl/fbc_line_buffer.sv $(filter-out $(RTL)/fbc_line_buffer.sv,$(LINE_BUFFER)) $(SRAM)
+	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx > $(BUILD)/panel_count_line0.log 2>&1
+	grep -q "frame 7: 3 active lines" $(BUILD)/panel_count_line0.log
 
 # The second run starts every frame early, with v_start beyond the reset
 # offset. The last two runs must fail: a panel line one clock short of the

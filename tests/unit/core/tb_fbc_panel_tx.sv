@@ -12,25 +12,29 @@ module tb_fbc_panel_tx;
   localparam int SHIFT_FRAME = 2;            // its last line is longer, see below
   localparam int SHIFT_CYCLES = 127;
   localparam int EARLY_SHIFT_CYCLES = 48;    // after frame 3, see below
+  localparam int LOAD_SHIFT_CYCLES = 120;    // after frame 5, see below
 
   // Host timing of each frame, as its record carries it. Frames 3 and 6
   // have fewer than OFFSET + 1 lines, so they are due at the next line 0.
-  // Frames 4 and 8 have v_start beyond the offset and start before their
+  // Frames 4, 7 and 8 have v_start beyond the offset and start before their
   // first pixel, on the host's measured line length, and their records
   // bring new geometry and sync widths. Frame 4 changes the line length.
   // Frame 8's host lines are a core cycle longer than its h_total, as from
   // a host clock 0.5% slow, so its measured length is 105 clocks until the
-  // record sets 104. Frame 6 has half the lines of its record and must end
-  // after its own three.
-  int v_start_of [FRAMES] = '{3, 3, 3, 1, 11, 3, 3, 3, 11, 3};
+  // record sets 104. Frame 6 has half the lines of its record and frame 7
+  // one line of three. The panel learns each count at the host's next line
+  // 0, eleven lines before the next first pixel, and must end the frame
+  // after its own lines. Frame 7's vsync lasts into its only active line, so
+  // the line end that closes the frame must drop it.
+  int v_start_of [FRAMES] = '{3, 3, 3, 1, 11, 3, 3, 11, 11, 3};
   int h_start_of [FRAMES] = '{40, 40, 40, 40, 48, 40, 40, 40, 40, 40};
   int width_of [FRAMES] = '{32, 32, 32, 32, 48, 32, 16, 16, 16, 16};
-  int h_sync_of [FRAMES] = '{8, 8, 8, 8, 12, 12, 12, 12, 10, 10};
-  int v_sync_of [FRAMES] = '{2, 2, 2, 2, 3, 3, 3, 3, 2, 2};
+  int h_sync_of [FRAMES] = '{8, 8, 8, 8, 12, 12, 12, 16, 10, 10};
+  int v_sync_of [FRAMES] = '{2, 2, 2, 2, 3, 3, 3, 12, 2, 2};
   int front_of [FRAMES] = '{3, 4, 3, 2, 2, 3, 3, 4, 3, 4};
   int h_total_of [FRAMES] = '{120, 120, 120, 120, 104, 104, 104, 104, 104, 104};
   int line_cycles_of [FRAMES] = '{240, 240, 240, 240, 208, 208, 208, 208, 209, 208};
-  int active_of [FRAMES] = '{6, 6, 6, 6, 6, 6, 3, 3, 3, 3};
+  int active_of [FRAMES] = '{6, 6, 6, 6, 6, 6, 3, 1, 3, 3};
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -49,6 +53,8 @@ module tb_fbc_panel_tx;
   logic [11:0] tim_v_active = 12'(V_ACTIVE);
   logic        host_frame = 1'b0;
   logic        host_line = 1'b0;
+  logic        host_frame_end;
+  logic [11:0] host_lines;
 
   logic        frame_ready;
   logic        frame_early;
@@ -126,6 +132,8 @@ module tb_fbc_panel_tx;
     .tim_valid      (1'b1),
     .host_frame     (host_frame),
     .host_line      (host_line),
+    .host_frame_end (host_frame_end),
+    .host_lines     (host_lines),
     .frame_ready    (frame_ready),
     .frame_early    (frame_early),
     .frame_take     (frame_take),
@@ -259,7 +267,12 @@ module tb_fbc_panel_tx;
   // A host line lasts as long as a panel line. Its start reaches the line
   // buffer as a host_frame pulse for line 0 and a host_line pulse for every
   // later line, and a picture line's words follow LINE_LEAD cycles later.
+  // As in the host receiver, the pulse of line 0 loads host_lines with the
+  // picture lines of the frame that it closes, and host_frame_end follows a
+  // cycle later.
   int host_line_cycle [FRAMES][64];
+  int picture_lines = 0;                     // picture lines of the host frame so far
+  int closed_lines = 0;                      // picture lines of the frame that the last line 0 closed
 
   function automatic logic [15:0] tag_of(int frame, int line);
     return 16'(frame * 16 + line + 1);
@@ -322,6 +335,13 @@ module tb_fbc_panel_tx;
     int picture = picture_line(frame, line);
     #1;
     host_line_cycle[frame][line] = cycle;
+    if (line == 0) begin
+      closed_lines = picture_lines;
+      picture_lines = 0;
+    end
+    if (picture >= 0) begin
+      picture_lines++;
+    end
     host_frame = line == 0;
     host_line = line != 0;
     @(posedge clk);
@@ -342,6 +362,19 @@ module tb_fbc_panel_tx;
       write_line(frame, picture);
     end
   endtask
+
+  // Line count of the closed frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_frame_end <= 1'b0;
+      host_lines <= '0;
+    end else begin
+      host_frame_end <= host_frame;
+      if (host_frame) begin
+        host_lines <= 12'(closed_lines);
+      end
+    end
+  end
 
   initial begin
     if (!$value$plusargs("slow_decoder=%d", slow_decoder)) slow_decoder = 0;
@@ -368,6 +401,13 @@ module tb_fbc_panel_tx;
       if (frame == 3) begin
         repeat (EARLY_SHIFT_CYCLES) @(posedge clk);
       end
+
+      // The shift places frame 7's record load at clock 13 of a panel line,
+      // after the 12-clock hsync pulse of frame 6's record and within frame
+      // 7's own 16. Taken at once, that h_sync would start a second pulse.
+      if (frame == 5) begin
+        repeat (LOAD_SHIFT_CYCLES) @(posedge clk);
+      end
     end
   end
 
@@ -376,7 +416,8 @@ module tb_fbc_panel_tx;
   // outputs change, and rebuilds frames and lines from the sync pulses. A
   // frame started early runs on the measured line length and the sync
   // widths of the frame before it until its record loads. The line in which
-  // the record loads is not checked for length and hsync.
+  // the record loads keeps the hsync width of its start, and its length is
+  // not checked.
   int  clock_in_line = 0;
   int  hsync_clocks = 0;
   int  de_first = -1;
@@ -423,13 +464,15 @@ module tb_fbc_panel_tx;
     int expected_sync;
     if (!line_seen) return;
     loaded = load_cycle >= line_cycle - 4 && load_cycle <= cycle + 4;
-    if (panel_frame >= 0 && panel_frame < FRAMES && !loaded) begin
+    if (panel_frame >= 0 && panel_frame < FRAMES) begin
       expected_clocks = line_waiting ? early_h_total : h_total_of[panel_frame];
       expected_sync = line_waiting ? h_sync_of[panel_frame - 1] : h_sync_of[panel_frame];
-      check(clock_in_line == expected_clocks,
-            $sformatf("frame %0d: line of %0d clocks, expected %0d", panel_frame, clock_in_line, expected_clocks));
+      if (!loaded) begin
+        check(clock_in_line == expected_clocks,
+              $sformatf("frame %0d: line of %0d clocks, expected %0d", panel_frame, clock_in_line, expected_clocks));
+      end
       check(hsync_clocks == expected_sync,
-            $sformatf("frame %0d: hsync of %0d clocks", panel_frame, hsync_clocks));
+            $sformatf("frame %0d: hsync of %0d clocks, expected %0d", panel_frame, hsync_clocks, expected_sync));
     end
     if (de_clocks > 0) begin
       if (panel_frame >= 0 && panel_frame < FRAMES) begin
@@ -651,17 +694,19 @@ module tb_fbc_panel_tx;
 
   // RESULT
   initial begin
-    int host_cycles = SHIFT_CYCLES + EARLY_SHIFT_CYCLES + 12 * 240;
+    int host_cycles = SHIFT_CYCLES + EARLY_SHIFT_CYCLES + LOAD_SHIFT_CYCLES + 12 * 240;
     int sent_lines = 0;
+    int early_frames = 0;
     for (int frame = 0; frame < FRAMES; frame++) begin
       host_cycles += lines_of(frame) * line_cycles_of[frame];
       sent_lines += sent_of(frame);
+      early_frames += starts_early(frame);
     end
     wait (rst_n);
     repeat (host_cycles) @(posedge clk);
     check(panel_frame == FRAMES - 1 && takes == FRAMES,
           $sformatf("%0d panel frames from %0d takes", panel_frame + 1, takes));
-    check(record_loads == 2, $sformatf("%0d record loads for two early frames", record_loads));
+    check(record_loads == early_frames, $sformatf("%0d record loads for %0d early frames", record_loads, early_frames));
     check(late_frame_black == active_of[LATE_FRAME] - 2 && underflow,
           $sformatf("%0d late host lines out black", late_frame_black));
     check(bist_refused == 2 && bist_frame_black == active_of[BIST_FRAME] - 1,
