@@ -14,9 +14,9 @@ PANEL := $(RTL)/fbc_panel_tx.sv
 VERILATOR := verilator
 SIM_FLAGS := --binary --timing --assert -j 4 --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 
-.PHONY: all lint elaborate line_buffer broken panel panel_broken core icarus clean
+.PHONY: all lint elaborate line_buffer line_buffer_sof_count broken panel panel_broken core icarus clean
 
-all: lint elaborate line_buffer broken panel panel_broken core icarus
+all: lint elaborate line_buffer line_buffer_sof_count broken panel panel_broken core icarus
 
 lint:
 	$(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL --top-module fbc_core \
@@ -56,6 +56,20 @@ line_buffer:
 	grep -q "^PASS" $(BUILD)/line_buffer_frame_end.log
 	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=sof_take | tee $(BUILD)/line_buffer_sof_take.log
 	grep -q "^PASS" $(BUILD)/line_buffer_sof_take.log
+	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=missing_sof | tee $(BUILD)/line_buffer_missing_sof.log
+	grep -q "^PASS" $(BUILD)/line_buffer_missing_sof.log
+
+# The line buffer of commit 5177082 learns a frame's line count only at the
+# next frame's first word and has no port for it before then. It must fail the
+# missing line request in that word's cycle, which abandons the new frame's
+# first line.
+line_buffer_sof_count:
+	mkdir -p $(BUILD)/sof_count_rtl
+	git -C $(ROOT) show 5177082:rtl/fbc_line_buffer.sv > $(BUILD)/sof_count_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) -DCOUNT_FROM_SOF --Mdir $(BUILD)/sof_count --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(BUILD)/sof_count_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/sof_count/Vtb_fbc_line_buffer +test=missing_sof > $(BUILD)/sof_count_missing_sof.log 2>&1
+	grep -q "line 0 of the next frame not written" $(BUILD)/sof_count_missing_sof.log
 
 # Each of these runs must fail: a forbidden BIST sequence, busy late against
 # bist_active, a line buffer whose A_BIST_EN register follows bist_active
@@ -301,4 +315,4 @@ icarus:
 	grep -q "unknown control output" $(BUILD)/icarus_broken.log
 
 clean:
-	rm -rf $(BUILD)/line_buffer $(BUILD)/broken $(BUILD)/broken_rtl $(BUILD)/panel $(BUILD)/panel_broken $(BUILD)/core $(BUILD)/core_broken $(BUILD)/icarus $(BUILD)/*.log
+	rm -rf $(BUILD)/line_buffer $(BUILD)/sof_count $(BUILD)/sof_count_rtl $(BUILD)/broken $(BUILD)/broken_rtl $(BUILD)/panel $(BUILD)/panel_broken $(BUILD)/core $(BUILD)/core_broken $(BUILD)/icarus $(BUILD)/*.log

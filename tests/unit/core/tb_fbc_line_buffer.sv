@@ -23,6 +23,8 @@ module tb_fbc_line_buffer;
   logic         tim_valid = 1'b1;
   logic         host_frame = 1'b0;
   logic         host_line = 1'b0;
+  logic         host_frame_end = 1'b0;
+  logic [11:0]  host_lines = '0;
 
   logic         frame_ready;
   logic         frame_early;
@@ -95,6 +97,10 @@ module tb_fbc_line_buffer;
     .tim_valid      (tim_valid),
     .host_frame     (host_frame),
     .host_line      (host_line),
+`ifndef COUNT_FROM_SOF
+    .host_frame_end (host_frame_end),
+    .host_lines     (host_lines),
+`endif
     .frame_ready    (frame_ready),
     .frame_early    (frame_early),
     .frame_take     (frame_take),
@@ -149,6 +155,16 @@ module tb_fbc_line_buffer;
     .status         (mbist_status)
   );
 
+  // HOST FRAME COUNT
+  // The count of the frame that line 0 closes follows host_frame by a cycle, as in fbc_host_rx. It
+  // is the v_active that the next frame's record carries, so a test sets tim_v_active before line 0.
+  always @(posedge clk) begin
+    host_frame_end <= host_frame;
+    if (host_frame) begin
+      host_lines <= tim_v_active;
+    end
+  end
+
   // HELPERS
   function automatic logic [63:0] word_of(int tag, int index);
     return {16'(tag), 16'(index), 32'(tag * 7919 + index * 104729)};
@@ -166,10 +182,13 @@ module tb_fbc_line_buffer;
     #1;
   endtask
 
+  bit first_word_granted = 1'b0;  // line_grant after a request with the first word
+
   // Words leave the encoder at most every other cycle, here with random
   // gaps so that they meet both port phases.
-  // With take set, the panel takes a frame in the cycle of the first word.
-  task automatic write_line(input int tag, input bit sof, input bit take = 1'b0);
+  // With take set, the panel takes a frame in the cycle of the first word,
+  // and with request it asks for a line in that cycle.
+  task automatic write_line(input int tag, input bit sof, input bit take = 1'b0, input bit request = 1'b0);
     for (int i = 0; i < WORDS; i++) begin
       word_valid = 1'b1;
       word_data = word_of(tag, i);
@@ -177,7 +196,14 @@ module tb_fbc_line_buffer;
       word_sol = i == 0;
       word_eol = i == WORDS - 1;
       frame_take = take && i == 0;
+      if (request && i == 0) begin
+        line_request = 1'b1;
+      end
       step();
+      if (request && i == 0) begin
+        line_request = 1'b0;
+        first_word_granted = line_grant;
+      end
       word_valid = 1'b0;
       word_sof = 1'b0;
       word_sol = 1'b0;
@@ -285,10 +311,16 @@ module tb_fbc_line_buffer;
 
   int          take_sof_cycle = -1;
   int          load_cycle = -1;
+  int          request_sof_cycle = -1;
+  int          request_sof_count = -1;
 
   always @(posedge clk) begin
     if (rst_n && frame_take && word_valid && word_sof) begin
       take_sof_cycle <= cycle;
+    end
+    if (rst_n && line_request && word_valid && word_sof && word_sol) begin
+      request_sof_cycle <= cycle;
+      request_sof_count <= int'(u_line_buffer.read_count);
     end
     if (rst_n && record_load) begin
       load_cycle <= cycle;
@@ -355,6 +387,7 @@ module tb_fbc_line_buffer;
   initial begin
     bit granted;
     int skipped_slot;
+    int first_slot;
     string test_name;
     if (!$value$plusargs("test=%s", test_name)) test_name = "all";
 
@@ -797,7 +830,8 @@ module tb_fbc_line_buffer;
 
     if (test_name == "frame_end") begin
       // frame_done rises once the panel has requested every line of its host
-      // frame, whose count the next frame's record carries, and falls at a take
+      // frame, whose count comes with the next frame's line 0, and falls at a
+      // take
       write_line(1, 1'b1);
       write_line(2, 1'b0);
       write_line(3, 1'b0);
@@ -806,8 +840,9 @@ module tb_fbc_line_buffer;
       read_line(1);
       read_line(2);
       tim_v_active = 12'd3;
-      write_line(10, 1'b1);
+      host_start(1'b1);
       check(!frame_done, "frame_done with one line of three still to request");
+      write_line(10, 1'b1);
       read_line(3);
       check(frame_done, "frame_done low after every line of the host frame was requested");
       request_line(granted);
@@ -822,13 +857,21 @@ module tb_fbc_line_buffer;
       request_line(granted);
       check(!frame_done, "frame_done before the frame's line count is known");
       tim_v_active = 12'd2;
-      write_line(20, 1'b1);
+      host_start(1'b1);
       check(frame_done, "frame_done low with the panel past the frame's last line");
+      write_line(20, 1'b1);
 
-      // The first word after an early take belongs to the frame itself, so only the next frame's first
-      // word gives the count
+      // The next line 0 comes before the panel takes the record, so the count
+      // is known from the take
+      tim_v_active = 12'd1;
+      host_start(1'b1);
       take_frame();
-      step(2);
+      check(!frame_done, "frame_done at the take with a line to request");
+      read_line(20);
+      check(frame_done, "frame_done low after the one line of a frame that ended before its take");
+
+      // The first record after an early take is the frame's own, so only the
+      // next line 0 gives the count
       take_frame();
       check(frame_early == 1'b1 && !frame_done, "frame_done after an early take");
       write_line(30, 1'b1);
@@ -836,9 +879,9 @@ module tb_fbc_line_buffer;
       read_line(30);
       step(4);
       check(!frame_done, "frame_done before the frame's line count is known");
-      tim_v_active = 12'd1;
-      write_line(40, 1'b1);
+      host_start(1'b1);
       check(frame_done, "frame_done low after the one line of an early frame");
+      write_line(40, 1'b1);
       check(!overflow, "overflow");
       tim_v_active = 12'd30;
     end
@@ -869,6 +912,45 @@ module tb_fbc_line_buffer;
       read_line(50);
       read_line(51);
       check(!underflow && u_line_buffer.slot_full == '0, "slots left full");
+    end
+
+    if (test_name == "missing_sof") begin
+      // The panel frame of a 2-line frame whose record has 30 lines asks for
+      // the missing line 2 in the cycle in which the next frame's first word
+      // arrives. The next frame's line 0 has already given the count, so the
+      // request is refused, and the first line goes into the slot at the write
+      // pointer and waits for its own panel frame.
+      host_start(1'b1);
+      host_start(1'b0);
+      write_line(10, 1'b1);
+      host_start(1'b0);
+      write_line(11, 1'b0);
+      host_lines_before_due(3, 3);
+      host_start(1'b0);
+      check(frame_ready && !frame_early, "frame not due");
+      take_frame();
+      read_line(10);
+      read_line(11);
+
+      tim_v_active = 12'd2;
+      host_start(1'b1);
+      host_start(1'b0);
+      first_slot = u_line_buffer.write_slot;
+      write_line(20, 1'b1, 1'b0, 1'b1);
+      check(request_sof_cycle >= 0 && request_sof_count == 2,
+            $sformatf("request in the first word's cycle after %0d requests, expected 2", request_sof_count));
+      check(!first_word_granted && underflow, "missing line 2 granted");
+      check(u_line_buffer.slot_full[first_slot],
+            "line 0 of the next frame not written after a missing line request in its first word's cycle");
+      host_start(1'b0);
+      write_line(21, 1'b0);
+      host_lines_before_due(3, 3);
+      host_start(1'b0);
+      check(frame_ready && !frame_early, "next frame not due");
+      take_frame();
+      read_line(20);
+      read_line(21);
+      check(!overflow && u_line_buffer.slot_full == '0, "slots left full");
     end
 
     if (test_name == "all") begin
