@@ -15,6 +15,7 @@ module fbc_chip_tb;
   localparam int          LAPPED_LIMIT  = 1;        // latest first black line of the lapped frame
   localparam int          SOF_HSYNC_LOW  = 71;      // core cycles from a first pixel to the panel_hsync rise
   localparam int          SOF_HSYNC_HIGH = 77;      // after a line end with the first word
+  localparam int          VSYNC_CYCLE    = 6;       // host cycle of the host_vsync edges in closing_vsync
 
   // PINS
   // Logic that reads a variable written only from a class method is not
@@ -213,6 +214,7 @@ module fbc_chip_tb;
     int      lines_least   = -1;     // fewest lines, where the frame may end short
     int      line_total    = 0;      // clocks of a line with DE, 0 for h_total
     int      vsync_total   = 0;      // clocks of panel_vsync, 0 for v_sync lines of h_total, -1 not checked
+    bit      h_sync_free   = 1'b0;   // panel_hsync width not compared with h_sync
     int      host_line0    = -1;     // index of the host frame's line 0 in host_line_starts
     int      panel_line0   = -1;     // index of the panel frame's line 0 in panel_line_starts
   endclass
@@ -237,6 +239,14 @@ module fbc_chip_tb;
   realtime     host_line_starts[$];       // host_hsync rise of every host line
   realtime     panel_line_starts[$];      // panel_hsync rise of every panel line
   int          de_line_total      = 0;    // expected clocks of the line in which panel_de rose
+  int          hsync_widths[$];           // legal panel_hsync widths, the line checks are off if empty
+  int          line_least         = 0;    // clocks between panel_hsync rises
+  int          line_most          = 0;
+  bit          hsync_rise_seen    = 1'b0;
+  int          hsync_lines        = 0;    // panel lines under the line checks
+  int          vsync_line_limit   = 0;    // lines of panel_vsync in every frame, 0 not checked
+  int          vsync_lines        = 0;    // panel_hsync rises while panel_vsync is high
+  int          vsync_frames       = 0;    // frames under the vsync line check
 
   // Host timing, in host_pclk cycles and lines
   int h_total       = 1344;
@@ -263,6 +273,16 @@ module fbc_chip_tb;
     vsync_clocks = 0;
     line_had_de = 1'b0;
     rise_seen = 1'b0;
+    hsync_rise_seen = 1'b0;
+  endfunction
+
+  function automatic bit hsync_width_legal(int clocks);
+    foreach (hsync_widths[i]) begin
+      if (clocks == hsync_widths[i]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic bit line_is_black(words_t line, int first);
@@ -475,16 +495,47 @@ module fbc_chip_tb;
       if (timing_check && line_had_de && line_clock != de_line_total) begin
         fail($sformatf("panel line lasted %0d clocks, expected h_total %0d", line_clock, de_line_total));
       end
+      if (hsync_widths.size() != 0) begin
+        if (hsync_rise_seen && (line_clock < line_least || line_clock > line_most)) begin
+          fail($sformatf("panel_hsync rose %0d clocks after its last rise, expected a line of %0d to %0d clocks",
+                         line_clock, line_least, line_most));
+        end
+        hsync_rise_seen = 1'b1;
+        hsync_lines++;
+      end
+      if (vsync_last) begin
+        vsync_lines++;
+      end
       line_clock = 0;
       line_had_de = 1'b0;
     end
     if (!hsync && hsync_last && timing_check && current_frame != null && line_clock != h_sync) begin
-      fail($sformatf("panel_hsync was high for %0d clocks, expected %0d", line_clock, h_sync));
+      if (!current_frame.h_sync_free) begin
+        fail($sformatf("panel_hsync was high for %0d clocks, expected %0d", line_clock, h_sync));
+      end
+    end
+    if (!hsync && hsync_last && hsync_widths.size() != 0 && hsync_rise_seen && !hsync_width_legal(line_clock)) begin
+      fail($sformatf("panel_hsync was high for %0d clocks from the start of a line, expected one of %p",
+                     line_clock, hsync_widths));
+    end
+
+    // panel_vsync changes at clock 0 of a line
+    if (vsync_line_limit != 0 && vsync != vsync_last) begin
+      if (line_clock != 0) begin
+        fail($sformatf("panel_vsync %s at clock %0d of a line", vsync ? "rose" : "fell", line_clock));
+      end
+      if (!vsync && vsync_lines != vsync_line_limit) begin
+        fail($sformatf("panel_vsync was high for %0d lines, expected %0d", vsync_lines, vsync_line_limit));
+      end
+      if (!vsync) begin
+        vsync_frames++;
+      end
     end
 
     if (vsync && !vsync_last) begin
       panel_frame_start();
       vsync_clocks = 0;
+      vsync_lines = 0;
     end
     if (!vsync && vsync_last && timing_check) begin
       if (current_frame == null || current_frame.vsync_total == 0) begin
@@ -769,7 +820,8 @@ module fbc_chip_tb;
       end
     endtask
 
-    task host_line(bit vsync, words_t words, int first = -1);
+    // host_vsync takes its new level in cycle vsync_from of the line.
+    task host_line(bit vsync, words_t words, int first = -1, int vsync_from = 0);
       int start = first < 0 ? h_start : first;
       if (host_abort) begin
         return;
@@ -784,14 +836,16 @@ module fbc_chip_tb;
           return;
         end
         if (c == 0) begin
-          if (vsync && !host_vsync) begin
-            host_vsync_time = $realtime;
-          end
           host_line_starts.push_back($realtime);
           ->host_line_start;
         end
+        if (c >= vsync_from) begin
+          if (vsync && !host_vsync) begin
+            host_vsync_time = $realtime;
+          end
+          host_vsync = vsync;
+        end
         host_hsync = c < h_sync;
-        host_vsync = vsync;
         if (c >= start && c - start < words.size()) begin
           if (c == start) begin
             host_de_time = $realtime;
@@ -2649,7 +2703,9 @@ module fbc_chip_tb;
     // its line offset + 1. A panel frame ends after v_start lines, its active
     // lines (no more than its host frame has) and one closing line. Where the
     // due sets the start, every line is shown offset + 1 to offset + 2 host
-    // lines after the host sent it, plus the start latency.
+    // lines after the host sent it, plus the start latency. The wait for a
+    // line end is one panel line of the frame before, which can be longer
+    // than a line of the new frame.
     task frame_timing(string name, frame_check checks[$], int offset, int v_start);
       frame_check frame;
       frame_check previous;
@@ -2659,6 +2715,7 @@ module fbc_chip_tb;
       realtime    latest;
       realtime    late_due;
       real        margin;
+      real        line_wait;
       int         active;
       int         end_line;
       bit         due_sets;
@@ -2671,10 +2728,14 @@ module fbc_chip_tb;
         due_sets = 1'b1;
         earliest = due;
         latest = late_due;
+        line_wait = 1.0;
         if (i != 0) begin
           previous = checks[i - 1];
           if (previous.panel_line0 < 0) begin
             continue;
+          end
+          if (previous.line_total > frame.line_total) begin
+            line_wait = real'(previous.line_total) / real'(frame.line_total);
           end
           active = previous.lines_least >= 0 ? previous.lines_least : previous.image.height;
           end_line = previous.panel_line0 + v_start + active + 1;
@@ -2702,19 +2763,20 @@ module fbc_chip_tb;
                          name, frame.image.name, frame.panel_start - due, earliest - due, latest - due));
         end
         if (due_sets && frame.exact_lines != 0
-            && (frame.lag_lowest < offset + 1 || frame.lag_highest > offset + 2 + margin)) begin
-          fail($sformatf("%s: lines of %s shown %0.2f to %0.2f host lines after the host sent them, expected %0d to %0d",
-                         name, frame.image.name, frame.lag_lowest, frame.lag_highest, offset + 1, offset + 2));
+            && (frame.lag_lowest < offset + 1 || frame.lag_highest > offset + 1 + line_wait + margin)) begin
+          fail($sformatf("%s: lines of %s shown %0.2f to %0.2f host lines after the host sent them, expected %0d to %0.2f",
+                         name, frame.image.name, frame.lag_lowest, frame.lag_highest, offset + 1, offset + 1 + line_wait));
         end
       end
     endtask
 
-    // One host stream after rst_n in which width and line length can change
-    // from frame to frame, with a packet in each frame of a new width. A host
-    // frame shorter than the one before may have up to missing_allowed black
-    // lines after its own in its panel frame.
-    task timed_input(string name, int offset, int widths[$], int totals[$], int heights[$], int missing_allowed,
-                     output frame_check checks[$]);
+    // One host stream after rst_n in which width, line length and, if syncs
+    // is not empty, the hsync width can change from frame to frame, with a
+    // packet in each frame of a new width. A host frame shorter than the one
+    // before may have up to missing_allowed black lines after its own in its
+    // panel frame.
+    task timed_input(string name, int offset, int widths[$], int totals[$], int syncs[$], int heights[$],
+                     int missing_allowed, output frame_check checks[$]);
       frame_check check;
       words_t     packet;
       int         panel_lines;
@@ -2727,6 +2789,9 @@ module fbc_chip_tb;
       panel_line_starts.delete();
       checks.delete();
       h_total = totals[0];
+      if (syncs.size() != 0) begin
+        h_sync = syncs[0];
+      end
       host_tagged_frame(heights[0], widths[0], make_packet(widths[0], offset, 192));
 
       timing_check = 1'b1;
@@ -2743,6 +2808,10 @@ module fbc_chip_tb;
         checks.push_back(check);
         packet = widths[f] != widths[f - 1] ? make_packet(widths[f], offset, 192) : no_words;
         h_total = totals[f];
+        if (syncs.size() != 0) begin
+          check.h_sync_free = syncs[f] != syncs[f - 1];
+          h_sync = syncs[f];
+        end
         host_tagged_frame(heights[f], widths[f], packet);
       end
       host_until_panel_done();
@@ -2758,7 +2827,7 @@ module fbc_chip_tb;
 
       // Errors are listed up to the limit for each case
       error_base = errors;
-      timed_input(name, offset, widths, totals, heights, 0, checks);
+      timed_input(name, offset, widths, totals, '{}, heights, 0, checks);
       tagged_summary(name, checks, 1'b1);
       frame_timing(name, checks, offset, v_sync_lines + v_back_lines);
       read_status(status);
@@ -2798,7 +2867,7 @@ module fbc_chip_tb;
       v_back_lines = 2;
       v_front_lines = 2;
       host_period = exact_host_period();
-      timed_input("short_after_long", 4, '{32, 32, 32, 32, 32, 32}, '{96, 96, 96, 96, 96, 96},
+      timed_input("short_after_long", 4, '{32, 32, 32, 32, 32, 32}, '{96, 96, 96, 96, 96, 96}, '{},
                   '{120, 120, 40, 40, 40, 40}, 1, checks);
       tagged_summary("short_after_long", checks, 1'b1);
       frame_timing("short_after_long", checks, 4, v_sync_lines + v_back_lines);
@@ -2885,6 +2954,210 @@ module fbc_chip_tb;
       expect_sticky(status, 0, 0, 0, 0, 0, 0);
     endtask
 
+    // COUNT AT LINE 0
+    // The line count of a host frame is known from the host's next line 0. A
+    // panel frame that has passed that count by then ends after the line in
+    // progress, or after the next one where the count comes at a line end.
+    // The tail is the host lines from a frame's last line to the next line 0.
+    task missing_limit(string name, frame_check checks[$], int heights[$], int v_start, int tail);
+      frame_check frame;
+      realtime    count_time;
+      int         next_line0;
+      int         line;
+      int         most;
+
+      foreach (checks[i]) begin
+        frame = checks[i];
+        if (heights[i + 1] >= heights[i] || frame.panel_line0 < 0) begin
+          continue;
+        end
+        next_line0 = frame.host_line0 + v_start + heights[i + 1] + tail;
+        if (next_line0 >= host_line_starts.size()) begin
+          fail($sformatf("%s: no host line 0 after %s", name, frame.image.name));
+          continue;
+        end
+        count_time = host_line_starts[next_line0];
+        line = frame.panel_line0;
+        while (line + 1 < panel_line_starts.size() && panel_line_starts[line + 1] <= count_time) begin
+          line++;
+        end
+        line = line - frame.panel_line0 - v_start;
+        most = line + 2 > heights[i + 1] ? line + 2 : heights[i + 1];
+        $display("%s: %s has %0d active lines for %0d host lines, active line %0d in progress at the next line 0",
+                 name, frame.image.name, frame.lines, heights[i + 1], line);
+        if (frame.lines > most) begin
+          fail($sformatf("%s: the panel frame of %s sent %0d active lines, expected at most %0d", name,
+                         frame.image.name, frame.lines, most));
+        end
+      end
+    endtask
+
+    // Frames of 120 lines, then of 40, on a back porch longer than the
+    // offset. Every frame starts early, and the first 40-line frame's record
+    // has 120 lines.
+    task long_porch_case(string name, int offset, int back);
+      int         heights[$] = '{120, 120, 40, 40, 40, 40, 40};
+      int         widths[$] = '{64, 64, 64, 64, 64, 64, 64};
+      int         totals[$] = '{140, 140, 140, 140, 140, 140, 140};
+      frame_check checks[$];
+      status_t    status;
+      int         black = 0;
+      real        margin;
+      int         test_base = error_base;
+
+      error_base = errors;
+      v_back_lines = back;
+      timed_input(name, offset, widths, totals, '{}, heights, 120, checks);
+      tagged_summary(name, checks, 1'b1);
+      missing_limit(name, checks, heights, v_sync_lines + v_back_lines, v_front_lines);
+
+      // Lag of every frame
+      foreach (checks[i]) begin
+        margin = START_LATENCY * core_period / (checks[i].line_total * host_period);
+        black += checks[i].black_lines;
+        $display("%s: frame %0d, %0d lines, %0d as sent, %0d black, lag %0.2f to %0.2f host lines", name, i + 1,
+                 checks[i].lines, checks[i].exact_lines, checks[i].black_lines, checks[i].lag_lowest,
+                 checks[i].lag_highest);
+        if (checks[i].exact_lines != 0
+            && (checks[i].lag_lowest < offset + 1 || checks[i].lag_highest > offset + 2 + margin)) begin
+          fail($sformatf("%s: lines of %s shown %0.2f to %0.2f host lines after the host sent them, expected %0d to %0d",
+                         name, checks[i].image.name, checks[i].lag_lowest, checks[i].lag_highest, offset + 1,
+                         offset + 2));
+        end
+      end
+
+      read_status(status);
+      $display("%s: %0d black lines, overflow %0d, underflow %0d", name, black, status.overflow, status.underflow);
+      expect_sticky(status, 0, black != 0, 0, 0, 0, 0);
+      expect_config(status, 64, offset, 192);
+      error_base = test_base;
+    endtask
+
+    task test_long_porch();
+      h_total = 140;
+      h_sync = 8;
+      h_start = 40;
+      v_sync_lines = 5;
+      v_front_lines = 2;
+      host_period = exact_host_period();
+      long_porch_case("long_porch A", 4, 25);
+      long_porch_case("long_porch B", 12, 20);
+    endtask
+
+    // EARLY HSYNC
+    // Every frame starts early on the hsync width of the frame before, and
+    // the width alternates between 2 and 240 clocks, so a record can come
+    // while a line's hsync pulse of either width is still due to end. Every
+    // panel line must start with one pulse of a legal width, so panel_hsync
+    // never rises sooner than the shortest line after its last rise. The
+    // line lengths are fixed draws between 330 and 410 clocks.
+    task test_early_hsync();
+      int         totals[$] = '{330, 339, 357, 348, 368, 360, 393, 333};
+      int         widths[$];
+      int         syncs[$];
+      int         heights[$];
+      frame_check checks[$];
+      status_t    status;
+
+      foreach (totals[f]) begin
+        widths.push_back(64);
+        syncs.push_back(f % 2 == 1 ? 240 : 2);
+        heights.push_back(12);
+      end
+      h_start = 250;
+      v_sync_lines = 2;
+      v_back_lines = 8;
+      v_front_lines = 2;
+      host_period = exact_host_period();
+      hsync_widths = '{2, 240};
+      line_least = 330;
+      line_most = 410;
+      hsync_lines = 0;
+      timed_input("early_hsync", 4, widths, totals, syncs, heights, 0, checks);
+      tagged_summary("early_hsync", checks, 1'b1);
+      frame_timing("early_hsync", checks, 4, v_sync_lines + v_back_lines);
+      read_status(status);
+      $display("early_hsync: %0d panel lines checked, overflow %0d, underflow %0d", hsync_lines, status.overflow,
+               status.underflow);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+      expect_config(status, 64, 4, 192);
+      hsync_widths.delete();
+      h_sync = 8;
+      h_start = 40;
+    endtask
+
+    // CLOSING VSYNC
+    // host_vsync rises in cycle 6 of the line before line 0 and falls in
+    // cycle 6 of the first picture line, so the record has v_sync 3 and
+    // v_start 2, and the last vsync line of a panel frame is its first
+    // active line. A panel frame that ends at its own count after that line
+    // must still drop panel_vsync after three lines.
+    task host_late_vsync_frame(int lines, int width, words_t packet, frame_check check);
+      host_line(1'b1, packet, -1, VSYNC_CYCLE);
+      if (check != null) begin
+        check.host_line0 = host_line_starts.size();
+      end
+      host_line(1'b1, no_words);
+      host_line(1'b1, no_words);
+      for (int y = 0; y < lines; y++) begin
+        host_line_number = y;
+        host_line(1'b0, tagged_row(tagged_lines, width), -1, VSYNC_CYCLE);
+        host_line_times[tagged_lines] = host_de_time;
+        tagged_lines++;
+      end
+      host_line_number = -1;
+      host_blank(v_front_lines);
+    endtask
+
+    task test_closing_vsync();
+      int         heights[$] = '{3, 3, 1, 10, 1, 10};
+      frame_check checks[$];
+      frame_check check;
+      status_t    status;
+      int         black = 0;
+
+      h_total = 98;
+      h_sync = 21;
+      h_start = 40;
+      v_sync_lines = 3;
+      v_front_lines = 2;
+      host_period = exact_host_period();
+      timing_check = 1'b0;
+      reset_in_traffic();
+      tagged_lines = 0;
+      host_line_times.delete();
+      host_line_starts.delete();
+      panel_line_starts.delete();
+      vsync_line_limit = 3;
+      vsync_frames = 0;
+      host_late_vsync_frame(heights[0], 32, make_packet(32, 8, 192), null);
+
+      timing_check = 1'b1;
+      for (int f = 1; f < heights.size(); f++) begin
+        check = expect_tagged($sformatf("closing_vsync frame %0d", f), 32, tagged_lines, heights[f], heights[f - 1]);
+        check.lines_least = heights[f] < heights[f - 1] ? heights[f] : heights[f - 1];
+        checks.push_back(check);
+        host_late_vsync_frame(heights[f], 32, no_words, check);
+      end
+      host_until_panel_done();
+      tagged_summary("closing_vsync", checks, 1'b1);
+      foreach (checks[i]) begin
+        black += checks[i].black_lines;
+      end
+
+      read_status(status);
+      $display("closing_vsync: %0d panel frames under the vsync check, %0d black lines, overflow %0d, underflow %0d",
+               vsync_frames, black, status.overflow, status.underflow);
+      if (vsync_frames < checks.size()) begin
+        fail($sformatf("closing_vsync: panel_vsync fell in %0d panel frames, expected at least %0d", vsync_frames,
+                       checks.size()));
+      end
+      expect_sticky(status, 0, black != 0, 0, 0, 0, 0);
+      expect_config(status, 32, 8, 192);
+      vsync_line_limit = 0;
+      h_sync = 8;
+    endtask
+
     task run_test(string name);
       case (name)
         "workload":       test_workload();
@@ -2910,6 +3183,9 @@ module fbc_chip_tb;
         "line_timing":      test_line_timing();
         "short_after_long": test_short_after_long();
         "sof_start":        test_sof_start();
+        "long_porch":       test_long_porch();
+        "early_hsync":      test_early_hsync();
+        "closing_vsync":    test_closing_vsync();
         default:          fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -2943,6 +3219,7 @@ module fbc_chip_tb;
           "line_timing":        limit_us += 4000.0;
           "short_after_long":   limit_us += 2000.0;
           "sof_start":          limit_us += 2000.0;
+          "long_porch":         limit_us += 5000.0;
           default:              limit_us += 4000.0;
         endcase
       end
