@@ -16,6 +16,7 @@ module fbc_chip_tb;
   localparam int          SOF_HSYNC_LOW  = 71;      // core cycles from a first pixel to the panel_hsync rise
   localparam int          SOF_HSYNC_HIGH = 77;      // after a line end with the first word
   localparam int          VSYNC_CYCLE    = 6;       // host cycle of the host_vsync edges in closing_vsync
+  localparam int          LOAD_HSYNC     = 76;      // core cycles from a first pixel to the panel_hsync rise that follows a line end at its record load
 
   // PINS
   // Logic that reads a variable written only from a class method is not
@@ -153,6 +154,20 @@ module fbc_chip_tb;
     return image;
   endfunction
 
+  function automatic image_t image_rows(image_t source, int first, int height);
+    image_t image = new();
+    image.name = $sformatf("%s rows %0d to %0d", source.name, first, first + height - 1);
+    image.width = source.width;
+    image.height = height;
+    image.pixels = new[source.width * height];
+    for (int y = 0; y < height; y++) begin
+      for (int x = 0; x < source.width; x++) begin
+        image.pixels[y * source.width + x] = source.pixel(x, first + y);
+      end
+    end
+    return image;
+  endfunction
+
   function automatic words_t image_row(image_t image, int y);
     words_t row;
     for (int x = 0; x < image.width; x++) begin
@@ -238,6 +253,9 @@ module fbc_chip_tb;
   realtime     host_line_times[int];      // first pixel of each tagged host line
   realtime     host_line_starts[$];       // host_hsync rise of every host line
   realtime     panel_line_starts[$];      // panel_hsync rise of every panel line
+  longint      hsync_rise_cycle   = 0;
+  longint      hsync_pulse_cycles[$];     // core cycle of the rise of every panel_hsync pulse
+  int          hsync_pulse_widths[$];     // and its width in clocks
   int          de_line_total      = 0;    // expected clocks of the line in which panel_de rose
   int          hsync_widths[$];           // legal panel_hsync widths, the line checks are off if empty
   int          line_least         = 0;    // clocks between panel_hsync rises
@@ -492,6 +510,7 @@ module fbc_chip_tb;
 
     if (hsync && !hsync_last) begin
       panel_line_starts.push_back($realtime);
+      hsync_rise_cycle = core_cycles;
       if (timing_check && line_had_de && line_clock != de_line_total) begin
         fail($sformatf("panel line lasted %0d clocks, expected h_total %0d", line_clock, de_line_total));
       end
@@ -508,6 +527,10 @@ module fbc_chip_tb;
       end
       line_clock = 0;
       line_had_de = 1'b0;
+    end
+    if (!hsync && hsync_last) begin
+      hsync_pulse_cycles.push_back(hsync_rise_cycle);
+      hsync_pulse_widths.push_back(line_clock);
     end
     if (!hsync && hsync_last && timing_check && current_frame != null && line_clock != h_sync) begin
       if (!current_frame.h_sync_free) begin
@@ -667,6 +690,7 @@ module fbc_chip_tb;
   int      host_line_number /* verilator public_flat_rw */ = -1;
   realtime host_vsync_time  = 0.0;
   realtime host_de_time     = 0.0;
+  longint  host_de_cycle    = 0;
   int      tagged_lines     = 0;      // host line number of the next tagged line
 
   // The bench's delays are whole picoseconds, so host_period = 2 * core_period
@@ -849,6 +873,7 @@ module fbc_chip_tb;
         if (c >= start && c - start < words.size()) begin
           if (c == start) begin
             host_de_time = $realtime;
+            host_de_cycle = core_cycles;
           end
           host_de = 1'b1;
           host_data = words[c - start];
@@ -3264,6 +3289,111 @@ module fbc_chip_tb;
       h_sync = 8;
     endtask
 
+    // RECORD LOAD AT A LINE END
+    // Every frame starts early and loads its record with its first word, and
+    // the hsync width alternates between 24 and 8 from frame to frame. The
+    // first word of row 3 of config_b comes in a cycle at whose end
+    // panel_pclk falls, so the record load that follows comes in a cycle that
+    // can end a panel line. The first panel frame sets the panel's line phase.
+    // A pause of 118 host cycles before the second frame and of one before
+    // each later frame then moves the load from the clock before a line end
+    // to the line end and on to clock 0 of the next line. Each panel_hsync
+    // pulse must have the width of the newest record loaded when it rises,
+    // and the rise after a line end in the load cycle comes LOAD_HSYNC core
+    // cycles after the frame's first pixel.
+    // Reset starts at a host_pclk edge and the host runs at exactly
+    // core_clk/2, so that count of core cycles does not depend on the phase
+    // between the clocks that earlier tests left.
+    task test_load_at_line_end();
+      int         pauses[$] = '{0, 118, 1, 1};
+      int         syncs[$];
+      longint     first_pixel[$];
+      image_t     row_in = image_rows(config_b_in, 3, 1);
+      image_t     row_out = image_rows(config_b_out, 3, 1);
+      frame_check check;
+      longint     cycles_after;
+      int         newest;
+      int         wrong = 0;
+      int         loads_met = 0;
+      status_t    status;
+
+      h_total = 192;
+      h_sync = 8;
+      h_start = 40;
+      v_sync_lines = 2;
+      v_back_lines = 2;
+      v_front_lines = 2;
+      host_period = exact_host_period();
+      timing_check = 1'b0;
+      @(negedge host_pclk);
+      reset_in_traffic();
+      hsync_pulse_cycles.delete();
+      hsync_pulse_widths.delete();
+      hsync_widths = '{8, 24};
+      line_least = h_total;
+      line_most = h_total;
+      hsync_lines = 0;
+      host_frame(row_in, make_packet(128, 1, 180));
+      syncs.push_back(h_sync);
+      first_pixel.push_back(host_de_cycle);
+
+      timing_check = 1'b1;
+      foreach (pauses[f]) begin
+        host_pause(pauses[f]);
+        h_sync = f % 2 == 0 ? 24 : 8;
+        check = expect_frame(row_out);
+        check.line_total = h_total;
+        check.h_sync_free = 1'b1;
+        host_frame(row_in, no_words);
+        syncs.push_back(h_sync);
+        first_pixel.push_back(host_de_cycle);
+      end
+      host_until_panel_done();
+
+      // Width of every pulse
+      foreach (hsync_pulse_cycles[i]) begin
+        newest = -1;
+        foreach (first_pixel[f]) begin
+          cycles_after = hsync_pulse_cycles[i] - first_pixel[f];
+          if (cycles_after >= LOAD_HSYNC) begin
+            newest = f;
+          end
+          if (f != 0 && cycles_after == LOAD_HSYNC) begin
+            loads_met++;
+          end
+          if (f != 0 && cycles_after >= LOAD_HSYNC && cycles_after < LOAD_HSYNC + 2 * h_total) begin
+            $display("load_at_line_end: frame %0d, first panel_hsync rise on its record %0d core cycles after its first pixel, %0d clocks wide",
+                     f, cycles_after, hsync_pulse_widths[i]);
+          end
+        end
+        if (newest >= 0 && hsync_pulse_widths[i] != syncs[newest]) begin
+          wrong++;
+          if (wrong <= 3) begin
+            fail($sformatf("load_at_line_end: the panel_hsync pulse %0d core cycles after the first pixel of frame %0d is %0d clocks wide, expected %0d",
+                           hsync_pulse_cycles[i] - first_pixel[newest], newest, hsync_pulse_widths[i], syncs[newest]));
+          end
+        end
+      end
+      if (wrong > 3) begin
+        fail($sformatf("load_at_line_end: %0d more panel_hsync pulses of the wrong width", wrong - 3));
+      end
+
+      // A line end met a load
+      $display("load_at_line_end: %0d panel_hsync pulses, %0d under the line checks, %0d at a line end in a load cycle",
+               hsync_pulse_cycles.size(), hsync_lines, loads_met);
+      if (loads_met == 0) begin
+        fail($sformatf("load_at_line_end: no panel_hsync rose %0d core cycles after a first pixel, so no line end met a record load",
+                       LOAD_HSYNC));
+      end
+
+      read_status(status);
+      $display("load_at_line_end: overflow %0d, underflow %0d", status.overflow, status.underflow);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+      expect_config(status, 128, 1, 180);
+      hsync_widths.delete();
+      h_sync = 8;
+    endtask
+
     task run_test(string name);
       case (name)
         "workload":       test_workload();
@@ -3292,6 +3422,7 @@ module fbc_chip_tb;
         "long_porch":       test_long_porch();
         "early_hsync":      test_early_hsync();
         "closing_vsync":    test_closing_vsync();
+        "load_at_line_end": test_load_at_line_end();
         default:          fail($sformatf("unknown test %s", name));
       endcase
     endtask
