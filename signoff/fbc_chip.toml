@@ -85,6 +85,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes between host_pclk and core_clk"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "fbc_panel_tx"
+text = ["if (v_next >= v_sync) begin"]
+reason = "Only the else side of this test in the branch that closes a panel frame at its own count is unreachable. The branch runs at the end of an active line, so v_next is at least v_start + 1, and every record has v_sync at most v_start + 1, because a frame's first pixel follows the fall of host_vsync (interface, Host timing) and both counts come from the same line counter. A mutant that drops vsync there unconditionally passes every bench run. Both bounds were proved by k-induction (SymbiYosys) on copies of fbc_host_capture, fbc_host_timing and fbc_panel_tx with probe ports; those proof files are not kept in the repository. The same test in the branch of every other line end is covered."
+
 # CROSSINGS
 
 # Test-mode entries
