@@ -22,6 +22,7 @@ lint:
 	$(VERILATOR) --lint-only -Wall --top-module fbc_sync $(RTL)/fbc_sync.sv
 
 sim:
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/sim --top-module tb_fbc_host_rx tb_fbc_host_rx.sv $(HOST_RX_RTL)
 	$(BUILD)/sim/Vtb_fbc_host_rx +seed=$(SEED) | tee $(BUILD)/sim_$(SEED).log
 	grep -q "^PASS" $(BUILD)/sim_$(SEED).log

@@ -66,6 +66,8 @@ module tb_fbc_host_rx;
   logic        tim_valid;
   logic        host_frame;
   logic        host_line;
+  logic        host_frame_end;
+  logic [11:0] host_lines;
   logic        packet_error;
   logic        range_error;
   logic        line_length_error;
@@ -103,6 +105,8 @@ module tb_fbc_host_rx;
     .tim_valid         (tim_valid),
     .host_frame        (host_frame),
     .host_line         (host_line),
+    .host_frame_end    (host_frame_end),
+    .host_lines        (host_lines),
     .packet_error      (packet_error),
     .range_error       (range_error),
     .line_length_error (line_length_error),
@@ -316,47 +320,95 @@ module tb_fbc_host_rx;
   // core: host_frame for the first rise at or after a host_vsync rise (line
   // 0), host_line for any other. A rise before the first host_vsync rise
   // after reset belongs to no frame and may give either pulse.
+  // Every mark carries the picture lines of the frame that the last
+  // host_vsync rise closed, which host_lines must show with host_frame_end.
   typedef enum int {MARK_FRAME, MARK_LINE, MARK_ANY} mark_t;
 
   localparam realtime MARK_LATENCY = 8 * 17362;  // eight host cycles
 
   mark_t   marks[$];
   realtime mark_times[$];
+  int      mark_lines[$];
   logic    mark_hsync = 1'b1;
   logic    mark_vsync = 1'b1;
+  logic    mark_de = 1'b1;
   logic    mark_framed = 1'b0;
   logic    mark_line_zero = 1'b0;
   int      frame_marks = 0;
   int      line_marks = 0;
+  int      picture_lines = 0;   // DE rises with host_vsync low since the last host_vsync rise
+  int      closed_lines = 0;    // picture lines of the frame that the last host_vsync rise closed
 
   // The capture registers reset high, so a rise needs a low sample after the release.
   always @(posedge host_pclk) begin
     if (!host_rst_n) begin
       mark_hsync = 1'b1;
       mark_vsync = 1'b1;
+      mark_de = 1'b1;
       mark_framed = 1'b0;
       mark_line_zero = 1'b0;
+      picture_lines = 0;
+      closed_lines = 0;
     end else begin
       if (host_vsync && !mark_vsync) begin
         mark_framed = 1'b1;
         mark_line_zero = 1'b1;
+        closed_lines = picture_lines < 4095 ? picture_lines : 4095;
+        picture_lines = 0;
+      end
+      if (host_de && !mark_de && !host_vsync) begin
+        picture_lines++;
       end
       if (host_hsync && !mark_hsync) begin
         marks.push_back(!mark_framed ? MARK_ANY : mark_line_zero ? MARK_FRAME : MARK_LINE);
         mark_times.push_back($realtime);
+        mark_lines.push_back(closed_lines);
         mark_line_zero = 1'b0;
       end
       mark_hsync = host_hsync;
       mark_vsync = host_vsync;
+      mark_de = host_de;
     end
   end
+
+  logic        frame_end_due = 1'b0;
+  int          frame_end_lines = -1;  // -1 when the host_frame pulse had no mark
+  logic [11:0] lines_before = '0;
+  int          line_counts_checked = 0;
+  int          line_counts_nonzero = 0;
 
   always @(posedge core_clk) begin
     mark_t kind;
     if (!core_rst_n) begin
       marks.delete();
       mark_times.delete();
+      mark_lines.delete();
+      if (host_frame_end || host_lines != 0) begin
+        fail($sformatf("host_frame_end %0d host_lines %0d in reset", host_frame_end, host_lines));
+      end
+      frame_end_due = 1'b0;
+      lines_before = '0;
     end else begin
+      // Frame end and line count
+      if (host_frame_end != frame_end_due) begin
+        fail($sformatf("host_frame_end %0d, expected %0d from host_frame a cycle before", host_frame_end, frame_end_due));
+      end
+      if (host_lines != lines_before && !host_frame_end) begin
+        fail($sformatf("host_lines changed from %0d to %0d without host_frame_end", lines_before, host_lines));
+      end
+      if (host_frame_end && frame_end_lines >= 0) begin
+        line_counts_checked++;
+        if (frame_end_lines != 0) begin
+          line_counts_nonzero++;
+        end
+        if (host_lines != 12'(frame_end_lines)) begin
+          fail($sformatf("host_lines %0d at host_frame_end, expected %0d", host_lines, frame_end_lines));
+        end
+      end
+      frame_end_due = host_frame;
+      frame_end_lines = -1;
+      lines_before = host_lines;
+
       if (host_frame && host_line) begin
         fail("host_frame and host_line in one cycle");
       end
@@ -366,6 +418,11 @@ module tb_fbc_host_rx;
         end else begin
           kind = marks.pop_front();
           void'(mark_times.pop_front());
+          if (host_frame) begin
+            frame_end_lines = mark_lines.pop_front();
+          end else begin
+            void'(mark_lines.pop_front());
+          end
           if (kind == MARK_FRAME && !host_frame) begin
             fail("host_line for line 0 of a frame");
           end
@@ -382,6 +439,7 @@ module tb_fbc_host_rx;
         fail($sformatf("host_hsync rise at %0t not passed to the core", mark_times[0]));
         marks.pop_front();
         mark_times.pop_front();
+        mark_lines.pop_front();
       end
     end
   end
@@ -507,6 +565,9 @@ module tb_fbc_host_rx;
           line_times.push_back($realtime + 8681);
         end
       end
+    end
+    if (skip == 0 && !ignored && !reset_seen && picture_lines != line_length.size()) begin
+      fail($sformatf("host side counted %0d picture lines of %0d sent", picture_lines, line_length.size()));
     end
     previous_lines = line_length.size() < 4095 ? line_length.size() : 4095;
     frames_since_reset = (reset_seen || ignored) ? 0 : frames_since_reset + 1;
@@ -831,6 +892,10 @@ module tb_fbc_host_rx;
     $display("line starts passed to the core: %0d line 0, %0d later lines", frame_marks, line_marks);
     if (frame_marks < checked_frames / 2 || line_marks < frame_marks) begin
       fail("too few line starts checked");
+    end
+    $display("frame line counts checked: %0d, %0d of them above 0", line_counts_checked, line_counts_nonzero);
+    if (line_counts_checked < frame_marks || line_counts_nonzero < frame_marks / 2) begin
+      fail("too few frame line counts checked");
     end
     $display("latency from host capture to pix_valid: min %0.2f ns, max %0.2f ns", latency_min / 1000.0, latency_max / 1000.0);
     if (errors == 0) begin
