@@ -11,39 +11,48 @@ require_constrained flow.sdc
 # (trials grt-4b and grt-4d, runs/route-4.rst). Timing-driven placement is off, since it aborts in the
 # installed OpenSTA (runs/gpl-timing-driven.rst).
 
-# READ BUS
-# The three channel groups of the line buffer's read data meet in fetch_data, which feeds the decoder's
-# unpacker. Left free, these registers and the unpacker after them were drawn toward the south channel,
-# and in rel32 the unpacker's paths crossed the south macro rows three times (-3.1 ns at global route).
-# They are held in the centre band beside the decoder during global placement, at half density on legal
-# sites, and released to detailed placement after it.
+# HELD REGISTERS
+# Register banks that several macro channels share are held in the centre band during global
+# placement, at half density on legal sites, and released to detailed placement after it.
+# - fetch_data, where the three channel groups of read data meet, feeds the decoder's unpacker. Left
+#   free, it and the unpacker after it were drawn toward the south channel, and in rel32a the
+#   unpacker's paths crossed the south macro rows three times (-3.1 ns at global route).
+# - queue_data and launch_data carry the write data to all twelve macros. Left free, they and the
+#   encoder's packer before them settled in one outer channel (north in rel28, south in rel32) and
+#   spread into the spine between two macro stacks, where rel32's ECO rounds could not close a packer
+#   path (-2.4 ns). The centre band lies at the middle of the twelve macros' data pins.
 set block [ord::get_db_block]
-set fetch_registers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_core\.u_line_buffer\.fetch_data\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
-    lappend fetch_registers [list $bit $inst]
-  }
-}
-require {[llength $fetch_registers] == 64} "found [llength $fetch_registers] fetch_data registers, expected 64"
+set held_registers {}
 
-set site_width 480
-set row_height 3780
-set first_row 207
-set left [expr {360000 + 2275 * $site_width}]
-foreach entry [lsort -integer -index 0 $fetch_registers] {
-  lassign $entry bit inst
-  set row [expr {$first_row + $bit / 8}]
-  $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
-  $inst setLocation [expr {$left + ($bit % 8) * 50 * $site_width}] [expr {362880 + $row * $row_height}]
-  $inst setPlacementStatus FIRM
+proc hold_bank {pattern left_site first_row} {
+  global block held_registers
+  set bank {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_core\\.u_line_buffer\\.$pattern\\\\?\\\[(\[0-9\]+)\\\\?\\\]" [$inst getName] -> bit]} {
+      lappend bank [list $bit $inst]
+    }
+  }
+  require {[llength $bank] == 64} "found [llength $bank] $pattern registers, expected 64"
+  foreach entry $bank {
+    lassign $entry bit inst
+    set row [expr {$first_row + $bit / 8}]
+    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $inst setLocation [expr {360000 + ($left_site + ($bit % 8) * 50) * 480}] [expr {362880 + $row * 3780}]
+    $inst setPlacementStatus FIRM
+    lappend held_registers $inst
+  }
+  puts "FBC $pattern held at ([expr {(360000 + $left_site * 480) / 1000.0}], [expr {(362880 + $first_row * 3780) / 1000.0}]) um\
+    during global placement"
 }
+
+hold_bank fetch_data 2275 207
+hold_bank queue_data 1667 221
+hold_bank launch_data 1667 230
 
 global_placement -density 0.72 -pad_left 1 -pad_right 1
 
-foreach entry $fetch_registers {
-  [lindex $entry 1] setPlacementStatus PLACED
+foreach inst $held_registers {
+  $inst setPlacementStatus PLACED
 }
-puts "FBC fetch_data held at ([expr {$left / 1000.0}], [expr {(362880 + $first_row * $row_height) / 1000.0}]) um\
-  during global placement"
 
 write_db $build_dir/place/3_gpl.odb
