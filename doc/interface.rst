@@ -516,7 +516,11 @@ the cycle in which the frame's first pixel reaches the line buffer included,
 or at once if the panel has sent no frame since reset. The panel thus shows each line offset + 1
 to offset + 2 lines after the host sent it, whatever the vertical blanking,
 so even at offset 20 a line leaves its slot before the host needs the slot
-again. The panel's vertical blanking absorbs the drift between host_pclk and
+again. This holds when the frame before had lines no longer than the new
+frame's. After longer lines the start waits up to one line of the frame
+before, so the lag can reach offset + 1 + r lines, where r is the old line
+length over the new one, and at a large offset a large drop of the line
+length can lap the buffer. The panel's vertical blanking absorbs the drift between host_pclk and
 core_clk/2.
 
 When v_start is more than offset, the panel frame starts before the host

@@ -409,7 +409,10 @@ frame has fewer lines. An offset that falls at the first pixel below a line
 already passed thus makes the next line start due. It starts at the end of the first panel
 line that ends once the frame is due and the panel's previous frame has
 ended, a line end in the cycle of the frame's first word included, so the panel shows every line offset + 1 to offset + 2 host lines
-after the host sent it, whatever v_start is. At offset 20 the panel
+after the host sent it, whatever v_start is, as long as the frame before had
+lines no longer than the new frame's. After longer lines the start waits up
+to one line of the frame before, so the lag can reach offset + 1 + r host
+lines, where r is the old line length over the new one. At offset 20 the panel
 therefore reads a line within 23 host lines of its start, with the drift of
 a 4,095-line frame (0.82 lines at 200 ppm) included, before the host starts
 the line a buffer later. Because the panel frame ends one line

@@ -524,6 +524,33 @@ utilization is the cells' share of the core outside the macros.
      - not read
      - 0 router markers, 1 antenna net
      - the same placement
+   * - rel32a
+     - 397bab7, from an empty folder, 12 threads
+     - global route, stopped in detailed route
+     - -3.139 slow at global route, decoder unpacker
+     - -160.7
+     - -0.104 slow, -0.263 fast, before the ECO
+     - 292 before repair
+     - not run
+     - 23,324 cells at synthesis
+   * - rel32
+     - 2f46da4, rel32a's synthesis and floorplan (inputs unchanged)
+     - ECO stage, stopped after its second round
+     - -1.095 slow at global route; -1.443 routed; -2.393 after the second ECO repair
+     - -37.3 at global route
+     - +0.025 slow, -0.200 fast at global route
+     - 163 before repair
+     - 0 router markers, 2 antenna nets
+     - projected utilization 60.9% at floorplan
+   * - rel32b
+     - d526e76, rel32's synthesis and floorplan (inputs unchanged)
+     - detailed route, stopped with the session
+     - -0.851 slow at global route
+     - -22.4
+     - +0.057 slow, -0.187 fast at global route
+     - 307 before repair
+     - not run
+     - the same synthesis
 
 Records:
 
@@ -561,6 +588,9 @@ Records:
 - ``frame-timing.rst``: the early frame's line timing, the frame end at its
   host frame's count and the start in the first word's cycle, their tests,
   the capture port skew trial cts-a, and the builds rel26 to rel28.
+- ``frame-count.rst``: the frame count at the host's next line 0, one hsync
+  pulse a line and vsync at the closing line, their tests, and the builds
+  rel32a, rel32 and rel32b.
 - ``gpl-timing-driven.rst``: the OpenSTA abort of timing-driven placement
   and its reproducer.
 - ``own-checks.rst``: the bad input on which each own check failed.

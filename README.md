@@ -11,34 +11,39 @@ in [doc/specification.rst](doc/specification.rst), its ports and registers in
 
 <img src="runs/routed.png" width="320" alt="fbc_chip after routing (supply nets hidden)">
 
-**Head: the panel frame timing repaired and laid out again.** The head
-mends three more faults of the panel start, each on host timing that the
-interface calls legal: a panel frame started before its first pixel ran on
-the line length of the frame before, a short frame's panel frame sent every
-line of its record and held the next frames back, and a due frame missed a
-panel line end in the cycle of its first word. An early frame now runs on
-the host's line length as the core measures it, a panel frame ends after its
-host frame's last line once the next record gives the count, and that cycle
-can start a frame. Earlier, the head mended four faults that lost, replaced
-or never showed lines (a vertical back porch of 24 lines or more, frames
-shorter than the old start threshold, slots that did not name their line),
-so the panel trails the host by offset + 1 to offset + 2 lines whatever
-v_start is. The test modes bound and cut host_pclk against jtag_tck, and
-capture times scan_en (host_de) to every SE pin. The die grows to 2,500 um
-for 56% utilization, and the falling-edge registers get a balanced clock
-branch and a scan-enable gate of their own. **No layout of the head has
-reached sign-off.** Its build rel27 (commit 5cee1dc) routed cleanly, and on
-its last extraction the falling-edge registers stood within 0.22 ns of the
-core_clk mean (rel25: 1.028 ns) and utilization was 56.7%, but its ECO stage
-stopped at its bound with one path 0.010 ns short: host_de to the SE pins of
-four falling-edge registers, behind two hold delay cells at the pad. The
-head (27ec18b) feeds that gate ahead of them, judged at global route only
-(+1.392 ns). Rel25 (commit c4ae014), the layout of the RTL before this
-repair, stays the last one judged by sign-off: SIGNOFF OPEN on capture port
-skew, with utilization at 58.1%.
+**Head: the panel frame count at line 0, and no layout signed off yet.**
+The head mends four more faults of the panel frame timing, each on host
+timing that the interface calls legal. A panel frame now learns its host
+frame's line count at the host's next line 0 (the next host_vsync rise),
+v_start lines before the next frame's first pixel, so a frame after a
+shorter one starts on time and a missing line's request in the cycle of the
+next frame's first word no longer abandons that frame's line 0. A record
+loaded during a line of a frame started early sets h_sync from the next
+line start, so no line has a second hsync pulse, and the line end that
+closes a frame at its own count drops vsync like any other. Earlier repairs
+of the same logic (an early frame on the host's measured line length, a
+short frame's panel frame ending at its own count, a start in the cycle of
+the first word, and the line buffer's slots and start rule) keep the panel
+offset + 1 to offset + 2 lines behind the host whatever v_start is. The die
+is 2,500 um for 56% utilization, and the falling-edge registers have a
+balanced clock branch and a scan-enable gate of their own.
+
+**No layout of the head has reached sign-off.** Build rel32 (commit
+2f46da4, the head's RTL) routed with no router marker, but its ECO stage
+could not close a packer path (-2.393 ns after its second round), because
+the encoder's packer and the line buffer's write registers had settled in
+the south channel and the spine beside it, and the falling-edge registers
+stood up to +0.742 ns from the core_clk mean on its first extraction. The
+head holds the write registers and the read registers that several macro
+channels share in the centre band during global placement. Trial rel32b
+judged that at global route and started detailed routing, which the session
+stopped (runs/frame-count.rst). Rel25 (commit c4ae014), the layout of the
+RTL before these repairs, stays the last one judged by sign-off: SIGNOFF OPEN
+on capture port skew, with utilization at 58.1%.
+[runs/frame-count.rst](runs/frame-count.rst),
 [runs/frame-timing.rst](runs/frame-timing.rst) and
-[runs/panel-start.rst](runs/panel-start.rst) record the repairs, their
-tests and their builds.
+[runs/panel-start.rst](runs/panel-start.rst) record the repairs, their tests
+and their builds.
 
 **Release 1.2: not signed off.** Release 1.2 added 47 spare groups for
 metal-only changes (doc/specification.rst, Floorplan, Spare cells, and
@@ -78,8 +83,9 @@ No layout of the head has reached sign-off, so the sign-off figures below
 come from run rel25, the full `signoff run --record` on the build of commit
 c4ae014 (the RTL before the frame timing repair, in the die of 2,484 um),
 which wrote [runs/signoff.csv](runs/signoff.csv); the own checks ran on the
-same database, netlist and layout. Where rel27 (commit 5cee1dc, the head's
-RTL and die) measured a figure, it is named. Release 1.1's figures (rel18) are in
+same database, netlist and layout. Where rel27 (commit 5cee1dc, the die of
+the head) or rel32 (commit 2f46da4, the head's RTL) measured a figure by the
+flow, it is named. Release 1.1's figures (rel18) are in
 [runs/release-1.1.rst](runs/release-1.1.rst), and they are named below where
 they differ.
 
@@ -91,7 +97,7 @@ they differ.
 | shift and capture | met | met; capture setup +0.353 ns at the slow corner, from host_de to the SE pins of the falling-edge registers | rel25 (c4ae014) |
 | throughput (bench_line_cycles) | at most 2,560 | 2,560 | rel25 (c4ae014) and CI |
 | cells | 32,000 planned, 64,000 ceiling | 27,489 logic cells at synthesis; 42,586 placed, 759,325 um2 | rel25 (c4ae014) |
-| die | at most 2,508 um (6,290,064 um2), 88 pads | 2,500 um in the head (rel27); 2,484 um in rel25 | rel27 (5cee1dc), rel25 (c4ae014) |
+| die | at most 2,508 um (6,290,064 um2), 88 pads | 2,500 um in the head (rel27, rel32); 2,484 um in rel25 | rel32 (2f46da4), rel25 (c4ae014) |
 | utilization outside the macros | 56% within 2 points | 56.7% on rel27's last ECO database, before its post-ECO spares; **not met in rel25: 58.1% routed** (rel18: 57.4%) | rel27 (5cee1dc), rel25 (c4ae014), own check |
 | scan | 16 chains within 2% in shift cycles | 343 shift cycles on each, 1 lockup latch; shift simulation passes on the final netlist | rel25 (c4ae014), own checks |
 | MBIST | under 50,000 cycles, passes on the final netlist | 21,987 core cycles through the TAP; passes, and names an injected fault in macro 7 | rel25 (c4ae014), own check |
@@ -103,16 +109,16 @@ they differ.
 | TopMetal2 spacing (TM2.bR) | 5 um beside shapes over 5 um | met | rel25 (c4ae014), own check |
 | slew, capacitance | Liberty and SDC | met in every mode and corner (rel23: the jtag_tck pad's output at 1.413 ns and 515.8 fF, before the post-ECO stage buffered it) | rel25 (c4ae014) |
 | clock-pin slew at typical | 150 ps | met | rel25 (c4ae014) |
-| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | **not met in capture in rel25: 1.028 ns at the slow corner and 0.760 ns at the typical one** (80 and 11 falling-edge launch registers over), pending; met in the other modes and at the fast corner. Rel27's last extraction: falling-edge registers -0.211 ns (slow) and -0.219 ns (fast) from the core_clk mean, by the flow and not by sign-off | rel25 (c4ae014), rel27 (5cee1dc) |
-| testbench on RTL, gates and final netlist | all runs pass | 17 of 17 bench items on the head's RTL (CI); 24 of 24 gate runs on rel25's netlists | CI at the head, rel25 (c4ae014) |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | 100% of the mutants and of the control mutants; 99.1% lines, 98.7% branches | CI at the head (5cee1dc's RTL) |
+| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | **not met in capture in rel25: 1.028 ns at the slow corner and 0.760 ns at the typical one** (80 and 11 falling-edge launch registers over), pending; met in the other modes and at the fast corner. Rel27's last extraction: falling-edge registers -0.211 ns (slow) and -0.219 ns (fast) from the core_clk mean; rel32's first ECO extraction: +0.742 ns (slow) and +0.278 ns (fast), both by the flow and not by sign-off | rel25 (c4ae014), rel27 (5cee1dc), rel32 (2f46da4) |
+| testbench on RTL, gates and final netlist | all runs pass | 17 of 17 bench items on the head's RTL; 24 of 24 gate runs on rel25's netlists | signoff run --only at the head, rel25 (c4ae014) |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | 100% of the mutants and of the control mutants; 99.1% lines, 98.7% branches, with one branch that no record can reach excluded (signoff/fbc_chip.toml) | signoff run --only at the head's RTL |
 | four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | rel25 (c4ae014), own check |
 | clock-domain crossings | listed, verified where possible | pass | rel25 (c4ae014) |
 | boundary scan against the BSDL | EXTEST and SAMPLE/PRELOAD in BSDL order | passes on the RTL (CI) and the final netlist | rel25 (c4ae014), own check |
 | hand-off views | built and readable | GDS, netlists, LEF, Liberty at 3 corners, SPEF at 3 RC corners, SDC per mode; read back | rel25 (c4ae014), own check |
-| panel start and line slots | every line shown on legal host timing | 17 of 17 bench items, among them the run with a 30-line back porch, 6-line frames, frames of changing length, an offset drop, changes of line length with early starts, a short frame after long ones and a start in the first word's cycle | CI at the head |
+| panel start and line slots | every line shown on legal host timing | 17 of 17 bench items, among them the run with a 30-line back porch, 6-line frames, frames of changing length, an offset drop, changes of line length with early starts, a short frame after long ones, a start in the first word's cycle, long back porches after a short frame, hsync widths that change with early starts, vsync at a frame's own end and a record loaded at a line end | signoff run --only at the head |
 | spare cells | every standard cell within 270 um of a spare of each kind | 48 groups (45 placed, 3 after the ECO), 528 cells; farthest cell 247.0 um from an inverter spare | rel25 (c4ae014), own check |
-| ECO stage | converges within 5 rounds | **not met in rel27**: -0.010 ns on the sixth extraction, host_de to falling-edge SE; rel23 converged after 2 rounds, +0.078 ns setup and +0.077 ns hold | rel27 (5cee1dc), rel23 (486fe34), whose ECO stage rel25 reused |
+| ECO stage | converges within 5 rounds | **not met in rel32**: -2.393 ns after the second round's repair, in the encoder's packer, stopped; **not met in rel27**: -0.010 ns on the sixth extraction, host_de to falling-edge SE; rel23 converged after 2 rounds, +0.078 ns setup and +0.077 ns hold | rel32 (2f46da4), rel27 (5cee1dc), rel23 (486fe34), whose ECO stage rel25 reused |
 | ECO stage, release 1.2 | converges within 5 rounds | not met: setup -1.761 ns at the slow corner when the bound stopped it | rel20 (9db3efc), flow extraction |
 
 The cell counts differ in what they count. Sign-off's synth_cells of 30,049
@@ -137,7 +143,10 @@ shown by a bench run that failed before the change (runs/panel-start.rst),
 and again in 5e7e5e6, 69a1c02 and 5cee1dc, for the line timing of a frame
 started early, the end of a short frame and a start in the cycle of the
 first word, each shown by a bench test that failed before the change
-(runs/frame-timing.rst).
+(runs/frame-timing.rst). In 5182708 the panel frame's line count moved to
+the host's next line 0 and the sync widths of a frame started early were
+mended, each shown by a test that failed before the change
+(runs/frame-count.rst).
 
 ## Tools
 
@@ -200,7 +209,10 @@ beside the own checks and a second sign-off run) and `make -k own-checks`.
 Rel27, `make views NUM_CORES=7` of 5cee1dc from an empty build folder, took
 103 s of synthesis, 5,261 s of detailed routing (beside rel26 at 8 threads)
 and about 2 hours in its five ECO rounds before the stage failed at its
-bound, so no build of the head has reached the GDS.
+bound. Rel32, `make views NUM_CORES=12` of 2f46da4 on rel32a's synthesis and
+floorplan, took 42 s of global placement, 984 s of global route, 3,983 s of
+detailed routing and about 45 minutes in two ECO rounds before it was
+stopped, so no build of the head has reached the GDS.
 
 The own checks cover what the command does not measure: the scan chain
 definition and test-mode pin map written from the final database, the shift simulation through every chain
@@ -271,6 +283,12 @@ Closed:
   the cycle of the first word, in the RTL, the specification, the interface,
   the reference model and the unit benches, with three bench tests that fail
   on the previous RTL and pass on the head (runs/frame-timing.rst).
+- The frame count at the host's next line 0, the h_sync of a frame started
+  early from the next line start, and vsync at the line that closes a frame
+  at its own count, in the RTL, the crossings list, the specification, the
+  interface, the reference model and the unit benches, with three bench
+  tests and a line-buffer unit test that fail on the previous RTL and pass
+  on the head (runs/frame-count.rst).
 - RTL freeze, with the die for 56% in the specification (Floorplan, Die
   outline), now derived from rel25's routed cells: 2,500 um in the head
   (56.7% on rel27's last ECO database), where rel18 reached 57.4% and rel25
@@ -318,22 +336,27 @@ Closed:
 
 Open:
 
-- No layout of the head has reached sign-off. Rel27 (5cee1dc, empty build
-  folder) routed with no router marker or antenna net, but its ECO stage
-  stopped at its bound of five rounds: the half-period path from host_de to
-  the SE pins of launch_bist_addr[4] to [7] stayed 0.010 ns short, behind
-  two hold delay cells that global route's hold repair put at the host_de
-  pad. The head (27ec18b) feeds the falling-edge scan-enable copy from a
-  buffer at the pad after that repair. Rel28 ran it to global route only
-  (+1.392 ns on that path), so it is not shown to close, and no
-  `make release` has run on a build of the head (runs/frame-timing.rst).
+- No layout of the head has reached sign-off, and no `make release` has run
+  on a build of the head. Rel32 (2f46da4) routed with no router marker, but
+  its ECO stage could not close a path in the encoder's packer, whose
+  registers had settled in the south channel and the spine beside it
+  (-2.393 ns after the second round's repair, which only sizes and swaps
+  pins). The head (d526e76) holds the line buffer's write and read registers
+  in the centre band during global placement; trial rel32b of it reached
+  -0.851 ns at global route (rel32: -1.095 ns) and its detailed route was
+  stopped with the session (runs/frame-count.rst). Rel27's ECO stage
+  (5cee1dc) stopped 0.010 ns short on host_de to the falling-edge SE pins,
+  which the head feeds from a buffer at the pad (runs/frame-timing.rst).
 - Capture-mode port skew (signoff/pending). Since capture times scan_en to
   every SE pin, every core_clk register is a capture port register. In
   rel25, the last layout that sign-off judged, the 103 falling-edge
   registers stood up to 1.028 ns after the core_clk mean at the slow corner
-  and 0.760 ns at the typical one, against 0.6 ns. The head's balanced
-  branch put them within 0.22 ns of the mean on rel27's last extraction, by
-  the flow's figures, but no sign-off run has judged it.
+  and 0.760 ns at the typical one, against 0.6 ns. The balanced branch put
+  them within 0.22 ns of the mean on rel27's last extraction, but rel32's
+  first ECO extraction read +0.742 ns (slow), with those registers spread
+  between the south channel and the centre band; rel32b, with the write
+  registers held in the centre band, read +0.410 ns at global route. These
+  are the flow's figures, and no sign-off run has judged the head.
 - Utilization outside the macros (signoff/pending, own check): 58.1% in
   rel25. The die of 2,500 um gives 56.7% on rel27's last ECO database, but
   the check has not run on a final database of the head.
@@ -344,6 +367,17 @@ Open:
   end was made independent of it, but the receiver is not mended.
 - The due that a replaced frame record passes on to the frame that replaces
   it is not tested on its own.
+- A frame that follows longer lines can start up to one of those lines after
+  it is due, so its lag can reach offset + 1 + r lines, where r is the old
+  line length over the new one, and at a large offset a large drop of the
+  line length can lap the buffer. The specification and the interface say
+  so. The bench's frame start check allows that wait, and no test drives a
+  drop large enough to lap the buffer.
+- The host side's count of a frame's picture lines restarts only at the next
+  frame's first picture line, so a frame without picture lines (outside the
+  interface's legal timing, which asks for at least one) would report the
+  count of the frame before. The host receiver's unit bench found it with a
+  frame that the committed bench does not drive.
 - The ECO round of rel24, with the falling-edge branch step and the clock
   pad buffer, stays in runs/trials/eco_round_rel24.tcl, outside the build
   and CI. It is flow/eco_round.tcl of bb33a06 and runs there. The head
