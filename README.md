@@ -171,8 +171,9 @@ and finally `signoff run --early` on the placed database. At f0307b6 it
 passed in 14.1 minutes at NUM_CORES=4, in a clean clone with an empty HOME,
 beside the rel22 build at 8 threads; at c84d934 it took 6.8 minutes alone
 at its default of 8 threads, at c74f5be 16.1 minutes alone at 8
-threads, and at db31573 11.2 minutes at 8 threads in a clean clone with an
-empty HOME.
+threads, at db31573 11.2 minutes at 8 threads in a clean clone with an
+empty HOME, and at 5e4a08f 18.8 minutes at NUM_CORES=3 in a clean clone with
+an empty HOME, beside rel32b's detailed route at 12 threads.
 `.ci/run` installs what it needs and calls it.
 
 ## Sign-off
