@@ -360,8 +360,9 @@ frame taken on a record whose host frame has already ended starts with its
 count. A panel line sent before the count is known that the frame does not
 have is missing: it is sent black with ``underflow`` set, and no slot is read
 or emptied. A skipped mark that it leaves is cleared by the next frame's first
-line, so the new frame's lines in those slots wait for their own frame. Once the count is known, the panel frame ends after that many active
-lines, or after the line that it is sending if it has already passed them.
+line, so the new frame's lines in those slots wait for their own frame. Once
+the count is known, the panel frame ends after that many active lines, or
+after the line that it is sending if it has already passed them.
 Missing lines therefore come only when the front porch is longer than about
 offset + 1 lines.
 
