@@ -544,13 +544,13 @@ utilization is the cells' share of the core outside the macros.
      - projected utilization 60.9% at floorplan
    * - rel32b
      - d526e76, rel32's synthesis and floorplan (inputs unchanged)
-     - detailed route, stopped with the session
-     - -0.851 slow at global route
-     - -22.4
-     - +0.057 slow, -0.187 fast at global route
+     - ECO stage, stopped in its third round
+     - -0.851 slow at global route; -0.470 routed; -0.146 on the third ECO extraction
+     - -22.4 at global route; -1.025 on the third ECO extraction
+     - +0.057 slow, -0.187 fast at global route; +0.218 slow, +0.072 fast on the third ECO extraction
      - 307 before repair
-     - not run
-     - the same synthesis
+     - 0 router markers, 1 antenna net
+     - 56.5% routed, before the ECO (own check)
 
 Records:
 

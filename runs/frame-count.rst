@@ -156,7 +156,7 @@ stopped after the second round. On the first round's extraction the
 falling-edge registers stood up to +0.742 ns (slow) and +0.278 ns (fast)
 from the core_clk mean, by the flow's figures, against 0.6 ns.
 
-Trial rel32b holds the line buffer's queue_data and launch_data beside
+Build rel32b holds the line buffer's queue_data and launch_data beside
 fetch_data as well, in the centre band at the middle of the twelve macros'
 data pins, and reran from global placement (rel32's synthesis and
 floorplan, whose inputs are unchanged):
@@ -192,9 +192,41 @@ floorplan, whose inputs are unchanged):
      - +0.770 / +0.494 / +0.302 ns
      - +0.410 / +0.326 / +0.228 ns
 
-Commit d526e76 carries rel32b's placement. Its detailed route started at 12
-threads and was stopped when the session ended, before its ECO stage; its
-build folder keeps the finished stages with their input hashes.
+Commit d526e76 carries rel32b's placement. It went on through detailed
+routing at 12 threads (3,377 s, no router marker, one antenna net left to
+the ECO stage), and its first extraction reads:
+
+::
+
+    FBC eco_1_extracted slow WNS -0.470 ns, TNS -6.909 ns, hold WNS -0.180 ns
+    FBC eco_1_extracted fast WNS 1.674 ns, TNS 0.000 ns, hold WNS -0.068 ns
+    FBC eco_1_repaired slow WNS -0.079 ns, TNS -0.463 ns, hold WNS 0.218 ns
+
+The worst setup path runs from the MBIST busy flag to a falling-edge macro
+enable register, and the hold misses are at the host capture registers.
+Rel32's first extraction read -1.443 ns. On the same extraction the
+falling-edge registers stand -0.315 ns (slow) and -0.204 ns (fast) from the
+core_clk mean in capture, by the measuring script of trial cts-a
+(frame-timing.rst), which is not in the repository, and
+``make core-utilization`` reads 56.5% outside the macros on the routed
+database, before the ECO's cells and the post-ECO spares. Neither is
+sign-off's judgement.
+
+The ECO stage then ran three rounds:
+
+::
+
+    FBC eco_2_extracted slow WNS -0.155 ns, TNS -1.208 ns, hold WNS 0.218 ns
+    FBC eco_2_repaired slow WNS 0.073 ns, TNS 0.000 ns, hold WNS 0.218 ns
+    FBC eco_3_extracted slow WNS -0.146 ns, TNS -1.025 ns, hold WNS 0.218 ns
+    FBC eco_3_repaired slow WNS 0.056 ns, TNS 0.000 ns, hold WNS 0.218 ns
+
+Only the half-cycle paths from the MBIST busy flag to the falling-edge macro
+enable registers (launch_men[3] at the end) stayed under 0, and each round's
+repair, which had estimated them met, came back short on the next
+extraction. The stage was stopped in its third round. The build
+folder keeps the finished stages through detailed route with their input
+hashes, so a build of d526e76 there resumes at the ECO stage.
 
 Not run
 -------

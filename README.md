@@ -24,7 +24,8 @@ closes a frame at its own count drops vsync like any other. Earlier repairs
 of the same logic (an early frame on the host's measured line length, a
 short frame's panel frame ending at its own count, a start in the cycle of
 the first word, and the line buffer's slots and start rule) keep the panel
-offset + 1 to offset + 2 lines behind the host whatever v_start is. The die
+offset + 1 to offset + 2 lines behind the host whatever v_start is, unless
+the line length drops between frames. The die
 is 2,500 um for 56% utilization, and the falling-edge registers have a
 balanced clock branch and a scan-enable gate of their own.
 
@@ -34,10 +35,16 @@ could not close a packer path (-2.393 ns after its second round), because
 the encoder's packer and the line buffer's write registers had settled in
 the south channel and the spine beside it, and the falling-edge registers
 stood up to +0.742 ns from the core_clk mean on its first extraction. The
-head holds the write registers and the read registers that several macro
-channels share in the centre band during global placement. Trial rel32b
-judged that at global route and started detailed routing, which the session
-stopped (runs/frame-count.rst). Rel25 (commit c4ae014), the layout of the
+head (d526e76) holds the write registers and the read registers that
+several macro channels share in the centre band during global placement.
+Its build rel32b routed with no router marker, and its first extraction
+read -0.470 ns of setup at the slow corner (rel32: -1.443 ns), with the
+falling-edge registers within 0.32 ns of the core_clk mean and 56.5%
+utilization outside the macros, by scripts outside sign-off.
+Its ECO stage stood at -0.146 ns on its third extraction, on the
+half-cycle path from the MBIST busy flag to a falling-edge macro enable
+register, when the build was stopped, so it reached neither the GDS nor
+sign-off (runs/frame-count.rst). Rel25 (commit c4ae014), the layout of the
 RTL before these repairs, stays the last one judged by sign-off: SIGNOFF OPEN
 on capture port skew, with utilization at 58.1%.
 [runs/frame-count.rst](runs/frame-count.rst),
@@ -213,6 +220,9 @@ and about 2 hours in its five ECO rounds before the stage failed at its
 bound. Rel32, `make views NUM_CORES=12` of 2f46da4 on rel32a's synthesis and
 floorplan, took 42 s of global placement, 984 s of global route, 3,983 s of
 detailed routing and about 45 minutes in two ECO rounds before it was
+stopped. Rel32b, `make cts` and `make route NUM_CORES=12` of d526e76 on
+rel32's synthesis and floorplan, took 24 s of global placement, 3,377 s of
+detailed routing and about 45 minutes in three ECO rounds before it was
 stopped, so no build of the head has reached the GDS.
 
 The own checks cover what the command does not measure: the scan chain
@@ -343,9 +353,11 @@ Open:
   registers had settled in the south channel and the spine beside it
   (-2.393 ns after the second round's repair, which only sizes and swaps
   pins). The head (d526e76) holds the line buffer's write and read registers
-  in the centre band during global placement; trial rel32b of it reached
-  -0.851 ns at global route (rel32: -1.095 ns) and its detailed route was
-  stopped with the session (runs/frame-count.rst). Rel27's ECO stage
+  in the centre band during global placement; its build rel32b reached
+  -0.851 ns at global route (rel32: -1.095 ns) and -0.470 ns on its first
+  extraction after a clean detailed route. Its ECO stage stood at -0.146 ns on
+  its third extraction (MBIST busy to launch_men[3]) when the build was
+  stopped (runs/frame-count.rst). Rel27's ECO stage
   (5cee1dc) stopped 0.010 ns short on host_de to the falling-edge SE pins,
   which the head feeds from a buffer at the pad (runs/frame-timing.rst).
 - Capture-mode port skew (signoff/pending). Since capture times scan_en to
@@ -356,11 +368,13 @@ Open:
   them within 0.22 ns of the mean on rel27's last extraction, but rel32's
   first ECO extraction read +0.742 ns (slow), with those registers spread
   between the south channel and the centre band; rel32b, with the write
-  registers held in the centre band, read +0.410 ns at global route. These
-  are the flow's figures, and no sign-off run has judged the head.
+  registers held in the centre band, read +0.410 ns at global route and
+  -0.315 ns (slow) and -0.204 ns (fast) on its first extraction. These are
+  the flow's figures, and no sign-off run has judged the head.
 - Utilization outside the macros (signoff/pending, own check): 58.1% in
-  rel25. The die of 2,500 um gives 56.7% on rel27's last ECO database, but
-  the check has not run on a final database of the head.
+  rel25. The die of 2,500 um gives 56.7% on rel27's last ECO database and
+  56.5% on rel32b's routed database, but the check has not run on a final
+  database of the head.
 - A host word that a full FIFO refuses takes its line start with it
   (fbc_host_capture marks only the DE rise, and fbc_async_fifo drops a
   refused word with its marker), where the interface passes the markers to
