@@ -105,6 +105,7 @@ module fbc_line_buffer (
   logic [12:0]         host_line_cycles; // core cycles since the host's last line start
   logic [12:0]         host_line_before; // the same for the line before
   logic [11:0]         host_two_lines;   // mean of the last two lines, in host_pclk cycles
+  logic [1:0]          host_starts;      // host line starts since reset, up to two
   logic                due_fired;        // this host frame has made a panel frame due
   logic                due_line;
   logic                start_due;
@@ -354,7 +355,8 @@ module fbc_line_buffer (
   // HOST LINE LENGTH
   // Two line periods in core cycles, rounded to host_pclk cycles at core_clk/2. The sum of two takes
   // out the synchronizer's one-cycle uncertainty at the middle line start. A due comes at line 2 at
-  // the earliest, so both lines belong to the due frame.
+  // the earliest, so both lines belong to the due frame. The length reads zero until two whole lines
+  // have been counted since reset, since the count before the first line start is not a line.
   assign host_two_lines = 12'((15'(host_line_cycles) + 15'(host_line_before) + 15'd2) >> 2);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -362,10 +364,14 @@ module fbc_line_buffer (
       host_line_cycles <= '0;
       host_line_before <= '0;
       host_h_total <= '0;
+      host_starts <= '0;
     end else if (host_frame || host_line) begin
       host_line_cycles <= 13'd1;
       host_line_before <= host_line_cycles;
-      host_h_total <= host_two_lines;
+      host_h_total <= host_starts == 2'd2 ? host_two_lines : '0;
+      if (host_starts != 2'd2) begin
+        host_starts <= host_starts + 2'd1;
+      end
     end else if (host_line_cycles != 13'h1fff) begin
       host_line_cycles <= host_line_cycles + 13'd1;
     end

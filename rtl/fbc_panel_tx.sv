@@ -54,6 +54,9 @@ module fbc_panel_tx (
   logic [11:0] h_sync_line;          // the width of this line's hsync pulse
   logic [11:0] h_start;
   logic [11:0] h_de_end;
+  logic [11:0] h_floor;              // the shortest line length that this frame's lines can take, less one
+  logic [11:0] h_follow;             // the host's line length, less one, bounded by h_floor
+  logic        host_drop;            // the host's lines are two cycles or more shorter than the panel's
   logic [11:0] v_sync;
   logic [11:0] v_start;
   logic [11:0] v_end;                // blank line that closes the frame
@@ -83,6 +86,14 @@ module fbc_panel_tx (
   assign frame_take = tick && frame_ready && (!running || (line_end && frame_over));
   assign v_next = v_count + 12'd1;
 
+  // A running frame follows a drop of the host's line length by two cycles or more, down to the
+  // shortest line that holds its own DE and 16 blank clocks, so that the lines it has left, and the
+  // blank lines before the next frame, do not fall behind the host's new lines. A zero length is
+  // not measured yet. The line that is going out ends at once if it is past the new length.
+  assign h_floor = h_de_end + 12'd15;
+  assign h_follow = host_h_total - 12'd1 > h_floor ? host_h_total - 12'd1 : h_floor;
+  assign host_drop = running && host_h_total != 12'd0 && host_h_total < h_last && h_floor < h_last;
+
   // A frame started early runs on the host's measured line length and the newest record's sync widths
   // until its own record comes, which is before the frame reaches line v_start. The record then sets
   // the line length and vsync at once and the hsync width from the next line start, so that no line
@@ -108,6 +119,8 @@ module fbc_panel_tx (
         h_last <= host_h_total - 12'd1;
       end else if (frame_take || record_load) begin
         h_last <= frame_h_total - 12'd1;
+      end else if (host_drop) begin
+        h_last <= h_follow;
       end
       if (frame_take || record_load) begin
         h_sync <= frame_h_sync;
