@@ -105,6 +105,8 @@ module fbc_line_buffer (
   logic [12:0]         host_line_cycles; // core cycles since the host's last line start
   logic [12:0]         host_line_before; // the same for the line before
   logic [11:0]         host_two_lines;   // mean of the last two lines, in host_pclk cycles
+  logic [12:0]         host_last_line;   // the last line alone, in host_pclk cycles
+  logic [11:0]         host_length;      // the shorter of the two
   logic [1:0]          host_starts;      // host line starts since reset, up to two
   logic                due_fired;        // this host frame has made a panel frame due
   logic                due_line;
@@ -355,9 +357,13 @@ module fbc_line_buffer (
   // HOST LINE LENGTH
   // Two line periods in core cycles, rounded to host_pclk cycles at core_clk/2. The sum of two takes
   // out the synchronizer's one-cycle uncertainty at the middle line start. A due comes at line 2 at
-  // the earliest, so both lines belong to the due frame. The length reads zero until two whole lines
-  // have been counted since reset, since the count before the first line start is not a line.
+  // the earliest, so both lines belong to the due frame. The last line alone is taken where it is
+  // shorter, so that a drop of the line length reaches the panel one line after the host's first
+  // short line. The length reads zero until two whole lines have been counted since reset, since the
+  // count before the first line start is not a line.
   assign host_two_lines = 12'((15'(host_line_cycles) + 15'(host_line_before) + 15'd2) >> 2);
+  assign host_last_line = 13'((14'(host_line_cycles) + 14'd1) >> 1);
+  assign host_length = 13'(host_two_lines) < host_last_line ? host_two_lines : 12'(host_last_line);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -368,7 +374,7 @@ module fbc_line_buffer (
     end else if (host_frame || host_line) begin
       host_line_cycles <= 13'd1;
       host_line_before <= host_line_cycles;
-      host_h_total <= host_starts == 2'd2 ? host_two_lines : '0;
+      host_h_total <= host_starts == 2'd2 ? host_length : '0;
       if (host_starts != 2'd2) begin
         host_starts <= host_starts + 2'd1;
       end
