@@ -494,7 +494,8 @@ the rising edge of panel_hsync and from line 0 at the start of a panel frame.
 A panel frame ends one line after its last active line, so it has
 v_start + v_active + 1 lines, or fewer when its host frame has fewer lines
 than v_active (see below). Between frames the panel sends blank lines of
-h_total clocks, with panel_hsync only.
+h_total clocks, or of the host's shorter length after a drop (see below),
+with panel_hsync only.
 
 Each panel frame shows one host frame, and its active line j is that frame's
 host line j, decoded. The host side makes a record of each frame with the
@@ -513,15 +514,20 @@ which is the new frame's own once its first pixel has come. The panel frame
 starts, and loads the record, at the end of the first panel line that ends
 once the frame is due and the panel's previous frame has ended, a line end in
 the cycle in which the frame's first pixel reaches the line buffer included,
-or at once if the panel has sent no frame since reset. The panel thus shows each line offset + 1
-to offset + 2 lines after the host sent it, whatever the vertical blanking,
-so even at offset 20 a line leaves its slot before the host needs the slot
-again. This holds when the frame before had lines no longer than the new
-frame's. After longer lines the start waits up to one line of the frame
-before, so the lag can reach offset + 1 + r lines, where r is the old line
-length over the new one, and at a large offset a large drop of the line
-length can lap the buffer. The panel's vertical blanking absorbs the drift between host_pclk and
-core_clk/2.
+or at once if the panel has sent no frame since reset. When the host's lines
+get shorter, the lines that the running panel frame has left, and the blank
+lines after it, take the host's new length from the host's line 1, but never
+less than h_start + width + 16 of the panel frame's own record. The panel
+thus shows each line offset + 1 to offset + 2 lines after the host sent it,
+whatever the vertical blanking and whether the line length rises or falls
+between frames, so even at offset 20 a line leaves its slot before the host
+needs the slot again. The lines left of a frame after a drop go out sooner,
+less than offset + 1 lines behind. The bound needs the new line length to be
+at least h_start + width + 16 of the frame before (F). Below that, those
+lines last F clocks, the next frame's lag can reach (offset + 2) F / L lines
+at a new length of L, and beyond the buffer its lines are dropped as
+overflows. The panel's vertical blanking absorbs the drift between host_pclk
+and core_clk/2.
 
 When v_start is more than offset, the panel frame starts before the host
 frame's first pixel. Its lines then last as long as the host's last two

@@ -401,25 +401,49 @@ at the first clock at or past h_total - 1, so a shorter line length loaded
 during a line still ends it.
 Between frames the generator keeps sending blank lines with panel_hsync.
 
+The panel's lines follow the host's where the host's get shorter. Whenever
+the core's measure of the host's line length (see Line buffer) is two or
+more cycles below the panel's line length, the panel takes it for the lines
+that the running frame has left and for the blank lines after it, but never
+less than h_start + width + 16 of that frame's record, the shortest line that
+holds its picture and the legal blanking. A line already past the new length
+ends at once. A drop of one cycle is ignored, so the measure's rounding never
+changes a line.
+
 The host's line starts cross into the core through two toggle
 synchronizers, one for line 0 of a frame (the line of the first host_hsync
 rise at or after host_vsync rises) and one for every later line. A panel
 frame is due at the first line start of a frame whose line is offset + 1 or
 later, with the offset in force at that start, or at the next line 0 if the
 frame has fewer lines. An offset that falls at the first pixel below a line
-already passed thus makes the next line start due. It starts at the end of the first panel
-line that ends once the frame is due and the panel's previous frame has
-ended, a line end in the cycle of the frame's first word included, so the panel shows every line offset + 1 to offset + 2 host lines
-after the host sent it, whatever v_start is, as long as the frame before had
-lines no longer than the new frame's. After longer lines the start waits up
-to one line of the frame before, so the lag can reach offset + 1 + r host
-lines, where r is the old line length over the new one. At offset 20 the panel
-therefore reads a line within 23 host lines of its start, with the drift of
-a 4,095-line frame (0.82 lines at 200 ppm) included, before the host starts
-the line a buffer later. Because the panel frame ends one line
-after its last active line, which is well before the host frame ends, the
-vertical blanking absorbs the drift between the host clock and core_clk/2,
-and the lag of the panel behind the host does not grow from frame to frame.
+already passed thus makes the next line start due. It starts at the end of
+the first panel line that ends once the frame is due and the panel's
+previous frame has ended, a line end in the cycle of the frame's first word
+included, so the panel shows every line offset + 1 to offset + 2 host lines
+after the host sent it, whatever v_start is.
+
+The bound holds across a change of line length between frames. After
+shorter lines the panel waits for the due on blank lines shorter than the
+new ones. After longer lines the measure reaches the panel one host line
+after the host's first short line, at line 1 of the new frame. The frame that
+is going out then has at most offset + 3 - v_front lines left, counting the
+line in progress and the closing line, and it ends within that many new
+lines of line 1, which is at or before the new frame's due, so the new frame
+again starts offset + 1 to offset + 2 lines behind. The lines left go out
+sooner than their own h_total, so their lag falls below offset + 1 lines,
+and they are already in the buffer. Where the new line length L is shorter
+than h_start + width + 16 of the frame before (F), the lines left last F
+clocks and the lag of the next frame can reach (offset + 2) F / L lines, so a
+large drop of both the line length and the width at a large offset can drop
+lines as overflows.
+
+At offset 20 the panel therefore reads a line within 23 host lines of its
+start, with the drift of a 4,095-line frame (0.82 lines at 200 ppm)
+included, before the host starts the line a buffer later. Because the panel
+frame ends one line after its last active line, which is well before the
+host frame ends, the vertical blanking absorbs the drift between the host
+clock and core_clk/2, and the lag of the panel behind the host does not
+grow from frame to frame.
 
 The host side keeps one frame record (first slot, timing and configuration)
 for the panel, made with the frame's first pixel. If that pixel has not come
@@ -428,8 +452,10 @@ the start, the panel starts early and empties every slot. Its lines then last
 the host's line length as the core measures it: the core counts its cycles
 over the host's last two line periods and rounds the mean to host_pclk
 cycles, which takes out the synchronizer's one-cycle uncertainty at the
-middle line start. Both lines belong to the due frame, since a frame is due
-at its line 2 at the earliest. h_sync and v_sync come from the newest record
+middle line start, and takes the last line alone, rounded up, where that is
+shorter. Both lines belong to the due frame, since a frame is due at its
+line 2 at the earliest. The measure reads zero, and shortens no line, until
+the core has counted two whole host lines since reset. h_sync and v_sync come from the newest record
 until the first pixel comes, at least one host line before the panel reaches
 line v_start, and the record is loaded then. Its line length and v_sync take
 effect at once, and its h_sync at the next line start, so that no line has a

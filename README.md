@@ -382,12 +382,12 @@ Open:
   end was made independent of it, but the receiver is not mended.
 - The due that a replaced frame record passes on to the frame that replaces
   it is not tested on its own.
-- A frame that follows longer lines can start up to one of those lines after
-  it is due, so its lag can reach offset + 1 + r lines, where r is the old
-  line length over the new one, and at a large offset a large drop of the
-  line length can lap the buffer. The specification and the interface say
-  so. The bench's frame start check allows that wait, and no test drives a
-  drop large enough to lap the buffer.
+- After a drop of the line length to less than h_start + width + 16 of the
+  frame before (F), that frame's remaining lines cannot take the new length
+  L, and the next frame's lag can reach (offset + 2) F / L lines, so a large
+  drop of both width and line length at a large offset drops lines as
+  overflows. The specification and the interface say so, and no test drives
+  such a drop.
 - The host side's count of a frame's picture lines restarts only at the next
   frame's first picture line, so a frame without picture lines (outside the
   interface's legal timing, which asks for at least one) would report the
