@@ -104,6 +104,7 @@ module fbc_core #(
   logic [11:0]  bist_fail;
   logic [107:0] bist_fail_addr;
   logic         bist_busy;
+  logic         bist_busy_next;
   logic [135:0] mbist_status;
 
   logic [63:0]  status;
@@ -253,6 +254,7 @@ module fbc_core #(
     .fetch_valid    (fetch_valid),
     .fetch_data     (fetch_data),
     .bist_busy      (bist_busy),
+    .bist_busy_next (bist_busy_next),
     .bist_active    (bist_active),
     .bist_men       (bist_men),
     .bist_wen       (bist_wen),
@@ -333,6 +335,7 @@ module fbc_core #(
     .bist_fail      (bist_fail),
     .bist_fail_addr (bist_fail_addr),
     .busy           (bist_busy),
+    .busy_next      (bist_busy_next),
     .status         (mbist_status)
   );
 

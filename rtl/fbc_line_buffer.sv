@@ -42,6 +42,7 @@ module fbc_line_buffer (
   output logic         fetch_valid,
   output logic [63:0]  fetch_data,
   input  logic         bist_busy,
+  input  logic         bist_busy_next,   // bist_busy one cycle ahead
   input  logic         bist_active,
   input  logic [11:0]  bist_men,
   input  logic         bist_wen,
@@ -68,7 +69,6 @@ module fbc_line_buffer (
   logic                write_cycle;      // even cycle, macros take a write
   logic                access_blocked;
   logic                active_delay;
-  logic                active_tail;      // bist_active in either of the last two cycles
 
   logic [SLOTS-1:0]    slot_full;
   logic [SLOTS-1:0]    slot_new;         // written in the newest host frame
@@ -171,20 +171,20 @@ module fbc_line_buffer (
   // PORT PHASE AND BIST SUPPRESSION
   // fbc_mbist raises busy a cycle ahead of bist_active, which covers the
   // cycle before the A_BIST_EN change. The functional port also stays idle
-  // for two cycles after bist_active falls, whatever busy does then.
+  // for two cycles after bist_active falls, whatever busy does then. The
+  // block is registered here from busy's next value, so that the half-cycle
+  // paths into the launch registers start beside them and not in fbc_mbist.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_cycle <= 1'b1;
       active_delay <= 1'b0;
-      active_tail <= 1'b0;
+      access_blocked <= 1'b0;
     end else begin
       write_cycle <= !write_cycle;
       active_delay <= bist_active;
-      active_tail <= bist_active || active_delay;
+      access_blocked <= bist_busy_next || bist_active || active_delay;
     end
   end
-
-  assign access_blocked = bist_busy || active_tail;
 
   // WRITE SIDE
   assign word_accept = word_valid && !access_blocked;
@@ -696,5 +696,8 @@ module fbc_line_buffer (
     else $error("decoder fetch while a read is held");
   assert property (@(posedge clk) disable iff (!rst_n) !bist_active || ($past(bist_busy) && bist_busy))
     else $error("bist_active without busy in this and the previous cycle");
+  assert property (@(posedge clk) disable iff (!rst_n)
+      access_blocked == (bist_busy || $past(bist_active) || $past(bist_active, 2)))
+    else $error("access block differs from busy and the last two cycles of bist_active");
 
 endmodule

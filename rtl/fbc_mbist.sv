@@ -15,6 +15,7 @@ module fbc_mbist (
   input  logic [11:0]  bist_fail,
   input  logic [107:0] bist_fail_addr,
   output logic         busy,
+  output logic         busy_next,       // busy one cycle ahead
   output logic [135:0] status
 );
 
@@ -180,6 +181,8 @@ module fbc_mbist (
   end
 
   // BIST PORT
+  assign busy_next = phase != PHASE_IDLE;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -192,7 +195,7 @@ module fbc_mbist (
       bist_invert <= 1'b0;
       bist_checker <= 1'b0;
     end else begin
-      busy <= phase != PHASE_IDLE;
+      busy <= busy_next;
       bist_clear <= phase == PHASE_CLEAR;
       bist_active <= phase == PHASE_ENABLE || phase == PHASE_SETTLE || phase == PHASE_MARCH || phase == PHASE_DRAIN;
       if (phase == PHASE_MARCH) begin

@@ -51,6 +51,7 @@ module tb_fbc_line_buffer;
   logic         start_toggle = 1'b0;
   logic         manual_bist = 1'b0;
   logic         manual_busy = 1'b0;
+  logic         manual_busy_late = 1'b0;     // manual_busy as a register output, a cycle later
   logic         manual_active = 1'b0;
   logic [11:0]  manual_men = '0;
   logic         mbist_active;
@@ -62,6 +63,7 @@ module tb_fbc_line_buffer;
   logic         mbist_checker;
   logic         mbist_clear;
   logic         mbist_busy;
+  logic         mbist_busy_next;
   logic [135:0] mbist_status;
   logic [11:0]  bist_fail;
   logic [107:0] bist_fail_addr;
@@ -74,6 +76,7 @@ module tb_fbc_line_buffer;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    manual_busy_late <= manual_busy;
   end
 
   // UNITS UNDER TEST
@@ -121,7 +124,8 @@ module tb_fbc_line_buffer;
     .fetch          (fetch),
     .fetch_valid    (fetch_valid),
     .fetch_data     (fetch_data),
-    .bist_busy      (manual_bist ? manual_busy : mbist_busy),
+    .bist_busy      (manual_bist ? manual_busy_late : mbist_busy),
+    .bist_busy_next (manual_bist ? manual_busy : mbist_busy_next),
     .bist_active    (manual_bist ? manual_active : mbist_active),
     .bist_men       (manual_bist ? manual_men : mbist_men),
     .bist_wen       (manual_bist ? 1'b0 : mbist_wen),
@@ -152,6 +156,7 @@ module tb_fbc_line_buffer;
     .bist_fail      (bist_fail),
     .bist_fail_addr (bist_fail_addr),
     .busy           (mbist_busy),
+    .busy_next      (mbist_busy_next),
     .status         (mbist_status)
   );
 

@@ -84,6 +84,7 @@ module tb_fbc_panel_tx;
   logic        overflow;
   logic        underflow;
   logic        bist_busy = 1'b0;
+  logic        bist_busy_next = 1'b0;        // bist_busy one cycle ahead, as fbc_mbist gives it
   logic        bist_active = 1'b0;
   logic [11:0] bist_fail;
   logic [107:0] bist_fail_addr;
@@ -155,6 +156,7 @@ module tb_fbc_panel_tx;
     .fetch_valid    (fetch_valid),
     .fetch_data     (fetch_data),
     .bist_busy      (bist_busy),
+    .bist_busy_next (bist_busy_next),
     .bist_active    (bist_active),
     .bist_men       (12'd0),
     .bist_wen       (1'b0),
@@ -570,14 +572,17 @@ module tb_fbc_panel_tx;
   initial begin
     wait (panel_frame == BIST_FRAME && u_panel_tx.v_count == 12'(v_start_of[BIST_FRAME])
           && u_panel_tx.h_count == 12'(h_total_of[BIST_FRAME] - 4));
+    #1 bist_busy_next = 1'b1;
     @(posedge clk);
-    #1 bist_busy = 1'b1;
     @(posedge clk);
     #1 bist_active = 1'b1;
     repeat (2 * line_cycles_of[BIST_FRAME]) @(posedge clk);
     #1 bist_active = 1'b0;
-    @(posedge clk);
-    #1 bist_busy = 1'b0;
+    bist_busy_next = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    bist_busy <= bist_busy_next;
   end
 
   always @(posedge clk) begin
