@@ -153,7 +153,11 @@ first word, each shown by a bench test that failed before the change
 (runs/frame-timing.rst). In 5182708 the panel frame's line count moved to
 the host's next line 0 and the sync widths of a frame started early were
 mended, each shown by a test that failed before the change
-(runs/frame-count.rst).
+(runs/frame-count.rst). In e7b41a8 and eb71186 a running panel frame came to
+follow a drop of the host's line length, shown by the bench test line_drop,
+which failed before the change, and in 0ec3353 the line buffer's BIST access
+block became a register of its own, for the half-cycle paths from fbc_mbist
+that stopped rel32b's ECO stage (runs/line-drop.rst).
 
 ## Tools
 
