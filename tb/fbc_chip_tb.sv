@@ -232,6 +232,11 @@ module fbc_chip_tb;
     bit      h_sync_free   = 1'b0;   // panel_hsync width not compared with h_sync
     int      host_line0    = -1;     // index of the host frame's line 0 in host_line_starts
     int      panel_line0   = -1;     // index of the panel frame's line 0 in panel_line_starts
+    int      lowest_measure = 0;     // shortest host line length that the core measured while the frame ran
+    int      short_clocks  = 0;      // clocks by which its lines with DE fell short of their h_total
+    int      last_de_line  = 0;      // clocks of its last line with DE
+    real     kept_lowest   = 0.0;    // lag with the short clocks of the lines before added back
+    real     kept_highest  = 0.0;
   endclass
 
   frame_check  expected_frames[$];
@@ -257,6 +262,10 @@ module fbc_chip_tb;
   longint      hsync_pulse_cycles[$];     // core cycle of the rise of every panel_hsync pulse
   int          hsync_pulse_widths[$];     // and its width in clocks
   int          de_line_total      = 0;    // expected clocks of the line in which panel_de rose
+  frame_check  de_frame;                  // panel frame of that line
+  int          de_short_clocks    = 0;    // its short clocks before that line
+  realtime     measure_starts[$];         // the last three host line starts since the core reset
+  int          host_measure       = 0;    // the core's host_h_total as the bench works it out, 0 before two lines
   int          hsync_widths[$];           // legal panel_hsync widths, the line checks are off if empty
   int          line_least         = 0;    // clocks between panel_hsync rises
   int          line_most          = 0;
@@ -379,17 +388,26 @@ module fbc_chip_tb;
   function automatic void tagged_line_end(frame_check frame, int y);
     int  shown = line_tag(panel_line);
     int  wanted = y < frame.host_lines ? frame.first_line + y : -1;
+    int  total = frame.line_total != 0 ? frame.line_total : h_total;
     real lag;
+    real kept;
     if (shown == -1) begin
       frame.black_lines++;
     end
     if (shown == wanted && shown >= 0) begin
-      lag = (panel_de_time - host_line_times[shown]) / ((frame.line_total != 0 ? frame.line_total : h_total) * host_period);
+      lag = (panel_de_time - host_line_times[shown]) / (total * host_period);
+      kept = lag + 2.0 * de_short_clocks * core_period / (total * host_period);
       if (frame.exact_lines == 0 || lag < frame.lag_lowest) begin
         frame.lag_lowest = lag;
       end
       if (frame.exact_lines == 0 || lag > frame.lag_highest) begin
         frame.lag_highest = lag;
+      end
+      if (frame.exact_lines == 0 || kept < frame.kept_lowest) begin
+        frame.kept_lowest = kept;
+      end
+      if (frame.exact_lines == 0 || kept > frame.kept_highest) begin
+        frame.kept_highest = kept;
       end
       frame.exact_lines++;
     end else if (shown != wanted) begin
@@ -431,6 +449,7 @@ module fbc_chip_tb;
     if (current_frame != null) begin
       current_frame.panel_start = $realtime;
       current_frame.panel_line0 = panel_line_starts.size() - 1;
+      current_frame.lowest_measure = host_measure;
     end
   endfunction
 
@@ -498,6 +517,31 @@ module fbc_chip_tb;
     end
   endfunction
 
+  // LINE LENGTH
+  // A running panel frame follows the core's measure of the host's line
+  // length once it is two or more clocks below its own, down to h_start +
+  // width + 16 clocks, and a line already past the new length ends at once.
+  // A line with DE therefore lasts exactly its frame's h_total until the
+  // core has measured such a length while the frame runs. From then on it
+  // may last from the larger of the lowest such measure and that floor up to
+  // the frame's last line with DE, since a frame's lines only get shorter
+  // between its record and its end.
+  function automatic int shortest_de_line();
+    int floor_clocks;
+    if (de_frame == null || de_frame.lowest_measure == 0 || de_frame.lowest_measure > de_line_total - 2) begin
+      return de_line_total;
+    end
+    floor_clocks = h_start + de_frame.image.width + 16;
+    return de_frame.lowest_measure > floor_clocks ? de_frame.lowest_measure : floor_clocks;
+  endfunction
+
+  function automatic int longest_de_line();
+    if (de_frame == null || de_frame.last_de_line == 0 || de_frame.last_de_line > de_line_total) begin
+      return de_line_total;
+    end
+    return de_frame.last_de_line;
+  endfunction
+
   // One call per panel clock, with the values that the panel takes at the next rising edge
   function automatic void panel_sample(logic [26:0] sample);
     bit          de     = sample[26];
@@ -507,12 +551,27 @@ module fbc_chip_tb;
     bit          de_last    = sample_last[26];
     bit          hsync_last = sample_last[25];
     bit          vsync_last = sample_last[24];
+    int          least;
+    int          most;
 
     if (hsync && !hsync_last) begin
       panel_line_starts.push_back($realtime);
       hsync_rise_cycle = core_cycles;
-      if (timing_check && line_had_de && line_clock != de_line_total) begin
-        fail($sformatf("panel line lasted %0d clocks, expected h_total %0d", line_clock, de_line_total));
+      if (timing_check && line_had_de) begin
+        least = shortest_de_line();
+        most = longest_de_line();
+        if (least == de_line_total && line_clock != de_line_total) begin
+          fail($sformatf("panel line lasted %0d clocks, expected h_total %0d", line_clock, de_line_total));
+        end else if (line_clock < least || line_clock > most) begin
+          fail($sformatf("panel line lasted %0d clocks, expected %0d to %0d after the host's lines fell to %0d clocks",
+                         line_clock, least, most, de_frame.lowest_measure));
+        end
+      end
+      if (line_had_de && de_frame != null) begin
+        if (line_clock < de_line_total) begin
+          de_frame.short_clocks += de_line_total - line_clock;
+        end
+        de_frame.last_de_line = line_clock;
       end
       if (hsync_widths.size() != 0) begin
         if (hsync_rise_seen && (line_clock < line_least || line_clock > line_most)) begin
@@ -581,6 +640,8 @@ module fbc_chip_tb;
       line_had_de = 1'b1;
       panel_de_time = $realtime;
       de_line_total = current_frame != null && current_frame.line_total != 0 ? current_frame.line_total : h_total;
+      de_frame = current_frame;
+      de_short_clocks = current_frame != null ? current_frame.short_clocks : 0;
     end
     if (de) begin
       panel_line.push_back(data);
@@ -844,6 +905,25 @@ module fbc_chip_tb;
       end
     endtask
 
+    // The core takes the mean of the last two host line periods in core
+    // cycles, rounded to host_pclk cycles at core_clk/2, and reads zero until
+    // two whole lines have been counted since its reset. The one-cycle
+    // uncertainty of its synchronizer is taken downwards, so the figure here
+    // is never above the core's.
+    function void measure_host_line();
+      measure_starts.push_back($realtime);
+      if (measure_starts.size() > 3) begin
+        void'(measure_starts.pop_front());
+      end
+      if (measure_starts.size() == 3) begin
+        host_measure = $rtoi((measure_starts[2] - measure_starts[0]) / core_period + 1.0) / 4;
+      end
+      if (current_frame != null && host_measure != 0
+          && (current_frame.lowest_measure == 0 || host_measure < current_frame.lowest_measure)) begin
+        current_frame.lowest_measure = host_measure;
+      end
+    endfunction
+
     // host_vsync takes its new level in cycle vsync_from of the line.
     task host_line(bit vsync, words_t words, int first = -1, int vsync_from = 0);
       int start = first < 0 ? h_start : first;
@@ -861,6 +941,7 @@ module fbc_chip_tb;
         end
         if (c == 0) begin
           host_line_starts.push_back($realtime);
+          measure_host_line();
           ->host_line_start;
         end
         if (c >= vsync_from) begin
@@ -1226,6 +1307,8 @@ module fbc_chip_tb;
     task core_reset_pulse(int cycles = 8);
       monitor_on = 1'b0;
       monitor_flush();
+      measure_starts.delete();
+      host_measure = 0;
       rst_n = 1'b0;
       #(2.5 * core_period);
       if ({panel_pclk, panel_outputs} != '0) begin
@@ -2836,7 +2919,9 @@ module fbc_chip_tb;
     // due sets the start, every line is shown offset + 1 to offset + 2 host
     // lines after the host sent it, plus the start latency. The wait for a
     // line end is one panel line of the frame before, which can be longer
-    // than a line of the new frame.
+    // than a line of the new frame. Lines that follow a drop of the host's
+    // line length go out sooner by the clocks that the lines before them
+    // lost, so the bound holds with those clocks added back.
     task frame_timing(string name, frame_check checks[$], int offset, int v_start);
       frame_check frame;
       frame_check previous;
@@ -2889,14 +2974,18 @@ module fbc_chip_tb;
         $display("%s: frame %0d starts %0.3f panel lines after %s, %0d lines, %0d as sent, %0d black, lag %0.2f to %0.2f host lines",
                  name, i + 1, (frame.panel_start - earliest) / (2 * frame.line_total * core_period), limit,
                  frame.lines, frame.exact_lines, frame.black_lines, frame.lag_lowest, frame.lag_highest);
+        if (frame.short_clocks != 0) begin
+          $display("%s: frame %0d lost %0d clocks in its lines with DE, lag %0.2f to %0.2f host lines with them added back",
+                   name, i + 1, frame.short_clocks, frame.kept_lowest, frame.kept_highest);
+        end
         if (frame.panel_start < earliest || frame.panel_start > latest) begin
           fail($sformatf("%s: the panel frame of %s starts %0.1f ns after its due, expected %0.1f to %0.1f ns",
                          name, frame.image.name, frame.panel_start - due, earliest - due, latest - due));
         end
         if (due_sets && frame.exact_lines != 0
-            && (frame.lag_lowest < offset + 1 || frame.lag_highest > offset + 1 + line_wait + margin)) begin
-          fail($sformatf("%s: lines of %s shown %0.2f to %0.2f host lines after the host sent them, expected %0d to %0.2f",
-                         name, frame.image.name, frame.lag_lowest, frame.lag_highest, offset + 1, offset + 1 + line_wait));
+            && (frame.kept_lowest < offset + 1 || frame.kept_highest > offset + 1 + line_wait + margin)) begin
+          fail($sformatf("%s: lines of %s shown %0.2f to %0.2f host lines after the host sent them, with the short clocks added back, expected %0d to %0.2f",
+                         name, frame.image.name, frame.kept_lowest, frame.kept_highest, offset + 1, offset + 1 + line_wait));
         end
       end
     endtask
@@ -2978,9 +3067,11 @@ module fbc_chip_tb;
       line_timing_case("line_timing B", 8, '{16, 16, 16, 96, 96, 96}, '{74, 74, 74, 152, 152, 152},
                        '{20, 20, 20, 20, 20, 20});
 
-      // The last frame of long lines ends its panel frame about ten short
-      // host lines into the next frame, so the next frames start when the one
-      // before ends, and the lag falls by a line with every frame.
+      // The last frame of long lines follows the host's drop to 140 clocks
+      // only down to 312, h_start + width + 16 of its 256-pixel lines. Its
+      // panel frame still ends about nine short host lines into the next
+      // frame, so the next frames start when the one before ends, and the lag
+      // falls by a line with every frame.
       line_timing_case("line_timing C", 4, '{256, 256, 256, 64, 64, 64}, '{320, 320, 320, 140, 140, 140},
                        '{40, 40, 40, 40, 40, 40});
     endtask
@@ -3181,7 +3272,9 @@ module fbc_chip_tb;
     // while a line's hsync pulse of either width is still due to end. Every
     // panel line must start with one pulse of a legal width, so panel_hsync
     // never rises sooner than the shortest line after its last rise. The
-    // line lengths are fixed draws between 330 and 410 clocks.
+    // line lengths are fixed draws between 330 and 410 clocks. A frame that
+    // follows the next frame's shorter lines stays in that range, since 330
+    // is h_start + width + 16.
     task test_early_hsync();
       int         totals[$] = '{330, 339, 357, 348, 368, 360, 393, 333};
       int         widths[$];
