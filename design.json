@@ -80,7 +80,7 @@
       "+test=config",
       "+test=drift",
       "+test=overflow",
-      "+test=underflow",
+      "+test=underflow,line_drop",
       "+test=resets",
       {
         "name": "test=reset_cdc",

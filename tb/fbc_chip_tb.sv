@@ -3487,6 +3487,89 @@ module fbc_chip_tb;
       h_sync = 8;
     endtask
 
+    // LINE DROP
+    // Host frames 0 and 1 have lines of long_total clocks and frames 2 to 5
+    // lines of 100. Every frame has 44 lines (v_sync 1, v_start 2, v_active
+    // 40 and a front porch of 2) and a packet in line 0. When frame 2 begins,
+    // the panel frame of frame 1 has at most offset + 1 lines left. The core
+    // has measured the new length by the start of frame 2's line 2, and the
+    // panel sends the rest of those lines at that length. That panel frame
+    // thus ends within offset + 3 short lines of frame 2's line 0, and frame
+    // 2, due at its line offset + 1, shows its lines offset + 1 to offset + 3
+    // of its own lines after the host sent them. The lines left of frame 1
+    // go out sooner than its own lines, so their lag is checked with the
+    // clocks that they lost added back, and the later frames start on their
+    // due.
+    task line_drop_case(string name, int long_total, int offset);
+      int         short_total = 100;
+      words_t     packet = make_packet(32, offset, 192);
+      frame_check checks[$];
+      frame_check check;
+      status_t    status;
+      real        margin;
+      int         test_base = error_base;
+
+      error_base = errors;
+      h_sync = 8;
+      h_start = 40;
+      v_sync_lines = 1;
+      v_back_lines = 1;
+      v_front_lines = 2;
+      host_period = exact_host_period();
+      timing_check = 1'b0;
+      reset_in_traffic();
+      tagged_lines = 0;
+      host_line_times.delete();
+      host_line_starts.delete();
+      panel_line_starts.delete();
+      h_total = long_total;
+      host_tagged_frame(40, 32, packet);
+
+      timing_check = 1'b1;
+      for (int f = 1; f <= 5; f++) begin
+        check = expect_tagged($sformatf("%s frame %0d", name, f), 32, tagged_lines, 40, 40);
+        check.line_total = f == 1 ? long_total : short_total;
+        check.vsync_total = v_sync_lines * check.line_total;
+        check.host_line0 = host_line_starts.size();
+        checks.push_back(check);
+        h_total = check.line_total;
+        host_tagged_frame(40, 32, packet);
+        check.host_start = host_vsync_time;
+      end
+      host_until_panel_done();
+      tagged_summary(name, checks, 1'b1);
+      frame_timing(name, checks, offset, v_sync_lines + v_back_lines);
+
+      // Lines and lag of every frame
+      // Lag is counted in host lines of the frame's own length, and the start
+      // in host_pclk cycles from host frame 1's host_vsync rise.
+      foreach (checks[i]) begin
+        if (checks[i].panel_start > 0.0) begin
+          $display("%s: frame %0d starts %0.0f host cycles after frame 1's host_vsync, %0d of 40 lines as sent, lag %0.2f to %0.2f host lines",
+                   name, i + 1, (checks[i].panel_start - checks[0].host_start) / host_period, checks[i].exact_lines,
+                   checks[i].lag_lowest, checks[i].lag_highest);
+        end
+        expect_equal($sformatf("lines of %s shown as sent", checks[i].image.name), checks[i].exact_lines, 40);
+      end
+      margin = START_LATENCY * core_period / (short_total * host_period);
+      if (checks[1].exact_lines != 0
+          && (checks[1].lag_lowest < offset + 1 || checks[1].lag_highest > offset + 3 + margin)) begin
+        fail($sformatf("%s: lines of %s shown %0.2f to %0.2f host lines after the host sent them, expected %0d to %0d",
+                       name, checks[1].image.name, checks[1].lag_lowest, checks[1].lag_highest, offset + 1, offset + 3));
+      end
+
+      read_status(status);
+      $display("%s: overflow %0d, underflow %0d", name, status.overflow, status.underflow);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+      expect_config(status, 32, offset, 192);
+      error_base = test_base;
+    endtask
+
+    task test_line_drop();
+      line_drop_case("line_drop A", 400, 12);
+      line_drop_case("line_drop B", 200, 20);
+    endtask
+
     task run_test(string name);
       case (name)
         "workload":       test_workload();
@@ -3516,6 +3599,7 @@ module fbc_chip_tb;
         "early_hsync":      test_early_hsync();
         "closing_vsync":    test_closing_vsync();
         "load_at_line_end": test_load_at_line_end();
+        "line_drop":        test_line_drop();
         default:          fail($sformatf("unknown test %s", name));
       endcase
     endtask
