@@ -14,9 +14,9 @@ PANEL := $(RTL)/fbc_panel_tx.sv
 VERILATOR := verilator
 SIM_FLAGS := --binary --timing --assert -j 4 --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 
-.PHONY: all lint elaborate line_buffer line_buffer_sof_count broken panel panel_broken core icarus clean
+.PHONY: all lint elaborate line_buffer line_buffer_sof_count broken panel panel_follow panel_broken core icarus clean
 
-all: lint elaborate line_buffer line_buffer_sof_count broken panel panel_broken core icarus
+all: lint elaborate line_buffer line_buffer_sof_count broken panel panel_follow panel_broken core icarus
 
 lint:
 	$(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL --top-module fbc_core \
@@ -186,6 +186,16 @@ panel:
 	$(BUILD)/panel/Vtb_fbc_panel_tx | tee $(BUILD)/panel.log
 	grep -q "^PASS" $(BUILD)/panel.log
 
+# The panel port of commit e7b41a8^ sets its line length only at a frame's
+# take and at its record, so it must fail the line length follow.
+panel_follow:
+	mkdir -p $(BUILD)/follow_rtl
+	git -C $(ROOT) show e7b41a8^:rtl/fbc_panel_tx.sv > $(BUILD)/follow_rtl/fbc_panel_tx.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_follow --top-module tb_fbc_panel_tx \
+	  tb_fbc_panel_tx.sv $(BUILD)/follow_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
+	! $(BUILD)/panel_follow/Vtb_fbc_panel_tx > $(BUILD)/panel_follow.log 2>&1
+	grep -q "follow: line 4 of 200 clocks, expected 198" $(BUILD)/panel_follow.log
+
 # Each of these runs must fail: a decoder too slow for the pixel FIFO, output
 # registers loaded in every cycle, DE held one clock too long, a decoder that
 # takes the width of the newest record instead of the panel's own copy (these
@@ -251,7 +261,7 @@ panel_broken: panel
 	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_broken --top-module tb_fbc_panel_tx \
 	  tb_fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
 	! $(BUILD)/panel_broken/Vtb_fbc_panel_tx +verilator+noassert > $(BUILD)/panel_host_length.log 2>&1
-	grep -q "frame 4: line of 120 clocks, expected 104" $(BUILD)/panel_host_length.log
+	grep -q "frame 8: line of 104 clocks, expected 105" $(BUILD)/panel_host_length.log
 	sed -e 's/end else if (frame_take || record_load) begin/end else if (frame_take) begin/' \
 	  $(RTL)/fbc_panel_tx.sv > $(BUILD)/broken_rtl/fbc_panel_tx.sv
 	! diff -q $(RTL)/fbc_panel_tx.sv $(BUILD)/broken_rtl/fbc_panel_tx.sv
@@ -346,4 +356,4 @@ icarus:
 	grep -q "unknown control output" $(BUILD)/icarus_broken.log
 
 clean:
-	rm -rf $(BUILD)/line_buffer $(BUILD)/sof_count $(BUILD)/sof_count_rtl $(BUILD)/broken $(BUILD)/broken_rtl $(BUILD)/panel $(BUILD)/panel_broken $(BUILD)/core $(BUILD)/core_broken $(BUILD)/icarus $(BUILD)/*.log
+	rm -rf $(BUILD)/line_buffer $(BUILD)/sof_count $(BUILD)/sof_count_rtl $(BUILD)/broken $(BUILD)/broken_rtl $(BUILD)/panel $(BUILD)/follow_rtl $(BUILD)/panel_follow $(BUILD)/panel_broken $(BUILD)/core $(BUILD)/core_broken $(BUILD)/icarus $(BUILD)/*.log

@@ -12,7 +12,7 @@ module tb_fbc_panel_tx;
   localparam int SHIFT_FRAME = 2;            // its last line is longer, see below
   localparam int SHIFT_CYCLES = 127;
   localparam int EARLY_SHIFT_CYCLES = 48;    // after frame 3, see below
-  localparam int LOAD_SHIFT_CYCLES = 120;    // after frame 5, see below
+  localparam int LOAD_SHIFT_CYCLES = 104;    // after frame 5, see below
 
   // Host timing of each frame, as its record carries it. Frames 3 and 6
   // have fewer than OFFSET + 1 lines, so they are due at the next line 0.
@@ -417,7 +417,11 @@ module tb_fbc_panel_tx;
   // frame started early runs on the measured line length and the sync
   // widths of the frame before it until its record loads. The line in which
   // the record loads keeps the hsync width of its start, and its length is
-  // not checked.
+  // not checked. Once host_h_total has fallen two or more clocks below a
+  // frame's line length, the frame's lines, and the blank lines after it,
+  // may last from the larger of that measure and h_start + width + 16 up to
+  // that length. Frame 3 meets this when frame 4's lines of 104 clocks
+  // begin.
   int  clock_in_line = 0;
   int  hsync_clocks = 0;
   int  de_first = -1;
@@ -439,6 +443,8 @@ module tb_fbc_panel_tx;
   bit  started = 1'b0;
   bit  line_waiting = 1'b0;          // started early, the record had not loaded at the line start
   int  early_h_total = 0;            // host_h_total at the early take
+  int  lowest_h_total = 0;           // lowest host_h_total other than zero since the frame began
+  int  lost_cycles = 0;              // core cycles by which the frame's lines fell short
   int  load_cycle = -1000;
   int  load_line = 0;                // panel line of the frame in which the record loaded
 
@@ -461,15 +467,29 @@ module tb_fbc_panel_tx;
   task automatic close_line();
     bit loaded;
     int expected_clocks;
+    int shortest;
+    int floor_clocks;
     int expected_sync;
     if (!line_seen) return;
     loaded = load_cycle >= line_cycle - 4 && load_cycle <= cycle + 4;
     if (panel_frame >= 0 && panel_frame < FRAMES) begin
       expected_clocks = line_waiting ? early_h_total : h_total_of[panel_frame];
       expected_sync = line_waiting ? h_sync_of[panel_frame - 1] : h_sync_of[panel_frame];
-      if (!loaded) begin
+      shortest = expected_clocks;
+      if (lowest_h_total != 0 && lowest_h_total <= expected_clocks - 2) begin
+        floor_clocks = h_start_of[panel_frame] + width_of[panel_frame] + 16;
+        shortest = lowest_h_total > floor_clocks ? lowest_h_total : floor_clocks;
+      end
+      if (!loaded && shortest == expected_clocks) begin
         check(clock_in_line == expected_clocks,
               $sformatf("frame %0d: line of %0d clocks, expected %0d", panel_frame, clock_in_line, expected_clocks));
+      end else if (!loaded) begin
+        check(clock_in_line >= shortest && clock_in_line <= expected_clocks,
+              $sformatf("frame %0d: line of %0d clocks, expected %0d to %0d", panel_frame, clock_in_line, shortest,
+                        expected_clocks));
+      end
+      if (!loaded && shortest < expected_clocks && clock_in_line < expected_clocks) begin
+        lost_cycles += 2 * (expected_clocks - clock_in_line);
       end
       check(hsync_clocks == expected_sync,
             $sformatf("frame %0d: hsync of %0d clocks, expected %0d", panel_frame, hsync_clocks, expected_sync));
@@ -492,10 +512,12 @@ module tb_fbc_panel_tx;
   // host lines after the host started it, the last of them a panel line of
   // the frame before. The few cycles of the line start pulse and the output
   // register are allowed for, and 16 cycles where the panel's lines differ
-  // from the host's by a cycle.
+  // from the host's by a cycle. Lines that follow a drop of host_h_total go
+  // out sooner by the cycles that the frame's lines before them lost, which
+  // are added back.
   task automatic check_lag();
     int host_cycle = host_line_cycle[panel_frame][v_start_of[panel_frame] + active_lines];
-    int lag = line_cycle - host_cycle;
+    int lag = line_cycle + lost_cycles - host_cycle;
     int host_line = line_cycles_of[panel_frame];
     int drift = host_line == 2 * h_total_of[panel_frame] ? 0 : 16;
     int previous_line = 2 * h_total_of[panel_frame == 0 ? 0 : panel_frame - 1];
@@ -503,6 +525,12 @@ module tb_fbc_panel_tx;
     check(lag >= (OFFSET + 1) * host_line - drift && lag <= (OFFSET + 1) * host_line + previous_line + 8 + drift,
           $sformatf("frame %0d line %0d shown %0d cycles after the host started it", panel_frame, active_lines, lag));
   endtask
+
+  always @(posedge clk) begin
+    if (rst_n && host_h_total != 12'd0 && (lowest_h_total == 0 || int'(host_h_total) < lowest_h_total)) begin
+      lowest_h_total = int'(host_h_total);
+    end
+  end
 
   always @(negedge panel_pclk) begin
     if (rst_n) begin
@@ -533,6 +561,8 @@ module tb_fbc_panel_tx;
           line_in_frame = 0;
           vsync_lines = 0;
           active_lines = 0;
+          lowest_h_total = int'(host_h_total);
+          lost_cycles = 0;
         end
         if (panel_vsync) vsync_lines++;
       end
@@ -692,6 +722,130 @@ module tb_fbc_panel_tx;
     end
   end
 
+  // LINE LENGTH FOLLOW
+  // A second panel port, without a line buffer, takes one record of 200-clock
+  // lines (h_start 40, width 32, so a floor of 88 clocks) and sees its
+  // host_h_total input set by the testbench at chosen clocks of chosen lines.
+  // Its frame has 10 lines, so lines 10 to 14 are blank lines between frames,
+  // and a second frame is taken at the end of line 14.
+  localparam int FOLLOW_LINES = 19;
+
+  logic        follow_ready = 1'b0;
+  logic        follow_take;
+  logic [11:0] follow_h_total = '0;
+  logic        follow_request;
+  logic [6:0]  follow_segments;
+  logic        follow_decoder_start;
+  logic        follow_pix_ready;
+  logic        follow_pclk;
+  logic        follow_de;
+  logic        follow_hsync;
+  logic        follow_vsync;
+  logic [23:0] follow_data;
+
+  fbc_panel_tx u_follow_tx (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .frame_ready    (follow_ready),
+    .frame_early    (1'b0),
+    .frame_take     (follow_take),
+    .record_load    (1'b0),
+    .host_h_total   (follow_h_total),
+    .frame_done     (1'b0),
+    .frame_width    (11'd32),
+    .frame_h_total  (12'd200),
+    .frame_h_sync   (12'd8),
+    .frame_h_start  (12'd40),
+    .frame_v_sync   (12'd2),
+    .frame_v_start  (12'd3),
+    .frame_v_active (12'd6),
+    .line_request   (follow_request),
+    .line_segments  (follow_segments),
+    .line_grant     (1'b0),
+    .decoder_start  (follow_decoder_start),
+    .pix_valid      (1'b0),
+    .pix_ready      (follow_pix_ready),
+    .pix_data       (24'd0),
+    .pix_last       (1'b0),
+    .panel_pclk     (follow_pclk),
+    .panel_de       (follow_de),
+    .panel_hsync    (follow_hsync),
+    .panel_vsync    (follow_vsync),
+    .panel_data     (follow_data)
+  );
+
+  int follow_lengths [$];            // clocks of every line that has ended
+  int follow_clock = 0;              // clock of the line on the outputs
+  int follow_step = 0;
+  bit follow_started = 1'b0;
+  bit follow_hsync_last = 1'b0;
+  bit follow_done = 1'b0;
+
+  // Steps, each at clock follow_at_clock of line follow_at_line, counted
+  // from the first line of the first frame. Lines 0 and 1 have no measure,
+  // lines 2 and 3 one clock short of the frame's own, and then two clocks
+  // short, well short, past the line in progress, below the floor in the
+  // blank lines, and longer again. The next frame is taken on its record's
+  // length with a measure one clock short, and then the measure is zero.
+  localparam int FOLLOW_STEPS = 8;
+  int          follow_at_line [FOLLOW_STEPS] = '{2, 4, 6, 8, 10, 12, 14, 16};
+  int          follow_at_clock [FOLLOW_STEPS] = '{10, 10, 10, 120, 10, 10, 10, 10};
+  logic [11:0] follow_measure [FOLLOW_STEPS] = '{12'd199, 12'd198, 12'd150, 12'd100, 12'd50, 12'd150, 12'd199, 12'd0};
+
+  // The line in progress when host_h_total falls to 100 is at clock 120 on
+  // the outputs, past the new length, and its last clock is 122. The new
+  // length is loaded at the next panel clock, and the line counter, a clock
+  // ahead of the outputs, ends the line at the clock after.
+  int follow_expected [FOLLOW_LINES] = '{200, 200, 200, 200, 198, 198, 150, 150, 123, 100,
+                                         88, 88, 88, 88, 88, 200, 200, 200, 200};
+
+  always @(negedge follow_pclk) begin
+    if (rst_n) begin
+      if (follow_hsync && !follow_hsync_last) begin
+        if (follow_started) begin
+          follow_lengths.push_back(follow_clock);
+        end
+        follow_started = 1'b1;
+        follow_clock = 0;
+      end
+      if (follow_step < FOLLOW_STEPS && follow_lengths.size() == follow_at_line[follow_step]
+          && follow_clock == follow_at_clock[follow_step]) begin
+        follow_h_total <= follow_measure[follow_step];
+        if (follow_at_line[follow_step] == 14) begin
+          follow_ready <= 1'b1;
+        end
+        follow_step++;
+      end
+      follow_clock++;
+      follow_hsync_last = follow_hsync;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (follow_take) begin
+      follow_ready <= 1'b0;
+    end
+  end
+
+  initial begin
+    wait (rst_n);
+    repeat (20) @(posedge clk);
+    #1 follow_ready = 1'b1;
+    while (follow_lengths.size() < FOLLOW_LINES) begin
+      @(posedge clk);
+    end
+    for (int n = 0; n < FOLLOW_LINES; n++) begin
+      check(follow_lengths[n] == follow_expected[n],
+            $sformatf("follow: line %0d of %0d clocks, expected %0d", n, follow_lengths[n], follow_expected[n]));
+    end
+    $write("follow: line lengths");
+    for (int n = 0; n < FOLLOW_LINES; n++) begin
+      $write(" %0d", follow_lengths[n]);
+    end
+    $write("\n");
+    follow_done = 1'b1;
+  end
+
   // RESULT
   initial begin
     int host_cycles = SHIFT_CYCLES + EARLY_SHIFT_CYCLES + LOAD_SHIFT_CYCLES + 12 * 240;
@@ -715,6 +869,7 @@ module tb_fbc_panel_tx;
           $sformatf("%0d black lines outside the late and BIST frames", black_lines - late_frame_black - bist_frame_black));
     check(lag_checked == sent_lines - black_lines, $sformatf("lag checked on %0d lines", lag_checked));
     check(!overflow, "overflow");
+    check(follow_done, "the line length follow did not finish");
     $display("panel frames %0d, black lines %0d, %0d of them after a BIST refusal", panel_frame + 1, black_lines, bist_frame_black);
     if (errors == 0) begin
       $display("PASS panel");
