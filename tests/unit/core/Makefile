@@ -14,9 +14,9 @@ PANEL := $(RTL)/fbc_panel_tx.sv
 VERILATOR := verilator
 SIM_FLAGS := --binary --timing --assert -j 4 --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 
-.PHONY: all lint elaborate line_buffer line_buffer_sof_count broken panel panel_follow panel_broken core icarus clean
+.PHONY: all lint elaborate line_buffer line_buffer_sof_count line_buffer_first_lines broken panel panel_follow panel_broken core icarus clean
 
-all: lint elaborate line_buffer line_buffer_sof_count broken panel panel_follow panel_broken core icarus
+all: lint elaborate line_buffer line_buffer_sof_count line_buffer_first_lines broken panel panel_follow panel_broken core icarus
 
 lint:
 	$(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL --top-module fbc_core \
@@ -70,6 +70,16 @@ line_buffer_sof_count:
 	  tb_fbc_line_buffer.sv $(BUILD)/sof_count_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
 	! $(BUILD)/sof_count/Vtb_fbc_line_buffer +test=missing_sof > $(BUILD)/sof_count_missing_sof.log 2>&1
 	grep -q "line 0 of the next frame not written" $(BUILD)/sof_count_missing_sof.log
+
+# The line buffer of commit e7b41a8^ measures the host's line length from
+# reset on, so it must fail the zero measure before two whole lines.
+line_buffer_first_lines:
+	mkdir -p $(BUILD)/first_lines_rtl
+	git -C $(ROOT) show e7b41a8^:rtl/fbc_line_buffer.sv > $(BUILD)/first_lines_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/first_lines --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(BUILD)/first_lines_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/first_lines/Vtb_fbc_line_buffer +test=line_length > $(BUILD)/first_lines_line_length.log 2>&1
+	grep -q "host_h_total [0-9]* at the first line start after reset" $(BUILD)/first_lines_line_length.log
 
 # Each of these runs must fail: a forbidden BIST sequence, busy late against
 # bist_active, a line buffer whose A_BIST_EN register follows bist_active
@@ -356,4 +366,4 @@ icarus:
 	grep -q "unknown control output" $(BUILD)/icarus_broken.log
 
 clean:
-	rm -rf $(BUILD)/line_buffer $(BUILD)/sof_count $(BUILD)/sof_count_rtl $(BUILD)/broken $(BUILD)/broken_rtl $(BUILD)/panel $(BUILD)/follow_rtl $(BUILD)/panel_follow $(BUILD)/panel_broken $(BUILD)/core $(BUILD)/core_broken $(BUILD)/icarus $(BUILD)/*.log
+	rm -rf $(BUILD)/line_buffer $(BUILD)/sof_count $(BUILD)/sof_count_rtl $(BUILD)/first_lines $(BUILD)/first_lines_rtl $(BUILD)/broken $(BUILD)/broken_rtl $(BUILD)/panel $(BUILD)/follow_rtl $(BUILD)/panel_follow $(BUILD)/panel_broken $(BUILD)/core $(BUILD)/core_broken $(BUILD)/icarus $(BUILD)/*.log

@@ -801,15 +801,19 @@ module tb_fbc_line_buffer;
     if (test_name == "line_length") begin
       // Steady lines give exactly h_total, also with the synchronizer moving
       // the line starts by a cycle, and a new length holds from the second
-      // line start after the change.
+      // line start after the change. The measure reads zero until two whole
+      // lines have been counted since reset, so at the first two starts.
       int measured;
       int lengths [4] = '{96, 200, 1480, 4095};
       int previous = 0;
       host_start_after(2, 1'b1, measured);
+      check(measured == 0, $sformatf("host_h_total %0d at the first line start after reset", measured));
       foreach (lengths[k]) begin
         for (int line = 1; line <= 4; line++) begin
           host_start_after(2 * lengths[k], line == 4, measured);
-          if (line >= 2) begin
+          if (k == 0 && line == 1) begin
+            check(measured == 0, $sformatf("host_h_total %0d after one whole line since reset", measured));
+          end else if (line >= 2) begin
             check(measured == lengths[k], $sformatf("host_h_total %0d after %0d lines of %0d clocks", measured, line,
                                                     lengths[k]));
           end else if (previous != 0) begin
