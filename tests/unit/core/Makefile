@@ -66,7 +66,7 @@ line_buffer:
 line_buffer_sof_count:
 	mkdir -p $(BUILD)/sof_count_rtl
 	git -C $(ROOT) show 5177082:rtl/fbc_line_buffer.sv > $(BUILD)/sof_count_rtl/fbc_line_buffer.sv
-	$(VERILATOR) $(SIM_FLAGS) -DCOUNT_FROM_SOF --Mdir $(BUILD)/sof_count --top-module tb_fbc_line_buffer \
+	$(VERILATOR) $(SIM_FLAGS) -DCOUNT_FROM_SOF -DWITHOUT_BUSY_NEXT --Mdir $(BUILD)/sof_count --top-module tb_fbc_line_buffer \
 	  tb_fbc_line_buffer.sv $(BUILD)/sof_count_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
 	! $(BUILD)/sof_count/Vtb_fbc_line_buffer +test=missing_sof > $(BUILD)/sof_count_missing_sof.log 2>&1
 	grep -q "line 0 of the next frame not written" $(BUILD)/sof_count_missing_sof.log
@@ -76,7 +76,7 @@ line_buffer_sof_count:
 line_buffer_first_lines:
 	mkdir -p $(BUILD)/first_lines_rtl
 	git -C $(ROOT) show e7b41a8^:rtl/fbc_line_buffer.sv > $(BUILD)/first_lines_rtl/fbc_line_buffer.sv
-	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/first_lines --top-module tb_fbc_line_buffer \
+	$(VERILATOR) $(SIM_FLAGS) -DWITHOUT_BUSY_NEXT --Mdir $(BUILD)/first_lines --top-module tb_fbc_line_buffer \
 	  tb_fbc_line_buffer.sv $(BUILD)/first_lines_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
 	! $(BUILD)/first_lines/Vtb_fbc_line_buffer +test=line_length > $(BUILD)/first_lines_line_length.log 2>&1
 	grep -q "host_h_total [0-9]* at the first line start after reset" $(BUILD)/first_lines_line_length.log

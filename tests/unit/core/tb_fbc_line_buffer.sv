@@ -125,7 +125,9 @@ module tb_fbc_line_buffer;
     .fetch_valid    (fetch_valid),
     .fetch_data     (fetch_data),
     .bist_busy      (manual_bist ? manual_busy_late : mbist_busy),
+`ifndef WITHOUT_BUSY_NEXT
     .bist_busy_next (manual_bist ? manual_busy : mbist_busy_next),
+`endif
     .bist_active    (manual_bist ? manual_active : mbist_active),
     .bist_men       (manual_bist ? manual_men : mbist_men),
     .bist_wen       (manual_bist ? 1'b0 : mbist_wen),
