@@ -12,7 +12,7 @@ module tb_fbc_panel_tx;
   localparam int SHIFT_FRAME = 2;            // its last line is longer, see below
   localparam int SHIFT_CYCLES = 127;
   localparam int EARLY_SHIFT_CYCLES = 48;    // after frame 3, see below
-  localparam int LOAD_SHIFT_CYCLES = 104;    // after frame 5, see below
+  localparam int LOAD_SHIFT_CYCLES = 72;     // after frame 5, see below
 
   // Host timing of each frame, as its record carries it. Frames 3 and 6
   // have fewer than OFFSET + 1 lines, so they are due at the next line 0.
