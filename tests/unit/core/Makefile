@@ -14,9 +14,9 @@ PANEL := $(RTL)/fbc_panel_tx.sv
 VERILATOR := verilator
 SIM_FLAGS := --binary --timing --assert -j 4 --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 
-.PHONY: all lint elaborate line_buffer line_buffer_sof_count line_buffer_first_lines broken panel panel_follow panel_broken core icarus clean
+.PHONY: all lint elaborate line_buffer line_buffer_sof_count line_buffer_first_lines line_buffer_last_line broken panel panel_follow panel_broken core icarus clean
 
-all: lint elaborate line_buffer line_buffer_sof_count line_buffer_first_lines broken panel panel_follow panel_broken core icarus
+all: lint elaborate line_buffer line_buffer_sof_count line_buffer_first_lines line_buffer_last_line broken panel panel_follow panel_broken core icarus
 
 lint:
 	$(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL --top-module fbc_core \
@@ -80,6 +80,16 @@ line_buffer_first_lines:
 	  tb_fbc_line_buffer.sv $(BUILD)/first_lines_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
 	! $(BUILD)/first_lines/Vtb_fbc_line_buffer +test=line_length > $(BUILD)/first_lines_line_length.log 2>&1
 	grep -q "host_h_total [0-9]* at the first line start after reset" $(BUILD)/first_lines_line_length.log
+
+# The line buffer of commit eb71186^ measures the host's line length as the
+# mean of two lines alone, so it must fail the drop to the last line.
+line_buffer_last_line:
+	mkdir -p $(BUILD)/last_line_rtl
+	git -C $(ROOT) show eb71186^:rtl/fbc_line_buffer.sv > $(BUILD)/last_line_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) -DWITHOUT_BUSY_NEXT --Mdir $(BUILD)/last_line --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(BUILD)/last_line_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/last_line/Vtb_fbc_line_buffer +test=line_length > $(BUILD)/last_line_line_length.log 2>&1
+	grep -q "host_h_total 250 at the first start after a line of 100 clocks" $(BUILD)/last_line_line_length.log
 
 # Each of these runs must fail: a forbidden BIST sequence, busy late against
 # bist_active, a line buffer whose A_BIST_EN register follows bist_active
@@ -366,4 +376,4 @@ icarus:
 	grep -q "unknown control output" $(BUILD)/icarus_broken.log
 
 clean:
-	rm -rf $(BUILD)/line_buffer $(BUILD)/sof_count $(BUILD)/sof_count_rtl $(BUILD)/first_lines $(BUILD)/first_lines_rtl $(BUILD)/broken $(BUILD)/broken_rtl $(BUILD)/panel $(BUILD)/follow_rtl $(BUILD)/panel_follow $(BUILD)/panel_broken $(BUILD)/core $(BUILD)/core_broken $(BUILD)/icarus $(BUILD)/*.log
+	rm -rf $(BUILD)/line_buffer $(BUILD)/sof_count $(BUILD)/sof_count_rtl $(BUILD)/first_lines $(BUILD)/first_lines_rtl $(BUILD)/last_line $(BUILD)/last_line_rtl $(BUILD)/broken $(BUILD)/broken_rtl $(BUILD)/panel $(BUILD)/follow_rtl $(BUILD)/panel_follow $(BUILD)/panel_broken $(BUILD)/core $(BUILD)/core_broken $(BUILD)/icarus $(BUILD)/*.log

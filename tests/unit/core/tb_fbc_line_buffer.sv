@@ -807,9 +807,11 @@ module tb_fbc_line_buffer;
 
     if (test_name == "line_length") begin
       // Steady lines give exactly h_total, also with the synchronizer moving
-      // the line starts by a cycle, and a new length holds from the second
-      // line start after the change. The measure reads zero until two whole
-      // lines have been counted since reset, so at the first two starts.
+      // the line starts by a cycle. A longer length holds from the second
+      // line start after the change, and a shorter one from the first, since
+      // the last line alone is taken where it is below the two-line mean. The
+      // measure reads zero until two whole lines have been counted since
+      // reset, so at the first two starts.
       int measured;
       int lengths [4] = '{96, 200, 1480, 4095};
       int previous = 0;
@@ -837,6 +839,30 @@ module tb_fbc_line_buffer;
       end
       for (int line = 0; line < 3; line++) host_start_after(2 * 144 + 1, 1'b0, measured);
       check(measured == 145, $sformatf("host_h_total %0d with lines of 289 cycles, rounded", measured));
+
+      // Drops
+      for (int line = 0; line < 3; line++) host_start_after(2 * 400, 1'b0, measured);
+      check(measured == 400, $sformatf("host_h_total %0d after lines of 400 clocks", measured));
+      host_start_after(2 * 100, 1'b0, measured);
+      check(measured == 100, $sformatf("host_h_total %0d at the first start after a line of 100 clocks that follows lines of 400, expected 100",
+                                       measured));
+      host_start_after(2 * 100, 1'b0, measured);
+      check(measured == 100, $sformatf("host_h_total %0d after two lines of 100 clocks", measured));
+      host_start_after(2 * 90 + 1, 1'b0, measured);
+      check(measured == 91, $sformatf("host_h_total %0d after a line of 181 cycles that follows one of 200, expected 91",
+                                      measured));
+
+      // A short line right after reset is not measured alone
+      #2.9 rst_n = 1'b0;
+      step(8);
+      rst_n = 1'b1;
+      step(5);
+      host_start_after(2 * 400, 1'b0, measured);
+      check(measured == 0, $sformatf("host_h_total %0d at the first line start after a reset", measured));
+      host_start_after(2 * 100, 1'b0, measured);
+      check(measured == 0, $sformatf("host_h_total %0d after one whole line of 100 clocks since a reset", measured));
+      host_start_after(2 * 100, 1'b0, measured);
+      check(measured == 100, $sformatf("host_h_total %0d after two whole lines of 100 clocks since a reset", measured));
     end
 
     if (test_name == "frame_end") begin
