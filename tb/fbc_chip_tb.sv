@@ -12,6 +12,9 @@ module fbc_chip_tb;
   localparam int          LINE_LIMIT    = 2560;
   localparam real         TCK_PERIOD    = 50.0;
   localparam int          START_LATENCY = 16;       // core cycles from a due host_hsync rise to panel_vsync, beyond the line wait
+  localparam int          MEASURE_WINDOW = 10;      // core cycles after a toggle flip in which a panel frame can start on the measure before
+  localparam int          CUT_CLOCKS     = 8;       // panel clocks from a toggle flip to the end of a line already past the new length
+  localparam int          COUNT_STOP     = 8191;    // the core's count of one host line stops here
   localparam int          LAPPED_LIMIT  = 1;        // latest first black line of the lapped frame
   localparam int          SOF_HSYNC_LOW  = 71;      // core cycles from a first pixel to the panel_hsync rise
   localparam int          SOF_HSYNC_HIGH = 77;      // after a line end with the first word
@@ -235,6 +238,7 @@ module fbc_chip_tb;
     int      lowest_measure = 0;     // shortest host line length that the core measured while the frame ran
     int      short_clocks  = 0;      // clocks by which its lines with DE fell short of their h_total
     int      last_de_line  = 0;      // clocks of its last line with DE
+    int      line_bound    = 0;      // longest that its lines can last, from its first line with DE on
     real     kept_lowest   = 0.0;    // lag with the short clocks of the lines before added back
     real     kept_highest  = 0.0;
   endclass
@@ -264,8 +268,15 @@ module fbc_chip_tb;
   int          de_line_total      = 0;    // expected clocks of the line in which panel_de rose
   frame_check  de_frame;                  // panel frame of that line
   int          de_short_clocks    = 0;    // its short clocks before that line
-  realtime     measure_starts[$];         // the last three host line starts since the core reset
-  int          host_measure       = 0;    // the core's host_h_total as the bench works it out, 0 before two lines
+  int          line_bound_now     = 0;    // longest that the panel line in progress can last, 0 for no bound
+  realtime     measure_starts[$];         // the last three host line starts since rst_n
+  int          host_measure       = 0;    // least that the core's host_h_total can be, 0 before two lines
+  int          measure_most       = 0;    // most that it can be, 0 where it can still read zero
+  int          measure_before     = 0;    // host_measure before the last line start
+  realtime     measure_time       = 0.0;  // time of that start
+  int          measure_wait       = 0;    // host_pclk rises from a line start to the flip of its toggle
+  int          sure_starts        = 0;    // line starts since rst_n that the core cannot have missed
+  realtime     release_time       = 0.0;  // last rise of rst_n
   int          hsync_widths[$];           // legal panel_hsync widths, the line checks are off if empty
   int          line_least         = 0;    // clocks between panel_hsync rises
   int          line_most          = 0;
@@ -299,6 +310,7 @@ module fbc_chip_tb;
     line_clock = 0;
     vsync_clocks = 0;
     line_had_de = 1'b0;
+    line_bound_now = 0;
     rise_seen = 1'b0;
     hsync_rise_seen = 1'b0;
   endfunction
@@ -449,7 +461,7 @@ module fbc_chip_tb;
     if (current_frame != null) begin
       current_frame.panel_start = $realtime;
       current_frame.panel_line0 = panel_line_starts.size() - 1;
-      current_frame.lowest_measure = host_measure;
+      current_frame.lowest_measure = settled_measure();
     end
   endfunction
 
@@ -517,6 +529,128 @@ module fbc_chip_tb;
     end
   endfunction
 
+  // HOST LINE MEASURE
+  // The core's host_h_total is the shorter of the mean of the last two host
+  // line periods, (cycles + 2) >> 2, and the last period alone,
+  // (cycles + 1) >> 1, and zero until two whole lines after rst_n. A span of
+  // p core periods between two toggle flips counts floor(p) or ceil(p)
+  // cycles, or one less or one more where a synchronizer resolves late at
+  // one end, so the bench keeps the least and the most figure that the core
+  // can have.
+  function automatic void measure_host_line();
+    longint core_ps = longint'(exact_host_period() * 500.0);
+    longint before_line;
+    longint last_line;
+    longint two_lines;
+
+    measure_starts.push_back($realtime);
+    if (measure_starts.size() > 3) begin
+      void'(measure_starts.pop_front());
+    end
+    // The host side can still be in reset at a start this soon after rst_n
+    if ($realtime - release_time >= 8 * (host_period + core_period)) begin
+      sure_starts++;
+    end
+    measure_before = host_measure;
+    measure_time = $realtime;
+    if (measure_starts.size() == 3) begin
+      before_line = line_cycles(measure_starts[0], measure_starts[1], core_ps, -1);
+      last_line = line_cycles(measure_starts[1], measure_starts[2], core_ps, -1);
+      two_lines = line_cycles(measure_starts[0], measure_starts[2], core_ps, -1);
+      host_measure = measure_figure(before_line, last_line, two_lines);
+
+      before_line = line_cycles(measure_starts[0], measure_starts[1], core_ps, 1);
+      last_line = line_cycles(measure_starts[1], measure_starts[2], core_ps, 1);
+      two_lines = line_cycles(measure_starts[0], measure_starts[2], core_ps, 1);
+      measure_most = sure_starts >= 3 ? measure_figure(before_line, last_line, two_lines) : 0;
+    end
+    if (current_frame != null && host_measure != 0
+        && (current_frame.lowest_measure == 0 || host_measure < current_frame.lowest_measure)) begin
+      current_frame.lowest_measure = host_measure;
+    end
+    if (current_frame != null && current_frame.line_bound != 0 && measure_most != 0) begin
+      bound_lines(current_frame, measure_most);
+    end
+  endfunction
+
+  // Fewest (side -1) or most (side 1) cycles that the core can count between
+  // two flips. Both times and the core's half period are whole picoseconds.
+  function automatic longint line_cycles(realtime first, realtime last, longint core_ps, int side);
+    longint span = longint'((last - first) * 1000.0);
+    return side < 0 ? span / core_ps - 1 : (span + core_ps - 1) / core_ps + 1;
+  endfunction
+
+  // The mean of two stopped counts is 4096, which reads as zero in 12 bits.
+  // A count can exceed the least by up to three.
+  function automatic int measure_figure(longint before_line, longint last_line, longint two_lines);
+    longint mean;
+    longint last;
+    if (before_line >= COUNT_STOP && last_line >= COUNT_STOP) begin
+      return 0;
+    end
+    if (before_line + 3 >= COUNT_STOP || last_line + 3 >= COUNT_STOP) begin
+      two_lines = (before_line < COUNT_STOP ? before_line : COUNT_STOP) + (last_line < COUNT_STOP ? last_line : COUNT_STOP);
+    end
+    last_line = last_line < COUNT_STOP ? last_line : COUNT_STOP;
+    mean = (two_lines + 2) >> 2;
+    last = (last_line + 1) >> 1;
+    return int'(last < mean ? last : mean);
+  endfunction
+
+  // A frame's lines last at most its h_total once its record has loaded,
+  // which is before its first line with DE. Once the core's figure is at
+  // most measure_most, they last at most that plus the one clock of a drop
+  // that is ignored, or the floor, and the line in progress ends within
+  // CUT_CLOCKS if it is already longer.
+  function automatic void bound_lines(frame_check frame, int most);
+    int floor_clocks = h_start + frame.image.width + 16;
+    int bound = most + 1 > floor_clocks ? most + 1 : floor_clocks;
+    int cut = line_clock + CUT_CLOCKS > bound ? line_clock + CUT_CLOCKS : bound;
+    if (bound < frame.line_bound) begin
+      frame.line_bound = bound;
+      if (line_bound_now == 0 || cut < line_bound_now) begin
+        line_bound_now = cut;
+      end
+    end
+  endfunction
+
+  // The core takes a new figure up to five core cycles after the toggle
+  // flips, and the panel shows a frame start three cycles after the core
+  // makes it, so a frame that starts within MEASURE_WINDOW cycles of a flip
+  // may run on the figure before.
+  function automatic int settled_measure();
+    if ($realtime - measure_time >= MEASURE_WINDOW * core_period || measure_before == 0
+        || measure_before > host_measure) begin
+      return host_measure;
+    end
+    return measure_before;
+  endfunction
+
+  // A start is timed at the host_pclk rise that flips its toggle, two rises
+  // after host_hsync goes high, since a test can change host_period between
+  // two starts.
+  always @(posedge host_pclk) begin
+    if (measure_wait != 0) begin
+      measure_wait = measure_wait - 1;
+      if (measure_wait == 0 && rst_n) begin
+        measure_host_line();
+      end
+    end
+  end
+
+  always @(negedge rst_n) begin
+    measure_starts.delete();
+    host_measure = 0;
+    measure_most = 0;
+    measure_before = 0;
+    measure_wait = 0;
+    sure_starts = 0;
+  end
+
+  always @(posedge rst_n) begin
+    release_time = $realtime;
+  end
+
   // LINE LENGTH
   // A running panel frame follows the core's measure of the host's line
   // length once it is two or more clocks below its own, down to h_start +
@@ -525,7 +659,7 @@ module fbc_chip_tb;
   // core has measured such a length while the frame runs. From then on it
   // may last from the larger of the lowest such measure and that floor up to
   // the frame's last line with DE, since a frame's lines only get shorter
-  // between its record and its end.
+  // between its record and its end, and never longer than line_bound_now.
   function automatic int shortest_de_line();
     int floor_clocks;
     if (de_frame == null || de_frame.lowest_measure == 0 || de_frame.lowest_measure > de_line_total - 2) begin
@@ -536,10 +670,14 @@ module fbc_chip_tb;
   endfunction
 
   function automatic int longest_de_line();
-    if (de_frame == null || de_frame.last_de_line == 0 || de_frame.last_de_line > de_line_total) begin
-      return de_line_total;
+    int most = de_line_total;
+    if (de_frame != null && de_frame.last_de_line != 0 && de_frame.last_de_line < most) begin
+      most = de_frame.last_de_line;
     end
-    return de_frame.last_de_line;
+    if (line_bound_now != 0 && line_bound_now < most) begin
+      most = line_bound_now;
+    end
+    return most;
   endfunction
 
   // One call per panel clock, with the values that the panel takes at the next rising edge
@@ -631,6 +769,9 @@ module fbc_chip_tb;
     if (vsync) begin
       vsync_clocks++;
     end
+    if (hsync && !hsync_last) begin
+      line_bound_now = current_frame != null ? current_frame.line_bound : 0;
+    end
 
     if (de && !de_last) begin
       if (timing_check && line_clock != h_start) begin
@@ -642,6 +783,9 @@ module fbc_chip_tb;
       de_line_total = current_frame != null && current_frame.line_total != 0 ? current_frame.line_total : h_total;
       de_frame = current_frame;
       de_short_clocks = current_frame != null ? current_frame.short_clocks : 0;
+      if (current_frame != null && current_frame.line_bound == 0) begin
+        current_frame.line_bound = de_line_total;
+      end
     end
     if (de) begin
       panel_line.push_back(data);
@@ -905,25 +1049,6 @@ module fbc_chip_tb;
       end
     endtask
 
-    // The core takes the mean of the last two host line periods in core
-    // cycles, rounded to host_pclk cycles at core_clk/2, and reads zero until
-    // two whole lines have been counted since its reset. The one-cycle
-    // uncertainty of its synchronizer is taken downwards, so the figure here
-    // is never above the core's.
-    function void measure_host_line();
-      measure_starts.push_back($realtime);
-      if (measure_starts.size() > 3) begin
-        void'(measure_starts.pop_front());
-      end
-      if (measure_starts.size() == 3) begin
-        host_measure = $rtoi((measure_starts[2] - measure_starts[0]) / core_period + 1.0) / 4;
-      end
-      if (current_frame != null && host_measure != 0
-          && (current_frame.lowest_measure == 0 || host_measure < current_frame.lowest_measure)) begin
-        current_frame.lowest_measure = host_measure;
-      end
-    endfunction
-
     // host_vsync takes its new level in cycle vsync_from of the line.
     task host_line(bit vsync, words_t words, int first = -1, int vsync_from = 0);
       int start = first < 0 ? h_start : first;
@@ -941,7 +1066,7 @@ module fbc_chip_tb;
         end
         if (c == 0) begin
           host_line_starts.push_back($realtime);
-          measure_host_line();
+          measure_wait = 2;
           ->host_line_start;
         end
         if (c >= vsync_from) begin
@@ -1307,8 +1432,6 @@ module fbc_chip_tb;
     task core_reset_pulse(int cycles = 8);
       monitor_on = 1'b0;
       monitor_flush();
-      measure_starts.delete();
-      host_measure = 0;
       rst_n = 1'b0;
       #(2.5 * core_period);
       if ({panel_pclk, panel_outputs} != '0) begin
@@ -3492,10 +3615,10 @@ module fbc_chip_tb;
     // lines of 100. Every frame has 44 lines (v_sync 1, v_start 2, v_active
     // 40 and a front porch of 2) and a packet in line 0. When frame 2 begins,
     // the panel frame of frame 1 has at most offset + 1 lines left. The core
-    // has measured the new length by the start of frame 2's line 2, and the
+    // has measured the new length by the start of frame 2's line 1, and the
     // panel sends the rest of those lines at that length. That panel frame
-    // thus ends within offset + 3 short lines of frame 2's line 0, and frame
-    // 2, due at its line offset + 1, shows its lines offset + 1 to offset + 3
+    // thus ends within offset + 2 short lines of frame 2's line 0, and frame
+    // 2, due at its line offset + 1, shows its lines offset + 1 to offset + 2
     // of its own lines after the host sent them. The lines left of frame 1
     // go out sooner than its own lines, so their lag is checked with the
     // clocks that they lost added back, and the later frames start on their
@@ -3553,9 +3676,9 @@ module fbc_chip_tb;
       end
       margin = START_LATENCY * core_period / (short_total * host_period);
       if (checks[1].exact_lines != 0
-          && (checks[1].lag_lowest < offset + 1 || checks[1].lag_highest > offset + 3 + margin)) begin
+          && (checks[1].lag_lowest < offset + 1 || checks[1].lag_highest > offset + 2 + margin)) begin
         fail($sformatf("%s: lines of %s shown %0.2f to %0.2f host lines after the host sent them, expected %0d to %0d",
-                       name, checks[1].image.name, checks[1].lag_lowest, checks[1].lag_highest, offset + 1, offset + 3));
+                       name, checks[1].image.name, checks[1].lag_lowest, checks[1].lag_highest, offset + 1, offset + 2));
       end
 
       read_status(status);
