@@ -3041,10 +3041,13 @@ module fbc_chip_tb;
     // lines (no more than its host frame has) and one closing line. Where the
     // due sets the start, every line is shown offset + 1 to offset + 2 host
     // lines after the host sent it, plus the start latency. The wait for a
-    // line end is one panel line of the frame before, which can be longer
-    // than a line of the new frame. Lines that follow a drop of the host's
-    // line length go out sooner by the clocks that the lines before them
-    // lost, so the bound holds with those clocks added back.
+    // line end is one panel line of the frame before. After a drop of the
+    // line length the panel's lines follow the host's from its line 1, which
+    // comes before the due, down to h_start + width + 16 of the frame before.
+    // The wait is then one line of the larger of the two, with a clock for
+    // the measure's rounding. Lines that follow a drop go out sooner by the
+    // clocks that the lines before them lost, so the bound holds with those
+    // clocks added back.
     task frame_timing(string name, frame_check checks[$], int offset, int v_start);
       frame_check frame;
       frame_check previous;
@@ -3055,6 +3058,8 @@ module fbc_chip_tb;
       realtime    late_due;
       real        margin;
       real        line_wait;
+      int         wait_clocks;
+      int         floor_clocks;
       int         active;
       int         end_line;
       bit         due_sets;
@@ -3073,8 +3078,13 @@ module fbc_chip_tb;
           if (previous.panel_line0 < 0) begin
             continue;
           end
-          if (previous.line_total > frame.line_total) begin
-            line_wait = real'(previous.line_total) / real'(frame.line_total);
+          wait_clocks = previous.line_total;
+          if (previous.line_total > frame.line_total + 1) begin
+            floor_clocks = h_start + previous.image.width + 16;
+            wait_clocks = frame.line_total + 1 > floor_clocks ? frame.line_total + 1 : floor_clocks;
+          end
+          if (wait_clocks > frame.line_total) begin
+            line_wait = real'(wait_clocks) / real'(frame.line_total);
           end
           active = previous.lines_least >= 0 ? previous.lines_least : previous.image.height;
           end_line = previous.panel_line0 + v_start + active + 1;
@@ -3085,7 +3095,7 @@ module fbc_chip_tb;
           ended = panel_line_starts[end_line];
           due_sets = late_due > ended;
           earliest = due > ended ? due : ended;
-          latest = due_sets ? late_due + 2 * previous.line_total * core_period : ended + core_period;
+          latest = due_sets ? late_due + 2 * wait_clocks * core_period : ended + core_period;
         end
         if (frame.panel_line0 < 0) begin
           fail($sformatf("%s: the panel frame of %s never started", name, frame.image.name));
