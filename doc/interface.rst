@@ -530,8 +530,9 @@ overflows. The panel's vertical blanking absorbs the drift between host_pclk
 and core_clk/2.
 
 When v_start is more than offset, the panel frame starts before the host
-frame's first pixel. Its lines then last as long as the host's last two
-lines, as the core measures them, with h_sync and v_sync of the frame before.
+frame's first pixel. Its lines then last the host's line length as the core
+measures it, the mean of the last two host lines or the last line alone where
+that is shorter, with h_sync and v_sync of the frame before.
 It loads the record with the first pixel, which always comes before the panel
 reaches line v_start. The record's line length and v_sync take effect at once
 and its h_sync at the next line start, so every line has one panel_hsync

@@ -427,9 +427,11 @@ shorter lines the panel waits for the due on blank lines shorter than the
 new ones. After longer lines the measure reaches the panel one host line
 after the host's first short line, at line 1 of the new frame. The frame that
 is going out then has at most offset + 3 - v_front lines left, counting the
-line in progress and the closing line, and it ends within that many new
-lines of line 1, which is at or before the new frame's due, so the new frame
-again starts offset + 1 to offset + 2 lines behind. The lines left go out
+line in progress and the closing line, give or take the synchronizer's few
+cycles, and the line in progress ends at once. It thus ends within that many
+new lines of line 1, by line offset + 2 of the new frame at the legal front
+porch of two lines, so the new frame again starts offset + 1 to offset + 2
+lines behind. The lines left go out
 sooner than their own h_total, so their lag falls below offset + 1 lines,
 and they are already in the buffer. Where the new line length L is shorter
 than h_start + width + 16 of the frame before (F), the lines left last F
