@@ -392,6 +392,11 @@ Open:
   drop of both width and line length at a large offset drops lines as
   overflows. The specification and the interface say so, and no test drives
   such a drop.
+- The core counts a host line in at most 8,191 core cycles, so at h_total
+  4,095 with host_pclk more than about 61 ppm slow both counts stop there,
+  the two-line mean wraps to zero and the measure reads zero. A frame
+  started early then runs lines of 4,096 clocks, and no drop is followed.
+  The documents do not state it, and no test drives it.
 - The host side's count of a frame's picture lines restarts only at the next
   frame's first picture line, so a frame without picture lines (outside the
   interface's legal timing, which asks for at least one) would report the
