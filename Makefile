@@ -115,16 +115,16 @@ cts: place
 # placement's. The last stage fills
 # the database and writes the final views.
 route: cts
-	$(call openroad_stage,global_route,$(ROUTE),$(CTS)/4_cts.odb)
+	$(call openroad_stage,global_route,$(ROUTE),$(CTS)/4_cts.odb flow/macro_diodes.tcl)
 	$(call openroad_stage,detail_route,$(ROUTE),$(ROUTE)/5_grt.odb)
-	$(call stage,eco,$(ROUTE)/6_route.odb $(SETUP) flow/route_report.tcl flow/eco_rounds.sh flow/eco.tcl flow/eco_round.tcl,\
+	$(call stage,eco,$(ROUTE)/6_route.odb $(SETUP) flow/route_report.tcl flow/eco_rounds.sh flow/eco.tcl flow/eco_round.tcl flow/macro_diodes.tcl,\
 	  flow/eco_rounds.sh > $(ROUTE)/eco_rounds.log 2>&1 || { tail -5 $(ROUTE)/eco_rounds.log; exit 1; })
 	$(call openroad_stage,post_eco,$(ROUTE),$(ROUTE)/7_eco.odb)
 	$(call stage,spare_list_added,$(ROUTE)/7_post.odb $(PLACE)/spare_cells.txt scripts/write_spare_list.tcl,\
 	  FBC_ODB=$(ROUTE)/7_post.odb FBC_SPARE_LIST=$(ROUTE)/spare_cells_added.txt FBC_SPARE_EXCLUDE=$(PLACE)/spare_cells.txt \
 	    $(OPENROAD) scripts/write_spare_list.tcl > $(ROUTE)/spare_list_added.log 2>&1 || \
 	  { grep "FBC-ERROR\|ERROR" $(ROUTE)/spare_list_added.log; exit 1; })
-	$(call openroad_stage,eco_final,$(ROUTE),$(ROUTE)/7_post.odb)
+	$(call openroad_stage,eco_final,$(ROUTE),$(ROUTE)/7_post.odb flow/macro_diodes.tcl)
 	$(call clock_report,route,$(FINAL),$(FINAL)/final.odb,func bist shift capture,slow typ fast)
 	@grep -h "^FBC" $(ROUTE)/global_route.log $(ROUTE)/detail_route.log $(ROUTE)/eco_rounds.log $(ROUTE)/post_eco.log \
 	  $(ROUTE)/eco_final.log
@@ -189,6 +189,7 @@ model-check:
 ci: model-check
 	signoff run signoff/fbc_chip.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) --no-print-directory bsdl bsdl-sim
+	$(MAKE) --no-print-directory antenna-strict-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
 

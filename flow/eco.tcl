@@ -14,6 +14,7 @@ file delete -force $drc_file $build_dir/route/$stage.odb
 # Balanced at one corner by the tree stage, and left alone here as in the repair after the tree.
 set_false_path -to [get_ports {panel_de panel_hsync panel_vsync panel_data[*]}]
 set_dont_touch [get_cells {panel_delay_* reset_delay_*}]
+source flow/macro_diodes.tcl
 source flow/eco_round.tcl
 
 # ROUND
@@ -44,6 +45,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   detailed_route -output_drc $drc_file -verbose 1
 }
 puts "FBC $stage antenna nets after repair [check_antennas]"
+report_macro_diodes $stage
 spares_unchanged $stage
 
 write_db $build_dir/route/$stage.odb

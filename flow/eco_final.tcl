@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 load_stage $build_dir/route/7_post.odb constraints/flow.sdc {slow fast}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/macro_diodes.tcl
 
 # The ECO rounds end on a database whose own extraction they accepted (flow/eco_rounds.sh), and the
 # post-ECO stage adds only clock pad buffers, spare groups and their nets to it (flow/post_eco.tcl), so
@@ -25,6 +26,7 @@ set router_violations [llength [regexp -all -line -inline {^violation type} [rea
 close $handle
 puts "FBC eco_final router violations $router_violations"
 puts "FBC eco_final antenna nets [check_antennas]"
+require {[report_macro_diodes eco_final] == 0} "macro pins or gates on macro outputs without a diode of their own"
 
 # SUPPLY PINS
 # The panel and reset delay cells are dont_touch for the repairs, and global_connect skips dont_touch cells, so

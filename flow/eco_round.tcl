@@ -304,6 +304,11 @@ proc eco_round {label name drc_file may_repair} {
       -buffer_name hold_delay -net_name hold_delay_net
   }
   puts "FBC $label hold delay cells [llength $short]"
+
+  # MACRO DIODES
+  # A buffer at a macro pin or on a macro output leaves the pin or the new gate without a diode beside
+  # it (flow/macro_diodes.tcl).
+  macro_diodes $label
   report_corner_slacks ${label}_repaired {slow fast}
 
   set touched [reroute_changes $snapshot $drc_file]

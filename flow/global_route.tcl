@@ -2,6 +2,7 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/cts/4_cts.odb constraints/flow.sdc {slow fast}
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_antennanp}
+source flow/macro_diodes.tcl
 
 # PANEL PORTS
 # The panel pads are judged one corner at a time, as in the repair after the tree.
@@ -54,6 +55,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# MACRO DIODES
+# Before the first route, so that the router joins each diode to its pin (flow/macro_diodes.tcl).
+macro_diodes global_route
+detailed_placement
+report_macro_diodes global_route_placed
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $build_dir/route/congestion_unrepaired.rpt -congestion_iterations 10 -allow_congestion -verbose
 estimate_parasitics -global_routing
@@ -102,7 +109,10 @@ foreach iterm [$fall_gate getITerms] {
 }
 require {$fed} "the scan-enable copy is not fed from the host_de pad"
 puts "FBC falling-edge scan enable fed from the host_de pad, ahead of $bypassed delay cells"
+# The repairs can split a net between buffers and leave a pin apart from its diode.
+macro_diodes global_route_repaired
 detailed_placement
+report_macro_diodes global_route_repaired_placed
 global_route -congestion_report_file $build_dir/route/congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 estimate_parasitics -global_routing
 

@@ -10,10 +10,10 @@ DELIVERABLES ?= $(FBC_BUILD)/deliverables
 OWN_OPENROAD = openroad -no_init -threads 4 -exit
 
 .PHONY: own-checks scan-deliverables scan-shift mbist-sim reset-x reset-x-netlist tm2-spacing core-utilization ir-bist \
-  spare-list spare-check
+  spare-list spare-check antenna-strict antenna-strict-bad
 
 own-checks: scan-deliverables scan-shift mbist-sim reset-x reset-x-netlist tm2-spacing \
-  core-utilization ir-bist bsdl bsdl-sim-netlist check-views spare-check
+  core-utilization ir-bist bsdl bsdl-sim-netlist check-views spare-check antenna-strict
 	@echo "own checks passed"
 
 scan-deliverables:
@@ -39,6 +39,28 @@ core-utilization:
 
 ir-bist:
 	FBC_ODB=$(FBC_ODB) FBC_IR_DIR=$(OWN_CHECKS)/ir_bist $(OWN_OPENROAD) scripts/check_ir_bist.tcl
+
+# STRICT ANTENNA RULE
+# The kit's Ant.b on the final GDS with the metal and gates inside the SRAMs, a diffusion counting only
+# from the metal that joins it (scripts/check_antenna_strict.sh). It takes about half an hour.
+# antenna-strict-bad runs it on a one-gate layout with a Metal1 ratio of 400 and passes only when the
+# check fails there.
+FBC_GDS ?= $(FBC_BUILD)/final/final.gds
+ANTENNA_THREADS ?= 8
+
+antenna-strict:
+	scripts/check_antenna_strict.sh $(FBC_GDS) fbc_chip $(OWN_CHECKS)/antenna $(ANTENNA_THREADS)
+
+antenna-strict-bad:
+	@mkdir -p $(OWN_CHECKS)/antenna_bad
+	klayout -b -r scripts/antenna_bad_layout.py -rd out_file=$(OWN_CHECKS)/antenna_bad/antenna_bad.gds
+	@if scripts/check_antenna_strict.sh $(OWN_CHECKS)/antenna_bad/antenna_bad.gds antenna_bad $(OWN_CHECKS)/antenna_bad 2 \
+	  > $(OWN_CHECKS)/antenna_bad/check.log 2>&1; then \
+	  cat $(OWN_CHECKS)/antenna_bad/check.log; echo "FAIL  the strict antenna check passed a layout with a Metal1 ratio of 400"; exit 1; \
+	fi; \
+	grep -q "Ant.b_Metal1 400" $(OWN_CHECKS)/antenna_bad/check.log || \
+	  { cat $(OWN_CHECKS)/antenna_bad/check.log; echo "FAIL  the strict antenna check failed without reading the ratio of 400"; exit 1; }; \
+	echo "antenna-strict-bad: the strict antenna check fails the one-gate layout at Ant.b_Metal1 400, as it should"
 
 # SPARE CELLS
 # The spares of the final database against the lists that detailed placement and the spare top-up
