@@ -74,9 +74,9 @@ floorplan: synth
 
 # PLACEMENT
 place: floorplan
-	$(call openroad_stage,global_place,$(PLACE),$(FLOORPLAN)/2_pdn.odb)
+	$(call openroad_stage,global_place,$(PLACE),$(FLOORPLAN)/2_pdn.odb flow/macro_diodes.tcl)
 	$(call openroad_stage,scan_stitch,$(PLACE),$(PLACE)/3_gpl.odb)
-	$(call openroad_stage,detail_place,$(PLACE),$(PLACE)/3_scan.odb)
+	$(call openroad_stage,detail_place,$(PLACE),$(PLACE)/3_scan.odb flow/macro_diodes.tcl)
 	$(call openroad_stage,spares,$(PLACE),$(PLACE)/3_dpl.odb)
 	$(call stage,spare_list,$(PLACE)/3_place.odb scripts/write_spare_list.tcl,\
 	  FBC_ODB=$(PLACE)/3_place.odb FBC_SPARE_LIST=$(PLACE)/spare_cells.txt $(OPENROAD) scripts/write_spare_list.tcl > $(PLACE)/spare_list.log 2>&1 || \

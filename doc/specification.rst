@@ -1039,6 +1039,27 @@ pad, as the tree stage gives core_clk, and adds the spare groups of Spare
 cells below. It reroutes only the nets of the cells that it adds, and
 these changes are not extracted again before sign-off.
 
+Antenna diodes at the macros. The kit's antenna rule is judged on the GDS
+with the metal and the gates inside the SRAMs, and a driver's or a diode's
+diffusion protects a gate only from the metal layer that joins it to the
+gate. An SRAM input is joined to its driver only at the pin layer or above,
+an SRAM output drives its gates from inside the macro, and the SRAM's own
+wire takes up to 41% of the limit. OpenROAD's check_antennas counts a
+driver's diffusion whatever joins it and does not see inside the macro, so
+it passes nets that break the rule. Every signal input of an SRAM and every
+gate that an SRAM output drives therefore has an sg13g2_antennanp of its own
+on its net, placed beside it before global routing: 1,860 macro inputs and
+768 read-register inputs, 2,628 diodes of 5.44 um2, 14,300 um2 in all. The
+legalizer puts each in the nearest free site, and the rows along the pin
+edges are the most crowded of the core, so a diode can stand some tens of
+micrometres from its pin. The global-route repairs and each ECO round add a
+diode where a buffer has moved a macro pin, or a gate on a macro output,
+onto a new net, and the last stage requires every such pin to have its own.
+The inputs tied to a constant (A_DLY, A_BM, A_BIST_BM) have a tie cell
+beside the pin and get none. The own check ``make antenna-strict`` runs the
+kit's antenna deck on the final GDS with a diffusion counting only from the
+metal that joins it, and fails on any item.
+
 The routed design must stay within 2 points of 56% outside the macros (54% to
 58%). The outline counts the routed cells of the last closing build, and the
 repairs of the next build (global-route repair, hold buffers, the ECO and

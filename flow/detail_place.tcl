@@ -72,10 +72,16 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,clone,split"
 
+# MACRO DIODES
+# The macro data trees and the repairs move macro pins and gates onto new nets (flow/macro_diodes.tcl).
+source flow/macro_diodes.tcl
+macro_diodes detail_place 1
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
 set failed [catch {check_placement -verbose} message]
 require {!$failed} "check_placement: $message"
+report_macro_diodes detail_place
 
 write_db $build_dir/place/3_dpl.odb

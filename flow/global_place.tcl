@@ -49,6 +49,12 @@ hold_bank fetch_data 2275 207
 hold_bank queue_data 1667 221
 hold_bank launch_data 1667 230
 
+# MACRO DIODES
+# Fixed beside each macro input and free on each gate on a macro output, before the placer fills the
+# rows around them (flow/macro_diodes.tcl).
+source flow/macro_diodes.tcl
+macro_diodes_beside_inputs global_place
+
 global_placement -density 0.72 -pad_left 1 -pad_right 1
 
 foreach inst $held_registers {

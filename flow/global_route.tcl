@@ -56,8 +56,9 @@ foreach inst [$block getInsts] {
 }
 
 # MACRO DIODES
-# Before the first route, so that the router joins each diode to its pin (flow/macro_diodes.tcl).
-macro_diodes global_route
+# Placed with the cells (flow/macro_diodes.tcl); the tree stage's repairs may have moved a pin onto a
+# new net since.
+macro_diodes global_route 1
 detailed_placement
 report_macro_diodes global_route_placed
 
