@@ -164,8 +164,11 @@ proc macro_chain_step {label margin} {
 # missed by 0.153 ns behind the macro's 6.8 ns read, and in rel22b's second round check_valid of
 # g_macro[10] and next_word[47] of the unpacker missed by 0.017 ns with 7.7 ns and 5.0 ns to spare on
 # their outgoing paths, which sizing and pin swaps did not recover. A register under the margin whose
-# outgoing paths have 1 ns to spare gets a delay cell in front of its clock pin, once, which moves its
-# capture about 0.19 ns later. The hold repair of the round then covers its scan input.
+# outgoing paths have 1 ns to spare gets a delay cell in front of its clock pin, which moves its
+# capture about 0.19 ns later, and a second one in a later round if it is still under the margin:
+# in rel39, launch_men[5] stood at -0.133 ns behind one delay cell, on a 460 um wire from its logic
+# in the centre band, with 2.29 ns to spare on its path to A_MEN. The hold repair of the round then
+# covers its scan input.
 proc late_capture {label margin} {
   global dbu
   set delayed 0
@@ -177,7 +180,9 @@ proc late_capture {label margin} {
     set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
     if {[llength $clock_pin] != 1} continue
     set clock_net [[sta::sta_to_db_pin $clock_pin] getNet]
-    if {[string match clkbuf_late_capture* [[net_driver $clock_net] getName]]} continue
+    set first [net_driver $clock_net]
+    if {[string match clkbuf_late_capture* [$first getName]] && \
+        [string match clkbuf_late_capture* [[net_driver [[$first findITerm A] getNet]] getName]]} continue
     set outgoing [worst_endpoint_slack [get_pins -of_objects $cell -filter "direction == output"]]
     if {$outgoing < 1.0} continue
     lassign [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] x y
@@ -186,6 +191,90 @@ proc late_capture {label margin} {
     incr delayed
   }
   puts "FBC $label late capture delays $delayed"
+}
+
+# New diodes of this round (not in SNAPSHOT) and diodes beyond the aim from their pin into the free
+# site nearest their pin, within 40 um and in a row, where the diode and a site either side of it
+# overlap no placed cell (the legalizer's check wants that much room).
+proc place_new_diodes {label snapshot} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::macro_diode_master]
+  set width [$master getWidth]
+  set window [expr {40 * $dbu}]
+  set diodes {}
+  set far 0
+  set now [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::macro_diode_master || [set key [macro_diode_owner $inst]] eq ""} continue
+    if {![dict exists $snapshot [$inst getName]]} {
+      lappend diodes $inst
+      continue
+    }
+    regexp {^(.*)/([^/]+)$} $key -> inst_name pin_name
+    set owner [$block findInst $inst_name]
+    if {$owner eq "NULL" || [set iterm [$owner findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set kind [expr {[[$owner getMaster] isBlock] ? "input" : "load"}]
+    set distance [macro_diode_distance $iterm]
+    if {$distance > $::macro_diode_reach($kind) && $distance < Inf} {
+      lappend diodes $inst
+      dict set now [$inst getName] $distance
+      incr far
+    }
+  }
+  if {[llength $diodes] == 0} { return }
+  # Placed cells of each row, by the row's lower edge.
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || ![string match CORE* [[$inst getMaster] getType]]} continue
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set worst 0.0
+  set unplaced 0
+  foreach diode $diodes {
+    regexp {^(.*)/([^/]+)$} [macro_diode_owner $diode] -> inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found px py
+    set best {}
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {abs([$row_box yMin] - $py) > $window || [$row_box xMax] < $px - $window || [$row_box xMin] > $px + $window} continue
+      set pitch [[$row getSite] getWidth]
+      set spans [expr {[dict exists $occupied [$row_box yMin]] ? [dict get $occupied [$row_box yMin]] : {}}]
+      set origin [expr {[$row_box xMin] + round(($px - $width / 2 - [$row_box xMin]) / double($pitch)) * $pitch}]
+      for {set step 0} {$step * $pitch <= $window} {incr step} {
+        set found_x {}
+        foreach x [list [expr {$origin - $step * $pitch}] [expr {$origin + $step * $pitch}]] {
+          if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
+          set clash 0
+          foreach span $spans {
+            if {$x - $pitch < [lindex $span 1] && [lindex $span 0] < $x + $width + $pitch} { set clash 1; break }
+          }
+          if {!$clash} { set found_x $x; break }
+        }
+        if {$found_x ne ""} {
+          set cost [expr {abs($found_x + $width / 2 - $px) + abs([$row_box yMin] + [$row_box dy] / 2 - $py)}]
+          if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $row $found_x] }
+          break
+        }
+      }
+    }
+    if {$best eq "" || ([dict exists $now [$diode getName]] && [lindex $best 0] / double($dbu) >= [dict get $now [$diode getName]])} {
+      incr unplaced
+      continue
+    }
+    lassign $best cost row x
+    set old_box [$diode getBBox]
+    set old_spans [dict get $occupied [$old_box yMin]]
+    dict set occupied [$old_box yMin] [lsearch -all -inline -not -exact $old_spans [list [$old_box xMin] [$old_box xMax]]]
+    $diode setOrient [$row getOrient]
+    $diode setLocation $x [[$row getBBox] yMin]
+    dict lappend occupied [[$row getBBox] yMin] [list $x [expr {$x + $width}]]
+    set worst [expr {max($worst, $cost / double($dbu))}]
+  }
+  puts [format "FBC %s diodes new %d and beyond the aim %d, into free sites up to %.1f um from their pin, %d left where they were" \
+    $label [expr {[llength $diodes] - $far}] $far $worst $unplaced]
 }
 
 proc eco_round {label name drc_file may_repair} {
@@ -307,8 +396,13 @@ proc eco_round {label name drc_file may_repair} {
 
   # MACRO DIODES
   # A buffer at a macro pin or on a macro output leaves the pin or the new gate without a diode beside
-  # it (flow/macro_diodes.tcl).
+  # it (flow/macro_diodes.tcl). A diode that stands farther from its pin than the aim (30 um from a
+  # macro input, 20 um from a gate) is a wire on its net, on the read path for a gate on a macro
+  # output: rel39's routed database had 232 such gate diodes, the farthest 373 um from its register
+  # after the first round's legalizer, which moves only new and resized cells. So new diodes and those
+  # beyond the aim go straight into the free site nearest their pin.
   macro_diodes $label
+  place_new_diodes $label $snapshot
   report_corner_slacks ${label}_repaired {slow fast}
 
   set touched [reroute_changes $snapshot $drc_file]
