@@ -11,12 +11,13 @@
 #   the ones below it,
 # - the diffusion layer is read with each metal layer, so that joining follows the layer order.
 # Any Ant.b item fails the check, and so does a report that is missing or that this script cannot
-# read; each item is listed with its layer, net location and ratio.
+# read; each item is listed with its layer, place and ratio. Paths are made absolute, since the deck
+# writes a relative report path beside its input.
 # Usage: check_antenna_strict.sh GDS TOPCELL WORK_DIR [THREADS]
 set -euo pipefail
-gds=$1
+gds=$(realpath -m "$1")
 top=$2
-work=$3
+work=$(realpath -m "$3")
 threads=${4:-4}
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$gds" ] || { echo "FAIL  no GDS $gds"; exit 1; }
