@@ -17,12 +17,15 @@ its stages up to the ECO rounds unchanged from the build folder of run rel23
 (commit 486fe34), whose inputs to them are the same, and ran every step from
 the post-ECO buffering and spare top-up onwards anew.
 
-Rel25 is the last layout that reached sign-off, and these notes describe
-it. The head differs from it in the panel frame timing (see the interface,
-Panel interface), in a die of 2,500 um with the pads at a new pitch, and in
-the falling-edge clock branch and its scan-enable gate. No layout of the
-head has reached sign-off, so pad positions and measured figures for it are
-not given here yet.
+These notes still describe rel25 and give its figures. The head's layout,
+rel39 (runs/antenna.rst), is not signed off; besides the changes below it
+puts an sg13g2_antennanp beside every SRAM signal input and every gate on an
+SRAM output (specification, Floorplan), 2,772 diodes, and its hand-off files
+in doc/handoff are rel39's. The head also differs from rel25 in the panel
+frame timing (see the interface, Panel interface), in a die of 2,500 um with
+the pads at a new pitch, and in the falling-edge clock branch and its
+scan-enable gate. Pad positions and measured figures of the head are not
+given here yet.
 
 Rel25 is not signed off. Sign-off ends in SIGNOFF OPEN with one item open:
 the core_clk skew at the port registers in capture mode (1.028 ns at the slow

@@ -1044,17 +1044,24 @@ with the metal and the gates inside the SRAMs, and a driver's or a diode's
 diffusion protects a gate only from the metal layer that joins it to the
 gate. An SRAM input is joined to its driver only at the pin layer or above,
 an SRAM output drives its gates from inside the macro, and the SRAM's own
-wire takes up to 41% of the limit. OpenROAD's check_antennas counts a
-driver's diffusion whatever joins it and does not see inside the macro, so
-it passes nets that break the rule. Every signal input of an SRAM and every
+wire takes up to 41% of the limit. OpenROAD's check_antennas reads the
+SRAM from its abstract, not the metal and gates inside it, and passed two
+such nets of layout rel36. Every signal input of an SRAM and every
 gate that an SRAM output drives therefore has an sg13g2_antennanp of its own
-on its net, placed beside it before global routing: 1,860 macro inputs and
-768 read-register inputs, 2,628 diodes of 5.44 um2, 14,300 um2 in all. The
-legalizer puts each in the nearest free site, and the rows along the pin
-edges are the most crowded of the core, so a diode can stand some tens of
-micrometres from its pin. The global-route repairs and each ECO round add a
-diode where a buffer has moved a macro pin, or a gate on a macro output,
-onto a new net, and the last stage requires every such pin to have its own.
+on its net beside it: 1,860 macro inputs and 768 read-register inputs. A
+diode stays on its old net when a buffer moves its pin, so rel39's final
+database holds 2,772 such diodes of 5.44 um2, 15,089 um2 in all. Before global placement each macro
+input diode is fixed at the free site nearest its pin in the four rows
+outside the halo, and each gate diode goes in free; before the
+legalizations of placement and global route a gate diode is moved onto its
+gate. Each diode names its pin and follows it onto a new net after the
+macro data trees and the repairs, and a pin without one, such as a buffer
+that a repair puts on a macro output, gets its own; in the ECO rounds new
+diodes, and those over 30 um (inputs) or 20 um (gates) from their pin, go
+into the nearest free site. The last stage requires every such pin to have
+its own diode. The rows beside the registers are crowded, so some gate
+diodes stand tens of micrometres from their gate (runs/antenna.rst gives
+rel39's figures).
 The inputs tied to a constant (A_DLY, A_BM, A_BIST_BM) have a tie cell
 beside the pin and get none. The own check ``make antenna-strict`` runs the
 kit's antenna deck on the final GDS with a diffusion counting only from the

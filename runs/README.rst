@@ -551,6 +551,24 @@ utilization is the cells' share of the core outside the macros.
      - 307 before repair
      - 0 router markers, 1 antenna net
      - 56.5% routed, before the ECO (own check)
+   * - rel36
+     - 0ec3353 (flow), empty build folder, 12 threads
+     - GDS and views; the ECO stage converged after 3 rounds
+     - -0.295 slow at global route; -0.326 routed; +0.094 on the accepted extraction
+     - n/a
+     - +0.077 on the accepted extraction
+     - 284 before repair
+     - 0 router markers, 0 antenna nets; 2 nets over the kit's antenna rule measured on the GDS with the macros' insides (runs/antenna.rst)
+     - 56.8% (own check)
+   * - rel39
+     - 18d7684 (flow), empty build folder, 12 threads to the tree, 14 after
+     - GDS, views and sign-off; SIGNOFF FAIL on capacitance (2 pins) and clock-pin slew at typical (1 pin)
+     - -0.467 slow at global route; -0.421 on the first ECO extraction; +0.112 at sign-off
+     - -1.961 at global route
+     - +0.074 slow, -0.135 fast at global route; +0.053 fast at sign-off
+     - 253 before repair, 262 after
+     - 0 router markers, 1 antenna net after detailed routing, 0 after the ECO; DRC and LVS clean; strict antenna check not finished
+     - 58.6% (own check)
 
 Records:
 
@@ -591,6 +609,11 @@ Records:
 - ``frame-count.rst``: the frame count at the host's next line 0, one hsync
   pulse a line and vsync at the closing line, their tests, and the builds
   rel32a, rel32 and rel32b.
+- ``line-drop.rst``: the line-length drop repair, the registered BIST
+  access block and their tests.
+- ``antenna.rst``: the kit's antenna rule measured on the GDS with the
+  macros' insides, the diodes beside every SRAM signal pin and every gate on
+  an SRAM output, the strict antenna check, and build rel39.
 - ``gpl-timing-driven.rst``: the OpenSTA abort of timing-driven placement
   and its reproducer.
 - ``own-checks.rst``: the bad input on which each own check failed.

@@ -31,8 +31,8 @@ bist_active, and its half-cycle paths into the falling-edge launch
 registers stopped rel32b's ECO stage at -0.146 ns. fbc_mbist now gives
 busy's next value and the line buffer registers the block, an equivalent
 signal checked by an assertion, so that the paths start in the line buffer.
-The placer still put the register beside fbc_mbist (below), so the change
-gained little in rel36.
+The placer still put the register beside fbc_mbist, so the change gained
+little in rel36 (runs/README.rst gives rel36's figures).
 
 Tests
 -----

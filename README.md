@@ -11,46 +11,30 @@ in [doc/specification.rst](doc/specification.rst), its ports and registers in
 
 <img src="runs/routed.png" width="320" alt="fbc_chip after routing (supply nets hidden)">
 
-**Head: the panel frame count at line 0, and no layout signed off yet.**
-The head mends four more faults of the panel frame timing, each on host
-timing that the interface calls legal. A panel frame now learns its host
-frame's line count at the host's next line 0 (the next host_vsync rise),
-v_start lines before the next frame's first pixel, so a frame after a
-shorter one starts on time and a missing line's request in the cycle of the
-next frame's first word no longer abandons that frame's line 0. A record
-loaded during a line of a frame started early sets h_sync from the next
-line start, so no line has a second hsync pulse, and the line end that
-closes a frame at its own count drops vsync like any other. Earlier repairs
-of the same logic (an early frame on the host's measured line length, a
-short frame's panel frame ending at its own count, a start in the cycle of
-the first word, and the line buffer's slots and start rule) keep the panel
-offset + 1 to offset + 2 lines behind the host whatever v_start is, unless
-the line length drops between frames. The die
-is 2,500 um for 56% utilization, and the falling-edge registers have a
-balanced clock branch and a scan-enable gate of their own.
+**Head: a diode beside every SRAM signal pin; layout rel39 not signed off.**
+Layout rel36 (the flow of 0ec3353) passed OpenROAD's check_antennas and
+sign-off's antenna check, but the kit's antenna rule, measured on its GDS
+with the metal and gates inside the SRAMs and a diffusion counting only from
+the metal that joins it, failed on two macro input nets (A_BIST_ADDR[7] of
+g_macro[6] at 240 on TopMetal1, A_ADDR[0] of g_macro[9] at 224 on Metal5,
+against 200). The head gives every signal input of an SRAM and every gate
+that an SRAM output drives an sg13g2_antennanp of its own beside it, 2,628
+pins (specification, Floorplan), and the own check `make antenna-strict`
+measures the rule so on the final GDS (runs/antenna.rst).
 
-**No layout of the head has reached sign-off.** Build rel32 (commit
-2f46da4, the head's RTL) routed with no router marker, but its ECO stage
-could not close a packer path (-2.393 ns after its second round), because
-the encoder's packer and the line buffer's write registers had settled in
-the south channel and the spine beside it, and the falling-edge registers
-stood up to +0.742 ns from the core_clk mean on its first extraction. The
-head (d526e76) holds the write registers and the read registers that
-several macro channels share in the centre band during global placement.
-Its build rel32b routed with no router marker, and its first extraction
-read -0.470 ns of setup at the slow corner (rel32: -1.443 ns), with the
-falling-edge registers within 0.32 ns of the core_clk mean and 56.5%
-utilization outside the macros, by scripts outside sign-off.
-Its ECO stage stood at -0.146 ns on its third extraction, on the
-half-cycle path from the MBIST busy flag to a falling-edge macro enable
-register, when the build was stopped, so it reached neither the GDS nor
-sign-off (runs/frame-count.rst). Rel25 (commit c4ae014), the layout of the
-RTL before these repairs, stays the last one judged by sign-off: SIGNOFF OPEN
-on capture port skew, with utilization at 58.1%.
-[runs/frame-count.rst](runs/frame-count.rst),
-[runs/frame-timing.rst](runs/frame-timing.rst) and
-[runs/panel-start.rst](runs/panel-start.rst) record the repairs, their tests
-and their builds.
+Build rel39 (the flow of 18d7684, `make views` from an empty build folder)
+routed with no router marker and no antenna net, and its ECO stage converged
+after four rounds. Every macro input diode stands within 19.1 um of its pin;
+of the 768 gate diodes, 183 stand over 20 um from their gate (114.9 um at
+most). The strict antenna check on its GDS had not finished when this was written. Sign-off ends in SIGNOFF FAIL, on two checks: two
+nor2_2 outputs drive 368.5 fF and 310.9 fF against 300 fF, and one
+boundary-scan clock pin has 209.7 ps of slew at the typical corner against
+150 ps; the own utilization check reads 58.6% against 56% within 2 points
+(its 2,772 macro diodes take 15,089 um2, 1.2 points). The other 28 checks pass, DRC, LVS, setup (+0.112 ns at the slow corner) and hold (+0.053 ns at the fast one) among them, and `--record` wrote runs/signoff.csv from rel39. No `make release` has run on it.
+
+The RTL is that of 0ec3353 and its panel timing repairs (RTL freeze,
+below); runs/line-drop.rst, runs/frame-count.rst, runs/frame-timing.rst and
+runs/panel-start.rst record them.
 
 **Release 1.2: not signed off.** Release 1.2 added 47 spare groups for
 metal-only changes (doc/specification.rst, Floorplan, Spare cells, and
@@ -86,46 +70,43 @@ corner, port skew, slew and capacitance missed and utilization at 52.4%.
 
 ## Targets and results
 
-No layout of the head has reached sign-off, so the sign-off figures below
-come from run rel25, the full `signoff run --record` on the build of commit
-c4ae014 (the RTL before the frame timing repair, in the die of 2,484 um),
-which wrote [runs/signoff.csv](runs/signoff.csv); the own checks ran on the
-same database, netlist and layout. Where rel27 (commit 5cee1dc, the die of
-the head) or rel32 (commit 2f46da4, the head's RTL) measured a figure by the
-flow, it is named. Release 1.1's figures (rel18) are in
-[runs/release-1.1.rst](runs/release-1.1.rst), and they are named below where
-they differ.
+The figures below come from rel39, the layout of the head (runs/antenna.rst):
+`signoff run signoff/fbc_chip.toml --record` on its build, which wrote
+[runs/signoff.csv](runs/signoff.csv), and the own checks on the same
+database, netlist and layout. Release 1.1's figures (rel18) are in
+[runs/release-1.1.rst](runs/release-1.1.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| func and bist setup, slow corner | met | met, +0.075 ns (rel18: +0.027 ns) | rel25 (c4ae014) |
-| setup, typical corner | met | met, +1.300 ns | rel25 (c4ae014) |
-| hold, fast corner | met | met, +0.077 ns (rel18: +0.048 ns) | rel25 (c4ae014) |
-| shift and capture | met | met; capture setup +0.353 ns at the slow corner, from host_de to the SE pins of the falling-edge registers | rel25 (c4ae014) |
-| throughput (bench_line_cycles) | at most 2,560 | 2,560 | rel25 (c4ae014) and CI |
-| cells | 32,000 planned, 64,000 ceiling | 27,489 logic cells at synthesis; 42,586 placed, 759,325 um2 | rel25 (c4ae014) |
-| die | at most 2,508 um (6,290,064 um2), 88 pads | 2,500 um in the head (rel27, rel32); 2,484 um in rel25 | rel32 (2f46da4), rel25 (c4ae014) |
-| utilization outside the macros | 56% within 2 points | 56.7% on rel27's last ECO database, before its post-ECO spares; **not met in rel25: 58.1% routed** (rel18: 57.4%) | rel27 (5cee1dc), rel25 (c4ae014), own check |
-| scan | 16 chains within 2% in shift cycles | 343 shift cycles on each, 1 lockup latch; shift simulation passes on the final netlist | rel25 (c4ae014), own checks |
-| MBIST | under 50,000 cycles, passes on the final netlist | 21,987 core cycles through the TAP; passes, and names an injected fault in macro 7 | rel25 (c4ae014), own check |
-| routing | no router marker, no antenna violation | none | rel25 (c4ae014) |
-| DRC with density, LVS | clean | clean | rel25 (c4ae014) |
-| static IR at the workload | 1.6% per rail | 0.483% VDD, 0.414% VSS | rel25 (c4ae014) |
-| static IR at the MBIST activity (DR-9) | 1.6% per rail | 0.735% VDD, 0.577% VSS of 1.08 V at 100.0 mW | rel25 (c4ae014), own check |
-| power at the workload | reported | 86.4 mW | rel25 (c4ae014) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside shapes over 5 um | met | rel25 (c4ae014), own check |
-| slew, capacitance | Liberty and SDC | met in every mode and corner (rel23: the jtag_tck pad's output at 1.413 ns and 515.8 fF, before the post-ECO stage buffered it) | rel25 (c4ae014) |
-| clock-pin slew at typical | 150 ps | met | rel25 (c4ae014) |
-| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | **not met in capture in rel25: 1.028 ns at the slow corner and 0.760 ns at the typical one** (80 and 11 falling-edge launch registers over), pending; met in the other modes and at the fast corner. Rel27's last extraction: falling-edge registers -0.211 ns (slow) and -0.219 ns (fast) from the core_clk mean; rel32's first ECO extraction: +0.742 ns (slow) and +0.278 ns (fast), both by the flow and not by sign-off | rel25 (c4ae014), rel27 (5cee1dc), rel32 (2f46da4) |
-| testbench on RTL, gates and final netlist | all runs pass | 17 of 17 bench items on the head's RTL; 24 of 24 gate runs on rel25's netlists | signoff run --only at the head, rel25 (c4ae014) |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | 100% of the mutants and of the control mutants; 99.1% lines, 98.7% branches, with one branch that no record can reach excluded (signoff/fbc_chip.toml) | signoff run --only at the head's RTL |
-| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | rel25 (c4ae014), own check |
-| clock-domain crossings | listed, verified where possible | pass | rel25 (c4ae014) |
-| boundary scan against the BSDL | EXTEST and SAMPLE/PRELOAD in BSDL order | passes on the RTL (CI) and the final netlist | rel25 (c4ae014), own check |
-| hand-off views | built and readable | GDS, netlists, LEF, Liberty at 3 corners, SPEF at 3 RC corners, SDC per mode; read back | rel25 (c4ae014), own check |
-| panel start and line slots | every line shown on legal host timing | 17 of 17 bench items, among them the run with a 30-line back porch, 6-line frames, frames of changing length, an offset drop, changes of line length with early starts, a short frame after long ones, a start in the first word's cycle, long back porches after a short frame, hsync widths that change with early starts, vsync at a frame's own end and a record loaded at a line end | signoff run --only at the head |
-| spare cells | every standard cell within 270 um of a spare of each kind | 48 groups (45 placed, 3 after the ECO), 528 cells; farthest cell 247.0 um from an inverter spare | rel25 (c4ae014), own check |
-| ECO stage | converges within 5 rounds | **not met in rel32**: -2.393 ns after the second round's repair, in the encoder's packer, stopped; **not met in rel27**: -0.010 ns on the sixth extraction, host_de to falling-edge SE; rel23 converged after 2 rounds, +0.078 ns setup and +0.077 ns hold | rel32 (2f46da4), rel27 (5cee1dc), rel23 (486fe34), whose ECO stage rel25 reused |
+| func and bist setup, slow corner | met | met, +0.112 ns (rel18: +0.027 ns) | rel39, sign-off |
+| setup, typical corner | met | met, +1.284 ns | rel39, sign-off |
+| hold, fast corner | met | met, +0.053 ns (rel18: +0.048 ns) | rel39, sign-off |
+| shift and capture | met | met at sign-off (84 of 84 slack items); the flow's own report reads -0.030 ns at the SCE pins of launch_data in capture at the slow corner | rel39, sign-off and flow |
+| throughput (bench_line_cycles) | at most 2,560 | 2,560 | rel39 sign-off and CI |
+| cells | 32,000 planned, 64,000 ceiling | 28,739 at sign-off's count; 47,625 placed cells in the final netlist | rel39, sign-off and own check |
+| die | at most 2,508 um (6,290,064 um2), 88 pads | 2,500 um | rel39 |
+| utilization outside the macros | 56% within 2 points | **not met: 58.6%**, with 2,772 macro diodes (15,089 um2, 1.2 points); rel36: 56.8% | rel39, own check |
+| scan | 16 chains within 2% in shift cycles | 348 to 349 shift cycles, no lockup latch; shift simulation passes on the final netlist (605 shift cycles) | rel39, own checks |
+| MBIST | under 50,000 cycles, passes on the final netlist | 21,987 core cycles through the TAP; passes, and names an injected fault in macro 7 | rel39, own check |
+| routing | no router marker, no antenna violation | none (check_antennas and sign-off's antenna check) | rel39 |
+| kit antenna rule on the GDS, macros' insides counted, a diffusion only from the metal that joins it | no item | not finished on rel39's GDS when this was written (a check that has not run is no pass) | rel39, own check |
+| DRC with density, LVS | clean | DRC clean (0 violations, with density); LVS clean | rel39, sign-off |
+| static IR at the workload | 1.6% per rail | 0.424% (5.09 mV), the worse rail | rel39, sign-off |
+| static IR at the MBIST activity (DR-9) | 1.6% per rail | 0.652% VDD, 0.578% VSS of 1.08 V at 101.0 mW (worst group) | rel39, own check |
+| power at the workload | reported | 86.6 mW | rel39, sign-off |
+| TopMetal2 spacing (TM2.bR) | 5 um beside shapes over 5 um | met | rel39, own check |
+| slew, capacitance | Liberty and SDC | **not met: _60452_/Y 368.5 fF and _62324_/Y 310.9 fF against 300 fF at the slow corner (330.4 fF at the typical one)**, two nor2_2 on long wires, in every mode | rel39, sign-off |
+| clock-pin slew at typical | 150 ps | **not met: 209.7 ps at the clock pin of boundary-scan cell 14**, in every mode | rel39, sign-off |
+| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | met; falling-edge registers within 0.425 ns (slow) and 0.172 ns (fast) of the core_clk mean by the flow | rel39, sign-off and flow |
+| testbench on RTL, gates and final netlist | all runs pass | 17 of 17 bench items; 24 of 24 gate runs | rel39, sign-off |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | pass (2 of 2 and 4 of 4 items) | rel39, sign-off |
+| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | rel39, own check |
+| clock-domain crossings | listed, verified where possible | 27 of 27 items pass | rel39, sign-off |
+| boundary scan against the BSDL | EXTEST and SAMPLE/PRELOAD in BSDL order | passes on the RTL (CI) and the final netlist | rel39, own check |
+| hand-off views | built and readable | GDS, netlists, LEF, Liberty at 3 corners, SPEF at 3 RC corners, SDC per mode; read back | rel39, own check |
+| panel start and line slots | every line shown on legal host timing | 17 of 17 bench items | rel39, sign-off |
+| spare cells | every standard cell within 270 um of a spare of each kind | 583 cells in place and tied (one top-up group of 11 after the ECO); farthest cell 249.3 um from an inverter spare | rel39, own check |
+| ECO stage | converges within 5 rounds | converged after 4 rounds: -0.421, -0.105, +0.046, +0.095, +0.112 ns on its extractions | rel39 |
 | ECO stage, release 1.2 | converges within 5 rounds | not met: setup -1.761 ns at the slow corner when the bound stopped it | rel20 (9db3efc), flow extraction |
 
 The cell counts differ in what they count. Sign-off's synth_cells of 30,049
@@ -134,7 +115,8 @@ logic_cells of 27,489 leaves out the buffers that the flow removes, the ties
 and the pads. The final database of rel25 holds 42,586 placed cells, which
 add tie cells, repair buffers, the clock trees, hold and delay cells,
 antenna diodes, the spares and one lockup latch (doc/integration.rst, Cell
-counts).
+counts). Rel39's final netlist holds 47,625 cells, among them 2,772 macro
+diodes and 443 diodes of the router's antenna repair.
 
 ## RTL freeze
 
@@ -174,7 +156,8 @@ only its standard library.
 It runs the reference model's self-test, checks that `tests/cases` equals
 its generator's output, runs
 `signoff run signoff/fbc_chip.toml --only lock,design,bench,coverage,mutants`,
-regenerates the BSDL and runs the boundary-scan testbench on the RTL, runs
+regenerates the BSDL and runs the boundary-scan testbench on the RTL, sees
+the strict antenna check fail a one-gate layout (`make antenna-strict-bad`), runs
 the flow through detailed placement with its checks (every endpoint
 constrained, no SDC name that matches nothing, legal macros, a connected
 grid, and the project's floorplan and scan check `scripts/check_floorplan.tcl`),
@@ -184,7 +167,9 @@ beside the rel22 build at 8 threads; at c84d934 it took 6.8 minutes alone
 at its default of 8 threads, at c74f5be 16.1 minutes alone at 8
 threads, at db31573 11.2 minutes at 8 threads in a clean clone with an
 empty HOME, and at 5e4a08f 18.8 minutes at NUM_CORES=3 in a clean clone with
-an empty HOME, beside rel32b's detailed route at 12 threads.
+an empty HOME, beside rel32b's detailed route at 12 threads, and at 9a8b6f0
+15.5 minutes at NUM_CORES=4 in a clean clone with an empty HOME, beside
+rel39's sign-off run and own checks.
 `.ci/run` installs what it needs and calls it.
 
 ## Sign-off
@@ -227,7 +212,14 @@ detailed routing and about 45 minutes in two ECO rounds before it was
 stopped. Rel32b, `make cts` and `make route NUM_CORES=12` of d526e76 on
 rel32's synthesis and floorplan, took 24 s of global placement, 3,377 s of
 detailed routing and about 45 minutes in three ECO rounds before it was
-stopped, so no build of the head has reached the GDS.
+stopped. Rel39, `make views NUM_CORES=14` of 18d7684 from an empty build
+folder (synthesis and floorplan from an earlier start of the same folder at
+12 threads, with the same inputs), took 103 s of synthesis, 1,059 s of
+global route, 2,521 s of detailed routing, 4,076 s in four ECO rounds and
+the accepting extraction, 325 s of post-ECO, 230 s of GDS and 191 s of
+views; then `make handoff-update`, `signoff run signoff/fbc_chip.toml
+--record` (54 minutes, DRC the longest at 53) beside `make -k own-checks` (the strict antenna check
+not finished when this was written).
 
 The own checks cover what the command does not measure: the scan chain
 definition and test-mode pin map written from the final database, the shift simulation through every chain
@@ -239,7 +231,9 @@ the TopMetal2 spacing rule TM2.bR, the static IR drop at the MBIST activity
 (DR-9), the BSDL against the RTL table and the boundary-scan testbench on
 the final netlist, the read-back of every hand-off view, and the spares
 (`make spare-check`: each at its placed place, tied and unloaded, and every
-standard cell within the reach).
+standard cell within the reach), and the kit's antenna rule on the final
+GDS with the macros' insides and a diffusion counting only from the metal
+that joins it (`make antenna-strict`, about half an hour).
 runs/own-checks.rst gives the bad input on which each was seen to fail. The
 design is one flat level, so there is no hierarchy for flat timing to join,
 and sign-off's timing is already flat.
@@ -351,34 +345,28 @@ Closed:
 
 Open:
 
-- No layout of the head has reached sign-off, and no `make release` has run
-  on a build of the head. Rel32 (2f46da4) routed with no router marker, but
-  its ECO stage could not close a path in the encoder's packer, whose
-  registers had settled in the south channel and the spine beside it
-  (-2.393 ns after the second round's repair, which only sizes and swaps
-  pins). The head (d526e76) holds the line buffer's write and read registers
-  in the centre band during global placement; its build rel32b reached
-  -0.851 ns at global route (rel32: -1.095 ns) and -0.470 ns on its first
-  extraction after a clean detailed route. Its ECO stage stood at -0.146 ns on
-  its third extraction (MBIST busy to launch_men[3]) when the build was
-  stopped (runs/frame-count.rst). Rel27's ECO stage
-  (5cee1dc) stopped 0.010 ns short on host_de to the falling-edge SE pins,
-  which the head feeds from a buffer at the pad (runs/frame-timing.rst).
-- Capture-mode port skew (signoff/pending). Since capture times scan_en to
-  every SE pin, every core_clk register is a capture port register. In
-  rel25, the last layout that sign-off judged, the 103 falling-edge
-  registers stood up to 1.028 ns after the core_clk mean at the slow corner
-  and 0.760 ns at the typical one, against 0.6 ns. The balanced branch put
-  them within 0.22 ns of the mean on rel27's last extraction, but rel32's
-  first ECO extraction read +0.742 ns (slow), with those registers spread
-  between the south channel and the centre band; rel32b, with the write
-  registers held in the centre band, read +0.410 ns at global route and
-  -0.315 ns (slow) and -0.204 ns (fast) on its first extraction. These are
-  the flow's figures, and no sign-off run has judged the head.
-- Utilization outside the macros (signoff/pending, own check): 58.1% in
-  rel25. The die of 2,500 um gives 56.7% on rel27's last ECO database and
-  56.5% on rel32b's routed database, but the check has not run on a final
-  database of the head.
+- Rel39, the layout of the head, is not signed off: sign-off ends in
+  SIGNOFF FAIL on these two checks alone. Two nor2_2 outputs, _60452_ and _62324_, each driving a
+  long wire to a wire buffer, load 368.5 fF and 310.9 fF against 300 fF at
+  the slow corner (330.4 fF at the typical one), since the ECO rounds size a
+  driver up only within its family and nor2_2 is the largest; and the clock
+  pin of boundary-scan cell 14 has 209.7 ps of slew at the typical corner
+  against 150 ps. No `make release` has run on it. Rel36 (the flow of
+  0ec3353) was not judged to the end by sign-off either.
+- Utilization outside the macros (own check): 58.6% on rel39's final
+  database, against 56% within 2 points. The 2,772 macro diodes take
+  15,089 um2, 1.2 points; rel36 read 56.8%.
+- Of the 768 diodes of gates on SRAM outputs, 183 stand over 20 um from
+  their gate in rel39 (114.9 um at most), where the rows beside the read
+  registers have no free site nearer; and 144 diodes stay on the nets that a
+  buffer left when it moved their pin. The strict antenna check judges the
+  result, not the distance.
+- The inputs tied to a constant (A_DLY, A_BM, A_BIST_BM) get no diode; their
+  tie cells stand beside the pins.
+- Capture mode: the flow's report of rel39 reads -0.030 ns at the SCE pins of
+  launch_data at the slow corner, where sign-off's slack check passes; the
+  falling-edge registers stand within 0.425 ns (slow) and 0.172 ns (fast) of
+  the core_clk mean by the flow.
 - A host word that a full FIFO refuses takes its line start with it
   (fbc_host_capture marks only the DE rise, and fbc_async_fifo drops a
   refused word with its marker), where the interface passes the markers to
