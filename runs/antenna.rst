@@ -114,7 +114,7 @@ a new diode 373 um from its register, which led to 18d7684.
    * - GDS 230 s, views 191 s
      - 2,500 um with seal ring and fill
 
-The strict antenna check on rel39's GDS (``make antenna-strict``, 6 threads) had not finished when this record was written, so rel39 is not shown to meet the rule.
+The strict antenna check on rel39's GDS (``make antenna-strict``, 6 threads) had reached its last layers after 78 minutes when the work stopped, with no result, so rel39 is not shown to meet the rule.
 
 Sign-off of rel39 (``signoff run signoff/fbc_chip.toml --record``, 54
 minutes) ends in SIGNOFF FAIL on two checks, with the 28 others passing:

@@ -353,6 +353,9 @@ Open:
   pin of boundary-scan cell 14 has 209.7 ps of slew at the typical corner
   against 150 ps. No `make release` has run on it. Rel36 (the flow of
   0ec3353) was not judged to the end by sign-off either.
+- The strict antenna check (`make antenna-strict`) has no result on rel39's
+  GDS: it had reached its last layers after 78 minutes at 6 threads when the
+  work stopped, so rel39 is not shown to meet the kit's antenna rule.
 - Utilization outside the macros (own check): 58.6% on rel39's final
   database, against 56% within 2 points. The 2,772 macro diodes take
   15,089 um2, 1.2 points; rel36 read 56.8%.
