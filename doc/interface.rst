@@ -493,7 +493,7 @@ the rising edge of panel_hsync and from line 0 at the start of a panel frame.
 
 A panel frame ends one line after its last active line, so it has
 v_start + v_active + 1 lines, or fewer when its host frame has fewer lines
-than v_active (see below). Between frames the panel sends blank lines of
+than v_active or when the frame started late (see below). Between frames the panel sends blank lines of
 h_total clocks, or of the host's shorter length after a drop (see below),
 with panel_hsync only.
 
@@ -524,9 +524,13 @@ between frames, so even at offset 20 a line leaves its slot before the host
 needs the slot again. The lines left of a frame after a drop go out sooner,
 less than offset + 1 lines behind. The bound needs the new line length to be
 at least h_start + width + 16 of the frame before (F). Below that, those
-lines last F clocks, the next frame's lag can reach (offset + 2) F / L lines
-at a new length of L, and beyond the buffer its lines are dropped as
-overflows. The panel's vertical blanking absorbs the drift between host_pclk
+lines last F clocks, the next frame can start up to (offset + 2) F / L lines
+after its line 0 at a new length of L, and beyond the buffer its lines are
+dropped as overflows. A panel frame that starts two host line starts or more
+after it fell due ends at the first line end after the next frame falls due,
+and its lines not yet sent are dropped. Only the first frame of the new
+timing can thus lose lines, and every later frame is shown whole with the
+lag of offset + 1 to offset + 2 lines. The panel's vertical blanking absorbs the drift between host_pclk
 and core_clk/2.
 
 When v_start is more than offset, the panel frame starts before the host
@@ -975,6 +979,13 @@ resource, or states that their order is free.
        the previous frame. The skipped frame's slots are emptied at the new
        frame's first pixel, when the new record replaces the old one. Later
        frames are shown normally.
+   * - A frame falling due while the panel sends a frame that started
+       two host line starts or more after its own due
+     - The running frame ends at the first line end and the new frame
+       starts there. The lines of the running frame not yet sent are
+       dropped, their slots are emptied, and no flag is set. This happens
+       after a drop of the line length below the old frame's
+       h_start + width + 16, and with the host faster than its legal rate.
    * - A host word while the FIFO is full
      - The word is dropped and ``fifo_overflow`` is set. Its line and frame
        markers pass to the next word written, so line starts are kept, and

@@ -396,7 +396,8 @@ timing: each line lasts h_total clocks, panel_hsync is high for the first
 h_sync clocks, and panel_de is high for ``width`` clocks from clock h_start. A
 panel frame starts with panel_vsync high for v_sync lines, sends v_active
 lines from line v_start on, or fewer when its host frame turns out shorter
-(see Line buffer), and ends one line after its last active line. A line ends
+(see Line buffer), and ends one line after its last active line, or
+earlier when it started late (see below). A line ends
 at the first clock at or past h_total - 1, so a shorter line length loaded
 during a line still ends it.
 Between frames the generator keeps sending blank lines with panel_hsync.
@@ -435,9 +436,19 @@ lines behind. The lines left go out
 sooner than their own h_total, so their lag falls below offset + 1 lines,
 and they are already in the buffer. Where the new line length L is shorter
 than h_start + width + 16 of the frame before (F), the lines left last F
-clocks and the lag of the next frame can reach (offset + 2) F / L lines, so a
-large drop of both the line length and the width at a large offset can drop
-lines as overflows.
+clocks and the next frame can start up to (offset + 2) F / L lines after its
+line 0, so a large drop of both the line length and the width at a large
+offset can drop its lines as overflows.
+
+A frame that starts two host line starts or more after it fell due is late,
+and it ends at the first line end after the next frame falls due. Its lines
+not yet sent are dropped with its slots at the next frame's start, without
+``underflow``. Only the first frame of the new timing can therefore lose
+lines, and the next frame starts on its due, offset + 1 to offset + 2 lines
+behind the host. On legal timing without such a drop every frame starts
+within one host line of its due, and a frame that starts one line late still
+ends before the next due, since the front porch of two lines leaves a line to
+spare, so the rule changes nothing there.
 
 At offset 20 the panel therefore reads a line within 23 host lines of its
 start, with the drift of a 4,095-line frame (0.82 lines at 200 ppm)

@@ -7,11 +7,50 @@ require_constrained flow.sdc
 
 # TIE CELLS
 # Synthesis leaves one tie cell for each constant, driving every SRAM's A_BM, A_BIST_BM and A_DLY and
-# the reset pin of every flip-flop without a reset. Each load now gets a tie cell of its own beside it.
+# the reset pin of every flip-flop without a reset. Each load gets a tie cell beside it, and then the
+# ties within one bucket of 20 um by four rows share the bucket's first tie, up to six loads on it. One
+# tie per load took 4,453 cells, 2.4 points of utilization, and crowded the macro channels (run rel39).
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 1.0 $library/$cell/$port
 }
+set dbu [$block getDbUnitsPerMicron]
+set bucket_width [expr {20 * $dbu}]
+set bucket_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set ties_before 0
+set ties_removed 0
+foreach cell {sg13g2_tielo sg13g2_tiehi} {
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $cell || [$inst isDoNotTouch]} continue
+    lassign [$inst getLocation] x y
+    dict lappend buckets "[expr {$x / $bucket_width}] [expr {$y / $bucket_height}]" $inst
+    incr ties_before
+  }
+  dict for {key ties} $buckets {
+    set keeper ""
+    foreach tie $ties {
+      set net [[lindex [lmap term [$tie getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
+      if {$net eq "NULL"} continue
+      set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+      if {$keeper eq "" || $kept_loads + [llength $loads] > 6} {
+        set keeper $tie
+        set keeper_net $net
+        set kept_loads [llength $loads]
+        continue
+      }
+      foreach term $loads {
+        $term disconnect
+        $term connect $keeper_net
+      }
+      incr kept_loads [llength $loads]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr ties_removed
+    }
+  }
+}
+puts "FBC tie cells [expr {$ties_before - $ties_removed}] of $ties_before after sharing"
 
 # MACRO DATA TREES
 # Synthesis merges the registers that launch the same BIST data into every macro, so each of the two

@@ -69,7 +69,8 @@ proc next_size {master_name} {
   return ""
 }
 
-# What the repair would do for a pin over its target: size, macro_output, macro_input or nothing.
+# What the repair would do for a pin over its target: size, macro_output, macro_input, driver_output
+# or nothing.
 proc repair_action {name} {
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 0} { return "" }
@@ -80,6 +81,9 @@ proc repair_action {name} {
   if {[[$driver getMaster] isBlock]} { return macro_output }
   if {[next_size [[$driver getMaster] getName]] ne ""} { return size }
   if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} { return macro_input }
+  if {[[$driver getMaster] isCore] && ![regexp {^sg13g2_(buf|inv|dlygate|tie)} [[$driver getMaster] getName]]} {
+    return driver_output
+  }
   return ""
 }
 
@@ -306,6 +310,7 @@ proc eco_round {label name drc_file may_repair} {
   set resized 0
   set buffered 0
   set buffered_in 0
+  set buffered_out 0
   set buffered_nets {}
   for {set pass 1} {$pass <= 4 && [llength $violations] > 0} {incr pass} {
     set changed 0
@@ -329,6 +334,17 @@ proc eco_round {label name drc_file may_repair} {
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
           -buffer_name eco_macro_out -net_name eco_macro_out_net
         incr buffered
+        incr changed
+      } elseif {$action eq "driver_output"} {
+        # A gate at the largest size of its family: a buffer beside its output drives the net's loads.
+        # Two nor2_2 outputs on long wires read 368.5 and 310.9 fF against their 300 fF at sign-off
+        # (run rel39).
+        set output [lindex [lmap term [$driver getITerms] {expr {[$term getNet] eq $net && [$term isOutputSignal] ? $term : [continue]}}] 0]
+        lassign [$output getAvgXY] found x y
+        set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [pin_of $term] : [continue]}}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name eco_driver_out -net_name eco_driver_out_net
+        incr buffered_out
         incr changed
       } elseif {$action eq "size"} {
         replace_cell [get_cells [$driver getName]] [next_size [[$driver getMaster] getName]]
@@ -358,8 +374,32 @@ proc eco_round {label name drc_file may_repair} {
     if {$changed == 0} break
     set violations [limit_violations]
   }
-  puts [format "FBC %s drivers sized up %d, macro output buffers %d, macro input buffers %d, pins still over slew or capacitance %d" \
-    $label $resized $buffered $buffered_in [llength $violations]]
+  puts [format "FBC %s drivers sized up %d, macro output buffers %d, macro input buffers %d, gate output buffers %d, pins still over slew or capacitance %d" \
+    $label $resized $buffered $buffered_in $buffered_out [llength $violations]]
+
+  # FAR CLOCK SINKS
+  # A register clock pin more than 150 um from the driver of its clock net gets a buffer beside it. The
+  # tree stage does this for its own leaf nets, but a repair buffer on a jtag_tck trunk net carried a
+  # boundary-scan cell 621 um away, at 209.7 ps of clock slew against 150 ps at the typical corner
+  # (run rel39).
+  set far_sinks 0
+  foreach clock_net [[ord::get_db_block] getNets] {
+    if {[$clock_net getSigType] ne "CLOCK" || [set driver [net_driver $clock_net]] eq "NULL"} continue
+    if {![[$driver getMaster] isCore]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    foreach term [$clock_net getITerms] {
+      if {![$term isInputSignal]} continue
+      set sink [$term getInst]
+      if {![[$sink getMaster] isCore] || [regexp {^sg13g2_(buf|inv|antenna)} [[$sink getMaster] getName]]} continue
+      lassign [$sink getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= 150 * $dbu} continue
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [pin_of $term]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clkbuf_eco_sink -net_name clknet_eco_sink
+      [$term getNet] setSigType CLOCK
+      incr far_sinks
+    }
+  }
+  puts "FBC $label far clock sinks buffered $far_sinks"
 
   # The macro clock chain is judged after the slew repairs, since a macro input over its slew limit
   # misses by its wire and not by the clock: rel22's first round read A_BIST_DIN of g_macro[11] at

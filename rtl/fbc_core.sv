@@ -52,6 +52,7 @@ module fbc_core #(
   logic [11:0]  host_lines;
   logic [11:0]  host_h_total;
   logic         frame_done;
+  logic         frame_late;
   logic         packet_error;
   logic         range_error;
   logic         line_length_error;
@@ -239,6 +240,7 @@ module fbc_core #(
     .record_load    (record_load),
     .host_h_total   (host_h_total),
     .frame_done     (frame_done),
+    .frame_late     (frame_late),
     .frame_width    (frame_width),
     .frame_h_total  (frame_h_total),
     .frame_h_sync   (frame_h_sync),
@@ -296,6 +298,7 @@ module fbc_core #(
     .record_load    (record_load),
     .host_h_total   (host_h_total),
     .frame_done     (frame_done),
+    .frame_late     (frame_late),
     .frame_width    (frame_width),
     .frame_h_total  (frame_h_total),
     .frame_h_sync   (frame_h_sync),

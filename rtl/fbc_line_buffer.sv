@@ -27,6 +27,7 @@ module fbc_line_buffer (
   output logic         record_load,
   output logic [11:0]  host_h_total,     // the host's line length, measured in the core
   output logic         frame_done,       // the panel has requested every line of its host frame
+  output logic         frame_late,       // the frame in the panel started over a host line after its due
   output logic [10:0]  frame_width,
   output logic [11:0]  frame_h_total,
   output logic [11:0]  frame_h_sync,
@@ -109,6 +110,7 @@ module fbc_line_buffer (
   logic [11:0]         host_length;      // the shorter of the two
   logic [1:0]          host_starts;      // host line starts since reset, up to two
   logic                due_fired;        // this host frame has made a panel frame due
+  logic [1:0]          due_lines;        // host line starts since the due, up to two
   logic                due_line;
   logic                start_due;
   logic                sof_in_frame;     // the host frame's first pixel has come
@@ -350,6 +352,27 @@ module fbc_line_buffer (
         start_due <= record_pending && !sof_in_frame && due_fired;
       end else if (word_valid && word_sof && record_pending) begin
         start_due <= start_due && due_fired;
+      end
+    end
+  end
+
+  // LATE FRAME
+  // A frame taken two host line starts or more after its due is behind the lag of offset + 1 to
+  // offset + 2 lines. That happens only after a drop of the line length below the old frame's
+  // h_start + width + 16, whose long lines delay the take. Such a frame gives way at the next due, so
+  // that the lag does not carry into the frames after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due_lines <= '0;
+      frame_late <= 1'b0;
+    end else begin
+      if (frame_take || !start_due) begin
+        due_lines <= '0;
+      end else if (host_line && due_lines != 2'd2) begin
+        due_lines <= due_lines + 2'd1;
+      end
+      if (frame_take) begin
+        frame_late <= due_lines == 2'd2;
       end
     end
   end

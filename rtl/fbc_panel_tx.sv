@@ -8,6 +8,7 @@ module fbc_panel_tx (
   input  logic        record_load,
   input  logic [11:0] host_h_total,
   input  logic        frame_done,
+  input  logic        frame_late,
   input  logic [10:0] frame_width,
   input  logic [11:0] frame_h_total,
   input  logic [11:0] frame_h_sync,
@@ -80,10 +81,11 @@ module fbc_panel_tx (
 
   // FRAME START
   // The record is copied only at a frame start, so a new configuration never
-  // reaches the tail of the frame that is going out.
+  // reaches the tail of the frame that is going out. A frame that started late ends at the first line
+  // end after the next frame is due, and its lines not yet sent are dropped.
   assign line_end = h_count >= h_last;
   assign frame_over = !in_frame || (v_count == v_end && !record_waiting) || v_count == 12'hfff;
-  assign frame_take = tick && frame_ready && (!running || (line_end && frame_over));
+  assign frame_take = tick && frame_ready && (!running || (line_end && (frame_over || frame_late)));
   assign v_next = v_count + 12'd1;
 
   // A running frame follows a drop of the host's line length by two cycles or more, down to the

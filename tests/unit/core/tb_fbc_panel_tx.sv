@@ -62,6 +62,7 @@ module tb_fbc_panel_tx;
   logic        record_load;
   logic [11:0] host_h_total;
   logic        frame_done;
+  logic        frame_late;
   logic [10:0] frame_width;
   logic [11:0] frame_h_total;
   logic [11:0] frame_h_sync;
@@ -141,6 +142,7 @@ module tb_fbc_panel_tx;
     .record_load    (record_load),
     .host_h_total   (host_h_total),
     .frame_done     (frame_done),
+    .frame_late     (frame_late),
     .frame_width    (frame_width),
     .frame_h_total  (frame_h_total),
     .frame_h_sync   (frame_h_sync),
@@ -180,6 +182,7 @@ module tb_fbc_panel_tx;
     .record_load    (record_load),
     .host_h_total   (host_h_total),
     .frame_done     (frame_done),
+    .frame_late     (frame_late),
     .frame_width    (frame_width),
     .frame_h_total  (frame_h_total),
     .frame_h_sync   (frame_h_sync),
@@ -757,6 +760,7 @@ module tb_fbc_panel_tx;
     .record_load    (1'b0),
     .host_h_total   (follow_h_total),
     .frame_done     (1'b0),
+    .frame_late     (1'b0),
     .frame_width    (11'd32),
     .frame_h_total  (12'd200),
     .frame_h_sync   (12'd8),

@@ -379,10 +379,10 @@ Open:
   it is not tested on its own.
 - After a drop of the line length to less than h_start + width + 16 of the
   frame before (F), that frame's remaining lines cannot take the new length
-  L, and the next frame's lag can reach (offset + 2) F / L lines, so a large
-  drop of both width and line length at a large offset drops lines as
-  overflows. The specification and the interface say so, and no test drives
-  such a drop.
+  L, and the first frame of the new timing can start up to (offset + 2) F / L
+  lines after its line 0, so a large drop of both width and line length at a
+  large offset drops its lines as overflows, and it ends early at the next
+  frame's due. The frames after it are whole (bench test line_drop_below).
 - The core counts a host line in at most 8,191 core cycles, so at h_total
   4,095 with host_pclk more than about 61 ppm slow both counts stop there,
   the two-line mean wraps to zero and the measure reads zero. A frame
