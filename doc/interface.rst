@@ -987,9 +987,11 @@ resource, or states that their order is free.
        after a drop of the line length below the old frame's
        h_start + width + 16, and with the host faster than its legal rate.
    * - A host word while the FIFO is full
-     - The word is dropped and ``fifo_overflow`` is set. Its line and frame
-       markers pass to the next word written, so line starts are kept, and
-       the short line is completed with black as below.
+     - The word is dropped and ``fifo_overflow`` is set. A line start or
+       frame start that the word carries is lost with it, so the rest of
+       that line joins the line before. The lines of that frame, and how the
+       panel shows them, are then free, since the FIFO fills only with
+       host_pclk far above its legal rate.
    * - A line shorter than the width
      - It is completed with black pixels (0, 0, 0), and ``line_length_error``
        is set.

@@ -225,8 +225,10 @@ The FIFO holds 16 words. The core reads at up to one word every cycle while
 the line former or parser can take it, and the encoder takes one pixel every
 two cycles, so the FIFO fills only when the host runs faster than the core. A
 host word that finds the FIFO full is dropped and sets the sticky bit
-``fifo_overflow``. Its ``sol`` and ``sof`` markers pass to the next word
-that is written, so the line and frame structure survives.
+``fifo_overflow``. Its ``sol`` and ``sof`` markers are lost with it, since
+the receiver marks only the word at the rise of host_de, so that line joins
+the line before. The outcome for the lines of that frame is free, because the
+host is then outside its legal timing.
 
 Line former
 ^^^^^^^^^^^

@@ -370,11 +370,6 @@ Open:
   launch_data at the slow corner, where sign-off's slack check passes; the
   falling-edge registers stand within 0.425 ns (slow) and 0.172 ns (fast) of
   the core_clk mean by the flow.
-- A host word that a full FIFO refuses takes its line start with it
-  (fbc_host_capture marks only the DE rise, and fbc_async_fifo drops a
-  refused word with its marker), where the interface passes the markers to
-  the next word written. The bench's overflow run showed it, and the frame
-  end was made independent of it, but the receiver is not mended.
 - The due that a replaced frame record passes on to the frame that replaces
   it is not tested on its own.
 - After a drop of the line length to less than h_start + width + 16 of the
