@@ -1038,7 +1038,10 @@ input nets on Metal5 and TopMetal1 over their slew limit.
 The ECO runs in rounds until an extraction needs no repair. A round
 extracts the last routes at each corner, sizes the drivers of pins over
 their slew or capacitance target on that extraction, resizes for setup and
-buffers hold, reroutes what it changed and repairs antennas. The stage
+buffers hold, reroutes what it changed and repairs antennas. A gate that is
+already the largest of its family gets a buffer beside its output instead,
+and a register clock pin more than 150 um from the driver of its clock net
+gets a buffer beside it, as the tree stage does for its own leaf nets. The stage
 accepts an extraction with setup slack of at least 0 ns, hold slack of at
 least 0.02 ns and no pin over its target that a repair can act on, and
 repairs toward 0.1 ns of setup and 0.05 ns of hold, so that a round's
@@ -1075,8 +1078,10 @@ into the nearest free site. The last stage requires every such pin to have
 its own diode. The rows beside the registers are crowded, so some gate
 diodes stand tens of micrometres from their gate (runs/antenna.rst gives
 rel39's figures).
-The inputs tied to a constant (A_DLY, A_BM, A_BIST_BM) have a tie cell
-beside the pin and get none. The own check ``make antenna-strict`` runs the
+The inputs tied to a constant (A_DLY, A_BM, A_BIST_BM) get none. Like the
+reset pins of flip-flops without a reset, they take a tie cell beside them,
+and the ties within 20 um by four rows then share one tie cell, with up to
+six loads. The own check ``make antenna-strict`` runs the
 kit's antenna deck on the final GDS with a diffusion counting only from the
 metal that joins it, and fails on any item.
 
