@@ -80,7 +80,7 @@
       "+test=config",
       "+test=drift",
       "+test=overflow",
-      "+test=underflow,line_drop",
+      "+test=underflow,line_drop,line_drop_below",
       "+test=resets",
       {
         "name": "test=reset_cdc",

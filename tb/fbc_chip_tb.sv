@@ -247,6 +247,7 @@ module fbc_chip_tb;
   frame_check  finished_frames[$];
   frame_check  current_frame;
   image_t      free_image;                // compare every panel frame with it, black allowed
+  int          free_lines_least   = -1;   // fewest lines of those frames, -1 for whole frames
   bit          monitor_on         = 1'b0;
   bit          timing_check       = 1'b0;
   bit          rise_seen          = 1'b0;
@@ -395,8 +396,8 @@ module fbc_chip_tb;
   endfunction
 
   // Line j of the frame must be host line first_line + j, or black beyond the
-  // host frame's own lines. Only the first three wrong lines of a frame are
-  // listed.
+  // host frame's own lines. A frame that allows black may show any line
+  // black. Only the first three wrong lines of a frame are listed.
   function automatic void tagged_line_end(frame_check frame, int y);
     int  shown = line_tag(panel_line);
     int  wanted = y < frame.host_lines ? frame.first_line + y : -1;
@@ -422,7 +423,7 @@ module fbc_chip_tb;
         frame.kept_highest = kept;
       end
       frame.exact_lines++;
-    end else if (shown != wanted) begin
+    end else if (shown != wanted && !(shown == -1 && frame.black_allowed)) begin
       if (shown != -1) begin
         frame.other_lines++;
       end
@@ -453,6 +454,7 @@ module fbc_chip_tb;
       current_frame = new();
       current_frame.image = free_image;
       current_frame.black_allowed = 1'b1;
+      current_frame.lines_least = free_lines_least;
     end else if (expected_frames.size() != 0) begin
       current_frame = expected_frames.pop_front();
     end else begin
@@ -1781,16 +1783,27 @@ module fbc_chip_tb;
       // A host 3% faster than the panel with no front porch gains two to four
       // lines a frame on it. At offset 20 the panel shows a line 21 to 22
       // host lines after it was sent, which leaves two or three slots to spare.
-      // The FIFO takes the 8 extra words of each line.
+      // The FIFO takes the 8 extra words of each line. A frame that starts
+      // two host line starts or more after its due ends at the next due, so
+      // any frame may end short.
       set_host_timing(256);
       host_period = 2.0 * core_period * 0.97;
       v_front_lines = 0;
       free_image = tall_out;
+      free_lines_least = 0;
       repeat (6) begin
         host_frame(tall_in, packet);
       end
       host_blank(80);
+
+      // The last frame stays open to a successor that never comes
+      if (current_frame != null) begin
+        frame_finish(current_frame);
+        current_frame = null;
+      end
       foreach (finished_frames[i]) begin
+        $display("overflow: frame %0d, %0d of %0d lines, %0d as written, %0d black", i + 1, finished_frames[i].lines,
+                 finished_frames[i].image.height, finished_frames[i].exact_lines, finished_frames[i].black_lines);
         exact += finished_frames[i].exact_lines;
         black += finished_frames[i].black_lines;
       end
@@ -1804,6 +1817,7 @@ module fbc_chip_tb;
       expect_equal("STATUS fifo_overflow", status.fifo_overflow, 0);
       expect_equal("STATUS line_length_error", status.line_length_error, 0);
       free_image = null;
+      free_lines_least = -1;
 
       // A host at twice the pixel rate overflows the FIFO, and the dropped
       // words leave short lines. The frame after it may still lose lines to
@@ -3047,8 +3061,9 @@ module fbc_chip_tb;
     // The wait is then one line of the larger of the two, with a clock for
     // the measure's rounding. Lines that follow a drop go out sooner by the
     // clocks that the lines before them lost, so the bound holds with those
-    // clocks added back.
-    task frame_timing(string name, frame_check checks[$], int offset, int v_start);
+    // clocks added back. Frames before first_timed are not checked and only
+    // set the end for the frame after them.
+    task frame_timing(string name, frame_check checks[$], int offset, int v_start, int first_timed = 0);
       frame_check frame;
       frame_check previous;
       realtime    due;
@@ -3067,6 +3082,9 @@ module fbc_chip_tb;
 
       foreach (checks[i]) begin
         frame = checks[i];
+        if (i < first_timed) begin
+          continue;
+        end
         due = host_line_starts[frame.host_line0 + offset + 1];
         late_due = due + START_LATENCY * core_period;
         due_sets = 1'b1;
@@ -3127,9 +3145,10 @@ module fbc_chip_tb;
     // is not empty, the hsync width can change from frame to frame, with a
     // packet in each frame of a new width. A host frame shorter than the one
     // before may have up to missing_allowed black lines after its own in its
-    // panel frame.
+    // panel frame. The panel frame of host frame late_frame may end after any
+    // line.
     task timed_input(string name, int offset, int widths[$], int totals[$], int syncs[$], int heights[$],
-                     int missing_allowed, output frame_check checks[$]);
+                     int missing_allowed, output frame_check checks[$], input int late_frame = 0);
       frame_check check;
       words_t     packet;
       int         panel_lines;
@@ -3155,6 +3174,9 @@ module fbc_chip_tb;
         end
         check = expect_tagged($sformatf("%s frame %0d", name, f), widths[f], tagged_lines, heights[f], panel_lines);
         check.lines_least = heights[f] < heights[f - 1] ? heights[f] : heights[f - 1];
+        if (f == late_frame) begin
+          check.lines_least = 0;
+        end
         check.line_total = totals[f];
         check.vsync_total = totals[f] == totals[f - 1] ? v_sync_lines * totals[f] : -1;
         check.host_line0 = host_line_starts.size();
@@ -3173,16 +3195,55 @@ module fbc_chip_tb;
     // LINE TIMING
     // At v_start 10 every frame is due before its first pixel and starts
     // early, so the frame of a new line length starts before its record.
-    task line_timing_case(string name, int offset, int widths[$], int totals[$], int heights[$]);
+    // Frame late_frame, if any, starts late and keeps only the lines that it
+    // has begun when the next frame falls due. The frames after it start on
+    // their due and are whole.
+    task line_timing_case(string name, int offset, int widths[$], int totals[$], int heights[$], int late_frame = 0);
       frame_check checks[$];
+      frame_check late;
       status_t    status;
+      realtime    next_due;
+      real        margin;
+      int         v_start = v_sync_lines + v_back_lines;
+      int         begun = 0;
       int         test_base = error_base;
 
       // Errors are listed up to the limit for each case
       error_base = errors;
-      timed_input(name, offset, widths, totals, '{}, heights, 0, checks);
+      timed_input(name, offset, widths, totals, '{}, heights, 0, checks, late_frame);
       tagged_summary(name, checks, 1'b1);
-      frame_timing(name, checks, offset, v_sync_lines + v_back_lines);
+      frame_timing(name, checks, offset, v_start);
+
+      // Lines of the late frame
+      if (late_frame > 0 && checks[late_frame - 1].panel_line0 >= 0) begin
+        late = checks[late_frame - 1];
+        next_due = host_line_starts[checks[late_frame].host_line0 + offset + 1];
+        for (int j = late.panel_line0 + v_start; j < panel_line_starts.size() && panel_line_starts[j] < next_due; j++) begin
+          begun++;
+        end
+        begun = begun < late.image.height ? begun : late.image.height;
+        $display("%s: frame %0d shows %0d of %0d lines, %0d begun when frame %0d fell due",
+                 name, late_frame, late.lines, late.image.height, begun, late_frame + 1);
+        if (late.lines < begun) begin
+          fail($sformatf("%s: frame %0d ended after %0d lines, but had begun %0d when the next frame fell due",
+                         name, late_frame, late.lines, begun));
+        end
+        if (late.lines < late.image.height && late.panel_start < host_line_starts[late.host_line0 + offset + 3]) begin
+          fail($sformatf("%s: frame %0d lost lines but started within two host line starts of its due", name, late_frame));
+        end
+
+        // Frames after it
+        for (int i = late_frame; i < checks.size(); i++) begin
+          margin = START_LATENCY * core_period / (checks[i].line_total * host_period);
+          expect_equal($sformatf("lines of %s shown as sent", checks[i].image.name), checks[i].exact_lines,
+                       checks[i].image.height);
+          if (checks[i].lag_lowest < offset + 1 || checks[i].lag_highest > offset + 2 + margin) begin
+            fail($sformatf("%s: lines of %s shown %0.2f to %0.2f host lines after the host sent them, expected %0d to %0d",
+                           name, checks[i].image.name, checks[i].lag_lowest, checks[i].lag_highest, offset + 1, offset + 2));
+          end
+        end
+      end
+
       read_status(status);
       $display("%s: overflow %0d, underflow %0d", name, status.overflow, status.underflow);
       expect_sticky(status, 0, 0, 0, 0, 0, 0);
@@ -3203,10 +3264,9 @@ module fbc_chip_tb;
       // The last frame of long lines follows the host's drop to 140 clocks
       // only down to 312, h_start + width + 16 of its 256-pixel lines. Its
       // panel frame still ends about nine short host lines into the next
-      // frame, so the next frames start when the one before ends, and the lag
-      // falls by a line with every frame.
+      // frame, so frame 3 starts late and is cut at the due of frame 4.
       line_timing_case("line_timing C", 4, '{256, 256, 256, 64, 64, 64}, '{320, 320, 320, 140, 140, 140},
-                       '{40, 40, 40, 40, 40, 40});
+                       '{40, 40, 40, 40, 40, 40}, 3);
     endtask
 
     // SHORT AFTER LONG
@@ -3703,6 +3763,99 @@ module fbc_chip_tb;
       line_drop_case("line_drop B", 200, 20);
     endtask
 
+    // LINE DROP BELOW THE FLOOR
+    // Host frames 0 and 1 have long lines and frames 2 to 6 short lines of a
+    // narrower width, below h_start + width + 16 of frame 1. Every frame has
+    // v_sync 1, v_start 2 and 40 lines, with a packet in line 0. The lines
+    // left of frame 1's panel frame last no less than that floor, so frame 2
+    // starts late and may lose lines beyond the buffer, which go out black
+    // with underflow. From frame 3 on every frame starts on its due and shows
+    // every line as sent, offset + 1 to offset + 2 host lines after the host
+    // sent it.
+    task line_drop_below_case(string name, int long_width, int long_total, int short_width, int short_total,
+                              int front_lines);
+      int         offset = 20;
+      int         width;
+      frame_check checks[$];
+      frame_check check;
+      status_t    status;
+      real        margin;
+      int         test_base = error_base;
+
+      error_base = errors;
+      h_sync = 8;
+      h_start = 40;
+      v_sync_lines = 1;
+      v_back_lines = 1;
+      v_front_lines = front_lines;
+      host_period = exact_host_period();
+      timing_check = 1'b0;
+      reset_in_traffic();
+      tagged_lines = 0;
+      host_line_times.delete();
+      host_line_starts.delete();
+      panel_line_starts.delete();
+      h_total = long_total;
+      host_tagged_frame(40, long_width, make_packet(long_width, offset, 192));
+
+      // Frame 2 may end after any line, so frame 3 is timed from its due
+      timing_check = 1'b1;
+      for (int f = 1; f <= 6; f++) begin
+        width = f == 1 ? long_width : short_width;
+        check = expect_tagged($sformatf("%s frame %0d", name, f), width, tagged_lines, 40, 40);
+        check.line_total = f == 1 ? long_total : short_total;
+        check.vsync_total = v_sync_lines * check.line_total;
+        check.host_line0 = host_line_starts.size();
+        if (f == 2) begin
+          check.black_allowed = 1'b1;
+          check.lines_least = 0;
+        end
+        checks.push_back(check);
+        h_total = check.line_total;
+        host_tagged_frame(40, width, make_packet(width, offset, 192));
+        check.host_start = host_vsync_time;
+      end
+      host_until_panel_done();
+      tagged_summary(name, checks, 1'b0);
+      frame_timing(name, checks, offset, v_sync_lines + v_back_lines, 2);
+
+      // Start and lines of every frame
+      // The start is counted in host lines of the frame's own length from its
+      // host_vsync rise.
+      margin = START_LATENCY * core_period / (short_total * host_period);
+      foreach (checks[i]) begin
+        if (checks[i].panel_start > 0.0) begin
+          $display("%s: frame %0d starts %0.2f host lines after its host_vsync, %0d of 40 lines as sent, %0d black, lag %0.2f to %0.2f host lines",
+                   name, i + 1, (checks[i].panel_start - checks[i].host_start) / (checks[i].line_total * host_period),
+                   checks[i].exact_lines, checks[i].black_lines, checks[i].lag_lowest, checks[i].lag_highest);
+        end
+        if (i == 1) begin
+          continue;
+        end
+        expect_equal($sformatf("lines of %s shown as sent", checks[i].image.name), checks[i].exact_lines, 40);
+        if (i >= 2 && checks[i].exact_lines != 0
+            && (checks[i].lag_lowest < offset + 1 || checks[i].lag_highest > offset + 2 + margin)) begin
+          fail($sformatf("%s: lines of %s shown %0.2f to %0.2f host lines after the host sent them, expected %0d to %0d",
+                         name, checks[i].image.name, checks[i].lag_lowest, checks[i].lag_highest, offset + 1, offset + 2));
+        end
+      end
+
+      // Only frame 2 may lose lines
+      read_status(status);
+      $display("%s: overflow %0d, underflow %0d", name, status.overflow, status.underflow);
+      if (checks[1].black_lines != 0 && !status.underflow) begin
+        fail($sformatf("%s: %0d black lines in %s without underflow", name, checks[1].black_lines, checks[1].image.name));
+      end
+      expect_sticky(status, status.overflow, status.underflow, 0, 0, 0, 0);
+      expect_config(status, short_width, offset, 192);
+      error_base = test_base;
+    endtask
+
+    task test_line_drop_below();
+      line_drop_below_case("line_drop_below A", 144, 200, 32, 100, 2);
+      line_drop_below_case("line_drop_below B", 1280, 1400, 640, 700, 3);
+    endtask
+
     task run_test(string name);
       case (name)
         "workload":       test_workload();
@@ -3733,6 +3886,7 @@ module fbc_chip_tb;
         "closing_vsync":    test_closing_vsync();
         "load_at_line_end": test_load_at_line_end();
         "line_drop":        test_line_drop();
+        "line_drop_below":  test_line_drop_below();
         default:          fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -3767,6 +3921,7 @@ module fbc_chip_tb;
           "short_after_long":   limit_us += 2000.0;
           "sof_start":          limit_us += 2000.0;
           "long_porch":         limit_us += 5000.0;
+          "line_drop_below":    limit_us += 10000.0;
           default:              limit_us += 4000.0;
         endcase
       end
