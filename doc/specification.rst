@@ -354,6 +354,15 @@ lines advance the write slot pointer like any other picture line.
 The first line of a new host frame clears every skipped mark, so that marks
 left by a shorter previous frame never drop the new frame's lines.
 
+After a drop of the line length below h_start + width + 16 of the frame
+before, the first frame of the new timing can start more than the buffer
+behind its host frame, and its lines beyond the buffer are dropped as
+overflows. That frame is late and ends at the next frame's due (see Panel
+interface and timing). Its lines not yet read stay in their slots until the
+next frame's start empties them with the slots of every earlier frame, and
+no flag is set for them. Every later frame finds its slots free and is shown
+whole.
+
 The host side counts each frame's picture lines and holds the count from the
 next host_vsync rise for a frame. The core loads it with the line 0 toggle of
 the next frame, at least v_start lines before that frame's first pixel, and
