@@ -114,7 +114,24 @@ a new diode 373 um from its register, which led to 18d7684.
    * - GDS 230 s, views 191 s
      - 2,500 um with seal ring and fill
 
-The strict antenna check on rel39's GDS (``make antenna-strict``, 6 threads) had reached its last layers after 78 minutes when the work stopped, with no result, so rel39 is not shown to meet the rule.
+The strict antenna check on rel39's GDS (scripts/check_antenna_strict.sh,
+8 threads, 6,650 s, run again on the kept GDS) fails with 17 items on five
+gates of two standard cells, none of them on a macro net:
+
+.. code-block:: text
+
+   gate at polygon: (2079.33,1665.36;...): Ant.b_Metal4 200.374551971, Ant.b_Metal5 200.374551971, ...
+   gate at polygon: (2080.995,1725.74;...): Ant.b_Metal5 200.068658614, Ant.b_TopMetal1 200.068658614, ...
+   Ant.b_Metal4: 2
+   Ant.b_Metal5: 5
+   Ant.b_TopMetal1: 5
+   Ant.b_TopMetal2: 5
+   FAIL  17 antenna items in .../antenna_strict/antenna.lyrdb
+
+The gates belong to _39818_ (sg13g2_o21ai_1) and wire7929 (sg13g2_buf_4)
+near the east edge of the core, at ratios of 200.07 to 200.37 against 200.
+check_antennas passes both nets. No macro input and no gate on a macro
+output is listed, where rel36 had two nets at 224 and 240.
 
 Sign-off of rel39 (``signoff run signoff/fbc_chip.toml --record``, 54
 minutes) ends in SIGNOFF FAIL on two checks, with the 28 others passing:
