@@ -42,7 +42,7 @@ ir-bist:
 
 # STRICT ANTENNA RULE
 # The kit's Ant.b on the final GDS with the metal and gates inside the SRAMs, a diffusion counting only
-# from the metal that joins it (scripts/check_antenna_strict.sh). It takes about half an hour.
+# from the metal that joins it (scripts/check_antenna_strict.sh). It took 111 minutes on rel39's GDS.
 # antenna-strict-bad runs it on a one-gate layout with a Metal1 ratio of 400 and passes only when the
 # check fails there.
 FBC_GDS ?= $(FBC_BUILD)/final/final.gds
