@@ -1074,8 +1074,8 @@ SRAM from its abstract, not the metal and gates inside it, and passed two
 such nets of layout rel36. Every signal input of an SRAM and every
 gate that an SRAM output drives therefore has an sg13g2_antennanp of its own
 on its net beside it: 1,860 macro inputs and 768 read-register inputs. A
-diode stays on its old net when a buffer moves its pin, so rel39's final
-database holds 2,772 such diodes of 5.44 um2, 15,089 um2 in all. Before global placement each macro
+diode stays on its old net when a buffer moves its pin, so rel42's final
+database holds 2,835 such diodes of 5.44 um2, 15,432 um2 in all. Before global placement each macro
 input diode is fixed at the free site nearest its pin in the four rows
 outside the halo, and each gate diode goes in free; before the
 legalizations of placement and global route a gate diode is moved onto its
@@ -1086,7 +1086,7 @@ diodes, and those over 30 um (inputs) or 20 um (gates) from their pin, go
 into the nearest free site. The last stage requires every such pin to have
 its own diode. The rows beside the registers are crowded, so some gate
 diodes stand tens of micrometres from their gate (runs/antenna.rst gives
-rel39's figures).
+rel39's figures and runs/line-drop-below.rst rel42's).
 The inputs tied to a constant (A_DLY, A_BM, A_BIST_BM) get none. Like the
 reset pins of flip-flops without a reset, they take a tie cell beside them,
 and the ties within 20 um by four rows then share one tie cell, with up to

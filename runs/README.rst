@@ -569,6 +569,15 @@ utilization is the cells' share of the core outside the macros.
      - 253 before repair, 262 after
      - 0 router markers, 1 antenna net after detailed routing, 0 after the ECO; DRC and LVS clean; strict antenna check not finished
      - 58.6% (own check)
+   * - rel42
+     - 0f9e768 (RTL and flow), empty build folder, 12 threads
+     - GDS, views and sign-off; SIGNOFF FAIL on crossings (one unlisted chain-tail crossing, listed since) and capture-mode port skew (0.699 ns against 0.6 ns)
+     - -0.354 slow at global route; -0.741 on the first ECO extraction; +0.059 at sign-off
+     - -2.222 at global route
+     - +0.137 slow, -0.142 fast at global route; +0.053 fast at sign-off
+     - 540 before repair, 678 after
+     - 0 router markers, 1 antenna net after detailed routing, 0 after the ECO; DRC and LVS clean; strict antenna check without a result on the final GDS (ended with its session); 18 items at 200.7 to 218.9 on the routed database's GDS
+     - 57.5% (own check)
 
 Records:
 
@@ -611,6 +620,8 @@ Records:
   rel32a, rel32 and rel32b.
 - ``line-drop.rst``: the line-length drop repair, the registered BIST
   access block and their tests.
+- ``line-drop-below.rst``: the late-frame rule after a drop of width and
+  line length below the old frame's floor, its tests, and build rel42.
 - ``antenna.rst``: the kit's antenna rule measured on the GDS with the
   macros' insides, the diodes beside every SRAM signal pin and every gate on
   an SRAM output, the strict antenna check, and build rel39.

@@ -104,7 +104,7 @@ reason = "The tester applies the host pins against core_clk, which it drives in 
 [[crossing]]
 scheme = "other"
 modes = ["capture"]
-from = ["u_core.u_host_rx.*", "u_core.u_encoder.*", "u_core.u_decoder.*", "u_core.u_line_buffer.*", "u_core.u_panel_tx.*"]
+from = ["u_core.u_host_rx.*", "u_core.u_encoder.*", "u_core.u_decoder.*", "u_core.u_line_buffer.*", "u_core.u_panel_tx.*", "u_core.u_mbist.*"]
 to = ["u_core.u_tap.u_boundary_scan.cells"]
 reason = "In test mode panel_data[15:0] carry scan_out through plain muxes, so each chain's last flip-flop reaches the boundary-scan cell that observes the pad. The tester holds jtag_trst_n low through scan, so that cell stays in reset and takes nothing across clocks."
 

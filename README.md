@@ -11,30 +11,32 @@ in [doc/specification.rst](doc/specification.rst), its ports and registers in
 
 <img src="runs/routed.png" width="320" alt="fbc_chip after routing (supply nets hidden)">
 
-**Head: a diode beside every SRAM signal pin; layout rel39 not signed off.**
-Layout rel36 (the flow of 0ec3353) passed OpenROAD's check_antennas and
-sign-off's antenna check, but the kit's antenna rule, measured on its GDS
-with the metal and gates inside the SRAMs and a diffusion counting only from
-the metal that joins it, failed on two macro input nets (A_BIST_ADDR[7] of
-g_macro[6] at 240 on TopMetal1, A_ADDR[0] of g_macro[9] at 224 on Metal5,
-against 200). The head gives every signal input of an SRAM and every gate
-that an SRAM output drives an sg13g2_antennanp of its own beside it, 2,628
-pins (specification, Floorplan), and the own check `make antenna-strict`
-measures the rule so on the final GDS (runs/antenna.rst).
+**Head: layout rel42 not signed off.** The head's RTL ends a panel frame
+that started two host line starts or more after its due at the next frame's
+due, so that after a drop of width and line length below h_start + width +
+16 of the frame before only the first frame of the new timing loses lines
+(runs/line-drop-below.rst). Every signal input of an SRAM and every gate
+that an SRAM output drives has an sg13g2_antennanp of its own beside it
+(specification, Floorplan; runs/antenna.rst), and the own check
+`make antenna-strict` measures the kit's antenna rule on the final GDS with
+the metal and gates inside the SRAMs and a diffusion counting only from the
+metal that joins it.
 
-Build rel39 (the flow of 18d7684, `make views` from an empty build folder)
-routed with no router marker and no antenna net, and its ECO stage converged
-after four rounds. Every macro input diode stands within 19.1 um of its pin;
-of the 768 gate diodes, 183 stand over 20 um from their gate (114.9 um at
-most). The strict antenna check on its GDS had not finished when this was written. Sign-off ends in SIGNOFF FAIL, on two checks: two
-nor2_2 outputs drive 368.5 fF and 310.9 fF against 300 fF, and one
-boundary-scan clock pin has 209.7 ps of slew at the typical corner against
-150 ps; the own utilization check reads 58.6% against 56% within 2 points
-(its 2,772 macro diodes take 15,089 um2, 1.2 points). The other 28 checks pass, DRC, LVS, setup (+0.112 ns at the slow corner) and hold (+0.053 ns at the fast one) among them, and `--record` wrote runs/signoff.csv from rel39. No `make release` has run on it.
-
-The RTL is that of 0ec3353 and its panel timing repairs (RTL freeze,
-below); runs/line-drop.rst, runs/frame-count.rst, runs/frame-timing.rst and
-runs/panel-start.rst record them.
+Build rel42 (`make views NUM_CORES=12` of 0f9e768 from an empty build
+folder) routed with no router marker and no antenna net, and its ECO stage
+converged after three rounds. Sign-off (`signoff run --record`) ends in
+SIGNOFF FAIL on two checks. The crossings check found a capture-mode
+crossing from an MBIST register, now the tail of scan chain 9, to a
+boundary-scan cell that the chain-tail entry did not name; the entry now
+names the MBIST unit, and `signoff run --only crossings,clocks` after the
+change passes crossings and leaves clocks open on its pending row. The clocks check reads capture-mode core_clk port
+skew of 0.699 ns against 0.6 ns on 19 BIST fail-address registers of
+g_macro[7], clocked late by the ECO's late-capture delay cells; it stands in
+signoff/pending. The other 28 checks pass, setup (+0.059 ns at the slow
+corner), hold (+0.053 ns at the fast one), capacitance, slew and clock-pin
+slew, DRC and LVS among them. The own checks pass, utilization at 57.5%
+included, except the strict antenna check (which was started on rel42's final GDS and ended with its session before a result, so it has none; on the GDS of rel42's routed database before the ECO it listed 18 items on the gates of two standard cells at 200.7 to 218.9). No `make release`
+has run on rel42.
 
 **Release 1.2: not signed off.** Release 1.2 added 47 spare groups for
 metal-only changes (doc/specification.rst, Floorplan, Spare cells, and
@@ -70,53 +72,50 @@ corner, port skew, slew and capacitance missed and utilization at 52.4%.
 
 ## Targets and results
 
-The figures below come from rel39, the layout of the head (runs/antenna.rst):
-`signoff run signoff/fbc_chip.toml --record` on its build, which wrote
-[runs/signoff.csv](runs/signoff.csv), and the own checks on the same
-database, netlist and layout. Release 1.1's figures (rel18) are in
-[runs/release-1.1.rst](runs/release-1.1.rst).
+The figures below come from rel42, the layout of the head
+(runs/line-drop-below.rst): `signoff run signoff/fbc_chip.toml --record` on
+its build, which wrote [runs/signoff.csv](runs/signoff.csv), and the own
+checks on the same database, netlist and layout. Release 1.1's figures
+(rel18) are in [runs/release-1.1.rst](runs/release-1.1.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| func and bist setup, slow corner | met | met, +0.112 ns (rel18: +0.027 ns) | rel39, sign-off |
-| setup, typical corner | met | met, +1.284 ns | rel39, sign-off |
-| hold, fast corner | met | met, +0.053 ns (rel18: +0.048 ns) | rel39, sign-off |
-| shift and capture | met | met at sign-off (84 of 84 slack items); the flow's own report reads -0.030 ns at the SCE pins of launch_data in capture at the slow corner | rel39, sign-off and flow |
-| throughput (bench_line_cycles) | at most 2,560 | 2,560 | rel39 sign-off and CI |
-| cells | 32,000 planned, 64,000 ceiling | 28,739 at sign-off's count; 47,625 placed cells in the final netlist | rel39, sign-off and own check |
-| die | at most 2,508 um (6,290,064 um2), 88 pads | 2,500 um | rel39 |
-| utilization outside the macros | 56% within 2 points | **not met: 58.6%**, with 2,772 macro diodes (15,089 um2, 1.2 points); rel36: 56.8% | rel39, own check |
-| scan | 16 chains within 2% in shift cycles | 348 to 349 shift cycles, no lockup latch; shift simulation passes on the final netlist (605 shift cycles) | rel39, own checks |
-| MBIST | under 50,000 cycles, passes on the final netlist | 21,987 core cycles through the TAP; passes, and names an injected fault in macro 7 | rel39, own check |
-| routing | no router marker, no antenna violation | none (check_antennas and sign-off's antenna check) | rel39 |
-| kit antenna rule on the GDS, macros' insides counted, a diffusion only from the metal that joins it | no item | not finished on rel39's GDS when this was written (a check that has not run is no pass) | rel39, own check |
-| DRC with density, LVS | clean | DRC clean (0 violations, with density); LVS clean | rel39, sign-off |
-| static IR at the workload | 1.6% per rail | 0.424% (5.09 mV), the worse rail | rel39, sign-off |
-| static IR at the MBIST activity (DR-9) | 1.6% per rail | 0.652% VDD, 0.578% VSS of 1.08 V at 101.0 mW (worst group) | rel39, own check |
-| power at the workload | reported | 86.6 mW | rel39, sign-off |
-| TopMetal2 spacing (TM2.bR) | 5 um beside shapes over 5 um | met | rel39, own check |
-| slew, capacitance | Liberty and SDC | **not met: _60452_/Y 368.5 fF and _62324_/Y 310.9 fF against 300 fF at the slow corner (330.4 fF at the typical one)**, two nor2_2 on long wires, in every mode | rel39, sign-off |
-| clock-pin slew at typical | 150 ps | **not met: 209.7 ps at the clock pin of boundary-scan cell 14**, in every mode | rel39, sign-off |
-| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | met; falling-edge registers within 0.425 ns (slow) and 0.172 ns (fast) of the core_clk mean by the flow | rel39, sign-off and flow |
-| testbench on RTL, gates and final netlist | all runs pass | 17 of 17 bench items; 24 of 24 gate runs | rel39, sign-off |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | pass (2 of 2 and 4 of 4 items) | rel39, sign-off |
-| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | rel39, own check |
-| clock-domain crossings | listed, verified where possible | 27 of 27 items pass | rel39, sign-off |
-| boundary scan against the BSDL | EXTEST and SAMPLE/PRELOAD in BSDL order | passes on the RTL (CI) and the final netlist | rel39, own check |
-| hand-off views | built and readable | GDS, netlists, LEF, Liberty at 3 corners, SPEF at 3 RC corners, SDC per mode; read back | rel39, own check |
-| panel start and line slots | every line shown on legal host timing | 17 of 17 bench items | rel39, sign-off |
-| spare cells | every standard cell within 270 um of a spare of each kind | 583 cells in place and tied (one top-up group of 11 after the ECO); farthest cell 249.3 um from an inverter spare | rel39, own check |
-| ECO stage | converges within 5 rounds | converged after 4 rounds: -0.421, -0.105, +0.046, +0.095, +0.112 ns on its extractions | rel39 |
+| func and bist setup, slow corner | met | met, +0.059 ns (rel18: +0.027 ns) | rel42, sign-off |
+| hold, fast corner | met | met, +0.053 ns (rel18: +0.048 ns) | rel42, sign-off |
+| shift and capture | met | met at sign-off (84 of 84 slack items) | rel42, sign-off |
+| throughput (bench_line_cycles) | at most 2,560 | 2,560 | rel42 sign-off and CI |
+| cells | 32,000 planned, 64,000 ceiling | 28,604 at sign-off's size check (buffers and ties aside); synth_cells 38,096 in runs/signoff.csv; 45,170 standard cells in the final database | rel42, sign-off and own check |
+| die | at most 2,508 um (6,290,064 um2), 88 pads | 2,500 um | rel42 |
+| utilization outside the macros | 56% within 2 points | met: 57.5% (782,498 um2 of cells); rel39: 58.6% | rel42, own check |
+| scan | 16 chains within 2% in shift cycles | 348 to 349 shift cycles, no lockup latch; shift simulation passes on the final netlist (605 shift cycles) | rel42, own checks |
+| MBIST | under 50,000 cycles, passes on the final netlist | 21,987 core cycles through the TAP; passes, and names an injected fault in macro 7 | rel42, own check |
+| routing | no router marker, no antenna violation | none (check_antennas and sign-off's antenna check) | rel42 |
+| kit antenna rule on the GDS, macros' insides counted, a diffusion only from the metal that joins it | no item | **no result on the final GDS** (ended with its session); 18 items at 200.7 to 218.9 on two standard-cell gates on the routed database's GDS before the ECO | rel42, own check |
+| DRC with density, LVS | clean | DRC clean (with density); LVS clean | rel42, sign-off |
+| static IR at the workload | 1.6% per rail | 0.414% (4.96 mV), the worse rail | rel42, sign-off |
+| static IR at the MBIST activity (DR-9) | 1.6% per rail | 0.634% VDD, 0.529% VSS of 1.08 V at 101.0 mW (worst group) | rel42, own check |
+| power at the workload | reported | 86.4 mW | rel42, sign-off |
+| TopMetal2 spacing (TM2.bR) | 5 um beside shapes over 5 um | met | rel42, own check |
+| slew, capacitance | Liberty and SDC | met in every mode and corner | rel42, sign-off |
+| clock-pin slew at typical | 150 ps | met, 85.0 ps at worst | rel42, sign-off |
+| port skew | 0.6 ns in capture, 0.521 ns for host_pclk | **not met: core_clk in capture, 0.699 ns at the slow corner**, 19 of 4,898 port registers over (BIST fail-address registers of g_macro[7] behind late-capture delay cells); host_pclk 0.166 ns | rel42, sign-off |
+| testbench on RTL, gates and final netlist | all runs pass | 17 of 17 bench items; 24 of 24 gate runs | rel42, sign-off |
+| mutants, coverage | 85% and 70%; 90% | 30 of 30 and 20 of 20 caught; lines 99.1%, branches 98.7% | rel42, sign-off |
+| four-state reset check | no control output unknown after reset | passes on the RTL and the final netlist | rel42, own check |
+| clock-domain crossings | listed, verified where possible | **not met in the recorded run**: one capture-mode crossing from u_core.u_mbist to a boundary-scan cell unlisted; the entry now names u_mbist, and `signoff run --only crossings,clocks` with it passes crossings, 27 of 27 items | rel42, sign-off |
+| boundary scan against the BSDL | EXTEST and SAMPLE/PRELOAD in BSDL order | passes on the RTL (CI) and the final netlist | rel42, own check |
+| hand-off views | built and readable | GDS, netlists, LEF, Liberty at 3 corners, SPEF at 3 RC corners, SDC per mode; read back | rel42, own check |
+| panel start and line slots | every line shown on legal host timing | 17 of 17 bench items, line_drop_below among them | rel42, sign-off |
+| spare cells | every standard cell within 270 um of a spare of each kind | 528 cells in place and tied (three top-up groups after the ECO) | rel42, own check |
+| ECO stage | converges within 5 rounds | converged after 3 rounds: -0.741, +0.008, +0.093, +0.059 ns on its extractions | rel42 |
 | ECO stage, release 1.2 | converges within 5 rounds | not met: setup -1.761 ns at the slow corner when the bound stopped it | rel20 (9db3efc), flow extraction |
 
-The cell counts differ in what they count. Sign-off's synth_cells of 30,049
-counts the flow's flat synthesis with the 64 signal pads, and its
-logic_cells of 27,489 leaves out the buffers that the flow removes, the ties
-and the pads. The final database of rel25 holds 42,586 placed cells, which
-add tie cells, repair buffers, the clock trees, hold and delay cells,
-antenna diodes, the spares and one lockup latch (doc/integration.rst, Cell
-counts). Rel39's final netlist holds 47,625 cells, among them 2,772 macro
-diodes and 443 diodes of the router's antenna repair.
+The cell counts differ in what they count. Sign-off's synth_cells counts
+the flow's flat synthesis with the 64 signal pads, and its size check leaves
+out buffers and ties. Rel42's final database holds 45,170 standard cells
+(fill and decap aside), which add tie cells, repair buffers, the clock
+trees, hold and delay cells, 2,835 macro diodes, 501 diodes of the router's
+antenna repair and the spares (doc/integration.rst, Cell counts).
 
 ## RTL freeze
 
@@ -139,7 +138,10 @@ mended, each shown by a test that failed before the change
 follow a drop of the host's line length, shown by the bench test line_drop,
 which failed before the change, and in 0ec3353 the line buffer's BIST access
 block became a register of its own, for the half-cycle paths from fbc_mbist
-that stopped rel32b's ECO stage (runs/line-drop.rst).
+that stopped rel32b's ECO stage (runs/line-drop.rst). In 0f9e768 a panel
+frame taken two host line starts or more after its due came to end at the
+next frame's due, shown by the bench test line_drop_below, which failed
+before the change (runs/line-drop-below.rst).
 
 ## Tools
 
@@ -169,7 +171,9 @@ threads, at db31573 11.2 minutes at 8 threads in a clean clone with an
 empty HOME, and at 5e4a08f 18.8 minutes at NUM_CORES=3 in a clean clone with
 an empty HOME, beside rel32b's detailed route at 12 threads, and at 9a8b6f0
 15.5 minutes at NUM_CORES=4 in a clean clone with an empty HOME, beside
-rel39's sign-off run and own checks.
+rel39's sign-off run and own checks, and at 3492c6d 16.4 minutes at
+NUM_CORES=4 in a clean clone with an empty HOME, beside rel42's global and
+detailed route at 12 threads.
 `.ci/run` installs what it needs and calls it.
 
 ## Sign-off
@@ -218,8 +222,13 @@ folder (synthesis and floorplan from an earlier start of the same folder at
 global route, 2,521 s of detailed routing, 4,076 s in four ECO rounds and
 the accepting extraction, 325 s of post-ECO, 230 s of GDS and 191 s of
 views; then `make handoff-update`, `signoff run signoff/fbc_chip.toml
---record` (54 minutes, DRC the longest at 53) beside `make -k own-checks` (the strict antenna check
-not finished when this was written).
+--record` (54 minutes, DRC the longest at 53) beside `make -k own-checks`.
+Rel42, `make views NUM_CORES=12` of 0f9e768 from an empty build folder, took
+127 s of synthesis, 1,315 s of global route, 3,303 s of detailed routing,
+4,053 s in three ECO rounds and the accepting extraction, 536 s of post-ECO,
+258 s of GDS and 298 s of views; then `make handoff-update`,
+`signoff run signoff/fbc_chip.toml --record` (3,495 s, DRC the longest)
+beside the own checks, of which the strict antenna check took over 70 minutes at 4 threads without a result.
 
 The own checks cover what the command does not measure: the scan chain
 definition and test-mode pin map written from the final database, the shift simulation through every chain
@@ -233,7 +242,7 @@ the final netlist, the read-back of every hand-off view, and the spares
 (`make spare-check`: each at its placed place, tied and unloaded, and every
 standard cell within the reach), and the kit's antenna rule on the final
 GDS with the macros' insides and a diffusion counting only from the metal
-that joins it (`make antenna-strict`, about half an hour).
+that joins it (`make antenna-strict`, about two hours on one core).
 runs/own-checks.rst gives the bad input on which each was seen to fail. The
 design is one flat level, so there is no hierarchy for flat timing to join,
 and sign-off's timing is already flat.
@@ -298,6 +307,12 @@ Closed:
   interface, the reference model and the unit benches, with three bench
   tests and a line-buffer unit test that fail on the previous RTL and pass
   on the head (runs/frame-count.rst).
+- The late-frame rule: a panel frame taken two host line starts or more
+  after its due ends at the next frame's due, so that after a drop of width
+  and line length below the old frame's floor only the first frame of the
+  new timing loses lines. It is in the RTL, the specification, the
+  interface and the bench, whose test line_drop_below fails on the previous
+  RTL and passes on the head (runs/line-drop-below.rst).
 - RTL freeze, with the die for 56% in the specification (Floorplan, Die
   outline), now derived from rel25's routed cells: 2,500 um in the head
   (56.7% on rel27's last ECO database), where rel18 reached 57.4% and rel25
@@ -323,12 +338,17 @@ Closed:
 - Clock trees for core_clk, host_pclk and jtag_tck, with branches of their
   own for the falling-edge registers and the host capture registers, and a
   buffer beside the core_clk and jtag_tck pads; clock-pin slew met in every
-  mode and corner (rel25); a routed database with no router marker and no
+  mode and corner (rel42, 85.0 ps at worst at the typical corner); a routed database with no router marker and no
   antenna violation; a GDS with the kit's seal ring and the flow's fill.
 - The layout of the line-buffer repair of c4ae014 (rel25): setup, hold,
   slew, capacitance, DRC, LVS, IR, power, crossings, gate simulation and
   the hand-off files pass at sign-off, and every own check passes but
   utilization.
+- The layout of the head, rel42: setup, hold, slew, capacitance, clock-pin
+  slew, DRC, LVS, IR, power, gate simulation and the hand-off files pass at
+  sign-off, and every own check passes but the strict antenna check,
+  utilization at 57.5% included. Ties within 20 um by four rows share one
+  tie cell, which took the tie cells from 4,454 to 2,052.
 - Fast-corner hold, host capture skew, the jtag_tdo load, antennas and the
   die outline, missed in release-2 and met since release-1.0; utilization,
   port skew and capacitance, missed in release-1.0 and met since rel14;
@@ -338,38 +358,40 @@ Closed:
   notes.
 - The full sign-off run in every mode and level, SIGNOFF PASS in rel17
   and again in rel18, the release build of release 1.1, judged against
-  rel17's record. runs/signoff.csv now holds rel25's figures.
+  rel17's record. runs/signoff.csv now holds rel42's figures.
 - The release bars of release 1.1: `signoff run --release` on rel18 passes,
   with the lock, the three hand-off files rebuilt, the record, and a fault
   for each own check planted and caught (runs/release-1.1.rst).
 
 Open:
 
-- Rel39, the layout of the head, is not signed off: sign-off ends in
-  SIGNOFF FAIL on these two checks alone. Two nor2_2 outputs, _60452_ and _62324_, each driving a
-  long wire to a wire buffer, load 368.5 fF and 310.9 fF against 300 fF at
-  the slow corner (330.4 fF at the typical one), since the ECO rounds size a
-  driver up only within its family and nor2_2 is the largest; and the clock
-  pin of boundary-scan cell 14 has 209.7 ps of slew at the typical corner
-  against 150 ps. No `make release` has run on it. Rel36 (the flow of
-  0ec3353) was not judged to the end by sign-off either.
-- The strict antenna check (`make antenna-strict`) has no result on rel39's
-  GDS: it had reached its last layers after 78 minutes at 6 threads when the
-  work stopped, so rel39 is not shown to meet the kit's antenna rule.
-- Utilization outside the macros (own check): 58.6% on rel39's final
-  database, against 56% within 2 points. The 2,772 macro diodes take
-  15,089 um2, 1.2 points; rel36 read 56.8%.
-- Of the 768 diodes of gates on SRAM outputs, 183 stand over 20 um from
-  their gate in rel39 (114.9 um at most), where the rows beside the read
-  registers have no free site nearer; and 144 diodes stay on the nets that a
-  buffer left when it moved their pin. The strict antenna check judges the
-  result, not the distance.
+- Rel42, the layout of the head, is not signed off: its recorded sign-off
+  run ends in SIGNOFF FAIL on crossings and clocks. The crossing is a
+  capture-mode path from u_core.u_mbist.macro_fail_address[5], the tail of
+  scan chain 9 in this placement, to boundary-scan cell 9, which the
+  chain-tail entry of signoff/fbc_chip.toml did not name; the entry now
+  names u_core.u_mbist, and `signoff run --only crossings,clocks` on rel42
+  with that entry and signoff/pending passes crossings (27 of 27 items) and
+  leaves clocks open on the pending row. The clocks item is capture-mode core_clk
+  port skew at the slow corner, 0.699 ns against 0.6 ns: 19 of 4,898 port
+  registers, BIST fail-address registers of g_macro[7], arrive up to
+  3.174 ns against a mean of 2.475 ns behind the late-capture delay cells
+  that the first ECO round gave their compare paths (-0.741 ns before it).
+  It stands in signoff/pending. The late-capture step does not weigh the
+  capture-mode port skew, and no further layout has run. No `make release`
+  has run on rel42.
+- The strict antenna check (`make antenna-strict`) on rel42's GDS:
+  no result on the final GDS, since its run ended with the session; on the routed database's GDS before the ECO, 18 items on the gates of _49140_ (sg13g2_nand3_1, up to 218.9) and fanout5468 (sg13g2_buf_1, 200.7), no macro net. It stands in signoff/pending.
+- Capture mode in the flow's own report of rel42 reads -0.148 ns at the SCE
+  pins of launch_data at the slow corner, where sign-off's slack check
+  passes; the falling-edge registers stand within 0.301 ns (slow) and
+  0.181 ns (fast) of the core_clk mean by the flow.
+- Of the 768 diodes of gates on SRAM outputs, 107 stand over 20 um from
+  their gate in rel42 (48.8 um at most), where the rows beside the read
+  registers have no free site nearer; and 207 of the 2,835 macro diodes stay
+  on the nets that a buffer left when it moved their pin.
 - The inputs tied to a constant (A_DLY, A_BM, A_BIST_BM) get no diode; their
-  tie cells stand beside the pins.
-- Capture mode: the flow's report of rel39 reads -0.030 ns at the SCE pins of
-  launch_data at the slow corner, where sign-off's slack check passes; the
-  falling-edge registers stand within 0.425 ns (slow) and 0.172 ns (fast) of
-  the core_clk mean by the flow.
+  shared tie cells stand beside the pins.
 - The due that a replaced frame record passes on to the frame that replaces
   it is not tested on its own.
 - After a drop of the line length to less than h_start + width + 16 of the
