@@ -27,7 +27,7 @@ module fbc_line_buffer (
   output logic         record_load,
   output logic [11:0]  host_h_total,     // the host's line length, measured in the core
   output logic         frame_done,       // the panel has requested every line of its host frame
-  output logic         frame_late,       // the frame in the panel started over a host line after its due
+  output logic         frame_late,       // the frame in the panel has lost a line as an overflow
   output logic [10:0]  frame_width,
   output logic [11:0]  frame_h_total,
   output logic [11:0]  frame_h_sync,
@@ -110,10 +110,13 @@ module fbc_line_buffer (
   logic [11:0]         host_length;      // the shorter of the two
   logic [1:0]          host_starts;      // host line starts since reset, up to two
   logic                due_fired;        // this host frame has made a panel frame due
-  logic [1:0]          due_lines;        // host line starts since the due, up to two
   logic                due_line;
   logic                start_due;
   logic                sof_in_frame;     // the host frame's first pixel has come
+  logic                line_overflow;
+  logic                next_sof;         // first word of a host frame after the panel's
+  logic                write_dropped;    // the host frame being written has lost a line
+  logic                panel_own;        // the panel shows the host frame being written
   logic                record_seen;
   logic                early_allowed;
   logic                await_record;     // the panel runs a frame started early
@@ -217,7 +220,7 @@ module fbc_line_buffer (
         if (word_sof) begin
           frame_shown <= tim_valid;
         end
-        if (word_sol && word_shown && !word_extra && !word_slot_free) begin
+        if (line_overflow) begin
           overflow <= 1'b1;
         end
       end else if (access_blocked) begin
@@ -357,22 +360,35 @@ module fbc_line_buffer (
   end
 
   // LATE FRAME
-  // A frame taken two host line starts or more after its due is behind the lag of offset + 1 to
-  // offset + 2 lines. That happens only after a drop of the line length below the old frame's
-  // h_start + width + 16, whose long lines delay the take. Such a frame gives way at the next due, so
-  // that the lag does not carry into the frames after it.
+  // A frame that has lost a line as an overflow gives way at the next due, so that its lag does not
+  // carry into the frames after it. A frame whose lines the buffer holds runs to its end. Drops are
+  // counted for the host frame being written, which is the newest record's, and reach the panel's
+  // frame at its take or, while it is that host frame, as they happen.
+  assign line_overflow = word_valid && word_sol && word_shown && !word_extra && !word_slot_free;
+  assign next_sof = word_valid && word_sof && !await_record;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      due_lines <= '0;
+      write_dropped <= 1'b0;
+      panel_own <= 1'b0;
       frame_late <= 1'b0;
     end else begin
-      if (frame_take || !start_due) begin
-        due_lines <= '0;
-      end else if (host_line && due_lines != 2'd2) begin
-        due_lines <= due_lines + 2'd1;
+      if (word_valid && word_sof) begin
+        write_dropped <= line_overflow;
+      end else if (line_overflow) begin
+        write_dropped <= 1'b1;
       end
+
       if (frame_take) begin
-        frame_late <= due_lines == 2'd2;
+        panel_own <= frame_early || !(word_valid && word_sof);
+        frame_late <= (!frame_early && write_dropped) || (line_overflow && (frame_early || !word_sof));
+      end else begin
+        if (next_sof) begin
+          panel_own <= 1'b0;
+        end
+        if (line_overflow && panel_own && !next_sof) begin
+          frame_late <= 1'b1;
+        end
       end
     end
   end

@@ -81,8 +81,8 @@ module fbc_panel_tx (
 
   // FRAME START
   // The record is copied only at a frame start, so a new configuration never
-  // reaches the tail of the frame that is going out. A frame that started late ends at the first line
-  // end after the next frame is due, and its lines not yet sent are dropped.
+  // reaches the tail of the frame that is going out. A frame that has lost a line as an overflow ends
+  // at the first line end after the next frame is due, and its lines not yet sent are dropped.
   assign line_end = h_count >= h_last;
   assign frame_over = !in_frame || (v_count == v_end && !record_waiting) || v_count == 12'hfff;
   assign frame_take = tick && frame_ready && (!running || (line_end && (frame_over || frame_late)));
