@@ -173,9 +173,26 @@ proc macro_chain_step {label margin} {
 # in rel39, launch_men[5] stood at -0.133 ns behind one delay cell, on a 460 um wire from its logic
 # in the centre band, with 2.29 ns to spare on its path to A_MEN. The hold repair of the round then
 # covers its scan input.
+# In capture mode every scan register is a port register, which sign-off holds within 0.6 ns of its
+# clock's mean arrival at the slow corner. Two delay cells each took 19 BIST fail-address registers of
+# g_macro[7] to 0.699 ns after the core_clk mean (run rel42), so a register takes one only while its
+# clock arrives at most 0.15 ns after the mean, which leaves the cell's 0.3 ns within 0.45 ns of it.
 proc late_capture {label margin} {
   global dbu
+  if {![namespace exists ::clock_arrival]} { source /opt/signoff/sdc.tcl }
+  set late_limit 0.15
+  set arrival {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times [dict map {pin corners} $pins {sta::time_sta_ui [dict get $corners slow]}]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+    dict for {pin time} $times {
+      set name [sta::get_full_name $pin]
+      set offset [expr {$time - $mean}]
+      if {![dict exists $arrival $name] || [dict get $arrival $name] < $offset} { dict set arrival $name $offset }
+    }
+  }
   set delayed 0
+  set held 0
   foreach pin [all_registers -edge_triggered -data_pins] {
     if {[get_property $pin lib_pin_name] ne "D" || [string match spare_* [get_full_name $pin]]} continue
     set slack [get_property $pin slack_max]
@@ -189,12 +206,17 @@ proc late_capture {label margin} {
         [string match clkbuf_late_capture* [[net_driver [[$first findITerm A] getNet]] getName]]} continue
     set outgoing [worst_endpoint_slack [get_pins -of_objects $cell -filter "direction == output"]]
     if {$outgoing < 1.0} continue
+    set clock_name [get_full_name $clock_pin]
+    if {![dict exists $arrival $clock_name] || [dict get $arrival $clock_name] > $late_limit} {
+      incr held
+      continue
+    }
     lassign [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] x y
     insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $clock_pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clkbuf_late_capture -net_name clknet_late_capture
     incr delayed
   }
-  puts "FBC $label late capture delays $delayed"
+  puts "FBC $label late capture delays $delayed, held back by their clock arrival $held"
 }
 
 # New diodes of this round (not in SNAPSHOT) and diodes beyond the aim from their pin into the free
