@@ -1783,9 +1783,9 @@ module fbc_chip_tb;
       // A host 3% faster than the panel with no front porch gains two to four
       // lines a frame on it. At offset 20 the panel shows a line 21 to 22
       // host lines after it was sent, which leaves two or three slots to spare.
-      // The FIFO takes the 8 extra words of each line. A frame that starts
-      // two host line starts or more after its due ends at the next due, so
-      // any frame may end short.
+      // The FIFO takes the 8 extra words of each line. A frame whose host
+      // frame has lost a line as an overflow ends at the next due, so any
+      // frame may end short.
       set_host_timing(256);
       host_period = 2.0 * core_period * 0.97;
       v_front_lines = 0;
@@ -3145,10 +3145,9 @@ module fbc_chip_tb;
     // is not empty, the hsync width can change from frame to frame, with a
     // packet in each frame of a new width. A host frame shorter than the one
     // before may have up to missing_allowed black lines after its own in its
-    // panel frame. The panel frame of host frame late_frame may end after any
-    // line.
+    // panel frame.
     task timed_input(string name, int offset, int widths[$], int totals[$], int syncs[$], int heights[$],
-                     int missing_allowed, output frame_check checks[$], input int late_frame = 0);
+                     int missing_allowed, output frame_check checks[$]);
       frame_check check;
       words_t     packet;
       int         panel_lines;
@@ -3174,9 +3173,6 @@ module fbc_chip_tb;
         end
         check = expect_tagged($sformatf("%s frame %0d", name, f), widths[f], tagged_lines, heights[f], panel_lines);
         check.lines_least = heights[f] < heights[f - 1] ? heights[f] : heights[f - 1];
-        if (f == late_frame) begin
-          check.lines_least = 0;
-        end
         check.line_total = totals[f];
         check.vsync_total = totals[f] == totals[f - 1] ? v_sync_lines * totals[f] : -1;
         check.host_line0 = host_line_starts.size();
@@ -3195,55 +3191,16 @@ module fbc_chip_tb;
     // LINE TIMING
     // At v_start 10 every frame is due before its first pixel and starts
     // early, so the frame of a new line length starts before its record.
-    // Frame late_frame, if any, starts late and keeps only the lines that it
-    // has begun when the next frame falls due. The frames after it start on
-    // their due and are whole.
-    task line_timing_case(string name, int offset, int widths[$], int totals[$], int heights[$], int late_frame = 0);
+    task line_timing_case(string name, int offset, int widths[$], int totals[$], int heights[$]);
       frame_check checks[$];
-      frame_check late;
       status_t    status;
-      realtime    next_due;
-      real        margin;
-      int         v_start = v_sync_lines + v_back_lines;
-      int         begun = 0;
       int         test_base = error_base;
 
       // Errors are listed up to the limit for each case
       error_base = errors;
-      timed_input(name, offset, widths, totals, '{}, heights, 0, checks, late_frame);
+      timed_input(name, offset, widths, totals, '{}, heights, 0, checks);
       tagged_summary(name, checks, 1'b1);
-      frame_timing(name, checks, offset, v_start);
-
-      // Lines of the late frame
-      if (late_frame > 0 && checks[late_frame - 1].panel_line0 >= 0) begin
-        late = checks[late_frame - 1];
-        next_due = host_line_starts[checks[late_frame].host_line0 + offset + 1];
-        for (int j = late.panel_line0 + v_start; j < panel_line_starts.size() && panel_line_starts[j] < next_due; j++) begin
-          begun++;
-        end
-        begun = begun < late.image.height ? begun : late.image.height;
-        $display("%s: frame %0d shows %0d of %0d lines, %0d begun when frame %0d fell due",
-                 name, late_frame, late.lines, late.image.height, begun, late_frame + 1);
-        if (late.lines < begun) begin
-          fail($sformatf("%s: frame %0d ended after %0d lines, but had begun %0d when the next frame fell due",
-                         name, late_frame, late.lines, begun));
-        end
-        if (late.lines < late.image.height && late.panel_start < host_line_starts[late.host_line0 + offset + 3]) begin
-          fail($sformatf("%s: frame %0d lost lines but started within two host line starts of its due", name, late_frame));
-        end
-
-        // Frames after it
-        for (int i = late_frame; i < checks.size(); i++) begin
-          margin = START_LATENCY * core_period / (checks[i].line_total * host_period);
-          expect_equal($sformatf("lines of %s shown as sent", checks[i].image.name), checks[i].exact_lines,
-                       checks[i].image.height);
-          if (checks[i].lag_lowest < offset + 1 || checks[i].lag_highest > offset + 2 + margin) begin
-            fail($sformatf("%s: lines of %s shown %0.2f to %0.2f host lines after the host sent them, expected %0d to %0d",
-                           name, checks[i].image.name, checks[i].lag_lowest, checks[i].lag_highest, offset + 1, offset + 2));
-          end
-        end
-      end
-
+      frame_timing(name, checks, offset, v_sync_lines + v_back_lines);
       read_status(status);
       $display("%s: overflow %0d, underflow %0d", name, status.overflow, status.underflow);
       expect_sticky(status, 0, 0, 0, 0, 0, 0);
@@ -3264,9 +3221,10 @@ module fbc_chip_tb;
       // The last frame of long lines follows the host's drop to 140 clocks
       // only down to 312, h_start + width + 16 of its 256-pixel lines. Its
       // panel frame still ends about nine short host lines into the next
-      // frame, so frame 3 starts late and is cut at the due of frame 4.
+      // frame, so the next frames start when the one before ends, and the lag
+      // falls by a line with every frame.
       line_timing_case("line_timing C", 4, '{256, 256, 256, 64, 64, 64}, '{320, 320, 320, 140, 140, 140},
-                       '{40, 40, 40, 40, 40, 40}, 3);
+                       '{40, 40, 40, 40, 40, 40});
     endtask
 
     // SHORT AFTER LONG
@@ -3856,6 +3814,91 @@ module fbc_chip_tb;
       line_drop_below_case("line_drop_below B", 1280, 1400, 640, 700, 3);
     endtask
 
+    // OFFSET FALL
+    // Host frames 0 and 1 run at a high offset and the packet of frame 2
+    // lowers it. Every frame has 40 lines of 100 clocks, v_sync 1, v_start 2
+    // and a front porch of two lines. Frame 1's panel frame ends about
+    // high_offset lines into host frame 2, long after frame 2 fell due, but
+    // the buffer still holds frame 2's lines, so its panel frame must run to
+    // its end. Each later frame starts when the one before ends, one line
+    // closer to its host frame than the one before, and shows every line as
+    // sent within the 24 slots.
+    task offset_fall_case(string name, int high_offset, int low_offset);
+      int         offset;
+      frame_check checks[$];
+      frame_check check;
+      status_t    status;
+      real        margin;
+      int         test_base = error_base;
+
+      error_base = errors;
+      h_sync = 8;
+      h_start = 40;
+      v_sync_lines = 1;
+      v_back_lines = 1;
+      v_front_lines = 2;
+      host_period = exact_host_period();
+      timing_check = 1'b0;
+      reset_in_traffic();
+      tagged_lines = 0;
+      host_line_times.delete();
+      host_line_starts.delete();
+      panel_line_starts.delete();
+      h_total = 100;
+      host_tagged_frame(40, 32, make_packet(32, high_offset, 192));
+
+      timing_check = 1'b1;
+      for (int f = 1; f <= 5; f++) begin
+        offset = f < 2 ? high_offset : low_offset;
+        check = expect_tagged($sformatf("%s frame %0d", name, f), 32, tagged_lines, 40, 40);
+        check.line_total = h_total;
+        check.vsync_total = v_sync_lines * h_total;
+        check.host_line0 = host_line_starts.size();
+        checks.push_back(check);
+        host_tagged_frame(40, 32, make_packet(32, offset, 192));
+        check.host_start = host_vsync_time;
+      end
+      host_until_panel_done();
+      tagged_summary(name, checks, 1'b1);
+
+      // Frames 2 to 5 are timed at the new offset
+      frame_timing(name, checks, low_offset, v_sync_lines + v_back_lines, 1);
+
+      // Start, lines and lag of every frame
+      // The start is counted in host lines from the frame's host_vsync rise.
+      // Only frame 1 is held to the lag of offset + 1 to offset + 2 lines,
+      // because the frames after the fall start behind their due.
+      margin = START_LATENCY * core_period / (h_total * host_period);
+      foreach (checks[i]) begin
+        offset = i == 0 ? high_offset : low_offset;
+        if (checks[i].panel_start > 0.0) begin
+          $display("%s: frame %0d starts %0.2f host lines after its host_vsync, %0d of 40 lines as sent, %0d black, lag %0.2f to %0.2f host lines",
+                   name, i + 1, (checks[i].panel_start - checks[i].host_start) / (h_total * host_period),
+                   checks[i].exact_lines, checks[i].black_lines, checks[i].lag_lowest, checks[i].lag_highest);
+        end
+        expect_equal($sformatf("lines of %s shown as sent", checks[i].image.name), checks[i].exact_lines, 40);
+        if (checks[i].exact_lines != 0 && checks[i].lag_lowest < offset + 1) begin
+          fail($sformatf("%s: lines of %s shown %0.2f to %0.2f host lines after the host sent them, expected at least %0d",
+                         name, checks[i].image.name, checks[i].lag_lowest, checks[i].lag_highest, offset + 1));
+        end
+        if (i == 0 && checks[i].exact_lines != 0 && checks[i].lag_highest > offset + 2 + margin) begin
+          fail($sformatf("%s: lines of %s shown %0.2f to %0.2f host lines after the host sent them, expected %0d to %0d",
+                         name, checks[i].image.name, checks[i].lag_lowest, checks[i].lag_highest, offset + 1, offset + 2));
+        end
+      end
+
+      read_status(status);
+      $display("%s: overflow %0d, underflow %0d", name, status.overflow, status.underflow);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+      expect_config(status, 32, low_offset, 192);
+      error_base = test_base;
+    endtask
+
+    task test_offset_fall();
+      offset_fall_case("offset_fall A", 20, 1);
+      offset_fall_case("offset_fall B", 12, 4);
+    endtask
+
     task run_test(string name);
       case (name)
         "workload":       test_workload();
@@ -3887,6 +3930,7 @@ module fbc_chip_tb;
         "load_at_line_end": test_load_at_line_end();
         "line_drop":        test_line_drop();
         "line_drop_below":  test_line_drop_below();
+        "offset_fall":      test_offset_fall();
         default:          fail($sformatf("unknown test %s", name));
       endcase
     endtask
