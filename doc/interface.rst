@@ -493,7 +493,7 @@ the rising edge of panel_hsync and from line 0 at the start of a panel frame.
 
 A panel frame ends one line after its last active line, so it has
 v_start + v_active + 1 lines, or fewer when its host frame has fewer lines
-than v_active or when the frame started late (see below). Between frames the panel sends blank lines of
+than v_active or when the frame ends early after an overflow (see below). Between frames the panel sends blank lines of
 h_total clocks, or of the host's shorter length after a drop (see below),
 with panel_hsync only.
 
@@ -522,16 +522,27 @@ thus shows each line offset + 1 to offset + 2 lines after the host sent it,
 whatever the vertical blanking and whether the line length rises or falls
 between frames, so even at offset 20 a line leaves its slot before the host
 needs the slot again. The lines left of a frame after a drop go out sooner,
-less than offset + 1 lines behind. The bound needs the new line length to be
-at least h_start + width + 16 of the frame before (F). Below that, those
+less than offset + 1 lines behind. The bound needs an offset that does not
+drop and a new line length of at least h_start + width + 16 of the frame
+before (F). Below that, those
 lines last F clocks, the next frame can start up to (offset + 2) F / L lines
 after its line 0 at a new length of L, and beyond the buffer its lines are
-dropped as overflows. A panel frame that starts two host line starts or more
-after it fell due ends at the first line end after the next frame falls due,
-and its lines not yet sent are dropped. Only the first frame of the new
-timing can thus lose lines, and every later frame is shown whole with the
-lag of offset + 1 to offset + 2 lines. The panel's vertical blanking absorbs the drift between host_pclk
-and core_clk/2.
+dropped as overflows.
+
+A panel frame that starts after its due, because the frame before it was
+still going out, shows every line that the buffer holds, and the next frame
+starts when it ends. After a drop of the offset from O, the first frame at
+the new offset starts about O + 2 - v_front lines after its line 0, and
+after a drop of the line length below F the first frame of the new timing
+starts up to (offset + 2) F / L lines after it. The lag then falls by v_front - 1 lines
+a frame, one line at the legal front porch of two, until each frame starts
+on its due again, offset + 1 to offset + 2 lines behind the host. A panel
+frame whose host frame has lost a line as an overflow instead ends at the
+first line end after the next frame falls due, and its lines not yet sent
+are dropped, those that the buffer holds included. Only the first frame of
+the new timing can thus lose lines, and every later frame is shown whole.
+The panel's vertical blanking absorbs the drift between host_pclk and
+core_clk/2.
 
 When v_start is more than offset, the panel frame starts before the host
 frame's first pixel. Its lines then last the host's line length as the core
@@ -580,8 +591,9 @@ written at all, so its slot is left empty. A slot that holds another line
 (the line a buffer later, after an overflow) or a panel line that its host
 frame does not have leaves every slot as it is. A change of slot state takes effect in the cycle after the
 write or read that causes it, so a line start in the same cycle sees the old
-state. Overflow and underflow are the two cases in which a line is lost, and
-their outcomes are given under Requests that meet.
+state. A line is lost only by an overflow, by an underflow, or by the end
+of a panel frame whose host frame has lost a line as an overflow. The
+outcomes are given under Requests that meet.
 
 Resets
 ------
@@ -979,13 +991,15 @@ resource, or states that their order is free.
        the previous frame. The skipped frame's slots are emptied at the new
        frame's first pixel, when the new record replaces the old one. Later
        frames are shown normally.
-   * - A frame falling due while the panel sends a frame that started
-       two host line starts or more after its own due
+   * - A frame falling due while the panel sends a frame whose host frame
+       has lost a line as an overflow
      - The running frame ends at the first line end and the new frame
        starts there. The lines of the running frame not yet sent are
-       dropped, their slots are emptied, and no flag is set. This happens
-       after a drop of the line length below the old frame's
-       h_start + width + 16, and with the host faster than its legal rate.
+       dropped, those that the buffer holds included, and their slots are
+       emptied. No flag is set for them beyond the ``overflow`` of the line
+       that the host dropped. This happens after a large drop of both the
+       line length and the width at a large offset, and with the host
+       faster than its legal rate.
    * - A host word while the FIFO is full
      - The word is dropped and ``fifo_overflow`` is set. A line start or
        frame start that the word carries is lost with it, so the rest of

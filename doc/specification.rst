@@ -357,11 +357,15 @@ left by a shorter previous frame never drop the new frame's lines.
 After a drop of the line length below h_start + width + 16 of the frame
 before, the first frame of the new timing can start more than the buffer
 behind its host frame, and its lines beyond the buffer are dropped as
-overflows. That frame is late and ends at the next frame's due (see Panel
-interface and timing). Its lines not yet read stay in their slots until the
+overflows. Once one of its lines has been dropped, the frame ends at the
+next frame's due (see Panel interface and timing). Its lines not yet read,
+those still held complete in their slots included, stay there until the
 next frame's start empties them with the slots of every earlier frame, and
-no flag is set for them. Every later frame finds its slots free and is shown
-whole.
+no flag is set for them beyond that ``overflow``. Every later frame finds its
+slots free and is shown whole. The line buffer marks the host frame being
+written when a line of it is dropped, and the panel frame of that host frame
+takes the mark at its take, or as the drop happens while the panel shows
+that frame. A later host frame's drops do not reach it.
 
 The host side counts each frame's picture lines and holds the count from the
 next host_vsync rise for a frame. The core loads it with the line 0 toggle of
@@ -408,7 +412,7 @@ h_sync clocks, and panel_de is high for ``width`` clocks from clock h_start. A
 panel frame starts with panel_vsync high for v_sync lines, sends v_active
 lines from line v_start on, or fewer when its host frame turns out shorter
 (see Line buffer), and ends one line after its last active line, or
-earlier when it started late (see below). A line ends
+earlier after an overflow of its lines (see below). A line ends
 at the first clock at or past h_total - 1, so a shorter line length loaded
 during a line still ends it.
 Between frames the generator keeps sending blank lines with panel_hsync.
@@ -451,15 +455,23 @@ clocks and the next frame can start up to (offset + 2) F / L lines after its
 line 0, so a large drop of both the line length and the width at a large
 offset can drop its lines as overflows.
 
-A frame that starts two host line starts or more after it fell due is late,
-and it ends at the first line end after the next frame falls due. Its lines
-not yet sent are dropped with its slots at the next frame's start, without
-``underflow``. Only the first frame of the new timing can therefore lose
-lines, and the next frame starts on its due, offset + 1 to offset + 2 lines
-behind the host. On legal timing without such a drop every frame starts
-within one host line of its due, and a frame that starts one line late still
-ends before the next due, since the front porch of two lines leaves a line to
-spare, so the rule changes nothing there.
+A frame that starts after its due, because the frame before it was still
+going out, runs to its end, and the next frame starts there. A panel frame
+lasts v_start + v_active + 1 lines against the host frame's
+v_start + v_active + v_front, so each frame that starts late gains
+v_front - 1 lines on the host, one line at the legal front porch of two,
+until the frames start on their due again. After a drop of the offset from O,
+the first frame at the new offset starts about O + 2 - v_front lines after
+its line 0, within the buffer. After a drop of the line length below F the
+first frame of the new timing starts up to (offset + 2) F / L lines after its
+line 0. Where that is beyond the buffer and the host drops one of its lines as an
+overflow, the frame ends at the first line end after the next frame falls
+due, so its lag does not reach the frames after it. Its lines not yet sent
+are dropped with its slots at the next frame's start, those held complete
+included, without ``underflow``. Only the first frame of the new timing can
+therefore lose lines. The frame after a cut starts on its due, offset + 1 to
+offset + 2 lines behind the host, and the frames after one that ran to its
+end start within the lag that falls frame by frame.
 
 At offset 20 the panel therefore reads a line within 23 host lines of its
 start, with the drift of a 4,095-line frame (0.82 lines at 200 ppm)
