@@ -89,7 +89,7 @@
       "+test=tap",
       "+test=mbist",
       "+test=stall",
-      "+test=vertical_porch,short_frames,frame_lines,line_timing,short_after_long,sof_start,long_porch,early_hsync,closing_vsync,load_at_line_end,offset_fall"
+      "+test=vertical_porch,short_frames,frame_lines,line_timing,short_after_long,sof_start,long_porch,early_hsync,closing_vsync,load_at_line_end,offset_fall,random_timing"
     ]
   },
   "spec": "doc/specification.rst",

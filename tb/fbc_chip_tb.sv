@@ -20,6 +20,7 @@ module fbc_chip_tb;
   localparam int          SOF_HSYNC_HIGH = 77;      // after a line end with the first word
   localparam int          VSYNC_CYCLE    = 6;       // host cycle of the host_vsync edges in closing_vsync
   localparam int          LOAD_HSYNC     = 76;      // core cycles from a first pixel to the panel_hsync rise that follows a line end at its record load
+  localparam int          TIMING_SEED    = 2;       // seed of random_timing, +seed= overrides it
 
   // PINS
   // Logic that reads a variable written only from a class method is not
@@ -540,10 +541,11 @@ module fbc_chip_tb;
   // one end, so the bench keeps the least and the most figure that the core
   // can have.
   function automatic void measure_host_line();
-    longint core_ps = longint'(exact_host_period() * 500.0);
-    longint before_line;
-    longint last_line;
-    longint two_lines;
+    longint     core_ps = longint'(exact_host_period() * 500.0);
+    longint     before_line;
+    longint     last_line;
+    longint     two_lines;
+    frame_check frame = current_frame;
 
     measure_starts.push_back($realtime);
     if (measure_starts.size() > 3) begin
@@ -566,12 +568,18 @@ module fbc_chip_tb;
       two_lines = line_cycles(measure_starts[0], measure_starts[2], core_ps, 1);
       measure_most = sure_starts >= 3 ? measure_figure(before_line, last_line, two_lines) : 0;
     end
-    if (current_frame != null && host_measure != 0
-        && (current_frame.lowest_measure == 0 || host_measure < current_frame.lowest_measure)) begin
-      current_frame.lowest_measure = host_measure;
+
+    // A measure that comes after DE has fallen in a frame's last active line
+    // still counts for that frame, because the line is checked at the next
+    // panel_hsync rise although the monitor has already closed the frame.
+    if (frame == null && line_had_de) begin
+      frame = de_frame;
     end
-    if (current_frame != null && current_frame.line_bound != 0 && measure_most != 0) begin
-      bound_lines(current_frame, measure_most);
+    if (frame != null && host_measure != 0 && (frame.lowest_measure == 0 || host_measure < frame.lowest_measure)) begin
+      frame.lowest_measure = host_measure;
+    end
+    if (frame != null && frame.line_bound != 0 && measure_most != 0) begin
+      bound_lines(frame, measure_most);
     end
   endfunction
 
@@ -1014,6 +1022,17 @@ module fbc_chip_tb;
   image_t stall_out;
   image_t bright_in;
   image_t bright_out;
+
+  // RANDOM DRAWS
+  // A linear congruential generator of the bench's own, so that a seed gives
+  // the same frames on every simulator. Its low bits are weak, so a draw
+  // takes the upper 24.
+  int unsigned draw_state = 0;
+
+  function automatic int draw(int low, int high);
+    draw_state = draw_state * 32'd1664525 + 32'd1013904223;
+    return low + int'((draw_state >> 8) % (high - low + 1));
+  endfunction
 
   // SEQUENCES AND TESTS
   class bench_runner;
@@ -3899,6 +3918,113 @@ module fbc_chip_tb;
       offset_fall_case("offset_fall B", 12, 4);
     endtask
 
+    // RANDOM TIMING
+    // Each host frame draws its offset (1 to 20), width (16 to 256 in steps
+    // of 16) and line length. The line length never falls below h_start + width + 16 of
+    // either the frame or the frame before, and a quarter of the frames sit
+    // on that floor. Height and vertical timing are drawn once per case, and
+    // every frame carries a packet. Every line of every frame after the first
+    // must be shown as sent, without overflow or underflow and within the 24
+    // slots. After a drop of the offset the frames start late and the lag
+    // falls frame by frame, so it is not held to offset + 1 to offset + 2.
+    task random_timing_case(string name, int frames, int front_lines);
+      int         offsets[$];
+      int         widths[$];
+      int         totals[$];
+      int         height;
+      int         floor_clocks;
+      int         offset_drops = 0;
+      int         offset_rises = 0;
+      int         total_drops = 0;
+      int         total_rises = 0;
+      frame_check checks[$];
+      frame_check check;
+      status_t    status;
+      int         test_base = error_base;
+
+      error_base = errors;
+      h_sync = 8;
+      h_start = 40;
+      v_sync_lines = draw(1, 2);
+      v_back_lines = draw(1, 8);
+      v_front_lines = front_lines;
+      height = draw(24, 40);
+      host_period = exact_host_period();
+      $display("%s: %0d frames of %0d lines, v_sync %0d, v_back %0d, v_front %0d", name, frames, height,
+               v_sync_lines, v_back_lines, v_front_lines);
+
+      // Frame parameters
+      for (int f = 0; f < frames; f++) begin
+        offsets.push_back(draw(1, 20));
+        widths.push_back(16 * draw(1, 16));
+        floor_clocks = h_start + widths[f] + 16;
+        if (f != 0 && h_start + widths[f - 1] + 16 > floor_clocks) begin
+          floor_clocks = h_start + widths[f - 1] + 16;
+        end
+        totals.push_back(draw(0, 3) == 0 ? floor_clocks : floor_clocks + draw(1, 160));
+        if (f != 0) begin
+          offset_drops += offsets[f] < offsets[f - 1];
+          offset_rises += offsets[f] > offsets[f - 1];
+          total_drops += totals[f] < totals[f - 1];
+          total_rises += totals[f] > totals[f - 1];
+        end
+        $display("%s: frame %0d offset %0d, width %0d, h_total %0d", name, f, offsets[f], widths[f], totals[f]);
+      end
+      $display("%s: %0d drops and %0d rises of the offset, %0d drops and %0d rises of h_total", name,
+               offset_drops, offset_rises, total_drops, total_rises);
+
+      timing_check = 1'b0;
+      reset_in_traffic();
+      tagged_lines = 0;
+      host_line_times.delete();
+      host_line_starts.delete();
+      panel_line_starts.delete();
+      h_total = totals[0];
+      host_tagged_frame(height, widths[0], make_packet(widths[0], offsets[0], 192));
+
+      timing_check = 1'b1;
+      for (int f = 1; f < frames; f++) begin
+        check = expect_tagged($sformatf("%s frame %0d", name, f), widths[f], tagged_lines, height, height);
+        check.line_total = totals[f];
+        check.vsync_total = totals[f] == totals[f - 1] ? v_sync_lines * totals[f] : -1;
+        check.host_line0 = host_line_starts.size();
+        checks.push_back(check);
+        h_total = totals[f];
+        host_tagged_frame(height, widths[f], make_packet(widths[f], offsets[f], 192));
+        check.host_start = host_vsync_time;
+      end
+      host_until_panel_done();
+      tagged_summary(name, checks, 1'b1);
+
+      // Start, lines and lag of every frame
+      // The start is counted in host lines of the frame's own length from its
+      // host_vsync rise.
+      foreach (checks[i]) begin
+        if (checks[i].panel_start > 0.0) begin
+          $display("%s: frame %0d starts %0.2f host lines after its host_vsync, %0d of %0d lines as sent, %0d black, lag %0.2f to %0.2f host lines",
+                   name, i + 1, (checks[i].panel_start - checks[i].host_start) / (checks[i].line_total * host_period),
+                   checks[i].exact_lines, height, checks[i].black_lines, checks[i].lag_lowest, checks[i].lag_highest);
+        end
+        expect_equal($sformatf("lines of %s shown as sent", checks[i].image.name), checks[i].exact_lines, height);
+      end
+
+      read_status(status);
+      $display("%s: overflow %0d, underflow %0d", name, status.overflow, status.underflow);
+      expect_sticky(status, 0, 0, 0, 0, 0, 0);
+      expect_config(status, widths[frames - 1], offsets[frames - 1], 192);
+      error_base = test_base;
+    endtask
+
+    task test_random_timing();
+      int unsigned seed = TIMING_SEED;
+
+      void'($value$plusargs("seed=%d", seed));
+      $display("random_timing: seed %0d", seed);
+      draw_state = seed;
+      random_timing_case("random_timing A", 10, 2);
+      random_timing_case("random_timing B", 10, 3);
+    endtask
+
     task run_test(string name);
       case (name)
         "workload":       test_workload();
@@ -3931,6 +4057,7 @@ module fbc_chip_tb;
         "line_drop":        test_line_drop();
         "line_drop_below":  test_line_drop_below();
         "offset_fall":      test_offset_fall();
+        "random_timing":    test_random_timing();
         default:          fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -3966,6 +4093,7 @@ module fbc_chip_tb;
           "sof_start":          limit_us += 2000.0;
           "long_porch":         limit_us += 5000.0;
           "line_drop_below":    limit_us += 10000.0;
+          "random_timing":      limit_us += 8000.0;
           default:              limit_us += 4000.0;
         endcase
       end
