@@ -591,9 +591,10 @@ written at all, so its slot is left empty. A slot that holds another line
 (the line a buffer later, after an overflow) or a panel line that its host
 frame does not have leaves every slot as it is. A change of slot state takes effect in the cycle after the
 write or read that causes it, so a line start in the same cycle sees the old
-state. A line is lost only by an overflow, by an underflow, or by the end
-of a panel frame whose host frame has lost a line as an overflow. The
-outcomes are given under Requests that meet.
+state. A line of a shown frame within its record's v_active is lost only
+by an overflow, by an underflow, or by the end of a panel frame whose host
+frame has lost a line as an overflow. The outcomes are given under Requests
+that meet.
 
 Resets
 ------

@@ -14,9 +14,9 @@ PANEL := $(RTL)/fbc_panel_tx.sv
 VERILATOR := verilator
 SIM_FLAGS := --binary --timing --assert -j 4 --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 
-.PHONY: all lint elaborate line_buffer line_buffer_sof_count line_buffer_first_lines line_buffer_last_line broken panel panel_follow panel_broken core icarus clean
+.PHONY: all lint elaborate line_buffer line_buffer_sof_count line_buffer_first_lines line_buffer_last_line line_buffer_late_rule broken panel panel_follow panel_broken core icarus clean
 
-all: lint elaborate line_buffer line_buffer_sof_count line_buffer_first_lines line_buffer_last_line broken panel panel_follow panel_broken core icarus
+all: lint elaborate line_buffer line_buffer_sof_count line_buffer_first_lines line_buffer_last_line line_buffer_late_rule broken panel panel_follow panel_broken core icarus
 
 lint:
 	$(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL --top-module fbc_core \
@@ -58,6 +58,8 @@ line_buffer:
 	grep -q "^PASS" $(BUILD)/line_buffer_sof_take.log
 	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=missing_sof | tee $(BUILD)/line_buffer_missing_sof.log
 	grep -q "^PASS" $(BUILD)/line_buffer_missing_sof.log
+	$(BUILD)/line_buffer/Vtb_fbc_line_buffer +test=late_mark | tee $(BUILD)/line_buffer_late_mark.log
+	grep -q "^PASS" $(BUILD)/line_buffer_late_mark.log
 
 # The line buffer of commit 5177082 learns a frame's line count only at the
 # next frame's first word and has no port for it before then. It must fail the
@@ -66,7 +68,7 @@ line_buffer:
 line_buffer_sof_count:
 	mkdir -p $(BUILD)/sof_count_rtl
 	git -C $(ROOT) show 5177082:rtl/fbc_line_buffer.sv > $(BUILD)/sof_count_rtl/fbc_line_buffer.sv
-	$(VERILATOR) $(SIM_FLAGS) -DCOUNT_FROM_SOF -DWITHOUT_BUSY_NEXT --Mdir $(BUILD)/sof_count --top-module tb_fbc_line_buffer \
+	$(VERILATOR) $(SIM_FLAGS) -DCOUNT_FROM_SOF -DWITHOUT_BUSY_NEXT -DWITHOUT_FRAME_LATE --Mdir $(BUILD)/sof_count --top-module tb_fbc_line_buffer \
 	  tb_fbc_line_buffer.sv $(BUILD)/sof_count_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
 	! $(BUILD)/sof_count/Vtb_fbc_line_buffer +test=missing_sof > $(BUILD)/sof_count_missing_sof.log 2>&1
 	grep -q "line 0 of the next frame not written" $(BUILD)/sof_count_missing_sof.log
@@ -76,7 +78,7 @@ line_buffer_sof_count:
 line_buffer_first_lines:
 	mkdir -p $(BUILD)/first_lines_rtl
 	git -C $(ROOT) show e7b41a8^:rtl/fbc_line_buffer.sv > $(BUILD)/first_lines_rtl/fbc_line_buffer.sv
-	$(VERILATOR) $(SIM_FLAGS) -DWITHOUT_BUSY_NEXT --Mdir $(BUILD)/first_lines --top-module tb_fbc_line_buffer \
+	$(VERILATOR) $(SIM_FLAGS) -DWITHOUT_BUSY_NEXT -DWITHOUT_FRAME_LATE --Mdir $(BUILD)/first_lines --top-module tb_fbc_line_buffer \
 	  tb_fbc_line_buffer.sv $(BUILD)/first_lines_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
 	! $(BUILD)/first_lines/Vtb_fbc_line_buffer +test=line_length > $(BUILD)/first_lines_line_length.log 2>&1
 	grep -q "host_h_total [0-9]* at the first line start after reset" $(BUILD)/first_lines_line_length.log
@@ -86,10 +88,21 @@ line_buffer_first_lines:
 line_buffer_last_line:
 	mkdir -p $(BUILD)/last_line_rtl
 	git -C $(ROOT) show eb71186^:rtl/fbc_line_buffer.sv > $(BUILD)/last_line_rtl/fbc_line_buffer.sv
-	$(VERILATOR) $(SIM_FLAGS) -DWITHOUT_BUSY_NEXT --Mdir $(BUILD)/last_line --top-module tb_fbc_line_buffer \
+	$(VERILATOR) $(SIM_FLAGS) -DWITHOUT_BUSY_NEXT -DWITHOUT_FRAME_LATE --Mdir $(BUILD)/last_line --top-module tb_fbc_line_buffer \
 	  tb_fbc_line_buffer.sv $(BUILD)/last_line_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
 	! $(BUILD)/last_line/Vtb_fbc_line_buffer +test=line_length > $(BUILD)/last_line_line_length.log 2>&1
 	grep -q "host_h_total 250 at the first start after a line of 100 clocks" $(BUILD)/last_line_line_length.log
+
+# The line buffer of commit 0f9e768 marks a frame late when the panel takes it
+# two host line starts or more after its due, so it must fail the late take of
+# a frame whose lines the buffer holds.
+line_buffer_late_rule:
+	mkdir -p $(BUILD)/late_rule_rtl
+	git -C $(ROOT) show 0f9e768:rtl/fbc_line_buffer.sv > $(BUILD)/late_rule_rtl/fbc_line_buffer.sv
+	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/late_rule --top-module tb_fbc_line_buffer \
+	  tb_fbc_line_buffer.sv $(BUILD)/late_rule_rtl/fbc_line_buffer.sv $(RTL)/fbc_sram.sv $(RTL)/fbc_mbist.sv $(RTL)/fbc_sync.sv $(SRAM)
+	! $(BUILD)/late_rule/Vtb_fbc_line_buffer +test=late_mark > $(BUILD)/late_rule_late_mark.log 2>&1
+	grep -q "frame_late at the take of a frame taken 3 host line starts after its due without an overflow" $(BUILD)/late_rule_late_mark.log
 
 # Each of these runs must fail: a forbidden BIST sequence, busy late against
 # bist_active, a line buffer whose A_BIST_EN register follows bist_active
@@ -211,7 +224,7 @@ panel:
 panel_follow:
 	mkdir -p $(BUILD)/follow_rtl
 	git -C $(ROOT) show e7b41a8^:rtl/fbc_panel_tx.sv > $(BUILD)/follow_rtl/fbc_panel_tx.sv
-	$(VERILATOR) $(SIM_FLAGS) --Mdir $(BUILD)/panel_follow --top-module tb_fbc_panel_tx \
+	$(VERILATOR) $(SIM_FLAGS) -DWITHOUT_FRAME_LATE --Mdir $(BUILD)/panel_follow --top-module tb_fbc_panel_tx \
 	  tb_fbc_panel_tx.sv $(BUILD)/follow_rtl/fbc_panel_tx.sv $(LINE_BUFFER) $(SRAM)
 	! $(BUILD)/panel_follow/Vtb_fbc_panel_tx > $(BUILD)/panel_follow.log 2>&1
 	grep -q "follow: line 4 of 200 clocks, expected 198" $(BUILD)/panel_follow.log
@@ -376,4 +389,4 @@ icarus:
 	grep -q "unknown control output" $(BUILD)/icarus_broken.log
 
 clean:
-	rm -rf $(BUILD)/line_buffer $(BUILD)/sof_count $(BUILD)/sof_count_rtl $(BUILD)/first_lines $(BUILD)/first_lines_rtl $(BUILD)/last_line $(BUILD)/last_line_rtl $(BUILD)/broken $(BUILD)/broken_rtl $(BUILD)/panel $(BUILD)/follow_rtl $(BUILD)/panel_follow $(BUILD)/panel_broken $(BUILD)/core $(BUILD)/core_broken $(BUILD)/icarus $(BUILD)/*.log
+	rm -rf $(BUILD)/line_buffer $(BUILD)/sof_count $(BUILD)/sof_count_rtl $(BUILD)/first_lines $(BUILD)/first_lines_rtl $(BUILD)/last_line $(BUILD)/last_line_rtl $(BUILD)/late_rule $(BUILD)/late_rule_rtl $(BUILD)/broken $(BUILD)/broken_rtl $(BUILD)/panel $(BUILD)/follow_rtl $(BUILD)/panel_follow $(BUILD)/panel_broken $(BUILD)/core $(BUILD)/core_broken $(BUILD)/icarus $(BUILD)/*.log

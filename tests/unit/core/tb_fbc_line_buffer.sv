@@ -32,6 +32,7 @@ module tb_fbc_line_buffer;
   logic         record_load;
   logic [11:0]  host_h_total;
   logic         frame_done;
+  logic         frame_late;
   logic [10:0]  frame_width;
   logic [11:0]  frame_h_total;
   logic [11:0]  frame_h_sync;
@@ -110,6 +111,9 @@ module tb_fbc_line_buffer;
     .record_load    (record_load),
     .host_h_total   (host_h_total),
     .frame_done     (frame_done),
+`ifndef WITHOUT_FRAME_LATE
+    .frame_late     (frame_late),
+`endif
     .frame_width    (frame_width),
     .frame_h_total  (frame_h_total),
     .frame_h_sync   (frame_h_sync),
@@ -339,6 +343,29 @@ module tb_fbc_line_buffer;
     end
   end
 
+  // FRAME LATE EDGES
+  int          take_cycle = -1;
+  int          line_start_cycle = -1;
+  int          late_rise_cycle = -1;
+  int          late_fall_cycle = -1;
+  logic        late_before = 1'b0;
+
+  always @(posedge clk) begin
+    late_before <= frame_late;
+    if (rst_n && frame_take) begin
+      take_cycle <= cycle;
+    end
+    if (rst_n && word_valid && word_sol) begin
+      line_start_cycle <= cycle;
+    end
+    if (rst_n && frame_late && !late_before) begin
+      late_rise_cycle <= cycle;
+    end
+    if (rst_n && !frame_late && late_before) begin
+      late_fall_cycle <= cycle;
+    end
+  end
+
   // KNOWN CONTROLS
   // Meaningful in a four-state simulator: from two cycles after the first
   // reset on, no control output or macro enable may be unknown. The XOR
@@ -349,7 +376,7 @@ module tb_fbc_line_buffer;
   always @(posedge clk) begin
     if (rst_n && known_from == 0) known_from <= cycle + 2;
     if (known_from != 0 && cycle > known_from) begin
-      check((^{frame_ready, frame_early, record_load, host_h_total, frame_done, line_grant, fetch_valid, overflow, underflow, bist_fail,
+      check((^{frame_ready, frame_early, record_load, host_h_total, frame_done, frame_late, line_grant, fetch_valid, overflow, underflow, bist_fail,
                u_line_buffer.launch_men, u_line_buffer.launch_wen, u_line_buffer.launch_ren,
                u_line_buffer.launch_bist_men, u_line_buffer.launch_bist_en}) !== 1'bx,
             "unknown control output");
@@ -988,6 +1015,86 @@ module tb_fbc_line_buffer;
       read_line(20);
       read_line(21);
       check(!overflow && u_line_buffer.slot_full == '0, "slots left full");
+    end
+
+    if (test_name == "late_mark") begin
+      // A frame taken three host line starts after its due, with every line
+      // of its host frame in the buffer, is not marked late
+      tim_v_active = 12'd100;
+      host_start(1'b1);
+      host_start(1'b0);
+      write_line(10, 1'b1);
+      host_start(1'b0);
+      write_line(11, 1'b0);
+      host_lines_before_due(3, 3);
+      write_line(12, 1'b0);
+      host_start(1'b0);
+      check(frame_ready && !frame_early, "frame not due at host line offset + 1");
+      for (int line = 13; line <= 15; line++) begin
+        write_line(line, 1'b0);
+        host_start(1'b0);
+      end
+      take_frame();
+      check(!frame_late,
+            "frame_late at the take of a frame taken 3 host line starts after its due without an overflow");
+      for (int line = 10; line <= 15; line++) read_line(line);
+      write_line(16, 1'b0);
+      read_line(16);
+      check(!overflow, "overflow from a frame that the buffer holds");
+      check(late_rise_cycle < 0,
+            $sformatf("frame_late rose in cycle %0d during a frame taken late without an overflow", late_rise_cycle));
+
+      // Line 24 of the next host frame finds its slot full while the panel
+      // still shows the first frame, which stays unmarked. The take of the
+      // next frame's record marks it from the following cycle.
+      write_line(100, 1'b1);
+      for (int line = 1; line < 24; line++) write_line(100 + line, 1'b0);
+      check(!overflow, "overflow before the buffer was full");
+      write_line(124, 1'b0);
+      check(overflow, "overflow not set");
+      step(10);
+      check(!frame_late && late_rise_cycle < 0, "frame_late set by a drop in a later host frame than the panel's");
+      take_frame();
+      step();
+      check(frame_late && late_rise_cycle == take_cycle + 1,
+            $sformatf("frame_late rose in cycle %0d after the take in cycle %0d of a frame that lost a line before it",
+                      late_rise_cycle, take_cycle));
+      for (int line = 0; line < 24; line++) read_line(100 + line);
+      check(frame_late && late_fall_cycle < 0, "frame_late fell during a frame that lost a line");
+
+      // The mark holds across the next frame's first word and is reloaded at
+      // its take. A drop in that frame while the panel shows it marks it in
+      // the cycle after the dropped line's start.
+      write_line(200, 1'b1);
+      check(frame_late && late_fall_cycle < 0, "frame_late fell at the next frame's first word");
+      take_frame();
+      step();
+      check(!frame_late && late_fall_cycle == take_cycle + 1,
+            $sformatf("frame_late fell in cycle %0d after the take in cycle %0d of a frame without a drop",
+                      late_fall_cycle, take_cycle));
+      for (int line = 1; line < 24; line++) write_line(200 + line, 1'b0);
+      check(!frame_late, "frame_late before the panel's frame lost a line");
+      write_line(224, 1'b0);
+      check(frame_late && late_rise_cycle == line_start_cycle + 1,
+            $sformatf("frame_late rose in cycle %0d after a drop at the line start in cycle %0d of the panel's frame",
+                      late_rise_cycle, line_start_cycle));
+      for (int line = 0; line < 24; line++) read_line(200 + line);
+
+      // A line of the newest host frame dropped in the cycle of its record's
+      // take marks the frame taken
+      write_line(300, 1'b1);
+      take_frame();
+      read_line(300);
+      check(!frame_late, "frame_late at the take of a frame without a drop");
+      write_line(400, 1'b1);
+      for (int line = 1; line < 24; line++) write_line(400 + line, 1'b0);
+      check(!frame_late, "frame_late before the next frame lost a line");
+      write_line(424, 1'b0, 1'b1);
+      check(frame_late && take_cycle == line_start_cycle && late_rise_cycle == take_cycle + 1,
+            $sformatf("frame_late rose in cycle %0d after a take and a drop at the line start in cycle %0d",
+                      late_rise_cycle, take_cycle));
+      for (int line = 0; line < 24; line++) read_line(400 + line);
+      check(!underflow, "underflow without a missing line");
     end
 
     if (test_name == "all") begin

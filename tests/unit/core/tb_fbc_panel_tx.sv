@@ -182,7 +182,9 @@ module tb_fbc_panel_tx;
     .record_load    (record_load),
     .host_h_total   (host_h_total),
     .frame_done     (frame_done),
+`ifndef WITHOUT_FRAME_LATE
     .frame_late     (frame_late),
+`endif
     .frame_width    (frame_width),
     .frame_h_total  (frame_h_total),
     .frame_h_sync   (frame_h_sync),
@@ -760,7 +762,9 @@ module tb_fbc_panel_tx;
     .record_load    (1'b0),
     .host_h_total   (follow_h_total),
     .frame_done     (1'b0),
+`ifndef WITHOUT_FRAME_LATE
     .frame_late     (1'b0),
+`endif
     .frame_width    (11'd32),
     .frame_h_total  (12'd200),
     .frame_h_sync   (12'd8),
