@@ -578,6 +578,15 @@ utilization is the cells' share of the core outside the macros.
      - 540 before repair, 678 after
      - 0 router markers, 1 antenna net after detailed routing, 0 after the ECO; DRC and LVS clean; strict antenna check without a result on the final GDS (ended with its session); 18 items at 200.7 to 218.9 on the routed database's GDS
      - 57.5% (own check)
+   * - rel47
+     - b70219f (RTL of 1f5c64d), empty build folder, 12 threads
+     - detailed route, stopped after 192 minutes in its third pass
+     - -0.402 slow at global route
+     - -23.809 at global route
+     - +0.164 slow, -0.201 fast at global route
+     - 262 before repair, 268 after, 44 congestion items at the north edge of g_macro[5]
+     - 3 shorts after the first pass, 5 after the second, all with the supply straps on Metal5 and TopMetal1 at the north edge of g_macro[5]
+     - not measured
 
 Records:
 
@@ -622,6 +631,8 @@ Records:
   access block and their tests.
 - ``line-drop-below.rst``: the late-frame rule after a drop of width and
   line length below the old frame's floor, its tests, and build rel42.
+- ``late-frame-cut.rst``: the late mark that follows only a drop of the host
+  frame's own line, its tests, and build rel47.
 - ``antenna.rst``: the kit's antenna rule measured on the GDS with the
   macros' insides, the diodes beside every SRAM signal pin and every gate on
   an SRAM output, the strict antenna check, and build rel39.

@@ -86,3 +86,67 @@ drop while the frame is shown, a drop in the take cycle included.
 ``make line_buffer_late_rule`` requires it to fail on 0f9e768's line buffer
 (``frame_late at the take of a frame taken 3 host line starts after its due
 without an overflow``).
+
+The signoff items of the bench (17 of 17 runs), coverage (lines 99.14%,
+branches 98.71%) and mutants (100% and 100% caught) pass on bb8f90f
+(``signoff run signoff/fbc_chip.toml --only lock,design,bench,coverage,mutants``,
+53.8 s of RTL simulation), and so does ``.ci/run`` at 3fe27a8. The unit
+benches of tests/unit/core pass on d72e493 (``make all``), where the panel's
+follow bench builds again against e7b41a8^'s panel, which has no frame_late.
+
+Layout rel47
+------------
+
+Rel47 is ``make views NUM_CORES=12`` of b70219f (the RTL of 1f5c64d) from
+an empty build folder. Besides the RTL it carries one flow change: a
+register takes a late-capture delay cell only while its clock arrives at
+most 0.15 ns after its clock's mean at the slow corner, aimed at rel42's
+capture-mode port skew of 0.699 ns. Tried on rel47's clock-tree database
+with every register under a 5 ns margin, the step delayed 3,412 registers
+and held back 726.
+
+.. list-table:: Rel47 by stage
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - synthesis, 104 s
+     - tie cells 2,079 of 4,454 after sharing (detailed placement, 195 s)
+   * - global route, 1,248 s
+     - -3.410 ns before repair, -0.402 ns (TNS -23.809 ns) after it at the
+       slow corner, hold -0.201 ns at the fast one; overflow 262 before
+       repair, 268 after (rel42: 540 and 678)
+   * - detailed route, stopped after 192 minutes
+     - first pass of 64 iterations: 3 shorts left; then 423 diodes on 196
+       nets and a second pass: 5 shorts left; then 14 diodes on 10 nets and
+       a third pass, which ran one thread for 24 minutes in its 50th
+       iteration with 29 violations and was stopped
+
+Every short sits in one spot at the north edge of g_macro[5], between x =
+1,383 um and 1,419 um at y = 1,814 um to 1,824 um:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:VSS net:net6247
+           bbox = (1417.8200, 1815.7400) - (1418.0200, 1817.7400) on Layer Metal5
+   violation type: Short
+           srcs: net:_08713_ net:VDD
+           bbox = (1411.5800, 1819.7400) - (1411.7800, 1821.7400) on Layer Metal5
+   violation type: Short
+           srcs: net:net8533 net:net12906
+           bbox = (1417.7800, 1814.0000) - (1419.4200, 1823.6200) on Layer TopMetal1
+
+There the grid runs horizontal Metal5 straps across the macro (VDD at
+y = 1,803.74 um and 1,819.74 um, VSS at 1,815.74 um) under TopMetal1 stripes
+at x = 1,398 um (VSS) and 1,408 um (VDD). A net that crosses the macro's
+edge vertically on Metal5 must hop the straps on TopMetal1 beside those
+stripes. Of the 259 items of global route's congestion report, 44 lie in
+this spot, each vertical with a capacity of 1 or 2 and one net over it. The
+nets in the shorts are a repair buffer chain (wire6247 to load_slew6248,
+both sg13g2_buf_8) and the output of a nor2_2 (_08713_). Rel42's detailed
+route ended with no marker after 678 overflowed gcells, whose places were
+not kept. So rel47 reached no ECO stage, GDS, sign-off or strict
+antenna check, and the head's RTL has no finished layout. The next layout
+needs global route without overflow over the macro edges, which the flow
+does not yet ask for.

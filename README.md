@@ -11,16 +11,31 @@ in [doc/specification.rst](doc/specification.rst), its ports and registers in
 
 <img src="runs/routed.png" width="320" alt="fbc_chip after routing (supply nets hidden)">
 
-**Head: layout rel42 not signed off.** The head's RTL ends a panel frame
-that started two host line starts or more after its due at the next frame's
-due, so that after a drop of width and line length below h_start + width +
-16 of the frame before only the first frame of the new timing loses lines
-(runs/line-drop-below.rst). Every signal input of an SRAM and every gate
-that an SRAM output drives has an sg13g2_antennanp of its own beside it
-(specification, Floorplan; runs/antenna.rst), and the own check
-`make antenna-strict` measures the kit's antenna rule on the final GDS with
-the metal and gates inside the SRAMs and a diffusion counting only from the
-metal that joins it.
+**Head: no finished layout of its RTL; the last finished layout, rel42,
+is not signed off.** The head's RTL ends a panel frame early, at the next
+frame's due, only once its host frame has lost a line as an overflow, so
+that after a drop of width and line length below h_start + width + 16 of
+the frame before only the first frame of the new timing loses lines, and a
+late frame whose lines the buffer holds runs to its end, so that every line
+is shown after a drop of the offset or of the line length to that floor or
+more (runs/late-frame-cut.rst, runs/line-drop-below.rst). Every signal
+input of an SRAM and every gate that an SRAM output drives has an
+sg13g2_antennanp of its own beside it (specification, Floorplan;
+runs/antenna.rst), and the own check `make antenna-strict` measures the
+kit's antenna rule on the final GDS with the metal and gates inside the
+SRAMs and a diffusion counting only from the metal that joins it.
+
+Build rel47 (`make views NUM_CORES=12` of b70219f, which has the head's RTL,
+from an empty build folder) was the layout of the head's RTL. Its global route ended with 268
+overflowed gcells, 44 of the congestion report's items at the north edge
+of g_macro[5], where the grid's Metal5 straps cross the macro, and its
+detailed route could not clear five shorts with those straps there. It was
+stopped after 192 minutes in its third pass, before the ECO stage
+(runs/late-frame-cut.rst). So the head's
+RTL has no GDS, no sign-off and no strict antenna result, and the figures
+below are those of rel42, the last finished layout, of commit 0f9e768,
+whose RTL ended a frame taken two host line starts or more after its due
+at the next due.
 
 Build rel42 (`make views NUM_CORES=12` of 0f9e768 from an empty build
 folder) routed with no router marker and no antenna net, and its ECO stage
@@ -72,7 +87,7 @@ corner, port skew, slew and capacitance missed and utilization at 52.4%.
 
 ## Targets and results
 
-The figures below come from rel42, the layout of the head
+The figures below come from rel42, the last finished layout, of 0f9e768
 (runs/line-drop-below.rst): `signoff run signoff/fbc_chip.toml --record` on
 its build, which wrote [runs/signoff.csv](runs/signoff.csv), and the own
 checks on the same database, netlist and layout. Release 1.1's figures
@@ -141,7 +156,10 @@ block became a register of its own, for the half-cycle paths from fbc_mbist
 that stopped rel32b's ECO stage (runs/line-drop.rst). In 0f9e768 a panel
 frame taken two host line starts or more after its due came to end at the
 next frame's due, shown by the bench test line_drop_below, which failed
-before the change (runs/line-drop-below.rst).
+before the change (runs/line-drop-below.rst). In 1f5c64d that end came to
+follow only a drop of the frame's own line as an overflow, shown by the
+bench tests offset_fall, line_timing C and random_timing and the unit test
+late_mark, which failed before the change (runs/late-frame-cut.rst).
 
 ## Tools
 
@@ -173,7 +191,9 @@ an empty HOME, beside rel32b's detailed route at 12 threads, and at 9a8b6f0
 15.5 minutes at NUM_CORES=4 in a clean clone with an empty HOME, beside
 rel39's sign-off run and own checks, and at 3492c6d 16.4 minutes at
 NUM_CORES=4 in a clean clone with an empty HOME, beside rel42's global and
-detailed route at 12 threads.
+detailed route at 12 threads, and at 3fe27a8 19.7 minutes at NUM_CORES=3 in
+a clean clone with an empty HOME, beside rel47's detailed route at 12
+threads.
 `.ci/run` installs what it needs and calls it.
 
 ## Sign-off
@@ -228,7 +248,9 @@ Rel42, `make views NUM_CORES=12` of 0f9e768 from an empty build folder, took
 4,053 s in three ECO rounds and the accepting extraction, 536 s of post-ECO,
 258 s of GDS and 298 s of views; then `make handoff-update`,
 `signoff run signoff/fbc_chip.toml --record` (3,495 s, DRC the longest)
-beside the own checks, of which the strict antenna check took over 70 minutes at 4 threads without a result.
+beside the own checks, of which the strict antenna check took over 70 minutes at 4 threads without a result. Rel47, `make views NUM_CORES=12` of b70219f from an empty build folder,
+took 104 s of synthesis, 1,248 s of global route and 192 minutes of detailed
+routing before it was stopped.
 
 The own checks cover what the command does not measure: the scan chain
 definition and test-mode pin map written from the final database, the shift simulation through every chain
@@ -261,7 +283,7 @@ and sign-off's timing is already flat.
 | SDC of each mode as timed | fbc_chip_func.sdc, fbc_chip_bist.sdc, fbc_chip_shift.sdc, fbc_chip_capture.sdc |
 
 `make check-views` reads each back. doc/handoff holds the generated scan
-chain definition, test-mode pin map, BSDL and spare list, and
+chain definition, test-mode pin map, BSDL and spare list (of rel42), and
 [doc/integration.rst](doc/integration.rst) gives the pad ring, clocks,
 resets, power, pin timing, test protocol and MBIST for package, board and
 tester.
@@ -307,12 +329,16 @@ Closed:
   interface, the reference model and the unit benches, with three bench
   tests and a line-buffer unit test that fail on the previous RTL and pass
   on the head (runs/frame-count.rst).
-- The late-frame rule: a panel frame taken two host line starts or more
-  after its due ends at the next frame's due, so that after a drop of width
-  and line length below the old frame's floor only the first frame of the
-  new timing loses lines. It is in the RTL, the specification, the
-  interface and the bench, whose test line_drop_below fails on the previous
-  RTL and passes on the head (runs/line-drop-below.rst).
+- The late-frame rule: a panel frame whose host frame has lost a line as an
+  overflow ends at the next frame's due, so that after a drop of width and
+  line length below the old frame's floor only the first frame of the new
+  timing loses lines (runs/line-drop-below.rst), and a late frame whose
+  lines the buffer holds runs to its end, so that every line is shown after
+  a drop of the offset or of the line length to the floor or more
+  (runs/late-frame-cut.rst). It is in the RTL, the specification, the
+  interface, the bench (line_drop_below, offset_fall, line_timing C and
+  random_timing, each failing on an earlier RTL) and the line buffer's unit
+  bench (late_mark).
 - RTL freeze, with the die for 56% in the specification (Floorplan, Die
   outline), now derived from rel25's routed cells: 2,500 um in the head
   (56.7% on rel27's last ECO database), where rel18 reached 57.4% and rel25
@@ -365,7 +391,14 @@ Closed:
 
 Open:
 
-- Rel42, the layout of the head, is not signed off: its recorded sign-off
+- The head's RTL (1f5c64d) has no finished layout: rel47 (b70219f) stopped in
+  detailed routing with five shorts against the Metal5 and TopMetal1 supply
+  straps at the north edge of g_macro[5], where global route left 44 of its
+  congestion items (runs/late-frame-cut.rst). No GDS, sign-off, own check
+  or strict antenna check of the head's RTL exists, and the late-capture
+  bound of b70219f has not run on a routed layout. The hand-off files in
+  doc/handoff are those of rel42.
+- Rel42, the last finished layout (0f9e768), is not signed off: its recorded sign-off
   run ends in SIGNOFF FAIL on crossings and clocks. The crossing is a
   capture-mode path from u_core.u_mbist.macro_fail_address[5], the tail of
   scan chain 9 in this placement, to boundary-scan cell 9, which the
@@ -377,9 +410,10 @@ Open:
   registers, BIST fail-address registers of g_macro[7], arrive up to
   3.174 ns against a mean of 2.475 ns behind the late-capture delay cells
   that the first ECO round gave their compare paths (-0.741 ns before it).
-  It stands in signoff/pending. The late-capture step does not weigh the
-  capture-mode port skew, and no further layout has run. No `make release`
-  has run on rel42.
+  It stands in signoff/pending. The late-capture step now adds a delay cell
+  only to a register whose clock arrives at most 0.15 ns after its clock's
+  mean at the slow corner (b70219f), which no finished layout has run yet.
+  No `make release` has run on rel42.
 - The strict antenna check (`make antenna-strict`) on rel42's GDS:
   no result on the final GDS, since its run ended with the session; on the routed database's GDS before the ECO, 18 items on the gates of _49140_ (sg13g2_nand3_1, up to 218.9) and fanout5468 (sg13g2_buf_1, 200.7), no macro net. It stands in signoff/pending.
 - Capture mode in the flow's own report of rel42 reads -0.148 ns at the SCE
@@ -399,7 +433,15 @@ Open:
   L, and the first frame of the new timing can start up to (offset + 2) F / L
   lines after its line 0, so a large drop of both width and line length at a
   large offset drops its lines as overflows, and it ends early at the next
-  frame's due. The frames after it are whole (bench test line_drop_below).
+  frame's due. Its lines not yet sent are then lost, those that the buffer
+  holds included (lines 38 and 39 of host frame 2 in line_drop_below A).
+  The frames after it are whole (bench test line_drop_below).
+- After a drop of the offset, or of the line length at a small offset, the
+  frames that follow start when the frame before ends, up to about
+  O + 2 - v_front lines after their line 0 for an old offset O, and their
+  lag falls by v_front - 1 lines a frame (bench tests offset_fall and
+  line_timing C). Every line is shown, but the lag of offset + 1 to
+  offset + 2 lines holds only once it has fallen to it.
 - The core counts a host line in at most 8,191 core cycles, so at h_total
   4,095 with host_pclk more than about 61 ppm slow both counts stop there,
   the two-line mean wraps to zero and the measure reads zero. A frame
