@@ -9,7 +9,7 @@ in [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and the review of the plan in
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/routed.png" width="320" alt="fbc_chip after routing (supply nets hidden)">
+<img src="runs/routed.png" width="320" alt="fbc_chip after routing, run rel42 (supply nets hidden)">
 
 **Head: no finished layout of its RTL; the last finished layout, rel42,
 is not signed off.** The head's RTL ends a panel frame early, at the next
