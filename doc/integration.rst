@@ -10,46 +10,49 @@ memory BIST and the status registers, and the test_mode pin turns 16 host and
 16 panel data pads into scan inputs and outputs.
 
 We keep these notes for the engineers who take the die into a package, onto a
-board and onto a tester. The measured figures come from run rel25, unless
-another run is named. Rel25 is the flow of commit c4ae014 at 8 threads,
-followed by the hand-off files, the sign-off run and the own checks. It took
-its stages up to the ECO rounds unchanged from the build folder of run rel23
-(commit 486fe34), whose inputs to them are the same, and ran every step from
-the post-ECO buffering and spare top-up onwards anew.
+board and onto a tester. The measured figures come from run rel47, the layout
+of the head's RTL, unless another run is named. Rel47 is ``make views
+NUM_CORES=12`` of commit b70219f from an empty build folder, which the hand-off
+files (``make handoff-update``), the sign-off run (``signoff run
+signoff/fbc_chip.toml --record``) and the own checks were to follow. Its RTL is
+that of commit 1f5c64d. Commit b70219f adds one rule to the ECO rounds, under
+which a register takes a late-capture delay cell only while its clock arrives
+at most 0.15 ns after the mean of its clock at the slow corner.
 
-These notes still describe rel25 and give its figures. The head's layout,
-rel39 (runs/antenna.rst), is not signed off; besides the changes below it
-puts an sg13g2_antennanp beside every SRAM signal input and every gate on an
-SRAM output (specification, Floorplan), 2,772 diodes, and its hand-off files
-in doc/handoff are rel39's. The head also differs from rel25 in the panel
-frame timing (see the interface, Panel interface), in a die of 2,500 um with
-the pads at a new pitch, and in the falling-edge clock branch and its
-scan-enable gate. Pad positions and measured figures of the head are not
-given here yet.
+Rel47 is not signed off, and it has no routed layout. Its build was stopped in
+the third pass of detailed routing (runs/late-frame-cut.rst). The router's
+first pass left 3 shorts, and after the antenna repair (423 diodes) the second
+pass left 5, all against the supply straps on Metal5 and TopMetal1 at the north
+edge of g_macro[5]. The third pass, after 14 more diodes, stood at 29
+violations when it was stopped. Rel47 therefore has no final database, GDS,
+final netlist or hand-off views, and neither sign-off nor the own checks ran on
+it.
 
-Rel25 is not signed off. Sign-off ends in SIGNOFF OPEN with one item open:
-the core_clk skew at the port registers in capture mode (1.028 ns at the slow
-corner and 0.760 ns at the typical one, against at most 0.6 ns), which stands
-in signoff/pending. Of the own checks, the utilization check fails at 58.1%, and the shift
-and MBIST simulations on the final netlist pass. Open items gives the figures
-and the thinnest margins. Rel25 has the die, core and pad positions of
-release 1.1 (run rel18, commit 09e2a79). The ports, registers and their
-behaviour are defined in the Vuoksi-FBC interface, and these notes point to
-its sections instead of repeating them.
+The die, the pads, the scan chains and the synthesis counts below are rel47's.
+They come from its synthesis netlist, its floorplan and its placement, which
+the later stages keep. The host delay cells are those of its globally routed
+database. Every other measured figure of rel47 is missing, and each section
+says so. Where a section still gives a figure of run rel25 (commit c4ae014),
+the figure is labelled with that run. Rel25 is an older layout, on a 2,484 um
+die, whose sign-off ended in SIGNOFF OPEN on the core_clk port skew in capture
+mode, so its figures only indicate what a routed rel47 may show.
+
+The ports, registers and their behaviour are defined in the Vuoksi-FBC
+interface, and these notes point to its sections instead of repeating them.
 
 Die and pad ring
 ----------------
 
-The die is 2,484 x 2,484 um, seal ring included, and the core inside the pad
-ring is 1,764.00 x 1,761.48 um with its lower-left corner at (360.00, 362.88)
-(run rel25). Each side has 22 pads at a pitch of 83 um between corner cells of
+The die is 2,500 x 2,500 um, seal ring included, and the core inside the pad
+ring is 1,779.84 x 1,776.60 um with its lower-left corner at (360.00, 362.88)
+(run rel47). Each side has 22 pads at a pitch of 84 um between corner cells of
 180 um, with I/O fillers between them. Each pad carries a 70 x 70 um bond pad
 outside its cell. The bond-pad centres lie 105 um in from the die edge, at
-371 + 83n um along the side for position n. Positions count from the south end
+368 + 84n um along the side for position n. Positions count from the south end
 of the west and east sides and from the west end of the south and north sides,
 in die coordinates with the origin at the south-west corner.
 
-.. list-table:: Pads by position (run rel25, commit c4ae014)
+.. list-table:: Pads by position (run rel47, commit b70219f)
    :header-rows: 1
 
    * - n
@@ -59,19 +62,19 @@ in die coordinates with the origin at the south-west corner.
      - East
      - North
    * - 0
-     - 371
+     - 368
      - host_data[12]
      - host_data[11]
      - panel_data[12]
      - jtag_trst_n
    * - 1
-     - 454
+     - 452
      - host_data[13]
      - host_data[10]
      - panel_data[13]
      - jtag_tdo
    * - 2
-     - 537
+     - 536
      - IOVDD
      - VDD
      - IOVSS
@@ -83,109 +86,109 @@ in die coordinates with the origin at the south-west corner.
      - panel_data[14]
      - jtag_tdi
    * - 4
-     - 703
+     - 704
      - host_data[15]
      - host_data[8]
      - panel_data[15]
      - jtag_tms
    * - 5
-     - 786
+     - 788
      - IOVSS
      - IOVSS
      - IOVDD
      - VSS
    * - 6
-     - 869
+     - 872
      - host_data[16]
      - host_data[7]
      - panel_data[16]
      - jtag_tck
    * - 7
-     - 952
+     - 956
      - host_data[17]
      - host_data[6]
      - panel_data[17]
      - test_mode
    * - 8
-     - 1,035
+     - 1,040
      - VDD
      - VSS
      - VSS
      - VDD
    * - 9
-     - 1,118
+     - 1,124
      - host_de
      - host_data[5]
      - panel_de
      - rst_n
    * - 10
-     - 1,201
+     - 1,208
      - host_pclk
      - host_data[4]
      - panel_pclk
      - core_clk
    * - 11
-     - 1,284
+     - 1,292
      - host_hsync
      - host_data[3]
      - panel_hsync
      - VSS
    * - 12
-     - 1,367
+     - 1,376
      - VSS
      - VDD
      - VDD
      - panel_data[7]
    * - 13
-     - 1,450
+     - 1,460
      - host_vsync
      - host_data[2]
      - panel_vsync
      - panel_data[6]
    * - 14
-     - 1,533
+     - 1,544
      - host_data[18]
      - host_data[1]
      - panel_data[18]
      - IOVDD
    * - 15
-     - 1,616
+     - 1,628
      - host_data[19]
      - host_data[0]
      - panel_data[19]
      - panel_data[5]
    * - 16
-     - 1,699
+     - 1,712
      - IOVDD
      - VSS
      - IOVSS
      - panel_data[4]
    * - 17
-     - 1,782
+     - 1,796
      - host_data[20]
      - panel_data[8]
      - panel_data[20]
      - VDD
    * - 18
-     - 1,865
+     - 1,880
      - host_data[21]
      - panel_data[9]
      - panel_data[21]
      - panel_data[3]
    * - 19
-     - 1,948
+     - 1,964
      - IOVSS
      - IOVDD
      - IOVDD
      - panel_data[2]
    * - 20
-     - 2,031
+     - 2,048
      - host_data[22]
      - panel_data[10]
      - panel_data[22]
      - panel_data[1]
    * - 21
-     - 2,114
+     - 2,132
      - host_data[23]
      - panel_data[11]
      - panel_data[23]
@@ -267,7 +270,7 @@ Clocks
      - functional output
 
 In shift and capture the tester drives core_clk and host_pclk in phase from
-one source, because the scan chains pass between the two domains.
+one source, because the capture cycle takes paths between the two domains.
 
 The constraints put 0.26 ns of setup uncertainty and 0.05 ns of hold
 uncertainty on all clocks in all modes, as the requirements give. Sign-off
@@ -282,34 +285,13 @@ with a 50% waveform and have no duty-cycle figure of their own. panel_pclk
 inherits the jitter of core_clk.
 
 The registers that take the host pins and the falling-edge registers that
-launch the macro inputs each have a clock branch of their own, delayed towards
-the mean arrival of their clock. In func mode the host capture registers lie
-within 0.188 ns of the host_pclk mean at the slow corner, 0.103 ns at the
-typical and 0.089 ns at the fast one (run rel25). The falling-edge registers
-come too late. They take their clock 0.351 to 1.028 ns after the core_clk mean
-at the slow corner, 0.201 to 0.760 ns at the typical and 0.089 to 0.547 ns at
-the fast one. At the slow and typical corners that fails the port skew
-limit of capture mode (see Open items).
-
-.. list-table:: Mean clock arrival at the registers from the clock pin, ns (run rel25, commit c4ae014)
-   :header-rows: 1
-
-   * - Clock
-     - slow
-     - typical
-     - fast
-   * - core_clk
-     - 2.363
-     - 1.553
-     - 1.088
-   * - host_pclk
-     - 1.680
-     - 1.080
-     - 0.734
-   * - jtag_tck
-     - 2.019
-     - 1.341
-     - 0.943
+launch the macro inputs each have a clock branch of their own. The host branch
+is delayed to the mean arrival of host_pclk. The falling-edge branch is aimed
+0.3 ns ahead of the core_clk mean at placement, because the routed branch comes
+out later than the placement estimate. Rel47's clock arrivals on the final
+database are not measured, because its build stopped before it wrote that
+database. The flow reports them per mode and corner after the routing stage
+(``final/clocks_func_slow.log`` and the like).
 
 Resets and power-up
 -------------------
@@ -352,10 +334,10 @@ A board brings the chip up as follows:
 
 test_mode changes only while rst_n is low, and rst_n stays low for its minimum
 length after test_mode falls. The full rules, including what a reset of one
-domain alone does, are in the Vuoksi-FBC interface (Resets). In run rel25
-the recovery and removal checks pass in all modes and corners, and the
-testbench's reset runs (``test=resets`` and ``test=reset_cdc``) pass on the
-final netlist.
+domain alone does, are in the Vuoksi-FBC interface (Resets). The recovery and
+removal checks of sign-off and the testbench's reset runs on the final netlist
+(``test=resets`` and ``test=reset_cdc``) did not run on rel47. In run rel25 all
+of them passed.
 
 Power and IR drop
 -----------------
@@ -365,6 +347,10 @@ workload, which is 1.6% at the workload itself, because static drop is linear
 in current. Sign-off measures it at the workload, and the project's own check
 measures it at the MBIST activity, where six macros are accessed in each
 cycle.
+
+Rel47's power and static drop are not measured, because neither sign-off nor
+the own IR check (``make ir-bist``) ran on it. The figures below are those of
+run rel25.
 
 .. list-table:: Power and static drop (run rel25, commit c4ae014)
    :header-rows: 1
@@ -388,7 +374,7 @@ cycle.
 
 The workload figure is the testbench's sustained run (``test=workload``),
 whose activity comes from a simulation without cell delays, which leaves
-glitch power out. Of the 86.4 mW, 32.7 mW is in the clock trees, 24.2 mW in
+glitch power out. Of rel25's 86.4 mW, 32.7 mW is in the clock trees, 24.2 mW in
 the flip-flops, 23.4 mW in the pad cells, 4.4 mW in combinational logic and
 1.8 mW in the macros, with 0.016 mW of leakage. The kit's Liberty splits the
 pads' power between IOVDD and VDD. The other 63.1 mW, about 53 mA at 1.2 V, is
@@ -430,8 +416,9 @@ pad. In all modes the panel outputs drive 10 pF and jtag_tdo drives 5 pF.
      - jtag_tck falling
      - output delay 0 to 22.5 ns (45%), 5 pF
 
-The measured slacks below are sign-off's, from the worst path at each port
-group in func mode, with the 0.26 ns and 0.05 ns uncertainties and the derates
+Rel47's port timing is not measured, because sign-off did not run on it.
+The slacks below are rel25's, from sign-off's worst path at each port group in
+func mode, with the 0.26 ns and 0.05 ns uncertainties and the derates
 included. For the host inputs these are the paths into the host capture
 registers, because the pins' other loads (scan inputs and boundary-scan cells)
 are bounded as crossings and not by the host budget. bist gives the same
@@ -500,29 +487,27 @@ means that the data may change 0.140 ns before that edge.
      - 1.42
      - 1.01
 
-Sign-off lists a pad transition only where it exceeds the 1.2 ns limit, and at
-the fast corner jtag_tdo does not. We read its 1.01 ns with OpenSTA on the
-final database, the fast-corner SPEF of the sign-off run and the func SDC of
-the hand-off views. The same session gives sign-off's 1.22 ns for the panel
-pads.
+Sign-off lists a pad transition only where it exceeds the 1.2 ns limit. The
+fast-corner figure of jtag_tdo was read in rel25 with OpenSTA on the final
+database, the fast-corner SPEF of the sign-off run and the func SDC of the
+hand-off views.
 
-The host pins therefore need their data from 3.17 ns before the host_pclk edge
-at the pin until 0.14 ns before it, over all three corners. That is inside the
-window that the host budget leaves, from 10.36 ns before the edge to 1.0 ns
-after it. The panel outputs settle within 4.22 ns of the panel_pclk edge at
-the pin, which leaves 13.1 ns of the 17.361 ns period to the panel. The worst
-setup path of the panel port is panel_data[15] at the slow corner and the
-worst hold path panel_data[12] at the fast corner.
+In rel25 the host pins needed their data from 3.17 ns before the host_pclk
+edge at the pin until 0.14 ns before it, over all three corners. That lies
+inside the window that the host budget leaves, from 10.36 ns before the edge
+to 1.0 ns after it. The panel outputs settled within 4.22 ns of the panel_pclk
+edge at the pin, which left 13.1 ns of the 17.361 ns period to the panel.
 
-The host data paths carry delay cells (at most four, on host_data[10] among
-others), because the flow repairs hold at the host pins from a zero minimum
-input delay so that a tester may change them at the clock edge. The board
-loads lie above the output pads' Liberty capacitance limits (2.63 pF for the
-panel pads and 2.22 pF for jtag_tdo at the slow corner), and their
-transitions above the 1.2 ns limit. Both lie inside the pads' delay tables,
-and sign-off does not judge the slew of pad pins that face the board. The
-jtag_tdo figures hold for 5 pF, so the TDO trace and the tester's input
-should stay below 5 pF together.
+The host data paths carry delay cells. In rel47's globally routed database,
+before the ECO rounds, there are at most three, on host_data[18] to
+host_data[23], and host_de, host_hsync and host_vsync have none. The flow
+repairs hold at the host pins from a zero minimum input delay, so that a tester
+may change them at the clock edge. The board loads lie above the output pads'
+Liberty capacitance limits (2.63 pF for the panel pads and 2.22 pF for jtag_tdo
+at the slow corner), and their transitions above the 1.2 ns limit. Both lie
+inside the pads' delay tables, and sign-off does not judge the slew of pad pins
+that face the board. The jtag_tdo figures hold for 5 pF, so the TDO trace and
+the tester's input should stay below 5 pF together.
 
 In the test modes each input other than JTAG is applied within a quarter of
 the test clock period after the rising edge of core_clk at its pin, and each
@@ -574,16 +559,18 @@ TAP works as in function mode.
      - functional outputs, which follow chain data during shift
 
 Every flip-flop except the 262 of the TAP and the boundary-scan register is on
-one of 16 chains, 5,502 scan flip-flops in all (run rel25). The chains are
+one of 16 chains, 5,596 scan flip-flops in all (run rel47). The chains are
 stitched in placement order. The 103 falling-edge flip-flops, which launch the
 macro inputs, stand at the heads of chains 0 to 13, because a rising-edge cell
 followed by a falling-edge one would lose a bit in shift. The half-cycle steps
 into and out of the falling-edge head save one shift cycle, and such a chain
-shifts in one cycle less than it has cells. One lockup latch (sg13g2_dllrq_1,
-open while core_clk is low) stands in chain 13 where it passes from core_clk
-to host_pclk.
+shifts in one cycle less than it has cells. Chains 0 to 13 hold only core_clk
+cells and chains 14 and 15 only host_pclk cells, so no chain passes between
+clocks and none needs a lockup latch. The chain figures are those of the
+chain list that stitching wrote for rel47's placement, because the build
+stopped before the chain definition is written from the final database.
 
-.. list-table:: Scan chains (run rel25, commit c4ae014)
+.. list-table:: Scan chains (run rel47, commit b70219f)
    :header-rows: 1
 
    * - Chains
@@ -592,27 +579,27 @@ to host_pclk.
      - Falling-edge head cells
      - Clock
    * - 0 to 4
-     - 344 each
-     - 343
+     - 350 each
+     - 349
      - 8 each
      - core_clk
-   * - 5 to 12
-     - 344 each
-     - 343
+   * - 5 to 11
+     - 350 each
+     - 349
      - 7 each
      - core_clk
-   * - 13
-     - 344
-     - 343
-     - 7
-     - 332 cells on core_clk, then the lockup latch and 12 on host_pclk
+   * - 12, 13
+     - 349 each
+     - 348
+     - 7 each
+     - core_clk
    * - 14, 15
-     - 343 each
-     - 343
+     - 349 each
+     - 349
      - none
      - host_pclk
 
-A pattern therefore loads in 343 shift cycles, 13.72 us at 40 ns. A bit
+A pattern therefore loads in 349 shift cycles, 13.96 us at 40 ns. A bit
 launched on scan_in in shift cycle k is strobed on scan_out in cycle k plus
 the chain's length. The tester applies scan_in within 10 ns of the rising edge
 of core_clk at its pin and strobes scan_out in the last 10 ns before the next
@@ -636,18 +623,12 @@ no hold check, as in func and bist. The flow's own constraints hold the
 scan-enable tree to these budgets or tighter, counted from the functional
 input delay of host_de.
 
-The project's shift simulation flushes all 16 chains on the final netlist
-(``SHIFT PASS 16 chains, 599 shift cycles at 40 ns``, run rel25). In
-sign-off the shift mode has 8.028 ns of setup slack at the slow corner, from
-host_data[1] into the head of chain 1. In capture the worst setup slack is
-0.353 ns at the slow corner, on the half-period path from host_de to the SE
-pin of a falling-edge head (launch_data[60] of the line buffer). The last cell
-of chain 1 reaches panel_data[1] with 2.394 ns to spare, and host_data[1]
-reaches the head of chain 1 with 3.028 ns. Hold at the fast corner is met by
-0.077 ns in shift and capture, as in func and bist. The falling-edge heads
-also miss the port skew limit of capture mode (see Open items). The macros'
-arrays are not covered by scan, since the macros are disabled in test mode,
-and the memory BIST tests them.
+The project's shift simulation through all 16 chains (``make scan-shift``)
+and sign-off's timing of shift and capture did not run on rel47. In rel25
+the shift simulation flushed all 16 chains on the final netlist, and shift and
+capture met setup and hold at every corner. The macros' arrays are not
+covered by scan, since the macros are disabled in test mode, and the memory
+BIST tests them.
 
 Memory BIST through the TAP
 ---------------------------
@@ -692,13 +673,14 @@ service. The panel keeps its timing and shows black lines with underflow set
 until the host has written new lines after the run. The BIST is best run while
 the panel is off or may show black.
 
-On the final netlist the project's MBIST simulation reads
-``0x0020040080100200400801002004008012`` after a clean run, which is done and
-the tested bits of all twelve macros set. It saw done 21,987 core cycles
-(190.9 us) after the Update-DR of the start, polling through the TAP at 20
-MHz. With a stuck bit planted at word 300 of macro 7 it reads that macro
-failed at address 300 (run rel25). The simulation uses the kit's
-behavioural model of the SRAM.
+The project's MBIST simulation on the final netlist (``make mbist-sim``) has
+not run on rel47, because its build stopped before it wrote that netlist. In
+run rel25 it read ``0x0020040080100200400801002004008012`` after a clean run,
+which is done and the tested bits of all twelve macros set, and saw done 21,987
+core cycles (190.9 us) after the Update-DR of the start, polling through the
+TAP at 20 MHz. With a stuck bit planted at word 300 of macro 7 it read that
+macro failed at address 300. The simulation uses the kit's behavioural model of
+the SRAM.
 
 Hand-off views
 --------------
@@ -706,74 +688,67 @@ Hand-off views
 ``make views`` writes the full set of hand-off views from the final database
 into ``build/fbc_chip/views``, and ``make signoff`` builds them on its way to
 the sign-off run. Each Liberty corner is written in an OpenROAD session of its
-own. ``make check-views`` reads every view back and compares it with the
-final database. In run rel25 all views were built and all passed that
-check.
+own. ``make check-views`` reads every view back and compares it with the final
+database. Rel47's build stopped before its views, so the table gives the views
+and their corners without read-back figures.
 
-.. list-table:: Hand-off views (run rel25, commit c4ae014)
+.. list-table:: Hand-off views
    :header-rows: 1
 
    * - View
      - Content
      - Corners or modes
-     - Read back
    * - GDS
      - the whole die with the kit's seal ring on the die outline and the
        flow's Activ, GatPoly and metal fill
      - none
-     - top cell fbc_chip, 2,484 x 2,484 um as the LEF, seal ring present
    * - Verilog netlist (``fbc_chip.v``, ``fbc_chip_pg.v``)
      - the final netlist, once without and once with supply pins
      - none
-     - ``fbc_chip.v`` equal to the flow's final netlist, 42,686 cells in
-       both files and in the final database
    * - LEF
      - abstract of the die with its outline, signal and supply pins and
        obstructions
      - none
-     - 2,484 x 2,484 um, 68 pins, obstructions on 7 layers
    * - Liberty
      - timing model of the chip at its pins
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
-     - 68 pins each, largest clock-to-output 15.153, 9.521 and 6.476 ns
    * - SPEF
      - parasitics of the final layout
      - maximum, nominal and minimum RC (capacitance scaled by 1.12, 1.0 and
        0.88), the three that sign-off uses
-     - each annotates all 41,703 routed nets
    * - SDC
      - constraints at the pins
      - func, bist, shift, capture
-     - each reads on the final database with propagated clocks, 119 port
-       delays in func and bist and 120 in shift and capture
 
 The kit's extraction rules are nominal only, and sign-off takes the maximum
 and minimum RC as the nominal capacitance times 1.12 and 0.88. Sign-off judges
-the GDS (DRC with density and LVS, both clean in run rel25) but compares
-none of the other views with its own analysis.
+the GDS (DRC with density and LVS) but compares none of the other views
+with its own analysis. Rel47 has no GDS, so neither ran on it.
 
 The test hand-off lies in ``doc/handoff/``: the scan chain definition and the
 test-mode pin map, which scripts/write_scan_deliverables.tcl writes from the
 final database, and the BSDL of the TAP (``doc/handoff/fbc_chip.bsd``). All
-three are generated and say so, and ``make handoff-update`` writes them
-afresh. The BSDL's pin map names the pad instances of the bare die. A package
-adds its own pin map string.
+three are generated and say so, and ``make handoff-update`` writes them afresh.
+The scan chain definition, the pin map and the spare list in ``doc/handoff``
+were written from the final database of run rel42 (commit 0f9e768). Rel47's
+build stopped before its own are written. The BSDL's pin map names the pad
+instances of the bare die. A package adds its own pin map string.
 
 Spare cells
 -----------
 
-Rel25's final database holds 48 spare groups for changes made in the metal
-layers alone. Detailed placement places 45 of them. After the ECO rounds the
-flow adds 3 more groups, because the clock tree, the repairs and the ECO had
-put 20 cells beyond the reach of the first 45, the farthest 391.0 um from a
-spare. Each group holds two inverters, a NAND, a NOR, an AND-OR-invert gate, a
-multiplexer, an XOR gate and a flip-flop with reset, all at their smallest
-drive, and three tie-low cells. The 48 groups have 384 spare cells and 144 tie
-cells, 528 in all, with 6,793 um2 of cell area. Their mix, places and reach
-are derived in the specification (Floorplan, Spare cells). In rel25 each of
-the 41,402 standard cells that the check measures lies within 270 um of a
-spare of each kind, the farthest 247.0 um away, and a spare can drive a wire
-of that reach within 10% of the core_clk period at the slow corner.
+Rel47's placement holds 48 spare groups for changes made in the metal layers
+alone, 11 at the units and 37 placed by the cover. Each group holds two
+inverters, a NAND, a NOR, an AND-OR-invert gate, a multiplexer, an XOR gate and
+a flip-flop with reset, all at their smallest drive, and three tie-low cells.
+The 48 groups have 384 spare cells and 144 tie cells, 528 in all, with 6,793
+um2 of cell area. After the ECO rounds the flow adds further groups wherever
+the clock tree, the repairs and the ECO have put cells beyond the reach of the
+first ones. Rel47's build stopped before that step, so its final count of
+groups and the reach of its spares (``make spare-check``) are not known. Their
+mix, places and reach are derived in the specification (Floorplan, Spare
+cells), which requires every standard cell to lie within 270 um of a spare of
+each kind.
 
 ``doc/handoff/spare_cells.txt`` lists every spare and tie cell with its
 cell, kind, lower-left corner in um, orientation and tie net. The build
@@ -816,7 +791,7 @@ unit's hierarchy and maps with ABC's default script at 8,680 ps. The flow's
 synthesis flattens the design and maps it with ORFS's area script. Sign-off
 counts that flat netlist and the final database.
 
-.. list-table:: Cell counts (run rel25, commit c4ae014, and the sweep)
+.. list-table:: Cell counts (runs rel47 and rel42, and the sweep)
    :header-rows: 1
 
    * - Count
@@ -829,179 +804,60 @@ counts that flat netlist and the final database.
      - the total row of the report, which adds up the standard cells of the
        seven units and the fbc_core glue, without ABC's buffers, pads and
        macros
-   * - the same report on the RTL of rel25
-     - 22,648
-     - rel25
+   * - the same report on the RTL of rel47
+     - 23,593
+     - rel47
      - as above, with the TAP controller counted in fbc_tap
-   * - sign-off ``synth_cells``
-     - 30,049
-     - rel25
+   * - flat synthesis netlist, sign-off's ``synth_cells``
+     - 38,096
+     - rel42 (commit 0f9e768), sign-off record
      - all cells with signal pins in the flow's flat synthesis netlist
-       except the macros, which is 29,985 standard cells and 64 signal pads
-   * - sign-off ``logic_cells``
-     - 27,489
-     - rel25
-     - ``synth_cells`` without the 2,480 buffers, the 17 tie cells and the
-       63 input and output pads, which sign-off counts as buffers
-   * - sign-off ``placed_cells``
-     - 42,586
-     - rel25
-     - all instances in the core rows that have signal pins in the final
-       database, spares included. Fillers, pads, corners, bond pads and
-       macros are left out.
+       except the macros, the 64 signal pads included
+   * - final database
+     - 45,170 standard cells
+     - rel42, own utilization check
+     - the standard cells of the final database, fill and decap aside
 
-Between the sweep and rel25 the per-unit total grew by 836 cells, 622 of them
-in the line buffer (3,973 to 4,595 cells). The RTL of rel25 carries the repair
-of the line buffer and of the panel start, and the report now also counts the
-TAP controller, which the sweep's report missed.
+Sign-off did not run on rel47, so the counts of the flat netlist and the
+final database are those of rel42, the last finished layout, whose RTL
+differs from rel47's only in the line buffer's late mark.
 
-The flat netlist has 27,505 standard cells besides the buffers (21,724 gates,
-5,764 flip-flops and 17 tie cells), which is 4,857 more than the per-unit
-run's 22,648. The two runs map wide multiplexers differently. The per-unit run
-uses 2,470 mux2 and 110 mux4 cells, and the flat run 534 mux2 and no mux4,
-with 2,786 more nand2_1, 1,959 more o21ai_1 and 1,788 more inv_1 cells. The
-flat run also has 30 fewer registers. The flow removes the 2,480 synthesis
-buffers at the floorplan.
+The per-unit total of rel47 is 1,781 cells above the sweep's, 1,068 of them in
+the line buffer (5,041 cells against 3,973). The RTL of rel47 carries the
+repairs of the line buffer and the panel made since the sweep, and the report
+also counts the TAP controller, which the sweep's report missed.
 
-.. list-table:: From the synthesis netlist to the final database (run rel25, commit c4ae014)
-   :header-rows: 1
+Rel47's flat netlist has 28,775 standard cells besides the buffers (22,900 gates,
+5,858 flip-flops and 17 tie cells), which is 5,182 more than the per-unit
+run's 23,593. The two runs map wide multiplexers differently. The per-unit run
+uses 2,318 mux2 and 102 mux4 cells, and the flat run 354 mux2 and no mux4,
+with 2,991 more nand2_1, 2,349 more o21ai_1 and 1,987 more inv_1 cells. The
+flat run also has 30 fewer registers. The flow removes the 9,405 synthesis
+buffers, one of them a delay cell, at the floorplan.
 
-   * - Part of the final database
-     - Cells
-     - Origin
-   * - synthesized gates
-     - 21,722
-     - the synthesis netlist's 21,724 gates, of which repair removed two
-       inverters
-   * - flip-flops
-     - 5,764
-     - 5,502 replaced by scan flip-flops, 262 of the TAP and boundary-scan
-       register left as they are
-   * - tie cells
-     - 4,455
-     - one for each tied pin, in place of synthesis's 17. Of these 1,548
-       tie the macros' A_BM, A_BIST_BM and A_DLY pins, 2,905 the reset pins
-       of flip-flops without a reset and of the lockup latch, and 2 constant
-       data inputs.
-   * - repair buffers
-     - 6,710
-     - design-rule repair, 4,428 for fanout, 1,902 on long wires, 251 for
-       slew and 7 for capacitance, with 108 in the location trees of the two
-       BIST data nets, 5 from hold repair, 5 that the ECO put beside macro
-       outputs and 4 that it put beside macro inputs whose driver was
-       already the largest buffer
-   * - cloned inverters
-     - 139
-     - timing repair
-   * - clock tree
-     - 1,883
-     - 1,360 clock buffers (37 beside isolated sinks, 41 in the falling-edge
-       branch, 20 in the host capture branch, 9 macro clock delay buffers
-       and 2 at the core_clk and jtag_tck pads among them), 9 delay cells
-       that the ECO put in front of the clock pins of late-capturing
-       registers, and 514 dummy loads (177 buffers, 337 inverters)
-   * - hold and delay cells
-     - 728
-     - 615 hold buffers, 107 panel output delay cells, 6 reset delay cells
-   * - antenna diodes
-     - 656
-     - antenna repair
-   * - lockup latch
-     - 1
-     - scan stitching
-   * - spare cells
-     - 528
-     - 384 spare gates and flip-flops and 144 tie cells in 48 groups
-   * - total placed cells
-     - 42,586
-     - sum of the rows above
-
-So 30,049 less the 64 signal pads, the 2,480 buffers, the 17 tie cells and the
-two inverters leaves the 27,486 gates and flip-flops of synthesis, and the
-flow adds 15,100 cells to them, 528 of them spares. The specification planned
-about 26,000 cells after the tree and repair. The flat mapping, the tie cells
-and the repair buffers make most of the difference. The final database holds
-87,976 instances, the placed cells together with 45,018 fillers, 88 pads, 88
-bond pads, 12 macros, 4 corner cells and 180 I/O fillers.
+The breakdown of the final database by the origin of its cells (tie cells,
+repair buffers, clock tree, hold and delay cells, antenna diodes and spares) is
+not given for rel47, because its build stopped before it wrote that database.
 
 Open items
 ----------
 
-Sign-off on rel25 ends in SIGNOFF OPEN: the clocks check has the item below
-open in signoff/pending, and the other 29 checks pass. Of the own checks,
-only the utilization check fails.
+Rel47 has no sign-off result and no own-check result, so its failures and its
+thinnest margins are not known. Its build was stopped in the third pass of
+detailed routing at 29 router violations, so the first open item is a routed
+database without violations. The following are known from the stages that ran:
 
-.. list-table:: Failures of run rel25 (commit c4ae014)
-   :header-rows: 1
+- The die is 2,500 um a side, 6,250,000 um2, within the 2,508 um
+  (6,290,064 um2) die of RTL freeze.
+- The 16 scan chains shift in 348 to 349 cycles, 0.29% apart, with no lockup
+  latch.
+- The core_clk port skew in capture mode, which rel42 missed at 0.699 ns
+  against 0.6 ns behind two late-capture delay cells per register, is what
+  the late-capture rule of b70219f addresses. Whether rel47 meets it is
+  known only once sign-off has run.
 
-   * - Figure
-     - Measured
-     - Limit
-     - Where
-   * - core_clk skew at the port registers, capture mode, slow corner
-       (sign-off)
-     - 1.028 ns, 80 of 4,804 port registers over
-     - at most 0.6 ns
-     - launch_data[49] in the line buffer, 3.392 ns against the mean of
-       2.363 ns
-   * - core_clk skew at the port registers, capture mode, typical corner
-       (sign-off)
-     - 0.760 ns, 11 of 4,804 port registers over
-     - at most 0.6 ns
-     - launch_data[49], 2.313 ns against the mean of 1.553 ns
-   * - utilization outside the macros (own check)
-     - 58.1%, 759,325 um2 of cells in 1,306,022 um2
-     - 56%, within 2 points
-     - the whole core, the 48 spare groups included
+The testbench's line figure (``line_cycles``, ``test=workload``, at most
+2,560 core cycles per 1,280-pixel line) has no margin by construction, because
+the encoder and the decoder take one sample in each core cycle and a
+1,280-pixel line has 2,560 samples.
 
-In capture, scan_en (host_de) reaches every scan register, so every core_clk
-register is a port register and must lie within 0.6 ns of the core_clk mean.
-The 103 falling-edge registers stand on a branch of their own that arrives too
-late. Taking the branch earlier costs the half-period path from host_de to the
-same registers, which has 0.353 ns to spare. The fast corner passes at
-0.547 ns. This miss stands in signoff/pending with its figures. The spare cells make 6,793 um2 of the 759,325 um2 that the
-utilization check counts, and without them the figure would be 57.6%.
-
-The margins below are the thinnest in rel25's sign-off report. The slacks
-include the uncertainties and derates given under Clocks, and they leave
-little room beyond the clocks and corners that sign-off assumes.
-
-.. list-table:: Thinnest margins (run rel25, commit c4ae014)
-   :header-rows: 1
-
-   * - Figure
-     - Measured
-     - Limit
-     - Where
-   * - setup slack, func and bist, slow corner
-     - +0.075 ns
-     - 0 ns
-     - launch_bist_addr[0] in the line buffer to A_BIST_DIN[53] of macro 11
-   * - hold slack, all modes, fast corner
-     - +0.077 ns
-     - 0 ns
-     - predictor_luma[1] to predictor_co[1] in candidate loop 4 of the
-       encoder
-   * - panel output hold slack, func and bist, fast corner
-     - +0.131 ns
-     - 0 ns
-     - panel_data[12]
-   * - setup slack, capture, slow corner
-     - +0.353 ns
-     - 0 ns
-     - host_de to the SE pin of launch_data[60] in the line buffer
-   * - core cycles per 1,280-pixel line (``line_cycles``, ``test=workload``)
-     - 2,560
-     - at most 2,560
-     - encoder and decoder
-   * - die area
-     - 6,170,256 um2 (2,484 um a side, 1.9% under the limit)
-     - at most 6,290,064 um2, the 2,508 um die at RTL freeze
-     - die outline
-
-The line figure has no margin by construction, because the encoder and the
-decoder take one sample in each core cycle and a 1,280-pixel line has 2,560
-samples. Every other setup slack in the report is larger than 0.353 ns, and
-every other hold slack larger than 0.131 ns. Every other figure with a limit
-lies more than 5% inside it, apart from the failures above and the clock
-periods, which equal the design's targets.
