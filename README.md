@@ -193,7 +193,8 @@ rel39's sign-off run and own checks, and at 3492c6d 16.4 minutes at
 NUM_CORES=4 in a clean clone with an empty HOME, beside rel42's global and
 detailed route at 12 threads, and at 3fe27a8 19.7 minutes at NUM_CORES=3 in
 a clean clone with an empty HOME, beside rel47's detailed route at 12
-threads.
+threads, and at 39a9508 16.9 minutes at NUM_CORES=8 in a clean clone with an
+empty HOME.
 `.ci/run` installs what it needs and calls it.
 
 ## Sign-off
